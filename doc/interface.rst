@@ -147,28 +147,28 @@ Registers
 
 Registers are 24 bits wide at most. Unused bits read as zero.
 
-=======  ================  ======  ==========  ====================================================
-address  name              access  reset       fields
-=======  ================  ======  ==========  ====================================================
-0x00     ID                RO      0x5C7A01    block identifier
-0x01     MATCH_WINDOW      RW      0x7         [0] crossing N-1, [1] crossing N, [2] crossing N+1 enabled
-0x02     COPAD_WINDOW      RW      0x12        [1:0] largest pad gap, [4] adjacent eta partitions allowed
-0x03     ORBIT_LENGTH      RW      0xDEC       [11:0] crossings per orbit, 0 means 4,096
-0x04     COUNTER_CLEAR     WO      0           [0] writing 1 clears every counter
-0x05     STATUS            RO      0           [0] phase locked, [1] stub labels valid, [2] GEM labels valid, [3] aligned
-0x10     COPAD_CORRECTED   RO      0           copad table words corrected
-0x11     COPAD_DOUBLE      RO      0           copads dropped for a double error
-0x12     LCT_CORRECTED     RO      0           LCT table words corrected
-0x13     LCT_DOUBLE        RO      0           LCTs dropped for a double error
-0x14     BAD_PACKET        RO      0           packets ignored for key, check or address
-0x15     FIFO_OVERFLOW     RO      0           GEM words dropped at a full FIFO
-0x16     GEM_BC0_MISMATCH  RO      0           GEM bc0 markers out of place, and missing ones
-0x17     STUB_BC0_MISMATCH RO      0           stub bc0 markers out of place, and missing ones
-0x18     STROBE_FAULT      RO      0           pipeline restarts after two out-of-phase crossings
-0x19     ILLEGAL_PAD       RO      0           valid clusters with a pad above 191
-0x1A     DISPLACED         RO      0           copads displaced by a copad table write
-0x1B     COPAD_LOST        RO      0           copads beyond the slot count (always 0 at 8 slots)
-=======  ================  ======  ==========  ====================================================
+=======  =================  ======  ==========  ====================================================
+address  name               access  reset       fields
+=======  =================  ======  ==========  ====================================================
+0x00     ID                 RO      0x5C7A01    block identifier
+0x01     MATCH_WINDOW       RW      0x7         [0] crossing N-1, [1] crossing N, [2] crossing N+1 enabled
+0x02     COPAD_WINDOW       RW      0x12        [1:0] largest pad gap, [4] adjacent eta partitions allowed
+0x03     ORBIT_LENGTH       RW      0xDEC       [11:0] crossings per orbit, 0 means 4,096
+0x04     COUNTER_CLEAR      WO      0           [0] writing 1 clears every counter
+0x05     STATUS             RO      0           [0] phase locked, [1] stub labels valid, [2] GEM labels valid, [3] aligned
+0x10     COPAD_CORRECTED    RO      0           copad table words corrected
+0x11     COPAD_DOUBLE       RO      0           copads dropped for a double error
+0x12     LCT_CORRECTED      RO      0           LCT table words corrected
+0x13     LCT_DOUBLE         RO      0           LCTs dropped for a double error
+0x14     BAD_PACKET         RO      0           packets ignored for key, check or address
+0x15     FIFO_OVERFLOW      RO      0           GEM words dropped at a full FIFO
+0x16     GEM_BC0_MISMATCH   RO      0           GEM bc0 markers out of place, and missing ones
+0x17     STUB_BC0_MISMATCH  RO      0           stub bc0 markers out of place, and missing ones
+0x18     STROBE_FAULT       RO      0           pipeline restarts after two out-of-phase crossings
+0x19     ILLEGAL_PAD        RO      0           valid clusters with a pad above 191
+0x1A     DISPLACED          RO      0           copads displaced by a copad table write
+0x1B     COPAD_LOST         RO      0           copads beyond the slot count (always 0 at 8 slots)
+=======  =================  ======  ==========  ====================================================
 
 Counters are 8 bits wide and saturate at 255. A counter may grow by more than one at an edge. A write to a
 read-only or unmapped address is accepted and changes nothing. A read of an unmapped address returns zero.
@@ -180,7 +180,8 @@ Crossing phase
 ~~~~~~~~~~~~~~
 
 After reset the phase is unlocked. The first cycle in which stub_strobe is 1 is the phase-A cycle of a crossing,
-and the phase is locked from then on, alternating every cycle. stub_word and stub_bc0 are sampled at the end of
+and that crossing's stub word and stub_bc0 are sampled like any other. The phase is locked from then on,
+alternating every cycle. stub_word and stub_bc0 are sampled at the end of
 each phase-A cycle and ignored in phase B. While the phase is unlocked nothing is sampled.
 
 Copads
@@ -207,8 +208,8 @@ Match
 The stubs of crossing N are compared with the copads of crossings N-1, N and N+1, each enabled by its
 MATCH_WINDOW bit. Candidate index j = 8 x o + slot (COPAD_SLOTS x o + slot in general), with o = 0 for N-1, 1 for N
 and 2 for N+1. A candidate matches pairing (c, a) when cathode c and anode a are valid, its crossing is enabled,
-|half-strip(c) - centre| <= half-width and low <= wire group(a) <= low + span. The pairing's distance is
-|half-strip(c) - centre|. The best match of a pairing has the smallest distance, and the lowest candidate index
+\|half-strip(c) - centre\| <= half-width and low <= wire group(a) <= low + span. The pairing's distance is
+\|half-strip(c) - centre\|. The best match of a pairing has the smallest distance, and the lowest candidate index
 breaks ties.
 
 LCTs
@@ -236,8 +237,9 @@ Packets in consecutive crossings are carried out in order, one per crossing. For
 ======================  =================  ====================================================================
 request                 takes effect at    seen by
 ======================  =================  ====================================================================
-register write          E(N)+2             stub crossings N+1 on (MATCH_WINDOW, ORBIT_LENGTH); GEM crossings
-                                           N+4 on (COPAD_WINDOW); a read in crossing N+1 returns the new value
+register write          E(N)+2             stub crossings N+1 on (MATCH_WINDOW, ORBIT_LENGTH, also for the GEM
+                                           labels of words removed in crossing N+1 on); GEM crossings N+4 on
+                                           (COPAD_WINDOW); a read in crossing N+1 returns the new value
 register read           E(N)+2             returns the value held before that edge; the response is the output
                                            crossing of N (lct_word at E(N)+11)
 copad table write       E(N)+3, port 0     GEM crossings N+4 on; see below for GEM crossing N+3
@@ -304,8 +306,13 @@ own gem_bc0 counts in h, so a word that the label rules make label 0 has h = 0.
   crossing t, a word with d < 0 is discarded, and a word with d > 0 is held.
 
 The stream is aligned while both labels are valid and the phase-B cycle pops a word with d = 0. Only an aligned
-pop delivers copads. Because the GEM lead is fixed, an aligned stream stays aligned. The FIFO holds three or four
-words in steady state, so an offset of up to three crossings either way is recovered.
+pop delivers copads. Because the GEM lead is fixed, an aligned stream stays aligned. STATUS[3] shows whether the
+most recent phase-B cycle popped a word with d = 0.
+
+A marker offset of j crossings moves the lead of the words that the labels select by 2j cycles. From the nominal
+11.5 cycles only an offset of one crossing either way stays inside the 9 to 14 cycles that the FIFO serves. A larger
+offset is counted at every orbit and the stream never aligns, because the wanted word comes after its pop or
+overflows the FIFO.
 
 Resets and restarts
 -------------------

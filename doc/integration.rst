@@ -1,0 +1,126 @@
+Sora-LCT integration notes
+==========================
+
+Sora-LCT is delivered as one hard block, ``sora_lct``, that contains its own hardened partition (``sora_match``) and
+eight SRAM macros. Chip assembly places it between the pattern finder, which drives the stub bus on the west edge,
+and the link serializer, which takes the LCTs from the east edge. It needs two clocks, two resets and one supply
+pair. Every data port is registered at the block's edge, so the chip sees only pin-to-register and
+register-to-pin paths.
+
+Ports and budgets
+-----------------
+
+The ports, their widths and formats are specified in Sora-LCT interface, Ports. The budgets below bind the chip's
+side of each interface.
+
+=======================================  ======  ==========  ==================================================
+ports                                    side    clock       budget for the chip
+=======================================  ======  ==========  ==================================================
+``gem_cluster``, ``gem_bc0``             west    clk_gem     data at the pin at most 11.2 ns after the edge
+``stub_word``, ``stub_strobe``,          west    clk_core    data at the pin at most 5.0 ns after the edge
+``stub_bc0``
+``lct_word``, ``lct_strobe``,            east    clk_core    6.2 ns from the pin to the receiver's next edge
+``lct_bc0``
+``scan_in``, ``scan_out``                west,   clk_core,   10 ns in and out at the 50 ns shift period
+                                         east    clk_gem
+``scan_en``, ``test_mode``               west                static in functional mode
+``rst_core_n``, ``rst_gem_n``            west    async       asserted asynchronously, see below
+=======================================  ======  ==========  ==================================================
+
+The budgets count from the mean arrival of the clock at the block's port registers. The Liberty views give that
+latency, and the chip's clock tree must be balanced to it.
+
+The stub source must set every field of an invalid stub to zero, because a nonzero word with no valid bit is read as
+a configuration packet. The GEM word of a crossing must reach the pins six crossings ahead of the same crossing's
+stubs, and the block works with a lead of five to seven crossings.
+
+Clocks
+------
+
+==========  =============  ==========  =================================================================
+clock       functional     shift       source
+==========  =============  ==========  =================================================================
+clk_core    80.16 MHz      20 MHz      chip clock at twice the bunch clock, shared with the stub source
+                                       and the LCT receiver
+clk_gem     40.08 MHz      20 MHz      recovered from the GEM optical link, asynchronous to clk_core
+==========  =============  ==========  =================================================================
+
+clk_gem needs no phase relation to clk_core, since the block crosses between them through its own FIFO. The crossing
+phase of clk_core comes in on ``stub_strobe`` (high in phase A) and leaves on ``lct_strobe``, so the chip must drive
+``stub_strobe`` from the same crossing count that times the stub source.
+
+Resets and bring-up
+-------------------
+
+``rst_core_n`` and ``rst_gem_n`` are active low. They may assert at any time, for any length, and are released
+inside the block through synchronizers, which need their clock running. Either domain can be reset alone: a GEM reset
+empties the FIFO and stops new copads until the stream is aligned again, while a core reset clears everything but
+the table contents. Sora-LCT specification, Resets gives the full effect of each.
+
+The tables are not reset and must be written after every power-up and every scan test. Bring-up runs in this order:
+
+#. Hold both resets low with both clocks running, then release them in either order.
+#. Drive ``stub_strobe`` high in the first cycle of every crossing. The first strobe locks the phase (STATUS bit 0).
+   Packets sent before the lock are ignored.
+#. Read the ID register (0x00, which returns 0x5C7A01) to check the packet path. The response comes back in
+   ``lct_word[31:0]`` of the same crossing's output with bit 30 set.
+#. Write every table word with encoded writes, one packet per crossing: the 1,536 words of the copad table and the
+   256 words of the LCT tables, written to both tables at once (table code 3). That is 1,792 crossings, about 45 us.
+#. Write ORBIT_LENGTH if the orbit is not 3,564 crossings, and MATCH_WINDOW and COPAD_WINDOW if they differ from
+   their reset values.
+#. Send ``gem_bc0`` and ``stub_bc0`` on crossing 0 of the orbit and wait until STATUS shows both label sets valid
+   (bits 1 and 2) and the stream aligned (bit 3). This takes up to three orbits, because a bc0 that disagrees with
+   the labels is taken only when it repeats on the next orbit.
+#. Clear the counters (COUNTER_CLEAR), because table writes under traffic can count displaced copads.
+
+Hand-off views
+--------------
+
+The Makefile builds these views of ``sora_lct`` from the routed database. They are build products and are not kept
+in the repository.
+
+=========  ==========================================================================================
+view       content
+=========  ==========================================================================================
+GDS        merged layout, with ``sora_match`` and the SRAM layouts in place
+LEF        abstract with the outline, signal pins, met5 supply pins and obstructions
+Liberty    timing model at each corner: ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+netlist    routed gate-level Verilog of both levels, with the SRAMs as instances
+SPEF       parasitics of both levels at the max, nom and min RC corners
+SDC        constraints of the ``func`` and ``shift`` modes, with the port budgets above
+=========  ==========================================================================================
+
+The SRAM paths inside the block are timed with the kit's SRAM views, which exist at the typical corner only and are
+derated by 10% at the other corners. Their timing is an estimate, and so is every figure in the Liberty views that
+rests on it. We plan those paths at twice their typical delay. No port arc of the block runs through an SRAM.
+
+Power
+-----
+
+The block has one supply net (VDD) and one ground net (VSS), at 1.8 V nominal and 1.60 V at the slow corner. Both
+leave the block as met5 straps across the whole core, which are its power pins. Inside, met5 crosses the SRAMs and ``sora_match`` and joins their met4
+supply pins, with met4 straps and met1 rails below. The chip's grid must join the block's met5 straps along their
+length. Chip signals must not cross the block on met1 to met4.
+
+The block's own static IR drop is at most 3% per rail, counting each SRAM at 5 mW, split as 2% for the top level and
+1% for ``sora_match``. It is measured from the block's met5 pins, so the chip's drop up to those pins is part of the
+chip's own budget.
+
+Test mode
+---------
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz. ``test_mode`` bypasses the reset
+synchronizers and holds every SRAM chip select and write enable inactive, so scan shift never writes a table. In
+functional mode both must be tied to 0.
+
+========  =================================  ========
+chains    registers                          clock
+========  =================================  ========
+0, 1      FIFO write side                    clk_gem
+2 to 5    top-level core registers           clk_core
+6, 7      ``sora_match``                     clk_core
+========  =================================  ========
+
+``scan_in[i]`` and ``scan_out[i]`` are the two ends of chain i. Each chain stays within one clock domain. The chain
+lengths follow the scan stitching after placement. After a scan test the block must be reset and every table written
+again.

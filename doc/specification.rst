@@ -1,0 +1,494 @@
+Sora-LCT specification
+======================
+
+Sora-LCT is the GEM-CSC stub correlator of the endcap muon trigger ASIC, one per chamber. It pairs the pad
+clusters of the two GEM layers into copads, looks up each copad's half-strip window and wire-group range, compares
+the copads of three crossings with the four cathode-anode pairings of the chamber's CSC stubs, and sends the two
+best LCTs of every bunch crossing. The core runs on clk_core at 80.16 MHz, twice the bunch clock, so a crossing
+takes two core cycles, which we call phase A and phase B. The block takes one crossing every two cycles with all
+copad slots full, and its latency is 11 core cycles on every crossing.
+
+The block is built in sky130 from the approved subset of sky130_fd_sc_hd and eight SRAM macros of
+sky130_sram_macros. Ports, formats, registers and the outcome of requests that meet on one resource are specified
+in Sora-LCT interface, and this note does not repeat them. Edges are named as there, so E(N) is the clk_core edge
+that loads the stub word of crossing N, and GEM crossing M carries the clusters of stub crossing M.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  =======  =================  ==================================  ==================================
+clock       functional  shift    setup / hold unc.  source                              domain
+==========  ==========  =======  =================  ==================================  ==================================
+clk_core    12.475 ns   50 ns    0.37 / 0.05 ns     chip clock, twice the bunch clock   everything but the FIFO write side
+clk_gem     24.95 ns    50 ns    0.75 / 0.05 ns     recovered from the optical link     GEM pins and FIFO write side
+==========  ==========  =======  =================  ==================================  ==================================
+
+The two clocks are asynchronous. Only these signals cross between them:
+
+- the FIFO's Gray write and read pointers, each through a two-flop ``sora_sync``,
+- the FIFO entries, which the core reads only after the write pointer that covers them has been synchronized,
+- the FIFO overflow event, as a toggle synchronized into clk_core,
+- each domain's reset into the other domain, through ``sora_reset_sync``.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_gem_n`` assert asynchronously and are released through ``sora_reset_sync`` in their own
+domain. Each is also synchronized into the other domain, where it clears that side's FIFO pointer, so a reset of
+either domain empties the FIFO. Every valid bit is reset (window, stub pipeline, copad pipeline, output). Wide data
+registers are not reset, because nothing reads them while their valid bit is clear.
+
+A reset of the core domain alone:
+
+- ignores the stub pins and holds ``lct_word``, ``lct_strobe`` and ``lct_bc0`` at zero,
+- returns the registers to their reset values, clears the counters and unlocks the phase,
+- makes both sets of crossing labels invalid and empties the FIFO (the GEM write side is held in reset too),
+- clears every valid bit in the window and the pipelines.
+
+A reset of the GEM domain alone:
+
+- ignores the GEM pins, empties the FIFO and makes the GEM labels invalid,
+- leaves the stub path, the window and the configuration running, so copads already in the window are still
+  matched and LCTs keep leaving the block,
+- stops new copads from entering the window until a GEM bc0 has labelled the stream again and it is aligned.
+
+Neither reset touches the SRAM contents. After power-up, and after any scan test, every table word must be written
+before its data are trusted. No port accepts a transfer while the logic behind it is in reset, and a packet that
+arrives in reset or before the phase is locked is ignored and not counted.
+
+Restarts
+~~~~~~~~
+
+The first ``stub_strobe`` after reset locks the phase without an error. Two crossings out of phase in a row count a
+STROBE_FAULT and restart the core pipeline. The window, every in-flight valid bit and every pending packet action
+are cleared, the phase unlocks, and the outputs stay zero until 11 cycles after the next lock. One bad strobe
+changes nothing, because realigning on it would move in-flight work onto the other phase, where table writes meet
+reads.
+
+Test mode and scan
+~~~~~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. In shift both clocks run at 20 MHz, and ``scan_en`` and ``test_mode`` are 1.
+``test_mode`` bypasses the reset synchronizers, so the reset pins reach the registers directly, and the SRAM
+wrappers hold csb0, csb1 and web0 inactive while it is 1, so scan shift never writes a table. The clock gates
+(``sora_clock_gate``, sky130_fd_sc_hd__sdlclkp_4) are open through their test enable.
+
+The design is full scan with eight chains. Each chain stays within one clock domain, so no lockup latch is needed.
+
+=======  ==================================  ========
+chains   registers                           clock
+=======  ==================================  ========
+0, 1     FIFO write side                     clk_gem
+2 to 5   top-level core registers            clk_core
+6, 7     ``sora_match``, its own scan ports  clk_core
+=======  ==================================  ========
+
+The scan ports stand in the RTL of both levels with their outputs tied low. The flops are swapped for scan flops
+after the floorplan, and the chains are stitched by location after the first global placement.
+
+Units and hierarchy
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 10 48
+
+   * - unit
+     - module
+     - level
+     - function
+   * - GEM FIFO
+     - ``sora_gem_fifo``
+     - top
+     - 8 words of 241 bits (clusters and bc0) written from the pins on clk_gem, Gray pointers, clock-gated entries
+   * - Alignment
+     - ``sora_align``
+     - top
+     - stub and GEM crossing labels, pop, discard and hold decisions, bc0 mismatch events, aligned status
+   * - Stub input
+     - ``sora_stub_in``
+     - top
+     - stub input register, phase lock, strobe check, restart, packet candidate
+   * - Configuration
+     - ``sora_config``
+     - top
+     - packet check, registers, counters, readback, table write requests
+   * - Copad builder
+     - ``sora_copad``
+     - top
+     - pop register, partner test, formed bits, illegal pads, compaction at 6 slots
+   * - Coordinate lookup
+     - ``sora_lookup``
+     - top
+     - six 512x32 SRAMs, port schedule, table writes, displaced flags
+   * - SEC-DED code
+     - ``sora_secded_encode``, ``sora_secded_decode``
+     - both
+     - extended Hamming (32,26) encoder and decoder, combinational
+   * - Match array
+     - ``sora_match``
+     - partition
+     - window of four crossings, compare against four pairings, four selection trees, winner payload
+   * - LCT builder
+     - ``sora_lct_builder``
+     - top
+     - ranking, slot choice, bend index, two 256x32 SRAMs, SEC-DED decode, LCT assembly
+   * - Top
+     - ``sora_lct``
+     - top
+     - instances, copad decode into the partition, response pipe, output register
+   * - Wrappers
+     - ``sora_sram_512x32``, ``sora_sram_256x32``, ``sora_clock_gate``, ``sora_sync``, ``sora_reset_sync``
+     - both
+     - the only places where kit cells and macros are instantiated
+
+The hierarchy has two levels. ``sora_match`` is a hardened partition (instance ``u_match``), because it is the
+wire-bound part of the design and closes best in a compact outline of its own. Everything else is placed flat in
+the top.
+
+::
+
+   sora_lct
+   |-- sora_gem_fifo, sora_align, sora_stub_in, sora_config, sora_copad
+   |-- u_lookup       sora_lookup        six sora_sram_512x32 (two copies of three banks)
+   |-- u_match        sora_match         hardened partition
+   `-- u_lct_builder  sora_lct_builder   two sora_sram_256x32 (one per output slot)
+
+Scripts find the macros by a query of their master name, never by a full hierarchical path.
+
+Copad partner
+~~~~~~~~~~~~~
+
+A copad takes every coordinate from its layer-1 cluster, so the partner rule of Sora-LCT architecture, Function
+(the nearest layer-2 cluster wins, the lower index breaks ties) reduces to the existence of a partner. The copad
+builder registers one formed bit per layer-1 cluster, the OR of its eight pair tests, and the partner's identity is
+not carried further. This takes the nearest-partner comparison out of the copad path and changes no LCT.
+
+Pipeline
+--------
+
+Every pipeline register loads once per crossing at its own edge and holds for two cycles, through an enable from the
+phase or through a clock gate. Every path is timed as one cycle, with no multicycle exception.
+
+Stub path
+~~~~~~~~~
+
+=======  ==============================================================================  ==========
+edge     register                                                                        level
+=======  ==============================================================================  ==========
+E(N)     stub input register at the west pins, crossing valid, packet candidate          top
+E(N)+1   stubs at the partition input                                                    sora_match
+E(N)+2   compare results, 4 pairings x 24 candidates (match bit and 7-bit distance)      sora_match
+E(N)+3   selection tree levels 1 and 2 (24 to 6)                                         sora_match
+E(N)+4   selection tree levels 3 and 4 (6 to 2)                                          sora_match
+E(N)+5   level 5, winner payload read from the window, pairing quality, outputs          sora_match
+E(N)+6   ranking of the four pairings, slot 0 and slot 1 pairings, bend, table address   top
+E(N)+7   LCT tables clocked on port 1 (data half a cycle later)                          top
+E(N)+8   table word register                                                             top
+E(N)+9   SEC-DED decode register (LCT_CORRECTED and LCT_DOUBLE events)                   top
+E(N)+10  LCT assembly register                                                           top
+E(N)+11  output register at the east pins (``lct_word``, ``lct_strobe``, ``lct_bc0``)    top
+=======  ==============================================================================  ==========
+
+The payload stage reads the winner one window shift after the compare, so it offsets the winner's crossing index by
+that shift.
+
+Copad path
+~~~~~~~~~~
+
+GEM crossing M is popped in the phase-B cycle of stub crossing M-3.
+
+=====================  ==========================================================================  ===============
+edge                   register                                                                    unit
+=====================  ==========================================================================  ===============
+about E(M)-11.5        FIFO entry, written from the pins on clk_gem with no input register         sora_gem_fifo
+1 to 2 cycles later    write pointer in clk_core through ``sora_sync``                             sora_gem_fifo
+E(M-2)-1 = E(M)-5      pop register with the clusters and usable flags, the centre pad and table   sora_align,
+                       index of each layer-1 cluster, illegal-pad count, aligned flag              sora_copad
+E(M-2) = E(M)-4        formed bits from the 64 pair tests, and the phase-A SRAM reads              sora_copad,
+                       (slots 0 and 1 of each copy) clocked with the pop register's address        sora_lookup
+E(M-2)+1 = E(M)-3      phase-B SRAM reads (slots 2 and 3 of each copy), phase-A data into a        sora_lookup
+                       holding register
+E(M-1) = E(M)-2        read data register with every slot's word and displaced flag                sora_lookup
+E(M-1)+1 = E(M)-1      window register, fed by the top's SEC-DED decode, COPAD events              sora_match
+=====================  ==========================================================================  ===============
+
+The formed and aligned bits travel beside the lookup. A copad enters the window as valid when it is formed, its pop
+was aligned, and its word had neither a double error nor a displaced read.
+
+At the compare for stub crossing N the window holds crossings N+1 (just written), N, N-1 and N-2, and the
+candidates are N-1, N and N+1. At the payload read it holds N+2, N+1, N and N-1, so the winner is still there.
+
+Configuration
+~~~~~~~~~~~~~
+
+=======  ===========================================================================
+edge     action for a packet in stub crossing N
+=======  ===========================================================================
+E(N)     packet candidate in the stub input register
+E(N)+1   check register (key, CRC-8, opcode, address range), BAD_PACKET event
+E(N)+2   register write, COUNTER_CLEAR, read capture, LCT table write on port 0
+E(N)+3   copad table write on port 0 of the addressed macro in both copies
+=======  ===========================================================================
+
+The read value is piped to E(N)+11 and leaves in the output crossing of N.
+
+Copad lead budget
+~~~~~~~~~~~~~~~~~
+
+The GEM word of crossing M reaches its pins six crossings before its stubs, 6 x 24.95 = 149.7 ns (Sora-LCT
+requirements, Function). It arrives at most 11.2 ns after its launching clk_gem edge and is written into the FIFO
+one clk_gem period after that edge, 24.95 - 11.2 = 13.75 ns after it arrives. The stub word arrives at most 5.0 ns
+after its edge and is registered 12.475 - 5.0 = 7.475 ns after it arrives. From the FIFO write edge to E(M):
+
+::
+
+   149.7 - 13.75 + 7.475 = 143.4 ns = 143.4 / 12.475 = 11.5 cycles
+
+The compare for stub crossing M-1 needs crossing M in the window at E(M-1)+1 = E(M)-1, so the copad path has about
+11.5 - 1 = 10.5 cycles from the FIFO write. It needs 9:
+
+================================================  =======
+step                                              cycles
+================================================  =======
+write pointer synchronized into clk_core          up to 3
+wait for the phase-B cycle                        up to 1
+pop, centre pad and table index registered        1
+lookup, phase-B slots one cycle after phase A     2
+read data register                                1
+SEC-DED decode into the window register           1
+total                                             9
+================================================  =======
+
+The 1.5 cycles left over are spent in the FIFO, since the pop is scheduled at E(M)-5, 6.5 cycles after the write,
+where 5 are needed. The pop cycle registers only the centre pad and table index (about 9.5 ns at ss), and the
+partner test finishes in the next cycle beside the lookup, because it does not set the table address (Sora-LCT
+architecture, Pipeline). At 8 slots, slot i holds the copad of layer-1 cluster i and no compaction stands in the
+path. At 6 slots the plan has the compaction take the spare cycle.
+
+The budget counts the pop cycle apart from the synchronizer, which is one cycle more than the path needs. A word
+written 9 cycles before E(M) is visible at its pop edge E(M)-5 with one cycle to spare for a synchronizer that
+resolves one edge late, so 9 cycles is the shortest lead that works.
+
+Latency
+~~~~~~~
+
+The specification's limit is at most 11 core cycles from the stub input register to the LCT output register, and the
+same on every crossing (Sora-LCT requirements, Requirements). The stub path above has exactly one register per
+cycle:
+
+- 1 cycle to carry the stubs from the west pins across the macro field to the partition,
+- 1 cycle for the compare of 4 pairings with 24 candidates,
+- 3 cycles for the five levels of the selection trees (24, 12, 6, 3, 2, 1), split 2, 2 and 1 because three levels
+  with the distance compare do not fit in a cycle, with the payload read after level 5,
+- 1 cycle for ranking, slot choice and the LCT table address,
+- 2 cycles for the SRAM read, which returns data half a cycle after its edge,
+- 1 cycle for SEC-DED decode, 1 for LCT assembly and 1 for the output register at the east pins.
+
+That is 1 + 1 + 3 + 1 + 2 + 3 = 11 cycles, which is the limit with no spare cycle. The latency is constant because
+every register loads at a fixed edge of the crossing, nothing in the stub path stalls or queues, and the copads of
+the three compared crossings are always in the window in time (copad lead budget above).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 16 20
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_lookup``, copies 0 and 1, banks 0 to 2
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.54
+     - copad table, two copies of 1,536 words
+   * - ``u_lct_builder``, tables 0 and 1
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.5
+     - LCT table, one per output slot
+
+Each copy of the copad table serves COPAD_SLOTS / 2 slots (copy 0 slots 0 to 3, copy 1 slots 4 to 7). Table index
+bits [10:9] select the bank and [8:0] the row. A slot's address goes to all three banks of its copy, and only the
+addressed bank is selected. Every bank gives four reads a crossing, one on each port in each phase, so four slots
+that all address one bank are served in one crossing.
+
+==============  ======  ============================  =====================================================
+table           port    edge                          use
+==============  ======  ============================  =====================================================
+copad, copy c   0       phase A, E(M-2)               slot 0 of the copy reads
+copad, copy c   1       phase A, E(M-2)               slot 1 reads
+copad, copy c   1       phase B, E(M-2)+1             slot 2 reads
+copad, copy c   0       phase B, E(M-2)+1             slot 3 reads, or a table write at E(N)+3 takes it
+LCT, slot k     1       phase B, E(N)+7               slot k reads
+LCT, slot k     0       phase A, E(N)+2               table write
+==============  ======  ============================  =====================================================
+
+A copad table write takes port 0 of the addressed bank in both copies at a phase-B edge. At 8 slots it displaces
+slot 3 of a copy (slots 3 and 7) when that slot addresses the written bank, and the displaced copad is dropped and
+counted. A port-1 read of the written word at the same edge gets the new word through a bypass, because the macro
+does not define a read of a row that is written at the same edge (its model warns of it). At 6 slots a copy's three
+slots use the first three places of the schedule, so port 0 is free in phase B and nothing is displaced. The LCT
+tables are read and written on different phases, so they never collide. The visible outcome of every collision is
+specified in Sora-LCT interface, Requests that meet.
+
+The wrappers drive csb0 = !(read0 | write0) | test_mode, web0 = !write0 | test_mode and csb1 = !read1 | test_mode,
+with wmask0 all ones and both macro clocks on clk_core. The macros return data on the falling edge of their clock,
+and the read data register takes them at the next rising edge. The SRAM contents are not reset.
+
+Alignment
+---------
+
+The core labels stub crossings from ``stub_bc0`` and GEM words from ``gem_bc0``, both modulo ORBIT_LENGTH. In stub
+crossing k the read side serves target label k + 3. In phase A it may discard a head word that is behind the
+target, and in phase B it pops the word on target, discards one behind it, or holds one ahead of it. A new bc0
+offset is taken only when it repeats on the next bc0, and a single mismatch is only counted. Copads enter the window
+only from aligned pops, so after a reset they start once both bc0 markers have labelled their streams. The exact
+rules are in Sora-LCT interface, GEM input and alignment.
+
+Sizes
+-----
+
+- COPAD_SLOTS = 8. The specification accepts 6 to 8 (Sora-LCT requirements, Function), and the port schedule needs
+  an even count, since each copy gives every bank four reads a crossing. It sets the copad slots per crossing, the
+  slots per table copy (4) and the candidates per selection tree, 3 x COPAD_SLOTS = 24 (crossings N-1, N and N+1).
+- Window of 4 crossings. Three are compared, and the fourth keeps the winner's copad for the payload read after the
+  window has shifted.
+- Five selection levels per tree, since 2^4 < 24 <= 2^5, over edges E(N)+3 to E(N)+5.
+- Copad table of 1,536 words (8 eta partitions x 192 pads) in three 512-word banks per copy. LCT table of 256 words
+  for bends from -127 to 127, since a match bounds the bend by the 7-bit half-width.
+- GEM FIFO of 8 words. The word of GEM crossing M is written at about E(M)-11.5 and leaves at E(M)-5, so the FIFO
+  holds three or four words in steady state. The write side sees the read pointer two clk_gem edges late and so
+  counts up to five before a write. At the longest usable lead of 14 cycles it holds five words and counts six.
+  Eight entries, the next power of two for the Gray pointers, keep a further word of margin for a synchronizer that
+  resolves one edge late.
+
+The lead that works runs from 9 cycles (copad lead budget above) to 14 cycles, which keeps the write side's count
+below eight with that margin. A bc0 offset of j crossings between the two streams shifts the effective lead by 2j
+cycles, so from the nominal 11.5 cycles the FIFO recovers an offset of one crossing either way (9.5 and 13.5
+cycles). The same range covers a GEM link that leads by five or seven crossings instead of six. A larger offset
+leaves the stream unaligned (STATUS bit 3 low) instead of pairing the wrong crossings.
+
+Die and core outline
+--------------------
+
+The die is a rectangle 1.5 times as wide as it is tall, and its core holds the standard cells of both levels and the
+eight SRAMs at 46% starting utilization (Sora-LCT requirements, Requirements). With the plan's estimate of 0.55 mm2
+of cells (Sora-LCT architecture, Floorplan) and the SRAM area:
+
+::
+
+   SRAM   = 6 x 683.1 x 416.54 + 2 x 479.78 x 397.5 um2 = 1.707 + 0.381 = 2.09 mm2
+   core   = (0.55 + 2.09) / 0.46 = 5.74 mm2
+   height = sqrt(5.74 / 1.5) = 1.956 mm, width = 1.5 x 1.956 = 2.934 mm
+
+The core is about 2,934 x 1,956 um. If the cells come to 0.42 mm2 it shrinks to about 2,860 x 1,907 um.
+
+**Placeholder.** The measured cell area follows the first synthesis, and the exact outline is fixed from it at RTL
+freeze.
+
+Floorplan
+---------
+
+The 512x32 macro has its port-0 data (din0, dout0, wmask0) on the south edge and its port-0 address and controls on
+the west edge. Its port-1 data (dout1) and clk1 are on the north edge, and most of its port-1 address and csb1 on
+the east edge. The lookup field is therefore three rows of two macros, one column per table copy, so that address
+buses run north and south in the column gaps and data run east in the row channels. The middle row is mirrored
+(MX), so that each inner channel carries one kind of port from two rows.
+
+::
+
+   +--------------------------------------------------------------------+
+   |        | top channel (port 1 of row 3)              | LCT table 0  |
+   |  west  | [c0.b2 R0]  gap  [c1.b2 R0]                +--------------+
+   |  band  | channel (port 0 of rows 2 and 3)           |  sora_match  |  east
+   |  pins  | [c0.b1 MX]  gap  [c1.b1 MX]                |  partition   |  pins
+   |        | channel (port 1 of rows 1 and 2)           +--------------+
+   |        | [c0.b0 R0]  gap  [c1.b0 R0]                | LCT table 1  |
+   |        | bottom channel (port 0 of row 1)           |              |
+   +--------------------------------------------------------------------+
+
+- West band, about 250 um wide. It holds the GEM pins, FIFO, alignment, stub input, configuration and the copad
+  builder, about 15,000 of the estimated cells, or about 0.24 mm2 in the band's 0.49 mm2. Copy 0's port-0 address
+  pins face it directly.
+- Lookup field. Two columns of 683.1 um have a gap of 60 to 80 um between them and on their west side, and three
+  rows of 416.5 um have four channels of 100 to 150 um, 1,650 to 1,850 um of the 1,956 um core height. The read
+  data registers and the copad decode sit in the channels, and decoded copads leave them eastward for the
+  partition. Every dout pin is buffered within about 100 um.
+- East region. It takes what remains of the width, 2,934 - 250 - 2 x 683.1 - 2 x (60 to 80) = 1,158 to 1,198 um
+  (1,085 to 1,125 um at the smaller outline). ``sora_match`` sits in the middle with an outline of its own, set
+  from its measured area. The LCT tables sit in the north-east and south-east corners with their port-1 edge toward
+  the partition (table 0 mirrored) and a channel of at least 30 um on their outer edge. The LCT builder and the
+  output registers run along the east edge.
+
+=====  ============================================================================  =====
+side   pins                                                                          count
+=====  ============================================================================  =====
+west   ``gem_cluster``, ``gem_bc0``, ``stub_word``, ``stub_strobe``, ``stub_bc0``,   322
+       ``clk_core``, ``clk_gem``, ``rst_core_n``, ``rst_gem_n``, ``scan_en``,
+       ``test_mode``, ``scan_in``
+east   ``lct_word``, ``lct_strobe``, ``lct_bc0``, ``scan_out``                       74
+=====  ============================================================================  =====
+
+The west edge gives the 322 pins an average pitch of about 6 um.
+
+Power grid
+~~~~~~~~~~
+
+Signals use met1 to met4. The grid has met1 rails and met4 straps on both levels, and met5 straps at the top only.
+The met5 straps cross the SRAMs and the partition and join their met4 supply pins. ``sora_match`` routes on met1 to
+met4 with its supply pins on met4.
+
+The static IR drop limit is 3% per rail, counting each SRAM at 5 mW (Sora-LCT requirements, Requirements). The drops
+of the two levels add, so we split it as 2% for the top and 1% for the partition, each measured from its own supply
+pins.
+
+Timing plan
+-----------
+
+Setup is closed at ss, 1.60 V, 100 C with 5% OCV, and hold at the fast corner (ff, 1.95 V, -40 C), both with
+extracted parasitics and the uncertainties of the clock table. The shift mode is timed at 50 ns on both clocks.
+After uncertainty and OCV about 11.5 ns of the 12.475 ns cycle is left for logic and wire.
+
+The SRAMs have typical views only. Sign-off derates them by 10%, but the kit's own cells are 1.3 to 2.0 times
+slower at ss than at tt, so we plan every SRAM path at twice its typical delay, and those figures are estimates. For
+a read, the data leave on the falling edge, 6.24 ns after the rising edge, and the macro takes at most 0.53 ns at
+typical, 1.06 ns as planned. That leaves 12.475 - 6.24 - 1.06 - 0.37 = 4.8 ns for the dout buffer, the wire to the
+read data register and its setup. Address and control setup is 0.10 ns at typical and is planned at 0.21 ns.
+
+============  ==============  ============================  ========================================
+ports         budget          left for the block (ns)       first or last register
+============  ==============  ============================  ========================================
+``gem_*``     input 11.2 ns   24.95 - 11.2 - 0.75 = 13.0    FIFO entries in the west band
+``stub_*``    input 5.0 ns    12.475 - 5.0 - 0.37 = 7.1     stub input register at the west pins
+``lct_*``     output 6.2 ns   12.475 - 6.2 - 0.37 = 5.9     output register at the east pins
+============  ==============  ============================  ========================================
+
+What is left for the block is counted before setup, clock-to-output and OCV. The port budgets of ``sora_match``
+follow from the top's floorplan and are set in the partition's own constraints. Its outputs are registered, and its
+copad inputs come unregistered from the top's SEC-DED decode.
+
+The hardest cycles are the pop with the table index (about 9.5 ns), the compare (about 7.3 ns), two selection levels
+with a 7-bit distance, and the SRAM read returning across the field.
+
+Cell budget
+-----------
+
+=================================  ===========  ================  ============================
+unit                               level        cells, estimate   cells, measured
+=================================  ===========  ================  ============================
+GEM FIFO and alignment             top          5,000             follows the first synthesis
+stub input and configuration       top          2,000             follows the first synthesis
+copad builder                      top          8,000             follows the first synthesis
+coordinate lookup and decode       top          4,000             follows the first synthesis
+LCT builder                        top          3,000             follows the first synthesis
+window buffer and compare          sora_match   6,000             follows the first synthesis
+selection trees and payload        sora_match   6,000             follows the first synthesis
+total                                           34,000            follows the first synthesis
+=================================  ===========  ================  ============================
+
+The cell ceilings are twice each level's estimate, 44,000 for the top and 24,000 for ``sora_match``. No instance in
+any netlist, from synthesis to the routed design, may be outside the approved list. COPAD_SLOTS is already at its
+top value, so if the first synthesis puts the total below the estimate of about 38,000 cells in Sora-LCT
+requirements, the planned size is corrected and nothing is added to reach it.
