@@ -1,0 +1,125 @@
+// GEM word FIFO from the link clock into the core clock, with Gray pointers.
+module sora_gem_fifo (
+    input  logic         clk_gem,
+    input  logic         write_rst_n,
+    input  logic [239:0] gem_cluster,
+    input  logic         gem_bc0,
+    input  logic         clk_core,
+    input  logic         read_rst_n,
+    input  logic         scan_en,
+    input  logic         read,
+    output logic         empty,
+    output logic [240:0] head,
+    output logic         overflow
+);
+
+    function automatic logic [3:0] gray(input logic [3:0] count);
+        return count ^ (count >> 1);
+    endfunction
+
+    // POINTERS
+    logic [3:0] write_count;
+    logic [3:0] write_gray;
+    logic [3:0] write_gray_sync;
+    logic [3:0] read_count;
+    logic [3:0] read_gray;
+    logic [3:0] read_gray_sync;
+
+    // WRITE SIDE
+    // Words come straight from the pins, one at every clk_gem edge.
+    logic full;
+    logic overflow_toggle;
+
+    sora_sync #(
+        .WIDTH (4)
+    ) u_read_sync (
+        .clk   (clk_gem),
+        .rst_n (write_rst_n),
+        .d     (read_gray),
+        .q     (read_gray_sync)
+    );
+
+    assign full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
+
+    always_ff @(posedge clk_gem or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            write_count <= 4'd0;
+            write_gray <= 4'd0;
+            overflow_toggle <= 1'b0;
+        end else if (full) begin
+            overflow_toggle <= !overflow_toggle;
+        end else begin
+            write_count <= write_count + 4'd1;
+            write_gray <= gray(write_count + 4'd1);
+        end
+    end
+
+    // ENTRIES
+    logic [7:0][240:0] entry;
+
+    for (genvar i = 0; i < 8; i++) begin : gen_entry
+        logic         entry_clock;
+        logic [240:0] word;
+
+        sora_clock_gate u_gate (
+            .clk         (clk_gem),
+            .enable      (!full && (write_count[2:0] == 3'(i))),
+            .test_enable (scan_en),
+            .clk_gated   (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            word <= {gem_bc0, gem_cluster};
+        end
+
+        assign entry[i] = word;
+    end
+
+    // READ SIDE
+    // The head entry is used only once the synchronized write pointer has passed it.
+    sora_sync #(
+        .WIDTH (4)
+    ) u_write_sync (
+        .clk   (clk_core),
+        .rst_n (read_rst_n),
+        .d     (write_gray),
+        .q     (write_gray_sync)
+    );
+
+    assign empty = read_gray == write_gray_sync;
+
+    always_ff @(posedge clk_core or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            read_count <= 4'd0;
+            read_gray <= 4'd0;
+        end else if (read) begin
+            read_count <= read_count + 4'd1;
+            read_gray <= gray(read_count + 4'd1);
+        end
+    end
+
+    assign head = entry[read_count[2:0]];
+
+    // OVERFLOW EVENT
+    // One drop flips the toggle, and each flip seen in clk_core is one event.
+    logic overflow_sync;
+    logic overflow_seen;
+
+    sora_sync u_overflow_sync (
+        .clk   (clk_core),
+        .rst_n (read_rst_n),
+        .d     (overflow_toggle),
+        .q     (overflow_sync)
+    );
+
+    always_ff @(posedge clk_core or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            overflow_seen <= 1'b0;
+        end else begin
+            overflow_seen <= overflow_sync;
+        end
+    end
+
+    assign overflow = overflow_sync ^ overflow_seen;
+
+endmodule

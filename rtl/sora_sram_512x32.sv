@@ -1,0 +1,38 @@
+// Copad table bank: one 512x32 macro with one read-write and one read port.
+module sora_sram_512x32 (
+    input  logic        clk,
+    input  logic        test_mode,
+    input  logic        read0,
+    input  logic        write0,
+    input  logic [8:0]  addr0,
+    input  logic [31:0] din0,
+    output logic [31:0] dout0,
+    input  logic        read1,
+    input  logic [8:0]  addr1,
+    output logic [31:0] dout1
+);
+
+    // Selects held off in test mode so that scan shift never writes the table
+    logic select0_n;
+    logic write0_n;
+    logic select1_n;
+
+    assign select0_n = !(read0 || write0) || test_mode;
+    assign write0_n = !write0 || test_mode;
+    assign select1_n = !read1 || test_mode;
+
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0   (clk),
+        .csb0   (select0_n),
+        .web0   (write0_n),
+        .wmask0 (4'hf),
+        .addr0  (addr0),
+        .din0   (din0),
+        .dout0  (dout0),
+        .clk1   (clk),
+        .csb1   (select1_n),
+        .addr1  (addr1),
+        .dout1  (dout1)
+    );
+
+endmodule
