@@ -1,0 +1,116 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+EQUIV_WALL_S ?= 3600
+
+# SYNTHESIS
+# $1 level, $2 RTL files, $3 SDC, $4 black boxes, $5 include folders, $6 timing models of the black boxes
+define synthesize
+	rm -rf build/$1/synth
+	mkdir -p build/$1/synth
+	SYNTH_TOP=$1 SYNTH_OUT=build/$1/synth SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_CELL_LIB=$(SLOW_CELL_LIB) SYNTH_MACRO_LIBS="$(SRAM_LIBS) $6" SYNTH_APPROVED=$(APPROVED) \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
+	SYNTH_FILES="$2" SYNTH_SDC=$3 SYNTH_BLACKBOXES="$4" SYNTH_INCLUDES="$5" \
+	$(GATESYN) tools/synth.tcl > build/$1/synth/synth.log 2>&1 || { tail -30 build/$1/synth/synth.log; exit 1; }
+	grep -E '^(Warning|Error|Note: \[FLOW-04[0-6]\]|Note: \[PROOF)' build/$1/synth/synth.log | cut -c1-400 || true
+endef
+
+# PARTITION TIMING MODEL
+# $1 level, $2 corner, $3 cell library, $4 SDC; from the synthesized netlist, for the top until the
+# partition's layout gives its own views
+define timing_model
+	mkdir -p build/$1/views
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MODEL_CELL_LIB=$3 MODEL_NETLIST=build/$1/synth/$1.v \
+	MODEL_TOP=$1 MODEL_SDC=$4 MODEL_CORNER=$2 MODEL_LIB=build/$1/views/$1_$2.lib \
+		$(LAYPNR) -exit -no_init scripts/partition_model.tcl > build/$1/views/$2.log 2>&1 \
+		|| { tail -20 build/$1/views/$2.log; exit 1; }
+endef
+
+# EQUIVALENCE
+# $1 level, $2 RTL files, $3 black boxes, $4 clocks, $5 include folders
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build
+# folder with its inputs one level down. Scan outputs come off both sides, since the chains are
+# stitched after synthesis, and scan_en is held at 0.
+define prove_equal
+	rm -rf build/$1/equiv
+	mkdir -p build/$1/equiv/in
+	$(GATESYN) ref --top $1 --lib $(SLOW_CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
+		$(foreach box,$3,--blackbox $(box)) $(foreach folder,$5,-I $(folder)) --remove-port scan_out \
+		--findings build/$1/equiv/in/findings.txt -o build/$1/equiv/in/ref.v $2 > build/$1/equiv/ref.log 2>&1 \
+		|| { tail -20 build/$1/equiv/ref.log; exit 1; }
+	$(PYTHON) scripts/remove_ports.py --top $1 --port scan_out build/$1/synth/$1.v build/$1/equiv/in/net.v
+	cp -r build/$1/synth/stages build/$1/equiv/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$1'" \
+		"verilog_design2_top: '$1'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(abspath $(SLOW_CELL_LIB) $(SRAM_LIBS)))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [$(subst $(space),$(comma) ,$4)]" \
+		$(if $(word 2,$4),"control_rule: off") \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: $(EQUIV_WALL_S)" \
+		"report_json: report.json" \
+		"log_file: equiv.log" > build/$1/equiv/job.yaml
+	cd "$$(realpath build/$1/equiv)" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -5 run.log; exit $$status
+	touch build/$1/equiv/pass
+endef
+
+# PLACE AND ROUTE
+# The flow starts from the synthesized netlist and the flow SDC, which make is told are up to date.
+# $1 level
+flow_results = $(CURDIR)/build/$1/flow/results/sky130hd/$1/base
+FLOW_TARGET ?= place
+
+define place_and_route
+	mkdir -p $(call flow_results,$1)
+	cp build/$1/synth/$1.v $(call flow_results,$1)/1_2_yosys.v
+	cp constraints/$1.flow.sdc $(call flow_results,$1)/1_2_yosys.sdc
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk WORK_HOME=$(CURDIR)/build/$1/flow \
+		OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/build/$1/synth/$1.v \
+		SDC_FILE=$(CURDIR)/constraints/$1.flow.sdc NUM_CORES=$(THREADS) \
+		-o $(call flow_results,$1)/1_2_yosys.v -o $(call flow_results,$1)/1_2_yosys.sdc $(FLOW_TARGET)
+endef
+
+# $1 level, $2 database in the flow's results
+define export_layout
+	mkdir -p build/$1/final
+	LAYOUT_DB=$(call flow_results,$1)/$2 LAYOUT_DEF=build/$1/final/$1.def LAYOUT_NETLIST=build/$1/final/$1.v \
+		$(LAYPNR) -exit -no_init scripts/write_layout.tcl > build/$1/final/export.log 2>&1 \
+		|| { tail -20 build/$1/final/export.log; exit 1; }
+	$(if $(filter 6_final.odb,$2),cp $(call flow_results,$1)/6_final.gds build/$1/final/$1.gds)
+endef
+
+flow-sora_match: build/sora_match/synth/sora_match.v
+	$(call place_and_route,sora_match)
+
+flow-sora_lct: build/sora_lct/synth/sora_lct.v
+	$(call place_and_route,sora_lct)
+
+# Sign-off reads the layout as DEF, and the routed one with its GDS beside it.
+FINAL_DB ?= 6_final.odb
+
+final-sora_match:
+	$(call export_layout,sora_match,$(FINAL_DB))
+
+final-sora_lct:
+	$(call export_layout,sora_lct,$(FINAL_DB))
+
+# SIMULATION
+# $1 file list, $2 top, $3 plusargs
+SEED ?= 1
+simulate = $(POPPY) sim -f $1 --top $2 --seed $(SEED) $3
+
+# $1 file list, $2 top, $3 plusargs; a netlist with the kit's cell models and no timing
+simulate_gates = $(POPPY) sim -f $1 --top $2 --seed $(SEED) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $3
+
+.PHONY: flow-sora_match flow-sora_lct final-sora_match final-sora_lct
