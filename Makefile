@@ -1,0 +1,109 @@
+SHELL := /bin/bash
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+THREADS ?= 8
+SYNTH_EFFORT ?= medium
+
+comma := ,
+space := $(subst ,, )
+
+# KIT
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_CELL_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIBS = $(SRAMS:%=build/sram/%_TT_1p8V_25C.lib)
+SRAM_LEFS = $(SRAMS:%=build/sram/%.lef)
+APPROVED = build/cells/approved.txt
+
+# DESIGN FILES
+design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $1 $2)
+TOP_RTL = $(call design_list,design.json,files)
+TOP_INC = $(call design_list,design.json,inc)
+MATCH_RTL = $(call design_list,designs/sora_match.json,files)
+MATCH_INC = $(call design_list,designs/sora_match.json,inc)
+
+include tools/tools.mk tools/sim.mk tools/poppy.mk
+
+.PHONY: all cells sram-views match-models synth synth-sora_match synth-sora_lct equiv equiv-sora_match equiv-sora_lct \
+	check-cells test-check-cells early
+
+all: synth
+
+# APPROVED CELLS
+cells: $(APPROVED)
+
+$(APPROVED): scripts/approved_cells.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/approved_cells.py --out $@ --dont-use build/cells/dont_use.txt
+
+# SRAM VIEWS
+sram-views: $(SRAM_LIBS) $(SRAM_LEFS)
+
+$(SRAM_LIBS) $(SRAM_LEFS) &: scripts/sram_views.py
+	$(PYTHON) scripts/sram_views.py --out build/sram $(SRAMS)
+
+# SYNTHESIS
+synth: synth-sora_match synth-sora_lct
+
+synth-sora_match: build/sora_match/synth/sora_match.v
+
+synth-sora_lct: build/sora_lct/synth/sora_lct.v
+
+build/sora_match/synth/sora_match.v: designs/sora_match.json $(MATCH_RTL) constraints/sora_match.func.sdc \
+		constraints/sora_match.common.sdc tools/synth.tcl $(APPROVED) $(SRAM_LIBS) $(SRAM_LEFS)
+	$(call synthesize,sora_match,$(MATCH_RTL),constraints/sora_match.func.sdc,,$(MATCH_INC))
+	$(PYTHON) scripts/unit_cells.py $@ | tee build/sora_match/synth/units.txt
+
+# PARTITION TIMING MODELS
+MATCH_MODELS = $(foreach corner,slow typical fast,build/sora_match/views/sora_match_$(corner).lib)
+
+match-models: $(MATCH_MODELS)
+
+$(MATCH_MODELS) &: build/sora_match/synth/sora_match.v constraints/sora_match.func.sdc constraints/sora_match.common.sdc \
+		scripts/partition_model.tcl
+	$(call timing_model,sora_match,slow,$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib,constraints/sora_match.func.sdc)
+	$(call timing_model,sora_match,typical,$(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib,constraints/sora_match.func.sdc)
+	$(call timing_model,sora_match,fast,$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib,constraints/sora_match.func.sdc)
+
+# The partition is a black box here, timed by the model of its synthesized netlist.
+build/sora_lct/synth/sora_lct.v: design.json $(TOP_RTL) constraints/sora_lct.func.sdc constraints/sora_lct.common.sdc \
+		tools/synth.tcl $(APPROVED) $(SRAM_LIBS) $(SRAM_LEFS) build/sora_match/views/sora_match_slow.lib
+	$(call synthesize,sora_lct,$(TOP_RTL),constraints/sora_lct.func.sdc,sora_match,$(TOP_INC),build/sora_match/views/sora_match_slow.lib)
+	$(PYTHON) scripts/unit_cells.py $@ | tee build/sora_lct/synth/units.txt
+
+# EQUIVALENCE
+equiv: equiv-sora_match equiv-sora_lct
+
+equiv-sora_match: build/sora_match/equiv/pass
+
+equiv-sora_lct: build/sora_lct/equiv/pass
+
+build/sora_match/equiv/pass: build/sora_match/synth/sora_match.v scripts/remove_ports.py
+	$(call prove_equal,sora_match,$(MATCH_RTL),,clk_core,$(MATCH_INC))
+
+build/sora_lct/equiv/pass: build/sora_lct/synth/sora_lct.v scripts/remove_ports.py
+	$(call prove_equal,sora_lct,$(TOP_RTL),sora_match,clk_core clk_gem,$(TOP_INC))
+
+# CELL CHECK
+NETLISTS ?= build/sora_match/synth/sora_match.v build/sora_lct/synth/sora_lct.v
+
+check-cells: $(APPROVED) $(NETLISTS)
+	$(PYTHON) scripts/check_cells.py --approved $(APPROVED) $(SRAMS:%=--macro %) --macro sora_match $(NETLISTS)
+
+# The bad case holds a four-deep stack and a drive-1 gate and must be refused.
+test-check-cells: $(APPROVED)
+	$(PYTHON) scripts/check_cells.py --approved $(APPROVED) tests/cases/check_cells_good.v
+	if $(PYTHON) scripts/check_cells.py --approved $(APPROVED) tests/cases/check_cells_bad.v; then \
+		echo "the cell check passed a netlist outside the approved list"; exit 1; fi
+
+# EARLY SIGN-OFF
+# The top is judged with the partition's synthesized model until its layout gives views.
+MATCH_VIEWS ?= build/sora_match/views
+
+early: synth $(MATCH_MODELS)
+	signoff run signoff/sora_match.toml --early build/sora_match/synth/sora_match.v --out build/signoff/sora_match.early
+	signoff run signoff/sora_lct.toml --early build/sora_lct/synth/sora_lct.v -D match_views=$(MATCH_VIEWS) \
+		--out build/signoff/sora_lct.early
