@@ -71,14 +71,23 @@ endef
 flow_results = $(CURDIR)/build/$1/flow/results/sky130hd/$1/base
 FLOW_TARGET ?= place
 
+PIN_CPUS ?= taskset -c 0-7
+OPENROAD_VIEWER ?= openroad
+
+# $1 level, $2 extra variables, $3 flow target
+define flow_call
+	$(PIN_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk \
+		WORK_HOME=$(CURDIR)/build/$1/flow OPENROAD_EXE=$(LAYPNR) \
+		SYNTH_NETLIST_FILES=$(CURDIR)/build/$1/synth/$1.v SDC_FILE=$(CURDIR)/constraints/$1.flow.sdc \
+		NUM_CORES=$(THREADS) -o $(call flow_results,$1)/1_2_yosys.v -o $(call flow_results,$1)/1_2_yosys.sdc \
+		$2 $3
+endef
+
 define place_and_route
 	mkdir -p $(call flow_results,$1)
 	cp build/$1/synth/$1.v $(call flow_results,$1)/1_2_yosys.v
 	cp constraints/$1.flow.sdc $(call flow_results,$1)/1_2_yosys.sdc
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk WORK_HOME=$(CURDIR)/build/$1/flow \
-		OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/build/$1/synth/$1.v \
-		SDC_FILE=$(CURDIR)/constraints/$1.flow.sdc NUM_CORES=$(THREADS) \
-		-o $(call flow_results,$1)/1_2_yosys.v -o $(call flow_results,$1)/1_2_yosys.sdc $(FLOW_TARGET)
+	$(call flow_call,$1,,$(FLOW_TARGET))
 endef
 
 # $1 level, $2 database in the flow's results
@@ -112,5 +121,25 @@ simulate = $(POPPY) sim -f $1 --top $2 --seed $(SEED) $3
 
 # $1 file list, $2 top, $3 plusargs; a netlist with the kit's cell models and no timing
 simulate_gates = $(POPPY) sim -f $1 --top $2 --seed $(SEED) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $3
+
+# The partition's timing views are written one corner a session, its LEF with the slow one.
+views-sora_match: flow-sora_match
+	$(call flow_call,sora_match,CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl,run)
+	$(call flow_call,sora_match,CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl,run)
+
+flow-sora_lct: views-sora_match
+
+# Placement summary (slack per corner, area, routability) and the placed DEF in the results.
+report-place-sora_match report-place-sora_lct: report-place-%:
+	$(call flow_call,$*,RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl,run)
+
+# Picture of the placed DEF, drawn by the open tools.
+picture-place-sora_match picture-place-sora_lct: picture-place-%: report-place-%
+	QT_QPA_PLATFORM=offscreen $(PIN_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/$*/flow \
+		OPENROAD_EXE=$$(command -v $(OPENROAD_VIEWER)) NUM_CORES=$(THREADS) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl run
+
+.PHONY: views-sora_match report-place-sora_match report-place-sora_lct picture-place-sora_match picture-place-sora_lct
 
 .PHONY: flow-sora_match flow-sora_lct final-sora_match final-sora_lct
