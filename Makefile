@@ -28,7 +28,7 @@ MATCH_INC = $(call design_list,designs/sora_match.json,inc)
 include tools/tools.mk tools/sim.mk tools/poppy.mk
 
 .PHONY: all cells sram-views match-models synth synth-sora_match synth-sora_lct equiv equiv-sora_match equiv-sora_lct \
-	check-cells test-check-cells early
+	check-cells test-check-cells check-floorplan test-check-floorplan early
 
 all: synth
 
@@ -107,3 +107,22 @@ early: synth $(MATCH_MODELS)
 	signoff run signoff/sora_match.toml --early build/sora_match/synth/sora_match.v --out build/signoff/sora_match.early
 	signoff run signoff/sora_lct.toml --early build/sora_lct/synth/sora_lct.v -D match_views=$(MATCH_VIEWS) \
 		--out build/signoff/sora_lct.early
+
+# FLOORPLAN CHECK
+# Holds each placed level to the floorplan and scan targets: utilization, outline, keep-outs, pin
+# sides, macro orientation, chains and routing layers.
+PARTITION_RESULTS = build/sora_match/flow/results/sky130hd/sora_match/base
+TOP_RESULTS = build/sora_lct/flow/results/sky130hd/sora_lct/base
+FLOORPLAN_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(PARTITION_RESULTS)/sora_match.lef
+
+check-floorplan: report-place-sora_match report-place-sora_lct
+	$(PYTHON) scripts/check_floorplan.py --level sora_match --def $(PARTITION_RESULTS)/3_place.def \
+		$(FLOORPLAN_LEFS:%=--lef %)
+	$(PYTHON) scripts/check_floorplan.py --level sora_lct --def $(TOP_RESULTS)/3_place.def \
+		$(FLOORPLAN_LEFS:%=--lef %) --netlist build/sora_lct/synth/sora_lct.v --netlist build/sora_match/synth/sora_match.v
+
+# The bad case has lct_word[5] moved to the west edge and must be refused.
+test-check-floorplan:
+	if $(PYTHON) scripts/check_floorplan.py --level sora_lct --checks pins \
+		--def tests/cases/check_floorplan_pin_west.def; then \
+		echo "the floorplan check passed a pin on the wrong edge"; exit 1; fi

@@ -1,0 +1,52 @@
+# PLACEMENT REPORT
+# Timing with placement parasitics at both corners, area and utilization, a routability check, and
+# the placed DEF for the open tools and the early sign-off.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+set summary $::env(REPORTS_DIR)/3_place_summary.txt
+set paths $::env(REPORTS_DIR)/3_place_paths.txt
+set report [open $summary w]
+
+# TIMING
+puts $report [format "setup worst slack, slow corner %.3f ns" [worst_slack -max -corner slow]]
+puts $report [format "setup total negative slack, slow corner %.3f ns" [total_negative_slack -max -corner slow]]
+puts $report [format "setup worst slack, fast corner %.3f ns" [worst_slack -max -corner fast]]
+puts $report [format "hold worst slack, fast corner %.3f ns" [worst_slack -min -corner fast]]
+puts $report [format "hold total negative slack, fast corner %.3f ns" [total_negative_slack -min -corner fast]]
+report_checks -path_delay max -corner slow -group_path_count 5 -format end > $paths
+report_checks -path_delay max -corner slow -fields {slew cap fanout} >> $paths
+report_checks -path_delay min -corner fast >> $paths
+
+# AREA
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[regexp {__tap} [$master getName]]} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+puts $report [format "core %.2f x %.2f um, %.0f um2" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area]
+puts $report [format "cells %d, %.0f um2; taps %.0f um2; macros %.0f um2" $cells $cell_area $tap_area $macro_area]
+puts $report [format "utilization %.1f%% (cells, taps and macros over the core)" \
+                [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+
+# ROUTABILITY
+set clean [check_routability -report_file $::env(REPORTS_DIR)/3_place_congestion.rpt]
+puts $report "routability [expr {$clean ? "clean" : "congested"}]"
+close $report
+
+write_def $::env(RESULTS_DIR)/3_place.def

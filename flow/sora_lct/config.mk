@@ -1,0 +1,85 @@
+export DESIGN_NAME = sora_lct
+export DESIGN_NICKNAME = sora_lct
+export PLATFORM = sky130hd
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+BUILD_DIR ?= $(PROJECT_ROOT)/build
+KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/sora_lct/synth/sora_lct.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/sora_lct.flow.sdc
+
+# MACROS
+# The SRAMs' run-time views drop the kit's 0.04 ns pin slew limit and add antenna gate areas. The
+# partition's views come from its own run, until it is routed from its placement.
+SRAM_VIEW_DIR ?= $(BUILD_DIR)/sram
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+PARTITION_RESULTS ?= $(BUILD_DIR)/sora_match/flow/results/sky130hd/sora_match/base
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(SRAM_VIEW_DIR)/$(sram)_TT_1p8V_25C.lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEW_DIR)/$(sram).lef) $(PARTITION_RESULTS)/sora_match.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# LIBRARIES
+# The SRAMs have a typical view only, which serves both corners under the SDC's derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_slow.lib
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_fast.lib
+
+# Every cell outside the approved list is barred from every step that adds or resizes cells.
+DONT_USE_LIST ?= $(BUILD_DIR)/cells/dont_use.txt
+ifeq ($(wildcard $(DONT_USE_LIST)),)
+  $(error $(DONT_USE_LIST) is missing: generate the approved cell list first)
+endif
+export DONT_USE_CELLS := $(shell cut -f1 $(DONT_USE_LIST))
+
+# OUTLINE
+# The core holds the synthesized standard cells of both levels and the eight SRAMs at 46%. The die
+# is 1.5 times as wide as it is tall, and the core keeps a margin of 4 rows and 20 sites inside it.
+# OUTLINE_CELL_AREA is the measured synthesized area and fixes the outline at RTL freeze.
+export OUTLINE_CELL_AREA ?= 242186
+export OUTLINE_SRAM_AREA = 2088636
+export OUTLINE_UTILIZATION = 0.46
+export CORE_MARGIN_X = 9.2
+export CORE_MARGIN_Y = 10.88
+DIE_HEIGHT := $(shell awk 'BEGIN { area = ($(OUTLINE_CELL_AREA) + $(OUTLINE_SRAM_AREA)) / $(OUTLINE_UTILIZATION); \
+                 rows = int(sqrt(area / 1.5) / 2.72 + 0.5); printf "%.2f", rows * 2.72 + 2 * $(CORE_MARGIN_Y) }')
+DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 1.5 * $(DIE_HEIGHT) }')
+CORE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", int(($(DIE_WIDTH) - 2 * $(CORE_MARGIN_X)) / 0.46) * 0.46 }')
+export DIE_AREA := 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA := $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN { printf "%.2f %.2f", \
+                      $(CORE_MARGIN_X) + $(CORE_WIDTH), $(DIE_HEIGHT) - $(CORE_MARGIN_Y) }')
+
+# FLOORPLAN
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins_sora_lct.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_sora_lct.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/placement_blockages.tcl
+# The macro placer finds every macro fixed and only keeps cells this far off them.
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_sora_lct.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_check.tcl
+
+# ROUTING LAYERS
+# Signals route on met1 to met4, and met5 carries the supply alone.
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
+
+# SCAN
+# clk_gem flops take chains 0 and 1 and clk_core flops chains 2 to 5. Chains 6 and 7 pass through
+# the partition's own scan ports and are stitched in its run.
+export SCAN_CHAINS = clk_gem:0,1 clk_core:2,3,4,5
+
+# CLOCK TREE AND ROUTING
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
+export HOLD_SLACK_MARGIN = 0.15
