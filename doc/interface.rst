@@ -277,8 +277,9 @@ GEM input and alignment
 The GEM word of crossing M reaches the pins six crossings (149.7 ns) before the stub word of crossing M, so the
 clk_gem edge that samples it comes about 11.5 clk_core cycles before E(M). Any lead from 9 to 14 cycles works. A FIFO of
 8 words takes one word at every clk_gem edge while the GEM domain is out of reset. A word that arrives while the
-FIFO looks full from the write side is dropped and counted (FIFO_OVERFLOW). After a drop the read side treats its
-GEM labels as invalid until the next GEM bc0.
+FIFO looks full from the write side is dropped and counted (FIFO_OVERFLOW). The first word written after one or
+more drops is marked, and the read side starts its GEM labels afresh at that word, as after a reset. Words written
+before the drop keep their labels, so a bc0 word among them cannot restart the labels across the gap.
 
 Crossing labels
 ~~~~~~~~~~~~~~~
@@ -290,7 +291,7 @@ Both streams carry labels from 0 to L-1.
   (STUB_BC0_MISMATCH). When the next such bc0 comes on the same label, that crossing's label becomes 0 instead. A
   crossing with label 0 and no stub_bc0 is counted too. A bc0 on label 0 clears the memory of the last mismatch.
 - GEM labels. Each word that leaves the FIFO, popped or discarded, takes the next label. The first word with
-  gem_bc0 after reset or overflow gets label 0. Mismatches, missing markers and the move to a repeated offset work as
+  gem_bc0 after a reset, or at or after the first word written after a drop, gets label 0. Mismatches, missing markers and the move to a repeated offset work as
   for the stub labels and are counted in GEM_BC0_MISMATCH.
 
 Pops

@@ -100,7 +100,7 @@ Units and hierarchy
    * - GEM FIFO
      - ``sora_gem_fifo``
      - top
-     - 8 words of 241 bits (clusters and bc0) written from the pins on clk_gem, Gray pointers, clock-gated entries
+     - 8 words of 242 bits (clusters, bc0 and the after-drop mark) written from the pins on clk_gem, Gray pointers, clock-gated entries
    * - Alignment
      - ``sora_align``
      - top
@@ -176,7 +176,7 @@ Stub path
 =======  ==============================================================================  ==========
 edge     register                                                                        level
 =======  ==============================================================================  ==========
-E(N)     stub input register at the west pins, crossing valid, packet candidate          top
+E(N)     stub input register at the west pins, phase lock and strobe check                top
 E(N)+1   stubs at the partition input                                                    sora_match
 E(N)+2   compare results, 4 pairings x 24 candidates (match bit and 7-bit distance)      sora_match
 E(N)+3   selection tree levels 1 and 2 (24 to 6)                                         sora_match
@@ -225,8 +225,8 @@ Configuration
 =======  ===========================================================================
 edge     action for a packet in stub crossing N
 =======  ===========================================================================
-E(N)     packet candidate in the stub input register
-E(N)+1   check register (key, CRC-8, opcode, address range), BAD_PACKET event
+E(N)     packet word in the stub input register; only the pins' register stands in this cycle
+E(N)+1   packet detection and check register (key, CRC-8, opcode, address range), BAD_PACKET event
 E(N)+2   register write, COUNTER_CLEAR, read capture, LCT table write on port 0
 E(N)+3   copad table write on port 0 of the addressed macro in both copies
 =======  ===========================================================================

@@ -26,7 +26,8 @@ module sora_config (
     output logic [1:0]  pad_gap,
     output logic        adjacent_eta,
     output logic [11:0] orbit_length,
-    output logic [11:0] orbit_length_next,  // value after this edge
+    output logic        orbit_write,        // orbit_length takes orbit_value at this edge
+    output logic [11:0] orbit_value,
     output logic [31:0] write_word,
     output logic        lct_write_enable,
     output logic [1:0]  lct_write_select,
@@ -120,7 +121,8 @@ module sora_config (
 
     // REQUESTS
     // Register, readback and LCT table requests take effect at E(N)+2, the copad table write at E(N)+3.
-    // A restart edge is always a phase-B edge, so of these only the copad table write can fall on one.
+    // A restart edge is always a phase-B edge, so of these only the copad table write can fall on one. The
+    // lookup drops it there itself, to keep the strobe pin off the SRAM selects.
     logic        register_write;
     logic        counter_clear;
     logic [31:0] encoded;
@@ -139,11 +141,12 @@ module sora_config (
     assign lct_write_enable = phase_a && check_valid && !check_opcode[1] && (check_table != 2'd0);
     assign lct_write_select = check_table;
     assign lct_write_address = check_address[7:0];
-    assign copad_write_enable = phase_b && !restart && check_valid && !check_opcode[1] && (check_table == 2'd0);
+    assign copad_write_enable = phase_b && check_valid && !check_opcode[1] && (check_table == 2'd0);
     assign copad_write_index = check_address;
 
     // WINDOW REGISTERS
-    assign orbit_length_next = (register_write && (check_address[5:0] == 6'h03)) ? check_data[11:0] : orbit_length;
+    assign orbit_write = register_write && (check_address[5:0] == 6'h03);
+    assign orbit_value = check_data[11:0];
 
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -164,8 +167,8 @@ module sora_config (
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             orbit_length <= 12'hDEC;
-        end else begin
-            orbit_length <= orbit_length_next;
+        end else if (orbit_write) begin
+            orbit_length <= orbit_value;
         end
     end
 

@@ -9,7 +9,7 @@ module sora_gem_fifo (
     input  logic         scan_en,
     input  logic         read,
     output logic         empty,
-    output logic [240:0] head,
+    output logic [241:0] head,           // {follows a drop, bc0, clusters}
     output logic         overflow
 );
 
@@ -29,6 +29,7 @@ module sora_gem_fifo (
     // Words come straight from the pins, one at every clk_gem edge.
     logic full;
     logic overflow_toggle;
+    logic dropped;          // a word was dropped since the last write
 
     sora_sync #(
         .WIDTH (4)
@@ -46,20 +47,24 @@ module sora_gem_fifo (
             write_count <= 4'd0;
             write_gray <= 4'd0;
             overflow_toggle <= 1'b0;
+            dropped <= 1'b0;
         end else if (full) begin
             overflow_toggle <= !overflow_toggle;
+            dropped <= 1'b1;
         end else begin
             write_count <= write_count + 4'd1;
             write_gray <= gray(write_count + 4'd1);
+            dropped <= 1'b0;
         end
     end
 
     // ENTRIES
-    logic [7:0][240:0] entry;
+    // The first word after a drop carries a flag, so that the read side restarts its labels at that word.
+    logic [7:0][241:0] entry;
 
     for (genvar i = 0; i < 8; i++) begin : gen_entry
         logic         entry_clock;
-        logic [240:0] word;
+        logic [241:0] word;
 
         sora_clock_gate u_gate (
             .clk         (clk_gem),
@@ -69,7 +74,7 @@ module sora_gem_fifo (
         );
 
         always_ff @(posedge entry_clock) begin
-            word <= {gem_bc0, gem_cluster};
+            word <= {dropped, gem_bc0, gem_cluster};
         end
 
         assign entry[i] = word;

@@ -21,13 +21,14 @@ module sora_lct #(
 );
 
     // RESETS
-    // Each reset is also released into the other domain, and a FIFO side runs only while both are released.
-    logic core_rst_n;      // clk_core
-    logic gem_rst_n;       // clk_gem
-    logic core_gem_rst_n;  // core reset released into clk_gem
-    logic gem_core_rst_n;  // GEM reset released into clk_core
-    logic write_rst_n;     // FIFO write side
-    logic read_rst_n;      // FIFO read side and GEM labels
+    // A FIFO side runs only while both resets are released. The two pins are combined ahead of that side's
+    // synchronizer, so that every clear comes from one synchronizer output and cannot pulse.
+    logic both_rst_n;   // low while either pin is
+    logic core_rst_n;   // clk_core
+    logic write_rst_n;  // FIFO write side, clk_gem
+    logic read_rst_n;   // FIFO read side and GEM labels, clk_core
+
+    assign both_rst_n = rst_core_n && rst_gem_n;
 
     sora_reset_sync u_core_reset (
         .clk        (clk_core),
@@ -36,29 +37,19 @@ module sora_lct #(
         .rst_sync_n (core_rst_n)
     );
 
-    sora_reset_sync u_gem_reset (
+    sora_reset_sync u_write_reset (
         .clk        (clk_gem),
-        .rst_n      (rst_gem_n),
+        .rst_n      (both_rst_n),
         .test_mode  (test_mode),
-        .rst_sync_n (gem_rst_n)
+        .rst_sync_n (write_rst_n)
     );
 
-    sora_reset_sync u_core_gem_reset (
-        .clk        (clk_gem),
-        .rst_n      (rst_core_n),
-        .test_mode  (test_mode),
-        .rst_sync_n (core_gem_rst_n)
-    );
-
-    sora_reset_sync u_gem_core_reset (
+    sora_reset_sync u_read_reset (
         .clk        (clk_core),
-        .rst_n      (rst_gem_n),
+        .rst_n      (both_rst_n),
         .test_mode  (test_mode),
-        .rst_sync_n (gem_core_rst_n)
+        .rst_sync_n (read_rst_n)
     );
-
-    assign write_rst_n = gem_rst_n && core_gem_rst_n;
-    assign read_rst_n = core_rst_n && gem_core_rst_n;
 
     // STUB INPUT
     logic        locked;
@@ -70,6 +61,7 @@ module sora_lct #(
     logic [63:0] stub_q;
     logic        stub_bc0_q;
     logic        packet;
+    logic [59:0] packet_bits;  // stub input register without the stub valid bits
 
     sora_stub_in u_stub_in (
         .clk_core    (clk_core),
@@ -89,10 +81,12 @@ module sora_lct #(
         .packet      (packet)
     );
 
+    assign packet_bits = {stub_q[62:48], stub_q[46:32], stub_q[30:16], stub_q[14:0]};
+
     // GEM FIFO
     logic         fifo_read;
     logic         fifo_empty;
-    logic [240:0] fifo_head;
+    logic [241:0] fifo_head;
     logic         fifo_overflow;
 
     sora_gem_fifo u_gem_fifo (
@@ -111,7 +105,8 @@ module sora_lct #(
 
     // ALIGNMENT
     logic [11:0] orbit_length;
-    logic [11:0] orbit_length_next;
+    logic        orbit_write;
+    logic [11:0] orbit_value;
     logic        aligned;
     logic        stub_mismatch;
     logic        gem_mismatch;
@@ -124,14 +119,15 @@ module sora_lct #(
         .rst_n             (core_rst_n),
         .read_rst_n        (read_rst_n),
         .load              (load),
-        .phase_b           (phase_b),
         .stub_bc0          (stub_bc0),
         .stub_bc0_q        (stub_bc0_q),
         .orbit_length      (orbit_length),
-        .orbit_length_next (orbit_length_next),
+        .orbit_write       (orbit_write),
+        .orbit_value       (orbit_value),
+        .packet_value      (packet_bits[19:8]),
         .fifo_empty        (fifo_empty),
         .head_bc0          (fifo_head[240]),
-        .fifo_overflow     (fifo_overflow),
+        .head_after_drop   (fifo_head[241]),
         .fifo_read         (fifo_read),
         .aligned           (aligned),
         .stub_mismatch     (stub_mismatch),
@@ -169,7 +165,7 @@ module sora_lct #(
         .phase_b            (phase_b),
         .restart            (restart),
         .flush              (flush),
-        .packet_bits        ({stub_q[62:48], stub_q[46:32], stub_q[30:16], stub_q[14:0]}),
+        .packet_bits        (packet_bits),
         .packet             (packet),
         .locked             (locked),
         .stub_labels_valid  (stub_labels_valid),
@@ -188,7 +184,8 @@ module sora_lct #(
         .pad_gap            (pad_gap),
         .adjacent_eta       (adjacent_eta),
         .orbit_length       (orbit_length),
-        .orbit_length_next  (orbit_length_next),
+        .orbit_write        (orbit_write),
+        .orbit_value        (orbit_value),
         .write_word         (write_word),
         .lct_write_enable   (lct_write_enable),
         .lct_write_select   (lct_write_select),
@@ -237,6 +234,7 @@ module sora_lct #(
         .slot_valid   (slot_valid),
         .slot_index   (slot_index),
         .write_enable (copad_write_enable),
+        .write_cancel (restart),
         .write_index  (copad_write_index),
         .write_word   (write_word),
         .read_word    (read_word),

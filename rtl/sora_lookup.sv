@@ -9,6 +9,7 @@ module sora_lookup #(
     input  logic [COPAD_SLOTS-1:0]    slot_valid,
     input  logic [COPAD_SLOTS*11-1:0] slot_index,
     input  logic                      write_enable,
+    input  logic                      write_cancel,   // restart at this edge
     input  logic [10:0]               write_index,
     input  logic [31:0]               write_word,
     output logic [COPAD_SLOTS*32-1:0] read_word,
@@ -58,6 +59,9 @@ module sora_lookup #(
     );
 
     // TABLE WRITE
+    // A restart at the write edge is known only from the strobe pin late in the cycle, so it drops the
+    // write at the write enables alone. Selects, addresses and the bypass and displaced flags follow the
+    // request, since every read of a restart edge is cleared by the flush.
     logic [2:0]  write_bank;
     logic [31:0] held_write_word;
 
@@ -110,9 +114,9 @@ module sora_lookup #(
             logic read1;
 
             if (HALF == 4) begin : gen_read0_both
-                assign read0 = (phase_a && hit[0][b]) || (phase_b && hit[3][b]);
+                assign read0 = (phase_a && hit[0][b]) || (phase_b && hit[3][b]) || write_bank[b];
             end else begin : gen_read0_phase_a
-                assign read0 = phase_a && hit[0][b];
+                assign read0 = (phase_a && hit[0][b]) || write_bank[b];
             end
 
             assign read1 = (phase_a && hit[1][b]) || (phase_b && hit[2][b] && !bypass_next);
@@ -121,7 +125,7 @@ module sora_lookup #(
                 .clk       (clk_core),
                 .test_mode (test_mode),
                 .read0     (read0),
-                .write0    (write_bank[b]),
+                .write0    (write_bank[b] && !write_cancel),
                 .addr0     (write_bank[b] ? write_index[8:0] : port0_row),
                 .din0      (write_word),
                 .dout0     (dout0[b]),

@@ -14,7 +14,7 @@ module sora_stub_in (
     output logic        flush,        // cycle after a restart
     output logic [63:0] word,
     output logic        bc0,
-    output logic        packet
+    output logic        packet        // input register holds a packet, read in phase B
 );
 
     // CROSSING PHASE
@@ -51,7 +51,6 @@ module sora_stub_in (
 
     // STUB INPUT REGISTER, EDGE E(N)
     logic        word_clock;
-    logic        candidate;
     logic [3:0]  stub_valid;
     logic [59:0] fields;
 
@@ -62,29 +61,28 @@ module sora_stub_in (
         .clk_gated   (word_clock)
     );
 
-    // Nonzero word without a stub valid bit
-    assign candidate = !(stub_word[63] || stub_word[47] || stub_word[31] || stub_word[15]) && (stub_word != 64'd0);
-
     always_ff @(posedge word_clock) begin
         fields <= {stub_word[62:48], stub_word[46:32], stub_word[30:16], stub_word[14:0]};
     end
 
-    // Stub valid bits, marker and packet flag
+    // Stub valid bits and marker
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
             stub_valid <= 4'd0;
             bc0 <= 1'b0;
-            packet <= 1'b0;
         end else if (load) begin
             stub_valid <= {stub_word[63], stub_word[47], stub_word[31], stub_word[15]};
             bc0 <= stub_bc0;
-            packet <= candidate;
         end else if (flush) begin
             stub_valid <= 4'd0;
-            packet <= 1'b0;
         end
     end
 
     assign word = {stub_valid[3], fields[59:45], stub_valid[2], fields[44:30], stub_valid[1], fields[29:15], stub_valid[0], fields[14:0]};
+
+    // PACKET FLAG
+    // Nonzero word without a stub valid bit. It is formed behind the input register, beside the packet check,
+    // to keep the 64-bit test off the pins. Only phase-B cycles read it, and each follows a load.
+    assign packet = (stub_valid == 4'd0) && (fields != 60'd0);
 
 endmodule

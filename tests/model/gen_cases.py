@@ -1169,6 +1169,9 @@ def strobe_test():
 
 
 # FIFO FULL AND EMPTY
+HOLD_START = 52
+
+
 def fifo_test():
     stim = Stimulus('fifo', gem_first_edge_ps=16000, seed=111)
     tables = Tables(stim.rng)
@@ -1181,13 +1184,13 @@ def fifo_test():
     end = first + 400
     orbit_bc0(stim, orbit, first, end)
     identity.fill(stim, range(stim.next_bunch(), end))
-    while stim.next_bunch() < first + 38:
+    while stim.next_bunch() < first + HOLD_START:
         stim.crossing()
 
-    # Strobe held off while the GEM words keep coming. No bc0 word may sit in the FIFO when it
-    # overflows, because the first bc0 word to leave after a drop restarts the GEM labels.
-    # FIFO_OVERFLOW readbacks stay unchecked: the first and last word dropped move by one
-    # with the read pointer synchronization.
+    # Strobe held off while the GEM words keep coming. A bc0 word is among those kept in the full
+    # FIFO, and words after it are dropped, so the labels must restart at the first word written
+    # after the drop and not at that bc0 word. FIFO_OVERFLOW readbacks stay unchecked: the first
+    # and last word dropped move by one with the read pointer synchronization.
     for _ in range(orbit + 2):
         stim.crossing(strobe=(0, 0), word=0)
     resume = stim.next_bunch()

@@ -439,6 +439,7 @@ class SoraModel:
 
     def reset_fifo(self):
         self.fifo = collections.deque()
+        self.drop_pending = False
         self.written = 0
         self.pop_edges = []
         self.pops_seen = 0
@@ -490,8 +491,11 @@ class SoraModel:
         if self.written - self.pops_seen >= FIFO_DEPTH:
             self.schedule(first_core + self.overflow_delay, 'overflow')
             self.trace.append((first_core, 'drop', g))
+            self.drop_pending = True
             return
-        self.fifo.append({'bus': bus, 'bc0': bc0, 'visible': first_core + self.read_delay, 'gem_edge': g})
+        self.fifo.append({'bus': bus, 'bc0': bc0, 'visible': first_core + self.read_delay, 'gem_edge': g,
+                          'after_drop': self.drop_pending})
+        self.drop_pending = False
         self.written += 1
 
     # CORE EDGE
@@ -575,7 +579,6 @@ class SoraModel:
         # writes and loads
         output_record = None
         clear = False
-        overflow = False
         for kind, data in items:
             if kind == 'packet_check':
                 self.packet_check(e, data, events)
@@ -602,7 +605,6 @@ class SoraModel:
                 output_record = data
             elif kind == 'overflow':
                 events['fifo_overflow'] += 1
-                overflow = True
 
         # stub sampling and labels
         length = orbit_length(self.regs[REG_ORBIT_LENGTH])
@@ -614,10 +616,6 @@ class SoraModel:
                 and (self.options['lock_read_side'] or not lock_edge)
                 and (self.options['restart_pop'] or not restart)):
             self.read_side(e, phase, length, events, deliver=not restart)
-        if overflow:
-            self.gem_valid = False
-            self.gem_memory = None
-
         for name, amount in events.items():
             self.counters[name] = min(COUNTER_MAX, self.counters[name] + amount)
         if clear:
@@ -754,9 +752,9 @@ class SoraModel:
                 stub_label = (self.stub_before[1] + 1) % length
             if head is None or not stub_valid:
                 return
-            valid, label, memory, mismatch = next_label(self.gem_valid, self.gem_label, self.gem_memory,
-                                                        head['bc0'], length)
-            if not (valid if self.options['head_bc0_valid'] else self.gem_valid):
+            gem_valid, gem_memory = self.head_labels(head)
+            valid, label, memory, mismatch = next_label(gem_valid, self.gem_label, gem_memory, head['bc0'], length)
+            if not (valid if self.options['head_bc0_valid'] else gem_valid):
                 return
             if label_offset(label, (stub_label + 3) % length, length) < 0:
                 self.leave(e, (valid, label, memory, mismatch), events, 'discard')
@@ -765,10 +763,11 @@ class SoraModel:
         self.aligned = False
         if head is None:
             return
-        state = next_label(self.gem_valid, self.gem_label, self.gem_memory, head['bc0'], length)
+        gem_valid, gem_memory = self.head_labels(head)
+        state = next_label(gem_valid, self.gem_label, gem_memory, head['bc0'], length)
         valid, label = state[0], state[1]
         if not self.options['head_bc0_valid']:
-            valid = self.gem_valid
+            valid = gem_valid
         if not valid or not self.stub_valid:
             self.leave(e, state, events, 'unused')
             return
@@ -787,6 +786,12 @@ class SoraModel:
             self.schedule(e + 1, 'copad_read_a', record)
             self.schedule(e + 2, 'copad_read_b', record)
             self.schedule(e + 4, 'window_write', record)
+
+    def head_labels(self, head):
+        """The first word written after a drop starts the GEM labels afresh, as after a reset."""
+        if head['after_drop']:
+            return False, None
+        return self.gem_valid, self.gem_memory
 
     def leave(self, e, state, events, how):
         self.fifo.popleft()
