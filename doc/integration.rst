@@ -124,3 +124,46 @@ chains    registers                          clock
 ``scan_in[i]`` and ``scan_out[i]`` are the two ends of chain i. Each chain stays within one clock domain. The chain
 lengths follow the scan stitching after placement. After a scan test the block must be reset and every table written
 again.
+
+Partition port budgets
+----------------------
+
+The match array is timed on its own, so its SDC carries the share of each boundary path that lies
+in the top. We derive those shares from the top's floorplan: the partition sits in the middle of the
+east region, its west edge about 1.8 mm from the west pins and 0.1 to 1.5 mm from the lookup field's
+data channels. Delays below are at ss, 1.60 V, 100 C. We take 0.5 ns for a register's clock to
+output, 0.75 ns per mm for a buffered met3 or met4 route, and 0.3 ns for the skew between the top's
+registers and the partition's, since the budgets count from the mean clock arrival at each level's
+own registers.
+
+====================  ===========  ======================  ==================  ==================
+ports                 direction    top's path              top needs (est.)    budget (of 12.475)
+====================  ===========  ======================  ==================  ==================
+copad_valid,          input        read data register,     5.0 ns              7.8 ns (63%)
+copad_data                         SEC-DED decode, route
+stub_word, phase_a,   input        west-band register,     2.2 ns              4.5 ns (36%)
+flush, match_window,               1.8 mm route
+rst_n, scan ports
+pair_*,               output       route to the LCT        5.3 ns              7.5 ns (60%)
+cathode_strip                      builder, ranking, bend
+                                   angle, table address
+====================  ===========  ======================  ==================  ==================
+
+- Copads. The decode is not registered at the top, so its whole cone lies outside: the syndrome's
+  XOR tree (about 1.6 ns), the correction and double-error flag (about 1.2 ns), the clock to output
+  of the read data register and up to 1.5 mm of route (1.5 ns), and the skew. That is 5.0 ns, and
+  we give the top 7.8 ns. The partition keeps 12.475 - 7.8 - 0.37 = 4.3 ns for its input buffers and
+  the window register's load enable, which need about 1.5 ns.
+- Stubs and controls. These leave registers in the west band and only cross the die. The route
+  follows a row channel of the lookup field, so we allow 1.8 mm (1.4 ns), and the total is 2.2 ns.
+  The budget of 4.5 ns leaves room for the detour at the channel mouths. Inside, the partition only
+  registers them, so 7.6 ns is far more than it needs.
+- Pairing outputs. They are registered in the partition and reach their pins in about 1.5 ns
+  (clock to output, output buffer and up to 0.7 mm inside). The top then ranks the four pairings
+  (about 2.5 ns for the compares of quality, distance and index), picks the complementary pairing
+  (1 ns), forms the bend angle (1.2 ns) and registers the LCT table address. With 0.5 mm of route
+  that is 5.3 ns, and the top gets 7.5 ns.
+- Hold. Every minimum delay is 0 ns, as if the top launched or captured right at the partition's
+  pins. This is the hard case for hold inside the partition, and the top's paths are longer.
+
+In shift mode every port of both levels has 10 ns outside, a fifth of the 50 ns tester period.
