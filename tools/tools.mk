@@ -29,19 +29,20 @@ define timing_model
 endef
 
 # EQUIVALENCE
-# $1 level, $2 RTL files, $3 black boxes, $4 clocks, $5 include folders
+# $1 level, $2 RTL files, $3 black boxes, $4 clocks, $5 include folders, $6 netlist (default: synthesized),
+# $7 work folder (default: build/$1/equiv)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with its inputs one level down. Scan outputs come off both sides, since the chains are
 # stitched after synthesis, and scan_en is held at 0.
 define prove_equal
-	rm -rf build/$1/equiv
-	mkdir -p build/$1/equiv/in
+	rm -rf $(or $7,build/$1/equiv)
+	mkdir -p $(or $7,build/$1/equiv)/in
 	$(GATESYN) ref --top $1 --lib $(SLOW_CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
 		$(foreach box,$3,--blackbox $(box)) $(foreach folder,$5,-I $(folder)) --remove-port scan_out \
-		--findings build/$1/equiv/in/findings.txt -o build/$1/equiv/in/ref.v $2 > build/$1/equiv/ref.log 2>&1 \
-		|| { tail -20 build/$1/equiv/ref.log; exit 1; }
-	$(PYTHON) scripts/remove_ports.py --top $1 --port scan_out build/$1/synth/$1.v build/$1/equiv/in/net.v
-	cp -r build/$1/synth/stages build/$1/equiv/in/stages
+		--findings $(or $7,build/$1/equiv)/in/findings.txt -o $(or $7,build/$1/equiv)/in/ref.v $2 > $(or $7,build/$1/equiv)/ref.log 2>&1 \
+		|| { tail -20 $(or $7,build/$1/equiv)/ref.log; exit 1; }
+	$(PYTHON) scripts/remove_ports.py --top $1 --port scan_out $(or $6,build/$1/synth/$1.v) $(or $7,build/$1/equiv)/in/net.v
+	cp -r build/$1/synth/stages $(or $7,build/$1/equiv)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -59,10 +60,10 @@ define prove_equal
 		"threads: $(THREADS)" \
 		"budget_wall_s: $(EQUIV_WALL_S)" \
 		"report_json: report.json" \
-		"log_file: equiv.log" > build/$1/equiv/job.yaml
-	cd "$$(realpath build/$1/equiv)" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+		"log_file: equiv.log" > $(or $7,build/$1/equiv)/job.yaml
+	cd "$$(realpath $(or $7,build/$1/equiv))" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 		status=$$?; tail -5 run.log; exit $$status
-	touch build/$1/equiv/pass
+	touch $(or $7,build/$1/equiv)/pass
 endef
 
 # PLACE AND ROUTE
@@ -74,13 +75,16 @@ FLOW_TARGET ?= place
 PIN_CPUS ?= taskset -c 0-7
 OPENROAD_VIEWER ?= openroad
 
+# The tree builder spends skew on data paths unless a bound is given.
+CTS_ARGS_sora_match = -sink_clustering_enable -repair_clock_nets -max_skew 0.2
+
 # $1 level, $2 extra variables, $3 flow target
 define flow_call
 	$(PIN_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk \
 		WORK_HOME=$(CURDIR)/build/$1/flow OPENROAD_EXE=$(LAYPNR) \
 		SYNTH_NETLIST_FILES=$(CURDIR)/build/$1/synth/$1.v SDC_FILE=$(CURDIR)/constraints/$1.flow.sdc \
 		NUM_CORES=$(THREADS) -o $(call flow_results,$1)/1_2_yosys.v -o $(call flow_results,$1)/1_2_yosys.sdc \
-		$2 $3
+		$(if $(CTS_ARGS_$1),CTS_ARGS='$(CTS_ARGS_$1)') $2 $3
 endef
 
 define place_and_route
@@ -96,7 +100,7 @@ define export_layout
 	LAYOUT_DB=$(call flow_results,$1)/$2 LAYOUT_DEF=build/$1/final/$1.def LAYOUT_NETLIST=build/$1/final/$1.v \
 		$(LAYPNR) -exit -no_init scripts/write_layout.tcl > build/$1/final/export.log 2>&1 \
 		|| { tail -20 build/$1/final/export.log; exit 1; }
-	$(if $(filter 6_final.odb,$2),cp $(call flow_results,$1)/6_final.gds build/$1/final/$1.gds)
+	$(if $(filter 6_final.odb,$2),$(PYTHON) flow/scripts/gds_pin_metal.py $(call flow_results,$1)/6_final.gds build/$1/final/$1.gds)
 endef
 
 flow-sora_match: build/sora_match/synth/sora_match.v
@@ -123,13 +127,31 @@ simulate = $(POPPY) sim -f $1 --top $2 --seed $(SEED) $3
 simulate_gates = $(POPPY) sim -f $1 --top $2 --seed $(SEED) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $3
 
 # The partition's timing views are written one corner a session, its LEF with the slow one.
+views-sora_match: FLOW_TARGET = finish
 views-sora_match: flow-sora_match
-	$(call flow_call,sora_match,CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl,run)
-	$(call flow_call,sora_match,CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl,run)
+	$(call flow_call,sora_match,CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl RUN_LOG_NAME_STEM=views_slow,run)
+	$(call flow_call,sora_match,CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl RUN_LOG_NAME_STEM=views_typical,run)
+	$(call flow_call,sora_match,CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl RUN_LOG_NAME_STEM=views_fast,run)
 
 flow-sora_lct: views-sora_match
 
+# The top's own stages, on the partition's views and GDS as they stand, so that the partition's rules
+# above are not run again. LAYOUT_TARGET names the flow's target, or do-STAGE to start a stage over.
+LAYOUT_TARGET ?= finish
+CTS_ARGS_sora_lct = -sink_clustering_enable -repair_clock_nets -max_skew 0.2
+
+layout-sora_lct:
+	test -f build/sora_lct/synth/sora_lct.v
+	mkdir -p $(call flow_results,sora_lct)
+	cp build/sora_lct/synth/sora_lct.v $(call flow_results,sora_lct)/1_2_yosys.v
+	cp constraints/sora_lct.flow.sdc $(call flow_results,sora_lct)/1_2_yosys.sdc
+	$(call flow_call,sora_lct,,$(LAYOUT_TARGET))
+
+.PHONY: layout-sora_lct
+
 # Placement summary (slack per corner, area, routability) and the placed DEF in the results.
+report-place-sora_match: flow-sora_match
+report-place-sora_lct: flow-sora_lct
 report-place-sora_match report-place-sora_lct: report-place-%:
 	$(call flow_call,$*,RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl,run)
 
@@ -140,6 +162,15 @@ picture-place-sora_match picture-place-sora_lct: picture-place-%: report-place-%
 		OPENROAD_EXE=$$(command -v $(OPENROAD_VIEWER)) NUM_CORES=$(THREADS) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl run
 
+# Picture of the routed DEF that sign-off reads.
+picture-final-sora_match picture-final-sora_lct: picture-final-%:
+	QT_QPA_PLATFORM=offscreen $(PIN_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/$*/flow \
+		OPENROAD_EXE=$$(command -v $(OPENROAD_VIEWER)) NUM_CORES=$(THREADS) \
+		IMAGE_DEF=$(CURDIR)/build/$*/final/$*.def IMAGE_PNG=$(CURDIR)/build/$*/final/$*.png \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image_final.tcl RUN_LOG_NAME_STEM=picture_final run
+
+.PHONY: picture-final-sora_match picture-final-sora_lct
 .PHONY: views-sora_match report-place-sora_match report-place-sora_lct picture-place-sora_match picture-place-sora_lct
 
 .PHONY: flow-sora_match flow-sora_lct final-sora_match final-sora_lct
