@@ -2,21 +2,26 @@ Runs
 ====
 
 Each row is one run of the layout flow. Slack is setup at the slow corner (ss, 1.60 V, 100 C) and
-hold at the fast corner (ff, 1.95 V, -40 C), with placement parasitics and ideal clocks. Overflow is
-the global placer's final overflow. The SRAMs have typical views only, and the top reads the
-partition's views from its placement, so every top figure is an estimate.
+hold at the fast corner (ff, 1.95 V, -40 C), with placement parasitics and ideal clocks up to
+detailed placement. Routed runs give sign-off's figures instead: extracted parasitics (maximum RC
+for setup, minimum for hold), propagated clocks, and the worst of both modes. Overflow is the global
+placer's final overflow. DRC is the router's violations and the KLayout deck's markers on the GDS.
+The SRAMs have typical views only, and the top reads the partition's views from its placement, so
+every top figure is an estimate.
 
-====  ==========  ==================  ========  ========  ========  ========  ===========  ==========  ========================
-run   level       stage reached       WNS (ns)  TNS (ns)  hold      overflow  utilization  cell area   record
-                                                          (ns)                             (um2)
-====  ==========  ==================  ========  ========  ========  ========  ===========  ==========  ========================
-p01   sora_match  floorplan           --        --        --        --        --           --          p01_sora_match_place.rst
-p02   sora_match  detailed placement  +1.035    0.000     +0.039    0.0998    58.9%        104,749     p01_sora_match_place.rst
-p03   sora_lct    netlist read        --        --        --        --        --           --          p03_sora_lct_place.rst
-p04   sora_lct    detailed placement  -0.226    -0.226    +0.064    0.0987    49.5%        193,544     p03_sora_lct_place.rst
-p05   sora_lct    detailed placement  -1.526    -12.476   +0.070    0.0986    49.4%        192,223     p05_column_gap.rst
-p06   sora_match  detailed placement  +1.001    0.000     +0.039    0.0993    59.3%        105,405     p06_new_netlists.rst
-p07   sora_lct    detailed placement  -0.551    -0.551    +0.064    0.0997    49.5%        194,585     p06_new_netlists.rst
-====  ==========  ==================  ========  ========  ========  ========  ===========  ==========  ========================
+====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
+run   level       stage reached       WNS (ns)  TNS (ns)  hold      DRC    overflow  utilization  cell area   record
+                                                          (ns)                                    (um2)
+====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
+p01   sora_match  floorplan           --        --        --        --     --        --           --          p01_sora_match_place.rst
+p02   sora_match  detailed placement  +1.035    0.000     +0.039    --     0.0998    58.9%        104,749     p01_sora_match_place.rst
+p03   sora_lct    netlist read        --        --        --        --     --        --           --          p03_sora_lct_place.rst
+p04   sora_lct    detailed placement  -0.226    -0.226    +0.064    --     0.0987    49.5%        193,544     p03_sora_lct_place.rst
+p05   sora_lct    detailed placement  -1.526    -12.476   +0.070    --     0.0986    49.4%        192,223     p05_column_gap.rst
+p06   sora_match  detailed placement  +1.001    0.000     +0.039    --     0.0993    59.3%        105,405     p06_new_netlists.rst
+p07   sora_lct    detailed placement  -0.551    -0.551    +0.064    --     0.0997    49.5%        194,585     p06_new_netlists.rst
+p08   sora_match  GDS, sign-off       +0.880    0.000     +0.138    0      0.0993    61.3%        109,142     p08_sora_match_route.rst
+p09   sora_match  GDS, sign-off       +0.880    0.000     +0.138    0      0.0993    61.3%        109,142     p08_sora_match_route.rst
+====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01 and p03 stopped at the stage shown. DRC counts start with routing.

@@ -10,7 +10,7 @@ if {[llength $model_corner] != 1} {
 set stage $::env(ABSTRACT_SOURCE)
 
 set source_sdc [open $::env(RESULTS_DIR)/$stage.sdc]
-set model_sdc [open $::env(OBJECTS_DIR)/${stage}_model.sdc w]
+set model_sdc [open $::env(OBJECTS_DIR)/${stage}_${model_corner}_model.sdc w]
 foreach line [split [read $source_sdc] "\n"] {
   if {![string match set_driving_cell* $line]} {
     puts $model_sdc $line
@@ -21,13 +21,95 @@ close $model_sdc
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stage.odb
-read_sdc $::env(OBJECTS_DIR)/${stage}_model.sdc
+read_sdc $::env(OBJECTS_DIR)/${stage}_${model_corner}_model.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed block is extracted with the corner's own rules: maximum RC at the slow corner, nominal at
+# the typical one and minimum at the fast one.
+if {[string match 6_* $stage]} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env([string toupper $model_corner]_RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/${stage}_$model_corner.spef
+  read_spef $::env(OBJECTS_DIR)/${stage}_$model_corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $model_corner -library_name $::env(DESIGN_NAME)_$model_corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$model_corner.lib
+
+# ABSTRACT
+# An abstract without antenna values would let the top's repair see no gate behind an input pin
+# and no diffusion behind an output. A pin written without them gets the gate and diffusion area
+# on its net inside.
 if {$model_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set lef_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  set antenna [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL CLOCK} || [$bterm getNet] == "NULL"} {
+      continue
+    }
+    set gate_area 0.0
+    set diff_area 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set mterm [$iterm getMTerm]
+      foreach pair [$mterm getDiffArea] {
+        set diff_area [expr {$diff_area + [lindex $pair 0]}]
+      }
+      if {[$iterm isInputSignal] && [$mterm hasDefaultAntennaModel]} {
+        foreach pair [[$mterm getDefaultAntennaModel] getGateArea] {
+          set gate_area [expr {$gate_area + [lindex $pair 0]}]
+        }
+      }
+    }
+    dict set antenna [$bterm getName] [list $gate_area $diff_area]
+  }
+
+  set lef [open $lef_file]
+  set text [read -nonewline $lef]
+  close $lef
+  set output {}
+  set pin_lines {}
+  set pin ""
+  set annotated 0
+  foreach line [split $text "\n"] {
+    if {$pin eq ""} {
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        set pin_lines [list $line]
+      } else {
+        lappend output $line
+      }
+      continue
+    }
+    lappend pin_lines $line
+    if {![regexp {^\s*END\s+(\S+)} $line -> name] || $name ne $pin} {
+      continue
+    }
+    if {![regexp {ANTENNA(GATE|DIFF)AREA} [join $pin_lines "\n"]] && [dict exists $antenna $pin]} {
+      lassign [dict get $antenna $pin] gate_area diff_area
+      set index [lsearch -regexp $pin_lines {^\s*DIRECTION\s}]
+      set extra {}
+      if {$gate_area > 0} {
+        lappend extra [format "    ANTENNAGATEAREA %.4f ;" $gate_area]
+      }
+      if {$diff_area > 0} {
+        lappend extra [format "    ANTENNADIFFAREA %.4f ;" $diff_area]
+      }
+      if {[llength $extra] > 0} {
+        set pin_lines [linsert $pin_lines [expr {$index + 1}] {*}$extra]
+        incr annotated
+      }
+    }
+    lappend output {*}$pin_lines
+    set pin ""
+  }
+  set lef [open $lef_file w]
+  puts $lef [join $output "\n"]
+  close $lef
+  puts "partition views: [dict size $antenna] signal pins, antenna areas added to $annotated"
 }

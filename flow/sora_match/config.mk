@@ -15,6 +15,7 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/sora_match.flow.sdc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export TYPICAL_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # Every cell outside the approved list is barred from every step that adds or resizes cells.
 DONT_USE_LIST ?= $(BUILD_DIR)/cells/dont_use.txt
@@ -64,11 +65,24 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
 # The block's own ports carry its two chains, both on clk_core.
 export SCAN_CHAINS = clk_core:0,1
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+# The port budgets follow the tree, so timing is repaired in the hook once the constraints have
+# been read again. SDC_FILE is gone by then, hence a name of its own.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+export REPAIR_SDC_FILE = $(PROJECT_ROOT)/constraints/sora_match.flow.sdc
 export HOLD_SLACK_MARGIN = 0.15
 
-# ABSTRACT
-# The top starts from the placed block, so its views come from 3_place until the block is routed.
-export ABSTRACT_SOURCE ?= 3_place
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antenna_repair.tcl
+
+# VIEWS
+# The routed block's views are timed on wires extracted with each corner's rules.
+export ABSTRACT_SOURCE ?= 6_final
+RCX_RULE_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export SLOW_RCX_RULES = $(RCX_RULE_DIR)/rules.openrcx.sky130A.max.calibre
+export TYPICAL_RCX_RULES = $(RCX_RULE_DIR)/rules.openrcx.sky130A.nom.calibre
+export FAST_RCX_RULES = $(RCX_RULE_DIR)/rules.openrcx.sky130A.min.calibre

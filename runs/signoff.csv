@@ -1,0 +1,17 @@
+name,figure,value
+sora_match,bench_crossing_cycles,2
+sora_match,bench_full_crossings,1200
+sora_match,bench_latency_max,11
+sora_match,bench_latency_min,11
+sora_match,cell_area_um2,109142
+sora_match,core_area_um2,182913
+sora_match,die_area_um2,191576
+sora_match,excepted_endpoints,0
+sora_match,exceptions,4
+sora_match,hold_slack_ns,0.138291
+sora_match,period_ns,12.475
+sora_match,power_mw,10.3918
+sora_match,setup_slack_ns,0.879635
+sora_match,synth_cells,7710
+sora_match,timed_endpoints,7098
+sora_match,wire_length_um,393446
