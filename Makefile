@@ -28,7 +28,8 @@ MATCH_INC = $(call design_list,designs/sora_match.json,inc)
 include tools/tools.mk tools/sim.mk tools/poppy.mk
 
 .PHONY: all cells sram-views match-models synth synth-sora_match synth-sora_lct equiv equiv-sora_match equiv-sora_lct \
-	check-cells test-check-cells check-floorplan test-check-floorplan early
+	check-cells test-check-cells check-floorplan test-check-floorplan early placed-netlists equiv-placed early-placed \
+	ci ci-function ci-checks ci-layout test-model
 
 all: synth
 
@@ -126,3 +127,32 @@ test-check-floorplan:
 	if $(PYTHON) scripts/check_floorplan.py --level sora_lct --checks pins \
 		--def tests/cases/check_floorplan_pin_west.def; then \
 		echo "the floorplan check passed a pin on the wrong edge"; exit 1; fi
+
+# PLACED NETLISTS
+placed-netlists: report-place-sora_match report-place-sora_lct
+	$(MAKE) final-sora_match FINAL_DB=3_place.odb
+	$(MAKE) final-sora_lct FINAL_DB=3_place.odb
+
+# The placed partition, with its scan chains stitched, against the RTL.
+equiv-placed: placed-netlists
+	$(call prove_equal,sora_match,$(MATCH_RTL),,clk_core,$(MATCH_INC),build/sora_match/final/sora_match.v,build/sora_match/equiv_placed)
+
+early-placed: placed-netlists $(MATCH_MODELS)
+	signoff run signoff/sora_match.toml --early build/sora_match/final/sora_match.def --out build/signoff/sora_match.early
+	signoff run signoff/sora_lct.toml --early build/sora_lct/final/sora_lct.def -D match_views=$(MATCH_VIEWS) \
+		--out build/signoff/sora_lct.early
+
+# CONTINUOUS INTEGRATION
+test-model:
+	$(PYTHON) -m unittest tests/model/test_model.py
+
+ci-function:
+	signoff run signoff/sora_match.toml --only lock,design,bench,mutants --out build/ci/sora_match.function
+	signoff run signoff/sora_lct.toml --only lock,design,bench,mutants --out build/ci/sora_lct.function
+
+ci-checks: test-model test-check-cells test-check-floorplan xcheck
+
+ci-layout: synth equiv check-cells check-floorplan equiv-placed early-placed
+	$(MAKE) check-cells NETLISTS="build/sora_match/final/sora_match.v build/sora_lct/final/sora_lct.v"
+
+ci: ci-checks ci-function ci-layout

@@ -50,3 +50,12 @@ puts $report "routability [expr {$clean ? "clean" : "congested"}]"
 close $report
 
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# GUARDS
+# An unconstrained endpoint or an illegal placement stops the flow here. Names in the SDC that match
+# nothing are caught by the early sign-off run on this DEF.
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
+if {[string match "*unconstrained*" $unconstrained]} {
+  error "placement guard: $unconstrained"
+}
+check_placement -verbose
