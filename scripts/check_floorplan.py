@@ -400,7 +400,7 @@ def sinks_through_buffers(design, masters, net):
                 sinks.append((inst, pin, inversions))
             elif pin == "A" and re.search(r"__(clk)?buf_", masters[inst]):
                 nets.append((design["pin_net"].get((inst, "X")), inversions))
-            elif pin == "A" and re.search(r"__(clk)?inv_", masters[inst]):
+            elif pin == "A" and re.search(r"__(clk)?inv_|__bufinv_", masters[inst]):
                 nets.append((design["pin_net"].get((inst, "Y")), inversions + 1))
             else:
                 sinks.append((inst, pin, inversions))

@@ -52,6 +52,9 @@ export CORE_AREA := $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN { print
                       $(CORE_MARGIN_X) + $(CORE_WIDTH), $(DIE_HEIGHT) - $(CORE_MARGIN_Y) }')
 
 # FLOORPLAN
+# The flow's floorplan step offers no earlier hook than FOOTPRINT_TCL (meant for pad rings) before
+# its timing repair, so the approved list is applied there.
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins_sora_lct.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_sora_lct.tcl

@@ -43,6 +43,9 @@ export CORE_AREA := $(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(CORE_MA
                       $(CORE_MARGIN_X) + $(CORE_WIDTH), $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
 
 # FLOORPLAN
+# The flow's floorplan step offers no earlier hook than FOOTPRINT_TCL (meant for pad rings) before
+# its timing repair, so the approved list is applied there.
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins_sora_match.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_sora_match.tcl
