@@ -71,6 +71,8 @@ endef
 # $1 level
 flow_results = $(CURDIR)/build/$1/flow/results/sky130hd/$1/base
 FLOW_TARGET ?= place
+# The partition always runs to its views, which the top's flow reads; that takes little over a minute.
+MATCH_FLOW_TARGET ?= finish
 
 PIN_CPUS ?= taskset -c 0-7
 OPENROAD_VIEWER ?= openroad
@@ -91,23 +93,23 @@ define place_and_route
 	mkdir -p $(call flow_results,$1)
 	cp build/$1/synth/$1.v $(call flow_results,$1)/1_2_yosys.v
 	cp constraints/$1.flow.sdc $(call flow_results,$1)/1_2_yosys.sdc
-	$(call flow_call,$1,,$(FLOW_TARGET))
+	$(call flow_call,$1,,$2)
 endef
 
-# $1 level, $2 database in the flow's results
+# $1 level, $2 database in the flow's results, $3 folder (default: build/$1/final)
 define export_layout
-	mkdir -p build/$1/final
-	LAYOUT_DB=$(call flow_results,$1)/$2 LAYOUT_DEF=build/$1/final/$1.def LAYOUT_NETLIST=build/$1/final/$1.v \
-		$(LAYPNR) -exit -no_init scripts/write_layout.tcl > build/$1/final/export.log 2>&1 \
-		|| { tail -20 build/$1/final/export.log; exit 1; }
-	$(if $(filter 6_final.odb,$2),$(PYTHON) flow/scripts/gds_pin_metal.py $(call flow_results,$1)/6_final.gds build/$1/final/$1.gds)
+	mkdir -p $(or $3,build/$1/final)
+	LAYOUT_DB=$(call flow_results,$1)/$2 LAYOUT_DEF=$(or $3,build/$1/final)/$1.def LAYOUT_NETLIST=$(or $3,build/$1/final)/$1.v \
+		$(LAYPNR) -exit -no_init scripts/write_layout.tcl > $(or $3,build/$1/final)/export.log 2>&1 \
+		|| { tail -20 $(or $3,build/$1/final)/export.log; exit 1; }
+	$(if $(filter 6_final.odb,$2),$(PYTHON) flow/scripts/gds_pin_metal.py $(call flow_results,$1)/6_final.gds $(or $3,build/$1/final)/$1.gds)
 endef
 
 flow-sora_match: build/sora_match/synth/sora_match.v
-	$(call place_and_route,sora_match)
+	$(call place_and_route,sora_match,$(MATCH_FLOW_TARGET))
 
 flow-sora_lct: build/sora_lct/synth/sora_lct.v
-	$(call place_and_route,sora_lct)
+	$(call place_and_route,sora_lct,$(FLOW_TARGET))
 
 # Sign-off reads the layout as DEF, and the routed one with its GDS beside it.
 FINAL_DB ?= 6_final.odb
@@ -118,6 +120,10 @@ final-sora_match:
 final-sora_lct:
 	$(call export_layout,sora_lct,$(FINAL_DB))
 
+# The placed layouts, for the checks that CI runs before routing.
+placed-sora_match placed-sora_lct: placed-%:
+	$(call export_layout,$*,3_place.odb,build/$*/placed)
+
 # SIMULATION
 # $1 file list, $2 top, $3 plusargs
 SEED ?= 1
@@ -127,7 +133,6 @@ simulate = $(POPPY) sim -f $1 --top $2 --seed $(SEED) $3
 simulate_gates = $(POPPY) sim -f $1 --top $2 --seed $(SEED) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $3
 
 # The partition's timing views are written one corner a session, its LEF with the slow one.
-views-sora_match: FLOW_TARGET = finish
 views-sora_match: flow-sora_match
 	$(call flow_call,sora_match,CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl RUN_LOG_NAME_STEM=views_slow,run)
 	$(call flow_call,sora_match,CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl RUN_LOG_NAME_STEM=views_typical,run)

@@ -1,0 +1,123 @@
+# SIGN-OFF CHECKS OF THE PROJECT'S OWN
+# Needs the variables of tools/tools.mk and tools/sim.mk, which are included first. The runs read the
+# routed layouts and the sign-off command's output folders, and each is held to 4 threads.
+CHECK_THREADS := 4
+SIGNOFF_OUT := build/signoff
+KIT_SRAM_LIBS = $(SRAMS:%=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_1p8V_25C.lib)
+
+# FLAT TIMING
+# The top and the partition are linked as one hierarchy from their routed netlists, each with the
+# parasitics that its own sign-off run extracted, and timed with the top's SDC of each mode. The
+# functional sessions also write the clock arrivals at the SRAMs and the partition for check-targets.
+FLAT_DIR := build/flat_timing
+FLAT_MODES := func shift
+FLAT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+FLAT_LEVELS = - $(SIGNOFF_OUT)/sora_lct u_match $(SIGNOFF_OUT)/sora_match
+
+# $1 top, $2 levels, $3 mode, $4 corner, $5 SDC files, $6 log, $7 clock arrival file or nothing
+define flat_session
+	FLAT_TOP=$1 FLAT_LEVELS="$2" FLAT_MODE=$3 FLAT_CORNER=$4 FLAT_SDC="$5" $(if $7,FLAT_CLOCKS=$7) \
+	FLAT_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$4.lib $(KIT_SRAM_LIBS)" \
+	$(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $6 2>&1
+endef
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_DIR)/$$mode.$$corner.log; \
+	  clocks=$$([ $$mode = func ] && echo $(FLAT_DIR)/$$corner.clocks); \
+	  $(call flat_session,sora_lct,$(FLAT_LEVELS),$$mode,$$corner,constraints/sora_lct.$$mode.sdc,$$log,$$clocks) \
+	    || status=1; \
+	  grep '^flat timing' $$log || { tail -n 5 $$log; echo "flat timing $$mode $$corner: no result, see $$log"; }; \
+	done; done; \
+	if [ $$status = 0 ]; then echo "PASS flat timing"; else echo "FAIL flat timing (logs in $(FLAT_DIR))"; exit 1; fi
+
+# The bad case times the signed-off partition alone with clk_core at 6 ns, so its setup must fail.
+test-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@if $(call flat_session,sora_match,- $(SIGNOFF_OUT)/sora_match,func,ss_100C_1v60, \
+	    tests/cases/flat_timing_short_period.sdc,$(FLAT_DIR)/short_period.log,); then \
+	  tail -n 1 $(FLAT_DIR)/short_period.log; echo "FAIL flat timing passed a 6 ns clock"; exit 1; fi; \
+	if grep -q '^flat timing func ss_100C_1v60: setup -.*FAIL$$' $(FLAT_DIR)/short_period.log; then \
+	  grep '^flat timing' $(FLAT_DIR)/short_period.log; echo "PASS flat timing failed on negative slack as it must"; \
+	else tail -n 20 $(FLAT_DIR)/short_period.log; echo "FAIL flat timing stopped without a setup figure"; exit 1; fi
+
+# SCAN SHIFT SIMULATION
+# The routed netlist of each level, as its sign-off run read it, shifts a pattern through every chain with
+# scan_en and test_mode at 1 and both clocks at 20 MHz, from an unknown start. The chain lengths are traced
+# from the same netlists, and the SRAM models are those of the bench runs.
+SCAN_DIR := build/scan
+SCAN_BENCH := tests/tb/sora_scan_tb.sv
+SCAN_NETLISTS_sora_match = $(SIGNOFF_OUT)/sora_match/layout/final.v
+SCAN_NETLISTS_sora_lct = $(SIGNOFF_OUT)/sora_lct/layout/final.v $(SIGNOFF_OUT)/sora_match/layout/final.v
+SCAN_DEFINES_sora_lct = -DSCAN_TOP
+
+# $1 level, $2 netlists, $3 run name, $4 more plusargs
+define scan_shift
+	@mkdir -p $(SCAN_DIR)
+	@$(PYTHON) scripts/scan_chains.py --top $1 --args $(SCAN_DIR)/$1.args $(SCAN_NETLISTS_$1) > $(SCAN_DIR)/$1.chains
+	@printf '%s\n' '--threads $(CHECK_THREADS)' '--timescale 1ns/1ps' $(SCAN_DEFINES_$1) $(SIM_CELLS) $(SIM_SRAMS) \
+	  $2 $(SCAN_BENCH) > $(SCAN_DIR)/$3.f
+	@$(call simulate_gates,$(SCAN_DIR)/$3.f,sora_scan_tb,$$(cat $(SCAN_DIR)/$1.args) $4) > $(SCAN_DIR)/$3.log 2>&1 || true
+endef
+
+scan-sora_match scan-sora_lct: scan-%: $(SIM_SRAMS)
+	$(call scan_shift,$*,$(SCAN_NETLISTS_$*),$*)
+	@grep -E '^chain|SRAM macros' $(SCAN_DIR)/$*.log || true
+	@$(call sim_verdict,$(SCAN_DIR)/$*.log,scan shift $*)
+
+scan: scan-sora_match scan-sora_lct
+
+# The bad case ties low the scan input of the flop of that level named in tests/cases/scan_cut_link.txt,
+# in a copy of the netlist, while the lengths stay those of the layout, and the chain must fail.
+test-scan-sora_match test-scan-sora_lct: test-scan-%: $(SIM_SRAMS)
+	@mkdir -p $(SCAN_DIR)
+	@$(PYTHON) scripts/scan_chains.py --top $* --cut tests/cases/scan_cut_link.txt --cut-out $(SCAN_DIR)/$*_cut.v \
+	  $(SCAN_NETLISTS_$*) > /dev/null
+	$(call scan_shift,$*,$(SCAN_DIR)/$*_cut.v $(wordlist 2,9,$(SCAN_NETLISTS_$*)),$*_cut)
+	@if grep -qx 'BENCH PASS' $(SCAN_DIR)/$*_cut.log; then \
+	  echo "FAIL scan shift $* passed with a cut chain"; exit 1; fi; \
+	if grep -q 'BENCH FAIL: chain .* passes no pattern' $(SCAN_DIR)/$*_cut.log; then \
+	  grep 'passes no pattern' $(SCAN_DIR)/$*_cut.log; echo "PASS scan shift $* failed on the cut chain as it must"; \
+	else tail -n 20 $(SCAN_DIR)/$*_cut.log; echo "FAIL scan shift $* failed without a broken chain"; exit 1; fi
+
+# Shifting the top with test_mode low leaves the SRAM enables to the scan data, which must show writes.
+test-scan-sram: $(SIM_SRAMS)
+	$(call scan_shift,sora_lct,$(SCAN_NETLISTS_sora_lct),sora_lct_test_mode_low,+test_mode=0)
+	@if grep -q 'SRAM clock edges during shift with a write enabled' $(SCAN_DIR)/sora_lct_test_mode_low.log; then \
+	  grep 'write enabled' $(SCAN_DIR)/sora_lct_test_mode_low.log | tail -n 1; \
+	  echo "PASS scan shift with test_mode low showed SRAM writes, as it must"; \
+	else tail -n 20 $(SCAN_DIR)/sora_lct_test_mode_low.log; echo "FAIL scan shift saw no SRAM write with test_mode low"; \
+	  exit 1; fi
+
+test-scan: test-scan-sora_match test-scan-sora_lct test-scan-sram
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# Every stage's database of each level is written out so that each netlist from synthesis to routing is
+# held to the approved cells.
+TARGET_DIR := build/targets
+TARGET_STAGES := 2_floorplan 3_place 4_cts 5_route 6_final
+TARGET_LAYOUTS = $(foreach level,sora_match sora_lct,$(TARGET_STAGES:%=$(TARGET_DIR)/$(level)/%.def))
+
+define stage_layout
+	@mkdir -p $(@D)
+	LAYOUT_DB=$< LAYOUT_DEF=$@ LAYOUT_NETLIST=$(@:.def=.v) $(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) \
+	  scripts/write_layout.tcl > $(@:.def=.log) 2>&1 || { tail -n 5 $(@:.def=.log); exit 1; }
+endef
+
+$(TARGET_DIR)/sora_match/%.def: build/sora_match/flow/results/sky130hd/sora_match/base/%.odb
+	$(stage_layout)
+
+$(TARGET_DIR)/sora_lct/%.def: build/sora_lct/flow/results/sky130hd/sora_lct/base/%.odb
+	$(stage_layout)
+
+check-targets: $(APPROVED) $(TARGET_LAYOUTS)
+	$(PYTHON) scripts/check_targets.py --approved $(APPROVED) $(SRAMS:%=--macro %) --macro sora_match \
+	  --level sora_match:build/sora_match/final/sora_match.def --level sora_lct:build/sora_lct/final/sora_lct.def \
+	  $(FLOORPLAN_LEFS:%=--lef %) --synth build/sora_match/synth/sora_match.v --synth build/sora_lct/synth/sora_lct.v \
+	  $(TARGET_LAYOUTS:%=--cells %) --cells build/sora_match/final/sora_match.v --cells build/sora_lct/final/sora_lct.v \
+	  $(FLAT_CORNERS:%=--clocks $(FLAT_DIR)/%.clocks)
+
+.PHONY: flat-timing test-flat-timing scan scan-sora_match scan-sora_lct test-scan test-scan-sora_match test-scan-sora_lct \
+	test-scan-sram check-targets
