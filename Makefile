@@ -25,11 +25,12 @@ TOP_INC = $(call design_list,design.json,inc)
 MATCH_RTL = $(call design_list,designs/sora_match.json,files)
 MATCH_INC = $(call design_list,designs/sora_match.json,inc)
 
-include tools/tools.mk tools/sim.mk tools/poppy.mk
+include tools/tools.mk tools/sim.mk tools/poppy.mk tools/checks.mk
 
 .PHONY: all cells sram-views match-models synth synth-sora_match synth-sora_lct equiv equiv-sora_match equiv-sora_lct \
 	check-cells test-check-cells check-floorplan test-check-floorplan early placed-netlists equiv-placed early-placed \
-	ci ci-function ci-checks ci-layout test-model
+	ci ci-function ci-checks ci-layout test-model signoff signoff-sora_match signoff-sora_lct signoff-checks \
+	test-check-targets
 
 all: synth
 
@@ -130,16 +131,15 @@ test-check-floorplan:
 
 # PLACED NETLISTS
 placed-netlists: report-place-sora_match report-place-sora_lct
-	$(MAKE) final-sora_match FINAL_DB=3_place.odb
-	$(MAKE) final-sora_lct FINAL_DB=3_place.odb
+	$(MAKE) placed-sora_match placed-sora_lct
 
 # The placed partition, with its scan chains stitched, against the RTL.
 equiv-placed: placed-netlists
-	$(call prove_equal,sora_match,$(MATCH_RTL),,clk_core,$(MATCH_INC),build/sora_match/final/sora_match.v,build/sora_match/equiv_placed)
+	$(call prove_equal,sora_match,$(MATCH_RTL),,clk_core,$(MATCH_INC),build/sora_match/placed/sora_match.v,build/sora_match/equiv_placed)
 
 early-placed: placed-netlists $(MATCH_MODELS)
-	signoff run signoff/sora_match.toml --early build/sora_match/final/sora_match.def --out build/signoff/sora_match.early
-	signoff run signoff/sora_lct.toml --early build/sora_lct/final/sora_lct.def -D match_views=$(MATCH_VIEWS) \
+	signoff run signoff/sora_match.toml --early build/sora_match/placed/sora_match.def --out build/signoff/sora_match.early
+	signoff run signoff/sora_lct.toml --early build/sora_lct/placed/sora_lct.def -D match_views=$(MATCH_VIEWS) \
 		--out build/signoff/sora_lct.early
 
 # CONTINUOUS INTEGRATION
@@ -150,9 +150,39 @@ ci-function:
 	signoff run signoff/sora_match.toml --only lock,design,bench,mutants --out build/ci/sora_match.function
 	signoff run signoff/sora_lct.toml --only lock,design,bench,mutants --out build/ci/sora_lct.function
 
-ci-checks: test-model test-check-cells test-check-floorplan xcheck
+ci-checks: test-model test-check-cells test-check-floorplan test-check-targets xcheck
 
 ci-layout: synth equiv check-cells check-floorplan equiv-placed early-placed
-	$(MAKE) check-cells NETLISTS="build/sora_match/final/sora_match.v build/sora_lct/final/sora_lct.v"
+	$(MAKE) check-cells NETLISTS="build/sora_match/placed/sora_match.v build/sora_lct/placed/sora_lct.v"
 
 ci: ci-checks ci-function ci-layout
+
+# SIGN-OFF
+# Each level is built from its RTL to GDS and judged whole by the sign-off command, the partition first,
+# since the top's run needs the partition's verdict on the same GDS. The project's own checks follow:
+# flat timing, scan shift, the targets that the command does not measure and the four-state reset check.
+# Every step runs, and the target fails if any of them failed.
+signoff:
+	@status=0; \
+	$(MAKE) signoff-sora_match || status=1; \
+	$(MAKE) signoff-sora_lct || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-sora_match:
+	$(MAKE) views-sora_match
+	$(MAKE) final-sora_match
+	signoff run signoff/sora_match.toml --out build/signoff/sora_match
+
+signoff-sora_lct:
+	$(MAKE) flow-sora_lct FLOW_TARGET=finish
+	$(MAKE) final-sora_lct
+	signoff run signoff/sora_lct.toml --out build/signoff/sora_lct
+
+signoff-checks: flat-timing scan check-targets xcheck
+
+# The bad case puts an SRAM clock pin 0.67 ns after the registers that talk to it and the partition's
+# registers 0.41 ns after the top's, and both must be refused.
+test-check-targets:
+	@if $(PYTHON) scripts/check_targets.py --clocks tests/cases/check_targets_late_sram.clocks; then \
+		echo "the target check passed skews over their limits"; exit 1; fi
