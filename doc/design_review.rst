@@ -3,7 +3,7 @@ Sora-LCT design review
 
 The plan was reviewed before any design work, by reading only, in three parts: ordinary operation, limits with
 errors and mode changes, and budgets. Each finding below comes with the case that fails it and its fix in
-Sora-LCT specification, and its status reads planned until the test or run that covers it exists.
+Sora-LCT specification. The status says whether the covering test or run exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ Sora-LCT specification, and its status reads planned until the test or run that 
      - serious
      - The window holds four crossings, and the payload stage offsets the winner's index by the shift in between.
      - ``+test=review`` (only match in N-1, N or N+1 with an unrelated copad in the same slot of another crossing)
-     - planned
+     - passes
    * - R2
      - Two muons whose four stubs all match one copad. Ranking alone sent c0a0 and c0a1, so cathode 1 never left the
        block and a ghost went out.
@@ -30,7 +30,7 @@ Sora-LCT specification, and its status reads planned until the test or run that 
      - Slot 1 takes the complementary pairing of slot 0, and a pairing that shares a stub only when the
        complementary one forms no LCT.
      - ``+test=review`` (two muons in every quality order), ``+test=random``
-     - planned
+     - passes
    * - R3
      - An empty crossing whose source cleared the valid bits but left stale fields decoded as a configuration
        packet and overwrote a table or register in mid-run, unseen by SEC-DED.
@@ -38,7 +38,7 @@ Sora-LCT specification, and its status reads planned until the test or run that 
      - Every field of an invalid stub is zero. A packet carries a key and a CRC-8, and a word that fails them is
        ignored and counted (BAD_PACKET).
      - ``+test=config`` (stale-field crossings and corrupted packets)
-     - planned
+     - passes
    * - R4
      - The buses carry no crossing marker, and the pointer synchronization varies by a core cycle, so no fixed delay
        can pick the GEM word of a given crossing.
@@ -46,7 +46,7 @@ Sora-LCT specification, and its status reads planned until the test or run that 
      - ``gem_bc0`` and ``stub_bc0`` are sideband pins timed with their buses, with ``stub_strobe`` and
        ``lct_strobe`` for the phase.
      - ``+test=align``, ``+test=align_phase2``
-     - planned
+     - passes
    * - R5
      - A stub bc0 one crossing late for one orbit made the read side hold a word that it could never discard, so
        every copad met the wrong crossing until reset. An early bc0 failed at once, and a long wait after reset
@@ -57,7 +57,7 @@ Sora-LCT specification, and its status reads planned until the test or run that 
        counted.
      - ``+test=bc0`` (late, early, missing and shifted bc0), ``+test=fifo`` (full and empty FIFO, counters read
        back)
-     - planned
+     - passes
    * - R6
      - Pop, pair test and nearest-partner choice took 11.9 to 18.4 ns at ss against 11.5 ns, and the lead from the
        FIFO write to the stub register is 11.5 cycles, not 12, so a second build cycle did not fit either.
@@ -67,7 +67,7 @@ Sora-LCT specification, and its status reads planned until the test or run that 
        cycles.
      - placed timing of sora_lct at ss (runs/), pop cycle, ``+test=align`` and ``+test=align_phase2`` (two
        clk_gem phases)
-     - planned
+     - open: routed top
    * - R7
      - Two rows of three 512x32 macros, the partition and the LCT tables needed 2,939 to 2,979 um across a core of
        about 2,934 um, and put 42 pins of each LCT table against the core edge.
@@ -75,7 +75,7 @@ Sora-LCT specification, and its status reads planned until the test or run that 
      - The lookup field is three rows of two macros, one column per copy. The east region holds the partition with
        the LCT tables in its corners and a channel on their outer edge.
      - floorplan script and its CI check, placed layout at the frozen outline
-     - planned
+     - passes
    * - R8
      - In scan shift the flops that drive csb0, web0, addr0 and din0 carry scan data while the SRAMs are clocked,
        so every test wrote random words into the tables.
@@ -83,7 +83,7 @@ Sora-LCT specification, and its status reads planned until the test or run that 
      - The SRAM wrappers hold csb0, csb1 and web0 inactive while ``test_mode`` is 1, and the tables are written
        again after a test.
      - scan shift simulation (no write enable reaches a macro)
-     - planned
+     - passes
    * - R9
      - At 6 slots a copy's third slot read port 0 in phase B and met table writes. At 7 slots the split was not
        defined.
@@ -91,7 +91,7 @@ Sora-LCT specification, and its status reads planned until the test or run that 
      - COPAD_SLOTS is 6 or 8, and a copy's slots take (port 0, A), (port 1, A), (port 1, B), (port 0, B) in that
        order, so at 6 slots a write displaces nothing.
      - ``+test=tables`` (table writes under full traffic)
-     - planned
+     - passes
    * - R10
      - A 4-bit half-width bounded every matched bend to 15 half-strips, so 225 of 256 LCT table words could not be
        reached and the bend clamp never acted.
@@ -99,14 +99,14 @@ Sora-LCT specification, and its status reads planned until the test or run that 
      - The entry holds a 7-bit half-width, a 6-bit low wire group and a 5-bit span. The bend spans -127 to 127
        with no clamp.
      - ``+test=review`` (bends at both ends of the range)
-     - planned
+     - passes
    * - R11
      - A wide cluster was looked up by its first pad, so a narrow cluster two pads away could win a stub at the wide
        cluster's centre.
      - minor
      - The table is addressed by the centre pad, pad + size / 2.
      - ``+test=review`` (wide clusters)
-     - planned
+     - passes
    * - R12
      - Realigning the phase on one bad strobe moved in-flight work onto the other phase, where table writes meet
        reads, and about half of all resets counted a false error.
@@ -114,43 +114,43 @@ Sora-LCT specification, and its status reads planned until the test or run that 
      - The first strobe after reset sets the phase. Two bad strobes in a row restart the core pipeline and keep the
        LCTs invalid for 11 cycles.
      - ``+test=strobe``
-     - planned
+     - passes
    * - R13
      - Valid bits in the clock-gated window and pipelines were not reset, so stubs after a mid-traffic reset could
        meet copads from before it, and LCT valid bits were unknown after power-up.
      - minor
      - Every valid bit in the window and the pipelines is reset.
      - four-state simulation after reset, ``+test=reset_core``, ``+test=reset_gem``
-     - planned
+     - passes
    * - R14
      - A pad above 191 indexed the next eta partition's entry, or selected no macro and registered an undefined
        word.
      - minor
      - The copad builder drops such clusters and counts them (ILLEGAL_PAD).
      - ``+test=random`` (illegal pad addresses)
-     - planned
+     - passes
    * - R15
      - The 512x32 macro has most of its address and control pins on its side edges, not on its data edges.
      - minor
      - Column gaps of 60 to 80 um are kept as address channels.
      - floorplan script and its CI check, routed layout
-     - planned
+     - passes
    * - R16
      - Sign-off derates the typical-only SRAM views by 10%, while the kit's cells are 1.3 to 2.0 times slower at ss.
      - minor
      - SRAM paths are planned at twice their typical delay, and every dout pin is buffered within about 100 um.
      - placed timing of sora_lct at ss (runs/), SRAM paths with that margin
-     - planned
+     - open: routed top
    * - R17
      - The estimates were 5,000 cells for the copad builder, which needs 7,000 to 10,000, and 18,000 for the
        partition, which needs about 10,000 to 12,000.
      - minor
      - The estimates are 22,000 for the top and 12,000 for the partition, and the ceilings follow from them.
-     - cell counts at the first synthesis
-     - planned
+     - cell counts at the first synthesis: copad builder 4,078, partition 7,812, both below the estimates
+     - done
    * - R18
      - Three selection levels with an 8-bit distance took about 11.7 ns, more than a cycle.
      - minor
      - The levels are split 2, 2 and 1 over edges E(N)+3 to E(N)+5, with the payload read after level 5.
      - placed timing of sora_match at ss (runs/)
-     - planned
+     - passes

@@ -456,10 +456,51 @@ def config():
     stim.packet(register_write(REG_COUNTER_CLEAR, 1))
     for bunch, address in read_registers(stim, ALL_COUNTERS).items():
         expected[bunch] = (address, 0)
+
+    # Copad formation of every layer-1 cluster with every layer-2 position, in the same eta
+    # partition and in the next one on either side, and none two or more partitions apart.
+    # Every table word of the sweep has one bit in error, so COPAD_CORRECTED counts the copads
+    # formed. Layer-1 cluster i and its partner sit at pad 10 + 22 i, too far from the others
+    # to pair with them. The pairs that must not form all sit at one pad.
+    pads = [10 + 22 * i for i in range(8)]
+    stim.packet(register_write(REG_COPAD_WINDOW, 0x12))
+    for eta in range(8):
+        for pad in pads:
+            word = secded_encode(copad_entry(rng.randint(0, 223), 5, 0, 3)) ^ (1 << rng.randint(0, 31))
+            stim.packet(packet(OP_RAW, TABLE_COPAD, eta * 192 + pad, word))
+    near = [(first, second) for first in range(8) for second in range(8) if abs(first - second) <= 1]
+    apart = [(first, second) for first in range(8) for second in range(8) if abs(first - second) > 1]
+    buses = []
+    for shift in range(8):
+        for combo in range(len(near)):
+            layer1 = [0] * 8
+            layer2 = [0] * 8
+            for i in range(8):
+                first, second = near[(combo + i) % len(near)]
+                layer1[i] = cluster(first, pads[i])
+                layer2[(i + shift) % 8] = cluster(second, pads[i])
+            buses.append((8, gem_bus(layer1, layer2)))
+    for first, second in apart:
+        buses.append((0, gem_bus([cluster(first, pads[0])] * 8, [cluster(second, pads[0])] * 8)))
+    stim.run(4)
+    formed = []
+    while buses:
+        batch, buses = buses[:31], buses[31:]
+        for count, bus in batch:
+            stim.gem_words[stim.next_bunch()] = bus
+            stim.crossing()
+
+        # empty GEM crossings around the read and the clear, so that no count is lost
+        stim.crossing()
+        formed.append((counter_reads(stim, (0x10,)), sum(count for count, _ in batch)))
+        stim.packet(register_write(REG_COUNTER_CLEAR, 1))
+        stim.crossing()
     stim.run(14)
 
     rows, _ = write_case(stim)
     expect_readbacks(stim, rows, expected)
+    for reads, count in formed:
+        assert counter_values(stim, rows, reads) == {0x10: count}, ('config: copads formed', count)
     reference = [output_at(stim, rows, bunch)[0] for bunch in baseline]
     assert all(word & 0x80000000 for word in reference), 'config: baseline LCTs missing'
     assert all(output_at(stim, rows, bunch)[0] & 0x80000000 for bunch in after_bad), 'config: LCTs lost'
@@ -487,6 +528,9 @@ def review():
     legal_edge = tables.add_copad(190, 30, 10, 0, 40)
     unclamped = tables.add_copad(192 + 8, 30, 10, 0, 40)
     tables.add_copad(191, 30, 10, 0, 40)
+    below_clamp = tables.add_copad(3 * 192 + 190, 150, 5, 20, 3)
+    for bit in range(1, 8):
+        tables.add_copad(3 * 192 + (191 ^ (1 << bit)), 100, 3, 0, 1)
 
     start(stim)
     tables.write_copads(stim)
@@ -588,6 +632,32 @@ def review():
         checks.append((n, model.lct_word(3, 3, tables.lct[0][133])))
         stim.run(4)
 
+    # The clamp in every slot, and the last centre pad below it. Only crossing N is matched, so
+    # that each crossing shows its own copad. Every table word whose index differs from 191 in
+    # one bit misses the stub.
+    stim.packet(register_write(REG_MATCH_WINDOW, 2))
+    stim.run(2)
+    clamps = ((191, 0), (191, 7), (190, 4), (189, 6), (188, 7), (190, 2))
+    for slot in range(8):
+        for pad, size in rng.sample(clamps, 2) + [rng.choice(((190, 0), (189, 3), (187, 6)))]:
+            n = stim.next_bunch()
+            layer1 = [0] * 8
+            layer2 = [0] * 8
+            layer1[slot] = cluster(3, pad, size)
+            layer2[rng.randrange(8)] = cluster(3, pad, rng.randint(0, 3))
+            stim.gem_words[n] = gem_bus(layer1, layer2)
+            if pad + size // 2 >= 191:
+                stim.stub_words[n] = stub_word(c1=cathode(205, 0, 2), a1=anode(42, 4))
+                checks.append((n, model.lct_word(3, 3, tables.lct[0][133])))
+            else:
+                bend = rng.randint(-5, 5)
+                strip = tables.copad[below_clamp][0] + bend
+                stim.stub_words[n] = stub_word(c1=cathode(strip, 0, 2), a1=anode(21, 4))
+                checks.append((n, model.lct_word(3, 3, tables.lct[0][128 + bend])))
+            stim.crossing()
+    stim.packet(register_write(REG_MATCH_WINDOW, 7))
+    stim.run(2)
+
     # R14: illegal pads are dropped and counted, up to saturation
     n = stim.next_bunch() + 1
     stim.gem_words[n] = gem_bus([cluster(0, 200), cluster(0, 190)], [cluster(0, 191, 7), cluster(0, 193)])
@@ -666,6 +736,30 @@ def tables_test():
         stubs[n + 3] = muon_word(name, -3)
         checks.append((n + 3, model.lct_word(3, 0, tables.lct[0][125])))
         n += 10
+    # same-word bypass of raw words with one bit in error, so that any other bit of the bypass
+    # word that comes out wrong makes a double error and drops the copad
+    shown = set()
+    slot = 2
+    while len(shown) < 64:
+        name = 'bypass2' if slot == 2 else 'bypass6'
+        index = muon_indices[name]
+        centre, half_width, low, span = (rng.randint(0, 223), rng.randint(3, 127), rng.randint(0, 39),
+                                         rng.randint(0, 31))
+        tables.copad[index] = (centre, half_width, low, span)
+        error = rng.randint(0, 31)
+        word = secded_encode(copad_entry(*tables.copad[index])) ^ (1 << error)
+        shown |= {(bit, (word >> bit) & 1) for bit in range(32) if bit != error}
+        packets[n] = packet(OP_RAW, TABLE_COPAD, index, word)
+        place(n + 3, slot, name)
+
+        # wire groups 40 and above would meet the background copads
+        bend = rng.randint(max(-16, -half_width, -centre), min(16, half_width, 223 - centre))
+        wire = rng.randint(low, min(39, low + span))
+        stubs[n + 3] = stub_word(c0=cathode(centre + bend, 0, 4), a0=anode(wire, 2))
+        checks.append((n + 3, model.lct_word(3, 0, tables.lct[0][128 + bend])))
+        slot = 8 - slot
+        n += 5
+    n += 5
     # slots 0 and 1 of GEM crossing N+3 read the old word, N+4 the new one
     for name, slot, later in (('old0', 0, 3), ('old1', 1, 3), ('new0', 4, 4), ('new1', 5, 4)):
         packets[n] = rewrite(name, 66)
@@ -832,18 +926,304 @@ def random_test():
         word = packet(OP_WRITE, 0, REG_MATCH_WINDOW, 0)
         return word ^ (1 << rng.choice([b for b in range(64) if b % 16 != 15]))
 
+    # ORBIT_LENGTH rewritten now and then, longer than the run, so that the labels run on
+    orbit_writes = set(range(align + 37, last, 41))
+
     while stim.next_bunch() < align + 4:
         stim.crossing()
     while stim.next_bunch() < last:
         bunch = stim.next_bunch()
-        if rng.random() < 0.08:
+        if bunch in orbit_writes:
+            stim.packet(register_write(REG_ORBIT_LENGTH, rng.choice((0, rng.randint(1200, 4095)))))
+        elif rng.random() < 0.08:
             stim.packet(random_packet())
         else:
             stim.crossing(word=random_stubs(bunch), phase_b_word=rng.getrandbits(64),
                           phase_b_bc0=rng.randint(0, 1))
+    # each bit of the label that follows a write is seen set and clear
+    labels = [bunch + 1 - align for bunch in orbit_writes]
+    assert all({(label >> bit) & 1 for label in labels} == {0, 1} for bit in range(10))
+
+    free = [index for index in range(1536) if index not in indices]
+    contest = CompetingMatches(stim, random.Random(52), free)
     stim.run(14)
-    rows, _ = write_case(stim)
+    rows, nominal = write_case(stim)
     assert lct_count(stim, rows, range(align, last)) > 200
+    contest.check(rows, nominal)
+
+# COMPETING MATCHES
+# Operand sets of every node of the selection tree of one pairing, by candidate index: the two
+# pairs and the group node of each group of four, the two groups of each crossing, crossing
+# N-1 against N, and those two against N+1.
+TREE_NODES = ([({4 * g}, {4 * g + 1}) for g in range(6)]
+              + [({4 * g + 2}, {4 * g + 3}) for g in range(6)]
+              + [({4 * g, 4 * g + 1}, {4 * g + 2, 4 * g + 3}) for g in range(6)]
+              + [(set(range(8 * k, 8 * k + 4)), set(range(8 * k + 4, 8 * k + 8))) for k in range(3)]
+              + [(set(range(8)), set(range(8, 16))), (set(range(16)), set(range(16, 24)))])
+LEVEL3_NODES = (18, 19, 20)
+OLDER_NODE = 21
+LAST_NODE = 22
+CONTEST_CENTRES = (100, 101, 104, 112, 131)
+DECOY_CENTRES = (100, 103, 110, 125)
+CONTEST_WIDTH = 127
+CONTEST_CASES = ('tie', 'left', 'right')
+
+
+def contest_targets():
+    """Distance bits stuck at 0 and at 1 at each stage of the tree: the compare result of each
+    cathode and candidate, the result of each group and of each crossing of a pairing, and the
+    joined N-1 and N result. Bit 0 of each candidate's distance also on both sides of the centre."""
+    targets = set()
+    for bit in range(7):
+        for stuck in (0, 1):
+            targets |= {('candidate', c, j, bit, stuck) for c in range(2) for j in range(24)}
+            targets |= {('group', p, g, bit, stuck) for p in range(4) for g in range(6)}
+            targets |= {('crossing', p, k, bit, stuck) for p in range(4) for k in range(3)}
+            targets |= {('older', p, bit, stuck) for p in range(4)}
+    targets |= {('side', c, j, above) for c in range(2) for j in range(24) for above in (False, True)}
+    return targets
+
+
+def contest_shown(pairing, node, operands, strip):
+    """Targets of contest_targets whose fault changes the decision of this node."""
+    shown = set()
+    distances = [operand[2] for operand in operands]
+    for role, (j, centre, distance) in enumerate(operands):
+        for bit in range(7):
+            faulty = list(distances)
+            faulty[role] ^= 1 << bit
+            if (distances[1] < distances[0]) == (faulty[1] < faulty[0]):
+                continue
+            stuck = 1 - ((distance >> bit) & 1)
+            shown.add(('candidate', pairing >> 1, j, bit, stuck))
+            if node >= LEVEL3_NODES[0]:
+                shown.add(('group', pairing, j // 4, bit, stuck))
+            if node >= OLDER_NODE:
+                shown.add(('crossing', pairing, j // 8, bit, stuck))
+            if node == LAST_NODE and role == 0:
+                shown.add(('older', pairing, bit, stuck))
+            if bit == 0:
+                shown.add(('side', pairing >> 1, j, strip >= centre))
+    return shown
+
+
+class CompetingMatches:
+    """Stub crossings in which two copads compete for one pairing at one node of its selection
+    tree, while worse matches and copads that miss only on the wire group sit elsewhere in the
+    window. First the operands of every node of every pairing tie (with bends of opposite sign)
+    or differ by one. Then further contests are added until every target of contest_targets
+    decides an output. Each stub crossing tests one pairing in slot 0 and its complement in slot 1.
+
+    The copads of stub crossing N only match an anode of N: the wire group window of a copad
+    belongs to one anode of one class N mod 5, and a GEM crossing is seen by stubs two crossings
+    apart at most. Decoys have their wire window above every anode."""
+
+    def __init__(self, stim, rng, free):
+        self.stim = stim
+        self.rng = rng
+        stim.packet(register_write(REG_MATCH_WINDOW, 7))
+        stim.packet(register_write(REG_COPAD_WINDOW, 0x12))
+
+        # copad table: five centres in each of ten wire regions, and the decoys
+        places = iter(rng.sample(free, 10 * len(CONTEST_CENTRES) + len(DECOY_CENTRES)))
+        self.entries = {}
+        self.decoys = []
+        for region in range(10):
+            for centre in CONTEST_CENTRES:
+                self.entries[region, centre] = next(places)
+                self.write(self.entries[region, centre], (centre, CONTEST_WIDTH, 4 * region, 2))
+        for centre in DECOY_CENTRES:
+            self.decoys.append(next(places))
+            self.write(self.decoys[-1], (centre, CONTEST_WIDTH, 44, 31))
+
+        self.combos = {case: [] for case in CONTEST_CASES}
+        for left in CONTEST_CENTRES:
+            for right in CONTEST_CENTRES:
+                for strip in range(224):
+                    near, far = abs(strip - left), abs(strip - right)
+                    if left == right or max(near, far) > CONTEST_WIDTH:
+                        continue
+                    if near == far:
+                        self.combos['tie'].append((left, right, strip))
+                    elif far == near + 1:
+                        self.combos['left'].append((left, right, strip))
+                    elif near == far + 1:
+                        self.combos['right'].append((left, right, strip))
+
+        # the last table write is seen by GEM crossings four on
+        stim.run(4)
+        self.first = stim.next_bunch()
+        self.slots = {}
+        self.tests = []
+        pending = {p: [{'nodes': [node], 'case': case} for node in range(len(TREE_NODES))
+                       for case in CONTEST_CASES] for p in range(4)}
+        for requests in pending.values():
+            rng.shuffle(requests)
+        while any(pending.values()):
+            self.crossing(pending)
+
+        self.missing = contest_targets()
+        for test in self.tests:
+            self.missing -= test['shown']
+        while self.missing:
+            pending = {p: [] for p in range(4)}
+            for target in sorted(self.missing):
+                request = self.request(target)
+                pending[request['pairing']].append(request)
+            for requests in pending.values():
+                rng.shuffle(requests)
+            while any(pending.values()):
+                self.crossing(pending, single=True)
+            for test in self.tests:
+                self.missing -= test['shown']
+        stim.run(3)
+        self.build_gem()
+
+    def request(self, target):
+        """Nodes, operand position and wanted fault for one target."""
+        rng = self.rng
+        kind = target[0]
+        if kind in ('candidate', 'side'):
+            pairing = 2 * target[1] + rng.randint(0, 1)
+            nodes = [k for k, (left, right) in enumerate(TREE_NODES) if target[2] in left | right]
+            return {'pairing': pairing, 'nodes': nodes, 'position': {target[2]}, 'target': target}
+        pairing = target[1]
+        if kind == 'group':
+            group = target[2]
+            positions = set(range(4 * group, 4 * group + 4))
+            nodes = [LEVEL3_NODES[group // 2], LAST_NODE] + ([OLDER_NODE] if group < 4 else [])
+        elif kind == 'crossing':
+            positions = set(range(8 * target[2], 8 * target[2] + 8))
+            nodes = [LAST_NODE] + ([OLDER_NODE] if target[2] < 2 else [])
+        else:
+            positions = set(range(16))
+            nodes = [LAST_NODE]
+        return {'pairing': pairing, 'nodes': nodes, 'position': positions, 'target': target}
+
+    def write(self, index, entry):
+        self.stim.packet(packet(OP_ENCODED, TABLE_COPAD, index, copad_entry(*entry)))
+
+    def free(self, n, position):
+        return self.slots.setdefault(n - 1 + position // 8, [None] * 8)[position % 8] is None
+
+    def put(self, n, position, index):
+        self.slots[n - 1 + position // 8][position % 8] = index
+
+    def crossing(self, pending, single=False):
+        """One stub crossing with a contest for a pairing and, where one fits, for its complement."""
+        n = self.stim.next_bunch()
+        rng = self.rng
+        first = 0 if len(pending[0]) + len(pending[3]) >= len(pending[1]) + len(pending[2]) else 1
+        stubs = [0, 0, 0, 0]
+        placed = []
+        for pairing in (first, first ^ 3):
+            high = pairing == first
+            cathode_index, anode_index = pairing >> 1, pairing & 1
+            region = 2 * (n % 5) + anode_index
+            for k, request in enumerate(pending[pairing][:8] if single else pending[pairing]):
+                test = self.place(n, pairing, region, request)
+                if test is not None:
+                    del pending[pairing][k]
+                    low = 6 if high else 0
+                    stubs[cathode_index] = cathode(test['strip'], rng.randint(0, 15), rng.randint(low, low + 1))
+                    stubs[2 + anode_index] = anode(4 * region + 1, rng.randint(low, low + 1))
+                    test.update(n=n, slot=int(not high and bool(placed)))
+                    placed.append(test)
+                    break
+        if single and not placed:
+            for requests in pending.values():
+                requests.clear()
+        self.tests += placed
+        self.stim.crossing(word=stub_word(*stubs))
+
+    def place(self, n, pairing, region, request):
+        rng = self.rng
+        target = request.get('target')
+        for _ in range(40):
+            node = rng.choice(request['nodes'])
+            left_set, right_set = TREE_NODES[node]
+            left = [j for j in left_set if self.free(n, j)]
+            right = [j for j in right_set if self.free(n, j)]
+            if target is not None:
+                role = rng.randint(0, 1)
+                chosen = [left, right][role]
+                [left, right][role][:] = [j for j in chosen if j in request['position']]
+            if not left or not right:
+                continue
+            positions = (rng.choice(left), rng.choice(right))
+            combos = self.combos[request.get('case') or rng.choice(CONTEST_CASES)]
+            for _ in range(1 if target is None else 200):
+                centres = rng.choice(combos)
+                operands = [(j, centre, abs(centres[2] - centre)) for j, centre in zip(positions, centres[:2])]
+                shown = contest_shown(pairing, node, operands, centres[2])
+                if target is None or target in shown:
+                    break
+            else:
+                continue
+            strip = centres[2]
+            distances = [operand[2] for operand in operands]
+            winner = operands[1] if distances[1] < distances[0] else operands[0]
+            test = {'pairing': pairing, 'node': node, 'strip': strip, 'operands': operands,
+                    'winner': winner, 'shown': shown}
+            for position, centre, _ in operands:
+                self.put(n, position, self.entries[region, centre])
+
+            # a worse match and a decoy elsewhere in the window
+            spare = [j for j in range(24) if self.free(n, j)]
+            rng.shuffle(spare)
+            worse = [c for c in CONTEST_CENTRES if max(distances) < abs(strip - c) <= CONTEST_WIDTH]
+            if worse and spare and rng.random() < 0.5:
+                self.put(n, spare.pop(), self.entries[region, rng.choice(worse)])
+            if spare and rng.random() < 0.5:
+                self.put(n, spare.pop(), rng.choice(self.decoys))
+            return test
+        return None
+
+    def build_gem(self):
+        rng = self.rng
+        for bunch, slots in self.slots.items():
+            layer1 = [0] * 8
+            layer2 = [0] * 8
+            order = list(range(8))
+            rng.shuffle(order)
+            for slot, index in enumerate(slots):
+                if index is None:
+                    continue
+                eta, centre = divmod(index, 192)
+                size = rng.randint(0, 3)
+                while size // 2 > centre:
+                    size -= 1
+                pad = centre - size // 2
+                layer1[slot] = cluster(eta, pad, size)
+                layer2[order[slot]] = cluster(min(7, max(0, eta + rng.choice((-1, 0, 1)))), pad, rng.randint(0, 2))
+            self.stim.gem_words[bunch] = gem_bus(layer1, layer2)
+        for bunch in range(self.first - 4, self.stim.next_bunch() + 2):
+            self.stim.gem_words.setdefault(bunch, 0)
+
+    def check(self, rows, nominal):
+        records = {record['row']: record for record in nominal.records}
+        decided = set()
+        for test in self.tests:
+            row_index = self.stim.phase_a_rows[test['n']][0]
+            pairings = records[row_index]['pairings']
+            position, centre, distance = test['winner']
+            bend = test['strip'] - centre
+            assert pairings[test['pairing']][1:] == (distance, position, bend), (test, pairings)
+            row = output_at(self.stim, rows, test['n'])
+            word = (row[0] >> (32 * test['slot'])) & 0xFFFFFFFF
+            assert row[3 + test['slot']] and (word >> 26) & 3 == test['pairing'], (test, hex(row[0]))
+            other = [operand for operand in test['operands'] if operand != test['winner']][0]
+            table = nominal.lct_tables[test['slot']]
+            assert table[bend + 128] != table[test['strip'] - other[1] + 128], test
+            distances = [operand[2] for operand in test['operands']]
+            case = 'tie' if distances[0] == distances[1] else ('left' if distances[0] < distances[1] else 'right')
+            if abs(distances[0] - distances[1]) <= 1:
+                decided.add((test['pairing'], test['node'], case))
+        assert len(decided) == 4 * len(TREE_NODES) * len(CONTEST_CASES), len(decided)
+        assert not self.missing
+        print('%-13s competing matches in %d stub crossings, %d tree decisions'
+              % (self.stim.name, len({test['n'] for test in self.tests}), len(self.tests)))
+
 
 # IDENTITY TRAFFIC
 class Identity:
@@ -972,6 +1352,21 @@ def reset_core():
     while stim.next_bunch() < second + orbit + 20:
         stim.crossing()
     after_second = list(range(second + orbit + 4, second + orbit + 20))
+
+    # reset in mid-traffic, falling in phase B with the strobe high
+    while (stim.next_bunch() + 5) % orbit:
+        stim.crossing()
+    stim.crossing()
+    stim.core[-1] = [0, 1, 0, stim.core[-1][3]]
+    stim.reset(6)
+    stim.release()
+    third = stim.crossing(bc0=1)
+    assert third % orbit == 0, third
+    stim.packet(register_write(REG_ORBIT_LENGTH, orbit))
+    expected[stim.packet(register_read(REG_STATUS))] = (REG_STATUS, 3)
+    while stim.next_bunch() < third + orbit + 18:
+        stim.crossing()
+    after_third = list(range(third + orbit + 4, third + orbit + 18))
     stim.run(14)
 
     rows, _ = write_case(stim)
@@ -979,6 +1374,7 @@ def reset_core():
     assert_lcts(stim, rows, before, True)
     assert_lcts(stim, rows, after_first, True)
     assert_lcts(stim, rows, after_second, True)
+    assert_lcts(stim, rows, after_third, True)
     row = output_at(stim, rows, first)
     assert row[1] == 1 and row[2] == 1 and row[0] == 0 and row[5], 'first crossing after reset'
 
@@ -1159,17 +1555,65 @@ def strobe_test():
     stim.crossing(strobe=(1, 1))
     kept += resumed(20)
     reads = counter_reads(stim, (0x18, 0x17, 0x16))
+
+    # Copad table writes cancelled by a strobe fault at their write edge, one into each macro.
+    # The word is then read through a slot of each copy and still gives its identity copad.
+    cancelled = []
+    stim.run(6)
+    for k, slots in ((0, (1, 4)), (3, (3, 6)), (6, (2, 7))):
+        index = identity.indices[k]
+        stim.crossing(word=packet(OP_ENCODED, TABLE_COPAD, index, copad_entry(60, 6, 40, 3)), strobe=(1, 1))
+        stim.crossing(strobe=(1, 1))
+        stim.run(8)
+        for slot in slots:
+            while stim.next_bunch() % 8 != k:
+                stim.crossing()
+            bunch = stim.crossing()
+            layer1 = [0] * 8
+            layer2 = [0] * 8
+            layer1[slot], layer2[slot] = layer_pair(index)
+            stim.gem_words[bunch] = gem_bus(layer1, layer2)
+            cancelled.append(bunch)
+        stim.run(6)
+    fault_reads = counter_reads(stim, (0x18,))
     stim.run(14)
 
     rows, _ = write_case(stim)
     values = counter_values(stim, rows, reads)
     assert values == {0x18: 3, 0x17: 0, 0x16: 0}, values
-    missing = [b for b in kept if not output_at(stim, rows, b, -1)[0] & 0x80000000]
+    assert counter_values(stim, rows, fault_reads) == {0x18: 6}
+    missing = [b for b in kept + cancelled if not output_at(stim, rows, b, -1)[0] & 0x80000000]
     assert not missing, ('strobe', missing)
 
 
 # FIFO FULL AND EMPTY
 HOLD_START = 52
+FULL_GAP = 16
+
+
+def full_entries(stim, nominal):
+    """FIFO entry at the read pointer when the drops after each strobe fault start, counted
+    from the last reset of the read side."""
+    reset_edges = {k + 1 for k, row in enumerate(stim.core) if not row[0]}
+    for row in stim.gem_reset_rows:
+        first = nominal.first_core_edge_after(stim.gem_first + GEM_PERIOD_PS * row)
+        last = nominal.first_core_edge_after(stim.gem_first + GEM_PERIOD_PS * (row + 1))
+        reset_edges.update(range(first, last + 1))
+    entries = []
+    leaves = 0
+    last_edge = 0
+    previous = None
+    for item in nominal.trace:
+        if any(last_edge < edge <= item[0] for edge in reset_edges):
+            leaves = 0
+        last_edge = item[0]
+        if item[1] in ('pop', 'discard', 'unused'):
+            leaves += 1
+        if item[1] == 'drop' and previous == 'restart':
+            entries.append(leaves % 8)
+        if item[1] in ('drop', 'restart'):
+            previous = item[1]
+    return entries
 
 
 def fifo_test():
@@ -1209,10 +1653,34 @@ def fifo_test():
         stim.crossing()
     empty_reads = counter_reads(stim, (0x15, 0x16, REG_STATUS))
     back = list(range(pause + orbit + 12, pause + 2 * orbit - 2))
-    stim.run(14)
 
-    rows, _ = write_case(stim)
+    # Full FIFO at each entry. At an orbit of 8 crossings a stall of one orbit and two crossings
+    # keeps the labels in step, so the eight words kept in the full FIFO are popped aligned after
+    # it, for the bunches one orbit on, which carry the same identity copad. Each stall finds the
+    # read pointer five entries on from the one before, so that every entry is the oldest while
+    # words drop.
+    short = 8
+    while stim.next_bunch() % orbit != orbit - 1:
+        stim.crossing()
+    stim.packet(register_write(REG_ORBIT_LENGTH, short))
+    switch = stim.next_bunch()
+    identity.fill(stim, range(end, switch + 300))
+    orbit_bc0(stim, short, switch, switch + 300)
+    stim.run(4)
+    kept = []
+    for _ in range(8):
+        for _ in range(short + 2):
+            stim.crossing(strobe=(0, 0), word=0)
+        resume = stim.next_bunch()
+        kept += list(range(resume + 3, resume + 11))
+        stim.run(FULL_GAP)
+    stim.run(4)
+
+    rows, nominal = write_case(stim)
     got = readbacks(stim, rows)
+    entries = full_entries(stim, nominal)
+    assert set(entries[-8:]) == set(range(8)), entries
+    assert settled(stim, rows, kept) == len(kept), 'fifo: words kept in a full FIFO lost'
     values = counter_values(stim, rows, [read for read in full_reads + paused_reads + empty_reads if read[1] != 0x15])
     assert values[0x18] == 1 and values[0x16] == 0 and values[REG_STATUS] == 0xF, values
     assert got[paused_reads[0][0]][1] == 3
