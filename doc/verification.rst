@@ -1,0 +1,91 @@
+Sora-LCT verification
+=====================
+
+The block is verified against a reference model written from the specification. The model
+(``tests/model/sora_model.py``) is cycle-exact at the ports and works at crossing level inside. Its generator
+(``tests/model/gen_cases.py``) writes every bench case under ``tests/cases/``: the inputs of both clocks cycle by
+cycle and the outputs expected in every core cycle. The top-level testbench (``tests/tb/sora_lct_tb.sv``) replays a
+case, compares every checked output cycle and measures latency, crossing rate and full crossings from the ports on
+its own. It runs in both simulators and in the sign-off command's bench check, which also tests the partition
+where it stands (``dut.u_match``).
+
+Bench runs
+----------
+
+================  =======  ==================================================================================
+run               cycles   what it shows
+================  =======  ==================================================================================
+workload          2,646    every copad slot full on 1,200 crossings with matches; the throughput and latency
+                           figures
+random            2,602    random traffic over all formats and windows, register windows changed; dense
+                           competing matches over every selection-tree node; ORBIT_LENGTH writes
+config            962      every register and counter read back, bad key, check and address, stale-field
+                           empty crossings (R3); copad formation over every cluster pair and eta step
+tables            658      table writes under full traffic, displaced slots, same-word bypass, single and
+                           double errors in both tables
+review            736      winners in N-1, N and N+1 (R1), two muons in every quality order (R2), bends of
+                           -127 and +127 (R10), wide clusters (R11), illegal pads (R14), the centre clamp
+reset_core        552      core reset alone in mid-traffic, in phase A and phase B, and an access in the
+                           first cycle after it
+reset_gem         376      GEM reset alone in mid-traffic, and a word at the first edge the FIFO takes
+align             356      alignment from reset, crossing identity checked through matches (R4)
+align_phase2      356      the same at another clk_gem phase
+bc0               1,604    bc0 late, early, missing and shifted on both streams, with short orbits (R5)
+strobe            561      single and double out-of-phase crossings, restart and relock (R12), copad table
+                           writes cancelled by a restart
+fifo              952      FIFO full with the strobe held off, kept words delivered aligned, a bc0 word kept
+                           across a drop, FIFO empty (R5)
+================  =======  ==================================================================================
+
+All runs take about 0.8 s of simulation together. The workload run gives 2.000 core cycles a crossing, 1,200 full
+crossings and a latency of 11 cycles on every crossing.
+
+Unchecked outputs
+-----------------
+
+The model cannot know the exact cycle in which a Gray pointer or the overflow toggle is taken by the other clock.
+It runs every outcome of the synchronizers and checks only the fields on which they all agree. That leaves one
+output cycle in most runs (the first, where the outputs change within the cycle), three in reset_core, reset_gem
+and bc0, and a few more in fifo around the GEM pause. The FIFO_OVERFLOW readbacks are never checked, because the
+count moves by one with the pointer synchronization. Nothing else checks that counter, which is a weakness of the
+bench: two mutants of its logic survived a second draw (``--seed 2``).
+
+Mutants and coverage
+--------------------
+
+The sign-off command's mutant check passes at both levels with its default draw: 30 of 30 mutants and 19 of 20 in
+control logic caught at each level. The two survivors cannot change an output.
+
+- ``u_stub_in.phase_a`` with its reset lost. The reset pin clears the lock at once, and the register loads 0 at the
+  first clock edge in reset, so it agrees with the design from then on. Before that edge it can only clock data
+  registers whose valid bits are held in reset.
+- ``anode_valid`` in the partition loading at every edge instead of phase B. The stub register's valid bits change
+  between a phase-B edge and the next phase-A edge only at a lock or a flush, when every cathode valid bit is 0,
+  and the only reader is the AND of a cathode and an anode valid bit.
+
+A second draw (``--seed 2``) also passes both bars. Its top-level survivors are the two FIFO_OVERFLOW mutants above
+and ``ORBIT_LENGTH = 0`` together with a stub bc0 while the stub labels restart.
+
+Coverage of the RTL by all runs is 99.6% of lines and 98.5% of branches (sign-off coverage check, top level). The
+lines not reached are the special case of one- and two-crossing orbits in the alignment and the test-mode arm of the
+reset synchronizer.
+
+Own checks
+----------
+
+==========================  ======================================================  ==========================
+check                       what it does                                            bad case it refuses
+==========================  ======================================================  ==========================
+four-state reset check      from an unknown start, no control output is unknown     copads that read an
+                            after reset (Poppy)                                     unwritten table
+scan shift simulation       shifts through every chain of each routed netlist       one broken scan link, and
+                            and watches every SRAM write enable (R8)                shift with test_mode low
+flat timing                 both routed levels linked with their parasitics, every  clk_core at 6 ns
+                            mode and corner
+target check                clock arrival at the SRAMs and the partition against    late SRAM and partition
+                            the registers that talk to them                         clocks
+floorplan check             outline, utilization, macros, pins, chains, layers      an output pin on the west
+                                                                                    edge
+cell check                  every netlist on the approved cell list                 a 4-stack and a drive-1
+                                                                                    gate
+==========================  ======================================================  ==========================
