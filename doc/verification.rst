@@ -30,11 +30,12 @@ reset_core        552      core reset alone in mid-traffic, in phase A and phase
 reset_gem         376      GEM reset alone in mid-traffic, and a word at the first edge the FIFO takes
 align             356      alignment from reset, crossing identity checked through matches (R4)
 align_phase2      356      the same at another clk_gem phase
-bc0               1,604    bc0 late, early, missing and shifted on both streams, with short orbits (R5)
+bc0               1,764    bc0 late, early, missing and shifted on both streams, with short orbits (R5);
+                           a label restart at ORBIT_LENGTH 0
 strobe            561      single and double out-of-phase crossings, restart and relock (R12), copad table
                            writes cancelled by a restart
 fifo              952      FIFO full with the strobe held off, kept words delivered aligned, a bc0 word kept
-                           across a drop, FIFO empty (R5)
+                           across a drop, FIFO empty (R5), FIFO_OVERFLOW read back after every stall
 ================  =======  ==================================================================================
 
 All runs take about 0.8 s of simulation together. The workload run gives 2.000 core cycles a crossing, 1,200 full
@@ -45,10 +46,10 @@ Unchecked outputs
 
 The model cannot know the exact cycle in which a Gray pointer or the overflow toggle is taken by the other clock.
 It runs every outcome of the synchronizers and checks only the fields on which they all agree. That leaves one
-output cycle in most runs (the first, where the outputs change within the cycle), three in reset_core, reset_gem
-and bc0, and a few more in fifo around the GEM pause. The FIFO_OVERFLOW readbacks are never checked, because the
-count moves by one with the pointer synchronization. Nothing else checks that counter, which is a weakness of the
-bench: two mutants of its logic survived a second draw (``--seed 2``).
+output cycle in most runs (the first, where the outputs change within the cycle), three in reset_core and
+reset_gem, and five in bc0 and fifo. A FIFO_OVERFLOW readback moves by one with the pointer synchronization, so the
+case marks it (bit 70 of its expected line) and the bench accepts the given count or one more, and nothing else.
+All ten such readbacks in the fifo run are checked that way.
 
 Mutants and coverage
 --------------------
@@ -63,8 +64,9 @@ control logic caught at each level. The two survivors cannot change an output.
   between a phase-B edge and the next phase-A edge only at a lock or a flush, when every cathode valid bit is 0,
   and the only reader is the AND of a cathode and an anode valid bit.
 
-A second draw (``--seed 2``) also passes both bars. Its top-level survivors are the two FIFO_OVERFLOW mutants above
-and ``ORBIT_LENGTH = 0`` together with a stub bc0 while the stub labels restart.
+A second draw (``--seed 2``) also passes both bars at the top level, with 30 of 30 and 19 of 20. Its one survivor
+inverts the bank bit with which a pending copad table write asserts the port-0 read enable. That only adds a read
+on an idle port of another macro, whose data no slot takes, so no output can show it.
 
 Coverage of the RTL by all runs is 99.6% of lines and 98.5% of branches (sign-off coverage check, top level). The
 lines not reached are the special case of one- and two-crossing orbits in the alignment and the test-mode arm of the

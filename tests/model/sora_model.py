@@ -410,6 +410,14 @@ class SoraModel:
         last = min(len(self.gem_rows) - 1, ceil_div(end - self.gem_first, GEM_PERIOD_PS) - 1)
         return any(not self.gem_rows[j][0] for j in range(first, max(first, last) + 1))
 
+    def core_reset_low_at(self, time):
+        k = ceil_div(time - CORE_FIRST_EDGE_PS, CORE_PERIOD_PS) - 1
+        return k < 0 or not self.core_rows[min(k, len(self.core_rows) - 1)][0]
+
+    def gem_reset_low_at(self, time):
+        j = ceil_div(time - self.gem_first, GEM_PERIOD_PS) - 1
+        return j < 0 or not self.gem_rows[min(j, len(self.gem_rows) - 1)][0]
+
     # RESETS
     def reset_core(self):
         self.regs = dict(REGISTER_RESET)
@@ -473,10 +481,15 @@ class SoraModel:
     # GEM WRITE SIDE
     def gem_edge(self, g):
         rst_gem, bc0, bus = self.gem_rows[g - 1]
-        core_low = self.core_reset_low_between(self.gem_time(g - 1), self.gem_time(g))
+        # A core reset pulse clears the synchronizer at once, and a release before this edge lets its
+        # first stage load 1 at the edge.
+        core_pulse = self.core_reset_low_between(self.gem_time(g - 1), self.gem_time(g))
+        core_low = self.core_reset_low_at(self.gem_time(g))
         gem_low = not rst_gem
-        if gem_low or core_low:
+        if gem_low or core_pulse:
             self.reset_fifo()
+        if core_pulse:
+            self.core_into_gem_sync = [0, 0]
         gem_active = not gem_low and self.gem_sync[1]
         core_active = not core_low and self.core_into_gem_sync[1]
         self.gem_sync = [0, 0] if gem_low else [1, self.gem_sync[0]]
@@ -501,14 +514,12 @@ class SoraModel:
     # CORE EDGE
     def core_edge(self, e):
         rst, strobe, bc0, word = self.core_rows[e - 1]
-        gem_low = self.gem_reset_low_between(core_time(e - 1), core_time(e))
-        if gem_low:
+        if self.gem_reset_low_between(core_time(e - 1), core_time(e)):
             self.reset_read_side()
-            read_active = False
             self.read_sync = [0, 0]
-        else:
-            read_active = bool(self.read_sync[1])
-            self.read_sync = [1, self.read_sync[0]]
+        gem_low = self.gem_reset_low_at(core_time(e))
+        read_active = not gem_low and bool(self.read_sync[1])
+        self.read_sync = [0, 0] if gem_low else [1, self.read_sync[0]]
         if not rst:
             self.reset_core()
             self.core_sync = [0, 0]

@@ -115,7 +115,7 @@ module sora_lct_tb;
       params[i] = '1;
     for (int i = 0; i < CORE_DEPTH; i++) begin
       core_data[i] = {1'b1, 67'h0};
-      expected_data[i] = {2'b11, 70'h0};
+      expected_data[i] = {1'b1, 71'h0};
     end
     for (int i = 0; i < GEM_DEPTH; i++)
       gem_data[i] = {2'b11, 242'h0};
@@ -154,9 +154,17 @@ module sora_lct_tb;
 
     // file lengths against params.hex
     for (int i = 0; i < core_cycles; i++) begin
-      if ($isunknown(core_data[i]) || core_data[i][67] || $isunknown(expected_data[i]) || expected_data[i][71:70] != 0)
-      begin
+      if ($isunknown(core_data[i]) || core_data[i][67] || $isunknown(expected_data[i]) || expected_data[i][71]) begin
         $display("ERROR core.hex or expect.hex has no valid line %0d (params.hex gives %0d cycles)", i, core_cycles);
+        ok = 1'b0;
+        break;
+      end
+    end
+
+    // the plus-one allowance only on checked readback responses
+    for (int i = 0; i < core_cycles; i++) begin
+      if (expected_data[i][70] && !(expected_data[i][66] && expected_data[i][31:30] == 2'b01)) begin
+        $display("ERROR expect.hex line %0d allows one more on a value that is no checked readback", i);
         ok = 1'b0;
         break;
       end
@@ -306,10 +314,16 @@ module sora_lct_tb;
     time_text = $sformatf("test %s cycle %0d (%0.3f ns)", test_name, cycle, $realtime);
 
     // model comparison
-    slot0_bad = expected[66] && lct_word[31:0] !== expected[31:0];
+    // A readback with bit 70 set may also return one more, because the model knows that count only to
+    // within one synchronizer step.
+    slot0_bad = expected[66] && lct_word[31:0] !== expected[31:0]
+                && !(expected[70] && lct_word[31:0] === {expected[31:24], expected[23:0] + 24'd1});
     slot1_bad = expected[67] && lct_word[63:32] !== expected[63:32];
     control_bad = expected[68] && {lct_bc0, lct_strobe} !== expected[65:64];
-    if (slot0_bad)
+    if (slot0_bad && expected[70])
+      report($sformatf("%s: lct_word[31:0] expected %h or one more, seen %h", time_text, expected[31:0],
+                       lct_word[31:0]));
+    else if (slot0_bad)
       report($sformatf("%s: lct_word[31:0] expected %h seen %h", time_text, expected[31:0], lct_word[31:0]));
     if (slot1_bad)
       report($sformatf("%s: lct_word[63:32] expected %h seen %h", time_text, expected[63:32], lct_word[63:32]));
