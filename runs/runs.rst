@@ -22,6 +22,10 @@ p06   sora_match  detailed placement  +1.001    0.000     +0.039    --     0.099
 p07   sora_lct    detailed placement  -0.551    -0.551    +0.064    --     0.0997    49.5%        194,585     p06_new_netlists.rst
 p08   sora_match  GDS, sign-off       +0.880    0.000     +0.138    0      0.0993    61.3%        109,142     p08_sora_match_route.rst
 p09   sora_match  GDS, sign-off       +0.880    0.000     +0.138    0      0.0993    61.3%        109,142     p08_sora_match_route.rst
+p10   sora_lct    clock tree          +0.470    0.000     +0.150    --     0.0984    --           --          p10_sora_lct_route.rst
+p11   sora_lct    GDS, sign-off       +0.518    0.000     +0.095    0      0.0984    49.8%        212,528     p10_sora_lct_route.rst
+p12   sora_lct    GDS, sign-off       +0.525    0.000     +0.133    0, 0   0.0991    --           215,520     p10_sora_lct_route.rst
+p13   sora_lct    GDS, sign-off       +0.714    0.000     +0.135    0, 0   0.0991    49.9%        216,413     p10_sora_lct_route.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
-Runs p01 and p03 stopped at the stage shown. DRC counts start with routing.
+Runs p01, p03 and p10 stopped at the stage shown. DRC counts start with routing.

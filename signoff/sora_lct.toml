@@ -39,6 +39,50 @@ lib = { slow = "$match_views/sora_match_slow.lib", typical = "$match_views/sora_
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, beyond their own table and met by no cell of the library; these pins are held to the SDC's limit"
 
+# SUPPLY
+# The die takes its supply at both ends of each met5 strap that spans the core, 12 um and 2,778 um
+# from its west edge, as the grid is sized in the floorplan notes. The short strap at the south-east
+# corner is fed through the grid.
+[power]
+sources.VDD = [
+  ["met5", 12.0, 51.68], ["met5", 2778.0, 51.68], ["met5", 12.0, 106.08], ["met5", 2778.0, 106.08],
+  ["met5", 12.0, 160.48], ["met5", 2778.0, 160.48], ["met5", 12.0, 214.88], ["met5", 2778.0, 214.88],
+  ["met5", 12.0, 269.28], ["met5", 2778.0, 269.28], ["met5", 12.0, 323.68], ["met5", 2778.0, 323.68],
+  ["met5", 12.0, 378.08], ["met5", 2778.0, 378.08], ["met5", 12.0, 432.48], ["met5", 2778.0, 432.48],
+  ["met5", 12.0, 486.88], ["met5", 2778.0, 486.88], ["met5", 12.0, 541.28], ["met5", 2778.0, 541.28],
+  ["met5", 12.0, 595.68], ["met5", 2778.0, 595.68], ["met5", 12.0, 650.08], ["met5", 2778.0, 650.08],
+  ["met5", 12.0, 704.48], ["met5", 2778.0, 704.48], ["met5", 12.0, 758.88], ["met5", 2778.0, 758.88],
+  ["met5", 12.0, 813.28], ["met5", 2778.0, 813.28], ["met5", 12.0, 867.68], ["met5", 2778.0, 867.68],
+  ["met5", 12.0, 922.08], ["met5", 2778.0, 922.08], ["met5", 12.0, 976.48], ["met5", 2778.0, 976.48],
+  ["met5", 12.0, 1030.88], ["met5", 2778.0, 1030.88], ["met5", 12.0, 1085.28], ["met5", 2778.0, 1085.28],
+  ["met5", 12.0, 1139.68], ["met5", 2778.0, 1139.68], ["met5", 12.0, 1194.08], ["met5", 2778.0, 1194.08],
+  ["met5", 12.0, 1248.48], ["met5", 2778.0, 1248.48], ["met5", 12.0, 1302.88], ["met5", 2778.0, 1302.88],
+  ["met5", 12.0, 1357.28], ["met5", 2778.0, 1357.28], ["met5", 12.0, 1411.68], ["met5", 2778.0, 1411.68],
+  ["met5", 12.0, 1466.08], ["met5", 2778.0, 1466.08], ["met5", 12.0, 1520.48], ["met5", 2778.0, 1520.48],
+  ["met5", 12.0, 1574.88], ["met5", 2778.0, 1574.88], ["met5", 12.0, 1629.28], ["met5", 2778.0, 1629.28],
+  ["met5", 12.0, 1683.68], ["met5", 2778.0, 1683.68], ["met5", 12.0, 1738.08], ["met5", 2778.0, 1738.08],
+  ["met5", 12.0, 1792.48], ["met5", 2778.0, 1792.48], ["met5", 12.0, 1846.88], ["met5", 2778.0, 1846.88],
+]
+sources.VSS = [
+  ["met5", 12.0, 24.48], ["met5", 2778.0, 24.48], ["met5", 12.0, 78.88], ["met5", 2778.0, 78.88],
+  ["met5", 12.0, 133.28], ["met5", 2778.0, 133.28], ["met5", 12.0, 187.68], ["met5", 2778.0, 187.68],
+  ["met5", 12.0, 242.08], ["met5", 2778.0, 242.08], ["met5", 12.0, 296.48], ["met5", 2778.0, 296.48],
+  ["met5", 12.0, 350.88], ["met5", 2778.0, 350.88], ["met5", 12.0, 405.28], ["met5", 2778.0, 405.28],
+  ["met5", 12.0, 459.68], ["met5", 2778.0, 459.68], ["met5", 12.0, 514.08], ["met5", 2778.0, 514.08],
+  ["met5", 12.0, 568.48], ["met5", 2778.0, 568.48], ["met5", 12.0, 622.88], ["met5", 2778.0, 622.88],
+  ["met5", 12.0, 677.28], ["met5", 2778.0, 677.28], ["met5", 12.0, 731.68], ["met5", 2778.0, 731.68],
+  ["met5", 12.0, 786.08], ["met5", 2778.0, 786.08], ["met5", 12.0, 840.48], ["met5", 2778.0, 840.48],
+  ["met5", 12.0, 894.88], ["met5", 2778.0, 894.88], ["met5", 12.0, 949.28], ["met5", 2778.0, 949.28],
+  ["met5", 12.0, 1003.68], ["met5", 2778.0, 1003.68], ["met5", 12.0, 1058.08], ["met5", 2778.0, 1058.08],
+  ["met5", 12.0, 1112.48], ["met5", 2778.0, 1112.48], ["met5", 12.0, 1166.88], ["met5", 2778.0, 1166.88],
+  ["met5", 12.0, 1221.28], ["met5", 2778.0, 1221.28], ["met5", 12.0, 1275.68], ["met5", 2778.0, 1275.68],
+  ["met5", 12.0, 1330.08], ["met5", 2778.0, 1330.08], ["met5", 12.0, 1384.48], ["met5", 2778.0, 1384.48],
+  ["met5", 12.0, 1438.88], ["met5", 2778.0, 1438.88], ["met5", 12.0, 1493.28], ["met5", 2778.0, 1493.28],
+  ["met5", 12.0, 1547.68], ["met5", 2778.0, 1547.68], ["met5", 12.0, 1602.08], ["met5", 2778.0, 1602.08],
+  ["met5", 12.0, 1656.48], ["met5", 2778.0, 1656.48], ["met5", 12.0, 1710.88], ["met5", 2778.0, 1710.88],
+  ["met5", 12.0, 1765.28], ["met5", 2778.0, 1765.28], ["met5", 12.0, 1819.68], ["met5", 2778.0, 1819.68],
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

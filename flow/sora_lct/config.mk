@@ -20,6 +20,8 @@ PARTITION_RESULTS ?= $(BUILD_DIR)/sora_match/flow/results/sky130hd/sora_match/ba
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(SRAM_VIEW_DIR)/$(sram)_TT_1p8V_25C.lib)
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_VIEW_DIR)/$(sram).lef) $(PARTITION_RESULTS)/sora_match.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds) \
+                        $(BUILD_DIR)/sora_match/final/sora_match.gds
 
 # LIBRARIES
 # The SRAMs have a typical view only, which serves both corners under the SDC's derate.
@@ -82,7 +84,26 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
 # the partition's own scan ports and are stitched in its run.
 export SCAN_CHAINS = clk_gem:0,1 clk_core:2,3,4,5
 
-# CLOCK TREE AND ROUTING
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
+# CLOCK TREE
+# The tree is built without the partition's clock pin, which is fed afterwards from the net that
+# clocks the partition's registers with the top's. An SRAM clock pin more than 0.15 ns off the
+# registers that talk to its SRAM gets a buffer of its own. The port budgets follow the tree, so
+# timing is repaired in the hook once the constraints have been read again. SDC_FILE is gone by
+# then, hence a name of its own.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_detach_macros.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair_sora_lct.tcl
+export REPAIR_SDC_FILE = $(PROJECT_ROOT)/constraints/sora_lct.flow.sdc
 export HOLD_SLACK_MARGIN = 0.15
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers_sora_lct.tcl
+# Antennas are left to the repair after detailed routing, which bridges with metal. Diodes or
+# repeaters on the global routes loaded the long nets across the lookup field and broke their slew.
+export SKIP_ANTENNA_REPAIR = 1
+
+# DETAILED ROUTE
+RCX_RULE_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+export SLOW_RCX_RULES = $(RCX_RULE_DIR)/rules.openrcx.sky130A.max.calibre
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap_sora_lct.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair_sora_lct.tcl

@@ -1,0 +1,28 @@
+# REPAIR ON THE ROUTED WIRES
+# Long nets across the lookup field are routed round the crowded column gap, and their routed load can
+# break a limit that the estimates met, such as the SRAMs' 27.6 fF on dout. Timing and limits are
+# repaired on wires extracted with the slow corner's rules, and the changed nets routed again.
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+repair_routed_timing -extract_args [list -ext_model_file $::env(SLOW_RCX_RULES) -exact] -hold_margin 0.05
+
+# LIMITS ON NETS HELD BY TEST_MODE
+# Nets that test_mode holds constant get no slew in the repairs above, but sign-off still holds
+# them to the limit, and one SRAM select net across the field came to 1.62 ns there. With test_mode
+# free, slew and load are repaired with 15% in hand, since sign-off gives each cut more resistance
+# than these rules, and the changed nets are routed again.
+unset_case_analysis [get_ports test_mode]
+extract_parasitics -for_timing -ext_model_file $::env(SLOW_RCX_RULES) -exact
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+set_case_analysis 0 [get_ports test_mode]
+check_antennas -report_file $::env(REPORTS_DIR)/drt_repair_antennas.log
+
+# The routing obstructions over the SRAMs have served.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
