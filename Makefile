@@ -169,15 +169,18 @@ signoff:
 	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff-sora_match:
 	$(MAKE) views-sora_match
 	$(MAKE) final-sora_match
-	signoff run signoff/sora_match.toml --out build/signoff/sora_match
+	signoff run signoff/sora_match.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_match
 
 signoff-sora_lct:
 	$(MAKE) flow-sora_lct FLOW_TARGET=finish
 	$(MAKE) final-sora_lct
-	signoff run signoff/sora_lct.toml --out build/signoff/sora_lct
+	signoff run signoff/sora_lct.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct
 
 signoff-checks: flat-timing scan check-targets xcheck
 

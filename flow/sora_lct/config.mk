@@ -40,7 +40,7 @@ export DONT_USE_CELLS := $(shell cut -f1 $(DONT_USE_LIST))
 # The core holds the synthesized standard cells of both levels and the eight SRAMs at 46%. The die
 # is 1.5 times as wide as it is tall, and the core keeps a margin of 4 rows and 20 sites inside it.
 # OUTLINE_CELL_AREA is the measured synthesized area and fixes the outline at RTL freeze.
-export OUTLINE_CELL_AREA ?= 242186
+export OUTLINE_CELL_AREA ?= 247582
 export OUTLINE_SRAM_AREA = 2088636
 export OUTLINE_UTILIZATION = 0.46
 export CORE_MARGIN_X = 9.2

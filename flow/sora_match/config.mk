@@ -28,7 +28,7 @@ export DONT_USE_CELLS := $(shell cut -f1 $(DONT_USE_LIST))
 # The block is sized for 50% of its core at its synthesized area, before scan and repair add their
 # share, and stands 1.1 times as tall as it is wide for the 291 input pins on its west edge.
 # OUTLINE_CELL_AREA is the measured synthesized area and fixes the outline at RTL freeze.
-export OUTLINE_CELL_AREA ?= 91405
+export OUTLINE_CELL_AREA ?= 92010
 export OUTLINE_UTILIZATION = 0.50
 export OUTLINE_ASPECT = 1.1
 export CORE_MARGIN_X = 4.6
