@@ -147,8 +147,8 @@ test-model:
 	$(PYTHON) -m unittest tests/model/test_model.py
 
 ci-function:
-	signoff run signoff/sora_match.toml --only lock,design,bench,mutants --out build/ci/sora_match.function
-	signoff run signoff/sora_lct.toml --only lock,design,bench,mutants --out build/ci/sora_lct.function
+	signoff run signoff/sora_match.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_match.function
+	signoff run signoff/sora_lct.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_lct.function
 
 ci-checks: test-model test-check-cells test-check-floorplan test-check-targets xcheck
 
