@@ -74,10 +74,16 @@ proc free_clock_nets {block port} {
       set master [[$inst getMaster] getName]
       if {[$inst findITerm GCLK] != "NULL" && [[$inst findITerm GCLK] getNet] != "NULL"} {
         lappend queue [list [[$inst findITerm GCLK] getNet] 1 $inverted]
+      } elseif {[regexp {__(clk)?inv|__bufinv} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output != "NULL"} {
+          lappend queue [list $output $gated [expr {!$inverted}]]
+        }
       } elseif {[regexp {__(clk)?(buf|dlygate|clkdlybuf)} $master]} {
-        lappend queue [list [[$inst findITerm X] getNet] $gated $inverted]
-      } elseif {[regexp {__(clk)?inv} $master]} {
-        lappend queue [list [[$inst findITerm Y] getNet] $gated [expr {!$inverted}]]
+        set output [[$inst findITerm X] getNet]
+        if {$output != "NULL"} {
+          lappend queue [list $output $gated $inverted]
+        }
       }
     }
   }
