@@ -398,9 +398,9 @@ def sinks_through_buffers(design, masters, net):
         for inst, pin in design["nets"].get(current, []):
             if inst == "PIN":
                 sinks.append((inst, pin, inversions))
-            elif pin == "A" and re.search(r"__(clk)?buf_", masters[inst]):
+            elif pin == "A" and re.search(r"__(clk)?buf_|__bufbuf_|__dlygate|__clkdlybuf|__dlymetal", masters[inst]):
                 nets.append((design["pin_net"].get((inst, "X")), inversions))
-            elif pin == "A" and re.search(r"__(clk)?inv_|__bufinv_", masters[inst]):
+            elif pin == "A" and re.search(r"__(clk)?inv_|__clkinvlp_|__bufinv_", masters[inst]):
                 nets.append((design["pin_net"].get((inst, "Y")), inversions + 1))
             else:
                 sinks.append((inst, pin, inversions))
