@@ -134,9 +134,9 @@ simulate_gates = $(POPPY) sim -f $1 --top $2 --seed $(SEED) -nospecify -DFUNCTIO
 
 # The partition's timing views are written one corner a session, its LEF with the slow one.
 views-sora_match: flow-sora_match
-	$(call flow_call,sora_match,CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl RUN_LOG_NAME_STEM=views_slow,run)
-	$(call flow_call,sora_match,CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl RUN_LOG_NAME_STEM=views_typical,run)
-	$(call flow_call,sora_match,CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_abstract.tcl RUN_LOG_NAME_STEM=views_fast,run)
+	$(call flow_call,sora_match,CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_slow,run)
+	$(call flow_call,sora_match,CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_typical,run)
+	$(call flow_call,sora_match,CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_fast,run)
 
 flow-sora_lct: views-sora_match
 
@@ -176,6 +176,13 @@ picture-final-sora_match picture-final-sora_lct: picture-final-%:
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image_final.tcl RUN_LOG_NAME_STEM=picture_final run
 
 .PHONY: picture-final-sora_match picture-final-sora_lct
+# The top's own views for chip assembly, from its routed layout: LEF, and Liberty and SPEF per corner.
+views-sora_lct:
+	$(call flow_call,sora_lct,CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_slow,run)
+	$(call flow_call,sora_lct,CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_typical,run)
+	$(call flow_call,sora_lct,CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_fast,run)
+
+.PHONY: views-sora_lct
 .PHONY: views-sora_match report-place-sora_match report-place-sora_lct picture-place-sora_match picture-place-sora_lct
 
 .PHONY: flow-sora_match flow-sora_lct final-sora_match final-sora_lct
