@@ -30,7 +30,7 @@ include tools/tools.mk tools/sim.mk tools/poppy.mk tools/checks.mk
 .PHONY: all cells sram-views match-models synth synth-sora_match synth-sora_lct equiv equiv-sora_match equiv-sora_lct \
 	check-cells test-check-cells check-floorplan test-check-floorplan early placed-netlists equiv-placed early-placed \
 	ci ci-function ci-checks ci-layout test-model signoff signoff-sora_match signoff-sora_lct signoff-checks \
-	test-check-targets
+	test-check-targets review-paths handoff
 
 all: synth
 
@@ -189,3 +189,29 @@ signoff-checks: flat-timing scan check-targets xcheck
 test-check-targets:
 	@if $(PYTHON) scripts/check_targets.py --clocks tests/cases/check_targets_late_sram.clocks; then \
 		echo "the target check passed skews over their limits"; exit 1; fi
+
+# REVIEW PATHS
+# The SRAM paths and the pop cycle that the design review named, on the top's sign-off layout.
+review-paths:
+	SIGNOFF_OUT=build/signoff/sora_lct CORNER=ss_100C_1v60 SDC=constraints/sora_lct.func.sdc \
+	LIBS="$(SLOW_CELL_LIB) $(KIT_SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_slow.lib" \
+		openroad -no_splash -no_init -exit scripts/review_paths.tcl > build/signoff/review_paths.txt
+	grep -E '^[a-z].* slack +-?[0-9]' build/signoff/review_paths.txt
+
+# HAND-OFF
+# The views for chip assembly, from the routed layouts: GDS, abstract LEF, Liberty and SPEF for each
+# corner, netlist and SDC of the top, and the partition's own views beside them.
+HANDOFF = build/handoff
+CORNER_NAMES = slow typical fast
+
+handoff: views-sora_lct
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sora_match
+	cp build/sora_lct/final/sora_lct.gds build/sora_lct/final/sora_lct.v $(TOP_RESULTS)/sora_lct.lef $(HANDOFF)/
+	cp $(foreach corner,$(CORNER_NAMES),$(TOP_RESULTS)/sora_lct_$(corner).lib) $(HANDOFF)/
+	for corner in $(CORNER_NAMES); do \
+		cp build/sora_lct/flow/objects/sky130hd/sora_lct/base/6_final_$$corner.spef $(HANDOFF)/sora_lct_$$corner.spef; done
+	cp constraints/sora_lct.func.sdc constraints/sora_lct.shift.sdc constraints/sora_lct.common.sdc $(HANDOFF)/
+	cp build/sora_match/final/sora_match.gds build/sora_match/final/sora_match.v $(PARTITION_RESULTS)/sora_match.lef \
+		$(foreach corner,$(CORNER_NAMES),$(PARTITION_RESULTS)/sora_match_$(corner).lib) $(HANDOFF)/sora_match/
+	ls -l $(HANDOFF) $(HANDOFF)/sora_match

@@ -28,6 +28,7 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_slow.lib
 export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_fast.lib
+export TYPICAL_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_typical.lib
 
 # Every cell outside the approved list is barred from every step that adds or resizes cells.
 DONT_USE_LIST ?= $(BUILD_DIR)/cells/dont_use.txt
@@ -105,5 +106,10 @@ export SKIP_ANTENNA_REPAIR = 1
 # DETAILED ROUTE
 RCX_RULE_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 export SLOW_RCX_RULES = $(RCX_RULE_DIR)/rules.openrcx.sky130A.max.calibre
+export TYPICAL_RCX_RULES = $(RCX_RULE_DIR)/rules.openrcx.sky130A.nom.calibre
+export FAST_RCX_RULES = $(RCX_RULE_DIR)/rules.openrcx.sky130A.min.calibre
+
+# HAND-OFF VIEWS
+export ABSTRACT_SOURCE ?= 6_final
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap_sora_lct.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair_sora_lct.tcl

@@ -1,11 +1,11 @@
-# PARTITION VIEWS
+# BLOCK VIEWS
 # One corner a session: with several corners loaded every view takes the slow clock-to-output and
 # hides hold at the top. The model is written from the constraints less set_driving_cell, which
 # would otherwise add the port driver's delay to every arc.
 source $::env(SCRIPTS_DIR)/load.tcl
 set model_corner $::env(CORNERS)
 if {[llength $model_corner] != 1} {
-  error "partition views: give one corner a run, not $model_corner"
+  error "block views: give one corner a run, not $model_corner"
 }
 set stage $::env(ABSTRACT_SOURCE)
 
@@ -26,7 +26,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
 # A routed block is extracted with the corner's own rules: maximum RC at the slow corner, nominal at
-# the typical one and minimum at the fast one.
+# the typical one and minimum at the fast one. The SPEF is a hand-off view too.
 if {[string match 6_* $stage]} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
@@ -111,5 +111,5 @@ if {$model_corner eq "slow"} {
   set lef [open $lef_file w]
   puts $lef [join $output "\n"]
   close $lef
-  puts "partition views: [dict size $antenna] signal pins, antenna areas added to $annotated"
+  puts "block views: [dict size $antenna] signal pins, antenna areas added to $annotated"
 }
