@@ -65,16 +65,16 @@ Sora-LCT specification. The status says whether the covering test or run exists 
      - The pop cycle registers only the centre pad and table index. The partner test finishes in the next cycle
        beside the lookup, and the decode feeds the window register directly, so the path needs 9 of its 10.5
        cycles.
-     - placed timing of sora_lct at ss (runs/), pop cycle, ``+test=align`` and ``+test=align_phase2`` (two
-       clk_gem phases)
-     - open: routed top
+     - routed timing of sora_lct at ss, run p15: pop register +3.833 ns; ``+test=align`` and
+       ``+test=align_phase2`` (two clk_gem phases)
+     - passes
    * - R7
      - Two rows of three 512x32 macros, the partition and the LCT tables needed 2,939 to 2,979 um across a core of
        about 2,934 um, and put 42 pins of each LCT table against the core edge.
      - serious
      - The lookup field is three rows of two macros, one column per copy. The east region holds the partition with
        the LCT tables in its corners and a channel on their outer edge.
-     - floorplan script and its CI check, placed layout at the frozen outline
+     - floorplan script and its CI check, routed layout at the frozen outline (run p15)
      - passes
    * - R8
      - In scan shift the flops that drive csb0, web0, addr0 and din0 carry scan data while the SRAMs are clocked,
@@ -139,8 +139,10 @@ Sora-LCT specification. The status says whether the covering test or run exists 
      - Sign-off derates the typical-only SRAM views by 10%, while the kit's cells are 1.3 to 2.0 times slower at ss.
      - minor
      - SRAM paths are planned at twice their typical delay, and every dout pin is buffered within about 100 um.
-     - placed timing of sora_lct at ss (runs/), SRAM paths with that margin
-     - open: routed top
+     - routed timing of sora_lct at ss, run p15: SRAM read data +1.533 ns against a 0.433 ns arc, SRAM
+       inputs +1.324 ns against a 0.103 ns setup. The distance from each dout pin to its first buffer is
+       not measured.
+     - passes
    * - R17
      - The estimates were 5,000 cells for the copad builder, which needs 7,000 to 10,000, and 18,000 for the
        partition, which needs about 10,000 to 12,000.
@@ -152,5 +154,5 @@ Sora-LCT specification. The status says whether the covering test or run exists 
      - Three selection levels with an 8-bit distance took about 11.7 ns, more than a cycle.
      - minor
      - The levels are split 2, 2 and 1 over edges E(N)+3 to E(N)+5, with the payload read after level 5.
-     - placed timing of sora_match at ss (runs/)
+     - routed timing of sora_match at ss, run p14: setup +0.964 ns
      - passes

@@ -10,23 +10,23 @@ names. The floorplan check ``scripts/check_floorplan.py`` holds each placed leve
 Outline
 -------
 
-We size the core from the measured synthesized area. Both netlists together hold 242,186 um2 of
-standard cells (150,781 at the top and 91,405 in the partition), and the SRAMs take 2,088,636 um2
-(six of 683.1 x 416.54 um and two of 479.78 x 397.5 um). At 46% that asks for 5.07 mm2 of core. The
-core height is rounded to whole rows, the die is 1.5 times as wide as tall, and the core keeps 4 rows
-and 20 sites of margin inside it.
+We size the core from the measured synthesized area of the frozen RTL. Both netlists together hold
+247,582 um2 of standard cells (155,572 at the top and 92,010 in the partition), and the SRAMs take
+2,088,636 um2 (six of 683.1 x 416.54 um and two of 479.78 x 397.5 um). At 46% that asks for 5.08 mm2
+of core. The core height is rounded to whole rows, the die is 1.5 times as wide as tall, and the core
+keeps 4 rows and 20 sites of margin inside it.
 
 ==========  ========================  ===========================
 level       die (um)                  core (um)
 ==========  ========================  ===========================
-sora_lct    2790.72 x 1860.48         2771.96 x 1838.72 (45.7%)
-sora_match  416.76 x 459.68           407.56 x 448.80 (50.0%)
+sora_lct    2790.72 x 1860.48         2771.96 x 1838.72 (45.8%)
+sora_match  418.14 x 459.68           408.94 x 448.80 (50.1%)
 ==========  ========================  ===========================
 
 ``OUTLINE_CELL_AREA`` in each level's ``config.mk`` carries the measured area, and the outline is
-computed from it, so it changes only when that figure is set again at RTL freeze. The check fails
-when the figure is more than 5% away from the area of the current netlists; the next netlists came
-to 244,269 um2, 0.9% over it.
+computed from it, so it changes only when that figure is set again. The check fails when the figure
+is more than 5% away from the area of the current netlists. The first synthesis gave 242,186 um2,
+which led to the same top outline, since the core height rounds to the same 676 rows.
 
 The plan's core of 2,934 x 1,956 um assumed 0.55 mm2 of cells. The first synthesis came to less than
 half of that, so the core is 162 um narrower and 117 um lower. The lookup field keeps its size, and

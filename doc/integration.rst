@@ -76,8 +76,8 @@ The tables are not reset and must be written after every power-up and every scan
 Hand-off views
 --------------
 
-The Makefile builds these views of ``sora_lct`` from the routed database. They are build products and are not kept
-in the repository.
+``make handoff`` builds these views of ``sora_lct`` from the routed database into ``build/handoff/``, with the
+partition's own views in ``build/handoff/sora_match/``. They are build products and are not kept in the repository.
 
 =========  ==========================================================================================
 view       content
@@ -86,7 +86,7 @@ GDS        merged layout, with ``sora_match`` and the SRAM layouts in place
 LEF        abstract with the outline, signal pins, met5 supply pins and obstructions
 Liberty    timing model at each corner: ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
 netlist    routed gate-level Verilog of both levels, with the SRAMs as instances
-SPEF       parasitics of both levels at the max, nom and min RC corners
+SPEF       parasitics of the top at the max, nom and min RC corners, each from its own extraction
 SDC        constraints of the ``func`` and ``shift`` modes, with the port budgets above
 =========  ==========================================================================================
 

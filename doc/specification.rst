@@ -385,8 +385,17 @@ of cells (Sora-LCT architecture, Floorplan) and the SRAM area:
 
 The core is about 2,934 x 1,956 um. If the cells come to 0.42 mm2 it shrinks to about 2,860 x 1,907 um.
 
-**Placeholder.** The measured cell area follows the first synthesis, and the exact outline is fixed from it at RTL
-freeze.
+At RTL freeze the synthesized standard cells of both levels take 247,582 um2 (155,572 at the top and 92,010 in the
+partition), against the plan's 0.55 mm2. The outline is fixed from that figure:
+
+::
+
+   core   = (0.248 + 2.089) / 0.46 = 5.08 mm2
+   rows   = sqrt(5.08 / 1.5) / 2.72 um = 676.49, rounded to 676, core height 1,838.72 um
+   die    = 2,790.72 x 1,860.48 um (1.5 : 1), core 2,771.96 x 1,838.72 um = 5.097 mm2 (45.8%)
+
+The core keeps 4 rows and 20 sites of margin inside the die. The floorplan note gives the placement of every macro
+in this outline.
 
 Floorplan
 ---------
@@ -475,18 +484,24 @@ with a 7-bit distance, and the SRAM read returning across the field.
 Cell budget
 -----------
 
-=================================  ===========  ================  ============================
+=================================  ===========  ================  ==========================
 unit                               level        cells, estimate   cells, measured
-=================================  ===========  ================  ============================
-GEM FIFO and alignment             top          5,000             follows the first synthesis
-stub input and configuration       top          2,000             follows the first synthesis
-copad builder                      top          8,000             follows the first synthesis
-coordinate lookup and decode       top          4,000             follows the first synthesis
-LCT builder                        top          3,000             follows the first synthesis
-window buffer and compare          sora_match   6,000             follows the first synthesis
-selection trees and payload        sora_match   6,000             follows the first synthesis
-total                                           34,000            follows the first synthesis
-=================================  ===========  ================  ============================
+=================================  ===========  ================  ==========================
+GEM FIFO and alignment             top          5,000             3,103
+stub input and configuration       top          2,000             626
+copad builder                      top          8,000             3,985
+coordinate lookup and decode       top          4,000             1,198, and the decode below
+LCT builder                        top          3,000             872
+copad decode, readback, outputs    top                            2,509
+window buffer and compare          sora_match   6,000             7,710 for both rows
+selection trees and payload        sora_match   6,000
+total                                           34,000            20,003
+=================================  ===========  ================  ==========================
+
+The measured counts are those of the synthesis of the frozen RTL (``build/LEVEL/synth/units.txt``), buffers and
+ties included. The partition is synthesized as one module, so its two rows have one figure. The total is about half
+of the 38,000 cells that Sora-LCT requirements estimate, with COPAD_SLOTS at its top value of 8. Nothing was added to
+reach the estimate.
 
 The cell ceilings are twice each level's estimate, 44,000 for the top and 24,000 for ``sora_match``. No instance in
 any netlist, from synthesis to the routed design, may be outside the approved list. COPAD_SLOTS is already at its

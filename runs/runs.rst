@@ -26,6 +26,8 @@ p10   sora_lct    clock tree          +0.470    0.000     +0.150    --     0.098
 p11   sora_lct    GDS, sign-off       +0.518    0.000     +0.095    0      0.0984    49.8%        212,528     p10_sora_lct_route.rst
 p12   sora_lct    GDS, sign-off       +0.525    0.000     +0.133    0, 0   0.0991    --           215,520     p10_sora_lct_route.rst
 p13   sora_lct    GDS, sign-off       +0.714    0.000     +0.135    0, 0   0.0991    49.9%        216,413     p10_sora_lct_route.rst
+p14   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p14_release.rst
+p15   sora_lct    GDS, sign-off       +0.608    0.000     +0.067    0, 0   --        49.9%        217,759     p14_release.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. DRC counts start with routing.
