@@ -49,5 +49,14 @@ The design review's paths on the p15 layout at ss (``make review-paths``)::
 The SRAM's own read arc on the first path is 0.433 ns and its setup on the second 0.103 ns, with the
 10% derate of a typical-only view, so both paths still meet with those arcs doubled.
 
+Repeat
+------
+
+Runs p16 and p17 repeated ``make signoff`` on a clean clone of commit ``8bd40b4``, without
+``--record``, and ``make handoff`` after it. Both levels gave SIGNOFF PASS again, with the record
+check passing on all of its figures (18 at the partition, 20 at the top), so the rebuild gave the
+same layouts and figures. The project's own checks passed as in p15. The run took about 40 minutes,
+most of it the top's DRC.
+
 Not checked: metal fill and the density rules, which the sign-off configuration does not ask for.
 The SRAM timing rests on typical-only views, so every SRAM figure is an estimate.

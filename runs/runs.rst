@@ -28,6 +28,8 @@ p12   sora_lct    GDS, sign-off       +0.525    0.000     +0.133    0, 0   0.099
 p13   sora_lct    GDS, sign-off       +0.714    0.000     +0.135    0, 0   0.0991    49.9%        216,413     p10_sora_lct_route.rst
 p14   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p14_release.rst
 p15   sora_lct    GDS, sign-off       +0.608    0.000     +0.067    0, 0   --        49.9%        217,759     p14_release.rst
+p16   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p14_release.rst
+p17   sora_lct    GDS, sign-off       +0.608    0.000     +0.067    0, 0   --        49.9%        217,759     p14_release.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. DRC counts start with routing.

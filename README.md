@@ -8,30 +8,30 @@ two levels: the top `sora_lct` with eight SRAMs, and the hardened match array `s
 
 ![Routed sora_lct](doc/sora_lct_route.png)
 
-The routed top (run p15): the lookup field of six 512x32 SRAMs, one column per table copy, `sora_match` between the
+The routed top (run p17): the lookup field of six 512x32 SRAMs, one column per table copy, `sora_match` between the
 two LCT tables in the east, and the input logic in the west band.
 
 ## Targets and results
 
-Both levels are signed off: `make signoff` on a clean clone of commit `959ea10` (with `runs/signoff.csv` renewed by
-that run) gave SIGNOFF PASS at `sora_match` (run p14) and at `sora_lct` (run p15), and every check of the project's
-own passed. The figures below are from those runs. The SRAMs have typical-only timing views, so every figure on an
+Both levels are signed off: `make signoff` on a clean clone of commit `8bd40b4` gave SIGNOFF PASS at `sora_match`
+(run p16) and at `sora_lct` (run p17), with the record check passing on every figure of runs p14 and p15, and every
+check of the project's own passed. The figures below are from those runs. The SRAMs have typical-only timing views, so every figure on an
 SRAM path is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core, ss 1.60 V 100 C, 5% OCV | 12.475 ns, setup and hold >= 0 | setup +0.608 ns, hold +0.067 ns (top); +0.964 and +0.139 ns (partition) | sign-off, p14 and p15 |
-| flat timing of both levels | the same | setup +0.600 ns, hold +0.053 ns over all modes and corners | flat timing, p15 |
-| clk_gem | 24.95 ns | met in both modes | sign-off, p15 |
-| scan shift | 20 MHz on both clocks | setup +2.889 ns, hold +0.067 ns; every chain shifts its length | sign-off and scan simulation, p15 |
+| clk_core, ss 1.60 V 100 C, 5% OCV | 12.475 ns, setup and hold >= 0 | setup +0.608 ns, hold +0.067 ns (top); +0.964 and +0.139 ns (partition) | sign-off, p16 and p17 |
+| flat timing of both levels | the same | setup +0.600 ns, hold +0.053 ns over all modes and corners | flat timing, p17 |
+| clk_gem | 24.95 ns | met in both modes | sign-off, p17 |
+| scan shift | 20 MHz on both clocks | setup +2.889 ns, hold +0.067 ns; every chain shifts its length | sign-off and scan simulation, p17 |
 | throughput | one crossing every two cycles, all copad slots full | 2.000 cycles a crossing, 1,200 full crossings | bench, +test=workload |
 | latency | at most 11 cycles, equal on every crossing | 11 minimum, 11 maximum | bench, +test=workload |
 | cells | planned 38,000; ceilings 44,000 top, 24,000 partition | 12,293 top, 7,710 partition, 20,003 in all | synthesis at RTL freeze |
-| outline | 1.5:1, 46% starting utilization | die 2,790.72 x 1,860.48 um (5.19 mm2), core 2,771.96 x 1,838.72 um (5.10 mm2), 45.8% | target check, p15 |
+| outline | 1.5:1, 46% starting utilization | die 2,790.72 x 1,860.48 um (5.19 mm2), core 2,771.96 x 1,838.72 um (5.10 mm2), 45.8% | target check, p17 |
 | signal layers | met1 to met4, grid on met4 and met5 | met1 to met4; partition pins on met4, top straps on met5 | sign-off routing |
-| static IR drop | 2% top, 1% partition, SRAMs at 5 mW | 0.39% top, 0.03% partition | sign-off ir, p14 and p15 |
-| approved cells | only the approved list, every netlist | all 14 netlists from synthesis to routing | cell check, p15 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets | sign-off, p14 and p15 |
+| static IR drop | 2% top, 1% partition, SRAMs at 5 mW | 0.39% top, 0.03% partition | sign-off ir, p16 and p17 |
+| approved cells | only the approved list, every netlist | all 14 netlists from synthesis to routing | cell check, p17 |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets | sign-off, p16 and p17 |
 | power at the workload | | 106.0 mW top (83.7 mW of it the SRAMs), 10.7 mW partition | sign-off power |
 | RTL coverage, mutants | 90% lines and branches | 99.6% lines, 98.5% branches; 30 of 30 and 19 of 20 mutants | sign-off |
 
