@@ -59,7 +59,7 @@ Open:
 
 The test command, which CI runs on a clean clone:
 
-    make ci
+    make -k ci
 
 It runs the model's self-test, the bad cases of the project's own checks, the four-state reset check,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis and equivalence of both levels,
