@@ -121,3 +121,35 @@ check-targets: $(APPROVED) $(TARGET_LAYOUTS)
 
 .PHONY: flat-timing test-flat-timing scan scan-sora_match scan-sora_lct test-scan test-scan-sora_match test-scan-sora_lct \
 	test-scan-sram check-targets
+
+# RESET PATHS INTO THE SRAMS
+# No path from a reset pin reaches an SRAM input through the registers' clear arcs, in functional mode.
+# Run on the synthesized top in CI and on its routed netlist after sign-off.
+RESET_DIR := build/reset_paths
+RESET_PORTS := rst_core_n rst_gem_n
+
+# $1 top, $2 netlist, $3 SDC files, $4 libraries, $5 reset ports, $6 log
+define reset_paths
+	RESET_TOP=$1 RESET_NETLIST=$2 RESET_SDC="$3" RESET_LIBS="$4" RESET_PORTS="$5" \
+	$(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) scripts/reset_paths.tcl > $6 2>&1
+endef
+
+reset-paths-synth reset-paths-layout: reset-paths-%:
+	@mkdir -p $(RESET_DIR)
+	@netlist=$(if $(filter synth,$*),build/sora_lct/synth/sora_lct.v,$(SIGNOFF_OUT)/sora_lct/layout/final.v); \
+	log=$(RESET_DIR)/sora_lct.$*.log; \
+	$(call reset_paths,sora_lct,$$netlist,constraints/sora_lct.func.sdc,$(SLOW_CELL_LIB) $(SRAM_LIBS) \
+	  $(if $(filter synth,$*),build/sora_match/views,$(PARTITION_RESULTS))/sora_match_slow.lib,$(RESET_PORTS),$$log); \
+	status=$$?; grep '^reset paths: \(PASS\|FAIL\)' $$log || tail -n 20 $$log; \
+	if [ $$status = 0 ] && grep -q '^reset paths: PASS' $$log; then echo "PASS reset paths $*"; \
+	else echo "FAIL reset paths $* (log $$log)"; exit 1; fi
+
+# The bad case clears an SRAM select register from its reset pin and must be refused.
+test-reset-paths:
+	@mkdir -p $(RESET_DIR)
+	@if $(call reset_paths,reset_paths_bad,tests/cases/reset_paths_bad.v,tests/cases/reset_paths_bad.sdc, \
+	    $(SLOW_CELL_LIB) $(SRAM_LIBS),rst_n,$(RESET_DIR)/bad.log); then \
+	  echo "FAIL reset paths passed a reset pin that reaches an SRAM select"; exit 1; fi; \
+	if grep -q '^reset paths: FAIL' $(RESET_DIR)/bad.log; then \
+	  grep '^reset paths: ' $(RESET_DIR)/bad.log; echo "PASS reset paths failed on the bad case as it must"; \
+	else tail -n 20 $(RESET_DIR)/bad.log; echo "FAIL reset paths stopped without a verdict on the bad case"; exit 1; fi
