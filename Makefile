@@ -30,7 +30,7 @@ include tools/tools.mk tools/sim.mk tools/poppy.mk tools/checks.mk
 .PHONY: all cells sram-views match-models synth synth-sora_match synth-sora_lct equiv equiv-sora_match equiv-sora_lct \
 	check-cells test-check-cells check-floorplan test-check-floorplan early placed-netlists equiv-placed early-placed \
 	ci ci-function ci-checks ci-layout test-model signoff signoff-sora_match signoff-sora_lct signoff-checks \
-	test-check-targets review-paths handoff
+	test-check-targets review-paths handoff reset-paths-synth reset-paths-layout test-reset-paths
 
 all: synth
 
@@ -150,9 +150,9 @@ ci-function:
 	signoff run signoff/sora_match.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_match.function
 	signoff run signoff/sora_lct.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_lct.function
 
-ci-checks: test-model test-check-cells test-check-floorplan test-check-targets xcheck
+ci-checks: test-model test-check-cells test-check-floorplan test-check-targets test-reset-paths xcheck
 
-ci-layout: synth equiv check-cells check-floorplan equiv-placed early-placed
+ci-layout: synth equiv check-cells reset-paths-synth check-floorplan equiv-placed early-placed
 	$(MAKE) check-cells NETLISTS="build/sora_match/placed/sora_match.v build/sora_lct/placed/sora_lct.v"
 
 ci: ci-checks ci-function ci-layout
@@ -160,7 +160,8 @@ ci: ci-checks ci-function ci-layout
 # SIGN-OFF
 # Each level is built from its RTL to GDS and judged whole by the sign-off command, the partition first,
 # since the top's run needs the partition's verdict on the same GDS. The project's own checks follow:
-# flat timing, scan shift, the targets that the command does not measure and the four-state reset check.
+# flat timing, scan shift, the targets that the command does not measure, the reset paths into the SRAMs and
+# the four-state reset check.
 # Every step runs, and the target fails if any of them failed.
 signoff:
 	@status=0; \
@@ -182,7 +183,10 @@ signoff-sora_lct:
 	$(MAKE) final-sora_lct
 	signoff run signoff/sora_lct.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct
 
-signoff-checks: flat-timing scan check-targets xcheck
+signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck
+
+# The reset path check reads the synthesized top and the partition's model, or the top's sign-off layout.
+reset-paths-synth: build/sora_lct/synth/sora_lct.v $(MATCH_MODELS)
 
 # The bad case puts an SRAM clock pin 0.67 ns after the registers that talk to it and the partition's
 # registers 0.41 ns after the top's, and both must be refused.
