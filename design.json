@@ -4,6 +4,7 @@
     "rtl/sora_clock_gate.sv",
     "rtl/sora_sync.sv",
     "rtl/sora_reset_sync.sv",
+    "rtl/sora_core_reset.sv",
     "rtl/sora_sram_512x32.sv",
     "rtl/sora_sram_256x32.sv",
     "rtl/sora_secded_encode.sv",
@@ -65,7 +66,8 @@
       "+test=align_phase2",
       "+test=bc0",
       "+test=strobe",
-      "+test=fifo"
+      "+test=fifo",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

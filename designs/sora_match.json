@@ -22,6 +22,7 @@
     "files": [
       "rtl/sora_sync.sv",
       "rtl/sora_reset_sync.sv",
+      "rtl/sora_core_reset.sv",
       "rtl/sora_sram_512x32.sv",
       "rtl/sora_sram_256x32.sv",
       "rtl/sora_secded_encode.sv",
@@ -53,7 +54,8 @@
       "+test=align_phase2",
       "+test=bc0",
       "+test=strobe",
-      "+test=fifo"
+      "+test=fifo",
+      "+test=test_mode"
     ],
     "instance": "dut.u_match"
   },

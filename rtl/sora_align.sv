@@ -4,6 +4,7 @@ module sora_align (
     input  logic        rst_n,
     input  logic        read_rst_n,
     input  logic        load,               // phase A, the locking cycle included
+    input  logic        restart,            // strobe fault: the phase unlocks at this edge
     input  logic        stub_bc0,           // pin, read in phase A
     input  logic        stub_bc0_q,         // stub input register, read in phase B
     input  logic [11:0] orbit_length,
@@ -130,8 +131,14 @@ module sora_align (
 
     // Labels are counted at E(N)+1 from the marker in the stub input register. The repeat compare is
     // registered with them, since the marker move selects among the targets of the pop decision.
+    // A strobe restart can lengthen or shorten a crossing at the source, so the labels are set again by
+    // the next marker, as after a reset.
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
+            stub_labels_valid <= 1'b0;
+            stub_memory_valid <= 1'b0;
+            stub_repeat <= 1'b0;
+        end else if (restart) begin
             stub_labels_valid <= 1'b0;
             stub_memory_valid <= 1'b0;
             stub_repeat <= 1'b0;

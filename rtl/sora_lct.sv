@@ -23,18 +23,20 @@ module sora_lct #(
     // RESETS
     // A FIFO side runs only while both resets are released. The two pins are combined ahead of that side's
     // synchronizer, so that every clear comes from one synchronizer output and cannot pulse.
-    logic both_rst_n;   // low while either pin is
-    logic core_rst_n;   // clk_core
-    logic write_rst_n;  // FIFO write side, clk_gem
-    logic read_rst_n;   // FIFO read side and GEM labels, clk_core
+    logic both_rst_n;     // low while either pin is
+    logic core_rst_n;     // clk_core
+    logic sram_deselect;  // clk_core, from one cycle ahead of core_rst_n
+    logic write_rst_n;    // FIFO write side, clk_gem
+    logic read_rst_n;     // FIFO read side and GEM labels, clk_core
 
     assign both_rst_n = rst_core_n && rst_gem_n;
 
-    sora_reset_sync u_core_reset (
-        .clk        (clk_core),
-        .rst_n      (rst_core_n),
-        .test_mode  (test_mode),
-        .rst_sync_n (core_rst_n)
+    sora_core_reset u_core_reset (
+        .clk           (clk_core),
+        .rst_n         (rst_core_n),
+        .test_mode     (test_mode),
+        .sram_deselect (sram_deselect),
+        .rst_sync_n    (core_rst_n)
     );
 
     sora_reset_sync u_write_reset (
@@ -119,6 +121,7 @@ module sora_lct #(
         .rst_n             (core_rst_n),
         .read_rst_n        (read_rst_n),
         .load              (load),
+        .restart           (restart),
         .stub_bc0          (stub_bc0),
         .stub_bc0_q        (stub_bc0_q),
         .orbit_length      (orbit_length),
@@ -227,18 +230,19 @@ module sora_lct #(
     sora_lookup #(
         .COPAD_SLOTS (COPAD_SLOTS)
     ) u_lookup (
-        .clk_core     (clk_core),
-        .rst_n        (core_rst_n),
-        .test_mode    (test_mode),
-        .phase_a      (phase_a),
-        .slot_valid   (slot_valid),
-        .slot_index   (slot_index),
-        .write_enable (copad_write_enable),
-        .write_cancel (restart),
-        .write_index  (copad_write_index),
-        .write_word   (write_word),
-        .read_word    (read_word),
-        .displaced    (displaced)
+        .clk_core      (clk_core),
+        .rst_n         (core_rst_n),
+        .test_mode     (test_mode),
+        .sram_deselect (sram_deselect),
+        .phase_a       (phase_a),
+        .slot_valid    (slot_valid),
+        .slot_index    (slot_index),
+        .write_enable  (copad_write_enable),
+        .write_cancel  (restart),
+        .write_index   (copad_write_index),
+        .write_word    (write_word),
+        .read_word     (read_word),
+        .displaced     (displaced)
     );
 
     // COPAD DECODE
@@ -312,6 +316,7 @@ module sora_lct #(
         .clk_core            (clk_core),
         .rst_n               (core_rst_n),
         .test_mode           (test_mode),
+        .sram_deselect       (sram_deselect),
         .phase_a             (phase_a),
         .flush               (flush),
         .pair_match          (pair_match),

@@ -3,6 +3,7 @@ module sora_lct_builder (
     input  logic        clk_core,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        sram_deselect,
     input  logic        phase_a,
     input  logic        flush,
     input  logic [3:0]  pair_match,
@@ -140,6 +141,7 @@ module sora_lct_builder (
         sora_sram_256x32 u_ram (
             .clk       (clk_core),
             .test_mode (test_mode),
+            .deselect  (sram_deselect),
             .read0     (1'b0),
             .write0    (table_write_enable && table_write_select[s]),
             .addr0     (table_write_address),

@@ -5,6 +5,7 @@ module sora_lookup #(
     input  logic                      clk_core,
     input  logic                      rst_n,
     input  logic                      test_mode,
+    input  logic                      sram_deselect,
     input  logic                      phase_a,
     input  logic [COPAD_SLOTS-1:0]    slot_valid,
     input  logic [COPAD_SLOTS*11-1:0] slot_index,
@@ -124,6 +125,7 @@ module sora_lookup #(
             sora_sram_512x32 u_ram (
                 .clk       (clk_core),
                 .test_mode (test_mode),
+                .deselect  (sram_deselect),
                 .read0     (read0),
                 .write0    (write_bank[b] && !write_cancel),
                 .addr0     (write_bank[b] ? write_index[8:0] : port0_row),

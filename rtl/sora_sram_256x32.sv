@@ -2,6 +2,7 @@
 module sora_sram_256x32 (
     input  logic        clk,
     input  logic        test_mode,
+    input  logic        deselect,   // core reset ahead
     input  logic        read0,
     input  logic        write0,
     input  logic [7:0]  addr0,
@@ -12,14 +13,15 @@ module sora_sram_256x32 (
     output logic [31:0] dout1
 );
 
-    // Selects held off in test mode so that scan shift never writes the table
+    // Selects held off in test mode so that scan shift never writes the table, and ahead of a core reset so
+    // that its clears never meet an access
     logic select0_n;
     logic write0_n;
     logic select1_n;
 
-    assign select0_n = !(read0 || write0) || test_mode;
-    assign write0_n = !write0 || test_mode;
-    assign select1_n = !read1 || test_mode;
+    assign select0_n = !(read0 || write0) || test_mode || deselect;
+    assign write0_n = !write0 || test_mode || deselect;
+    assign select1_n = !read1 || test_mode || deselect;
 
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
         .clk0   (clk),

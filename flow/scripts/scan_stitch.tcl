@@ -42,14 +42,19 @@ proc scan_clock_port {iterm} {
 }
 
 # Follows a data pin back through buffers to the cell that drives it: PORT for an input port,
-# CONSTANT for a net with no driver.
+# ASYNC_PORT for one that SCAN_ASYNC_INPUTS names, CONSTANT for a net with no driver.
 proc scan_data_source {iterm} {
+  set async_inputs [expr {[info exists ::env(SCAN_ASYNC_INPUTS)] ? $::env(SCAN_ASYNC_INPUTS) : {}}]
   for {set depth 0} {$depth < 16} {incr depth} {
     set net [$iterm getNet]
     if {$net == "NULL"} {
       return CONSTANT
     }
-    if {[llength [$net getBTerms]] > 0} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      if {[[lindex $ports 0] getName] in $async_inputs} {
+        return ASYNC_PORT
+      }
       return PORT
     }
     set driver [scan_driver $net]
@@ -93,10 +98,10 @@ if {[llength $flops] == 0} {
 }
 
 # SYNCHRONIZER PAIRS
-# A first stage takes its data from a flop of the other clock or from a constant (a reset
-# synchronizer), and feeds only the second stage. The pair is kept together in its chain, so no chain
-# ends on a first stage and the first stage's output reaches no other scan input. Inputs from ports
-# are taken as synchronous to the flop's own clock.
+# A first stage takes its data from a flop of the other clock, from an asynchronous input port or from
+# a constant (a reset synchronizer), and feeds only the second stage. The pair is kept together in its
+# chain, so no chain ends on a first stage and the first stage's output reaches no other scan input.
+# Other input ports are taken as synchronous to the flop's own clock.
 set second_of [dict create]
 set is_second [dict create]
 foreach inst $flops {
@@ -122,7 +127,7 @@ foreach inst $flops {
     continue
   }
   set source [scan_data_source [$inst findITerm D]]
-  if {$source eq "CONSTANT"} {
+  if {$source eq "CONSTANT" || $source eq "ASYNC_PORT"} {
     set crossing 1
   } elseif {$source eq "PORT"} {
     set crossing 0

@@ -51,23 +51,32 @@ class Stimulus:
         self.gem_shifts = []
         self.initial_reset_end = None
         self.workload = None
+        self.test_mode = False
 
     # core side
     def reset(self, cycles):
-        assert cycles % 2 == 0
+        """rst_core_n low for an odd number of rows, so that the release keeps the crossing grid."""
+        assert cycles % 2 == 1
         start = len(self.core)
         for _ in range(cycles):
             self.core.append([0, 0, 0, 0])
         if self.base_row is not None:
-            self.bunch += cycles // 2
+            self.bunch += (cycles + 1) // 2
         return start
 
     def release(self, strobe_row=0, word=0):
-        """The two rows in which the reset synchronizer releases the core."""
+        """The three rows in which the core reset sequencer releases the core. The core takes the
+        pins from the row after them."""
+        self.core.append([1, 0, 0, 0])
         self.core.append([1, 0, 0, 0])
         self.core.append([1, strobe_row, 0, word])
         if self.base_row is not None:
             self.bunch += 1
+
+    def slip_early(self):
+        """The last crossing ends after its phase-A row, so the next strobe comes one cycle early."""
+        assert self.core[-1][1] == 0
+        self.core.pop()
 
     def crossing(self, word=None, bc0=None, strobe=(1, 0), phase_b_word=None, phase_b_bc0=None):
         if self.base_row is None:
@@ -159,7 +168,7 @@ class Stimulus:
         return self.phase_a_rows[bunch][which] + 1 + model.LATENCY
 
 
-def start(stim, reset_cycles=6):
+def start(stim, reset_cycles=5):
     stim.reset(reset_cycles)
     stim.initial_reset_end = len(stim.core)
     stim.release()
@@ -252,7 +261,8 @@ def overflow_tolerance(stim, core_rows, gem_rows, rows):
     candidates = [k for k, row in enumerate(rows) if not row[3] and (row[0] & 0xFFFFFFFF) >> 24 == OVERFLOW_RESPONSE]
     if not candidates:
         return
-    runs = [model.simulate(core_rows, gem_rows, stim.gem_first, read_delay=r, write_delay=w, overflow_delay=o)
+    runs = [model.simulate(core_rows, gem_rows, stim.gem_first, read_delay=r, write_delay=w, overflow_delay=o,
+                           test_mode=stim.test_mode)
             for r, w, o in model.CDC_VARIANTS]
     for k in candidates:
         words = {run.outputs[k][0] & 0xFFFFFFFF for run in runs}
@@ -265,14 +275,14 @@ def overflow_tolerance(stim, core_rows, gem_rows, rows):
 
 def write_case(stim):
     core_rows, gem_rows = stim.rows()
-    rows, nominal = model.expected_outputs(core_rows, gem_rows, stim.gem_first)
+    rows, nominal = model.expected_outputs(core_rows, gem_rows, stim.gem_first, test_mode=stim.test_mode)
     for row in rows:
         row.append(False)
     overflow_tolerance(stim, core_rows, gem_rows, rows)
     folder = os.path.join(CASES, stim.name)
     os.makedirs(folder, exist_ok=True)
 
-    params = [len(core_rows), len(gem_rows), stim.gem_first, 0, 0, 0, 0, 0]
+    params = [len(core_rows), len(gem_rows), stim.gem_first, 0, 0, 0, int(stim.test_mode), 0]
     if stim.workload is not None:
         params[3:6] = [1, stim.workload[0], stim.workload[1]]
     with open(os.path.join(folder, 'params.hex'), 'w') as out:
@@ -393,10 +403,10 @@ def config():
     other_index = tables.add_copad(1100, 60, 3, 30, 3)
 
     # packets while unlocked are not sampled
-    stim.reset(6)
+    stim.reset(5)
     stim.initial_reset_end = len(stim.core)
-    stim.core.append([1, 0, 0, register_write(REG_MATCH_WINDOW, 0)])
-    stim.core.append([1, 0, 0, register_write(REG_MATCH_WINDOW, 0)])
+    for _ in range(3):
+        stim.core.append([1, 0, 0, register_write(REG_MATCH_WINDOW, 0)])
     for _ in range(4):
         stim.core.append([1, 0, 0, register_write(REG_COPAD_WINDOW, 0)])
     expected = {}
@@ -559,6 +569,9 @@ def review():
     below_clamp = tables.add_copad(3 * 192 + 190, 150, 5, 20, 3)
     for bit in range(1, 8):
         tables.add_copad(3 * 192 + (191 ^ (1 << bit)), 100, 3, 0, 1)
+    last_of_two = tables.add_copad(2 * 192 + 191, 60, 5, 30, 4)
+    tables.add_copad(3 * 192 + 0, 180, 5, 30, 4)
+    last_row = tables.add_copad(7 * 192 + 191, 140, 5, 10, 4)
 
     start(stim)
     tables.write_copads(stim)
@@ -683,6 +696,23 @@ def review():
                 stim.stub_words[n] = stub_word(c1=cathode(strip, 0, 2), a1=anode(21, 4))
                 checks.append((n, model.lct_word(3, 3, tables.lct[0][128 + bend])))
             stim.crossing()
+
+    # Clusters that run past pad 191 (pad 190, size 5) are kept, and their centre pad clamps at 191.
+    # Eta 2 then reads index 575 and not 576 (eta 3, pad 0), and eta 7 reads index 1,535, the last
+    # row of the third macro, where an unclamped index of 1,536 would select no macro.
+    for eta, index in ((2, last_of_two), (7, last_row), (2, last_of_two), (7, last_row)):
+        slot = rng.randrange(8)
+        n = stim.next_bunch()
+        layer1 = [0] * 8
+        layer2 = [0] * 8
+        layer1[slot] = cluster(eta, 190, 5)
+        layer2[rng.randrange(8)] = cluster(eta, 190, rng.randint(0, 2))
+        stim.gem_words[n] = gem_bus(layer1, layer2)
+        bend = rng.randint(-5, 5)
+        centre, _, low, _ = tables.copad[index]
+        stim.stub_words[n] = stub_word(c1=cathode(centre + bend, 0, 2), a1=anode(low + 2, 4))
+        checks.append((n, model.lct_word(3, 3, tables.lct[0][128 + bend])))
+        stim.crossing()
     stim.packet(register_write(REG_MATCH_WINDOW, 7))
     stim.run(2)
 
@@ -1352,13 +1382,26 @@ def reset_core():
     orbit_bc0(stim, orbit, orbit, 400)
     identity.fill(stim, range(stim.next_bunch(), 400))
     expected = {}
-    while stim.next_bunch() < 92:
+    while stim.next_bunch() < 91:
         stim.crossing()
     before = list(range(60, 86))
 
+    # Table writes at the start of a reset. The core enters reset at the third edge that sees the pin
+    # low, and the SRAMs take no access from that edge on. The write of the packet just ahead of the
+    # pin's fall reaches its SRAM at the second edge and is carried out. The packet in the row where
+    # the pin falls is taken, but its write would come after the third edge and is lost. The stubs
+    # after the reset match only the entries that these outcomes leave.
+    written = identity.indices[3]
+    written_entry = (20 + 24 * 3 + 12, 6, 10, 6)
+    lost = identity.indices[4]
+    stim.packet(packet(OP_ENCODED, TABLE_COPAD, written, copad_entry(*written_entry)))
+    fall = stim.reset(5)
+    stim.core[fall] = [0, 1, 0, packet(OP_ENCODED, TABLE_COPAD, lost, copad_entry(20 + 24 * 4 + 12, 6, 10, 6))]
+    tables.copad[written] = written_entry
+
     # reset in mid-traffic, a stub word in the first cycle the core accepts
-    stim.reset(6)
     stim.release(strobe_row=1, word=register_write(REG_COPAD_WINDOW, 0))
+    identity.fill(stim, range(stim.next_bunch(), 400))
     first = stim.crossing(word=stub_word(cathode(100, 3, 5), 0, anode(20, 5)), bc0=1)
     assert first % orbit == 0, first
     stim.packet(register_write(REG_ORBIT_LENGTH, orbit))
@@ -1369,14 +1412,25 @@ def reset_core():
         stim.crossing()
     after_first = list(range(first + orbit + 4, first + orbit + 12))
 
-    # reset in mid-traffic, a packet in the first cycle the core accepts
-    stim.reset(10)
+    # reset in mid-traffic, a packet in the first cycle the core accepts, and one in the first cycle
+    # the pin is high, which the core in reset ignores without a count
+    stim.reset(9)
     stim.release()
+    stim.core[-3] = [1, 1, 0, register_write(REG_COPAD_WINDOW, 0x01)]
     second = stim.packet(register_write(REG_MATCH_WINDOW, 3), bc0=1)
     assert second % orbit == 0, second
     stim.packet(register_write(REG_ORBIT_LENGTH, orbit))
     expected[stim.packet(register_read(REG_MATCH_WINDOW))] = (REG_MATCH_WINDOW, 3)
     stim.packet(register_write(REG_MATCH_WINDOW, 7))
+
+    # A source that waits for the first lct_strobe after the release, as specified, and then sends a
+    # packet in the next crossing
+    first_strobe = stim.output_row(second)
+    while stim.phase_a_rows[stim.next_bunch() - 1][0] < first_strobe:
+        stim.crossing()
+    prompt = stim.packet(register_write(REG_COPAD_WINDOW, 0x11))
+    for address, value in ((REG_COPAD_WINDOW, 0x11), (0x14, 0)):
+        expected[stim.packet(register_read(address))] = (address, value)
     while stim.next_bunch() < second + orbit + 20:
         stim.crossing()
     after_second = list(range(second + orbit + 4, second + orbit + 20))
@@ -1386,7 +1440,7 @@ def reset_core():
         stim.crossing()
     stim.crossing()
     stim.core[-1] = [0, 1, 0, stim.core[-1][3]]
-    stim.reset(6)
+    stim.reset(5)
     stim.release()
     third = stim.crossing(bc0=1)
     assert third % orbit == 0, third
@@ -1405,6 +1459,10 @@ def reset_core():
     assert_lcts(stim, rows, after_third, True)
     row = output_at(stim, rows, first)
     assert row[1] == 1 and row[2] == 1 and row[0] == 0 and row[5], 'first crossing after reset'
+    assert_lcts(stim, rows, [b for b in after_first if b % 8 in (3, 4)], True)
+    release_row = stim.phase_a_rows[second][0] - 3
+    strobes = [k for k in range(release_row, len(rows)) if rows[k][1] and rows[k][5]]
+    assert strobes[0] == stim.output_row(second) <= stim.phase_a_rows[prompt][0], 'first lct_strobe'
 
 
 # GEM RESET
@@ -1531,7 +1589,7 @@ def bc0_test():
         results.append((name, side, reads, tail))
         stim.crossing()
 
-    # Orbit of 4,096 crossings after a core reset. The strobe comes back four crossings after the
+    # Orbit of 4,096 crossings after a core reset. The strobe comes back three crossings after the
     # release, so that the FIFO collects words while the phase is unlocked and holds as many as in
     # steady running when the stub labels restart. The crossing with the stub marker then finds the
     # head word on its target when both markers come on one crossing, and one label behind it when
@@ -1543,9 +1601,9 @@ def bc0_test():
         cleared = stim.next_bunch()
         stim.stub_bc0 = {bunch for bunch in stim.stub_bc0 if bunch < cleared}
         stim.gem_bc0 = {bunch for bunch in stim.gem_bc0 if bunch < cleared}
-        stim.reset(6)
+        stim.reset(5)
         stim.release()
-        for _ in range(4):
+        for _ in range(3):
             stim.slip(2)
             stim.skip_bunch()
         stim.packet(register_write(REG_ORBIT_LENGTH, 0))
@@ -1605,18 +1663,31 @@ def strobe_test():
         stim.run(count)
         return list(range(start_bunch + skip, start_bunch + count - 6))
 
+    # After a restart the stub labels wait for the next stub marker. The pop of that crossing serves
+    # the crossing three later, or, where the GEM word for it already left unused, the next pop serves
+    # the crossing four later.
+    absent = []
+
+    def relabelled(count=14):
+        start_bunch = stim.next_bunch()
+        marker = min(b for b in stim.stub_bc0 if b >= start_bunch)
+        while stim.next_bunch() < marker + count:
+            stim.crossing()
+        absent.extend(range(start_bunch, marker + 3))
+        return list(range(marker + 4, marker + count - 6))
+
     single_a = stim.crossing(strobe=(0, 0))
     kept = [single_a] + resumed()
     single_b = stim.crossing(strobe=(1, 1))
     kept += [single_b] + resumed()
     stim.crossing(strobe=(0, 0), word=0)
     stim.crossing(strobe=(0, 0), word=0)
-    kept += resumed(20)
+    kept += relabelled()
     stim.slip(1)
-    kept += resumed(20, skip=5)
+    kept += relabelled()
     stim.crossing(strobe=(1, 1))
     stim.crossing(strobe=(1, 1))
-    kept += resumed(20)
+    kept += relabelled()
     reads = counter_reads(stim, (0x18, 0x17, 0x16))
 
     # Copad table writes cancelled by a strobe fault at their write edge, one into each macro.
@@ -1627,7 +1698,7 @@ def strobe_test():
         index = identity.indices[k]
         stim.crossing(word=packet(OP_ENCODED, TABLE_COPAD, index, copad_entry(60, 6, 40, 3)), strobe=(1, 1))
         stim.crossing(strobe=(1, 1))
-        stim.run(8)
+        relabelled(3)
         for slot in slots:
             while stim.next_bunch() % 8 != k:
                 stim.crossing()
@@ -1639,19 +1710,33 @@ def strobe_test():
             cancelled.append(bunch)
         stim.run(6)
     fault_reads = counter_reads(stim, (0x18,))
+
+    # Restarts that move the source's crossing count against the core's. The match window holds
+    # only the stub's own crossing, so copads one crossing off give no LCT. A strobe one cycle early
+    # ends a crossing after one cycle. One three cycles late costs the source a crossing that the
+    # core counts twice.
+    stim.packet(register_write(REG_MATCH_WINDOW, 2))
+    stim.run(4)
+    stim.slip_early()
+    moved = relabelled(16)
+    stim.slip(3)
+    moved += relabelled(16)
+    moved_reads = counter_reads(stim, (0x18, 0x17))
     stim.run(14)
 
     rows, _ = write_case(stim)
     values = counter_values(stim, rows, reads)
     assert values == {0x18: 3, 0x17: 0, 0x16: 0}, values
     assert counter_values(stim, rows, fault_reads) == {0x18: 6}
-    missing = [b for b in kept + cancelled if not output_at(stim, rows, b, -1)[0] & 0x80000000]
+    assert counter_values(stim, rows, moved_reads) == {0x18: 8, 0x17: 0}
+    missing = [b for b in kept + cancelled + moved if not output_at(stim, rows, b, -1)[0] & 0x80000000]
     assert not missing, ('strobe', missing)
+    assert_lcts(stim, rows, [b for b in absent if b in stim.phase_a_rows], False)
 
 
 # FIFO FULL AND EMPTY
 HOLD_START = 52
-FULL_GAP = 16
+FULL_GAP = 22
 
 
 def full_entries(stim, nominal):
@@ -1717,12 +1802,13 @@ def fifo_test():
     empty_reads = counter_reads(stim, (0x15, 0x16, REG_STATUS))
     back = list(range(pause + orbit + 12, pause + 2 * orbit - 2))
 
-    # Full FIFO at each entry. At an orbit of 8 crossings a stall of one orbit and two crossings
-    # keeps the labels in step, so the eight words kept in the full FIFO are popped aligned after
-    # it, for the bunches one orbit on, which carry the same identity copad. Each stall finds the
-    # read pointer five entries on from the one before, so that every entry is the oldest while
-    # words drop. FIFO_OVERFLOW is read and cleared after each stall, so that each readback holds
-    # the drops of one stall and the uncertainty of one last word.
+    # Full FIFO at each entry. At an orbit of 8 crossings every stall ends on a crossing with a stub
+    # marker, which sets the stub labels that the restart cleared, so the eight words kept in the
+    # full FIFO are popped aligned after it, for the bunches one orbit on, which carry the same
+    # identity copad. Stalls come every four orbits, and each finds the read pointer three entries
+    # on from the one before, so that every entry is the oldest while words drop. FIFO_OVERFLOW is
+    # read and cleared after each stall, so that each readback holds the drops of one stall and the
+    # uncertainty of one last word.
     short = 8
     while stim.next_bunch() % orbit != orbit - 1:
         stim.crossing()
@@ -1731,7 +1817,7 @@ def fifo_test():
     identity.fill(stim, range(end, switch + 300))
     orbit_bc0(stim, short, switch, switch + 300)
     stim.packet(register_write(REG_COUNTER_CLEAR, 1))
-    stim.run(3)
+    stim.run(5)
     kept = []
     stall_reads = []
     for _ in range(8):
@@ -1760,6 +1846,42 @@ def fifo_test():
     assert settled(stim, rows, recovered) == len(recovered), 'fifo: not realigned after overflow'
     assert settled(stim, rows, back) == len(back), 'fifo: not realigned after pause'
 
+# TEST MODE
+def test_mode_test():
+    """Capture mode, with test_mode at 1 and scan_en at 0. The reset pins reach the registers directly and
+    the SRAMs are held off, so the run covers the phase, the configuration path and the counters, and
+    carries no copad."""
+    stim = Stimulus('test_mode', gem_first_edge_ps=16000, seed=121)
+    stim.test_mode = True
+    start(stim)
+    expected = {}
+    for address, value in ((REG_MATCH_WINDOW, 5), (REG_COPAD_WINDOW, 0x13), (REG_ORBIT_LENGTH, 100)):
+        stim.packet(register_write(address, value))
+        expected[stim.packet(register_read(address))] = (address, value)
+    stim.packet(packet(OP_WRITE, 0, REG_MATCH_WINDOW, 0, key=0b10100))
+    expected[stim.packet(register_read(0x14))] = (0x14, 1)
+    stim.run(6)
+    stim.crossing(strobe=(0, 0))
+    stim.crossing(strobe=(0, 0))
+    stim.run(2)
+    expected[stim.packet(register_read(0x18))] = (0x18, 1)
+
+    # Reset in mid-traffic. The pin clears the core in the cycle in which it falls, and the core takes
+    # the pins from the first edge that samples it high again, so the packet in the second released
+    # row is taken.
+    stim.run(8)
+    stim.reset(5)
+    stim.release()
+    stim.core[-2] = [1, 1, 0, register_write(REG_MATCH_WINDOW, 3)]
+    stim.core[-1] = [1, 0, 0, 0]
+    for address, value in ((REG_MATCH_WINDOW, 3), (REG_COPAD_WINDOW, 0x12), (0x14, 0), (0x18, 0)):
+        expected[stim.packet(register_read(address))] = (address, value)
+    stim.run(14)
+
+    rows, _ = write_case(stim)
+    expect_readbacks(stim, rows, expected)
+
+
 TESTS = {
     'workload': workload,
     'config': config,
@@ -1773,6 +1895,7 @@ TESTS = {
     'bc0': bc0_test,
     'strobe': strobe_test,
     'fifo': fifo_test,
+    'test_mode': test_mode_test,
 }
 
 

@@ -361,7 +361,7 @@ class SoraModel:
     after the first core edge that follows a drop until it is counted."""
 
     def __init__(self, core_rows, gem_rows, gem_first_edge_ps, read_delay=2, write_delay=2,
-                 overflow_delay=2, slots=COPAD_SLOTS, options=None):
+                 overflow_delay=2, slots=COPAD_SLOTS, options=None, test_mode=False):
         self.core_rows = core_rows
         self.gem_rows = gem_rows
         self.gem_first = gem_first_edge_ps
@@ -369,6 +369,7 @@ class SoraModel:
         self.write_delay = write_delay
         self.overflow_delay = overflow_delay
         self.slots = slots
+        self.test_mode = test_mode
         self.options = dict(DEFAULT_OPTIONS)
         if options:
             self.options.update(options)
@@ -378,7 +379,7 @@ class SoraModel:
 
         self.copad_table = [None] * COPAD_TABLE_WORDS
         self.lct_tables = [[None] * LCT_TABLE_WORDS, [None] * LCT_TABLE_WORDS]
-        self.core_sync = [0, 0]
+        self.core_sync = [0, 0, 0]
         self.read_sync = [0, 0]
         self.gem_sync = [0, 0]
         self.core_into_gem_sync = [0, 0]
@@ -389,6 +390,7 @@ class SoraModel:
         self.output_value = (0, 0, 0, 0)
         self.trace = []
         self.reset_core()
+        self.reset_read_side()
 
     # TIME
     def gem_time(self, edge):
@@ -434,7 +436,6 @@ class SoraModel:
         self.pending = collections.defaultdict(list)
         self.output_loaded = None
         self.output_value = (0, 0, 0, 0)
-        self.reset_read_side()
 
     def reset_read_side(self):
         self.reset_fifo()
@@ -490,8 +491,8 @@ class SoraModel:
             self.reset_fifo()
         if core_pulse:
             self.core_into_gem_sync = [0, 0]
-        gem_active = not gem_low and self.gem_sync[1]
-        core_active = not core_low and self.core_into_gem_sync[1]
+        gem_active = not gem_low and (self.gem_sync[1] or self.test_mode)
+        core_active = not core_low and (self.core_into_gem_sync[1] or self.test_mode)
         self.gem_sync = [0, 0] if gem_low else [1, self.gem_sync[0]]
         self.core_into_gem_sync = [0, 0] if core_low else [1, self.core_into_gem_sync[0]]
         if not (gem_active and core_active):
@@ -514,22 +515,33 @@ class SoraModel:
     # CORE EDGE
     def core_edge(self, e):
         rst, strobe, bc0, word = self.core_rows[e - 1]
-        if self.gem_reset_low_between(core_time(e - 1), core_time(e)):
+        # Either reset pin clears the FIFO's read side at once.
+        if not rst or self.gem_reset_low_between(core_time(e - 1), core_time(e)):
             self.reset_read_side()
             self.read_sync = [0, 0]
-        gem_low = self.gem_reset_low_at(core_time(e))
-        read_active = not gem_low and bool(self.read_sync[1])
-        self.read_sync = [0, 0] if gem_low else [1, self.read_sync[0]]
-        if not rst:
+        read_low = not rst or self.gem_reset_low_at(core_time(e))
+        read_active = not read_low and (bool(self.read_sync[1]) or self.test_mode)
+        self.read_sync = [0, 0] if read_low else [1, self.read_sync[0]]
+
+        # test_mode bypasses the synchronizers, so the pin clears and releases the core directly
+        if self.test_mode and not rst:
             self.reset_core()
-            self.core_sync = [0, 0]
             self.set_output(e, None)
             return
-        active = self.core_sync[1]
-        self.core_sync = [1, self.core_sync[0]]
-        if not active:
-            self.set_output(e, None)
-            return
+
+        # rst_core_n passes two synchronizer stages and a third register. The core is cleared after the
+        # edge at which the third takes 0, and runs again from the edge after the one at which it takes 1.
+        # The SRAMs are held off from one edge earlier, so an access never meets the clear.
+        if not self.test_mode:
+            first, second, third = self.core_sync
+            self.core_sync = [int(rst), first, second]
+            if not second:
+                self.reset_core()
+                self.set_output(e, None)
+                return
+            if not third:
+                self.set_output(e, None)
+                return
 
         regs_before = dict(self.regs)
         counters_before = dict(self.counters)
@@ -599,12 +611,12 @@ class SoraModel:
                     clear = clear or bool(value & 1)
                 elif address in REGISTER_MASK:
                     self.regs[address] = value & REGISTER_MASK[address]
-            elif kind == 'lct_write':
+            elif kind == 'lct_write' and not self.test_mode:
                 tables, address, value = data
                 for slot in (0, 1):
                     if (tables >> slot) & 1:
                         self.lct_tables[slot][address] = value
-            elif kind == 'copad_write':
+            elif kind == 'copad_write' and not self.test_mode:
                 index, value = data
                 self.copad_table[index] = value
             elif kind in ('count', 'label_count'):
@@ -627,6 +639,11 @@ class SoraModel:
                 and (self.options['lock_read_side'] or not lock_edge)
                 and (self.options['restart_pop'] or not restart)):
             self.read_side(e, phase, length, events, deliver=not restart)
+        # A restart can lengthen or shorten a crossing at the source, so the stub labels wait for the next
+        # marker, as after a reset.
+        if restart:
+            self.stub_valid = False
+            self.stub_memory = None
         for name, amount in events.items():
             self.counters[name] = min(COUNTER_MAX, self.counters[name] + amount)
         if clear:
@@ -864,13 +881,13 @@ def simulate(core_rows, gem_rows, gem_first_edge_ps, **settings):
 CDC_VARIANTS = [(r, w, o) for r in (2, 3) for w in (2, 3) for o in (2, 3)]
 
 
-def expected_outputs(core_rows, gem_rows, gem_first_edge_ps, options=None):
+def expected_outputs(core_rows, gem_rows, gem_first_edge_ps, options=None, test_mode=False):
     """Run every synchronizer timing and keep a field checked only where all runs agree.
 
     Return (rows, nominal model); a row is (word, strobe, bc0, check low, check high,
     check control, full)."""
     runs = [simulate(core_rows, gem_rows, gem_first_edge_ps, read_delay=r, write_delay=w,
-                     overflow_delay=o, options=options)
+                     overflow_delay=o, options=options, test_mode=test_mode)
             for r, w, o in CDC_VARIANTS]
     nominal = runs[0]
     rows = []
@@ -882,9 +899,11 @@ def expected_outputs(core_rows, gem_rows, gem_first_edge_ps, options=None):
         full_everywhere = all(other[3] == full for other in others)
         rows.append([word, strobe, bc0, check_low, check_high, check_control, full and full_everywhere])
 
-    # the first row and the row in which rst_core_n falls change within the cycle
+    # The core reset reaches the outputs at the third clk_core edge of a run. In test mode the pin clears
+    # the core at once, so the outputs change inside the cycle in which it falls.
     for k in range(len(rows)):
-        if k == 0 or (not core_rows[k][0] and core_rows[k - 1][0]):
+        falls = test_mode and not core_rows[k][0] and (k == 0 or core_rows[k - 1][0])
+        if k < 2 or falls:
             rows[k][3] = rows[k][4] = rows[k][5] = False
             rows[k][6] = False
     return rows, nominal

@@ -1,5 +1,5 @@
-// The kit's model builds this flip-flop from a primitive that Verilator updates within the clock edge, so a
-// second synchronizer stage would take the first stage's new value. Verilator runs take this one instead.
+// The kit's models build these flip-flops from a primitive that Verilator updates within the clock edge, so a
+// second synchronizer stage would take the first stage's new value. Verilator runs take these instead.
 module sky130_fd_sc_hd__dfrtp_2 (
   output logic Q,
   input CLK,
@@ -12,6 +12,17 @@ module sky130_fd_sc_hd__dfrtp_2 (
       Q <= 1'b0;
     else
       Q <= D;
+
+endmodule
+
+module sky130_fd_sc_hd__dfxtp_2 (
+  output logic Q,
+  input CLK,
+  input D
+);
+
+  always_ff @(posedge CLK)
+    Q <= D;
 
 endmodule
 

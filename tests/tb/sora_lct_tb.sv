@@ -67,6 +67,7 @@ module sora_lct_tb;
   bit workload;
   int span_first;
   int span_last;
+  bit capture;
 
   int errors = 0;
   int reports = 0;
@@ -125,7 +126,7 @@ module sora_lct_tb;
     $readmemh({folder, "gem.hex"}, gem_data);
     $readmemh({folder, "expect.hex"}, expected_data);
 
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       if ($isunknown(params[i]) || params[i] == '1) begin
         $display("ERROR params.hex has no value %0d", i);
         ok = 1'b0;
@@ -140,6 +141,12 @@ module sora_lct_tb;
     workload = params[3] != 0;
     span_first = int'(params[4]);
     span_last = int'(params[5]);
+    capture = params[6][0];
+
+    if (params[6] > 1) begin
+      $display("ERROR params.hex value 6 gives test_mode %0h, only 0 or 1 is allowed", params[6]);
+      ok = 1'b0;
+    end
 
     if (core_cycles < 1 || core_cycles >= CORE_DEPTH || gem_cycles >= GEM_DEPTH) begin
       $display("ERROR case size %0d core and %0d GEM cycles is outside the bench's %0d and %0d", core_cycles,
@@ -229,8 +236,9 @@ module sora_lct_tb;
   // Follows the crossing phase from the stub pins as the specification states it, to find the edge E(N) that
   // samples each stub word. The queue holds those edges until the output crossing appears.
   bit reset_seen = 1'b0;
-  int reset_low_edges = 0;
-  int reset_high_edges = 0;
+  int reset_low_edges = 0;    // in a row
+  int reset_high_edges = 0;   // in a row
+  bit core_running = 1'b0;
   bit locked = 1'b0;
   bit next_is_phase_b = 1'b0;
   bit phase_a_out_of_phase = 1'b0;
@@ -238,47 +246,63 @@ module sora_lct_tb;
   int sample_edges [$];
 
   task automatic track_edge(int edge_index);
-    if (rst_core_n !== 1'b1) begin
-      reset_seen = 1'b1;
-      if (reset_low_edges < 2)
-        reset_low_edges++;
+    int reset_edges;
+
+    if (rst_core_n === 1'b1) begin
+      reset_low_edges = 0;
+      if (reset_high_edges < 3)
+        reset_high_edges++;
+    end else begin
       reset_high_edges = 0;
+      if (reset_low_edges < 3)
+        reset_low_edges++;
+    end
+
+    // core reset
+    // The core enters reset only at the third edge in a row that sees rst_core_n low, so the two edges before
+    // it are tracked as crossings. It leaves reset at the third high edge and takes the pins from the next.
+    // test_mode bypasses the sequencer, so there the core follows the pin at every edge.
+    reset_edges = test_mode ? 1 : 3;
+    if (reset_low_edges >= reset_edges) begin
+      reset_seen = 1'b1;
+      core_running = 1'b0;
       locked = 1'b0;
       faults_in_row = 0;
       sample_edges.delete();
       return;
     end
+    if (!core_running && !test_mode) begin
+      core_running = reset_high_edges == 3;
+      return;
+    end
+    core_running = 1'b1;
 
-    if (reset_high_edges >= 2) begin
-      if (!locked) begin
-        if (stub_strobe === 1'b1) begin
-          locked = 1'b1;
-          next_is_phase_b = 1'b1;
-          phase_a_out_of_phase = 1'b0;
-          faults_in_row = 0;
-          sample_edges.push_back(edge_index);
-        end
-      end else if (!next_is_phase_b) begin
-        sample_edges.push_back(edge_index);
-        phase_a_out_of_phase = stub_strobe !== 1'b1;
+    // phase
+    if (!locked) begin
+      if (stub_strobe === 1'b1) begin
+        locked = 1'b1;
         next_is_phase_b = 1'b1;
-      end else begin
-        next_is_phase_b = 1'b0;
-        if (phase_a_out_of_phase || stub_strobe !== 1'b0) begin
-          faults_in_row++;
-          if (faults_in_row == 2) begin
-            locked = 1'b0;
-            faults_in_row = 0;
-            sample_edges.delete();
-          end
-        end else begin
+        phase_a_out_of_phase = 1'b0;
+        faults_in_row = 0;
+        sample_edges.push_back(edge_index);
+      end
+    end else if (!next_is_phase_b) begin
+      sample_edges.push_back(edge_index);
+      phase_a_out_of_phase = stub_strobe !== 1'b1;
+      next_is_phase_b = 1'b1;
+    end else begin
+      next_is_phase_b = 1'b0;
+      if (phase_a_out_of_phase || stub_strobe !== 1'b0) begin
+        faults_in_row++;
+        if (faults_in_row == 2) begin
+          locked = 1'b0;
           faults_in_row = 0;
+          sample_edges.delete();
         end
+      end else begin
+        faults_in_row = 0;
       end
     end
-
-    if (reset_high_edges < 2)
-      reset_high_edges++;
   endtask
 
   // OUTPUT CHECK
@@ -334,10 +358,11 @@ module sora_lct_tb;
       checked_cycles++;
 
     // unknown outputs
-    // Judged once two clk_core edges have seen the reset, so that a gate-level run from a random start has
-    // passed its reset synchronizer. scan_out is left out: once the chains are stitched it follows the last
-    // register of each chain, which holds no reset.
-    if (reset_low_edges >= 2) begin
+    // Judged once three clk_core edges in a row have seen rst_core_n low, so that a gate-level run from a random
+    // start has passed the three registers of the core reset sequencer. In test mode the first such edge is
+    // enough. scan_out is left out: once the chains are stitched it follows the last register of each chain,
+    // which holds no reset.
+    if (reset_seen) begin
       if ($isunknown({lct_word, lct_strobe, lct_bc0}))
         report($sformatf("%s: unknown output after reset, lct_word %h lct_strobe %b lct_bc0 %b",
                          time_text, lct_word, lct_strobe, lct_bc0));
@@ -434,8 +459,12 @@ module sora_lct_tb;
       $display("BENCH FAIL test %s", test_name);
       $fatal(1, "case files");
     end
-    $display("test %s: %0d clk_core cycles of %0d ps, %0d clk_gem cycles from %0d ps%s", test_name, core_cycles,
-             period_ps, gem_cycles, gem_phase_ps, workload ? ", workload" : "");
+    $display("test %s: %0d clk_core cycles of %0d ps, %0d clk_gem cycles from %0d ps, test_mode %0b%s", test_name,
+             core_cycles, period_ps, gem_cycles, gem_phase_ps, capture, workload ? ", workload" : "");
+
+    // capture mode, held for the whole run
+    test_mode = capture;
+    scan_en = 1'b0;
 
     fork
       run_core_clock();
@@ -457,7 +486,8 @@ module sora_lct_tb;
     end
 
     if (!reset_seen)
-      report("rst_core_n was never low at a clk_core edge");
+      report($sformatf("rst_core_n was never low at %s",
+                       test_mode ? "a clk_core edge" : "three clk_core edges in a row"));
     if (checked_cycles == 0)
       report("expect.hex checks no cycle");
     if (workload)

@@ -147,7 +147,9 @@ module sora_xcheck_tb;
   endtask
 
   // CONTROL OUTPUTS
-  // Judged from the first cycle after a clk_core edge that saw rst_core_n low.
+  // Judged from the cycle after the third clk_core edge in a row that saw rst_core_n low. The core reset
+  // sequencer holds three registers, so fewer edges can leave the core's clears unknown.
+  int reset_low_edges = 0;
   bit reset_seen = 1'b0;
   int unknown_before_reset = 0;
   bit strobe_seen = 1'b0;
@@ -197,7 +199,8 @@ module sora_xcheck_tb;
 
     for (int cycle = 0; cycle < core_cycles; cycle++) begin
       @(posedge clk_core);
-      if (rst_core_n === 1'b0)
+      reset_low_edges = rst_core_n === 1'b0 ? reset_low_edges + 1 : 0;
+      if (reset_low_edges >= 3)
         reset_seen = 1'b1;
       wait_ps(APPLY_DELAY_PS);
       rst_core_n = core_data[cycle][66];
@@ -210,7 +213,7 @@ module sora_xcheck_tb;
 
     // the run must reach the outputs it judges
     if (!reset_seen) begin
-      $display("ERROR rst_core_n was never low at a clk_core edge");
+      $display("ERROR rst_core_n was never low at three clk_core edges in a row");
       errors++;
     end
     if (!strobe_seen || !response_seen) begin
