@@ -5,6 +5,10 @@ The plan was reviewed before any design work, by reading only, in three parts: o
 errors and mode changes, and budgets. Each finding below comes with the case that fails it and its fix in
 Sora-LCT specification. The status says whether the covering test or run exists and passes.
 
+R19 to R22 came from a second reading of the plan after the RTL freeze. Each case was first written as a test or
+a check and run on the design as it then stood. R19 and R21 failed there and were fixed in the RTL, R20 passed
+unchanged, and R22 was settled in the specification.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 19 8
@@ -155,4 +159,47 @@ Sora-LCT specification. The status says whether the covering test or run exists 
      - minor
      - The levels are split 2, 2 and 1 over edges E(N)+3 to E(N)+5, with the payload read after level 5.
      - routed timing of sora_match at ss, run p14: setup +0.964 ns
+     - passes
+   * - R19
+     - ``rst_core_n`` falls a few hundred picoseconds before the clock edge at which a table write to row 100 is at
+       the SRAM pins, while slot 3 holds row 300. The asynchronous clears drop the write request and turn the
+       address multiplexer while web0 is still rising, so the SRAM can write a mix of both rows with valid check
+       bits, which SEC-DED never reports. Setup and hold analysis does not time the clear.
+     - serious
+     - ``sora_core_reset`` samples the pin in two synchronizer stages and a third register. The SRAMs are
+       deselected from the second stage, and the core's clears follow one cycle later, at a clock edge.
+     - reset path check on the synthesized top in CI and on the routed top after sign-off (no path from a reset
+       pin to an SRAM input through clear arcs; on the netlist before the fix it found rst_core_n reaching web0,
+       csb0 and addr0 of the copad macros). ``+test=reset_core`` (a table write at the second edge after the pin
+       falls is carried out, the one a cycle later is lost)
+     - passes
+   * - R20
+     - A layer-1 cluster at eta 2 with pad 190 and size 5 has a legal pad, but pad + size / 2 = 192 gives index 576,
+       eta 3 pad 0. At eta 7 the index 1,536 selects no macro. Dropping every cluster that runs past pad 191 would
+       give other LCTs and counts.
+     - minor
+     - None needed. The centre pad is min(pad + size / 2, 191), so the index stays in the cluster's own eta
+       partition, and only a pad above 191 drops a cluster (specification and RTL before this reading).
+     - ``+test=review`` (pad 190, size 5 at eta 2 and 7, with different table words at indices 575, 576 and 1,535)
+     - passes
+   * - R21
+     - Strobes at cycles 0, 2 and 4, then one cycle early at 5, 7 and 9. The restart unlocked the phase but kept
+       the stub labels, so stub crossing N+1 carried label N and met GEM crossing N as aligned. Wrong LCTs left as
+       valid until the marker offset repeated on the next orbit. A strobe three cycles late moves the count the
+       other way.
+     - serious
+     - A strobe restart makes the stub labels invalid, so copads enter the window again only after the next
+       ``stub_bc0`` has set them.
+     - ``+test=strobe`` (restarts after a strobe one cycle early and one three cycles late, with only crossing N
+       matched, and STUB_BC0_MISMATCH read back)
+     - passes
+   * - R22
+     - A source that sends a window-register write in the first cycle after ``rst_core_n`` rises loses it without a
+       count, because the core is still in reset, and the stub port has no ready signal to wait for.
+     - minor
+     - ``lct_strobe`` stays low until 11 cycles after the first crossing that the core takes, and sources send
+       configuration packets only after the first ``lct_strobe`` pulse after a release (Sora-LCT interface, Resets
+       and restarts).
+     - ``+test=reset_core`` (a packet in the first cycle with the pin high is ignored without a count, and one
+       sent after the first ``lct_strobe`` is taken)
      - passes

@@ -286,13 +286,14 @@ Crossing labels
 
 Both streams carry labels from 0 to L-1.
 
-- Stub labels. The first stub crossing with stub_bc0 after reset gets label 0, and every later crossing the label
-  of the one before plus one, modulo L. A stub_bc0 on a crossing whose label would not be 0 is counted
-  (STUB_BC0_MISMATCH). When the next such bc0 comes on the same label, that crossing's label becomes 0 instead. A
-  crossing with label 0 and no stub_bc0 is counted too. A bc0 on label 0 clears the memory of the last mismatch.
-- GEM labels. Each word that leaves the FIFO, popped or discarded, takes the next label. The first word with
-  gem_bc0 after a reset, or at or after the first word written after a drop, gets label 0. Mismatches, missing markers and the move to a repeated offset work as
-  for the stub labels and are counted in GEM_BC0_MISMATCH.
+- Stub labels. The first stub crossing with stub_bc0 after a reset or a strobe restart gets label 0, and every later
+  crossing the label of the one before plus one, modulo L. A stub_bc0 on a crossing whose label would not be 0 is
+  counted (STUB_BC0_MISMATCH). When the next such bc0 comes on the same label, that crossing's label becomes 0
+  instead. A crossing with label 0 and no stub_bc0 is counted too. A bc0 on label 0 clears the memory of the last
+  mismatch.
+- GEM labels. Each word that leaves the FIFO, popped or discarded, takes the next label. The first word with gem_bc0
+  after a reset, or at or after the first word written after a drop, gets label 0. Mismatches, missing markers and
+  the move to a repeated offset work as for the stub labels and are counted in GEM_BC0_MISMATCH.
 
 Pops
 ~~~~
@@ -318,20 +319,31 @@ overflows the FIFO.
 Resets and restarts
 -------------------
 
-- rst_core_n and rst_gem_n assert at once and are released through two clk_core or two clk_gem edges. The core
-  leaves reset at the second rising clk_core edge at which rst_core_n is high, and the first stub word can be taken
-  in the cycle that follows. The GEM write side leaves reset at the second rising clk_gem edge at which both
-  rst_gem_n is high and the core reset has been released into the GEM domain.
-- While rst_core_n is low, the stub pins are ignored, lct_word, lct_strobe and lct_bc0 are zero, the registers
-  return to their reset values, the counters clear, the phase unlocks, both sets of labels become invalid, the FIFO
-  empties and every valid bit in the window and the pipelines clears. The tables keep their contents.
+- rst_core_n is sampled at rising clk_core edges, and clk_core must run while it is low. The core's reset follows
+  the pin three edges late: the core enters reset at the third edge that samples rst_core_n low and leaves it at the
+  third edge that samples it high again. The delay is a plain register chain, so even a pulse that only one edge
+  samples clears the core. The first stub word can be taken in the cycle that follows the release. Up to the second
+  of those low edges the core runs as usual and takes its stub pins. The SRAMs take no access from the third low
+  edge on, so a table write at the second is carried out, and a packet action that would complete at a later edge is
+  lost.
+- rst_gem_n asserts at once. The GEM write side leaves reset at the second rising clk_gem edge at which both
+  rst_gem_n and rst_core_n are high and the core pin has been synchronized into the GEM domain. The FIFO's read side
+  is cleared while either pin is low and runs from the second rising clk_core edge at which both are high.
+- While the core is in reset, the stub pins are ignored, lct_word, lct_strobe and lct_bc0 are zero, the registers
+  return to their reset values, the counters clear, the phase unlocks, the stub labels become invalid and every
+  valid bit in the window and the pipelines clears. While rst_core_n is low, the FIFO is empty and the GEM labels
+  are invalid. The tables keep their contents.
+- lct_strobe stays low until 11 cycles after the first crossing that the core takes after a reset. A source sends
+  configuration packets only after the first lct_strobe pulse that follows the release of rst_core_n. A packet sent
+  earlier is ignored without a count if the core is still in reset or the phase is not yet locked.
 - While rst_gem_n is low, the GEM pins are ignored and the FIFO empties, and the GEM labels become invalid. The stub
   path, the window and the configuration keep running, so copads already in the window are still matched.
 - Strobe faults. While locked, a crossing is out of phase when stub_strobe is 0 in its phase-A cycle or 1 in its
   phase-B cycle. A single such crossing changes nothing. After a second one in a row, the block counts a
   STROBE_FAULT at the edge that ends it, clears the window, every in-flight valid bit and every pending packet
-  action, and unlocks the phase. Labels and registers are kept. The outputs stay zero until 11 cycles after the
-  next lock.
+  action, unlocks the phase and makes the stub labels invalid. The GEM labels and the registers are kept. The
+  outputs stay zero until 11 cycles after the next lock, and copads enter the window again only from the pop of the
+  next crossing with stub_bc0 (Crossing labels, Pops).
 
 The tables are not reset. After power-up, and after any scan test, every table word must be written before its
 data are trusted.
@@ -339,6 +351,7 @@ data are trusted.
 Test mode
 ---------
 
-In shift mode both clocks run at 20 MHz and scan_en and test_mode are 1. test_mode bypasses the reset synchronizers,
+In shift mode both clocks run at 20 MHz and scan_en and test_mode are 1. test_mode bypasses the reset synchronizers
+and the core reset sequencer,
 so the reset pins reach the registers directly, and holds every SRAM chip select and write enable inactive, so
 scan shift never writes a table. The clock gates are open while scan_en is 1.

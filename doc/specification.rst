@@ -28,22 +28,35 @@ The two clocks are asynchronous. Only these signals cross between them:
 - the FIFO's Gray write and read pointers, each through a two-flop ``sora_sync``,
 - the FIFO entries, which the core reads only after the write pointer that covers them has been synchronized,
 - the FIFO overflow event, as a toggle synchronized into clk_core,
-- each domain's reset into the other domain, through ``sora_reset_sync``.
+- each domain's reset into the other domain, through ``sora_reset_sync``,
+- ``rst_core_n`` into clk_core, through ``sora_core_reset``.
 
 Resets
 ~~~~~~
 
-``rst_core_n`` and ``rst_gem_n`` assert asynchronously and are released through ``sora_reset_sync`` in their own
-domain. Each is also synchronized into the other domain, where it clears that side's FIFO pointer, so a reset of
-either domain empties the FIFO. Every valid bit is reset (window, stub pipeline, copad pipeline, output). Wide data
+``rst_gem_n`` asserts asynchronously and is released through ``sora_reset_sync`` in its own domain.
+``rst_core_n`` reaches the core through ``sora_core_reset``, which samples the pin in two synchronizer stages and a
+third register, so that the core enters and leaves reset at clock edges. The SRAMs are deselected from the second
+stage, one cycle before the core's clears act. An asynchronous clear of the core would turn the SRAM selects, write
+enable and address multiplexers at any time in the cycle: a table write at the SRAM pins could then land in another
+row with valid check bits, which SEC-DED never reports. clk_core must therefore run while ``rst_core_n`` is low.
+Each pin is also synchronized into the FIFO's two sides, where it clears that side's pointer, so a reset of either
+domain empties the FIFO. Every valid bit is reset (window, stub pipeline, copad pipeline, output). Wide data
 registers are not reset, because nothing reads them while their valid bit is clear.
+
+The core's reset follows the pin three rising clk_core edges late. The core enters reset at the third edge that
+samples ``rst_core_n`` low and leaves it at the third edge that samples it high again. The delay is a plain
+register chain, so even a pulse that only one edge samples clears the core. Up to the edge before it enters reset, the core runs as usual and takes
+its stub pins, and a table write that reaches the SRAMs at that edge is carried out. A packet action that would
+complete at a later edge is lost.
 
 A reset of the core domain alone:
 
-- ignores the stub pins and holds ``lct_word``, ``lct_strobe`` and ``lct_bc0`` at zero,
-- returns the registers to their reset values, clears the counters and unlocks the phase,
-- makes both sets of crossing labels invalid and empties the FIFO (the GEM write side is held in reset too),
-- clears every valid bit in the window and the pipelines.
+- at once, while the pin is low: empties the FIFO, holds the GEM write side and the FIFO's read side in reset and
+  makes the GEM labels invalid, so the core sees no GEM word in the cycles before its own reset,
+- while the core is in reset: ignores the stub pins and holds ``lct_word``, ``lct_strobe`` and ``lct_bc0`` at zero,
+  returns the registers to their reset values, clears the counters, unlocks the phase, makes the stub labels
+  invalid and clears every valid bit in the window and the pipelines.
 
 A reset of the GEM domain alone:
 
@@ -56,12 +69,22 @@ Neither reset touches the SRAM contents. After power-up, and after any scan test
 before its data are trusted. No port accepts a transfer while the logic behind it is in reset, and a packet that
 arrives in reset or before the phase is locked is ignored and not counted.
 
+The stub port has no ready signal, and a source cannot tell from ``rst_core_n`` alone in which cycle the core
+leaves reset, because the pin is asynchronous. ``lct_strobe`` serves as the sign instead: it stays low until 11
+cycles after the first crossing that the core has taken. A source sends stub words from the release of
+``rst_core_n`` on, and sends configuration packets only after the first ``lct_strobe`` pulse that follows it. A
+packet sent earlier can be lost without a count.
+
 Restarts
 ~~~~~~~~
 
 The first ``stub_strobe`` after reset locks the phase without an error. Two crossings out of phase in a row count a
 STROBE_FAULT and restart the core pipeline. The window, every in-flight valid bit and every pending packet action
-are cleared, the phase unlocks, and the outputs stay zero until 11 cycles after the next lock. One bad strobe
+are cleared, the phase unlocks, and the outputs stay zero until 11 cycles after the next lock. The stub labels
+become invalid, as after a reset, because the restart can lengthen or shorten a crossing at the source: a strobe
+one cycle early leaves the core one crossing behind the source, and one three cycles late one ahead. Copads enter
+the window again once the next ``stub_bc0`` has set the labels. Kept labels would pair GEM crossing N with stub
+crossing N+1 and send wrong LCTs as valid until the marker offset repeated on the next orbit. One bad strobe
 changes nothing, because realigning on it would move in-flight work onto the other phase, where table writes meet
 reads.
 
@@ -69,7 +92,8 @@ Test mode and scan
 ~~~~~~~~~~~~~~~~~~
 
 The modes are ``func`` and ``shift``. In shift both clocks run at 20 MHz, and ``scan_en`` and ``test_mode`` are 1.
-``test_mode`` bypasses the reset synchronizers, so the reset pins reach the registers directly, and the SRAM
+``test_mode`` bypasses the reset synchronizers and the core reset sequencer, so the reset pins reach the
+registers directly, and the SRAM
 wrappers hold csb0, csb1 and web0 inactive while it is 1, so scan shift never writes a table. The clock gates
 (``sora_clock_gate``, sky130_fd_sc_hd__sdlclkp_4) are open through their test enable.
 
@@ -138,7 +162,8 @@ Units and hierarchy
      - top
      - instances, copad decode into the partition, response pipe, output register
    * - Wrappers
-     - ``sora_sram_512x32``, ``sora_sram_256x32``, ``sora_clock_gate``, ``sora_sync``, ``sora_reset_sync``
+     - ``sora_sram_512x32``, ``sora_sram_256x32``, ``sora_clock_gate``, ``sora_sync``, ``sora_reset_sync``,
+       ``sora_core_reset``
      - both
      - the only places where kit cells and macros are instantiated
 

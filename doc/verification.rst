@@ -23,31 +23,39 @@ config            962      every register and counter read back, bad key, check 
                            empty crossings (R3); copad formation over every cluster pair and eta step
 tables            658      table writes under full traffic, displaced slots, same-word bypass, single and
                            double errors in both tables
-review            736      winners in N-1, N and N+1 (R1), two muons in every quality order (R2), bends of
-                           -127 and +127 (R10), wide clusters (R11), illegal pads (R14), the centre clamp
+review            750      winners in N-1, N and N+1 (R1), two muons in every quality order (R2), bends of
+                           -127 and +127 (R10), wide clusters (R11), illegal pads (R14), the centre clamp,
+                           clusters past pad 191 at eta 2 and 7 (R20)
 reset_core        552      core reset alone in mid-traffic, in phase A and phase B, and an access in the
-                           first cycle after it
+                           first cycle after it; table writes at the second and third edge after the pin
+                           falls (R19); a packet in the first cycle with the pin high and one after the
+                           first lct_strobe (R22)
 reset_gem         376      GEM reset alone in mid-traffic, and a word at the first edge the FIFO takes
 align             356      alignment from reset, crossing identity checked through matches (R4)
 align_phase2      356      the same at another clk_gem phase
-bc0               1,764    bc0 late, early, missing and shifted on both streams, with short orbits (R5);
+bc0               1,760    bc0 late, early, missing and shifted on both streams, with short orbits (R5);
                            a label restart at ORBIT_LENGTH 0
-strobe            561      single and double out-of-phase crossings, restart and relock (R12), copad table
-                           writes cancelled by a restart
-fifo              952      FIFO full with the strobe held off, kept words delivered aligned, a bc0 word kept
+strobe            715      single and double out-of-phase crossings, restart and relock (R12), copad table
+                           writes cancelled by a restart, LCTs only after the next stub marker, restarts
+                           after a strobe one cycle early and three cycles late (R21)
+fifo              1,052    FIFO full with the strobe held off, kept words delivered aligned, a bc0 word kept
                            across a drop, FIFO empty (R5), FIFO_OVERFLOW read back after every stall
+test_mode         106      capture mode (test_mode 1, scan_en 0): the reset pins act directly, registers and
+                           counters read back, a restart and a reset in mid-traffic
 ================  =======  ==================================================================================
 
-All runs take about 0.8 s of simulation together. The workload run gives 2.000 core cycles a crossing, 1,200 full
+All thirteen runs take about 1 s together in Verilator. The workload run gives 2.000 core cycles a crossing, 1,200 full
 crossings and a latency of 11 cycles on every crossing.
 
 Unchecked outputs
 -----------------
 
 The model cannot know the exact cycle in which a Gray pointer or the overflow toggle is taken by the other clock.
-It runs every outcome of the synchronizers and checks only the fields on which they all agree. That leaves one
-output cycle in most runs (the first, where the outputs change within the cycle), three in reset_core and
-reset_gem, and five in bc0 and fifo. A FIFO_OVERFLOW readback moves by one with the pointer synchronization, so the
+It runs every outcome of the synchronizers and checks only the fields on which they all agree. The first two
+output cycles of every run are not checked either, because the core reset reaches the outputs only at the third
+clock edge. That leaves two output cycles in most runs, four in reset_gem and bc0, and 86 in fifo. There each stall ends on a
+stub marker, and the last GEM word dropped in the stall is a bc0 word in some synchronizer outcomes and kept in
+others, so the LCTs of the five crossings after the eight kept words are left unchecked. A FIFO_OVERFLOW readback moves by one with the pointer synchronization, so the
 case marks it (bit 70 of its expected line) and the bench accepts the given count or one more, and nothing else.
 All ten such readbacks in the fifo run are checked that way.
 
