@@ -66,8 +66,7 @@
       "+test=align_phase2",
       "+test=bc0",
       "+test=strobe",
-      "+test=fifo",
-      "+test=test_mode"
+      "+test=fifo"
     ]
   },
   "spec": "doc/specification.rst",

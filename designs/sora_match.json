@@ -54,8 +54,7 @@
       "+test=align_phase2",
       "+test=bc0",
       "+test=strobe",
-      "+test=fifo",
-      "+test=test_mode"
+      "+test=fifo"
     ],
     "instance": "dut.u_match"
   },

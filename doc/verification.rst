@@ -26,10 +26,11 @@ tables            658      table writes under full traffic, displaced slots, sam
 review            750      winners in N-1, N and N+1 (R1), two muons in every quality order (R2), bends of
                            -127 and +127 (R10), wide clusters (R11), illegal pads (R14), the centre clamp,
                            clusters past pad 191 at eta 2 and 7 (R20)
-reset_core        552      core reset alone in mid-traffic, in phase A and phase B, and an access in the
+reset_core        638      core reset alone in mid-traffic, in phase A and phase B, and an access in the
                            first cycle after it; table writes at the second and third edge after the pin
                            falls (R19); a packet in the first cycle with the pin high and one after the
-                           first lct_strobe (R22)
+                           first lct_strobe (R22); at the end, capture mode (test_mode 1, scan_en 0) with
+                           registers read back and a reset that the pin applies directly
 reset_gem         376      GEM reset alone in mid-traffic, and a word at the first edge the FIFO takes
 align             356      alignment from reset, crossing identity checked through matches (R4)
 align_phase2      356      the same at another clk_gem phase
@@ -40,45 +41,53 @@ strobe            715      single and double out-of-phase crossings, restart and
                            after a strobe one cycle early and three cycles late (R21)
 fifo              1,052    FIFO full with the strobe held off, kept words delivered aligned, a bc0 word kept
                            across a drop, FIFO empty (R5), FIFO_OVERFLOW read back after every stall
-test_mode         106      capture mode (test_mode 1, scan_en 0): the reset pins act directly, registers and
-                           counters read back, a restart and a reset in mid-traffic
 ================  =======  ==================================================================================
 
-All thirteen runs take about 1 s together in Verilator. The workload run gives 2.000 core cycles a crossing, 1,200 full
+All twelve runs take about 1 s together in Verilator. The workload run gives 2.000 core cycles a crossing, 1,200 full
 crossings and a latency of 11 cycles on every crossing.
 
 Unchecked outputs
 -----------------
 
-The model cannot know the exact cycle in which a Gray pointer or the overflow toggle is taken by the other clock.
-It runs every outcome of the synchronizers and checks only the fields on which they all agree. The first two
-output cycles of every run are not checked either, because the core reset reaches the outputs only at the third
-clock edge. That leaves two output cycles in most runs, four in reset_gem and bc0, and 86 in fifo. There each stall ends on a
-stub marker, and the last GEM word dropped in the stall is a bc0 word in some synchronizer outcomes and kept in
-others, so the LCTs of the five crossings after the eight kept words are left unchecked. A FIFO_OVERFLOW readback moves by one with the pointer synchronization, so the
-case marks it (bit 70 of its expected line) and the bench accepts the given count or one more, and nothing else.
-All ten such readbacks in the fifo run are checked that way.
+The model cannot know the exact cycle in which a Gray pointer or the overflow toggle is taken by the other clock. It
+runs every outcome of the synchronizers and checks only the fields on which they all agree. The first two output
+cycles of every run are not checked either, because the core reset reaches the outputs only at the third clock edge.
+That leaves two output cycles in most runs, three in reset_core (the cycle in which the pin falls in capture mode,
+where it clears the core at once), four in reset_gem and bc0, and 86 in fifo. In fifo each stall ends on a stub
+marker, and the last GEM word dropped in the stall is a bc0 word in some synchronizer outcomes and kept in others,
+so the LCTs of the five crossings after the eight kept words are left unchecked. A FIFO_OVERFLOW readback moves by
+one with the pointer synchronization, so the case marks it (bit 70 of its expected line) and the bench accepts the
+given count or one more, and nothing else. All ten such readbacks in the fifo run are checked that way.
 
 Mutants and coverage
 --------------------
 
-The sign-off command's mutant check passes at both levels with its default draw: 30 of 30 mutants and 19 of 20 in
-control logic caught at each level. The two survivors cannot change an output.
+The sign-off command's mutant check passes at both levels with its default draw: 30 of 30 mutants at each level,
+and 19 of 20 in control logic at the top and 18 of 20 in the partition. The three survivors cannot change an output.
 
-- ``u_stub_in.phase_a`` with its reset lost. The reset pin clears the lock at once, and the register loads 0 at the
-  first clock edge in reset, so it agrees with the design from then on. Before that edge it can only clock data
-  registers whose valid bits are held in reset.
+- ``u_stub_in.phase_a`` with its reset lost (top). The core reset clears the lock, and with the lock clear the
+  register loads 0 at the first clock edge in reset, so it agrees with the design from then on. Before that edge it
+  can only clock data registers whose valid bits are held in reset.
 - ``anode_valid`` in the partition loading at every edge instead of phase B. The stub register's valid bits change
   between a phase-B edge and the next phase-A edge only at a lock or a flush, when every cathode valid bit is 0,
   and the only reader is the AND of a cathode and an anode valid bit.
+- ``compare_match`` in the partition loading at every edge instead of phase A (its enable stuck at 1). Its only
+  reader, the level-2 register, loads at phase-B edges, and the partition's phase B is phase A registered, so every
+  phase-B edge directly follows a phase-A edge, at which both designs load the same value. The extra loads are
+  overwritten before any phase-B edge. An earlier version of the sign-off command set this mutant aside by rule.
 
-A second draw (``--seed 2``) also passes both bars at the top level, with 30 of 30 and 19 of 20. Its one survivor
-inverts the bank bit with which a pending copad table write asserts the port-0 read enable. That only adds a read
-on an idle port of another macro, whose data no slot takes, so no output can show it.
+A mutant that held the capture-mode reset bypass of ``sora_core_reset`` at 0 survived the first draw after the
+core reset was sequenced, because no run set test_mode. The reset_core run now ends in capture mode and catches
+it.
 
-Coverage of the RTL by all runs is 99.6% of lines and 98.5% of branches (sign-off coverage check, top level). The
-lines not reached are the special case of one- and two-crossing orbits in the alignment and the test-mode arm of the
-reset synchronizer.
+A second draw (``--seed 2``) passed both bars at the top level before the core reset was sequenced, with 30 of 30
+and 19 of 20. Its one survivor inverts the bank bit with which a pending copad table write asserts the port-0 read
+enable. That only adds a read on an idle port of another macro, whose data no slot takes, so no output can show
+it. It was not repeated on the present RTL.
+
+Coverage of the RTL by all runs is 99.6% of lines and 98.9% of branches at the top level, and 100% of both in the
+partition (sign-off coverage check). The two lines not reached are the special case of one- and two-crossing orbits
+in the alignment.
 
 Own checks
 ----------

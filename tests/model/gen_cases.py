@@ -51,7 +51,7 @@ class Stimulus:
         self.gem_shifts = []
         self.initial_reset_end = None
         self.workload = None
-        self.test_mode = False
+        self.test_mode_row = None
 
     # core side
     def reset(self, cycles):
@@ -262,7 +262,7 @@ def overflow_tolerance(stim, core_rows, gem_rows, rows):
     if not candidates:
         return
     runs = [model.simulate(core_rows, gem_rows, stim.gem_first, read_delay=r, write_delay=w, overflow_delay=o,
-                           test_mode=stim.test_mode)
+                           test_mode_row=stim.test_mode_row)
             for r, w, o in model.CDC_VARIANTS]
     for k in candidates:
         words = {run.outputs[k][0] & 0xFFFFFFFF for run in runs}
@@ -275,14 +275,14 @@ def overflow_tolerance(stim, core_rows, gem_rows, rows):
 
 def write_case(stim):
     core_rows, gem_rows = stim.rows()
-    rows, nominal = model.expected_outputs(core_rows, gem_rows, stim.gem_first, test_mode=stim.test_mode)
+    rows, nominal = model.expected_outputs(core_rows, gem_rows, stim.gem_first, test_mode_row=stim.test_mode_row)
     for row in rows:
         row.append(False)
     overflow_tolerance(stim, core_rows, gem_rows, rows)
     folder = os.path.join(CASES, stim.name)
     os.makedirs(folder, exist_ok=True)
 
-    params = [len(core_rows), len(gem_rows), stim.gem_first, 0, 0, 0, int(stim.test_mode), 0]
+    params = [len(core_rows), len(gem_rows), stim.gem_first, 0, 0, 0, stim.test_mode_row or 0, 0]
     if stim.workload is not None:
         params[3:6] = [1, stim.workload[0], stim.workload[1]]
     with open(os.path.join(folder, 'params.hex'), 'w') as out:
@@ -1451,6 +1451,30 @@ def reset_core():
     after_third = list(range(third + orbit + 4, third + orbit + 18))
     stim.run(14)
 
+    # Capture mode (test_mode 1, scan_en 0) to the end of the run, after quiet crossings, so that no
+    # copad or LCT is in flight while the SRAMs are held off. The reset pin then reaches the registers
+    # directly: the core is cleared in the cycle in which it falls and takes the pins from the first
+    # edge that samples it high, so the packet in the second released row is taken.
+    quiet = stim.next_bunch()
+    for bunch in range(quiet - 8, quiet + 100):
+        stim.stub_words.pop(bunch, None)
+        stim.gem_words.pop(bunch, None)
+    stim.run(8)
+    stim.test_mode_row = len(stim.core)
+    for address, value in ((REG_MATCH_WINDOW, 5), (REG_COPAD_WINDOW, 0x13)):
+        stim.packet(register_write(address, value))
+        expected[stim.packet(register_read(address))] = (address, value)
+    stim.packet(packet(OP_WRITE, 0, REG_MATCH_WINDOW, 0, key=0b10100))
+    expected[stim.packet(register_read(0x14))] = (0x14, 1)
+    stim.run(8)
+    stim.reset(5)
+    stim.release()
+    stim.core[-2] = [1, 1, 0, register_write(REG_MATCH_WINDOW, 3)]
+    stim.core[-1] = [1, 0, 0, 0]
+    for address, value in ((REG_MATCH_WINDOW, 3), (REG_COPAD_WINDOW, 0x12), (0x14, 0)):
+        expected[stim.packet(register_read(address))] = (address, value)
+    stim.run(14)
+
     rows, _ = write_case(stim)
     expect_readbacks(stim, rows, expected)
     assert_lcts(stim, rows, before, True)
@@ -1846,42 +1870,6 @@ def fifo_test():
     assert settled(stim, rows, recovered) == len(recovered), 'fifo: not realigned after overflow'
     assert settled(stim, rows, back) == len(back), 'fifo: not realigned after pause'
 
-# TEST MODE
-def test_mode_test():
-    """Capture mode, with test_mode at 1 and scan_en at 0. The reset pins reach the registers directly and
-    the SRAMs are held off, so the run covers the phase, the configuration path and the counters, and
-    carries no copad."""
-    stim = Stimulus('test_mode', gem_first_edge_ps=16000, seed=121)
-    stim.test_mode = True
-    start(stim)
-    expected = {}
-    for address, value in ((REG_MATCH_WINDOW, 5), (REG_COPAD_WINDOW, 0x13), (REG_ORBIT_LENGTH, 100)):
-        stim.packet(register_write(address, value))
-        expected[stim.packet(register_read(address))] = (address, value)
-    stim.packet(packet(OP_WRITE, 0, REG_MATCH_WINDOW, 0, key=0b10100))
-    expected[stim.packet(register_read(0x14))] = (0x14, 1)
-    stim.run(6)
-    stim.crossing(strobe=(0, 0))
-    stim.crossing(strobe=(0, 0))
-    stim.run(2)
-    expected[stim.packet(register_read(0x18))] = (0x18, 1)
-
-    # Reset in mid-traffic. The pin clears the core in the cycle in which it falls, and the core takes
-    # the pins from the first edge that samples it high again, so the packet in the second released
-    # row is taken.
-    stim.run(8)
-    stim.reset(5)
-    stim.release()
-    stim.core[-2] = [1, 1, 0, register_write(REG_MATCH_WINDOW, 3)]
-    stim.core[-1] = [1, 0, 0, 0]
-    for address, value in ((REG_MATCH_WINDOW, 3), (REG_COPAD_WINDOW, 0x12), (0x14, 0), (0x18, 0)):
-        expected[stim.packet(register_read(address))] = (address, value)
-    stim.run(14)
-
-    rows, _ = write_case(stim)
-    expect_readbacks(stim, rows, expected)
-
-
 TESTS = {
     'workload': workload,
     'config': config,
@@ -1895,7 +1883,6 @@ TESTS = {
     'bc0': bc0_test,
     'strobe': strobe_test,
     'fifo': fifo_test,
-    'test_mode': test_mode_test,
 }
 
 

@@ -361,7 +361,7 @@ class SoraModel:
     after the first core edge that follows a drop until it is counted."""
 
     def __init__(self, core_rows, gem_rows, gem_first_edge_ps, read_delay=2, write_delay=2,
-                 overflow_delay=2, slots=COPAD_SLOTS, options=None, test_mode=False):
+                 overflow_delay=2, slots=COPAD_SLOTS, options=None, test_mode_row=None):
         self.core_rows = core_rows
         self.gem_rows = gem_rows
         self.gem_first = gem_first_edge_ps
@@ -369,7 +369,8 @@ class SoraModel:
         self.write_delay = write_delay
         self.overflow_delay = overflow_delay
         self.slots = slots
-        self.test_mode = test_mode
+        self.test_mode_row = test_mode_row
+        self.test_mode = False
         self.options = dict(DEFAULT_OPTIONS)
         if options:
             self.options.update(options)
@@ -411,6 +412,11 @@ class SoraModel:
         first = max(0, ceil_div(start - self.gem_first, GEM_PERIOD_PS) - 1)
         last = min(len(self.gem_rows) - 1, ceil_div(end - self.gem_first, GEM_PERIOD_PS) - 1)
         return any(not self.gem_rows[j][0] for j in range(first, max(first, last) + 1))
+
+    def test_mode_at(self, time):
+        """test_mode is 1 from the core row test_mode_row on."""
+        k = ceil_div(time - CORE_FIRST_EDGE_PS, CORE_PERIOD_PS) - 1
+        return self.test_mode_row is not None and k >= self.test_mode_row
 
     def core_reset_low_at(self, time):
         k = ceil_div(time - CORE_FIRST_EDGE_PS, CORE_PERIOD_PS) - 1
@@ -482,6 +488,7 @@ class SoraModel:
     # GEM WRITE SIDE
     def gem_edge(self, g):
         rst_gem, bc0, bus = self.gem_rows[g - 1]
+        self.test_mode = self.test_mode_at(self.gem_time(g))
         # A core reset pulse clears the synchronizer at once, and a release before this edge lets its
         # first stage load 1 at the edge.
         core_pulse = self.core_reset_low_between(self.gem_time(g - 1), self.gem_time(g))
@@ -515,6 +522,7 @@ class SoraModel:
     # CORE EDGE
     def core_edge(self, e):
         rst, strobe, bc0, word = self.core_rows[e - 1]
+        self.test_mode = self.test_mode_row is not None and e - 1 >= self.test_mode_row
         # Either reset pin clears the FIFO's read side at once.
         if not rst or self.gem_reset_low_between(core_time(e - 1), core_time(e)):
             self.reset_read_side()
@@ -881,13 +889,13 @@ def simulate(core_rows, gem_rows, gem_first_edge_ps, **settings):
 CDC_VARIANTS = [(r, w, o) for r in (2, 3) for w in (2, 3) for o in (2, 3)]
 
 
-def expected_outputs(core_rows, gem_rows, gem_first_edge_ps, options=None, test_mode=False):
+def expected_outputs(core_rows, gem_rows, gem_first_edge_ps, options=None, test_mode_row=None):
     """Run every synchronizer timing and keep a field checked only where all runs agree.
 
     Return (rows, nominal model); a row is (word, strobe, bc0, check low, check high,
     check control, full)."""
     runs = [simulate(core_rows, gem_rows, gem_first_edge_ps, read_delay=r, write_delay=w,
-                     overflow_delay=o, options=options, test_mode=test_mode)
+                     overflow_delay=o, options=options, test_mode_row=test_mode_row)
             for r, w, o in CDC_VARIANTS]
     nominal = runs[0]
     rows = []
@@ -902,6 +910,7 @@ def expected_outputs(core_rows, gem_rows, gem_first_edge_ps, options=None, test_
     # The core reset reaches the outputs at the third clk_core edge of a run. In test mode the pin clears
     # the core at once, so the outputs change inside the cycle in which it falls.
     for k in range(len(rows)):
+        test_mode = test_mode_row is not None and k >= test_mode_row
         falls = test_mode and not core_rows[k][0] and (k == 0 or core_rows[k - 1][0])
         if k < 2 or falls:
             rows[k][3] = rows[k][4] = rows[k][5] = False

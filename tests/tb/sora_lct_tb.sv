@@ -67,7 +67,7 @@ module sora_lct_tb;
   bit workload;
   int span_first;
   int span_last;
-  bit capture;
+  int test_mode_row;    // first core row in test mode, 0 for none
 
   int errors = 0;
   int reports = 0;
@@ -141,18 +141,17 @@ module sora_lct_tb;
     workload = params[3] != 0;
     span_first = int'(params[4]);
     span_last = int'(params[5]);
-    capture = params[6][0];
-
-    if (params[6] > 1) begin
-      $display("ERROR params.hex value 6 gives test_mode %0h, only 0 or 1 is allowed", params[6]);
-      ok = 1'b0;
-    end
+    test_mode_row = int'(params[6]);
 
     if (core_cycles < 1 || core_cycles >= CORE_DEPTH || gem_cycles >= GEM_DEPTH) begin
       $display("ERROR case size %0d core and %0d GEM cycles is outside the bench's %0d and %0d", core_cycles,
                gem_cycles, CORE_DEPTH - 1, GEM_DEPTH - 1);
       ok = 1'b0;
       return;
+    end
+    if (params[6] >= params[0]) begin
+      $display("ERROR test_mode from core row %0d is not within the case's %0d core cycles", params[6], core_cycles);
+      ok = 1'b0;
     end
     if (gem_phase_ps >= GEM_PERIOD_PS + FIRST_CORE_EDGE_PS) begin
       $display("ERROR first clk_gem edge at %0d ps is too late", gem_phase_ps);
@@ -261,7 +260,8 @@ module sora_lct_tb;
     // core reset
     // The core enters reset only at the third edge in a row that sees rst_core_n low, so the two edges before
     // it are tracked as crossings. It leaves reset at the third high edge and takes the pins from the next.
-    // test_mode bypasses the sequencer, so there the core follows the pin at every edge.
+    // test_mode bypasses the sequencer, so there the core follows the pin at every edge. test_mode rises while
+    // the core runs, so the state is kept at the switch and only the count changes.
     reset_edges = test_mode ? 1 : 3;
     if (reset_low_edges >= reset_edges) begin
       reset_seen = 1'b1;
@@ -459,12 +459,10 @@ module sora_lct_tb;
       $display("BENCH FAIL test %s", test_name);
       $fatal(1, "case files");
     end
-    $display("test %s: %0d clk_core cycles of %0d ps, %0d clk_gem cycles from %0d ps, test_mode %0b%s", test_name,
-             core_cycles, period_ps, gem_cycles, gem_phase_ps, capture, workload ? ", workload" : "");
-
-    // capture mode, held for the whole run
-    test_mode = capture;
-    scan_en = 1'b0;
+    $display("test %s: %0d clk_core cycles of %0d ps, %0d clk_gem cycles from %0d ps, %s%s", test_name,
+             core_cycles, period_ps, gem_cycles, gem_phase_ps,
+             test_mode_row > 0 ? $sformatf("test_mode from cycle %0d", test_mode_row) : "test_mode 0",
+             workload ? ", workload" : "");
 
     fork
       run_core_clock();
@@ -481,13 +479,14 @@ module sora_lct_tb;
       stub_strobe = core_data[cycle][65];
       stub_bc0 = core_data[cycle][64];
       stub_word = core_data[cycle][63:0];
+      test_mode = test_mode_row > 0 && cycle >= test_mode_row;
       wait_ps(period_ps - APPLY_DELAY_PS - SAMPLE_LEAD_PS);
       check_cycle(cycle);
     end
 
     if (!reset_seen)
-      report($sformatf("rst_core_n was never low at %s",
-                       test_mode ? "a clk_core edge" : "three clk_core edges in a row"));
+      report($sformatf("rst_core_n was never low at three clk_core edges in a row%s",
+                       test_mode_row > 0 ? " nor at an edge in test mode" : ""));
     if (checked_cycles == 0)
       report("expect.hex checks no cycle");
     if (workload)
