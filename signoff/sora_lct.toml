@@ -110,7 +110,7 @@ reason = "FIFO words, read in clk_core only at entries that the synchronized wri
 scheme = "reset"
 from = ["rst_core_n", "rst_gem_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through a two-stage reset synchronizer in each clock domain"
+reason = "asynchronous reset pins: rst_core_n sampled by the core reset sequencer's two-stage synchronizer, and both pins released through a two-stage reset synchronizer on each side of the FIFO"
 
 [[crossing]]
 scheme = "other"
