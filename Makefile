@@ -187,6 +187,7 @@ signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck
 
 # The reset path check reads the synthesized top and the partition's model, or the top's sign-off layout.
 reset-paths-synth: build/sora_lct/synth/sora_lct.v $(MATCH_MODELS)
+test-reset-paths: $(SRAM_LIBS)
 
 # The bad case puts an SRAM clock pin 0.67 ns after the registers that talk to it and the partition's
 # registers 0.41 ns after the top's, and both must be refused.

@@ -53,9 +53,40 @@ write_def $::env(RESULTS_DIR)/3_place.def
 
 # GUARDS
 # An unconstrained endpoint or an illegal placement stops the flow here. Names in the SDC that match
-# nothing are caught by the early sign-off run on this DEF.
-with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
-if {[string match "*unconstrained*" $unconstrained]} {
-  error "placement guard: $unconstrained"
+# nothing are caught by the early sign-off run on this DEF. The first stage of a synchronizer on an
+# asynchronous input (ASYNC_INPUTS) has no clocked arrival, so it is listed too. It passes only
+# when every path to it starts at such an input and is bounded by the SDC's max delay.
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+set async_inputs [expr {[info exists ::env(ASYNC_INPUTS)] ? $::env(ASYNC_INPUTS) : {}}]
+set open_endpoints {}
+set bounded_count 0
+foreach line [lrange [split $unconstrained "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  set bounded 0
+  foreach path [find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 100 -endpoint_path_count 100] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {$start ni $async_inputs || [get_property $path slack] eq "INF"} {
+      set bounded 0
+      break
+    }
+    set bounded 1
+  }
+  if {$bounded} {
+    incr bounded_count
+    puts "placement guard: $name is bounded by the max delay from an asynchronous input"
+  } else {
+    lappend open_endpoints $name
+  }
+}
+set listed 0
+regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $unconstrained -> listed
+if {[string match "*unconstrained*" $unconstrained] && ($listed == 0 || $listed != $bounded_count + [llength $open_endpoints])} {
+  error "placement guard: cannot read the unconstrained endpoints: $unconstrained"
+}
+if {[llength $open_endpoints] > 0} {
+  error "placement guard: unconstrained endpoints $open_endpoints"
 }
 check_placement -verbose

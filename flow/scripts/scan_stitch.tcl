@@ -42,9 +42,9 @@ proc scan_clock_port {iterm} {
 }
 
 # Follows a data pin back through buffers to the cell that drives it: PORT for an input port,
-# ASYNC_PORT for one that SCAN_ASYNC_INPUTS names, CONSTANT for a net with no driver.
+# ASYNC_PORT for one that ASYNC_INPUTS names, CONSTANT for a net with no driver.
 proc scan_data_source {iterm} {
-  set async_inputs [expr {[info exists ::env(SCAN_ASYNC_INPUTS)] ? $::env(SCAN_ASYNC_INPUTS) : {}}]
+  set async_inputs [expr {[info exists ::env(ASYNC_INPUTS)] ? $::env(ASYNC_INPUTS) : {}}]
   for {set depth 0} {$depth < 16} {incr depth} {
     set net [$iterm getNet]
     if {$net == "NULL"} {

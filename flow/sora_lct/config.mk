@@ -84,8 +84,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
 # clk_gem flops take chains 0 and 1 and clk_core flops chains 2 to 5. Chains 6 and 7 pass through
 # the partition's own scan ports and are stitched in its run.
 export SCAN_CHAINS = clk_gem:0,1 clk_core:2,3,4,5
-# The core reset pin is sampled by the first stage of a synchronizer, which keeps its second stage behind it.
-export SCAN_ASYNC_INPUTS = rst_core_n rst_gem_n
+# The asynchronous inputs: the scan stitch keeps a synchronizer's first stage on one of them next to its
+# second stage, and the placement guard takes that stage as bounded by the SDC's max delay from the pin.
+export ASYNC_INPUTS = rst_core_n rst_gem_n
 
 # CLOCK TREE
 # The tree is built without the partition's clock pin, which is fed afterwards from the net that
