@@ -69,7 +69,7 @@ unchanged, and R22 was settled in the specification.
      - The pop cycle registers only the centre pad and table index. The partner test finishes in the next cycle
        beside the lookup, and the decode feeds the window register directly, so the path needs 9 of its 10.5
        cycles.
-     - routed timing of sora_lct at ss, run p15: pop register +3.833 ns; ``+test=align`` and
+     - routed timing of sora_lct at ss, run p20: pop register +3.541 ns; ``+test=align`` and
        ``+test=align_phase2`` (two clk_gem phases)
      - passes
    * - R7
@@ -78,7 +78,7 @@ unchanged, and R22 was settled in the specification.
      - serious
      - The lookup field is three rows of two macros, one column per copy. The east region holds the partition with
        the LCT tables in its corners and a channel on their outer edge.
-     - floorplan script and its CI check, routed layout at the frozen outline (run p15)
+     - floorplan script and its CI check, routed layout at the frozen outline (run p20)
      - passes
    * - R8
      - In scan shift the flops that drive csb0, web0, addr0 and din0 carry scan data while the SRAMs are clocked,
@@ -143,8 +143,8 @@ unchanged, and R22 was settled in the specification.
      - Sign-off derates the typical-only SRAM views by 10%, while the kit's cells are 1.3 to 2.0 times slower at ss.
      - minor
      - SRAM paths are planned at twice their typical delay, and every dout pin is buffered within about 100 um.
-     - routed timing of sora_lct at ss, run p15: SRAM read data +1.533 ns against a 0.433 ns arc, SRAM
-       inputs +1.324 ns against a 0.103 ns setup. The distance from each dout pin to its first buffer is
+     - routed timing of sora_lct at ss, run p20: SRAM read data +1.502 ns against a 0.470 ns arc, SRAM
+       inputs +1.204 ns against a 0.103 ns setup. The distance from each dout pin to its first buffer is
        not measured.
      - passes
    * - R17
@@ -158,7 +158,7 @@ unchanged, and R22 was settled in the specification.
      - Three selection levels with an 8-bit distance took about 11.7 ns, more than a cycle.
      - minor
      - The levels are split 2, 2 and 1 over edges E(N)+3 to E(N)+5, with the payload read after level 5.
-     - routed timing of sora_match at ss, run p14: setup +0.964 ns
+     - routed timing of sora_match at ss, runs p14 and p19: setup +0.964 ns
      - passes
    * - R19
      - ``rst_core_n`` falls a few hundred picoseconds before the clock edge at which a table write to row 100 is at

@@ -24,7 +24,7 @@ ports                                    side    clock       budget for the chip
 ``scan_in``, ``scan_out``                west,   clk_core,   10 ns in and out at the 50 ns shift period
                                          east    clk_gem
 ``scan_en``, ``test_mode``               west                static in functional mode
-``rst_core_n``, ``rst_gem_n``            west    async       asserted asynchronously, see below
+``rst_core_n``, ``rst_gem_n``            west    async       asynchronous, see below
 =======================================  ======  ==========  ==================================================
 
 The budgets count from the mean arrival of the clock at the block's port registers. The Liberty views give that
@@ -52,16 +52,20 @@ phase of clk_core comes in on ``stub_strobe`` (high in phase A) and leaves on ``
 Resets and bring-up
 -------------------
 
-``rst_core_n`` and ``rst_gem_n`` are active low. They may assert at any time, for any length, and are released
-inside the block through synchronizers, which need their clock running. Either domain can be reset alone: a GEM reset
-empties the FIFO and stops new copads until the stream is aligned again, while a core reset clears everything but
-the table contents. Sora-LCT specification, Resets gives the full effect of each.
+``rst_core_n`` and ``rst_gem_n`` are active low and may change at any time. ``rst_gem_n`` asserts at once and is
+released through a synchronizer. ``rst_core_n`` is sampled by clk_core: the core enters reset at the third clock edge
+that sees the pin low and leaves it at the third that sees it high, and the SRAMs are held off one edge before the
+core's clears act, so that no clear meets a table write. clk_core must therefore run while ``rst_core_n`` is low.
+Either domain can be reset alone: a GEM reset empties the FIFO and stops new copads until the stream is aligned again,
+while a core reset clears everything but the table contents. Sora-LCT specification, Resets gives the full effect of
+each.
 
 The tables are not reset and must be written after every power-up and every scan test. Bring-up runs in this order:
 
 #. Hold both resets low with both clocks running, then release them in either order.
-#. Drive ``stub_strobe`` high in the first cycle of every crossing. The first strobe locks the phase (STATUS bit 0).
-   Packets sent before the lock are ignored.
+#. Drive ``stub_strobe`` high in the first cycle of every crossing. The first strobe after the core leaves reset
+   locks the phase (STATUS bit 0). Wait for the first ``lct_strobe`` pulse, which comes 11 cycles after the first
+   crossing that the core takes, before sending any packet. Packets sent earlier can be ignored without a count.
 #. Read the ID register (0x00, which returns 0x5C7A01) to check the packet path. The response comes back in
    ``lct_word[31:0]`` of the same crossing's output with bit 30 set.
 #. Write every table word with encoded writes, one packet per crossing: the 1,536 words of the copad table and the

@@ -62,8 +62,9 @@ given count or one more, and nothing else. All ten such readbacks in the fifo ru
 Mutants and coverage
 --------------------
 
-The sign-off command's mutant check passes at both levels with its default draw: 30 of 30 mutants at each level,
-and 19 of 20 in control logic at the top and 18 of 20 in the partition. The three survivors cannot change an output.
+The sign-off command's mutant check passes at both levels with its default draw: 30 of 30 mutants and 19 of 20 in
+control logic at each level (runs p19 and p20). The two survivors, and a third mutant that the command sets aside,
+cannot change an output.
 
 - ``u_stub_in.phase_a`` with its reset lost (top). The core reset clears the lock, and with the lock clear the
   register loads 0 at the first clock edge in reset, so it agrees with the design from then on. Before that edge it
@@ -74,7 +75,8 @@ and 19 of 20 in control logic at the top and 18 of 20 in the partition. The thre
 - ``compare_match`` in the partition loading at every edge instead of phase A (its enable stuck at 1). Its only
   reader, the level-2 register, loads at phase-B edges, and the partition's phase B is phase A registered, so every
   phase-B edge directly follows a phase-A edge, at which both designs load the same value. The extra loads are
-  overwritten before any phase-B edge. An earlier version of the sign-off command set this mutant aside by rule.
+  overwritten before any phase-B edge. The command set this mutant aside by its rule in p19, and counted it as a
+  survivor in one run on the working build before it.
 
 A mutant that held the capture-mode reset bypass of ``sora_core_reset`` at 0 survived the first draw after the
 core reset was sequenced, because no run set test_mode. The reset_core run now ends in capture mode and catches
