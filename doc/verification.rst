@@ -98,7 +98,7 @@ Own checks
 check                       what it does                                            bad case it refuses
 ==========================  ======================================================  ==========================
 four-state reset check      from an unknown start, no control output is unknown     copads that read an
-                            after reset (Poppy)                                     unwritten table
+                            after reset, in the four-state simulator                unwritten table
 scan shift simulation       shifts through every chain of each routed netlist       one broken scan link, and
                             and watches every SRAM write enable (R8)                shift with test_mode low
 flat timing                 both routed levels linked with their parasitics, every  clk_core at 6 ns
@@ -109,4 +109,7 @@ floorplan check             outline, utilization, macros, pins, chains, layers  
                                                                                     edge
 cell check                  every netlist on the approved cell list                 a 4-stack and a drive-1
                                                                                     gate
+reset path check            no path from a reset pin to an SRAM input through the   a register cleared from
+                            registers' clear arcs, on the synthesized and the       its reset pin that drives
+                            routed top (R19)                                        an SRAM select
 ==========================  ======================================================  ==========================
