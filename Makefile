@@ -25,7 +25,7 @@ TOP_INC = $(call design_list,design.json,inc)
 MATCH_RTL = $(call design_list,designs/sora_match.json,files)
 MATCH_INC = $(call design_list,designs/sora_match.json,inc)
 
-include tools/tools.mk tools/sim.mk tools/poppy.mk tools/checks.mk
+include tools/tools.mk tools/sim.mk tools/four_state.mk tools/checks.mk
 
 .PHONY: all cells sram-views match-models synth synth-sora_match synth-sora_lct equiv equiv-sora_match equiv-sora_lct \
 	check-cells test-check-cells check-floorplan test-check-floorplan early placed-netlists equiv-placed early-placed \
