@@ -81,5 +81,13 @@ The design review's paths on the p20 layout at ss (``make review-paths``)::
    address and data in    slack   1.204 ns  u_lookup.gen_copy[1].gen_bank[0].u_ram.u_macro/addr0[3]
    pop register           slack   3.541 ns  u_copad.pop_index[31]$_DFF_P_/D
 
+Repeat
+------
+
+Runs p21 (``sora_match``) and p22 (``sora_lct``) repeated ``make signoff`` on a clean clone of commit ``7309659``,
+whose design and flow equal those of ``3762997``, without ``--record``. Both levels gave SIGNOFF PASS with the record
+check passing on all of its figures (18 at the partition, 20 at the top), and the project's own checks passed, so the
+rebuild gave the same layouts and figures. The run took 41 minutes.
+
 Not checked: metal fill and the density rules. The SRAM timing rests on typical-only views, so every
 SRAM figure is an estimate.

@@ -33,6 +33,8 @@ p17   sora_lct    GDS, sign-off       +0.608    0.000     +0.067    0, 0   --   
 p18   sora_lct    GDS, sign-off       +0.906    0.000     +0.090    0, 0   --        49.8%        210,857     p18_review_fixes.rst
 p19   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p18_review_fixes.rst
 p20   sora_lct    GDS, sign-off       +0.427    0.000     +0.115    0, 0   --        49.9%        216,825     p18_review_fixes.rst
+p21   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p18_review_fixes.rst
+p22   sora_lct    GDS, sign-off       +0.427    0.000     +0.115    0, 0   --        49.9%        216,825     p18_review_fixes.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. DRC counts start with routing.
