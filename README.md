@@ -17,8 +17,8 @@ Both levels are signed off: `make signoff SIGNOFF_FLAGS=--record` on a clean clo
 SIGNOFF PASS at `sora_match` (run p19) and at `sora_lct` (run p20), and every check of the project's own passed. The
 figures below are from those runs, and `runs/signoff.csv` holds them for the record check. A repeat on a clean clone
 of commit `7309659` (runs p21 and p22, design and flow unchanged) gave SIGNOFF PASS at both levels with the record
-check passing on every figure. The SRAMs have
-typical-only timing views, so every figure on an SRAM path is an estimate.
+check passing on every figure. The SRAMs have typical-only timing views, so every figure on an SRAM path is an
+estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
