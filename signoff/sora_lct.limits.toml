@@ -104,3 +104,13 @@ max = 11
 figure = "latency_spread"
 value = "bench_latency_max - bench_latency_min"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5192079
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
