@@ -20,6 +20,13 @@ module sora_lct #(
     output logic [7:0]   scan_out
 );
 
+    // SIZE
+    // The copad builder compacts into eight slots only, and the partition is hardened at eight, so
+    // elaboration stops on any other size rather than build an untested block.
+    if (COPAD_SLOTS != 8) begin : gen_size_check
+        $fatal(1, "sora_lct is built and tested only with COPAD_SLOTS = 8, not %0d", COPAD_SLOTS);
+    end
+
     // RESETS
     // A FIFO side runs only while both resets are released. The two pins are combined ahead of that side's
     // synchronizer, so that every clear comes from one synchronizer output and cannot pulse.
@@ -232,6 +239,7 @@ module sora_lct #(
     ) u_lookup (
         .clk_core      (clk_core),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .test_mode     (test_mode),
         .sram_deselect (sram_deselect),
         .phase_a       (phase_a),
@@ -315,6 +323,7 @@ module sora_lct #(
     sora_lct_builder u_lct_builder (
         .clk_core            (clk_core),
         .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
         .test_mode           (test_mode),
         .sram_deselect       (sram_deselect),
         .phase_a             (phase_a),

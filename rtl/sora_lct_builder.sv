@@ -2,6 +2,7 @@
 module sora_lct_builder (
     input  logic        clk_core,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        test_mode,
     input  logic        sram_deselect,
     input  logic        phase_a,
@@ -34,8 +35,6 @@ module sora_lct_builder (
     // CLOCK GATES
     // Only data registers sit behind the gates. Valid bits run on clk_core with an
     // enable, so that reset and flush clear them while the gates are shut.
-    // This unit has no scan_en port, so test_mode opens the gates. They are then
-    // also open in capture cycles, which only leaves the enables themselves untested.
     logic rank_clock;
     logic word_clock;
     logic check_clock;
@@ -43,21 +42,21 @@ module sora_lct_builder (
     sora_clock_gate u_rank_gate (
         .clk         (clk_core),
         .enable      (phase_a),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .clk_gated   (rank_clock)
     );
 
     sora_clock_gate u_word_gate (
         .clk         (clk_core),
         .enable      (phase_a),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .clk_gated   (word_clock)
     );
 
     sora_clock_gate u_check_gate (
         .clk         (clk_core),
         .enable      (phase_b),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .clk_gated   (check_clock)
     );
 

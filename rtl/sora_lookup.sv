@@ -4,6 +4,7 @@ module sora_lookup #(
 ) (
     input  logic                      clk_core,
     input  logic                      rst_n,
+    input  logic                      scan_en,
     input  logic                      test_mode,
     input  logic                      sram_deselect,
     input  logic                      phase_a,
@@ -40,22 +41,20 @@ module sora_lookup #(
 
     // CLOCK GATES
     // Only data registers sit behind the gates. The displaced flags run on clk_core with an enable.
-    // This unit has no scan_en port, so test_mode opens the gates. They are then
-    // also open in capture cycles, which only leaves the enables themselves untested.
     logic hold_clock;
     logic read_clock;
 
     sora_clock_gate u_hold_gate (
         .clk         (clk_core),
         .enable      (phase_b),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .clk_gated   (hold_clock)
     );
 
     sora_clock_gate u_read_gate (
         .clk         (clk_core),
         .enable      (phase_a),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .clk_gated   (read_clock)
     );
 
