@@ -153,3 +153,22 @@ test-reset-paths:
 	if grep -q '^reset paths: FAIL' $(RESET_DIR)/bad.log; then \
 	  grep '^reset paths: ' $(RESET_DIR)/bad.log; echo "PASS reset paths failed on the bad case as it must"; \
 	else tail -n 20 $(RESET_DIR)/bad.log; echo "FAIL reset paths stopped without a verdict on the bad case"; exit 1; fi
+
+# BUILT SIZE
+# The top is built only with eight copad slots, so elaboration must stop at any other size and pass at eight.
+SIZE_DIR := build/size
+
+test-size: $(SRAM_LIBS)
+	@mkdir -p $(SIZE_DIR)
+	@for slots in 6 7 8; do \
+	  $(GATESYN) ref --top sora_lct -G COPAD_SLOTS=$$slots --lib $(SLOW_CELL_LIB) $(SRAM_LIBS:%=--lib %) \
+	    --blackbox sora_match $(TOP_INC:%=-I %) -o $(SIZE_DIR)/slots$$slots.v $(TOP_RTL) > $(SIZE_DIR)/slots$$slots.log 2>&1; \
+	  status=$$?; \
+	  if [ $$slots = 8 ]; then \
+	    if [ $$status != 0 ]; then tail -n 5 $(SIZE_DIR)/slots$$slots.log; echo "FAIL size: eight slots do not elaborate"; exit 1; fi; \
+	  elif [ $$status = 0 ] || ! grep -q "only with COPAD_SLOTS = 8, not $$slots" $(SIZE_DIR)/slots$$slots.log; then \
+	    tail -n 5 $(SIZE_DIR)/slots$$slots.log; echo "FAIL size: $$slots slots did not stop with the size message"; exit 1; \
+	  fi; \
+	done; echo "PASS size: 6 and 7 slots stop at elaboration, 8 elaborates"
+
+.PHONY: test-size
