@@ -375,8 +375,9 @@ rules are in Sora-LCT interface, GEM input and alignment.
 Sizes
 -----
 
-- COPAD_SLOTS = 8. The specification accepts 6 to 8 (Sora-LCT requirements, Function), and the port schedule needs
-  an even count, since each copy gives every bank four reads a crossing. It sets the copad slots per crossing, the
+- COPAD_SLOTS = 8, the built size. The requirements accept 6 to 8 (Sora-LCT requirements, Function), but only 8
+  is built and tested: the copad builder compacts into eight slots, and the partition is hardened at eight.
+  Elaboration of the top stops with a message at any other value. The size sets the copad slots per crossing, the
   slots per table copy (4) and the candidates per selection tree, 3 x COPAD_SLOTS = 24 (crossings N-1, N and N+1).
 - Window of 4 crossings. Three are compared, and the fourth keeps the winner's copad for the payload read after the
   window has shifted.
@@ -525,10 +526,11 @@ total                                           34,000            20,003
 
 The measured counts are those of the synthesis of the frozen RTL (``build/LEVEL/synth/units.txt``), buffers and
 ties included. The partition is synthesized as one module, so its two rows have one figure. The total is about half
-of the 38,000 cells that Sora-LCT requirements estimate, with COPAD_SLOTS at its top value of 8. Nothing was added to
-reach the estimate.
+of the 38,000 cells that Sora-LCT requirements estimate, with COPAD_SLOTS at its top value of 8, so the planned
+size is corrected to the measured one: about 20,000 cells of both levels at COPAD_SLOTS = 8. Nothing was added to
+reach the old estimate, and the unit estimates above are kept as they were planned.
 
 The cell ceilings are twice each level's estimate, 44,000 for the top and 24,000 for ``sora_match``. No instance in
 any netlist, from synthesis to the routed design, may be outside the approved list. COPAD_SLOTS is already at its
-top value, so if the first synthesis puts the total below the estimate of about 38,000 cells in Sora-LCT
-requirements, the planned size is corrected and nothing is added to reach it.
+top value, so the first synthesis, which put the total below the estimate of about 38,000 cells in Sora-LCT
+requirements, corrected the planned size, and nothing was added to reach the estimate.
