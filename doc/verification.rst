@@ -26,11 +26,13 @@ tables            658      table writes under full traffic, displaced slots, sam
 review            750      winners in N-1, N and N+1 (R1), two muons in every quality order (R2), bends of
                            -127 and +127 (R10), wide clusters (R11), illegal pads (R14), the centre clamp,
                            clusters past pad 191 at eta 2 and 7 (R20)
-reset_core        638      core reset alone in mid-traffic, in phase A and phase B, and an access in the
+reset_core        726      core reset alone in mid-traffic, in phase A and phase B, and an access in the
                            first cycle after it; table writes at the second and third edge after the pin
                            falls (R19); a packet in the first cycle with the pin high and one after the
-                           first lct_strobe (R22); at the end, capture mode (test_mode 1, scan_en 0) with
-                           registers read back and a reset that the pin applies directly
+                           first lct_strobe (R22); at the end, capture mode (test_mode 1, scan_en 0),
+                           entered while the last LCTs of crossings with a copad in every slot are in
+                           the builder, with registers read back and a reset that the pin applies
+                           directly
 reset_gem         376      GEM reset alone in mid-traffic, and a word at the first edge the FIFO takes
 align             356      alignment from reset, crossing identity checked through matches (R4)
 align_phase2      356      the same at another clk_gem phase
@@ -49,15 +51,41 @@ crossings and a latency of 11 cycles on every crossing.
 Unchecked outputs
 -----------------
 
-The model cannot know the exact cycle in which a Gray pointer or the overflow toggle is taken by the other clock. It
-runs every outcome of the synchronizers and checks only the fields on which they all agree. The first two output
-cycles of every run are not checked either, because the core reset reaches the outputs only at the third clock edge.
-That leaves two output cycles in most runs, three in reset_core (the cycle in which the pin falls in capture mode,
-where it clears the core at once), four in reset_gem and bc0, and 86 in fifo. In fifo each stall ends on a stub
-marker, and the last GEM word dropped in the stall is a bc0 word in some synchronizer outcomes and kept in others,
-so the LCTs of the five crossings after the eight kept words are left unchecked. A FIFO_OVERFLOW readback moves by
-one with the pointer synchronization, so the case marks it (bit 70 of its expected line) and the bench accepts the
-given count or one more, and nothing else. All ten such readbacks in the fifo run are checked that way.
+The model cannot know the exact cycle in which a Gray pointer or the overflow toggle is taken by the other clock.
+It runs every outcome of the synchronizers, eight runs in all, and a field is checked where all of them agree.
+Where they do not, the runs are grouped into outcome branches by their outputs in those cycles. Each branch has
+its own file (``expect.hex``, then ``expect_1.hex`` and on, their number in value 7 of ``params.hex``) and is
+checked where its own runs agree. A synchronizer delay is one value for the whole run, so the bench holds the
+design to one branch from start to end. A cycle drops every branch that it contradicts, and it is an error only
+when it contradicts every branch still held.
+
+reset_gem, bc0 and fifo have two branches each. In reset_gem and bc0 they differ in the delay of a GEM write to
+the read side (two or three clk_core edges), and in fifo in the delay of a pop to the write side (two or three
+clk_gem edges). The design keeps to the first branch of each run in both simulators. In fifo the pop delay decides
+whether the last GEM word dropped in each stall is a bc0 word, and with it the LCTs of the crossings after the
+eight kept words and every FIFO_OVERFLOW readback. Those 84 cycles were unchecked before, and the ten readbacks
+were checked to within one count (bit 70 of an expected line). All are now checked exactly. The bench keeps the
+allowance of one more for bit 70, and no run sets it.
+
+The first two output cycles of every run are not checked, because the core reset reaches the outputs only at the
+third clock edge. reset_core leaves a third, the cycle in which the pin falls in capture mode, where it clears
+the core at once. No other cycle is unchecked in any run.
+
+Clock gates in capture mode
+---------------------------
+
+Every clock gate takes scan_en as its test enable, so in capture cycles (test_mode 1, scan_en 0) the gates follow
+their enables. test_mode also holds the SRAM selects off, so a table read in capture mode returns no data, and the
+model refuses a case that reads a table in test mode. reset_core therefore raises test_mode after the LCT table
+read of its last crossing with LCTs (edge E(N)+7) and before the phase-B edge E(N)+9. At that edge the pairing and
+quality registers behind ``u_word_gate`` of the LCT builder must hold their values for the LCT at E(N)+10.
+
+With that gate opened by test_mode, as it was before, the run fails in both simulators with four errors (both
+words of that output crossing, in its two cycles). The other four gates of the lookup and the builder cannot be
+seen at the ports in any mode. Their registers are read only at the next clock edge, at which a gate open in
+every cycle changes nothing, and ``u_rank_gate`` would load again at a phase-B edge the match outputs that it
+took at the phase-A edge before. With those four gates open in every cycle, all twelve runs still pass in
+Verilator, so only scan capture tests their enables.
 
 Mutants and coverage
 --------------------

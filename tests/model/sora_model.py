@@ -754,6 +754,9 @@ class SoraModel:
             self.schedule(e + 5, 'lct_read', record)
 
     def lct_read(self, e, record):
+        # test_mode holds the SRAM selects off, so the read data would be unknown
+        if self.test_mode:
+            raise ModelError('crossing %d reads the LCT tables at edge %d in test mode' % (record['crossing'], e))
         pairings = record['pairings']
         words = [0, 0]
         corrected = 0
@@ -852,6 +855,9 @@ class SoraModel:
                 record['displaced'][slot] = True
             elif write is not None and position == 2 and index == write[0]:
                 record['words'][slot] = write[1]
+            elif self.test_mode:
+                raise ModelError('GEM crossing at position %d reads copad word %d in test mode'
+                                 % (record['position'], index))
             else:
                 record['words'][slot] = self.copad_table[index]
 
@@ -889,14 +895,31 @@ def simulate(core_rows, gem_rows, gem_first_edge_ps, **settings):
 CDC_VARIANTS = [(r, w, o) for r in (2, 3) for w in (2, 3) for o in (2, 3)]
 
 
-def expected_outputs(core_rows, gem_rows, gem_first_edge_ps, options=None, test_mode_row=None):
-    """Run every synchronizer timing and keep a field checked only where all runs agree.
-
-    Return (rows, nominal model); a row is (word, strobe, bc0, check low, check high,
-    check control, full)."""
-    runs = [simulate(core_rows, gem_rows, gem_first_edge_ps, read_delay=r, write_delay=w,
-                     overflow_delay=o, options=options, test_mode_row=test_mode_row)
+def cdc_runs(core_rows, gem_rows, gem_first_edge_ps, options=None, test_mode_row=None):
+    """One run for every synchronizer timing."""
+    return [simulate(core_rows, gem_rows, gem_first_edge_ps, read_delay=r, write_delay=w, overflow_delay=o,
+                     options=options, test_mode_row=test_mode_row)
             for r, w, o in CDC_VARIANTS]
+
+
+def unjudged_rows(core_rows, test_mode_row=None):
+    """Rows in which the outputs change inside the cycle.
+
+    The core reset reaches the outputs at the third clk_core edge of a run. In test mode the pin clears
+    the core at once, so the outputs change inside the cycle in which it falls."""
+    result = set()
+    for k in range(len(core_rows)):
+        test_mode = test_mode_row is not None and k >= test_mode_row
+        falls = test_mode and not core_rows[k][0] and (k == 0 or core_rows[k - 1][0])
+        if k < 2 or falls:
+            result.add(k)
+    return result
+
+
+def agreed_outputs(runs, core_rows, test_mode_row=None):
+    """Keep a field checked only where all runs agree.
+
+    A row is (word, strobe, bc0, check low, check high, check control, full)."""
     nominal = runs[0]
     rows = []
     for k, (word, strobe, bc0, full) in enumerate(nominal.outputs):
@@ -906,13 +929,15 @@ def expected_outputs(core_rows, gem_rows, gem_first_edge_ps, options=None, test_
         check_control = all(other[1:3] == (strobe, bc0) for other in others)
         full_everywhere = all(other[3] == full for other in others)
         rows.append([word, strobe, bc0, check_low, check_high, check_control, full and full_everywhere])
+    for k in unjudged_rows(core_rows, test_mode_row):
+        rows[k][3] = rows[k][4] = rows[k][5] = False
+        rows[k][6] = False
+    return rows
 
-    # The core reset reaches the outputs at the third clk_core edge of a run. In test mode the pin clears
-    # the core at once, so the outputs change inside the cycle in which it falls.
-    for k in range(len(rows)):
-        test_mode = test_mode_row is not None and k >= test_mode_row
-        falls = test_mode and not core_rows[k][0] and (k == 0 or core_rows[k - 1][0])
-        if k < 2 or falls:
-            rows[k][3] = rows[k][4] = rows[k][5] = False
-            rows[k][6] = False
-    return rows, nominal
+
+def expected_outputs(core_rows, gem_rows, gem_first_edge_ps, options=None, test_mode_row=None):
+    """Run every synchronizer timing and keep a field checked only where all runs agree.
+
+    Return (rows, nominal model)."""
+    runs = cdc_runs(core_rows, gem_rows, gem_first_edge_ps, options=options, test_mode_row=test_mode_row)
+    return agreed_outputs(runs, core_rows, test_mode_row), runs[0]

@@ -6,6 +6,7 @@ module sora_lct_tb;
   localparam int CORE_DEPTH = 1 << 17;
   localparam int GEM_DEPTH = 1 << 16;
   localparam int PARAM_DEPTH = 16;
+  localparam int MAX_BRANCHES = 4;
   localparam longint FIRST_CORE_EDGE_PS = 10000;
   localparam longint GEM_PERIOD_PS = 24950;
   localparam longint APPLY_DELAY_PS = 200;    // inputs change this long after their edge
@@ -56,7 +57,7 @@ module sora_lct_tb;
   logic [31:0] params [PARAM_DEPTH];
   logic [67:0] core_data [CORE_DEPTH];
   logic [243:0] gem_data [GEM_DEPTH];
-  logic [71:0] expected_data [CORE_DEPTH];
+  logic [71:0] expected_data [MAX_BRANCHES * CORE_DEPTH];  // branch b from entry b * CORE_DEPTH
 
   string test_name;
   real period_ns = 12.475;
@@ -68,6 +69,8 @@ module sora_lct_tb;
   int span_first;
   int span_last;
   int test_mode_row;    // first core row in test mode, 0 for none
+  int branches;         // synchronizer outcome branches, one expect file each
+  bit branch_live [MAX_BRANCHES];
 
   int errors = 0;
   int reports = 0;
@@ -98,35 +101,19 @@ module sora_lct_tb;
   // Every entry is preset with a bit that the format keeps zero, so a short file is found.
   task automatic load_case(output bit ok);
     string folder;
-    string names [4];
+    string names [$];
 
     ok = 1'b1;
     folder = {"tests/cases/", test_name, "/"};
-    names = '{"params.hex", "core.hex", "gem.hex", "expect.hex"};
-    foreach (names[i]) begin
-      if (!readable({folder, names[i]})) begin
-        $display("ERROR cannot read %s%s", folder, names[i]);
-        ok = 1'b0;
-      end
-    end
-    if (!ok)
+    if (!readable({folder, "params.hex"})) begin
+      $display("ERROR cannot read %sparams.hex", folder);
+      ok = 1'b0;
       return;
-
+    end
     for (int i = 0; i < PARAM_DEPTH; i++)
       params[i] = '1;
-    for (int i = 0; i < CORE_DEPTH; i++) begin
-      core_data[i] = {1'b1, 67'h0};
-      expected_data[i] = {1'b1, 71'h0};
-    end
-    for (int i = 0; i < GEM_DEPTH; i++)
-      gem_data[i] = {2'b11, 242'h0};
-
     $readmemh({folder, "params.hex"}, params);
-    $readmemh({folder, "core.hex"}, core_data);
-    $readmemh({folder, "gem.hex"}, gem_data);
-    $readmemh({folder, "expect.hex"}, expected_data);
-
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       if ($isunknown(params[i]) || params[i] == '1) begin
         $display("ERROR params.hex has no value %0d", i);
         ok = 1'b0;
@@ -142,6 +129,36 @@ module sora_lct_tb;
     span_first = int'(params[4]);
     span_last = int'(params[5]);
     test_mode_row = int'(params[6]);
+    branches = int'(params[7]);
+    if (branches < 1 || branches > MAX_BRANCHES) begin
+      $display("ERROR params.hex gives %0d outcome branches, the bench takes 1 to %0d", params[7], MAX_BRANCHES);
+      ok = 1'b0;
+      return;
+    end
+
+    names = '{"core.hex", "gem.hex", "expect.hex"};
+    for (int b = 1; b < branches; b++)
+      names.push_back($sformatf("expect_%0d.hex", b));
+    foreach (names[i]) begin
+      if (!readable({folder, names[i]})) begin
+        $display("ERROR cannot read %s%s", folder, names[i]);
+        ok = 1'b0;
+      end
+    end
+    if (!ok)
+      return;
+
+    for (int i = 0; i < CORE_DEPTH; i++)
+      core_data[i] = {1'b1, 67'h0};
+    for (int i = 0; i < branches * CORE_DEPTH; i++)
+      expected_data[i] = {1'b1, 71'h0};
+    for (int i = 0; i < GEM_DEPTH; i++)
+      gem_data[i] = {2'b11, 242'h0};
+
+    $readmemh({folder, "core.hex"}, core_data);
+    $readmemh({folder, "gem.hex"}, gem_data);
+    for (int b = 0; b < branches; b++)
+      $readmemh({folder, names[2 + b]}, expected_data, b * CORE_DEPTH);
 
     if (core_cycles < 1 || core_cycles >= CORE_DEPTH || gem_cycles >= GEM_DEPTH) begin
       $display("ERROR case size %0d core and %0d GEM cycles is outside the bench's %0d and %0d", core_cycles,
@@ -160,19 +177,36 @@ module sora_lct_tb;
 
     // file lengths against params.hex
     for (int i = 0; i < core_cycles; i++) begin
-      if ($isunknown(core_data[i]) || core_data[i][67] || $isunknown(expected_data[i]) || expected_data[i][71]) begin
-        $display("ERROR core.hex or expect.hex has no valid line %0d (params.hex gives %0d cycles)", i, core_cycles);
+      if ($isunknown(core_data[i]) || core_data[i][67]) begin
+        $display("ERROR core.hex has no valid line %0d (params.hex gives %0d cycles)", i, core_cycles);
         ok = 1'b0;
         break;
       end
     end
+    for (int b = 0; b < branches; b++) begin
+      for (int i = 0; i < core_cycles; i++) begin
+        if ($isunknown(expected_data[b * CORE_DEPTH + i]) || expected_data[b * CORE_DEPTH + i][71]) begin
+          $display("ERROR %s has no valid line %0d (params.hex gives %0d cycles)", names[2 + b], i, core_cycles);
+          ok = 1'b0;
+          break;
+        end
+      end
+      if (expected_data[b * CORE_DEPTH + core_cycles][71] !== 1'b1) begin
+        $display("ERROR %s is longer than params.hex gives", names[2 + b]);
+        ok = 1'b0;
+      end
+    end
 
     // the plus-one allowance only on checked readback responses
-    for (int i = 0; i < core_cycles; i++) begin
-      if (expected_data[i][70] && !(expected_data[i][66] && expected_data[i][31:30] == 2'b01)) begin
-        $display("ERROR expect.hex line %0d allows one more on a value that is no checked readback", i);
-        ok = 1'b0;
-        break;
+    for (int b = 0; b < branches; b++) begin
+      for (int i = 0; i < core_cycles; i++) begin
+        logic [71:0] line;
+        line = expected_data[b * CORE_DEPTH + i];
+        if (line[70] && !(line[66] && line[31:30] == 2'b01)) begin
+          $display("ERROR %s line %0d allows one more on a value that is no checked readback", names[2 + b], i);
+          ok = 1'b0;
+          break;
+        end
       end
     end
     for (int i = 0; i < gem_cycles; i++) begin
@@ -325,35 +359,75 @@ module sora_lct_tb;
     return index >= span_first && index <= span_last;
   endfunction
 
+  // Bits 0 to 2 flag the low word, the high word and the control outputs.
+  // A readback with bit 70 set may also return one more, because the model knows that count only to
+  // within one synchronizer step.
+  function automatic logic [2:0] field_errors(logic [71:0] expected);
+    logic [2:0] bad;
+
+    bad[0] = expected[66] && lct_word[31:0] !== expected[31:0]
+             && !(expected[70] && lct_word[31:0] === {expected[31:24], expected[23:0] + 24'd1});
+    bad[1] = expected[67] && lct_word[63:32] !== expected[63:32];
+    bad[2] = expected[68] && {lct_bc0, lct_strobe} !== expected[65:64];
+    return bad;
+  endfunction
+
   task automatic check_cycle(int cycle);
     logic [71:0] expected;
+    logic [2:0] branch_errors [MAX_BRANCHES];
     bit slot0_bad;
     bit slot1_bad;
     bit control_bad;
+    bit some_branch_holds;
+    int first_live;
     bit fully_checked;
     bit cycle_good;
     string time_text;
+    string branch_text;
 
-    expected = expected_data[cycle];
     time_text = $sformatf("test %s cycle %0d (%0.3f ns)", test_name, cycle, $realtime);
 
     // model comparison
-    // A readback with bit 70 set may also return one more, because the model knows that count only to
-    // within one synchronizer step.
-    slot0_bad = expected[66] && lct_word[31:0] !== expected[31:0]
-                && !(expected[70] && lct_word[31:0] === {expected[31:24], expected[23:0] + 24'd1});
-    slot1_bad = expected[67] && lct_word[63:32] !== expected[63:32];
-    control_bad = expected[68] && {lct_bc0, lct_strobe} !== expected[65:64];
+    // Each branch is one synchronizer outcome for the whole run. A cycle drops the branches that it
+    // contradicts, and it is in error only when it contradicts every branch still held.
+    first_live = -1;
+    some_branch_holds = 1'b0;
+    for (int b = 0; b < branches; b++) begin
+      if (branch_live[b]) begin
+        branch_errors[b] = field_errors(expected_data[b * CORE_DEPTH + cycle]);
+        if (first_live < 0)
+          first_live = b;
+        if (branch_errors[b] == 0)
+          some_branch_holds = 1'b1;
+      end
+    end
+    expected = expected_data[first_live * CORE_DEPTH + cycle];
+    if (some_branch_holds) begin
+      for (int b = 0; b < branches; b++) begin
+        if (branch_live[b] && branch_errors[b] != 0) begin
+          branch_live[b] = 1'b0;
+          $display("test %s cycle %0d: outcome branch %0d dropped", test_name, cycle, b);
+        end
+      end
+      slot0_bad = 1'b0;
+      slot1_bad = 1'b0;
+      control_bad = 1'b0;
+    end else begin
+      {control_bad, slot1_bad, slot0_bad} = branch_errors[first_live];
+    end
+    branch_text = branches > 1 ? $sformatf(" (outcome branch %0d)", first_live) : "";
     if (slot0_bad && expected[70])
-      report($sformatf("%s: lct_word[31:0] expected %h or one more, seen %h", time_text, expected[31:0],
-                       lct_word[31:0]));
+      report($sformatf("%s: lct_word[31:0] expected %h or one more%s, seen %h", time_text, expected[31:0],
+                       branch_text, lct_word[31:0]));
     else if (slot0_bad)
-      report($sformatf("%s: lct_word[31:0] expected %h seen %h", time_text, expected[31:0], lct_word[31:0]));
+      report($sformatf("%s: lct_word[31:0] expected %h%s seen %h", time_text, expected[31:0], branch_text,
+                       lct_word[31:0]));
     if (slot1_bad)
-      report($sformatf("%s: lct_word[63:32] expected %h seen %h", time_text, expected[63:32], lct_word[63:32]));
+      report($sformatf("%s: lct_word[63:32] expected %h%s seen %h", time_text, expected[63:32], branch_text,
+                       lct_word[63:32]));
     if (control_bad)
-      report($sformatf("%s: lct_strobe expected %b seen %b, lct_bc0 expected %b seen %b", time_text, expected[64],
-                       lct_strobe, expected[65], lct_bc0));
+      report($sformatf("%s: lct_strobe expected %b seen %b, lct_bc0 expected %b seen %b%s", time_text,
+                       expected[64], lct_strobe, expected[65], lct_bc0, branch_text));
     if (expected[68:66] != 0)
       checked_cycles++;
 
@@ -459,6 +533,8 @@ module sora_lct_tb;
       $display("BENCH FAIL test %s", test_name);
       $fatal(1, "case files");
     end
+    for (int b = 0; b < branches; b++)
+      branch_live[b] = 1'b1;
     $display("test %s: %0d clk_core cycles of %0d ps, %0d clk_gem cycles from %0d ps, %s%s", test_name,
              core_cycles, period_ps, gem_cycles, gem_phase_ps,
              test_mode_row > 0 ? $sformatf("test_mode from cycle %0d", test_mode_row) : "test_mode 0",
@@ -492,6 +568,14 @@ module sora_lct_tb;
     if (workload)
       report_figures();
 
+    if (branches > 1) begin
+      string held;
+      held = "";
+      for (int b = 0; b < branches; b++)
+        if (branch_live[b])
+          held = {held, $sformatf(" %0d", b)};
+      $display("test %s: outcome branches held to the end of %0d:%s", test_name, branches, held);
+    end
     $display("test %s: %0d cycles, %0d checked, %0d output crossings, %0d errors", test_name, core_cycles,
              checked_cycles, output_index + 1, errors);
     if (errors == 0) begin
