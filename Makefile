@@ -30,7 +30,8 @@ include tools/tools.mk tools/sim.mk tools/four_state.mk tools/checks.mk
 .PHONY: all cells sram-views match-models synth synth-sora_match synth-sora_lct equiv equiv-sora_match equiv-sora_lct \
 	check-cells test-check-cells check-floorplan test-check-floorplan early placed-netlists equiv-placed early-placed \
 	ci ci-function ci-checks ci-layout test-model signoff signoff-sora_match signoff-sora_lct signoff-checks \
-	test-check-targets review-paths handoff views reset-paths-synth reset-paths-layout test-reset-paths
+	test-check-targets review-paths test-review-paths sram-dout test-sram-dout handoff views reset-paths-synth \
+	reset-paths-layout test-reset-paths
 
 all: synth
 
@@ -150,7 +151,7 @@ ci-function:
 	signoff run signoff/sora_match.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_match.function
 	signoff run signoff/sora_lct.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_lct.function
 
-ci-checks: test-model test-check-cells test-check-floorplan test-check-targets test-reset-paths test-size xcheck
+ci-checks: test-model test-check-cells test-check-floorplan test-check-targets test-reset-paths test-size test-sram-dout xcheck
 
 ci-layout: synth equiv check-cells reset-paths-synth check-floorplan equiv-placed early-placed
 	$(MAKE) check-cells NETLISTS="build/sora_match/placed/sora_match.v build/sora_lct/placed/sora_lct.v"
@@ -184,7 +185,7 @@ signoff-sora_lct:
 	$(MAKE) handoff
 	signoff run signoff/sora_lct.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct
 
-signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck
+signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck sram-dout review-paths
 
 # The reset path check reads the synthesized top and the partition's model, or the top's sign-off layout.
 reset-paths-synth: build/sora_lct/synth/sora_lct.v $(MATCH_MODELS)
@@ -197,12 +198,59 @@ test-check-targets:
 		echo "the target check passed skews over their limits"; exit 1; fi
 
 # REVIEW PATHS
-# The SRAM paths and the pop cycle that the design review named, on the top's sign-off layout.
-review-paths:
-	SIGNOFF_OUT=build/signoff/sora_lct CORNER=ss_100C_1v60 SDC=constraints/sora_lct.func.sdc \
+# The SRAM paths and the pop cycle that the design review named, on the top's sign-off layout. Every
+# SRAM path must also meet with the SRAM's own arc counted SRAM_ARC_COUNT times, since the SRAM views
+# are typical only.
+SRAM_ARC_COUNT ?= 2
+REVIEW_REPORT ?= $(SIGNOFF_OUT)/review_paths.txt
+
+# $1 arc count, $2 report
+define review_paths
+	SIGNOFF_OUT=$(SIGNOFF_OUT)/sora_lct CORNER=ss_100C_1v60 SDC=constraints/sora_lct.func.sdc SRAM_ARC_COUNT=$1 \
 	LIBS="$(SLOW_CELL_LIB) $(KIT_SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_slow.lib" \
-		openroad -no_splash -no_init -exit scripts/review_paths.tcl > build/signoff/review_paths.txt
-	grep -E '^[a-z].* slack +-?[0-9]' build/signoff/review_paths.txt
+	openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/review_paths.tcl > $2 2>&1
+endef
+
+review-paths:
+	@mkdir -p $(dir $(REVIEW_REPORT))
+	@$(call review_paths,$(SRAM_ARC_COUNT),$(REVIEW_REPORT)); status=$$?; \
+	grep -E '^[a-z].* slack +-?[0-9]|^sram ' $(REVIEW_REPORT) || tail -n 20 $(REVIEW_REPORT); exit $$status
+
+# The bad case counts every SRAM arc 20 times, which no read data path can meet.
+test-review-paths:
+	@mkdir -p $(dir $(REVIEW_REPORT))
+	@if $(call review_paths,20,$(REVIEW_REPORT:.txt=_bad.txt)); then \
+	  tail -n 1 $(REVIEW_REPORT:.txt=_bad.txt); echo "FAIL review paths passed with the SRAM arcs counted 20 times"; exit 1; fi; \
+	if grep -q '^sram arcs x20: .*: FAIL$$' $(REVIEW_REPORT:.txt=_bad.txt); then \
+	  grep '^sram arcs' $(REVIEW_REPORT:.txt=_bad.txt); echo "PASS review paths failed on the arcs counted 20 times as it must"; \
+	else tail -n 20 $(REVIEW_REPORT:.txt=_bad.txt); echo "FAIL review paths stopped without a verdict"; exit 1; fi
+
+# SRAM READ DATA
+# Every used dout pin of the SRAMs reaches its nearest load within SRAM_DOUT_LIMIT (um) on the top's
+# sign-off layout. The routed length of each net is reported beside it.
+SRAM_DOUT_LIMIT ?= 100
+SRAM_DOUT_REPORT ?= $(SIGNOFF_OUT)/sram_dout.txt
+KIT_SRAM_LEFS = $(SRAMS:%=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef)
+
+# $1 layout (odb, or DEF with the LEFs of $2), $2 LEFs, $3 limit (um), $4 report
+define sram_dout
+	DOUT_LAYOUT=$1 DOUT_LEFS="$2" DOUT_LIMIT=$3 \
+	openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/sram_dout.tcl > $4 2>&1
+endef
+
+sram-dout:
+	@mkdir -p $(dir $(SRAM_DOUT_REPORT))
+	@$(call sram_dout,$(SIGNOFF_OUT)/sora_lct/layout/final.odb,,$(SRAM_DOUT_LIMIT),$(SRAM_DOUT_REPORT)); status=$$?; \
+	grep -E '^(macro|beyond limit|unrouted|sram dout)' $(SRAM_DOUT_REPORT) || tail -n 20 $(SRAM_DOUT_REPORT); exit $$status
+
+# The bad case has a read data register 646 um from its SRAM pin and must be refused.
+test-sram-dout:
+	@mkdir -p $(dir $(SRAM_DOUT_REPORT))
+	@if $(call sram_dout,tests/cases/sram_dout_far.def,$(TECH_LEF) $(CELL_LEF) $(KIT_SRAM_LEFS),100,$(SRAM_DOUT_REPORT:.txt=_bad.txt)); then \
+	  tail -n 1 $(SRAM_DOUT_REPORT:.txt=_bad.txt); echo "FAIL sram dout passed a register 646 um from its SRAM"; exit 1; fi; \
+	if grep -q '^beyond limit: u_ram/dout0\[1\] 646.4 um' $(SRAM_DOUT_REPORT:.txt=_bad.txt); then \
+	  grep '^beyond limit' $(SRAM_DOUT_REPORT:.txt=_bad.txt); echo "PASS sram dout failed on the far register as it must"; \
+	else tail -n 20 $(SRAM_DOUT_REPORT:.txt=_bad.txt); echo "FAIL sram dout stopped without a verdict"; exit 1; fi
 
 # HAND-OFF
 # The views for chip assembly, from the routed layouts: GDS, abstract LEF, Liberty and SPEF for each

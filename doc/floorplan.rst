@@ -88,6 +88,38 @@ halo of 10 um round each macro. Repair buffers may go into a soft blockage.
 
 No macro leaves a sliver of row against the core edge, since a row under 14 um gets no tap.
 
+SRAM read data
+--------------
+
+Every SRAM dout pin is buffered within about 100 um. ``make sram-dout`` (``scripts/sram_dout.tcl``)
+measures this on the top's sign-off layout. For each used dout pin it takes the Manhattan distance
+from the centre of the pin to the centre of its nearest load pin, and the routed length of the net,
+and it fails when a distance exceeds 100 um (``SRAM_DOUT_LIMIT``). Antenna diodes are not counted as
+loads. The LCT tables are read on port 1 only, so their 64 dout0 pins have no load and are listed
+as unused.
+
+The table gives the worst pin of each port in run p23, make signoff on a clean clone of 410ad3b.
+
+===============  ============  ==========  ============  ==========
+macro            dout0         dout0       dout1         dout1
+                 distance      routed      distance      routed
+                 (um)          (um)        (um)          (um)
+===============  ============  ==========  ============  ==========
+copy 0, bank 0   51.8          51.6        81.8          83.1
+copy 0, bank 1   51.9          52.4        76.8          76.5
+copy 0, bank 2   52.1          52.0        64.3          66.2
+copy 1, bank 0   39.3          38.2        76.1          76.5
+copy 1, bank 1   59.7          59.9        61.9          62.2
+copy 1, bank 2   80.1          79.8        63.4          63.2
+LCT table 0      unused        unused      83.0          83.5
+LCT table 1      unused        unused      82.6          82.1
+===============  ============  ==========  ============  ==========
+
+All 448 used pins are within the limit. The worst is dout1[2] of LCT table 0 at 83.0 um, which
+feeds its read data register in the LCT builder directly. That register stands in the channel
+between the table's port-1 edge and the partition, 57 um east of the pin and 24 um below it. The
+lookup pins feed buffers that the timing repair placed next to the macros.
+
 Partition
 ---------
 
