@@ -117,3 +117,13 @@ scheme = "other"
 from = ["rst_core_n", "rst_gem_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive during shift"
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models must equal those that make handoff writes from this layout.
+[[rebuilt]]
+committed = "views/sora_lct.lef"
+built = "build/handoff/sora_lct.lef"
+
+[[rebuilt]]
+committed = "views/sora_lct_*.lib"
+built = "build/handoff/sora_lct_*.lib"
