@@ -141,3 +141,32 @@ reset path check            no path from a reset pin to an SRAM input through th
                             registers' clear arcs, on the synthesized and the       its reset pin that drives
                             routed top (R19)                                        an SRAM select
 ==========================  ======================================================  ==========================
+
+Planted faults
+--------------
+
+Every serious finding of the design review whose case a bench run or an own check covers is also kept as a
+fault in ``tests/faults/``, a patch that brings the row's failing case back. The sign-off command's fault check
+plants each one in a copy of the project and requires the covering run or check to pass on the design and fail
+on the fault. The faults that need synthesis or a layout are planted only in a release run. R6 is held by the
+routed timing alone and has no fault.
+
+=========================  ==========  ===============================================  ============
+fault                      review row  must fail                                        release only
+=========================  ==========  ===============================================  ============
+payload_one_crossing_off   R1          review run                                       no
+slot_one_by_rank           R2          review run                                       no
+packet_unchecked           R3          config run                                       no
+head_by_fixed_delay        R4          align run                                        no
+marker_moves_at_once       R5          bc0 run                                          no
+full_fifo_overwrites       R5          fifo run                                         no
+restart_keeps_labels       R21         strobe run                                       no
+word_gate_open_in_capture  R24         reset_core run, in its capture-mode tail         no
+asynchronous_core_reset    R19         reset path check on the synthesized top          yes
+tables_on_core_edge        R7          floorplan check                                  yes
+sram_writes_in_shift       R8          scan shift simulation of the top, on a layout    yes
+                                       made again from the faulty netlist
+=========================  ==========  ===============================================  ============
+
+The R24 fault puts ``test_mode`` back on the test enable of ``u_word_gate`` in the LCT builder, the one
+gate of the lookup and the builder whose enable the ports show (see Clock gates in capture mode).

@@ -127,3 +127,82 @@ built = "build/handoff/sora_lct.lef"
 [[rebuilt]]
 committed = "views/sora_lct_*.lib"
 built = "build/handoff/sora_lct_*.lib"
+
+# FAULTS
+# Each brings back the failing case of a serious row of the design review, and the run or check that
+# covers the row must fail on it. The last three need synthesis or a layout and run only at a release.
+[[fault]]
+name = "payload_one_crossing_off"
+patch = "tests/faults/payload_one_crossing_off.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "slot_one_by_rank"
+patch = "tests/faults/slot_one_by_rank.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "packet_unchecked"
+patch = "tests/faults/packet_unchecked.patch"
+fails = "bench:run/test=config"
+
+[[fault]]
+name = "head_by_fixed_delay"
+patch = "tests/faults/head_by_fixed_delay.patch"
+fails = "bench:run/test=align"
+
+[[fault]]
+name = "marker_moves_at_once"
+patch = "tests/faults/marker_moves_at_once.patch"
+fails = "bench:run/test=bc0"
+
+[[fault]]
+name = "full_fifo_overwrites"
+patch = "tests/faults/full_fifo_overwrites.patch"
+fails = "bench:run/test=fifo"
+
+[[fault]]
+name = "restart_keeps_labels"
+patch = "tests/faults/restart_keeps_labels.patch"
+fails = "bench:run/test=strobe"
+
+# R24: the gates of the lookup and the LCT builder were open in capture cycles. Of these only the
+# builder's word gate shows at the ports.
+[[fault]]
+name = "word_gate_open_in_capture"
+patch = "tests/faults/word_gate_open_in_capture.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+name = "asynchronous_core_reset"
+patch = "tests/faults/asynchronous_core_reset.patch"
+build = "make synth-sora_lct THREADS=4"
+command = "make reset-paths-synth"
+says = "FAIL reset paths synth"
+needs = ["build/sora_match/synth/sora_match.v"]
+release = true
+
+# The flow places the top's macros again when their script has changed.
+[[fault]]
+name = "tables_on_core_edge"
+patch = "tests/faults/tables_on_core_edge.patch"
+command = "make check-floorplan THREADS=4"
+says = "FAIL channels: outer channels of the tables"
+needs = ["build/sora_match/synth/sora_match.v"]
+release = true
+
+# The top is laid out again from its new netlist, and the shift runs on that layout rather than on
+# the signed-off one. The flow does not start over for a new netlist alone, so its folder goes first.
+[[fault]]
+name = "sram_writes_in_shift"
+patch = "tests/faults/sram_writes_in_shift.patch"
+build = "make synth-sora_lct THREADS=4 && rm -rf build/sora_lct/flow && make layout-sora_lct final-sora_lct THREADS=4"
+command = "make scan-sora_lct SCAN_NETLISTS_sora_lct='build/sora_lct/final/sora_lct.v build/sora_match/final/sora_match.v'"
+says = "SRAM clock edges during shift with a write enabled"
+needs = [
+  "build/sora_lct/final/sora_lct.v", "build/sora_match/final/sora_match.v", "build/sora_match/final/sora_match.gds",
+  "build/sora_match/flow/results/sky130hd/sora_match/base/sora_match_slow.lib",
+  "build/sora_match/flow/results/sky130hd/sora_match/base/sora_match_typical.lib",
+  "build/sora_match/flow/results/sky130hd/sora_match/base/sora_match_fast.lib",
+]
+release = true
