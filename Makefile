@@ -274,6 +274,9 @@ handoff: views-sora_lct
 	cp constraints/sora_lct.func.sdc constraints/sora_lct.shift.sdc constraints/sora_lct.common.sdc $(HANDOFF)/
 	cp build/sora_match/final/sora_match.gds build/sora_match/final/sora_match.v $(PARTITION_RESULTS)/sora_match.lef \
 		$(foreach corner,$(CORNER_NAMES),$(PARTITION_RESULTS)/sora_match_$(corner).lib) $(HANDOFF)/sora_match/
+	for corner in $(CORNER_NAMES); do \
+		cp build/sora_match/flow/objects/sky130hd/sora_match/base/6_final_$$corner.spef \
+			$(HANDOFF)/sora_match/sora_match_$$corner.spef; done
 	ls -l $(HANDOFF) $(HANDOFF)/sora_match
 
 # The committed copies of the abstract and the timing models.

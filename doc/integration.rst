@@ -1,71 +1,221 @@
 Sora-LCT integration notes
 ==========================
 
-Sora-LCT is delivered as one hard block, ``sora_lct``, that contains its own hardened partition (``sora_match``) and
-eight SRAM macros. Chip assembly places it between the pattern finder, which drives the stub bus on the west edge,
-and the link serializer, which takes the LCTs from the east edge. It needs two clocks, two resets and one supply
-pair. Every data port is registered at the block's edge, so the chip sees only pin-to-register and
-register-to-pin paths.
+Sora-LCT is delivered as one hard block, ``sora_lct``, of 2,790.72 x 1,860.48 um. It contains its hardened
+partition ``sora_match`` and eight SRAM macros, and chip assembly sees none of them. The block sits between the
+pattern finder, which drives the stub bus into its west edge, and the link serializer, which takes the LCTs from its
+east edge. It needs two asynchronous clocks, two resets and one supply pair. Every data port is registered at the
+block's edge, so the chip sees only pin-to-register and register-to-pin paths.
+
+Measured figures come from run p23, ``make signoff`` on a clean clone of commit ``410ad3b``, unless another run is
+named. In p23 the partition passed sign-off and the top passed every check but ``record``, because its setup slack
+(+0.985 ns) had moved from the recorded +0.427 ns and the new aspect figure was not yet recorded. The project's own
+checks all passed. Every figure on a path through an SRAM rests on the SRAMs' typical-only views and is an estimate.
 
 Ports and budgets
 -----------------
 
 The ports, their widths and formats are specified in Sora-LCT interface, Ports. The budgets below bind the chip's
-side of each interface.
+side of each interface in functional mode.
 
 =======================================  ======  ==========  ==================================================
-ports                                    side    clock       budget for the chip
+ports                                    edge    clock       budget for the chip
 =======================================  ======  ==========  ==================================================
 ``gem_cluster``, ``gem_bc0``             west    clk_gem     data at the pin at most 11.2 ns after the edge
 ``stub_word``, ``stub_strobe``,          west    clk_core    data at the pin at most 5.0 ns after the edge
 ``stub_bc0``
 ``lct_word``, ``lct_strobe``,            east    clk_core    6.2 ns from the pin to the receiver's next edge
 ``lct_bc0``
-``scan_in``, ``scan_out``                west,   clk_core,   10 ns in and out at the 50 ns shift period
-                                         east    clk_gem
-``scan_en``, ``test_mode``               west                static in functional mode
-``rst_core_n``, ``rst_gem_n``            west    async       asynchronous, see below
+``scan_in``                              west    by chain    5.0 ns in functional mode, 10 ns in shift
+``scan_out``                             east    by chain    6.2 ns in functional mode, 10 ns in shift
+``scan_en``, ``test_mode``               west    both        static in functional mode, 10 ns in shift
+``rst_core_n``, ``rst_gem_n``            west    none        asynchronous (Resets and bring-up)
+``clk_core``, ``clk_gem``                west
 =======================================  ======  ==========  ==================================================
 
-The budgets count from the mean arrival of the clock at the block's port registers. The Liberty views give that
-latency, and the chip's clock tree must be balanced to it.
+Every minimum delay is 0 ns. The budgets count from the mean arrival of the clock at the block's registers, not
+from the edge at the clock pin (Clocks). The chip's clock tree must therefore reach the stub source, the GEM link
+register and the LCT receiver about as late as the block's own tree reaches its registers. The timing model gives the
+same contract referred to the pins.
 
 The stub source must set every field of an invalid stub to zero, because a nonzero word with no valid bit is read as
 a configuration packet. The GEM word of a crossing must reach the pins six crossings ahead of the same crossing's
 stubs, and the block works with a lead of five to seven crossings.
 
+Pins
+----
+
+Every signal pin is a met3 rectangle at the die edge, 0.3 um wide along the edge and 0.8 um deep, and neighbouring
+pins are at least 1.36 um (two met3 tracks) apart. No pin stands on the north or south edge. The placer chooses the
+positions along the edge, so they can move from run to run, and the abstract LEF of the delivered run is the
+reference. The routed DEF of p23 gives (``scripts/pin_report.py``):
+
+=====  =====  ====  ===================  ==================================
+edge   layer  pins  extent in y (um)     pitch, smallest and mean (um)
+=====  =====  ====  ===================  ==================================
+west   met3   321   702.10 to 1,720.74   1.36 and 3.18
+east   met3   74    470.90 to 1,333.14   1.36 and 11.81
+=====  =====  ====  ===================  ==================================
+
+=================  ====  =====  ====================
+ports              pins  edge   y (um)
+=================  ====  =====  ====================
+``scan_in``        8     west   702.10 to 1,240.66
+``test_mode``      1     west   835.38
+``gem_cluster``    240   west   838.10 to 1,392.98
+``scan_en``        1     west   1,021.70
+``stub_word``      64    west   1,101.94 to 1,242.02
+``stub_bc0``       1     west   1,174.02
+``stub_strobe``    1     west   1,188.98
+``rst_core_n``     1     west   1,228.42
+``rst_gem_n``      1     west   1,232.50
+``gem_bc0``        1     west   1,278.74
+``clk_gem``        1     west   1,311.38
+``clk_core``       1     west   1,720.74
+``lct_word``       64    east   470.90 to 1,331.78
+``scan_out``       8     east   473.62 to 1,333.14
+``lct_bc0``        1     east   1,180.82
+``lct_strobe``     1     east   1,182.18
+=================  ====  =====  ====================
+
+The abstract obstructs li1 to met5 over the whole outline, so no chip wire crosses the block on any layer. The
+chip reaches the signal pins on met3 from outside the outline.
+
+Supply
+------
+
+The layout names its supply nets VDD and VSS (1.8 V nominal, 1.60 V at the slow corner). The standard cells'
+VPWR and VPB, the SRAMs' vccd1 and the partition's VDD are joined to VDD inside the block, and VGND, VNB, vssd1 and
+VSS to VSS. The supply pins are the block's met5 straps, which run east to west across the core:
+
+=====  ======  =========  ===========  =========================  ===========================
+net    straps  width      pitch        strap centres, y (um)      extent in x (um)
+=====  ======  =========  ===========  =========================  ===========================
+VDD    34      3.2 um     54.4 um      51.68 to 1,846.88          9.20 to 2,781.16
+VDD    1       3.2 um                  15.30                      2,157.20 to 2,702.80
+VSS    34      3.2 um     54.4 um      24.48 to 1,819.68          9.20 to 2,781.16
+=====  ======  =========  ===========  =========================  ===========================
+
+VDD and VSS straps alternate 27.2 um apart. Under them the grid has met4 straps of 1.6 um every 108.8 um over the
+logic, the SRAMs' and the partition's met4 supply pins, and met1 rails on every row (Sora-LCT floorplan and power,
+Power grid).
+
+Sign-off feeds each full strap at both of its ends, at x = 12.0 um and x = 2,778.0 um, which is 68 points for each
+net. The short VDD strap in the south-east corner is fed through the grid. The chip must join every full strap at
+both ends in the same way, for example from a met5 ring round the block. The strap ends lie 9.2 um inside the west
+edge and 9.56 um inside the east edge, under the abstract's met5 obstruction, so the chip's met5 must reach into the
+outline onto the pin shapes there. A chip grid that also joins the straps along their length only lowers the drop.
+
+The block's static drop limit is 3% per rail, split as 2% for the top level and 1% for ``sora_match`` because their
+drops add. Both are measured from the feed points, so the chip's drop up to the strap ends is part of the chip's own
+budget.
+
+=========  ====================  ===============================  ========================================
+net        top level (p23)       ``sora_match`` (p23)             worst point of the top
+=========  ====================  ===============================  ========================================
+VDD        0.370% (6.66 mV)      0.028% (0.51 mV)                 u_lookup copy 1 bank 1 (1,423.93, 931.03)
+VSS        0.379% (6.83 mV)      0.026% (0.47 mV)                 the same
+=========  ====================  ===============================  ========================================
+
+The drop is static, at the typical corner (1.8 V) and at the 105 mW of the next section, which counts each SRAM at
+5 mW above its workload figure.
+
+Power
+-----
+
+The sign-off power is taken on the bench's sustained workload (``+test=workload``, 33.0 us), in functional mode at
+the typical corner, with extracted parasitics and the activity of every pin. It leaves out glitches. The partition
+counts with the power of its own run on the same workload.
+
+=============================================  ============  =================================================
+part                                           power (mW)    source
+=============================================  ============  =================================================
+top-level cells                                21.31         instance table of the top's power run
+six 512x32 SRAMs (4.46 each)                   26.78         the same
+two 256x32 SRAMs (3.10 each)                   6.19          the same
+``sora_match``                                 10.70         the partition's power run
+workload total                                 64.99
+5 mW added to each SRAM for the drop           40.00         ``power.macro_mw`` of the specification's limits
+sign-off figure ``power_mw``                   104.99        sign-off power, p23
+=============================================  ============  =================================================
+
+At the workload each SRAM draws less than the 5 mW that the requirements count for the static drop. Sign-off adds
+the 5 mW to each SRAM's own figure, so the drop above assumes 9.46 mW for each 512x32 SRAM and 8.10 mW for each
+256x32 SRAM, 72.97 mW for the eight. The sign-off figure ``macro_power_mw`` (83.67 mW) is that sum with the
+partition's 10.70 mW. The SRAM figures come from the kit's typical views and are estimates.
+
 Clocks
 ------
 
-==========  =============  ==========  =================================================================
-clock       functional     shift       source
-==========  =============  ==========  =================================================================
-clk_core    80.16 MHz      20 MHz      chip clock at twice the bunch clock, shared with the stub source
-                                       and the LCT receiver
-clk_gem     40.08 MHz      20 MHz      recovered from the GEM optical link, asynchronous to clk_core
-==========  =============  ==========  =================================================================
+==========  ==========  ========  =================================================================
+clock       functional  shift     source
+==========  ==========  ========  =================================================================
+clk_core    80.16 MHz   20 MHz    chip clock at twice the bunch clock, shared with the stub source
+                                  and the LCT receiver
+clk_gem     40.08 MHz   20 MHz    recovered from the GEM optical link, asynchronous to clk_core
+==========  ==========  ========  =================================================================
 
-clk_gem needs no phase relation to clk_core, since the block crosses between them through its own FIFO. The crossing
-phase of clk_core comes in on ``stub_strobe`` (high in phase A) and leaves on ``lct_strobe``, so the chip must drive
-``stub_strobe`` from the same crossing count that times the stub source.
+clk_core and clk_gem are asynchronous and need no phase or frequency relation. The only paths between them lie
+inside the block (the FIFO's Gray pointers into two-stage synchronizers, FIFO words read after their pointer, the
+overflow toggle, and each reset into the other domain's synchronizer). The block's constraints bound each of them by
+one core period without the clock trees and give them no hold check. At chip level the two clocks can be declared
+asynchronous. The crossing phase of clk_core comes in on ``stub_strobe`` (high in phase A) and leaves on
+``lct_strobe``, so the chip must drive ``stub_strobe`` from the same crossing count that times the stub source.
+
+We measured the insertion delay from each clock pin to the block's sinks on the p23 routed netlists of both levels
+with their extracted parasitics (maximum RC at ss, minimum at ff), the functional SDC and its 5% derates
+(``scripts/clock_latency.tcl``). Early is the smallest minimum-delay arrival of the rising edge, late the largest
+maximum-delay one, and the mean is taken midway between the two, as the port budgets count it.
+
+====================================  =====  ==================  =========  ==================  =========
+sinks of the clock                    pins   ss early to late    ss mean    ff early to late    ff mean
+====================================  =====  ==================  =========  ==================  =========
+clk_core, top registers               1,631  3.221 to 3.828      3.544      1.229 to 1.455      1.338
+clk_core, port registers              199    3.272 to 3.823      3.534      1.230 to 1.413      1.323
+clk_core, SRAM clk0 pins              8      3.139 to 3.809      3.477      1.189 to 1.407      1.300
+clk_core, SRAM clk1 pins              8      3.170 to 3.804      3.494      1.222 to 1.397      1.303
+clk_core, ``sora_match`` clock pin    1      1.924 to 2.127      2.025      0.762 to 0.842      0.802
+clk_core, ``sora_match`` registers    1,644  3.155 to 3.654      3.380      1.212 to 1.400      1.303
+clk_gem, all registers                1,956  1.479 to 1.698      1.589      0.542 to 0.629      0.588
+clk_gem, port registers               1,928  1.482 to 1.698      1.589      0.542 to 0.629      0.588
+====================================  =====  ==================  =========  ==================  =========
+
+All figures are in ns. The partition's clock pin stands for the first cell input behind it, since a hierarchical
+pin has no arrival of its own. Port registers are those on the data ports, scan ports left out. The SDC drives each
+clock pin through a ``buf_4``. From an ideal edge at the pin the clk_core figures are about 0.23 ns lower at ss and
+0.09 ns lower at ff, and the clk_gem figures about 0.12 ns and 0.05 ns lower.
+
+Sign-off's own clock figures in p23 agree: the mean clk_core arrival at the top's registers is 3.544 ns at ss,
+1.996 ns at tt and 1.338 ns at ff, and that of clk_gem 1.589, 0.872 and 0.588 ns. The port registers lie within
+0.099 ns (clk_core) and 0.031 ns (clk_gem) of that mean at ss, the skew over the top's registers is 0.256 ns, and the
+clock slew at the register pins is at most 111 ps at tt. The flat clock check puts each SRAM clock pin within
+0.355 ns of the registers that talk to it at ss (limit 0.5 ns).
 
 Resets and bring-up
 -------------------
 
-``rst_core_n`` and ``rst_gem_n`` are active low and may change at any time. ``rst_gem_n`` asserts at once and is
-released through a synchronizer. ``rst_core_n`` is sampled by clk_core: the core enters reset at the third clock edge
-that sees the pin low and leaves it at the third that sees it high, and the SRAMs are held off one edge before the
-core's clears act, so that no clear meets a table write. clk_core must therefore run while ``rst_core_n`` is low.
-Either domain can be reset alone: a GEM reset empties the FIFO and stops new copads until the stream is aligned again,
-while a core reset clears everything but the table contents. Sora-LCT specification, Resets gives the full effect of
-each.
+``rst_core_n`` and ``rst_gem_n`` are active low and asynchronous, and the chip may change them at any time.
+
+- clk_core must run while ``rst_core_n`` is low, because the core reset is sampled. The core enters reset at the
+  third rising clk_core edge that samples the pin low and leaves it at the third that samples it high again. A pulse
+  that only one edge samples is enough. The SRAMs are held off from the second of those edges, one edge before the
+  core's clears act, so that no clear meets a table write.
+- While the core is in reset, the stub pins are ignored and ``lct_word``, ``lct_strobe`` and ``lct_bc0`` are zero.
+  The stub source may send stub words from the release of ``rst_core_n`` on. It must send configuration packets only
+  after the first ``lct_strobe`` pulse that follows the release, which comes 11 cycles after the first crossing that
+  the core takes. A packet sent earlier can be ignored without a count.
+- ``rst_gem_n`` asserts at once and is released through a synchronizer. The GEM write side leaves reset at the
+  second rising clk_gem edge at which both reset pins, each synchronized into that domain, are high, and the FIFO's
+  read side at the second clk_core edge at which both are high. A low on either pin empties the FIFO.
+
+Either domain can be reset alone. A GEM reset stops new copads until the stream is aligned again, while a core reset
+clears everything but the table contents. Sora-LCT interface, Resets and restarts gives the full effect of each.
 
 The tables are not reset and must be written after every power-up and every scan test. Bring-up runs in this order:
 
 #. Hold both resets low with both clocks running, then release them in either order.
 #. Drive ``stub_strobe`` high in the first cycle of every crossing. The first strobe after the core leaves reset
-   locks the phase (STATUS bit 0). Wait for the first ``lct_strobe`` pulse, which comes 11 cycles after the first
-   crossing that the core takes, before sending any packet. Packets sent earlier can be ignored without a count.
+   locks the phase (STATUS bit 0). Wait for the first ``lct_strobe`` pulse before sending any packet.
 #. Read the ID register (0x00, which returns 0x5C7A01) to check the packet path. The response comes back in
    ``lct_word[31:0]`` of the same crossing's output with bit 30 set.
 #. Write every table word with encoded writes, one packet per crossing: the 1,536 words of the copad table and the
@@ -77,57 +227,174 @@ The tables are not reset and must be written after every power-up and every scan
    the labels is taken only when it repeats on the next orbit.
 #. Clear the counters (COUNTER_CLEAR), because table writes under traffic can count displaced copads.
 
-Hand-off views
---------------
+Test mode
+---------
 
-``make handoff`` builds these views of ``sora_lct`` from the routed database into ``build/handoff/``, with the
-partition's own views in ``build/handoff/sora_match/``. They are build products and are not kept in the repository.
+The design is full scan with eight chains. Each chain stays within one clock domain, so the chains need no lockup
+latch and the two tester clocks no phase relation. ``scan_in[i]`` and ``scan_out[i]`` are the two ends of chain i.
+The lengths are those traced from the p23 routed netlists, and the scan shift simulation of p23 passed a pattern
+through every chain in exactly its length.
+
+=====  ======  ========  =======================================================
+chain  flops   clock     registers
+=====  ======  ========  =======================================================
+0      975     clk_gem   FIFO write side
+1      981     clk_gem   FIFO write side
+2      404     clk_core  top-level core registers
+3      405     clk_core  top-level core registers
+4      406     clk_core  top-level core registers
+5      416     clk_core  top-level core registers
+6      822     clk_core  ``sora_match``, through its own scan ports
+7      822     clk_core  ``sora_match``, through its own scan ports
+=====  ======  ========  =======================================================
+
+The 5,231 flops load in 981 shifts, 49 us at 20 MHz. During shift the tester must hold:
+
+- ``scan_en`` and ``test_mode`` at 1,
+- ``rst_core_n`` and ``rst_gem_n`` high, because ``test_mode`` bypasses the reset synchronizers and the core reset
+  sequencer, so a low reset pin clears registers directly,
+- both clocks running at 20 MHz or slower.
+
+The other inputs are free, and the simulation holds them at 0. ``test_mode`` holds every SRAM chip select and write
+enable inactive, so neither shift nor capture writes a table, and a table read in test mode returns no data. The
+clock gates are open while ``scan_en`` is 1 and follow their enables in capture cycles (``scan_en`` 0, ``test_mode``
+1). In functional mode ``scan_en`` and ``test_mode`` must be tied to 0. After a scan test the block must be reset
+and every table written again.
+
+The constraints time shift as a mode of its own (Constraints). Capture cycles are not a mode of the SDC. Their
+functional paths are timed at 80.16 MHz in functional mode, but with ``test_mode`` at 0.
+
+Constraints
+-----------
+
+The hand-off carries the block's own SDC, which sign-off read in p23:
+
+==========================  ===============================================================================
+file                        content
+==========================  ===============================================================================
+``sora_lct.func.sdc``       functional mode: clk_core 12.475 ns, clk_gem 24.95 ns, ``scan_en`` and
+                            ``test_mode`` at 0, the port budgets
+``sora_lct.shift.sdc``      scan shift: both clocks 50 ns, ``scan_en`` and ``test_mode`` at 1, every port
+                            10 ns against its domain's clock
+``sora_lct.common.sdc``     read by both: driver, load, slew limit, derates, the crossings and the resets
+==========================  ===============================================================================
+
+=========================================  ====================  ========================  ========================
+ports                                      clock                 func, max / min (ns)      shift, max / min (ns)
+=========================================  ====================  ========================  ========================
+``gem_cluster``, ``gem_bc0``               clk_gem               input 11.2 / 0            input 10 / 0
+``stub_word``, ``stub_strobe``,            clk_core              input 5.0 / 0             input 10 / 0
+``stub_bc0``
+``lct_word``, ``lct_strobe``, ``lct_bc0``  clk_core              output 6.2 / 0            output 10 / 0
+``scan_in[1:0]``, ``scan_out[1:0]``        clk_gem               input 5.0, output 6.2     10 / 0
+``scan_in[7:2]``, ``scan_out[7:2]``        clk_core              input 5.0, output 6.2     10 / 0
+``scan_en``, ``test_mode``                 both                  input 5.0 / 0 (case 0)    input 10 / 0 (case 1)
+``rst_core_n``, ``rst_gem_n``              none                  max delay 12.475          max delay 12.475
+=========================================  ====================  ========================  ========================
+
+Both modes assume the clock uncertainties of the requirements (setup 0.37 ns on clk_core and 0.75 ns on clk_gem,
+hold 0.05 ns on both), a ``sky130_fd_sc_hd__buf_4`` driving every input, 20 fF on every output, a slew limit of
+1.5 ns, a derate of 5% either way on cells and nets and 10% on the SRAMs, and clocks propagated through the block's
+own trees. The input and output delays refer to the register nearest the mean clock arrival of the Clocks section,
+through ``at_mean_arrival`` from the sign-off command's SDC helper, which the mode files source. The reset pins have
+no hold check. A chip flow without that helper must name the clock alone, add the measured mean arrival to each input
+delay and subtract it from each output delay.
+
+With the timing model the chip needs none of these files for the block. The chip's SDC defines both clocks at the
+chip's sources, declares them asynchronous and reads the block's arcs from the model. The block's files serve a flat
+chip run on the block's netlist and parasitics, where the mode settings and the exceptions of the common file must be
+carried over with their reasons.
+
+Timing model and abstract
+-------------------------
+
+``make handoff`` writes the abstract and the timing models of the routed top with ``flow/scripts/block_views.tcl``,
+one corner a session, and ``make views`` copies them into ``views/``, where they are committed. Sign-off compares the
+committed copies with those that the hand-off writes from its own layout. The committed models are those of the p23
+layout, and the figures below are read from them (``scripts/model_arcs.py``, with ideal edges at the pins and 20 fF
+outside each output).
+
+=====================  ====================  ==========================  ==============================
+model                  cells                 parasitics of the top       ``sora_match``
+=====================  ====================  ==========================  ==============================
+``sora_lct_slow``      ss, 1.60 V, 100 C     extracted, maximum RC       its slow model
+``sora_lct_typical``   tt, 1.80 V, 25 C      extracted, nominal RC       its typical model
+``sora_lct_fast``      ff, 1.95 V, -40 C     extracted, minimum RC       its fast model
+=====================  ====================  ==========================  ==============================
+
+All three read the SRAMs' typical views under the SDC's 10% derate, so every SRAM figure in them is an estimate.
+
+Each model is one cell in one mode. It is written from the flow's SDC, which is the functional one with ``scan_en``
+left free, so the clocks run at 12.475 and 24.95 ns, ``test_mode`` is 0 and the scan paths are timed at the
+functional clocks. The input drivers are left out, so every arc starts at the pin. The model holds:
+
+- setup and hold arcs from each clock to each input that it captures, referred to the edge at the block's clock pin,
+- clock-to-output arcs (``rising_edge``) to each output, a late group and an early one,
+- the insertion delay of each clock (``min_clock_tree_path``, ``max_clock_tree_path``), its minimum period and
+  minimum pulse width,
+- setup arcs from the reset pins to both clocks, into the reset synchronizers' first stages, and no hold arcs for
+  them. The pins are asynchronous, and the chip need not time them.
+
+It has no combinational arc, no arc in shift mode and no arc through an SRAM, since every port is registered. The
+crossing bounds, which name the clock at their end, are left out of the model, and they bear only on paths inside
+the block. The minimum periods come from the paths inside the block, SRAM paths among them, so they are estimates.
+
+============================================  ==================  ==================  ==================
+arc (ns)                                      slow                typical             fast
+============================================  ==================  ==================  ==================
+clk_core insertion, min to max                2.946 to 3.304      1.639 to 1.817      1.094 to 1.212
+clk_gem insertion, min to max                 1.426 to 1.473      0.774 to 0.808      0.518 to 0.544
+``gem_cluster``, ``gem_bc0`` setup, largest   0.039               -0.035              -0.073
+``gem_cluster``, ``gem_bc0`` hold, largest    0.851               0.487               0.346
+``stub_word`` setup, largest                  -0.352              -0.335              -0.335
+``stub_strobe``, ``stub_bc0`` setup, largest  2.082               0.930               0.555
+``stub_*`` hold, largest                      2.808               1.530               1.036
+``lct_*`` clock to output                     4.334 to 5.479      2.365 to 2.938      1.581 to 1.900
+``scan_in`` setup, largest                    0.803               0.397               0.187
+``scan_in`` hold, largest                     2.386               1.284               0.863
+``scan_out`` clock to output                  4.170 to 5.707      2.254 to 3.101      1.461 to 2.090
+``scan_en`` setup, largest                    2.438               1.266               0.787
+``scan_en`` hold, largest                     2.230               1.237               0.813
+clk_core minimum period                       11.628              6.211               4.800
+clk_gem minimum period                        7.627               4.181               2.822
+============================================  ==================  ==================  ==================
+
+The model's insertion delays are those that the timing tool writes for the clock pins. They lie up to 0.28 ns (ss)
+and 0.15 ns (ff) below the arrivals that we measured from an ideal edge (Clocks), and we have not traced the
+difference. The chip should balance its tree to the measured mean, from which the budgets count.
+
+The hold arcs are large because the block's clock tree delays capture by its insertion delay. A source clocked at
+the chip's root without a matching delay would break hold at the block's inputs, so the chip balances its tree to
+the block's insertion as the budgets assume.
+
+The abstract ``views/sora_lct.lef`` gives the outline (CLASS BLOCK, 2,790.72 x 1,860.48 um), the 395 signal pins
+on met3 with their antenna areas, VDD and VSS as met5 pins on the straps above, and obstructions on li1 to met5
+over the whole outline.
+
+The other hand-off views are build products in ``build/handoff/`` and are not kept in the repository.
 
 =========  ==========================================================================================
 view       content
 =========  ==========================================================================================
-GDS        merged layout, with ``sora_match`` and the SRAM layouts in place
-LEF        abstract with the outline, signal pins, met5 supply pins and obstructions
-Liberty    timing model at each corner: ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-netlist    routed gate-level Verilog of both levels, with the SRAMs as instances
-SPEF       parasitics of the top at the max, nom and min RC corners, each from its own extraction
-SDC        constraints of the ``func`` and ``shift`` modes, with the port budgets above
+GDS        merged layout, with ``sora_match`` and the SRAM layouts in place, without metal fill
+netlist    routed gate-level Verilog of the top, and that of ``sora_match`` with its views in a folder
+           of its own
+SPEF       parasitics of the top at the maximum, nominal and minimum RC corners, each from its own
+           extraction
+SDC        the three files of Constraints
 =========  ==========================================================================================
 
-The SRAM paths inside the block are timed with the kit's SRAM views, which exist at the typical corner only and are
-derated by 10% at the other corners. Their timing is an estimate, and so is every figure in the Liberty views that
-rests on it. We plan those paths at twice their typical delay. No port arc of the block runs through an SRAM.
+A flat chip run also needs the partition's parasitics. The hand-off carries them beside the partition's views, at
+the same three RC corners, from the extraction that writes its timing models.
 
-Power
------
+Fill and density
+----------------
 
-The block has one supply net (VDD) and one ground net (VSS), at 1.8 V nominal and 1.60 V at the slow corner. Both
-leave the block as met5 straps across the whole core, which are its power pins. Inside, met5 crosses the SRAMs and ``sora_match`` and joins their met4
-supply pins, with met4 straps and met1 rails below. The chip's grid must join the block's met5 straps along their
-length. Chip signals must not cross the block on met1 to met4.
-
-The block's own static IR drop is at most 3% per rail, counting each SRAM at 5 mW, split as 2% for the top level and
-1% for ``sora_match``. It is measured from the block's met5 pins, so the chip's drop up to those pins is part of the
-chip's own budget.
-
-Test mode
----------
-
-In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 20 MHz. ``test_mode`` bypasses the reset
-synchronizers and holds every SRAM chip select and write enable inactive, so scan shift never writes a table. In
-functional mode both must be tied to 0.
-
-========  =================================  ========
-chains    registers                          clock
-========  =================================  ========
-0, 1      FIFO write side                    clk_gem
-2 to 5    top-level core registers           clk_core
-6, 7      ``sora_match``                     clk_core
-========  =================================  ========
-
-``scan_in[i]`` and ``scan_out[i]`` are the two ends of chain i. Each chain stays within one clock domain. The chain
-lengths follow the scan stitching after placement. After a scan test the block must be reset and every table written
-again.
+The block is delivered without metal fill, and the GDS of p23 holds no fill layer. Sign-off ran the kit's main
+KLayout deck (236 rules, no marker), which does not read fill. The kit's density rules were not run, because the
+sign-off configuration does not ask for them: the clear-area density rules li1.pd.1d and m1.pd.1d to m5.pd.1d of
+the kit's density deck. Chip assembly fills the block's outline with the rest of the die and runs the density rules
+there.
 
 Partition port budgets
 ----------------------
@@ -170,4 +437,7 @@ cathode_strip                      builder, ranking, bend
 - Hold. Every minimum delay is 0 ns, as if the top launched or captured right at the partition's
   pins. This is the hard case for hold inside the partition, and the top's paths are longer.
 
-In shift mode every port of both levels has 10 ns outside, a fifth of the 50 ns tester period.
+In shift mode every port of both levels has 10 ns outside, a fifth of the 50 ns tester period. In p23 the
+partition's port registers sat 0.148 ns ahead of the top's registers on the other side at ss, within the 0.3 ns
+allowed, and flat timing across both levels left +0.962 ns of setup and +0.119 ns of hold over both modes and all
+corners.

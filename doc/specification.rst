@@ -460,13 +460,13 @@ buses run north and south in the column gaps and data run east in the row channe
 =====  ============================================================================  =====
 side   pins                                                                          count
 =====  ============================================================================  =====
-west   ``gem_cluster``, ``gem_bc0``, ``stub_word``, ``stub_strobe``, ``stub_bc0``,   322
+west   ``gem_cluster``, ``gem_bc0``, ``stub_word``, ``stub_strobe``, ``stub_bc0``,   321
        ``clk_core``, ``clk_gem``, ``rst_core_n``, ``rst_gem_n``, ``scan_en``,
        ``test_mode``, ``scan_in``
 east   ``lct_word``, ``lct_strobe``, ``lct_bc0``, ``scan_out``                       74
 =====  ============================================================================  =====
 
-The west edge gives the 322 pins an average pitch of about 6 um.
+The west edge gives the 321 pins an average pitch of about 6 um.
 
 Power grid
 ~~~~~~~~~~
