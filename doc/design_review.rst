@@ -9,6 +9,10 @@ R19 to R22 came from a second reading of the plan after the RTL freeze. Each cas
 a check and run on the design as it then stood. R19 and R21 failed there and were fixed in the RTL, R20 passed
 unchanged, and R22 was settled in the specification.
 
+R23 to R28 came from a reading of the signed-off design before hand-off. R24 reopened the frozen RTL, and R28
+added a stop at elaboration. The others were settled by new checks and tests, each first seen to fail on a bad
+input.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 19 8
@@ -202,4 +206,56 @@ unchanged, and R22 was settled in the specification.
        and restarts).
      - ``+test=reset_core`` (a packet in the first cycle with the pin high is ignored without a count, and one
        sent after the first ``lct_strobe`` is taken)
+     - passes
+   * - R23
+     - The outline was fixed at RTL freeze, but no sign-off limit held it. A rebuild that grew the die or changed
+       its aspect would still pass.
+     - minor
+     - The specification's limits carry goals on the die area (at most 5,192,079 um2, the frozen die) and on the
+       aspect (die width over height between 1.49 and 1.51).
+     - sign-off goals of ``sora_lct`` (runs p25 and p27)
+     - passes
+   * - R24
+     - The clock gates of the lookup (hold, read) and the LCT builder (rank, word, check) took test_mode as their
+       test enable, so they were open in capture cycles. The read gate's enable stuck at 1 changed no captured
+       value in test mode, and capture patterns tested none of their enables.
+     - serious
+     - Both units take scan_en as the test enable, as every other gate does. The gates are still open in shift.
+     - ``+test=reset_core`` (capture mode entered while LCTs are in the builder, so the word gate's registers must
+       hold at a phase-B edge); scan shift simulation (every chain shifts through the gated registers). Only the
+       word gate can be seen at the ports; the other four enables are tested by scan capture alone.
+     - passes
+   * - R25
+     - Each SRAM dout pin is to be buffered within about 100 um, but the distance was never measured. A read data
+       register placed across the macro field would add wire delay to the half-cycle read path unseen.
+     - minor
+     - ``make sram-dout`` measures the nearest load and the routed length of every used dout pin on the routed top,
+       and fails past 100 um. No pin was beyond it, so the placement was not changed.
+     - sram dout check in make signoff (runs p25 and p27, worst 83.0 um on an LCT table's dout1)
+     - passes
+   * - R26
+     - The SRAM views are typical only, and the plan holds every SRAM path to twice its typical delay, but the
+       review paths gave only the worst slack and one arc. A path with a larger arc and less slack could fail
+       with its arc doubled.
+     - minor
+     - ``make review-paths`` times every SRAM pin of each group (address, select and write enable of port 0,
+       address and select of port 1, dout0, dout1) on both macro types, and fails when any slack less one more
+       arc is negative.
+     - review paths in make signoff (runs p25 and p27, worst +1.240 ns on a lookup dout0, an estimate)
+     - passes
+   * - R27
+     - The fifo run left 86 output cycles unchecked, because the pointer synchronization decides whether the last
+       dropped GEM word is a bc0 word. A wrong LCT after a stall would pass there.
+     - minor
+     - The model's synchronizer outcomes are grouped into branches, each with its own expected file, and the
+       bench holds the design to one branch for the whole run.
+     - ``+test=fifo``, ``+test=bc0``, ``+test=reset_gem`` (two unchecked cycles each, after reset)
+     - passes
+   * - R28
+     - The top took COPAD_SLOTS from 6 to 8, but the copad builder compacts into eight slots only and the
+       partition is hardened at eight. A top built at 6 would elaborate into an untested block.
+     - minor
+     - The top stops at elaboration, with a message, for any size other than 8, and the specification names 8
+       as the built size.
+     - size check in CI (6 and 7 stop, 8 elaborates)
      - passes

@@ -98,7 +98,8 @@ and it fails when a distance exceeds 100 um (``SRAM_DOUT_LIMIT``). Antenna diode
 loads. The LCT tables are read on port 1 only, so their 64 dout0 pins have no load and are listed
 as unused.
 
-The table gives the worst pin of each port in run p23, make signoff on a clean clone of 410ad3b.
+The table gives the worst pin of each port in run p23, make signoff on a clean clone of 410ad3b, and
+the signed-off run p25 gave the same figures.
 
 ===============  ============  ==========  ============  ==========
 macro            dout0         dout0       dout1         dout1
@@ -163,8 +164,9 @@ for the clock tree. The average current density is 69 mA over 5.10 mm2, or 1.36e
 * Each SRAM draws 2.8 mA through about 15 via stacks a net from met5 to its met4 ring, 0.2 mA each,
   against 2.49 mA for a single via4 cut.
 
-Sign-off feeds the top at its met5 straps over their length, which drops less than the end-fed case
-above. The margin lets met4, which is also the top signal layer, keep its straps 108.8 um apart,
+Sign-off feeds the top at both ends of each met5 strap, at 12 um and 2,778 um from the west edge,
+as in the end-fed case above. It read 0.370% on VDD and 0.379% on VSS in run p23, close to the
+0.35% estimated for the middle of a strap. The margin lets met4, which is also the top signal layer, keep its straps 108.8 um apart,
 and the wide met5 straps cost no signal track.
 
 Scan

@@ -8,9 +8,9 @@ east edge. It needs two asynchronous clocks, two resets and one supply pair. Eve
 block's edge, so the chip sees only pin-to-register and register-to-pin paths.
 
 Measured figures come from run p23, ``make signoff`` on a clean clone of commit ``410ad3b``, unless another run is
-named. In p23 the partition passed sign-off and the top passed every check but ``record``, because its setup slack
-(+0.985 ns) had moved from the recorded +0.427 ns and the new aspect figure was not yet recorded. The project's own
-checks all passed. Every figure on a path through an SRAM rests on the SRAMs' typical-only views and is an estimate.
+named. The signed-off runs p24 and p25 rebuilt the same layouts from a later commit with the same design, with the
+same sign-off figures and hand-off views equal to those of p23 (Sora-LCT run records, runs p23 to p27). Every figure
+on a path through an SRAM rests on the SRAMs' typical-only views and is an estimate.
 
 Ports and budgets
 -----------------

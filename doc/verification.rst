@@ -91,8 +91,11 @@ Mutants and coverage
 --------------------
 
 The sign-off command's mutant check passes at both levels with its default draw: 30 of 30 mutants and 19 of 20 in
-control logic at each level (runs p19 and p20). The two survivors, and a third mutant that the command sets aside,
-cannot change an output.
+control logic at each level (runs p24 and p25, as in p19 and p20). The two survivors, and the partition's mutant 95
+that the command sets aside, cannot change an output. The command also set aside, by its rule and without a proof,
+mutant 106 of the partition and mutant 102 of the top, which makes a valid slot's hit on a lookup bank true for
+every bank and so only adds reads on port 0 of macros whose data that slot does not take. We did not work through
+those two by hand.
 
 - ``u_stub_in.phase_a`` with its reset lost (top). The core reset clears the lock, and with the lock clear the
   register loads 0 at the first clock edge in reset, so it agrees with the design from then on. Before that edge it
