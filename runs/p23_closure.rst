@@ -48,14 +48,14 @@ Figures
 ==============================  ==========  ==========  ==========
 figure, sora_lct                p20         p25         p27
 ==============================  ==========  ==========  ==========
-setup, func ss (ns)             +0.427      +0.985
-hold, func ff (ns)              +0.115      +0.125
-setup, shift ss (ns)            +2.993      +3.334
-clock skew (ns)                 0.262       0.256
-static drop, VDD (%)            0.383       0.379
-power (mW)                      105.4       105.0
-cell area (um2)                 216,825     212,564
-synthesized cells               12,291      12,233
+setup, func ss (ns)             +0.427      +0.985      +0.985
+hold, func ff (ns)              +0.115      +0.125      +0.125
+setup, shift ss (ns)            +2.993      +3.334      +3.334
+clock skew (ns)                 0.262       0.256       0.256
+static drop, VDD (%)            0.383       0.379       0.379
+power (mW)                      105.4       105.0       105.0
+cell area (um2)                 216,825     212,564     212,564
+synthesized cells               12,291      12,233      12,233
 die (um)                        2,790.72 x 1,860.48 (aspect 1.500, 5,192,079 um2) in all runs
 ==============================  ==========  ==========  ==========
 
@@ -127,7 +127,20 @@ Release
 -------
 
 p26 and p27 are the release run of version 1.0: ``make signoff`` and then ``signoff run --release`` at both
-levels on a clean clone of the commit tagged ``v1.0``, inside the project's home so that the lock check runs.
+levels on a clean clone of commit ``88f9c21``, tagged ``v1.0``, inside the project's home so that the lock check
+runs. ``make signoff`` took 49 minutes, beside another run, and the release runs 46 minutes, of which the top's
+eleven faults took 5. Every check passed at both levels in both runs, and all the project's own checks passed::
+
+   SIGNOFF PASS sora_match: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS sora_lct: 33 passed; not applicable: frozen
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  faults       11 of 11 items passed, 310 s
+   PASS  record       21 of 21 items passed
+
+The release runs gave the figures of p25 to the last digit, so the p27 column above equals p25's. The rebuilt
+views equalled the committed ones again. A trial ``signoff run --release`` on the p24 and p25 clone before the
+release commit had also passed at both levels, with 11 of 11 faults caught.
 
 Not checked
 -----------

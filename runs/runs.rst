@@ -38,6 +38,8 @@ p22   sora_lct    GDS, sign-off       +0.427    0.000     +0.115    0, 0   --   
 p23   sora_lct    GDS, sign-off       +0.985    0.000     +0.125    0, 0   --        49.8%        212,564     p23_closure.rst
 p24   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p23_closure.rst
 p25   sora_lct    GDS, sign-off       +0.985    0.000     +0.125    0, 0   --        49.8%        212,564     p23_closure.rst
+p26   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p23_closure.rst
+p27   sora_lct    GDS, sign-off       +0.985    0.000     +0.125    0, 0   --        49.8%        212,564     p23_closure.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. DRC counts start with routing.

@@ -8,17 +8,20 @@ two levels: the top `sora_lct` with eight SRAMs, and the hardened match array `s
 
 ![Routed sora_lct](doc/sora_lct_route.png)
 
-The routed top (runs p25 and p27): the lookup field of six 512x32 SRAMs, one column per table copy, `sora_match`
-between the two LCT tables in the east, and the input logic in the west band.
+The routed top (runs p25 and p27, one layout): the lookup field of six 512x32 SRAMs, one column per table copy,
+`sora_match` between the two LCT tables in the east, and the input logic in the west band.
 
 ## Targets and results
 
 Both levels are signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit `f5c7856` gave
 SIGNOFF PASS at `sora_match` (run p24) and at `sora_lct` (run p25), and every check of the project's own passed.
-The figures below are from those runs, and `runs/signoff.csv` holds them for the record check. Release 1.0 is the
-commit tagged `v1.0`. Its release run, `make signoff` and `signoff run --release` at both levels on a clean clone of
-it (runs p26 and p27), is recorded in `runs/p23_closure.rst`. The SRAMs have typical-only timing views, so every
-figure on an SRAM path is an estimate.
+The figures below are from those runs, and `runs/signoff.csv` holds them for the record check.
+
+Release 1.0 is commit `88f9c21`, tagged `v1.0`. On a clean clone of it, `make signoff` and then
+`signoff run --release` at both levels (runs p26 and p27) gave SIGNOFF PASS at both levels with nothing open: every
+check passed, lock and record included, all eleven planted faults were caught, the rebuilt views equalled the
+committed ones, and the figures equalled those of p24 and p25. The commits after it change only the run record and
+this file. The SRAMs have typical-only timing views, so every figure on an SRAM path is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -41,7 +44,7 @@ figure on an SRAM path is an estimate.
 | SRAM paths at twice the typical arc | slack >= 0 | +1.240 ns worst (512x32 dout0), an estimate | review paths, p25 |
 | power at the workload | | 105.0 mW top, of which 33.0 mW the SRAMs' own, 40 mW added for the drop at 5 mW a SRAM, 10.7 mW the partition; 21.3 mW top cells | sign-off power, p24 and p25 |
 | RTL coverage, mutants | 90% lines and branches | 99.6% lines, 98.9% branches (top), 100% (partition); 30 of 30 and 19 of 20 mutants at each level | sign-off, p24 and p25 |
-| planted faults | every one caught | 8 of 8 in every run, 11 of 11 at a release | sign-off faults, p25 |
+| planted faults | every one caught | 8 of 8 in every run, 11 of 11 at a release | sign-off faults, p25 and p27 |
 
 ## Status
 
