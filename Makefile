@@ -252,6 +252,26 @@ test-sram-dout:
 	  grep '^beyond limit' $(SRAM_DOUT_REPORT:.txt=_bad.txt); echo "PASS sram dout failed on the far register as it must"; \
 	else tail -n 20 $(SRAM_DOUT_REPORT:.txt=_bad.txt); echo "FAIL sram dout stopped without a verdict"; exit 1; fi
 
+# ECO 1.1
+# The frozen design's sources stay as they are. The ECO's RTL and test changes are patches in eco/,
+# applied in name order to a copy of the sources, whose design description names the copy's files.
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_SOURCES = $(shell git ls-files rtl tests designs design.json 2>/dev/null || find rtl tests designs design.json -type f)
+
+eco-src: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	@cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/design.json --copy $(ECO_SRC) --out $@
+
+.PHONY: eco-src
+
 # HAND-OFF
 # The views for chip assembly, from the routed layouts: GDS, abstract LEF, Liberty and SPEF for each
 # corner, netlist and SDC of the top, and the partition's own views beside them.
