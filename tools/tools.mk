@@ -5,16 +5,17 @@ EQCHECK ?= eqcheck
 EQUIV_WALL_S ?= 3600
 
 # SYNTHESIS
-# $1 level, $2 RTL files, $3 SDC, $4 black boxes, $5 include folders, $6 timing models of the black boxes
+# $1 level, $2 RTL files, $3 SDC, $4 black boxes, $5 include folders, $6 timing models of the black boxes,
+# $7 folder (default: build/$1/synth)
 define synthesize
-	rm -rf build/$1/synth
-	mkdir -p build/$1/synth
-	SYNTH_TOP=$1 SYNTH_OUT=build/$1/synth SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	rm -rf $(or $7,build/$1/synth)
+	mkdir -p $(or $7,build/$1/synth)
+	SYNTH_TOP=$1 SYNTH_OUT=$(or $7,build/$1/synth) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_CELL_LIB=$(SLOW_CELL_LIB) SYNTH_MACRO_LIBS="$(SRAM_LIBS) $6" SYNTH_APPROVED=$(APPROVED) \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
 	SYNTH_FILES="$2" SYNTH_SDC=$3 SYNTH_BLACKBOXES="$4" SYNTH_INCLUDES="$5" \
-	$(GATESYN) tools/synth.tcl > build/$1/synth/synth.log 2>&1 || { tail -30 build/$1/synth/synth.log; exit 1; }
-	grep -E '^(Warning|Error|Note: \[FLOW-04[0-6]\]|Note: \[PROOF)' build/$1/synth/synth.log | cut -c1-400 || true
+	$(GATESYN) tools/synth.tcl > $(or $7,build/$1/synth)/synth.log 2>&1 || { tail -30 $(or $7,build/$1/synth)/synth.log; exit 1; }
+	grep -E '^(Warning|Error|Note: \[FLOW-04[0-6]\]|Note: \[PROOF)' $(or $7,build/$1/synth)/synth.log | cut -c1-400 || true
 endef
 
 # PARTITION TIMING MODEL
@@ -30,7 +31,7 @@ endef
 
 # EQUIVALENCE
 # $1 level, $2 RTL files, $3 black boxes, $4 clocks, $5 include folders, $6 netlist (default: synthesized),
-# $7 work folder (default: build/$1/equiv)
+# $7 work folder (default: build/$1/equiv), $8 synthesis folder for the hints (default: build/$1/synth)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with its inputs one level down. Scan outputs come off both sides, since the chains are
 # stitched after synthesis, and scan_en is held at 0.
@@ -42,7 +43,7 @@ define prove_equal
 		--findings $(or $7,build/$1/equiv)/in/findings.txt -o $(or $7,build/$1/equiv)/in/ref.v $2 > $(or $7,build/$1/equiv)/ref.log 2>&1 \
 		|| { tail -20 $(or $7,build/$1/equiv)/ref.log; exit 1; }
 	$(PYTHON) scripts/remove_ports.py --top $1 --port scan_out $(or $6,build/$1/synth/$1.v) $(or $7,build/$1/equiv)/in/net.v
-	cp -r build/$1/synth/stages $(or $7,build/$1/equiv)/in/stages
+	cp -r $(or $8,build/$1/synth)/stages $(or $7,build/$1/equiv)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
