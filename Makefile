@@ -272,6 +272,8 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 
 .PHONY: eco-src
 
+include tools/eco.mk
+
 # HAND-OFF
 # The views for chip assembly, from the routed layouts: GDS, abstract LEF, Liberty and SPEF for each
 # corner, netlist and SDC of the top, and the partition's own views beside them.
