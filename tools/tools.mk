@@ -178,10 +178,14 @@ picture-final-sora_match picture-final-sora_lct: picture-final-%:
 
 .PHONY: picture-final-sora_match picture-final-sora_lct
 # The top's own views for chip assembly, from its routed layout: LEF, and Liberty and SPEF per corner.
-views-sora_lct:
-	$(call flow_call,sora_lct,CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_slow,run)
-	$(call flow_call,sora_lct,CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_typical,run)
-	$(call flow_call,sora_lct,CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_fast,run)
+# Each model is timed on the parasitics that view-parasitics-sora_lct extracts from the exported layout.
+views-sora_lct: view-parasitics-sora_lct
+	$(call flow_call,sora_lct,CORNERS=slow VIEW_SPEF=$(CURDIR)/build/sora_lct/final/sora_lct_slow.spef \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_slow,run)
+	$(call flow_call,sora_lct,CORNERS=typical VIEW_SPEF=$(CURDIR)/build/sora_lct/final/sora_lct_typical.spef \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_typical,run)
+	$(call flow_call,sora_lct,CORNERS=fast VIEW_SPEF=$(CURDIR)/build/sora_lct/final/sora_lct_fast.spef \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_fast,run)
 
 .PHONY: views-sora_lct
 .PHONY: views-sora_match report-place-sora_match report-place-sora_lct picture-place-sora_match picture-place-sora_lct
