@@ -37,24 +37,14 @@
          end else begin
              corrected_pending <= restart ? 4'd0 : ones(copad_corrected);
              double_pending <= restart ? 4'd0 : ones(copad_double);
-@@ -218,6 +210,8 @@
+@@ -217,7 +209,9 @@
+     end
  
      // COUNTERS
-     // Index k sits at address 0x10 + k. COPAD_LOST (0x1B) has nothing to count at eight slots.
-+    localparam logic [COUNTERS-1:0] OWN_EDGE = 11'b001_0000_1100;  // LCT_CORRECTED, LCT_DOUBLE, FLUSH
-+
+-    // Index k sits at address 0x10 + k. COPAD_LOST (0x1B) has nothing to count at eight slots.
++    // Index k sits at address 0x10 + k. COPAD_LOST (0x1B) has nothing to count at eight slots. The LCT and
++    // strobe fault events come registered from their own units, one edge before they are added, so at a clear
++    // every count starts from zero.
      logic [COUNTERS-1:0][4:0] increment;
      logic [COUNTERS-1:0][7:0] count;
      logic [COUNTERS-1:0][7:0] count_value;
-@@ -245,7 +239,10 @@
-         if (!rst_n) begin
-             count <= '0;
-         end else if (counter_clear) begin
--            count <= '0;
-+            // Counters that add at their own edge start from that edge's events, the others from zero
-+            for (int k = 0; k < COUNTERS; k++) begin
-+                count[k] <= OWN_EDGE[k] ? {3'd0, increment[k]} : 8'd0;
-+            end
-         end else begin
-             count <= count_value;
-         end

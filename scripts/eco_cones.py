@@ -13,16 +13,18 @@ import random
 import re
 import sys
 
-WIDTH = 4096
-MASK = (1 << WIDTH) - 1
-# A net whose value is nearly constant over the random words is not reused, since two different rare
-# functions can give the same words.
-MINIMUM_ONES = 128
+RANDOM_WIDTH = 16384
+WITNESS_FILLS = 64
+# A net whose value is constant over the random words is not reused. Two different rare functions can
+# still give the same words, which the proof of the candidate then finds.
+MINIMUM_ONES = 1
 
 SEQUENTIAL = re.compile(r"sky130_fd_sc_hd__(s?dfx|s?dfr|s?dfs|s?dfb|edf|sedf|dl|sdl)")
 DATA_PINS = {"D", "DE"}
+INVERTER = "sky130_fd_sc_hd__inv_2"
 STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]+)?\s*\)")
+PIN = re.compile(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+|[^\s(){}]+)?\s*\)")
+BIT = re.compile(r"\\\S+|[^\s,]+")
 DECLARATION = re.compile(r"^\s*(input|output|wire)\s+(\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*$", re.S)
 
 
@@ -55,11 +57,34 @@ def read_functions(path):
     return functions
 
 
+# SIMULATION WORDS
+# Random values, and after them the comparison's witnesses, each with the other leaves random: the
+# changed functions differ from the frozen ones only where such a witness holds (a counter clear, a
+# read of the ID), which random values alone seldom reach.
+WIDTH = RANDOM_WIDTH
+MASK = (1 << WIDTH) - 1
+WITNESSES = []
+
+
+def set_random_width(width):
+    global RANDOM_WIDTH, MINIMUM_ONES
+    RANDOM_WIDTH = width
+    MINIMUM_ONES = 1
+
+
+def set_witnesses(witnesses):
+    global WIDTH, MASK, WITNESSES
+    WITNESSES = witnesses
+    WIDTH = RANDOM_WIDTH + WITNESS_FILLS * len(witnesses)
+    MASK = (1 << WIDTH) - 1
+
+
 # NETLIST
 class Netlist:
     def __init__(self, path):
         self.instances = {}
         self.ports = set()
+        self.port_direction = {}
         text = open(path).read()
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
         body = text[text.index(");", text.index("module")) + 2:]
@@ -71,6 +96,7 @@ class Netlist:
             if declaration:
                 if declaration.group(1) != "wire":
                     name = declaration.group(5).lstrip("\\")
+                    self.port_direction[name] = declaration.group(1)
                     if declaration.group(2):
                         high, low = int(declaration.group(3)), int(declaration.group(4))
                         for bit in range(min(high, low), max(high, low) + 1):
@@ -83,7 +109,14 @@ class Netlist:
                 if statement.startswith("assign"):
                     raise SystemExit(f"eco cones: {path} has an assignment: {statement[:80]}")
                 continue
-            pins = {pin: net.lstrip("\\") for pin, net in PIN.findall(match.group(3)) if net}
+            pins = {}
+            for pin, net in PIN.findall(match.group(3)):
+                if net.startswith("{"):
+                    bits = BIT.findall(net[1:-1])
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = bit.lstrip("\\")
+                elif net:
+                    pins[pin] = net.lstrip("\\")
             self.instances[match.group(2).lstrip("\\")] = (match.group(1), pins)
         self.driver = {}
         self.loads = {}
@@ -122,7 +155,12 @@ class Netlist:
 
         def leaf(key):
             seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "big")
-            return random.Random(seed).getrandbits(WIDTH)
+            value = random.Random(seed).getrandbits(WIDTH)
+            for index, witness in enumerate(WITNESSES):
+                if key in witness:
+                    fill = ((1 << WITNESS_FILLS) - 1) << (RANDOM_WIDTH + index * WITNESS_FILLS)
+                    value = value | fill if witness[key] else value & ~fill
+            return value
 
         for net in list(self.driver) + list(self.ports):
             if net in values:
@@ -163,20 +201,45 @@ class Netlist:
         return values
 
 
+def read_witnesses(report):
+    """Register values under which each failing point of a comparison report differs."""
+    data = json.load(open(report))
+    witnesses = []
+    for point in data["diagnosis"]["failing"]:
+        witness = {}
+        for leaf, value in point["leaves"].items():
+            name, _, output = leaf.rpartition(":")
+            if output == "q" and not name.startswith("$"):
+                witness[f"{name}/Q"] = value
+            elif ":" not in leaf and not leaf.startswith("$"):
+                witness[f"port:{leaf}"] = value
+        witnesses.append(witness)
+    return witnesses
+
+
 def changed_registers(report):
-    """Registers whose next state differs between the frozen and the patched synthesis."""
+    """Registers whose next state differs between the frozen and the patched synthesis, and the register
+    values under which each differs."""
     data = json.load(open(report))
     if data.get("verdict") != "NOT-EQUIVALENT" or data["comparison"].get("differences_truncated"):
         raise SystemExit(f"eco cones: the comparison gives no complete list ({data.get('verdict')})")
     registers = []
+    witnesses = []
     for point in data["diagnosis"]["failing"]:
         name, _, pin = point["candidate"].rpartition(":")
         if pin != "data" or point["golden"] != point["candidate"]:
             raise SystemExit(f"eco cones: {point['candidate']} is not a register's data input")
         registers.append(name)
+        witness = {}
+        for leaf, value in point["leaves"].items():
+            register, _, output = leaf.rpartition(":")
+            if output != "q":
+                raise SystemExit(f"eco cones: witness leaf {leaf} is not a register output")
+            witness[f"{register}/Q"] = value
+        witnesses.append(witness)
     if len(registers) != data["comparison"]["differences_found"]:
         raise SystemExit("eco cones: the list of differences is incomplete")
-    return sorted(registers)
+    return sorted(registers), witnesses
 
 
 def eco_name(name):
@@ -197,10 +260,18 @@ def main():
     parser.add_argument("--comparison", required=True, help="report of the comparison of the two syntheses")
     parser.add_argument("--edits", required=True, help="edit list for the ECO stage (Tcl)")
     parser.add_argument("--estimate", required=True, help="estimate of the ECO (text)")
+    parser.add_argument("--counterexamples", action="append", default=[],
+                        help="report of a comparison of an earlier candidate, whose witnesses are simulated too")
+    parser.add_argument("--candidate", help="the frozen layout's netlist with the edits, for a comparison")
+    parser.add_argument("--random-width", type=int, default=16384, help="random simulation words")
     args = parser.parse_args()
 
     Netlist.functions = read_functions(args.liberty)
-    registers = changed_registers(args.comparison)
+    set_random_width(args.random_width)
+    registers, witnesses = changed_registers(args.comparison)
+    for report in args.counterexamples:
+        witnesses += read_witnesses(report)
+    set_witnesses(witnesses)
     patched = Netlist(args.patched)
     frozen = Netlist(args.frozen)
     for register in registers:
@@ -235,6 +306,14 @@ def main():
         value = patched_values[net]
         if value in reusable:
             reused[net] = reusable[value]
+            continue
+        # A net whose complement the frozen layout has takes one inverter from it.
+        if value ^ MASK in reusable:
+            inverter = f"_inverter{len(new_cells)}_"
+            source_net = f"{inverter}input"
+            patched.instances[inverter] = (INVERTER, {"A": source_net, "Y": net})
+            reused[source_net] = reusable[value ^ MASK]
+            new_cells.append(inverter)
             continue
         source = patched.driver.get(net)
         if source is None or patched.kind(patched.instances[source[0]][0]) != "logic":
@@ -277,7 +356,7 @@ def main():
                if not frozen.is_output(frozen.instances[cell][0], p)}
               | {frozen.instances[r][1][p] for r, p in targets}) - dead_outputs
     gaining = set(reused.values())
-    rerouted = len(new_nets - set(d_nets.values())) + len(set(d_nets.values())) + len(gaining | losing)
+    rerouted = len(new_nets) + len(gaining | losing) + len(dead_outputs)
 
     with open(args.estimate, "w") as report:
         report.write("ECO estimate from the patched synthesis and the frozen layout's netlist\n\n")
@@ -289,6 +368,7 @@ def main():
         report.write(f"nets rerouted      {rerouted}\n")
         report.write(f"  new nets         {len(new_nets)}\n")
         report.write(f"  frozen nets that gain or lose pins {len(gaining | losing)}\n")
+        report.write(f"  nets of the removed cells {len(dead_outputs)}\n")
         report.write("\nnew cells\n")
         for cell in new_cells:
             report.write(f"  {eco_name(cell)} {patched.instances[cell][0]}\n")
@@ -322,7 +402,70 @@ def main():
             for pin, net in sorted(pins.items()):
                 edits.write(f"  {{{braced(eco_name(cell))} {pin} {reference(net)}}}\n")
         edits.write("}\n")
+    if args.candidate:
+        write_candidate(args.candidate, frozen, patched, new_cells, new_nets, reused, d_nets, dead)
     print(open(args.estimate).read(), end="")
+
+
+def write_candidate(path, frozen, patched, new_cells, new_nets, reused, d_nets, dead):
+    """The frozen layout's netlist with the new cones, the changed data pins and without the dead cells."""
+    def frozen_net(net):
+        return eco_name(net) if net in new_nets else reused[net]
+
+    instances = {name: (master, dict(pins)) for name, (master, pins) in frozen.instances.items() if name not in dead}
+    for cell in new_cells:
+        master, pins = patched.instances[cell]
+        instances[eco_name(cell)] = (master, {pin: frozen_net(net) for pin, net in pins.items()})
+    for (register, pin), net in d_nets.items():
+        instances[register][1][pin] = frozen_net(net)
+    nets = {net for _, pins in instances.values() for net in pins.values()} - frozen.ports
+
+    def escaped(name):
+        return name if re.match(r"^[A-Za-z_][\w$]*$", name) else f"\\{name} "
+
+    def port_bits():
+        buses = {}
+        for port in frozen.ports:
+            match = re.match(r"^(\w+)\[(\d+)\]$", port)
+            if match:
+                buses.setdefault(match.group(1), []).append(int(match.group(2)))
+            else:
+                buses[port] = None
+        return buses
+
+    with open(path, "w") as out:
+        buses = port_bits()
+        out.write(f"module sora_lct({', '.join(sorted(buses))});\n")
+        for name, bits in sorted(buses.items()):
+            direction = frozen.port_direction[name]
+            width = f"[{max(bits)}:{min(bits)}] " if bits is not None else ""
+            out.write(f"  {direction} {width}{name};\n")
+        for net in sorted(nets):
+            if not re.match(r"^1'b[01]$", net):
+                out.write(f"  wire {escaped(net)};\n")
+        for name, (master, pins) in instances.items():
+            if not pins:
+                continue
+            def reference(net):
+                return net if re.match(r"^1'b[01]$", net) or net in frozen.ports else escaped(net)
+
+            grouped = {}
+            for pin, net in pins.items():
+                match = re.match(r"^(\w+)\[(\d+)\]$", pin)
+                if match:
+                    grouped.setdefault(match.group(1), {})[int(match.group(2))] = net
+                else:
+                    grouped[pin] = net
+            parts = []
+            for pin, net in sorted(grouped.items()):
+                if isinstance(net, dict):
+                    bits = ", ".join(reference(net[index]) for index in sorted(net, reverse=True))
+                    parts.append(f".{pin}({{{bits}}})")
+                else:
+                    parts.append(f".{pin}({reference(net)})")
+            connections = ", ".join(parts)
+            out.write(f"  {master} {escaped(name)} ({connections});\n")
+        out.write("endmodule\n")
 
 
 if __name__ == "__main__":

@@ -27,13 +27,35 @@ sdc = ["constraints/sora_lct.shift.sdc"]
 start = "build/sora_lct/final/sora_lct.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-reason = "a functional change made after hand-off, on the routed 1.0 top"
+# The removed cells are the gates of the old cones of the changed registers that drive nothing once
+# the new cones are in, as the ECO's estimate lists them.
+except = [
+  "_6857_", "_6897_", "_6898_", "_6899_", "_6900_", "_6902_", "_6903_", "_6904_", "_6917_", "_6918_",
+  "_6925_", "_6926_", "_6927_", "_6928_", "_6929_", "_6930_", "rebuffer3313", "rebuffer3732", "rebuffer4986",
+  "rebuffer4987", "rebuffer5003", "u_config._0471_", "u_config._0591_", "u_config._0592_", "u_config._0599_",
+  "u_config._0603_", "u_config._0606_", "u_config._0607_", "u_config._0732_", "u_config._0735_",
+  "u_config._0736_"
+]
+reason = "a functional change made after hand-off, on the routed 1.0 top; the removed cells are the swept dead gates of the changed registers' old input cones"
 
 # ECO TARGETS
-# From the estimate of the changed registers' input cones, with half as much again in hand.
+# From the estimate of the changed registers' input cones (make eco-cones): 33 cells added, 31 removed
+# and 145 nets with new wiring, each with half as much again in hand.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 49
+
+[[goal]]
+figure = "cells_removed"
+max = 46
+
+[[goal]]
+figure = "nets_rerouted"
+max = 217
 
 # MACROS
 # The SRAMs' LEF copies carry an antenna gate area on every input pin.
@@ -146,3 +168,12 @@ built = "build/eco/handoff/sora_lct_*.lib"
 
 # FAULTS
 # Each takes part of the change back in the patched copy, and the bench must fail on it.
+[[fault]]
+name = "clear_drops_own_edge"
+patch = "eco/faults/clear_drops_own_edge.patch"
+fails = "bench:run/test=bc0"
+
+[[fault]]
+name = "identifier_of_1_0"
+patch = "eco/faults/identifier_of_1_0.patch"
+fails = "bench:run/test=config"

@@ -160,51 +160,95 @@ foreach name [lsort $removed_cells] {
 }
 
 # PLACEMENT
-# A new cell starts at the mean place of the start cells on its nets, or of the new cells placed so
-# far, and is then legalized with every other cell locked.
+# The new cells go where the wires to the cells around them are shortest: each moves to the mean of
+# the centres of its nets' other pins, over many rounds, with the start cells fixed. They are then
+# legalized with every other cell locked.
 proc inst_centre {inst} {
   set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-set placed [dict create]
-for {set pass 0} {$pass < 20 && [dict size $placed] < [llength $new_cells]} {incr pass} {
-  foreach inst $new_cells {
-    if {[dict exists $placed [$inst getName]]} {
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set position [dict create]
+foreach inst $new_cells {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set points {}
+    foreach other [$net getITerms] {
+      if {![dict exists $new_names [[$other getInst] getName]]} {
+        lappend points [inst_centre [$other getInst]]
+      }
+    }
+  }
+  if {[llength $points] > 0} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    dict set position [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+}
+if {[dict size $position] == 0} {
+  error "eco: no new cell has a start cell on its nets"
+}
+for {set round 0} {$round < 50} {incr round} {
+  foreach inst $new_cells {
+    set centres {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
+      set x 0.0
+      set y 0.0
+      set count 0
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} {
           continue
         }
-        if {[lsearch -exact $new_cells $other_inst] < 0 || [dict exists $placed [$other_inst getName]]} {
-          lappend points [inst_centre $other_inst]
+        if {[dict exists $new_names [$other_inst getName]]} {
+          if {![dict exists $position [$other_inst getName]]} {
+            continue
+          }
+          lassign [dict get $position [$other_inst getName]] px py
+        } else {
+          lassign [inst_centre $other_inst] px py
         }
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+        incr count
+      }
+      if {$count > 0} {
+        lappend centres [list [expr {$x / $count}] [expr {$y / $count}]]
       }
     }
-    if {[llength $points] == 0} {
-      continue
+    if {[llength $centres] > 0} {
+      set x 0.0
+      set y 0.0
+      foreach centre $centres {
+        set x [expr {$x + [lindex $centre 0]}]
+        set y [expr {$y + [lindex $centre 1]}]
+      }
+      dict set position [$inst getName] [list [expr {$x / [llength $centres]}] [expr {$y / [llength $centres]}]]
     }
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
-    $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
   }
 }
-if {[dict size $placed] < [llength $new_cells]} {
-  error "eco: [expr {[llength $new_cells] - [dict size $placed]}] new cells have no placed neighbour"
+foreach inst $new_cells {
+  if {![dict exists $position [$inst getName]]} {
+    error "eco: new cell [$inst getName] has no placed neighbour"
+  }
+  lassign [dict get $position [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
 }
 global_connect
 
@@ -250,9 +294,11 @@ foreach name $start_nets {
     lappend held_nets $net
   }
 }
+# The new cells are placed by estimate, not by the placer, and sign-off read the first ECO's worst path
+# 0.2 ns below this repair's figure, so setup is repaired with 0.5 ns in hand.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -hold -setup_margin 0.5 -hold_margin $::env(HOLD_SLACK_MARGIN)
 foreach inst $start_cells {
   $inst setDoNotTouch 0
 }
@@ -278,11 +324,280 @@ foreach inst $repair_cells {
   }
 }
 legalize_new_cells $start_cells
+
+# PIN CLEARANCE
+# A start net with met1 wires or cuts over a pin of a new cell must be routed again to free the pin, so
+# each new cell moves, within a few rows and sites, to the legal place where the fewest such wires
+# cross its pins, and the nearest of those.
+set access_layers {li1 mcon met1 via}
+set access_margin 300
+set shape_grid 2000
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+proc shape_layer {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    return [[$via getBottomLayer] getName]
+  }
+  return [[$shape getTechLayer] getName]
+}
+
+proc grid_keys {x0 y0 x1 y1 grid} {
+  set keys {}
+  for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+    for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+      lappend keys "$gx,$gy"
+    }
+  }
+  return $keys
+}
+
+set start_shapes [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+    continue
+  }
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[lsearch -exact $access_layers [shape_layer $shape]] < 0} {
+        continue
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach key [grid_keys {*}$box $shape_grid] {
+        dict lappend start_shapes $key $box
+      }
+    }
+  }
+}
+
+proc pin_crossings {inst} {
+  global start_shapes shape_grid access_margin
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x0 [expr {[$box xMin] - $access_margin}]
+    set y0 [expr {[$box yMin] - $access_margin}]
+    set x1 [expr {[$box xMax] + $access_margin}]
+    set y1 [expr {[$box yMax] + $access_margin}]
+    set seen [dict create]
+    foreach key [grid_keys $x0 $y0 $x1 $y1 $shape_grid] {
+      if {![dict exists $start_shapes $key]} {
+        continue
+      }
+      foreach shape [dict get $start_shapes $key] {
+        lassign $shape sx0 sy0 sx1 sy1
+        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0 && ![dict exists $seen $shape]} {
+          dict set seen $shape 1
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Rows by their lower edge, and the sites that standard cells take.
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set rows [$box yMin] $row
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set taken [dict create]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend fixed_boxes [list [expr {[$box xMin] - 10000}] [expr {[$box yMin] - 10000}] \
+      [expr {[$box xMax] + 10000}] [expr {[$box yMax] + 10000}]]
+    continue
+  }
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+    dict set taken "[$box yMin],$x" [$inst getName]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc site_free {inst x y width} {
+  global taken fixed_boxes site_width row_height
+  for {set sx $x} {$sx < $x + $width} {incr sx $site_width} {
+    if {[dict exists $taken "$y,$sx"] && [dict get $taken "$y,$sx"] ne [$inst getName]} {
+      return 0
+    }
+  }
+  foreach box $fixed_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x < $bx1 && $x + $width > $bx0 && $y < $by1 && $y + $row_height > $by0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set moved 0
+set crossings_before 0
+set crossings_after 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set home_x [$box xMin]
+  set home_y [$box yMin]
+  set home_orient [$inst getOrient]
+  set best [pin_crossings $inst]
+  incr crossings_before $best
+  set best_place [list $home_x $home_y $home_orient 0]
+  if {$best > 0} {
+    for {set dy -8} {$dy <= 8} {incr dy} {
+      set y [expr {$home_y + $dy * $row_height}]
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      set row [dict get $rows $y]
+      set row_box [$row getBBox]
+      for {set dx -60} {$dx <= 60} {incr dx} {
+        set x [expr {$home_x + $dx * $site_width}]
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax] || ![site_free $inst $x $y $width]} {
+          continue
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        set count [pin_crossings $inst]
+        set distance [expr {abs($dx) * $site_width + abs($dy) * $row_height}]
+        if {$count < $best || ($count == $best && $distance < [lindex $best_place 3])} {
+          set best $count
+          set best_place [list $x $y [$row getOrient] $distance]
+        }
+      }
+    }
+  }
+  lassign $best_place x y orient distance
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  incr crossings_after $best
+  if {$distance > 0} {
+    incr moved
+    for {set sx $home_x} {$sx < $home_x + $width} {incr sx $site_width} {
+      dict unset taken "$home_y,$sx"
+    }
+    for {set sx $x} {$sx < $x + $width} {incr sx $site_width} {
+      dict set taken "$y,$sx" [$inst getName]
+    }
+  }
+}
+puts "eco: $moved new cells moved to clear their pins, start wires over pins $crossings_before before, $crossings_after after"
+check_placement -verbose
 global_connect
 
 # ROUTING
-# Every net whose pins changed loses its wires and is routed again. The others keep theirs.
-set rerouted 0
+# Every net whose pins changed loses its wires and is routed again. The others keep theirs: the
+# router would otherwise move the wires of neighbouring nets out of its way, so for the routing they
+# are made special, with their wires as fixed shapes. Their own wiring is then taken from the DEF
+# written before that, and the routed nets' wiring from the DEF written after.
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+# A net with met1 wires or cuts over a signal pin of a new cell, or within 0.3 um of it, would leave
+# the pin no way in, so it is routed again too.
+set grid 10000
+set margin 300
+set access_layers {li1 mcon met1 via}
+set cell_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+      for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+        dict lappend cell_boxes "$gx,$gy" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+}
+proc over_new_cell {shape} {
+  global cell_boxes grid
+  set x0 [$shape xMin]
+  set y0 [$shape yMin]
+  set x1 [$shape xMax]
+  set y1 [$shape yMax]
+  for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+    for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+      if {![dict exists $cell_boxes "$gx,$gy"]} {
+        continue
+      }
+      foreach box [dict get $cell_boxes "$gx,$gy"] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set released 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+    continue
+  }
+  set over 0
+  $itr begin $wire
+  while {!$over && [$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {[lsearch -exact $access_layers $layer] >= 0 && [over_new_cell $shape]} {
+        set over 1
+        break
+      }
+    }
+  }
+  if {$over} {
+    dict set touched_nets [$net getName] 1
+    incr released
+  }
+}
+puts "eco: $released nets over the pins of new cells routed again"
+
+set rerouted {}
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -292,30 +607,48 @@ foreach name [dict keys $touched_nets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  lappend rerouted $name
 }
-puts "eco: $rerouted nets routed again"
+puts "eco: [llength $rerouted] nets routed again"
 global_route -end_incremental
+write_def $::env(OBJECTS_DIR)/eco_placed.def
+set handle [open $::env(OBJECTS_DIR)/eco_routed_nets.txt w]
+puts $handle [join [lsort $rerouted] "\n"]
+close $handle
+
+set held 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set box [$via getBBox]
+        odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "eco: $held nets held with their wires"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
-
-# Long rerouted nets can break the antenna rules again, so diodes go in and the router runs once more.
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3
-  legalize_new_cells $start_cells
-  detailed_route {*}$route_args
-  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+write_def $::env(OBJECTS_DIR)/eco_routed.def
