@@ -25,9 +25,18 @@ read_sdc $::env(OBJECTS_DIR)/${stage}_${model_corner}_model.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-# A routed block is extracted with the corner's own rules: maximum RC at the slow corner, nominal at
-# the typical one and minimum at the fast one. The SPEF is a hand-off view too.
-if {[string match 6_* $stage]} {
+# A routed block is timed with the corner's own rules: maximum RC at the slow corner, nominal at the
+# typical one and minimum at the fast one. The top's hand-off views read the SPEF that VIEW_SPEF names,
+# extracted from the exported DEF as sign-off extracts it, since the router's own extraction puts the
+# clock tree 3 to 7% early and every arc of the model moves with it. The partition's views, which the
+# top's flow reads, are still extracted here as they were when the top was laid out.
+if {[string match 6_* $stage] && [info exists ::env(VIEW_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  if {![file exists $::env(VIEW_SPEF)]} {
+    error "block views: no parasitics of the routed layout for $model_corner ($::env(VIEW_SPEF))"
+  }
+  read_spef $::env(VIEW_SPEF)
+} elseif {[string match 6_* $stage]} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env([string toupper $model_corner]_RCX_RULES)
