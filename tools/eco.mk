@@ -102,17 +102,22 @@ define eco_flow_call
 		NUM_CORES=$(THREADS) $1 $2
 endef
 
+# A round that leaves spacing violations at held wires is repeated with those held nets routed too.
+ECO_ROUTE_ROUNDS ?= 3
+ECO_RELEASE = $(CURDIR)/build/eco/release_nets.txt
+
 eco-layout: build/eco/cones/edits.tcl
-	rm -rf $(ECO_FLOW)
-	mkdir -p $(ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(call eco_flow_call,ECO_EDITS=$(CURDIR)/build/eco/cones/edits.tcl RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_sora_lct.tcl RUN_LOG_NAME_STEM=eco,run)
-	$(PYTHON) scripts/eco_splice.py --placed $(ECO_OBJECTS)/eco_placed.def --routed $(ECO_OBJECTS)/eco_routed.def \
-		--nets $(ECO_OBJECTS)/eco_routed_nets.txt --out $(ECO_OBJECTS)/eco_spliced.def
-	$(call eco_flow_call,RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish_sora_lct.tcl RUN_LOG_NAME_STEM=eco_finish,run)
+	rm -f $(ECO_RELEASE)
+	@for round in $$(seq 1 $(ECO_ROUTE_ROUNDS)); do \
+	  $(MAKE) --no-print-directory eco-layout-round || exit 1; \
+	  report=$(ECO_FLOW)/reports/sky130hd/sora_lct/base/eco_drc_spliced.rpt; \
+	  test -f $$report || { echo "FAIL eco layout: no check of the spliced wiring"; exit 1; }; \
+	  if ! grep -q 'violation type' $$report; then echo "eco layout: round $$round spliced wiring clean"; break; fi; \
+	  grep -c 'violation type' $$report | sed 's/^/eco layout: violations in round '$$round': /'; \
+	  if [ $$round = $(ECO_ROUTE_ROUNDS) ]; then echo "FAIL eco layout: violations left after $$round rounds"; exit 1; fi; \
+	  grep -o 'net:[^ ]*' $$report | sed 's/^net://' | sort -u | \
+	    grep -vxFf $(ECO_OBJECTS)/eco_routed_nets.txt >> $(ECO_RELEASE); \
+	done
 	$(call eco_flow_call,,do-6_final.sdc do-6_report do-gds)
 	mkdir -p build/eco/final
 	LAYOUT_DB=$(ECO_RESULTS)/6_final.odb LAYOUT_DEF=build/eco/final/sora_lct.def LAYOUT_NETLIST=build/eco/final/sora_lct.v \
@@ -176,7 +181,20 @@ test-eco-compare: build/sora_lct/synth/sora_lct.v
 	  echo "PASS eco compare refused two equal syntheses, as it must"; \
 	else tail -n 10 $(ECO_COMPARE)_bad.log; echo "FAIL eco compare stopped without a verdict"; exit 1; fi
 
-.PHONY: eco-cones eco-layout eco-equiv-layout eco-views test-eco-equiv-layout test-eco-compare
+eco-layout-round:
+	rm -rf $(ECO_FLOW)
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(call eco_flow_call,ECO_EDITS=$(CURDIR)/build/eco/cones/edits.tcl ECO_RELEASE=$(ECO_RELEASE) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_sora_lct.tcl RUN_LOG_NAME_STEM=eco,run)
+	$(PYTHON) scripts/eco_splice.py --placed $(ECO_OBJECTS)/eco_placed.def --routed $(ECO_OBJECTS)/eco_routed.def \
+		--nets $(ECO_OBJECTS)/eco_routed_nets.txt --out $(ECO_OBJECTS)/eco_spliced.def
+	$(call eco_flow_call,RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish_sora_lct.tcl RUN_LOG_NAME_STEM=eco_finish,run)
+
+.PHONY: eco-cones eco-layout eco-layout-round eco-equiv-layout eco-views test-eco-equiv-layout test-eco-compare
 
 # FOUR-STATE RESET CHECK ON THE ECO'S LAYOUT
 # The check of the frozen RTL, run on the ECO's routed netlist and the partition's with the kit's cell
