@@ -150,11 +150,16 @@ test-model:
 ci-function:
 	signoff run signoff/sora_match.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_match.function
 	signoff run signoff/sora_lct.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_lct.function
+	$(MAKE) eco-src
+	signoff run signoff/sora_lct_eco.toml --only lock,design,bench --out build/ci/sora_lct_eco.function
 
 ci-checks: test-model test-check-cells test-check-floorplan test-check-targets test-reset-paths test-size test-sram-dout xcheck
 
 ci-layout: synth equiv check-cells reset-paths-synth check-floorplan equiv-placed early-placed
 	$(MAKE) check-cells NETLISTS="build/sora_match/placed/sora_match.v build/sora_lct/placed/sora_lct.v"
+	$(MAKE) eco-src
+	$(MAKE) eco-synth eco-equiv test-eco-compare
+	$(MAKE) check-cells NETLISTS=build/eco/synth/sora_lct.v
 
 ci: ci-checks ci-function ci-layout
 
@@ -313,7 +318,19 @@ eco-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level sora_lct --def build/eco/final/sora_lct.def \
 		$(FLOORPLAN_LEFS:%=--lef %) --netlist build/eco/synth/sora_lct.v --netlist build/sora_match/synth/sora_match.v
 
-.PHONY: signoff-eco eco-checks eco-signoff-links eco-check-targets eco-floorplan
+# Picture of the band that holds the ECO's cells (x0 y0 x1 y1 in um), the new cells highlighted.
+ECO_PICTURE_AREA ?= 200 1120 1650 1320
+
+picture-eco:
+	$(PYTHON) scripts/eco_new_cells.py --start build/sora_lct/final/sora_lct.def --final build/eco/final/sora_lct.def \
+		--out build/eco/final/new_cells.txt | head -1
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(SRAM_LEFS) $(PARTITION_RESULTS)/sora_match.lef" \
+	IMAGE_DEF=build/eco/final/sora_lct.def IMAGE_CELLS=build/eco/final/new_cells.txt IMAGE_AREA="$(ECO_PICTURE_AREA)" \
+	IMAGE_PNG=build/eco/final/sora_lct_eco_band.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_splash flow/scripts/save_image_eco.tcl > build/eco/final/picture.log 2>&1 \
+		|| { tail -20 build/eco/final/picture.log; exit 1; }
+
+.PHONY: signoff-eco eco-checks eco-signoff-links eco-check-targets eco-floorplan picture-eco
 
 # PARASITICS OF THE TOP'S VIEWS
 # The timing views and the hand-off SPEF of the routed top are written on the extraction that sign-off

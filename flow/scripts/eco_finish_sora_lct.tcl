@@ -15,6 +15,10 @@ add_global_connection -net VSS -pin_pattern {^vssd1$}
 add_global_connection -net VDD -pin_pattern {^VDD$}
 add_global_connection -net VSS -pin_pattern {^VSS$}
 
+# The held wires were fixed shapes for the router, which does not hold such shapes to every spacing
+# rule, so the spliced wiring is checked again. make eco-layout routes the held nets of any violation
+# again and repeats the stage.
+drt::check_drc -output_file $::env(REPORTS_DIR)/eco_drc_spliced.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_spliced.log
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -565,6 +565,17 @@ proc over_new_cell {shape} {
   return 0
 }
 set released 0
+if {[info exists ::env(ECO_RELEASE)] && [file exists $::env(ECO_RELEASE)]} {
+  set handle [open $::env(ECO_RELEASE)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    if {$name ne "" && [$block findNet $name] ne "NULL" && ![dict exists $touched_nets $name]} {
+      dict set touched_nets $name 1
+      incr released
+    }
+  }
+  close $handle
+  puts "eco: $released nets routed again for spacing at held wires of an earlier round"
+}
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched_nets [$net getName]]} {

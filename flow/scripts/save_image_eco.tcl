@@ -1,0 +1,22 @@
+# PICTURE OF THE ECO'S CELLS
+# The band that holds the ECO's cells, with the cells alone drawn and the new ones highlighted.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef [concat $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+set handle [open $::env(IMAGE_CELLS)]
+foreach name [split [string trim [read $handle]] "\n"] {
+  select -type Inst -name $name -highlight 0
+}
+close $handle
+
+set view {}
+foreach option {Nets/Power Nets/Ground Layers/li1 Layers/mcon Layers/met1 Layers/via Layers/met2 Layers/via2
+    Layers/met3 Layers/via3 Layers/met4 Layers/via4 Layers/met5} {
+  lappend view -display_option [list $option false]
+}
+save_image -area $::env(IMAGE_AREA) -width 1600 {*}$view $::env(IMAGE_PNG)
+exit
