@@ -297,7 +297,7 @@ signoff-eco:
 eco-checks: eco-signoff-links
 	$(MAKE) -k SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FLAT_DIR=build/eco/flat_timing SCAN_DIR=build/eco/scan \
 		RESET_DIR=build/eco/reset_paths flat-timing scan-sora_lct reset-paths-layout sram-dout review-paths \
-		eco-check-targets eco-floorplan eco-xcheck eco-cross test-eco-cross test-eco-equiv-layout
+		eco-check-targets eco-floorplan eco-xcheck eco-cross test-eco-cross test-eco-equiv-layout eco-paths
 
 eco-signoff-links:
 	rm -rf $(ECO_SIGNOFF_OUT)
@@ -318,19 +318,31 @@ eco-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level sora_lct --def build/eco/final/sora_lct.def \
 		$(FLOORPLAN_LEFS:%=--lef %) --netlist build/eco/synth/sora_lct.v --netlist build/sora_match/synth/sora_match.v
 
+# The worst paths through the ECO's cells, at the slow corner for setup and the fast one for hold.
+eco-paths:
+	$(PYTHON) scripts/eco_new_cells.py --start build/sora_lct/final/sora_lct.def --final build/eco/final/sora_lct.def \
+		--out build/eco/final/new_cells.txt > build/eco/final/new_cells.log; head -n 1 build/eco/final/new_cells.log
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  SIGNOFF_OUT=build/signoff/sora_lct_eco CORNER=$$corner SDC=constraints/sora_lct.func.sdc \
+	  NEW_CELLS=build/eco/final/new_cells.txt LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(KIT_SRAM_LIBS) \
+	    $(PARTITION_RESULTS)/sora_match_$$(case $$corner in ss*) echo slow;; *) echo fast;; esac).lib" \
+	  openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/eco_paths.tcl \
+	    > build/eco/final/paths_$$corner.txt 2>&1 || { tail -20 build/eco/final/paths_$$corner.txt; exit 1; }; \
+	  grep '^eco paths' build/eco/final/paths_$$corner.txt; done
+
 # Picture of the band that holds the ECO's cells (x0 y0 x1 y1 in um), the new cells highlighted.
 ECO_PICTURE_AREA ?= 200 1120 1650 1320
 
 picture-eco:
 	$(PYTHON) scripts/eco_new_cells.py --start build/sora_lct/final/sora_lct.def --final build/eco/final/sora_lct.def \
-		--out build/eco/final/new_cells.txt | head -1
+		--out build/eco/final/new_cells.txt > build/eco/final/new_cells.log; head -n 1 build/eco/final/new_cells.log
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(SRAM_LEFS) $(PARTITION_RESULTS)/sora_match.lef" \
 	IMAGE_DEF=build/eco/final/sora_lct.def IMAGE_CELLS=build/eco/final/new_cells.txt IMAGE_AREA="$(ECO_PICTURE_AREA)" \
 	IMAGE_PNG=build/eco/final/sora_lct_eco_band.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_splash flow/scripts/save_image_eco.tcl > build/eco/final/picture.log 2>&1 \
 		|| { tail -20 build/eco/final/picture.log; exit 1; }
 
-.PHONY: signoff-eco eco-checks eco-signoff-links eco-check-targets eco-floorplan picture-eco
+.PHONY: signoff-eco eco-checks eco-signoff-links eco-check-targets eco-floorplan picture-eco eco-paths
 
 # PARASITICS OF THE TOP'S VIEWS
 # The timing views and the hand-off SPEF of the routed top are written on the extraction that sign-off

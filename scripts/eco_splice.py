@@ -37,16 +37,21 @@ def main():
     _, _, routed, _ = section_entries(routed_text, "NETS", args.routed)
 
     # CELLS
-    # The router puts in a diode where a routed net breaks an antenna rule.
+    # The router puts in a diode, or a gate with its output open, where a routed net breaks an antenna
+    # rule. Such a cell may join only nets that were routed again.
     cells_head, cell_order, placed_cells, cells_tail = section_entries(head, "COMPONENTS", args.placed)
     _, routed_cell_order, routed_cells, _ = section_entries(routed_text, "COMPONENTS", args.routed)
     missing = [name for name in placed_cells if name not in routed_cells]
     if missing:
         raise SystemExit(f"eco splice: {len(missing)} cells are gone after routing: {', '.join(missing[:5])}")
     added = [name for name in routed_cell_order if name not in placed_cells]
+    routed_names = set(names)
     for name in added:
-        if " sky130_fd_sc_hd__diode_2 " not in routed_cells[name]:
-            raise SystemExit(f"eco splice: routing added {name}, which is not a diode")
+        joined = [net for net, entry in routed.items() if re.search(rf"\( {re.escape(name)} \S+ \)", entry)]
+        outside = [net for net in joined if net not in routed_names]
+        if outside:
+            raise SystemExit(f"eco splice: routing added {name}, which joins nets that were not routed again: "
+                             f"{', '.join(outside[:3])}")
         placed_cells[name] = routed_cells[name]
     head = (cells_head + f"COMPONENTS {len(cell_order) + len(added)} ;\n"
             + "".join(placed_cells[name] for name in cell_order + added) + "END COMPONENTS\n" + cells_tail)
@@ -73,7 +78,7 @@ def main():
             out.write(placed[name])
         out.write("END NETS\n")
         out.write(tail)
-    print(f"eco splice: wiring of {len(names)} nets and {len(added)} diodes taken from the routed DEF, "
+    print(f"eco splice: wiring of {len(names)} nets and {len(added)} antenna cells taken from the routed DEF, "
           f"{len(order) - len(names)} nets as placed")
 
 

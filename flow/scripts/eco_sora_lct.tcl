@@ -278,7 +278,215 @@ proc legalize_new_cells {start_cells} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   check_placement -verbose
 }
+# PIN CLEARANCE
+# A start net with met1 wires or cuts over a pin of a new cell must be routed again to free the pin, so
+# each new cell moves, within a few rows and sites, to the legal place where the fewest such wires
+# cross its pins, and the nearest of those.
+proc shape_layer {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    return [[$via getBottomLayer] getName]
+  }
+  return [[$shape getTechLayer] getName]
+}
+
+proc grid_keys {x0 y0 x1 y1 grid} {
+  set keys {}
+  for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+    for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+      lappend keys "$gx,$gy"
+    }
+  }
+  return $keys
+}
+
+# The count of start wires over the pins, a clock wire counting a thousand, since a clock net is never
+# routed again.
+proc pin_crossings {inst} {
+  global start_shapes shape_grid access_margin
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x0 [expr {[$box xMin] - $access_margin}]
+    set y0 [expr {[$box yMin] - $access_margin}]
+    set x1 [expr {[$box xMax] + $access_margin}]
+    set y1 [expr {[$box yMax] + $access_margin}]
+    set seen [dict create]
+    foreach key [grid_keys $x0 $y0 $x1 $y1 $shape_grid] {
+      if {![dict exists $start_shapes $key]} {
+        continue
+      }
+      foreach shape [dict get $start_shapes $key] {
+        lassign $shape sx0 sy0 sx1 sy1 clock
+        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0 && ![dict exists $seen $shape]} {
+          dict set seen $shape 1
+          incr count [expr {$clock ? 1000 : 1}]
+        }
+      }
+    }
+  }
+  return $count
+}
+
+proc site_free {inst x y width} {
+  global taken fixed_boxes site_width row_height
+  for {set sx $x} {$sx < $x + $width} {incr sx $site_width} {
+    if {[dict exists $taken "$y,$sx"] && [dict get $taken "$y,$sx"] ne [$inst getName]} {
+      return 0
+    }
+  }
+  foreach box $fixed_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x < $bx1 && $x + $width > $bx0 && $y < $by1 && $y + $row_height > $by0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A cell on a path with less than 1.5 ns of setup slack by the placement estimate stays where the
+# placement put it for timing, and the start nets over its pins are routed again instead.
+proc critical {inst} {
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < 1.5} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clear_pins {row_reach site_reach} {
+  estimate_parasitics -placement
+  global block start_names touched_nets itr path path_shape access_layers access_margin shape_grid
+  global start_shapes taken fixed_boxes site_width row_height rows
+  set access_layers {li1 mcon met1 via}
+  set access_margin 300
+  set shape_grid 2000
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+
+
+
+  set start_shapes [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+      continue
+    }
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[lsearch -exact $access_layers [shape_layer $shape]] < 0} {
+          continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [expr {[$net getSigType] eq "CLOCK"}]]
+        foreach key [grid_keys {*}[lrange $box 0 3] $shape_grid] {
+          dict lappend start_shapes $key $box
+        }
+      }
+    }
+  }
+
+
+  # Rows by their lower edge, and the sites that standard cells take.
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] $row
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set taken [dict create]
+  set fixed_boxes {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend fixed_boxes [list [expr {[$box xMin] - 10000}] [expr {[$box yMin] - 10000}] \
+        [expr {[$box xMax] + 10000}] [expr {[$box yMax] + 10000}]]
+      continue
+    }
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      dict set taken "[$box yMin],$x" [$inst getName]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+
+  set moved 0
+  set crossings_before 0
+  set crossings_after 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_names [$inst getName]]} {
+      continue
+    }
+    if {[critical $inst] && [pin_crossings $inst] < 1000} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set home_x [$box xMin]
+    set home_y [$box yMin]
+    set home_orient [$inst getOrient]
+    set best [pin_crossings $inst]
+    incr crossings_before $best
+    set best_place [list $home_x $home_y $home_orient 0]
+    if {$best > 0} {
+      for {set dy -$row_reach} {$dy <= $row_reach} {incr dy} {
+        set y [expr {$home_y + $dy * $row_height}]
+        if {![dict exists $rows $y]} {
+          continue
+        }
+        set row [dict get $rows $y]
+        set row_box [$row getBBox]
+        for {set dx -$site_reach} {$dx <= $site_reach} {incr dx} {
+          set x [expr {$home_x + $dx * $site_width}]
+          if {$x < [$row_box xMin] || $x + $width > [$row_box xMax] || ![site_free $inst $x $y $width]} {
+            continue
+          }
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x $y
+          set count [pin_crossings $inst]
+          set distance [expr {abs($dx) * $site_width + abs($dy) * $row_height}]
+          if {$count < $best || ($count == $best && $distance < [lindex $best_place 3])} {
+            set best $count
+            set best_place [list $x $y [$row getOrient] $distance]
+          }
+        }
+      }
+    }
+    lassign $best_place x y orient distance
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr crossings_after $best
+    if {$distance > 0} {
+      incr moved
+      for {set sx $home_x} {$sx < $home_x + $width} {incr sx $site_width} {
+        dict unset taken "$home_y,$sx"
+      }
+      for {set sx $x} {$sx < $x + $width} {incr sx $site_width} {
+        dict set taken "$y,$sx" [$inst getName]
+      }
+    }
+  }
+  puts "eco: $moved new cells moved to clear their pins, start wires over pins $crossings_before before, $crossings_after after"
+}
+
 legalize_new_cells $start_cells
+clear_pins 8 60
 
 # REPAIR
 # Only what the ECO made is repaired: every start cell and net is held, so that buffers and sizes
@@ -325,186 +533,8 @@ foreach inst $repair_cells {
 }
 legalize_new_cells $start_cells
 
-# PIN CLEARANCE
-# A start net with met1 wires or cuts over a pin of a new cell must be routed again to free the pin, so
-# each new cell moves, within a few rows and sites, to the legal place where the fewest such wires
-# cross its pins, and the nearest of those.
-set access_layers {li1 mcon met1 via}
-set access_margin 300
-set shape_grid 2000
-set itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-
-proc shape_layer {shape} {
-  if {[$shape isVia]} {
-    set via [$shape getTechVia]
-    if {$via eq "NULL"} {
-      set via [$shape getVia]
-    }
-    return [[$via getBottomLayer] getName]
-  }
-  return [[$shape getTechLayer] getName]
-}
-
-proc grid_keys {x0 y0 x1 y1 grid} {
-  set keys {}
-  for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
-    for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
-      lappend keys "$gx,$gy"
-    }
-  }
-  return $keys
-}
-
-set start_shapes [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched_nets [$net getName]]} {
-    continue
-  }
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[lsearch -exact $access_layers [shape_layer $shape]] < 0} {
-        continue
-      }
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      foreach key [grid_keys {*}$box $shape_grid] {
-        dict lappend start_shapes $key $box
-      }
-    }
-  }
-}
-
-proc pin_crossings {inst} {
-  global start_shapes shape_grid access_margin
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set x0 [expr {[$box xMin] - $access_margin}]
-    set y0 [expr {[$box yMin] - $access_margin}]
-    set x1 [expr {[$box xMax] + $access_margin}]
-    set y1 [expr {[$box yMax] + $access_margin}]
-    set seen [dict create]
-    foreach key [grid_keys $x0 $y0 $x1 $y1 $shape_grid] {
-      if {![dict exists $start_shapes $key]} {
-        continue
-      }
-      foreach shape [dict get $start_shapes $key] {
-        lassign $shape sx0 sy0 sx1 sy1
-        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0 && ![dict exists $seen $shape]} {
-          dict set seen $shape 1
-          incr count
-        }
-      }
-    }
-  }
-  return $count
-}
-
-# Rows by their lower edge, and the sites that standard cells take.
-set rows [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict set rows [$box yMin] $row
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set taken [dict create]
-set fixed_boxes {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock]} {
-    lappend fixed_boxes [list [expr {[$box xMin] - 10000}] [expr {[$box yMin] - 10000}] \
-      [expr {[$box xMax] + 10000}] [expr {[$box yMax] + 10000}]]
-    continue
-  }
-  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
-    dict set taken "[$box yMin],$x" [$inst getName]
-  }
-}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-proc site_free {inst x y width} {
-  global taken fixed_boxes site_width row_height
-  for {set sx $x} {$sx < $x + $width} {incr sx $site_width} {
-    if {[dict exists $taken "$y,$sx"] && [dict get $taken "$y,$sx"] ne [$inst getName]} {
-      return 0
-    }
-  }
-  foreach box $fixed_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x < $bx1 && $x + $width > $bx0 && $y < $by1 && $y + $row_height > $by0} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set moved 0
-set crossings_before 0
-set crossings_after 0
-foreach inst [$block getInsts] {
-  if {[dict exists $start_names [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set width [expr {[$box xMax] - [$box xMin]}]
-  set home_x [$box xMin]
-  set home_y [$box yMin]
-  set home_orient [$inst getOrient]
-  set best [pin_crossings $inst]
-  incr crossings_before $best
-  set best_place [list $home_x $home_y $home_orient 0]
-  if {$best > 0} {
-    for {set dy -8} {$dy <= 8} {incr dy} {
-      set y [expr {$home_y + $dy * $row_height}]
-      if {![dict exists $rows $y]} {
-        continue
-      }
-      set row [dict get $rows $y]
-      set row_box [$row getBBox]
-      for {set dx -60} {$dx <= 60} {incr dx} {
-        set x [expr {$home_x + $dx * $site_width}]
-        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax] || ![site_free $inst $x $y $width]} {
-          continue
-        }
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $y
-        set count [pin_crossings $inst]
-        set distance [expr {abs($dx) * $site_width + abs($dy) * $row_height}]
-        if {$count < $best || ($count == $best && $distance < [lindex $best_place 3])} {
-          set best $count
-          set best_place [list $x $y [$row getOrient] $distance]
-        }
-      }
-    }
-  }
-  lassign $best_place x y orient distance
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  incr crossings_after $best
-  if {$distance > 0} {
-    incr moved
-    for {set sx $home_x} {$sx < $home_x + $width} {incr sx $site_width} {
-      dict unset taken "$home_y,$sx"
-    }
-    for {set sx $x} {$sx < $x + $width} {incr sx $site_width} {
-      dict set taken "$y,$sx" [$inst getName]
-    }
-  }
-}
-puts "eco: $moved new cells moved to clear their pins, start wires over pins $crossings_before before, $crossings_after after"
+# Repair buffers that sit on start nets move only a little, since the repair placed them for timing.
+clear_pins 1 10
 check_placement -verbose
 global_connect
 
@@ -518,7 +548,7 @@ set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 
 # A net with met1 wires or cuts over a signal pin of a new cell, or within 0.3 um of it, would leave
-# the pin no way in, so it is routed again too.
+# the pin no way in, so it is routed again too. Clock nets keep their wires, since the cells clear them.
 set grid 10000
 set margin 300
 set access_layers {li1 mcon met1 via}
@@ -578,7 +608,8 @@ if {[info exists ::env(ECO_RELEASE)] && [file exists $::env(ECO_RELEASE)]} {
 }
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched_nets [$net getName]]
+      || [$net getSigType] eq "CLOCK"} {
     continue
   }
   set over 0
@@ -627,12 +658,16 @@ set handle [open $::env(OBJECTS_DIR)/eco_routed_nets.txt w]
 puts $handle [join [lsort $rerouted] "\n"]
 close $handle
 
+# A routed net on the track beside a clock wire would add its coupling to the clock tree's load, so the
+# held clock wires on met2 to met4 are widened by a track each side for the routing.
+set clock_keepout 460
 set held 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
+  set keepout [expr {[$net getSigType] eq "CLOCK" ? $clock_keepout : 0}]
   set swire [odb::dbSWire_create $net ROUTED]
   $itr begin $wire
   while {[$itr getNextPath $path]} {
@@ -646,7 +681,10 @@ foreach net [$block getNets] {
         set box [$via getBBox]
         odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        set layer [$shape getTechLayer]
+        set bloat [expr {[$layer getName] in {met2 met3 met4} ? $keepout : 0}]
+        odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $bloat}] [expr {[$shape yMin] - $bloat}] \
+          [expr {[$shape xMax] + $bloat}] [expr {[$shape yMax] + $bloat}] NONE
       }
     }
   }
