@@ -12,6 +12,32 @@ named. The signed-off runs p24 and p25 rebuilt the same layouts from a later com
 same sign-off figures and hand-off views equal to those of p23 (Sora-LCT run records, runs p23 to p27). Every figure
 on a path through an SRAM rests on the SRAMs' typical-only views and is an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the counter clear and the ID (Sora-LCT interface, Changes from release 1.0), by an ECO on the
+routed 1.0 top. For chip assembly nothing changes at the pins: sign-off's frozen check holds the ports, the pin
+shapes and their order, the outline, the clock tree, the place of every cell of 1.0 but the 31 removed gates, and
+met5 with its vias as they are in 1.0 (run p29). The hand-off views of 1.1 are committed in ``views/1.1/`` and
+written by ``make eco-handoff``. Its abstract differs from 1.0's only in the antenna figures of four pins
+(``stub_word[18]``, ``[25]``, ``[31]`` and ``[43]``), whose nets inside the block the ECO routed again, one of them
+with a diode. Its timing models keep 1.0's clock insertion and clock-to-output arcs to within 5 ps. The setup
+arcs of ``stub_strobe`` and ``stub_bc0`` grow by up to 0.10 ns at ss, because the new cones load those inputs'
+nets inside the block, and the clk_core minimum period of the slow model grows from 11.491 to 11.723 ns with the
+new worst path. The chip should take 1.1's views for a 1.1 block.
+
+==================================  ==================  ==================
+figure                              1.0 (p25)           1.1 (p29)
+==================================  ==================  ==================
+setup, func ss (ns)                 +0.985              +0.753
+hold, func ff (ns)                  +0.125              +0.125
+setup, shift ss (ns)                +3.334              +3.122
+power at the workload (mW)          105.0               105.0
+static drop, VDD (%)                0.379               0.379
+==================================  ==================  ==================
+
+The other figures of these notes are those of release 1.0, and 1.1 keeps them within the differences above.
+
 Ports and budgets
 -----------------
 
@@ -216,7 +242,7 @@ The tables are not reset and must be written after every power-up and every scan
 #. Hold both resets low with both clocks running, then release them in either order.
 #. Drive ``stub_strobe`` high in the first cycle of every crossing. The first strobe after the core leaves reset
    locks the phase (STATUS bit 0). Wait for the first ``lct_strobe`` pulse before sending any packet.
-#. Read the ID register (0x00, which returns 0x5C7A01) to check the packet path. The response comes back in
+#. Read the ID register (0x00, which returns 0x5C7A02) to check the packet path. The response comes back in
    ``lct_word[31:0]`` of the same crossing's output with bit 30 set.
 #. Write every table word with encoded writes, one packet per crossing: the 1,536 words of the copad table and the
    256 words of the LCT tables, written to both tables at once (table code 3). That is 1,792 crossings, about 45 us.
@@ -310,16 +336,17 @@ Timing model and abstract
 
 ``make handoff`` writes the abstract and the timing models of the routed top with ``flow/scripts/block_views.tcl``,
 one corner a session, and ``make views`` copies them into ``views/``, where they are committed. Sign-off compares the
-committed copies with those that the hand-off writes from its own layout. The committed models are those of the p23
-layout, and the figures below are read from them (``scripts/model_arcs.py``, with ideal edges at the pins and 20 fF
-outside each output).
+committed copies with those that the hand-off writes from its own layout. The models are timed on the extraction
+that sign-off uses, OpenROAD's extraction of the exported DEF with the kit's nominal cut resistances, which
+``make view-parasitics-sora_lct`` writes for each corner. The figures below are read from the models of the 1.0
+layout (``scripts/model_arcs.py``, with ideal edges at the pins and 20 fF outside each output).
 
 =====================  ====================  ==========================  ==============================
 model                  cells                 parasitics of the top       ``sora_match``
 =====================  ====================  ==========================  ==============================
-``sora_lct_slow``      ss, 1.60 V, 100 C     extracted, maximum RC       its slow model
-``sora_lct_typical``   tt, 1.80 V, 25 C      extracted, nominal RC       its typical model
-``sora_lct_fast``      ff, 1.95 V, -40 C     extracted, minimum RC       its fast model
+``sora_lct_slow``      ss, 1.60 V, 100 C     sign-off's, maximum RC      its slow model
+``sora_lct_typical``   tt, 1.80 V, 25 C      sign-off's, nominal RC      its typical model
+``sora_lct_fast``      ff, 1.95 V, -40 C     sign-off's, minimum RC      its fast model
 =====================  ====================  ==========================  ==============================
 
 All three read the SRAMs' typical views under the SDC's 10% derate, so every SRAM figure in them is an estimate.
@@ -342,26 +369,43 @@ the block. The minimum periods come from the paths inside the block, SRAM paths 
 ============================================  ==================  ==================  ==================
 arc (ns)                                      slow                typical             fast
 ============================================  ==================  ==================  ==================
-clk_core insertion, min to max                2.946 to 3.304      1.639 to 1.817      1.094 to 1.212
-clk_gem insertion, min to max                 1.426 to 1.473      0.774 to 0.808      0.518 to 0.544
-``gem_cluster``, ``gem_bc0`` setup, largest   0.039               -0.035              -0.073
-``gem_cluster``, ``gem_bc0`` hold, largest    0.851               0.487               0.346
-``stub_word`` setup, largest                  -0.352              -0.335              -0.335
-``stub_strobe``, ``stub_bc0`` setup, largest  2.082               0.930               0.555
-``stub_*`` hold, largest                      2.808               1.530               1.036
-``lct_*`` clock to output                     4.334 to 5.479      2.365 to 2.938      1.581 to 1.900
-``scan_in`` setup, largest                    0.803               0.397               0.187
-``scan_in`` hold, largest                     2.386               1.284               0.863
-``scan_out`` clock to output                  4.170 to 5.707      2.254 to 3.101      1.461 to 2.090
-``scan_en`` setup, largest                    2.438               1.266               0.787
-``scan_en`` hold, largest                     2.230               1.237               0.813
-clk_core minimum period                       11.628              6.211               4.800
-clk_gem minimum period                        7.627               4.181               2.822
+clk_core insertion, min to max                3.071 to 3.413      1.742 to 1.926      1.167 to 1.300
+clk_gem insertion, min to max                 1.432 to 1.492      0.782 to 0.817      0.524 to 0.553
+``gem_cluster``, ``gem_bc0`` setup, largest   0.011               -0.055              -0.085
+``gem_cluster``, ``gem_bc0`` hold, largest    0.888               0.505               0.354
+``stub_word`` setup, largest                  -0.485              -0.411              -0.386
+``stub_strobe``, ``stub_bc0`` setup, largest  1.985               0.893               0.532
+``stub_*`` hold, largest                      2.934               1.634               1.106
+``lct_*`` clock to output                     4.438 to 5.695      2.449 to 3.116      1.642 to 2.021
+``scan_in`` setup, largest                    0.790               0.416               0.198
+``scan_in`` hold, largest                     2.547               1.408               0.945
+``scan_out`` clock to output                  4.169 to 5.778      2.290 to 3.170      1.487 to 2.140
+``scan_en`` setup, largest                    2.421               1.286               0.800
+``scan_en`` hold, largest                     2.406               1.367               0.899
+clk_core minimum period                       11.491              6.312               4.873
+clk_gem minimum period                        7.537               4.145               2.805
 ============================================  ==================  ==================  ==================
 
-The model's insertion delays are those that the timing tool writes for the clock pins. They lie up to 0.28 ns (ss)
-and 0.15 ns (ff) below the arrivals that we measured from an ideal edge (Clocks), and we have not traced the
-difference. The chip should balance its tree to the measured mean, from which the budgets count.
+The insertion delays and the clock-to-output arcs of the model are nominal, while its setup and hold arcs already
+carry the SDC's derates on both the data and the clock side. The timing tool writes the earliest and the latest sink
+of each clock without the 5% derates, and the arrivals of Clocks carry them. The model's minimum times 0.95 is the
+earliest arrival that we measured from an ideal edge, and its maximum times 1.05 the latest, to within 1 ps at ss and
+ff. For clk_core at ss, 3.071 ns gives 2.917 ns at an SRAM clk0 pin and 3.413 ns gives 3.584 ns against 3.583 ns at
+the registers. At ff, 1.167 and 1.300 ns give 1.109 and 1.365 ns against 1.109 and 1.366 ns. The mean arrival, from
+which the budgets count, lies midway between early and late and is therefore a nominal figure too (clk_core
+3.310 ns at ss and 1.253 ns at ff, clk_gem 1.464 and 0.541 ns, all from an ideal edge). The chip balances its tree
+to that mean.
+
+The chip's timing must apply its own derates to the model's clock-to-output arcs and none to its setup and hold arcs,
+as ``set_timing_derate`` does without ``-cell_check``. With 5% either way on the model's delays, a chip run on the model
+gives the block's flat sign-off figures to within 6 ps on every port that we compared, at ss and ff.
+
+The models handed off with release 1.0 were timed on the router's own extraction, which puts the clock trees 0.11 to
+0.12 ns (ss) and 0.07 to 0.09 ns (ff) earlier than sign-off's. Against sign-off, their hold arcs are up to 0.20 ns (ss) and 0.10 ns
+(ff) too small and their clock-to-output arcs up to 0.22 ns and 0.12 ns too early, both on the optimistic side for
+the chip. Together with the derates above, this made the 0.28 ns (ss) and 0.15 ns (ff) between the 1.0 model's
+insertion and the measured arrivals. Those models must be replaced by the ones above, which are timed on the same
+1.0 layout. The 1.0 layout, its abstract and its GDS are unchanged.
 
 The hold arcs are large because the block's clock tree delays capture by its insertion delay. A source clocked at
 the chip's root without a matching delay would break hold at the block's inputs, so the chip balances its tree to
@@ -379,13 +423,16 @@ view       content
 GDS        merged layout, with ``sora_match`` and the SRAM layouts in place, without metal fill
 netlist    routed gate-level Verilog of the top, and that of ``sora_match`` with its views in a folder
            of its own
-SPEF       parasitics of the top at the maximum, nominal and minimum RC corners, each from its own
-           extraction
+SPEF       parasitics of the top at the maximum, nominal and minimum RC corners, from the extraction
+           that sign-off times the block on
 SDC        the three files of Constraints
 =========  ==========================================================================================
 
 A flat chip run also needs the partition's parasitics. The hand-off carries them beside the partition's views, at
-the same three RC corners, from the extraction that writes its timing models.
+the same three RC corners. They and the partition's own timing models are still those of the partition's flow,
+written on the router's extraction, since the top was laid out with those models and release 1.1 keeps that
+layout. They serve only a flat chip run of the partition alone, and the top's models above hold the partition's
+paths as sign-off times them.
 
 Fill and density
 ----------------

@@ -150,7 +150,7 @@ Registers are 24 bits wide at most. Unused bits read as zero.
 =======  =================  ======  ==========  ====================================================
 address  name               access  reset       fields
 =======  =================  ======  ==========  ====================================================
-0x00     ID                 RO      0x5C7A01    block identifier
+0x00     ID                 RO      0x5C7A02    block identifier
 0x01     MATCH_WINDOW       RW      0x7         [0] crossing N-1, [1] crossing N, [2] crossing N+1 enabled
 0x02     COPAD_WINDOW       RW      0x12        [1:0] largest pad gap, [4] adjacent eta partitions allowed
 0x03     ORBIT_LENGTH       RW      0xDEC       [11:0] crossings per orbit, 0 means 4,096
@@ -244,13 +244,19 @@ register read           E(N)+2             returns the value held before that ed
                                            crossing of N (lct_word at E(N)+11)
 copad table write       E(N)+3, port 0     GEM crossings N+4 on; see below for GEM crossing N+3
 LCT table write         E(N)+2, port 0     stub crossings N-2 on
-COUNTER_CLEAR           E(N)+2             an event counted at that same edge is lost
+COUNTER_CLEAR           E(N)+2             every counter starts again from the events counted at that same edge
 ======================  =================  ====================================================================
 
-Counters count their events at these edges: ILLEGAL_PAD and GEM_BC0_MISMATCH at the pop of the GEM word,
-COPAD_CORRECTED, COPAD_DOUBLE and DISPLACED at E(M-1)+1 for GEM crossing M, LCT_CORRECTED and LCT_DOUBLE at E(N)+9,
-BAD_PACKET and STUB_BC0_MISMATCH at E(N)+1, STROBE_FAULT at the restart edge, and FIFO_OVERFLOW two to four clk_core
-cycles after the clk_gem edge that dropped the word.
+Counters count their events at these edges: ILLEGAL_PAD at the pop of the GEM word, GEM_BC0_MISMATCH as the word
+leaves the FIFO (popped or discarded), COPAD_CORRECTED, COPAD_DOUBLE and DISPLACED at E(M-1)+1 for GEM crossing M,
+LCT_CORRECTED and LCT_DOUBLE at E(N)+9, BAD_PACKET and STUB_BC0_MISMATCH at E(N)+1, STROBE_FAULT at the restart
+edge, and FIFO_OVERFLOW two to four clk_core cycles after the clk_gem edge that dropped the word.
+
+After a clear, each counter holds exactly the events counted at the clear's edge, saturating as usual, and the
+events counted at earlier edges are dropped. A clear always falls on a phase-A edge. Of the events above, only a GEM
+word discarded in a phase-A cycle (GEM_BC0_MISMATCH) and FIFO_OVERFLOW can be counted there, while the others come at
+phase-B edges. Note that an event counted after a read's edge and before the next clear's edge is in neither the
+read nor the new count.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -355,3 +361,12 @@ In shift mode both clocks run at 20 MHz and scan_en and test_mode are 1. test_mo
 and the core reset sequencer,
 so the reset pins reach the registers directly, and holds every SRAM chip select and write enable inactive, so
 scan shift never writes a table. The clock gates are open while scan_en is 1.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 differs from release 1.0 in two points, both visible through the registers.
+
+- ID reads 0x5C7A02, where release 1.0 returns 0x5C7A01.
+- A clear keeps the events counted at its own edge. Release 1.0 dropped them with the earlier ones, so a
+  GEM_BC0_MISMATCH or FIFO_OVERFLOW event at the edge of a clear was never counted.

@@ -258,6 +258,13 @@ E(N)+3   copad table write on port 0 of the addressed macro in both copies
 
 The read value is piped to E(N)+11 and leaves in the output crossing of N.
 
+Every counter event reaches the counters through a register and is added one edge after it is counted. The window,
+packet, label and overflow events are registered in ``sora_config``, the LCT table events in the LCT builder, and the
+strobe fault is the flush flag of the stub input. Readback adds the registered events to the count, so a counter
+reads as if it had counted at the event's own edge. A clear at E(N)+2 zeroes every count and leaves the events
+registered at that edge to be added at the next one, so the counter keeps them (Sora-LCT interface, Configuration
+timing).
+
 Copad lead budget
 ~~~~~~~~~~~~~~~~~
 

@@ -93,9 +93,30 @@ Mutants and coverage
 The sign-off command's mutant check passes at both levels with its default draw: 30 of 30 mutants and 19 of 20 in
 control logic at each level (runs p24 and p25, as in p19 and p20). The two survivors, and the partition's mutant 95
 that the command sets aside, cannot change an output. The command also set aside, by its rule and without a proof,
-mutant 106 of the partition and mutant 102 of the top, which makes a valid slot's hit on a lookup bank true for
-every bank and so only adds reads on port 0 of macros whose data that slot does not take. We did not work through
-those two by hand.
+mutant 102 of the top and mutant 106 of the partition. We worked through both, and neither can change an output
+while scan_en is 0.
+
+- Mutant 102 of the top holds the bank compare of slot 0 against bank 1 of copy 0 at 1, so a valid slot 0 also
+  reads port 0 of that bank in phase A, whatever bank its index names. The data of that read lasts only until 1 ns
+  after the next rising edge, where the macro's model drives x. At that edge the only register that takes port-0
+  data is the phase-A holding register of slot 0. It selects the bank of slot 0's own index, and that index cannot
+  change at a phase-A edge, because the pop register loads in phase-B cycles only. A formal check of the original
+  and the mutated lookup side by side, behind the stub input and the copad builder, proves the read words and
+  displaced flags equal in every cycle with scan_en at 0. It gives both designs the same read data where both read
+  a port, and the same arbitrary value where a port is not read. A false claim and a harmful variant fail that
+  check, so it is not vacuous. If a macro held its output from read to read, the words of a slot that was not
+  valid at its read could differ. Those reach only the centre and distance of pairings without a match, which the
+  LCT builder drops. That case rests on this argument and on simulation, not on a proof. The twelve runs give the
+  same ports in every cycle with either macro model, while the mutant more than doubles the port-0 reads of that
+  macro.
+- Mutant 106 of the partition loads ``older_match`` at every edge without a flush instead of at phase-A edges. Its
+  readers are ``pair_match``, which loads at phase-B edges, and the output data registers behind the phase-B gate.
+  Every phase-B edge directly follows a phase-A edge without a flush, where both designs load the same value, so
+  the outputs agree. Only scan_en can open the output gate at another edge. The equivalence checker proves the
+  mutated partition equal to the RTL at every output in every cycle after reset with scan_en held at 0, and finds
+  a difference at ``pair_centre`` when scan_en is left free.
+
+The survivors:
 
 - ``u_stub_in.phase_a`` with its reset lost (top). The core reset clears the lock, and with the lock clear the
   register loads 0 at the first clock edge in reset, so it agrees with the design from then on. Before that edge it
@@ -173,3 +194,45 @@ sram_writes_in_shift       R8          scan shift simulation of the top, on a la
 
 The R24 fault puts ``test_mode`` back on the test enable of ``u_word_gate`` in the LCT builder, the one
 gate of the lookup and the builder whose enable the ports show (see Clock gates in capture mode).
+
+Release 1.1
+-----------
+
+Release 1.1 changes the counter clear and the ID (Sora-LCT interface, Changes from release 1.0). Its RTL and test
+changes are patches in ``eco/`` that ``make eco-src`` applies to a copy of the sources in ``build/eco/src``, and the
+sign-off configuration ``signoff/sora_lct_eco.toml`` runs the bench, gate simulation, coverage and mutants on that
+copy. The frozen sources still build and test release 1.0.
+
+The patched model starts every counter after a clear from the events counted at the clear's edge, saturated at
+255. The patched generator adds these sections, and regenerates the config, bc0 and random cases:
+
+- config: ILLEGAL_PAD saturated at 255 across a clear and read again afterwards, LCT events at E(M)+1 dropped by
+  a clear at E(M)+2 and later ones kept, a stub marker mismatch at E(M)+1 dropped, and a bad packet after the clear
+  kept.
+- bc0: a late GEM stream whose marker mismatch comes from a word discarded in the phase-A cycle of the clear's edge,
+  which the counter must keep (1.0 reads 0 there, 1.1 reads 1).
+
+A clear always falls on a phase-A edge, so of all counter events only a GEM word discarded in phase A
+(GEM_BC0_MISMATCH) and FIFO_OVERFLOW can be counted at a clear's own edge. The bc0 section covers the first.
+FIFO_OVERFLOW at a clear's edge depends on the synchronizers' timing and is not covered by a directed case. A
+STROBE_FAULT event can never meet a clear.
+
+Each release's bench fails on the other release's routed netlist (``make eco-cross``, in the four-state simulator
+with the kit's cell models). The 1.0 bench fails the config run on the ECO's netlist on the ID readback
+(``expected 405c7a01 seen 405c7a02``), and the 1.1 bench fails the config run on the 1.0 netlist on the ID and the
+bc0 run on the kept marker mismatch (``expected 56000001 seen 56000000``). The check passes only when every error
+of a failing run is such a readback, and it fails when the 1.0 netlist stands in for the ECO's
+(``make test-eco-cross``).
+
+The ECO configuration plants two faults in the patched copy: ``clear_drops_own_edge`` puts the clear of the
+pending events back and must fail the bc0 run, and ``identifier_of_1_0`` puts the 1.0 ID back and must fail the
+config run.
+
+Every own check of the top also runs on the ECO's layout (``make eco-checks``): flat timing with the unchanged
+partition, the scan shift simulation, the target, floorplan and cell checks, the reset paths, the SRAM dout distance
+and the SRAM paths at twice their arc. The four-state reset check runs there on the routed netlists of the ECO and
+the partition, with the kit's cell models (``make eco-xcheck``), and its bad case fails on them too. Two checks
+belong to the ECO's build. The comparison of the frozen and the patched synthesis must find changed registers, and
+fails on a synthesis compared with itself (``make test-eco-compare``). The ECO's final netlist is proved equal to
+the patched synthesis before sign-off (``make eco-equiv-layout``), and the proof fails on the 1.0 netlist
+(``make test-eco-equiv-layout``).

@@ -11,7 +11,39 @@ two levels: the top `sora_lct` with eight SRAMs, and the hardened match array `s
 The routed top (runs p25 and p27, one layout): the lookup field of six 512x32 SRAMs, one column per table copy,
 `sora_match` between the two LCT tables in the east, and the input logic in the west band.
 
-## Targets and results
+## Release 1.1
+
+Release 1.1 keeps the events of a counter clear's own edge and reads ID 0x5C7A02 (Sora-LCT interface, Changes from
+release 1.0). It is an ECO on the routed 1.0 top: the RTL and test changes are patches in `eco/`, and `make
+eco-layout` copies the changed registers' new input cones into a copy of the routed 1.0 database, sweeps the gates
+that then drive nothing, places and repairs only the new cells and routes only the changed nets with every other
+wire held. The partition is untouched. Its sign-off configuration `signoff/sora_lct_eco.toml` has the top's limits,
+a `[frozen]` table and the ECO's own goals. Release 1.1 is tagged `v1.1`; the run record is `runs/p28_eco.rst`.
+
+![ECO cells of 1.1](doc/sora_lct_eco_band.png)
+
+The band that holds the ECO's cells (x 200 to 1,650 um, y 1,120 to 1,320 um), with the 42 added cells and the
+router's two antenna diodes highlighted. The 1.1 figures below are from run p29, in a working build on the files of
+the release commit, and p28 where named.
+
+| target | specification or goal | 1.0 (p25) | 1.1 | source |
+|---|---|---|---|---|
+| start cells moved | 0 | | 0 | sign-off frozen and goals, p29 |
+| ports, pins, pin order, outline, clock tree, met5 | unchanged | | unchanged; 31 swept gates listed as removed | sign-off frozen, p29 |
+| cells added | at most 49 (1.5 x the estimate of 33) | | 42 (33 in the cones, 9 repair buffers) | sign-off goals, p29 |
+| cells removed | at most 46 (1.5 x 31) | | 31 | sign-off goals, p29 |
+| nets rerouted | at most 217 (1.5 x 145) | | 195 | sign-off goals, p29 |
+| clk_core, ss 1.60 V 100 C, 5% OCV | setup and hold >= 0 | setup +0.985 ns, hold +0.125 ns | setup +0.753 ns, hold +0.125 ns | sign-off, p29 |
+| flat timing of both levels | the same | +0.962 / +0.119 ns | +0.752 / +0.122 ns | flat timing on the ECO's layout, p29 |
+| scan shift | 20 MHz | setup +3.334 ns | setup +3.122 ns; every chain shifts its length | sign-off and scan simulation, p29 |
+| throughput, latency | 2 cycles a crossing, 11 cycles | 2.000, 11 / 11 | 2.000, 11 / 11 | bench on the patched copy, p29 |
+| DRC, LVS, antennas | clean | clean | router and antennas clean (p29); DRC and LVS clean on an earlier layout of the stage (p28) | sign-off, p28 and p29 |
+| static IR drop | 2% | 0.38% | 0.38% | sign-off ir, p29 |
+| power at the workload | | 105.0 mW | 105.0 mW | sign-off power, p29 |
+| coverage, mutants (patched copy) | 90%; 26 of 30 and 14 of 20 | 99.6% / 98.9%; 30/30, 19/20 | 99.6% / 98.9%; 30/30, 19/20 | sign-off, p29 |
+| the tests see the change | each release's bench fails on the other's netlist | | 1.0 bench fails config on 1.1, 1.1 bench fails config and bc0 on 1.0; both planted faults caught | eco-cross (p29), sign-off faults (p28) |
+
+## Release 1.0
 
 Both levels are signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit `f5c7856` gave
 SIGNOFF PASS at `sora_match` (run p24) and at `sora_lct` (run p25), and every check of the project's own passed.
@@ -46,7 +78,7 @@ this file. The SRAMs have typical-only timing views, so every figure on an SRAM 
 | RTL coverage, mutants | 90% lines and branches | 99.6% lines, 98.9% branches (top), 100% (partition); 30 of 30 and 19 of 20 mutants at each level | sign-off, p24 and p25 |
 | planted faults | every one caught | 8 of 8 in every run, 11 of 11 at a release | sign-off faults, p25 and p27 |
 
-## Status
+### Status of release 1.0
 
 RTL freeze: the RTL was frozen at commit `dc457dc` and opened twice after it for the design review: for R19 (core
 reset sequence) and R21 (stub labels after a strobe restart) at commit `184500d`, and for R24 (the test enable of the
@@ -67,7 +99,9 @@ Open:
 - The SRAM timing rests on typical-only views and is an estimate. Metal fill and the density rules are not run; the
   block is delivered without fill.
 - Two mutants survive that cannot change an output, and the command sets three aside by its rule;
-  `doc/verification.rst` gives the reasons, and says which two were not worked through by hand.
+  `doc/verification.rst` gives the reasons. Mutants 102 (top) and 106 (partition), set aside without a proof, were
+  worked through after the release: neither can change an output with scan_en at 0 (a formal check of the lookup
+  for 102, an equivalence proof of the partition for 106).
 - Of the five clock gates of the lookup and the LCT builder, only the word gate's enable can be seen at the ports.
   The capture-mode run covers it; the other four enables are tested by scan capture alone.
 - The core reset needs clk_core running while `rst_core_n` is low, and takes effect three edges after the pin
@@ -76,8 +110,27 @@ Open:
   gate, is cleared only by an edge of the clear or an opening of the gate. The bench passes from every start that
   the sign-off command draws, but a start in which neither comes before the checked cycles would show random
   outputs. The silicon's clear acts on the level.
-- The timing models' clock insertion lies up to 0.28 ns below the measured arrival, not traced (Sora-LCT
-  integration notes, Timing model and abstract).
+- Settled after the release: the 1.0 timing models were timed on the router's own extraction, which put the clock
+  tree 3 to 7% early, so their hold and clock-to-output arcs were up to 0.20 and 0.22 ns optimistic at ss. The
+  models are now written on the extraction that sign-off uses, and 1.0's models in `views/` were regenerated from
+  the same layout (Sora-LCT integration notes, Timing model and abstract). The 1.0 layout, abstract and GDS are
+  unchanged.
+
+### Status of release 1.1
+
+Closed: the change in the specification and interface notes; the patched model, generator, cases and bench; the
+ECO stage on the routed 1.0 top and its proof against the patched synthesis; the whole sign-off of the ECO with its
+frozen table and goals; every own check on the ECO's layout; the tests seen to fail across the releases and on the
+planted faults; 1.1's abstract and timing models in `views/1.1/`.
+
+Open:
+- Everything open for release 1.0 above holds for 1.1 too, but the timing models.
+- A FIFO_OVERFLOW event at a clear's own edge depends on the synchronizers' timing and has no directed case.
+- The ECO costs setup margin: the worst path is now a frozen path whose start net the ECO loads more, +0.753 ns
+  against 1.0's +0.985 ns. 1.1's timing models differ from 1.0's by up to 0.10 ns on the setup arcs of
+  `stub_strobe` and `stub_bc0` at ss (Sora-LCT integration notes, Release 1.1).
+- The abstract's antenna figures of four stub_word pins change, since the ECO routed their nets inside the block
+  again.
 
 ## Use
 
@@ -88,9 +141,11 @@ The test command, which CI runs on a clean clone:
 It runs the model's self-test, the bad cases of the project's own checks, the four-state reset check,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis and equivalence of both levels,
 the reset path check on the synthesized top, both flows through placement with the floorplan check, the
-equivalence of the placed partition and `signoff run --early` on both placed layouts. `make signoff` rebuilds both
-levels to GDS, writes the hand-off views and runs the whole sign-off and the project's own checks; it took 42
-minutes in runs p24 and p25, most of it the top's DRC. `make handoff` writes the views for chip assembly (GDS, LEF,
+equivalence of the placed partition and `signoff run --early` on both placed layouts, and for release 1.1
+`signoff run --only lock,design,bench` on the patched copy with its synthesis, equivalence proof and cell check.
+`make signoff` rebuilds both levels to GDS, writes the hand-off views and runs the whole sign-off and the project's
+own checks, then lays out the ECO on the rebuilt 1.0 top and signs it off with its own checks. The two DRC runs
+of the top take most of its time. `make handoff` writes the views for chip assembly (GDS, LEF,
 Liberty and SPEF per corner, netlist, SDC) into `build/handoff/`, and `make views` copies the top's abstract and
 timing models into `views/`, where they are committed.
 
@@ -102,10 +157,11 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the sky
 | doc/ | specification, interface, floorplan, verification and integration notes, design review |
 | rtl/ | SystemVerilog of both levels |
 | tests/ | reference model, case generator and cases, testbenches, planted faults |
+| eco/ | release 1.1's RTL and test patches, and the faults that take the change back |
 | constraints/ | SDC by level and mode |
 | flow/ | flow settings and hook scripts of both levels |
 | scripts/ | approved cell list, SRAM run-time views, the project's own checks and measurements |
-| views/ | abstract LEF and Liberty timing models of the routed top, written by `make handoff` |
+| views/ | abstract LEF and Liberty timing models of the routed top, written by `make handoff`; 1.1's in `views/1.1/` (`make eco-handoff`) |
 | signoff/ | sign-off configurations, the specification's locked limits, pending list |
 | runs/ | table and records of the layout runs, and the sign-off figures |
 | tools/ | tool calls, synthesis script, versions |
