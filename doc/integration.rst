@@ -18,7 +18,7 @@ Release 1.1
 Release 1.1 changes the counter clear and the ID (Sora-LCT interface, Changes from release 1.0), by an ECO on the
 routed 1.0 top. For chip assembly nothing changes at the pins: sign-off's frozen check holds the ports, the pin
 shapes and their order, the outline, the clock tree, the place of every cell of 1.0 but the 31 removed gates, and
-met5 with its vias as they are in 1.0 (run p29). The hand-off views of 1.1 are committed in ``views/1.1/`` and
+met5 with its vias as they are in 1.0 (runs p29 and p32). The hand-off views of 1.1 are committed in ``views/1.1/`` and
 written by ``make eco-handoff``. Its abstract differs from 1.0's only in the antenna figures of four pins
 (``stub_word[18]``, ``[25]``, ``[31]`` and ``[43]``), whose nets inside the block the ECO routed again, one of them
 with a diode. Its timing models keep 1.0's clock insertion and clock-to-output arcs to within 5 ps. The setup

@@ -1,4 +1,4 @@
-Runs p28 to p33: release 1.1, a functional ECO on the routed 1.0 top
+Runs p28 to p35: release 1.1, a functional ECO on the routed 1.0 top
 =====================================================================
 
 Release 1.1 changes the counter clear, which now keeps the events counted at its own edge, and the ID, which
@@ -69,8 +69,24 @@ Runs
   and both faults among them (setup +0.610 ns, hold +0.125 ns, 42 cells added, 176 nets rerouted).
 - p29 is ``signoff run --record`` on the ECO configuration in that build, on the final stage, without the drc,
   lvs and faults checks, which p32 runs on the same layout.
-- p30 to p33 are ``make signoff`` and then ``signoff run --release`` at both levels and on the ECO, on a
-  clean clone of the release commit (Release).
+- p30 (``sora_match``), p31 (``sora_lct``) and p32 (``sora_lct_eco``) are ``make signoff`` on a clean clone of
+  the release commit ``804ba1b`` in the project's home, which took 86 minutes. p33, p34 and p35 are
+  ``signoff run --release`` on the same clone, the first two started while p32 was running.
+
+::
+
+   SIGNOFF PASS sora_match: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults   (p30, p33)
+   SIGNOFF PASS sora_lct: 33 passed; not applicable: frozen                                             (p31, p34)
+   PASS  faults       11 of 11 items passed                                                            (p34)
+   SIGNOFF PASS sora_lct_eco: 34 passed                                                                 (p32, p35)
+   PASS  frozen       9 of 9 items passed (note: placement: frozen.except allows 31 changes)
+   PASS  goals        11 of 11 items passed
+   PASS  faults       2 of 2 items passed
+   PASS  record       21 of 21 items passed
+
+The ECO's cone edits and layout in the clean clone equal those of p29 byte for byte (the same edit list and the
+same DEF), and its figures equal p29's. The 1.0 top rebuilt in the clone gave p25's figures, with the record check
+passing. Every own check passed on both layouts in p30 to p32.
 
 Figures
 -------

@@ -42,8 +42,15 @@ p26   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --   
 p27   sora_lct    GDS, sign-off       +0.985    0.000     +0.125    0, 0   --        49.8%        212,564     p23_closure.rst
 p28   sora_lct    ECO, sign-off       +0.610    0.000     +0.125    0, 0   --        49.8%        212,586     p28_eco.rst
 p29   sora_lct    ECO, sign-off       +0.753    0.000     +0.125    0, --  --        49.8%        212,599     p28_eco.rst
+p30   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p28_eco.rst
+p31   sora_lct    GDS, sign-off       +0.985    0.000     +0.125    0, 0   --        49.8%        212,564     p28_eco.rst
+p32   sora_lct    ECO, sign-off       +0.753    0.000     +0.125    0, 0   --        49.8%        212,599     p28_eco.rst
+p33   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p28_eco.rst
+p34   sora_lct    GDS, sign-off       +0.985    0.000     +0.125    0, 0   --        49.8%        212,564     p28_eco.rst
+p35   sora_lct    ECO, sign-off       +0.753    0.000     +0.125    0, 0   --        49.8%        212,599     p28_eco.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. DRC counts start with routing. p28 and p29 are the ECO of
 release 1.1 on the routed top of p25 (configuration ``sora_lct_eco``); p28 is the one full sign-off run among its
-development runs, and p29 ran without DRC and LVS.
+development runs, and p29 ran without DRC and LVS. p30 to p35 are the release runs of 1.1, which rebuilt both
+levels and the ECO.

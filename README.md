@@ -18,30 +18,37 @@ release 1.0). It is an ECO on the routed 1.0 top: the RTL and test changes are p
 eco-layout` copies the changed registers' new input cones into a copy of the routed 1.0 database, sweeps the gates
 that then drive nothing, places and repairs only the new cells and routes only the changed nets with every other
 wire held. The partition is untouched. Its sign-off configuration `signoff/sora_lct_eco.toml` has the top's limits,
-a `[frozen]` table and the ECO's own goals. Release 1.1 is tagged `v1.1`; the run record is `runs/p28_eco.rst`.
+a `[frozen]` table and the ECO's own goals. The run record is `runs/p28_eco.rst`.
+
+Release 1.1 is commit `804ba1b`, tagged `v1.1`. On a clean clone of it, `make signoff` (runs p30 to p32) gave
+SIGNOFF PASS at both levels and on the ECO, lock and record included, and every own check passed on both layouts.
+`signoff run --release` at both levels and on the ECO then (runs p33 to p35) gave SIGNOFF PASS with nothing open:
+the rebuilt views equalled the committed ones, the goals and the frozen table held, and all eleven faults of the top
+and both of the ECO were caught. The ECO's layout in that clone equals p29's byte for byte, and the 1.0 top rebuilt
+there gave the figures of p25. The commits after `804ba1b` change only the run record and this file.
 
 ![ECO cells of 1.1](doc/sora_lct_eco_band.png)
 
 The band that holds the ECO's cells (x 200 to 1,650 um, y 1,120 to 1,320 um), with the 42 added cells and the
 router's two antenna diodes highlighted. The 1.1 figures below are from run p29, in a working build on the files of
-the release commit, and p28 where named.
+the release commit, and from p32 and p35 on a clean clone of it, which gave the same figures.
 
 | target | specification or goal | 1.0 (p25) | 1.1 | source |
 |---|---|---|---|---|
-| start cells moved | 0 | | 0 | sign-off frozen and goals, p29 |
-| ports, pins, pin order, outline, clock tree, met5 | unchanged | | unchanged; 31 swept gates listed as removed | sign-off frozen, p29 |
-| cells added | at most 49 (1.5 x the estimate of 33) | | 42 (33 in the cones, 9 repair buffers) | sign-off goals, p29 |
-| cells removed | at most 46 (1.5 x 31) | | 31 | sign-off goals, p29 |
-| nets rerouted | at most 217 (1.5 x 145) | | 195 | sign-off goals, p29 |
-| clk_core, ss 1.60 V 100 C, 5% OCV | setup and hold >= 0 | setup +0.985 ns, hold +0.125 ns | setup +0.753 ns, hold +0.125 ns | sign-off, p29 |
-| flat timing of both levels | the same | +0.962 / +0.119 ns | +0.752 / +0.122 ns | flat timing on the ECO's layout, p29 |
-| scan shift | 20 MHz | setup +3.334 ns | setup +3.122 ns; every chain shifts its length | sign-off and scan simulation, p29 |
+| start cells moved | 0 | | 0 | sign-off frozen and goals, p29 and p32 |
+| ports, pins, pin order, outline, clock tree, met5 | unchanged | | unchanged; 31 swept gates listed as removed | sign-off frozen, p29 and p32 |
+| cells added | at most 49 (1.5 x the estimate of 33) | | 42 (33 in the cones, 9 repair buffers) | sign-off goals, p29 and p32 |
+| cells removed | at most 46 (1.5 x 31) | | 31 | sign-off goals, p29 and p32 |
+| nets rerouted | at most 217 (1.5 x 145) | | 195 | sign-off goals, p29 and p32 |
+| clk_core, ss 1.60 V 100 C, 5% OCV | setup and hold >= 0 | setup +0.985 ns, hold +0.125 ns | setup +0.753 ns, hold +0.125 ns | sign-off, p29 and p32 |
+| flat timing of both levels | the same | +0.962 / +0.119 ns | +0.752 / +0.122 ns | flat timing on the ECO's layout, p29 and p32 |
+| scan shift | 20 MHz | setup +3.334 ns | setup +3.122 ns; every chain shifts its length | sign-off and scan simulation, p29 and p32 |
 | throughput, latency | 2 cycles a crossing, 11 cycles | 2.000, 11 / 11 | 2.000, 11 / 11 | bench on the patched copy, p29 |
-| DRC, LVS, antennas | clean | clean | router and antennas clean (p29); DRC and LVS clean on an earlier layout of the stage (p28) | sign-off, p28 and p29 |
-| static IR drop | 2% | 0.38% | 0.38% | sign-off ir, p29 |
-| power at the workload | | 105.0 mW | 105.0 mW | sign-off power, p29 |
-| coverage, mutants (patched copy) | 90%; 26 of 30 and 14 of 20 | 99.6% / 98.9%; 30/30, 19/20 | 99.6% / 98.9%; 30/30, 19/20 | sign-off, p29 |
-| the tests see the change | each release's bench fails on the other's netlist | | 1.0 bench fails config on 1.1, 1.1 bench fails config and bc0 on 1.0; both planted faults caught | eco-cross (p29), sign-off faults (p28) |
+| DRC, LVS, antennas | clean | clean | 0 markers, LVS clean, 0 antenna nets | sign-off, p32 and p35 |
+| static IR drop | 2% | 0.38% | 0.38% | sign-off ir, p29 and p32 |
+| power at the workload | | 105.0 mW | 105.0 mW | sign-off power, p29 and p32 |
+| coverage, mutants (patched copy) | 90%; 26 of 30 and 14 of 20 | 99.6% / 98.9%; 30/30, 19/20 | 99.6% / 98.9%; 30/30, 19/20 | sign-off, p29 and p32 |
+| the tests see the change | each release's bench fails on the other's netlist | | 1.0 bench fails config on 1.1, 1.1 bench fails config and bc0 on 1.0; both planted faults caught | eco-cross and sign-off faults, p32 and p35 |
 
 ## Release 1.0
 
@@ -52,8 +59,10 @@ The figures below are from those runs, and `runs/signoff.csv` holds them for the
 Release 1.0 is commit `88f9c21`, tagged `v1.0`. On a clean clone of it, `make signoff` and then
 `signoff run --release` at both levels (runs p26 and p27) gave SIGNOFF PASS at both levels with nothing open: every
 check passed, lock and record included, all eleven planted faults were caught, the rebuilt views equalled the
-committed ones, and the figures equalled those of p24 and p25. The commits after it change only the run record and
-this file. The SRAMs have typical-only timing views, so every figure on an SRAM path is an estimate.
+committed ones, and the figures equalled those of p24 and p25. The commit after it, `fdddcdf`, changes only the run
+record and this file. The 1.1 release runs rebuilt the same 1.0 layouts with the same figures (p30, p31, p33 and
+p34), and the 1.0 timing models in `views/` are regenerated from that layout (Status of release 1.0). The SRAMs have
+typical-only timing views, so every figure on an SRAM path is an estimate.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -144,8 +153,9 @@ the reset path check on the synthesized top, both flows through placement with t
 equivalence of the placed partition and `signoff run --early` on both placed layouts, and for release 1.1
 `signoff run --only lock,design,bench` on the patched copy with its synthesis, equivalence proof and cell check.
 `make signoff` rebuilds both levels to GDS, writes the hand-off views and runs the whole sign-off and the project's
-own checks, then lays out the ECO on the rebuilt 1.0 top and signs it off with its own checks. The two DRC runs
-of the top take most of its time. `make handoff` writes the views for chip assembly (GDS, LEF,
+own checks, then lays out the ECO on the rebuilt 1.0 top and signs it off with its own checks. It took 86
+minutes in runs p30 to p32, with two release runs beside it for part of the time; the two DRC runs of the top
+take most of it. `make handoff` writes the views for chip assembly (GDS, LEF,
 Liberty and SPEF per corner, netlist, SDC) into `build/handoff/`, and `make views` copies the top's abstract and
 timing models into `views/`, where they are committed.
 
