@@ -150,16 +150,11 @@ test-model:
 ci-function:
 	signoff run signoff/sora_match.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_match.function
 	signoff run signoff/sora_lct.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_lct.function
-	$(MAKE) eco-src
-	signoff run signoff/sora_lct_eco.toml --only lock,design,bench --out build/ci/sora_lct_eco.function
 
 ci-checks: test-model test-check-cells test-check-floorplan test-check-targets test-reset-paths test-size test-sram-dout xcheck
 
 ci-layout: synth equiv check-cells reset-paths-synth check-floorplan equiv-placed early-placed
 	$(MAKE) check-cells NETLISTS="build/sora_match/placed/sora_match.v build/sora_lct/placed/sora_lct.v"
-	$(MAKE) eco-src
-	$(MAKE) eco-synth eco-equiv test-eco-compare
-	$(MAKE) check-cells NETLISTS=build/eco/synth/sora_lct.v
 
 ci: ci-checks ci-function ci-layout
 
@@ -174,8 +169,6 @@ signoff:
 	$(MAKE) signoff-sora_match || status=1; \
 	$(MAKE) signoff-sora_lct || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
@@ -259,9 +252,10 @@ test-sram-dout:
 	  grep '^beyond limit' $(SRAM_DOUT_REPORT:.txt=_bad.txt); echo "PASS sram dout failed on the far register as it must"; \
 	else tail -n 20 $(SRAM_DOUT_REPORT:.txt=_bad.txt); echo "FAIL sram dout stopped without a verdict"; exit 1; fi
 
-# ECO 1.1
-# The frozen design's sources stay as they are. The ECO's RTL and test changes are patches in eco/,
-# applied in name order to a copy of the sources, whose design description names the copy's files.
+# ECO
+# For an ECO on the routed top, the frozen sources stay as they are. The ECO's RTL and test changes are
+# patches in eco/, applied in name order to a copy of the sources, whose design description names the
+# copy's files. Release 1.1's patches are folded into the sources; eco/ holds none now.
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -279,31 +273,10 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 
 .PHONY: eco-src
 
-include tools/eco.mk tools/eco_cross.mk
+include tools/eco.mk
 
-# ECO SIGN-OFF
-# The ECO is laid out on the frozen top that signoff-sora_lct built and judged by its own configuration.
-# The project's own checks then run on its layout: they read the sign-off folders under ECO_SIGNOFF_OUT,
-# where the ECO's run stands in for the top's.
-ECO_SIGNOFF_OUT = build/eco/signoff
-
-signoff-eco:
-	$(MAKE) eco-src
-	$(MAKE) eco-synth eco-equiv
-	$(MAKE) eco-layout
-	$(MAKE) eco-handoff
-	signoff run signoff/sora_lct_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct_eco
-
-eco-checks: eco-signoff-links
-	$(MAKE) -k SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FLAT_DIR=build/eco/flat_timing SCAN_DIR=build/eco/scan \
-		RESET_DIR=build/eco/reset_paths flat-timing scan-sora_lct reset-paths-layout sram-dout review-paths \
-		eco-check-targets eco-floorplan eco-xcheck eco-cross test-eco-cross test-eco-equiv-layout eco-paths
-
-eco-signoff-links:
-	rm -rf $(ECO_SIGNOFF_OUT)
-	mkdir -p $(ECO_SIGNOFF_OUT)
-	ln -s ../../signoff/sora_lct_eco $(ECO_SIGNOFF_OUT)/sora_lct
-	ln -s ../../signoff/sora_match $(ECO_SIGNOFF_OUT)/sora_match
+# ECO CHECKS
+# The checks below read an ECO's layout in build/eco/final, laid out on the top that signoff-sora_lct built.
 
 # Outline, utilization, pin sides, approved cells and the clock skews at the macros, on the ECO's layout.
 eco-check-targets: $(APPROVED)
@@ -342,7 +315,7 @@ picture-eco:
 		openroad -gui -no_splash flow/scripts/save_image_eco.tcl > build/eco/final/picture.log 2>&1 \
 		|| { tail -20 build/eco/final/picture.log; exit 1; }
 
-.PHONY: signoff-eco eco-checks eco-signoff-links eco-check-targets eco-floorplan picture-eco eco-paths
+.PHONY: eco-check-targets eco-floorplan picture-eco eco-paths
 
 # PARASITICS OF THE TOP'S VIEWS
 # The timing views and the hand-off SPEF of the routed top are written on the extraction that sign-off

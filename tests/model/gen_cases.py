@@ -443,14 +443,14 @@ def config():
         stim.core.append([1, 0, 0, register_write(REG_COPAD_WINDOW, 0)])
     expected = {}
     for bunch, address in read_registers(stim, REGISTERS + ALL_COUNTERS + UNMAPPED).items():
-        value = {0x00: 0x5C7A01, 0x01: 7, 0x02: 0x12, 0x03: 0xDEC, 0x05: 1}.get(address, 0)
+        value = {0x00: model.ID_VALUE, 0x01: 7, 0x02: 0x12, 0x03: 0xDEC, 0x05: 1}.get(address, 0)
         expected[bunch] = (address, value)
 
     # write, then read in the next crossing
     writes = [(REG_MATCH_WINDOW, 0xFFFFFFFA, 2), (REG_MATCH_WINDOW, 5, 5), (REG_COPAD_WINDOW, 0xFFFFFF, 0x13),
               (REG_COPAD_WINDOW, 0x01, 0x01), (REG_ORBIT_LENGTH, 0x123456, 0x456), (REG_ORBIT_LENGTH, 0, 0),
               (REG_ORBIT_LENGTH, 0xDEC, 0xDEC), (REG_COPAD_WINDOW, 0x12, 0x12), (REG_MATCH_WINDOW, 7, 7),
-              (0x00, 0, 0x5C7A01), (REG_STATUS, 0xF, 1), (0x14, 0x55, 0), (0x07, 1, 0), (0x3F, 0xFFFFFF, 0),
+              (0x00, 0, model.ID_VALUE), (REG_STATUS, 0xF, 1), (0x14, 0x55, 0), (0x07, 1, 0), (0x3F, 0xFFFFFF, 0),
               (REG_COUNTER_CLEAR, 0, 0)]
     for address, value, readback in writes:
         stim.packet(register_write(address, value))
@@ -526,6 +526,40 @@ def config():
     stim.packet(register_write(REG_COUNTER_CLEAR, 1))
     for bunch, address in read_registers(stim, ALL_COUNTERS).items():
         expected[bunch] = (address, 0)
+
+    # Clear against the events of the edges around it. A clear from the packet of crossing M acts at
+    # E(M)+2, keeps what is counted at that edge and drops what was counted before it. The LCT events of
+    # crossing M-4 come at E(M)+1, as does the stub marker of crossing M, and both are dropped. The LCTs of
+    # M-3 to M-1 and the bad packet of M+1 come after the clear and are kept. Every GEM word up to M+4
+    # carries illegal clusters, so ILLEGAL_PAD is saturated at the clear and then holds the 16 of word M+4,
+    # which is popped at E(M)+3. Each muon crossing reads a word with one bit in error from LCT table 0
+    # and one with two bits in error from table 1.
+    lct_value = tables.lct_data(0, 130)
+    tables.lct[1][130] = lct_value
+    stim.packet(packet(OP_RAW, TABLE_LCT0, 130, secded_encode(lct_value) ^ (1 << 9)))
+    stim.packet(packet(OP_RAW, TABLE_LCT1, 130, secded_encode(lct_value) ^ (3 << 9)))
+    illegal = [cluster(eta, 192 + 9 * eta) for eta in range(8)]
+    muon_pair = layer_pair(muon_index)
+    saturated = stim.next_bunch()
+    for bunch in range(saturated, saturated + 25):
+        stim.gem_words[bunch] = gem_bus(illegal, illegal)
+    stim.run(13)
+    expected[stim.packet(register_read(0x19))] = (0x19, 255)
+    stim.run(2)
+    for _ in range(4):
+        bunch = stim.next_bunch()
+        stim.gem_words[bunch] = gem_bus([muon_pair[0]] + illegal[1:], [muon_pair[1]] + illegal[1:])
+        cathode_stub, anode_stub = muon(tables.copad[muon_index], rng, bend=2)
+        stim.stub_words[bunch] = stub_word(c0=cathode_stub, c1=cathode_stub, a0=anode_stub, a1=anode_stub)
+        stim.crossing()
+    cleared = stim.packet(register_write(REG_COUNTER_CLEAR, 1), bc0=1)
+    stim.packet(bad[0])
+    assert cleared + 4 == saturated + 24
+    stim.run(8)
+    counts = {0x12: 3, 0x13: 3, 0x14: 1, 0x19: 16}
+    for bunch, address in read_registers(stim, ALL_COUNTERS).items():
+        expected[bunch] = (address, counts.get(address, 0))
+    stim.packet(packet(OP_ENCODED, TABLE_LCT_BOTH, 130, lct_value))
 
     # Copad formation of every layer-1 cluster with every layer-2 position, in the same eta
     # partition and in the next one on either side, and none two or more partitions apart.
@@ -1638,7 +1672,7 @@ def bc0_test():
     stim.packet(register_write(REG_ORBIT_LENGTH, orbit))
     identity.write(stim)
     first = (stim.next_bunch() // orbit + 2) * orbit
-    end = first + orbit * 50
+    end = first + orbit * 60
     orbit_bc0(stim, orbit, first, end)
     identity.fill(stim, range(stim.next_bunch(), end))
     while stim.next_bunch() < first + 2 * orbit:
@@ -1660,8 +1694,11 @@ def bc0_test():
         ('gem stream late', 'gem', 4, lambda b: stim.shift_gem(b - 5, 1)),
         ('stub stream early', 'stub', 4, None),
         ('gem stream early', 'gem', 4, lambda b: stim.shift_gem(b - 5, -1)),
+        ('gem stream late, cleared', 'gem', 4, lambda b: stim.shift_gem(b - 5, 1)),
+        ('gem stream early', 'gem', 4, lambda b: stim.shift_gem(b - 5, -1)),
     ]
     results = []
+    clear_bunch = None
     for name, side, orbits, action in scenarios:
         b = (stim.next_bunch() // orbit + 1) * orbit
         if action is not None:
@@ -1673,6 +1710,12 @@ def bc0_test():
             stim.repeat_bunch()
         elif name == 'stub stream early':
             stim.skip_bunch()
+        elif name == 'gem stream late, cleared':
+            # The late stream's last GEM mismatches come at E(b+13)+1 and, on a phase-A discard, at
+            # E(b+14). A clear at E(b+14) drops the first and keeps the second.
+            while stim.next_bunch() < b + 13:
+                stim.crossing()
+            clear_bunch = stim.packet(register_write(REG_COUNTER_CLEAR, 1))
         while stim.next_bunch() < b + orbits * orbit - 3:
             stim.crossing()
         reads = counter_reads(stim, (0x16, 0x17))
@@ -1716,13 +1759,17 @@ def bc0_test():
         values = counter_values(stim, rows, reads)
         address = 0x17 if side == 'stub' else 0x16
         other = 0x16 if side == 'stub' else 0x17
-        step = values[address] - previous[address]
-        assert step == expected_steps[name], (name, step)
-        assert values[other] == previous[other], (name, 'other side counted')
+        if name == 'gem stream late, cleared':
+            assert values == {0x16: 1, 0x17: 0}, (name, values)
+        else:
+            step = values[address] - previous[address]
+            assert step == expected_steps[name], (name, step)
+            assert values[other] == previous[other], (name, 'other side counted')
         assert settled(stim, rows, tail) == len(tail), (name, 'not realigned')
         previous = values
 
     reads = {item[0]: item[1:3] for item in nominal.trace if item[1] in ('discard', 'pop')}
+    assert reads[stim.phase_a_rows[clear_bunch + 1][0] + 1][0] == 'discard', 'bc0: no discard at the clear'
     for gem_delay, restart, restart_reads in restarts:
         edge = stim.phase_a_rows[restart][0] + 1
         phase_a = ('discard', 2) if gem_delay else None

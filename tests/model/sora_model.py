@@ -28,7 +28,7 @@ REG_COPAD_WINDOW = 0x02
 REG_ORBIT_LENGTH = 0x03
 REG_COUNTER_CLEAR = 0x04
 REG_STATUS = 0x05
-ID_VALUE = 0x5C7A01
+ID_VALUE = 0x5C7A02
 
 REGISTER_RESET = {REG_MATCH_WINDOW: 0x7, REG_COPAD_WINDOW: 0x12, REG_ORBIT_LENGTH: 0xDEC}
 REGISTER_MASK = {REG_MATCH_WINDOW: 0x7, REG_COPAD_WINDOW: 0x13, REG_ORBIT_LENGTH: 0xFFF}
@@ -325,6 +325,14 @@ def next_label(valid, label, memory, bc0, length):
     if memory == predicted:
         return True, 0, None, 1
     return True, predicted, predicted, 1
+
+
+def count_edge(counters, events, clear):
+    """Counters after an edge. A clear keeps the events of its own edge."""
+    after = dict.fromkeys(COUNTER_NAMES, 0) if clear else dict(counters)
+    for name, amount in events.items():
+        after[name] = min(COUNTER_MAX, after[name] + amount)
+    return after
 
 
 def label_offset(head, target, length):
@@ -652,10 +660,7 @@ class SoraModel:
         if restart:
             self.stub_valid = False
             self.stub_memory = None
-        for name, amount in events.items():
-            self.counters[name] = min(COUNTER_MAX, self.counters[name] + amount)
-        if clear:
-            self.counters = {name: 0 for name in COUNTER_NAMES}
+        self.counters = count_edge(self.counters, events, clear)
 
         for old in [position for position in self.window if position < self.crossing - 4]:
             del self.window[old]

@@ -112,6 +112,27 @@ class RankingTest(unittest.TestCase):
         self.assertEqual(model.best_matches(word, candidates)[0], (4, 1, 3, -1))
 
 
+class CounterTest(unittest.TestCase):
+    def counters(self, **values):
+        counters = dict.fromkeys(model.COUNTER_NAMES, 0)
+        counters.update(values)
+        return counters
+
+    def test_count_and_saturate(self):
+        after = model.count_edge(self.counters(illegal_pad=250, bad_packet=3), {'illegal_pad': 16}, False)
+        self.assertEqual(after, self.counters(illegal_pad=255, bad_packet=3))
+
+    def test_clear_keeps_own_edge(self):
+        before = self.counters(illegal_pad=255, lct_corrected=4, gem_bc0_mismatch=2)
+        after = model.count_edge(before, {'gem_bc0_mismatch': 1, 'fifo_overflow': 1}, True)
+        self.assertEqual(after, self.counters(gem_bc0_mismatch=1, fifo_overflow=1))
+        self.assertEqual(before['illegal_pad'], 255)
+
+    def test_unknown_event(self):
+        with self.assertRaises(KeyError):
+            model.count_edge(self.counters(), {'lct_lost': 1}, True)
+
+
 class LabelTest(unittest.TestCase):
     def run_labels(self, markers, length=8, crossings=32):
         state = (False, 0, None)
