@@ -133,11 +133,17 @@ simulate = $(POPPY) sim -f $1 --top $2 --seed $(SEED) $3
 # $1 file list, $2 top, $3 plusargs; a netlist with the kit's cell models and no timing
 simulate_gates = $(POPPY) sim -f $1 --top $2 --seed $(SEED) -nospecify -DFUNCTIONAL -DUNIT_DELAY= $3
 
-# The partition's timing views are written one corner a session, its LEF with the slow one.
+# The partition's timing views are written one corner a session, its LEF with the slow one, each on the
+# parasitics that view-parasitics-sora_match extracts from its exported layout.
 views-sora_match: flow-sora_match
-	$(call flow_call,sora_match,CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_slow,run)
-	$(call flow_call,sora_match,CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_typical,run)
-	$(call flow_call,sora_match,CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_fast,run)
+	$(MAKE) final-sora_match
+	$(MAKE) view-parasitics-sora_match
+	$(call flow_call,sora_match,CORNERS=slow VIEW_SPEF=$(CURDIR)/build/sora_match/final/sora_match_slow.spef \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_slow,run)
+	$(call flow_call,sora_match,CORNERS=typical VIEW_SPEF=$(CURDIR)/build/sora_match/final/sora_match_typical.spef \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_typical,run)
+	$(call flow_call,sora_match,CORNERS=fast VIEW_SPEF=$(CURDIR)/build/sora_match/final/sora_match_fast.spef \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_fast,run)
 
 flow-sora_lct: views-sora_match
 
