@@ -95,7 +95,8 @@ The modes are ``func`` and ``shift``. In shift both clocks run at 20 MHz, and ``
 ``test_mode`` bypasses the reset synchronizers and the core reset sequencer, so the reset pins reach the
 registers directly, and the SRAM
 wrappers hold csb0, csb1 and web0 inactive while it is 1, so scan shift never writes a table. The clock gates
-(``sora_clock_gate``, sky130_fd_sc_hd__sdlclkp_4) are open through their test enable.
+(``sora_clock_gate``, sky130_fd_sc_hd__sdlclkp_4) are open through their test enable. In capture cycles the SRAM
+port gates stay shut, since ``test_mode`` deselects every port.
 
 The design is full scan with eight chains. Each chain stays within one clock domain, so no lockup latch is needed.
 
@@ -366,8 +367,12 @@ tables are read and written on different phases, so they never collide. The visi
 specified in Sora-LCT interface, Requests that meet.
 
 The wrappers drive csb0 = !(read0 | write0) | test_mode, web0 = !write0 | test_mode and csb1 = !read1 | test_mode,
-with wmask0 all ones and both macro clocks on clk_core. The macros return data on the falling edge of their clock,
-and the read data register takes them at the next rising edge. The SRAM contents are not reset.
+with wmask0 all ones. Each macro clock comes from clk_core through a clock gate of its own port, which is open in
+exactly the cycles that select the port (csb low) and, through its test enable on ``scan_en``, during scan shift.
+The macro's model charges the same energy on every clock edge of a port, selected or not, so an unselected port
+gets no edge. A deselected port also keeps dout as last read, where an ungated edge would have left it undefined,
+and no register takes dout in a cycle after a deselected edge. The macros return data on the falling edge of their
+clock, and the read data register takes them at the next rising edge. The SRAM contents are not reset.
 
 Alignment
 ---------
@@ -485,6 +490,16 @@ met4 with its supply pins on met4.
 The static IR drop limit is 3% per rail, counting each SRAM at 5 mW (Sora-LCT requirements, Requirements). The drops
 of the two levels add, so we split it as 2% for the top and 1% for the partition, each measured from its own supply
 pins.
+
+Power
+~~~~~
+
+Sign-off's power at the sustained workload (the bench's workload run, all copad slots full) must stay at or below
+85 mW. That figure counts each SRAM at 5 mW beside its own power, 40 mW for the eight, so the block itself may draw
+45 mW. Under the workload a lookup port is selected in about one cycle of three, an LCT table's port 1 in about one
+of two and its port 0 only for table writes. With the SRAM port clocks gated, the SRAMs draw about 10 mW in place of
+33 mW. The SRAM figures rest on the macros' typical view, which charges a flat energy for each clock edge, and are
+estimates.
 
 Timing plan
 -----------

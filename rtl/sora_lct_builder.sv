@@ -139,6 +139,7 @@ module sora_lct_builder (
     for (genvar s = 0; s < 2; s++) begin : gen_table
         sora_sram_256x32 u_ram (
             .clk       (clk_core),
+            .scan_en   (scan_en),
             .test_mode (test_mode),
             .deselect  (sram_deselect),
             .read0     (1'b0),

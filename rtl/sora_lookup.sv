@@ -123,6 +123,7 @@ module sora_lookup #(
 
             sora_sram_512x32 u_ram (
                 .clk       (clk_core),
+                .scan_en   (scan_en),
                 .test_mode (test_mode),
                 .deselect  (sram_deselect),
                 .read0     (read0),

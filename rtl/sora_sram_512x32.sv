@@ -1,6 +1,7 @@
 // Copad table bank: one 512x32 macro with one read-write and one read port.
 module sora_sram_512x32 (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        test_mode,
     input  logic        deselect,   // core reset ahead
     input  logic        read0,
@@ -23,15 +24,35 @@ module sora_sram_512x32 (
     assign write0_n = !write0 || test_mode || deselect;
     assign select1_n = !read1 || test_mode || deselect;
 
+    // PORT CLOCKS
+    // The macro draws the same energy on every clock edge of a port, selected or not, so each port is
+    // clocked only in the cycles that select it. Scan shift runs both clocks with the port deselected.
+    logic clock0;
+    logic clock1;
+
+    sora_clock_gate u_gate0 (
+        .clk         (clk),
+        .enable      (!select0_n),
+        .test_enable (scan_en),
+        .clk_gated   (clock0)
+    );
+
+    sora_clock_gate u_gate1 (
+        .clk         (clk),
+        .enable      (!select1_n),
+        .test_enable (scan_en),
+        .clk_gated   (clock1)
+    );
+
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-        .clk0   (clk),
+        .clk0   (clock0),
         .csb0   (select0_n),
         .web0   (write0_n),
         .wmask0 (4'hf),
         .addr0  (addr0),
         .din0   (din0),
         .dout0  (dout0),
-        .clk1   (clk),
+        .clk1   (clock1),
         .csb1   (select1_n),
         .addr1  (addr1),
         .dout1  (dout1)
