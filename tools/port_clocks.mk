@@ -1,8 +1,8 @@
 # SRAM PORT CLOCK CHECK
 # Needs the variables of tools/sim.mk, which is included first.
-# The bench runs with a watch bound into both SRAM wrappers: no port may be clocked in a cycle that does
-# not select it, outside scan shift, and each port's clock edges are counted. The bad case holds the port-1
-# gate of the copad table banks open and must fail.
+# The bench runs with watches bound into both SRAM wrappers and the lookup: no port may be clocked in a
+# cycle that does not select it, outside scan shift, no copad table port may be selected but for a slot or a
+# table write in its place of the schedule, and each port's clock edges are counted.
 PORT_WATCH := tests/tb/sram_port_watch.sv
 PORT_RUNS ?= workload config reset_core
 PORT_DIR := $(SIM_DIR)/port_clocks
@@ -14,10 +14,10 @@ define port_clock_run
 	  +test=$2 +period_ns=$(SIM_PERIOD_NS) > $3 2>&1
 endef
 
-# $1 log: passes on BENCH PASS, eight port counts and no deselected edge
+# $1 log: passes on BENCH PASS, eight port counts, the schedule's count and no failure
 define port_clock_verdict
 grep -qx 'BENCH PASS' $1 && ! grep -q 'BENCH FAIL' $1 && ! grep -q '^PORT CLOCK FAIL' $1 && \
-  [ "$$(grep -c '^PORT CLOCK .* cycles ' $1)" = 8 ]
+  [ "$$(grep -c '^PORT CLOCK .* cycles ' $1)" = 8 ] && grep -q '^PORT SCHEDULE .* unneeded selects 0$$' $1
 endef
 
 port-clocks: $(SIM_POPPY_FILES) $(PORT_WATCH)
@@ -30,18 +30,25 @@ port-clocks: $(SIM_POPPY_FILES) $(PORT_WATCH)
 	grep '^PORT CLOCK .* cycles ' $(PORT_DIR)/workload.log | sed 's/^PORT CLOCK sora_lct_tb.dut./workload /; s/.u_port_watch//'; \
 	exit $$status
 
+# $1 patch, $2 patched file, $3 folder, $4 expected message (extended regular expression)
+define port_clock_bad_case
+	@rm -rf $3 && mkdir -p $3/rtl
+	@cp $2 $3/rtl/
+	@patch -s -d $3 -p1 < $1
+	@sed 's|^$2$$|$3/$2|' $(SIM_POPPY_FILES) > $3/files.f
+	@grep -q '^$3/$2$$' $3/files.f || { echo "FAIL port clocks: no $2 to replace"; exit 1; }
+	@$(call port_clock_run,$3/files.f,workload,$3/workload.log); \
+	if $(call port_clock_verdict,$3/workload.log); then \
+	  echo "FAIL port clocks passed with $(notdir $1)"; exit 1; fi; \
+	if grep -Eq '^PORT CLOCK FAIL .*$4' $3/workload.log && grep -qx 'BENCH PASS' $3/workload.log; then \
+	  grep -m 2 '^PORT CLOCK FAIL' $3/workload.log; echo "PASS port clocks failed on $(notdir $1) as it must"; \
+	else tail -n 20 $3/workload.log; echo "FAIL port clocks stopped without a verdict on $(notdir $1)"; exit 1; fi
+endef
+
+# The bad cases hold the port-1 gates of the copad tables open, and select bank 0 of each copy for
+# every valid slot. Neither changes an output, and both must fail.
 test-port-clocks: $(SIM_POPPY_FILES) $(PORT_WATCH)
-	@rm -rf $(PORT_DIR)/bad && mkdir -p $(PORT_DIR)/bad/rtl
-	@cp rtl/sora_sram_512x32.sv $(PORT_DIR)/bad/rtl/
-	@patch -s -d $(PORT_DIR)/bad -p1 < $(PORT_BAD_PATCH)
-	@sed 's|^rtl/sora_sram_512x32.sv$$|$(PORT_DIR)/bad/rtl/sora_sram_512x32.sv|' $(SIM_POPPY_FILES) > $(PORT_DIR)/bad/files.f
-	@grep -q '^$(PORT_DIR)/bad/rtl/sora_sram_512x32.sv$$' $(PORT_DIR)/bad/files.f || { echo "FAIL port clocks: no wrapper to replace"; exit 1; }
-	@$(call port_clock_run,$(PORT_DIR)/bad/files.f,workload,$(PORT_DIR)/bad/workload.log); \
-	if $(call port_clock_verdict,$(PORT_DIR)/bad/workload.log); then \
-	  echo "FAIL port clocks passed with the port-1 gates of the copad tables stuck on"; exit 1; fi; \
-	if grep -q '^PORT CLOCK FAIL .*gen_bank.* port 1 clocked while deselected' $(PORT_DIR)/bad/workload.log \
-	    && grep -qx 'BENCH PASS' $(PORT_DIR)/bad/workload.log; then \
-	  grep -m 2 '^PORT CLOCK FAIL' $(PORT_DIR)/bad/workload.log; echo "PASS port clocks failed on the stuck gates as it must"; \
-	else tail -n 20 $(PORT_DIR)/bad/workload.log; echo "FAIL port clocks stopped without a verdict"; exit 1; fi
+	$(call port_clock_bad_case,$(PORT_BAD_PATCH),rtl/sora_sram_512x32.sv,$(PORT_DIR)/bad_gate,gen_bank.* port 1 clocked while deselected)
+	$(call port_clock_bad_case,tests/faults/lookup_select_unneeded.patch,rtl/sora_lookup.sv,$(PORT_DIR)/bad_select,bank 0 selected for no slot)
 
 .PHONY: port-clocks test-port-clocks
