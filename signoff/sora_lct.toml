@@ -118,6 +118,20 @@ from = ["rst_core_n", "rst_gem_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive during shift"
 
+# SLOT
+# Release 1.2 drops into the place that chip assembly keeps for 1.1: the same outline, ports, pin shapes,
+# positions and order. The start holds only 1.1's die, rows, macros and pins (make slot-1.1).
+[frozen]
+start = "views/1.1/sora_lct_slot.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new layout that must fit the chip-assembly slot of release 1.1"
+
+# POWER
+# The workload's power with the SRAM port clocks gated (Sora-LCT specification, Power).
+[[goal]]
+figure = "power_mw"
+max = 85
+
 # HAND-OFF VIEWS
 # The committed abstract and timing models must equal those that make handoff writes from this layout.
 [[rebuilt]]
@@ -181,6 +195,34 @@ command = "make reset-paths-synth"
 says = "FAIL reset paths synth"
 needs = ["build/sora_match/synth/sora_match.v"]
 release = true
+
+# Each kind of SRAM port clock gate, with its enable one cycle late or stuck off.
+[[fault]]
+name = "lookup_read_gate_late"
+patch = "tests/faults/lookup_read_gate_late.patch"
+fails = "bench:run/test=random"
+
+[[fault]]
+name = "lookup_port0_gate_off"
+patch = "tests/faults/lookup_port0_gate_off.patch"
+fails = "bench:run/test=tables"
+
+[[fault]]
+name = "table_read_gate_late"
+patch = "tests/faults/table_read_gate_late.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "table_write_gate_off"
+patch = "tests/faults/table_write_gate_off.patch"
+fails = "bench:run/test=config"
+
+# A gate held open loses the power measure and changes no output, so the SRAM port clock check must see it.
+[[fault]]
+name = "lookup_read_gate_stuck_on"
+patch = "tests/faults/lookup_read_gate_stuck_on.patch"
+command = "make port-clocks PORT_RUNS=workload"
+says = "FAIL port clocks workload"
 
 # The flow places the top's macros again when their script has changed.
 [[fault]]

@@ -28,8 +28,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # A routed block is timed with the corner's own rules: maximum RC at the slow corner, nominal at the
 # typical one and minimum at the fast one. The top's hand-off views read the SPEF that VIEW_SPEF names,
 # extracted from the exported DEF as sign-off extracts it, since the router's own extraction puts the
-# clock tree 3 to 7% early and every arc of the model moves with it. The partition's views, which the
-# top's flow reads, are still extracted here as they were when the top was laid out.
+# clock tree 3 to 7% early and every arc of the model moves with it. The router's extraction below
+# serves only a run without VIEW_SPEF.
 if {[string match 6_* $stage] && [info exists ::env(VIEW_SPEF)]} {
   set_propagated_clock [all_clocks]
   if {![file exists $::env(VIEW_SPEF)]} {

@@ -264,7 +264,8 @@ foreach entry $::macro_clock_pins {
 }
 
 # The SRAMs stay with the tree builder, but a pin that it clocks more than 0.15 ns off the registers
-# that talk to its SRAM gets a buffer of its own where that comes nearer.
+# that talk to its SRAM gets a buffer of its own where that comes nearer. A pin behind its port's
+# clock gate keeps the gate's clock.
 foreach inst [$block getInsts] {
   if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
     continue
@@ -273,6 +274,10 @@ foreach inst [$block getInsts] {
   set aim [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   foreach pin_name {clk0 clk1} {
     set iterm [$inst findITerm $pin_name]
+    set driver [clock_driver [$iterm getNet]]
+    if {$driver != "NULL" && [[$driver getMTerm] getName] eq "GCLK"} {
+      continue
+    }
     set miss [expr {[clock_arrival [iterm_name $iterm] clk_core slow] - $aim}]
     if {abs($miss) > 0.15} {
       set new_miss [hang_on_tree $block $iterm clk_core $aim $miss]

@@ -60,6 +60,7 @@ export CORE_AREA := $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell awk 'BEGIN { print
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins_sora_lct.tcl
+export PIN_SLOT_DEF = $(PROJECT_ROOT)/views/1.1/sora_lct_slot.def
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place_sora_lct.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/placement_blockages.tcl
 # The macro placer finds every macro fixed and only keeps cells this far off them.
