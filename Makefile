@@ -152,7 +152,7 @@ ci-function:
 	signoff run signoff/sora_lct.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_lct.function
 
 ci-checks: test-model test-check-cells test-check-floorplan test-check-targets test-reset-paths test-size test-sram-dout xcheck \
-	port-clocks test-port-clocks
+	port-clocks test-port-clocks test-rtl-rest
 
 ci-layout: synth equiv check-cells reset-paths-synth check-floorplan equiv-placed early-placed
 	$(MAKE) check-cells NETLISTS="build/sora_match/placed/sora_match.v build/sora_lct/placed/sora_lct.v"
@@ -186,7 +186,7 @@ signoff-sora_lct:
 	$(MAKE) handoff
 	signoff run signoff/sora_lct.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct
 
-signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck sram-dout review-paths port-clocks
+signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck sram-dout review-paths port-clocks rtl-rest
 
 # The reset path check reads the synthesized top and the partition's model, or the top's sign-off layout.
 reset-paths-synth: build/sora_lct/synth/sora_lct.v $(MATCH_MODELS)
@@ -197,6 +197,23 @@ test-reset-paths: $(SRAM_LIBS)
 test-check-targets:
 	@if $(PYTHON) scripts/check_targets.py --clocks tests/cases/check_targets_late_sram.clocks; then \
 		echo "the target check passed skews over their limits"; exit 1; fi
+
+# RTL PROOF REMAINDER
+# Sign-off's rtl check leaves compare points that its SAT budget does not settle to random simulation. Its
+# remainder must be proved with a larger budget. The bad case is a miter whose output no proof can make 0.
+REST_CONFLICTS ?= 200000
+
+rtl-rest:
+	$(PYTHON) scripts/rest_proof.py $(SIGNOFF_OUT)/sora_lct/rtl/abc.rest.aig --conflicts $(REST_CONFLICTS)
+
+test-rtl-rest:
+	@if $(PYTHON) scripts/rest_proof.py tests/cases/rest_proof_bad.aig --conflicts $(REST_CONFLICTS) > build/rest_proof_bad.log 2>&1; then \
+	  cat build/rest_proof_bad.log; echo "FAIL rest proof passed a miter that differs"; exit 1; fi; \
+	if grep -q '^FAIL rest proof: 1 of 1 open points not proved' build/rest_proof_bad.log; then \
+	  tail -n 1 build/rest_proof_bad.log; echo "PASS rest proof failed on the differing miter as it must"; \
+	else cat build/rest_proof_bad.log; echo "FAIL rest proof stopped without a verdict"; exit 1; fi
+
+.PHONY: rtl-rest test-rtl-rest
 
 # REVIEW PATHS
 # The SRAM paths and the pop cycle that the design review named, on the top's sign-off layout. Every
