@@ -135,8 +135,10 @@ simulate_gates = $(POPPY) sim -f $1 --top $2 --seed $(SEED) -nospecify -DFUNCTIO
 
 # The partition's timing views are written one corner a session, its LEF with the slow one, each on the
 # parasitics that view-parasitics-sora_match extracts from its exported layout.
+# The layout is exported only when the routed database is newer, since the export writes a new GDS, and the
+# top's sign-off needs the partition's GDS as the partition's own run judged it.
 views-sora_match: flow-sora_match
-	$(MAKE) final-sora_match
+	test build/sora_match/final/sora_match.gds -nt $(call flow_results,sora_match)/6_final.odb || $(MAKE) final-sora_match
 	$(MAKE) view-parasitics-sora_match
 	$(call flow_call,sora_match,CORNERS=slow VIEW_SPEF=$(CURDIR)/build/sora_match/final/sora_match_slow.spef \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/block_views.tcl RUN_LOG_NAME_STEM=views_slow,run)
