@@ -177,7 +177,6 @@ SIGNOFF_FLAGS ?=
 
 signoff-sora_match:
 	$(MAKE) views-sora_match
-	$(MAKE) final-sora_match
 	signoff run signoff/sora_match.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_match
 
 signoff-sora_lct:
