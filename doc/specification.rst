@@ -370,8 +370,12 @@ The wrappers drive csb0 = !(read0 | write0) | test_mode, web0 = !write0 | test_m
 with wmask0 all ones. Each macro clock comes from clk_core through a clock gate of its own port, which is open in
 exactly the cycles that select the port (csb low) and, through its test enable on ``scan_en``, during scan shift.
 The macro's model charges the same energy on every clock edge of a port, selected or not, so an unselected port
-gets no edge. A deselected port also keeps dout as last read, where an ungated edge would have left it undefined,
-and no register takes dout in a cycle after a deselected edge. The macros return data on the falling edge of their
+gets no edge. The macro registers its select on each edge of the port's clock and keeps an access open, word line
+on, until the port's next edge. So that no read stays open on port 1 while port 0 writes, which the macro does not
+define, port 1 also takes an edge in every cycle that writes on port 0, and port 0 takes the edge after each write.
+A read then stays open between its port's edges, as at a slower clock. A deselected port also keeps dout as last read, where an ungated edge would have left it undefined.
+A register that takes dout in a cycle without a read (``word[1]`` of the LCT builder when slot 1 is not read, the
+lookup's holding registers for an invalid slot) is masked by its valid bit (``word_valid``, ``formed_read``). The macros return data on the falling edge of their
 clock, and the read data register takes them at the next rising edge. The SRAM contents are not reset.
 
 Alignment

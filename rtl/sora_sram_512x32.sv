@@ -27,19 +27,27 @@ module sora_sram_512x32 (
     // PORT CLOCKS
     // The macro draws the same energy on every clock edge of a port, selected or not, so each port is
     // clocked only in the cycles that select it. Scan shift runs both clocks with the port deselected.
+    // A port's access lasts until its next edge, so two more edges keep the ports' accesses apart as with a
+    // free clock: a write takes an edge on port 1, which ends any read there before the write, and the edge
+    // after a write ends the write on port 0.
     logic clock0;
     logic clock1;
+    logic wrote0;
+
+    always_ff @(posedge clk) begin
+        wrote0 <= !write0_n;
+    end
 
     sora_clock_gate u_gate0 (
         .clk         (clk),
-        .enable      (!select0_n),
+        .enable      (!select0_n || wrote0),
         .test_enable (scan_en),
         .clk_gated   (clock0)
     );
 
     sora_clock_gate u_gate1 (
         .clk         (clk),
-        .enable      (!select1_n),
+        .enable      (!select1_n || !write0_n),
         .test_enable (scan_en),
         .clk_gated   (clock1)
     );

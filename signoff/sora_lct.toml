@@ -224,6 +224,14 @@ patch = "tests/faults/lookup_read_gate_stuck_on.patch"
 command = "make port-clocks PORT_RUNS=workload"
 says = "FAIL port clocks workload"
 
+# A read left open on port 1 while port 0 writes changes no output in the model, so the SRAM port clock
+# check must see it.
+[[fault]]
+name = "table_read_kept_at_write"
+patch = "tests/faults/table_read_kept_at_write.patch"
+command = "make port-clocks PORT_RUNS=workload"
+says = "FAIL port clocks workload"
+
 # The flow places the top's macros again when their script has changed.
 [[fault]]
 name = "tables_on_core_edge"

@@ -1,10 +1,12 @@
-// SRAM port clock watch: a port is clocked only in cycles that select it, outside scan shift.
+// SRAM port clock watch: a port is clocked in the cycles that select it, outside scan shift, and for the two edges
+// that keep the ports' accesses apart: port 1 at every write, and port 0 at the edge after a write.
 module sram_port_watch (
     input logic clk,
     input logic clock0,
     input logic clock1,
     input logic select0_n,
     input logic select1_n,
+    input logic write0_n,
     input logic scan_en
 );
 
@@ -13,16 +15,40 @@ module sram_port_watch (
     longint edges1 = 0;
     int     idle0 = 0;
     int     idle1 = 0;
+    int     missed = 0;
+    logic   wrote = 1'b0;
+    logic   seen0;
+    logic   seen1;
 
+    // The selects are read at the clock edge, before the registers take their next values, and the gated
+    // clocks' edges of the same cycle follow within 1 ns.
     always @(posedge clk) begin
+        logic write_now;
+        logic wrote_now;
+        logic shift_now;
+
         cycles++;
+        write_now = (write0_n === 1'b0);
+        wrote_now = (wrote === 1'b1);
+        shift_now = (scan_en !== 1'b0);
+        seen0 = 1'b0;
+        seen1 = 1'b0;
+        #1;
+        if (!shift_now && ((write_now && !seen1) || (wrote_now && !seen0))) begin
+            missed++;
+            if (missed <= 4) begin
+                $display("PORT CLOCK FAIL %m no edge to end an access next to a write at %0t", $time);
+            end
+        end
+        wrote = write_now;
     end
 
     // Known values only, so that the gates' unknown state before reset raises nothing
     always @(posedge clock0) begin
         if (clock0 === 1'b1) begin
             edges0++;
-            if (scan_en === 1'b0 && select0_n === 1'b1) begin
+            seen0 = 1'b1;
+            if (scan_en === 1'b0 && select0_n === 1'b1 && wrote !== 1'b1) begin
                 idle0++;
                 if (idle0 <= 4) begin
                     $display("PORT CLOCK FAIL %m port 0 clocked while deselected at %0t", $time);
@@ -34,7 +60,8 @@ module sram_port_watch (
     always @(posedge clock1) begin
         if (clock1 === 1'b1) begin
             edges1++;
-            if (scan_en === 1'b0 && select1_n === 1'b1) begin
+            seen1 = 1'b1;
+            if (scan_en === 1'b0 && select1_n === 1'b1 && write0_n !== 1'b0) begin
                 idle1++;
                 if (idle1 <= 4) begin
                     $display("PORT CLOCK FAIL %m port 1 clocked while deselected at %0t", $time);
@@ -44,7 +71,8 @@ module sram_port_watch (
     end
 
     final begin
-        $display("PORT CLOCK %m cycles %0d port0 %0d port1 %0d idle %0d %0d", cycles, edges0, edges1, idle0, idle1);
+        $display("PORT CLOCK %m cycles %0d port0 %0d port1 %0d idle %0d %0d missed %0d", cycles, edges0, edges1,
+                 idle0, idle1, missed);
     end
 
 endmodule
@@ -55,6 +83,7 @@ bind sora_sram_512x32 sram_port_watch u_port_watch (
     .clock1    (clock1),
     .select0_n (select0_n),
     .select1_n (select1_n),
+    .write0_n  (write0_n),
     .scan_en   (scan_en)
 );
 
@@ -64,6 +93,7 @@ bind sora_sram_256x32 sram_port_watch u_port_watch (
     .clock1    (clock1),
     .select0_n (select0_n),
     .select1_n (select1_n),
+    .write0_n  (write0_n),
     .scan_en   (scan_en)
 );
 
