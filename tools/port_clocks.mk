@@ -1,8 +1,9 @@
 # SRAM PORT CLOCK CHECK
 # Needs the variables of tools/sim.mk, which is included first.
 # The bench runs with watches bound into both SRAM wrappers and the lookup: no port may be clocked in a
-# cycle that does not select it, outside scan shift, no copad table port may be selected but for a slot or a
-# table write in its place of the schedule, and each port's clock edges are counted.
+# cycle that does not select it, outside scan shift, but port 1 at a write and port 0 after one, which must
+# be clocked; no copad table port may be selected but for a slot or a table write in its place of the
+# schedule; and each port's clock edges are counted.
 PORT_WATCH := tests/tb/sram_port_watch.sv
 PORT_RUNS ?= workload config reset_core
 PORT_DIR := $(SIM_DIR)/port_clocks
@@ -45,10 +46,12 @@ define port_clock_bad_case
 	else tail -n 20 $3/workload.log; echo "FAIL port clocks stopped without a verdict on $(notdir $1)"; exit 1; fi
 endef
 
-# The bad cases hold the port-1 gates of the copad tables open, and select bank 0 of each copy for
-# every valid slot. Neither changes an output, and both must fail.
+# The bad cases hold the port-1 gates of the copad tables open, select bank 0 of each copy for every
+# valid slot, and leave the LCT tables' port 1 unclocked at a write. None changes an output, and each must
+# fail.
 test-port-clocks: $(SIM_POPPY_FILES) $(PORT_WATCH)
 	$(call port_clock_bad_case,$(PORT_BAD_PATCH),rtl/sora_sram_512x32.sv,$(PORT_DIR)/bad_gate,gen_bank.* port 1 clocked while deselected)
 	$(call port_clock_bad_case,tests/faults/lookup_select_unneeded.patch,rtl/sora_lookup.sv,$(PORT_DIR)/bad_select,bank 0 selected for no slot)
+	$(call port_clock_bad_case,tests/faults/table_read_kept_at_write.patch,rtl/sora_sram_256x32.sv,$(PORT_DIR)/bad_release,gen_table.* no edge to end an access next to a write)
 
 .PHONY: port-clocks test-port-clocks
