@@ -13,6 +13,11 @@ R23 to R28 came from a reading of the signed-off design before hand-off. R24 reo
 added a stop at elaboration. The others were settled by new checks and tests, each first seen to fail on a bad
 input.
 
+R29 to R34 came from two readings of the plan for release 1.2 (a clock gate on each SRAM port, for power) before
+its first layout that was signed off, against the specification's ordinary operation, resets, table writes, scan
+shift and capture, the first access after each reset, and the budgets. The function at the ports was found
+unchanged in every case.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 19 8
@@ -258,4 +263,66 @@ input.
      - The top stops at elaboration, with a message, for any size other than 8, and the specification names 8
        as the built size.
      - size check in CI (6 and 7 stop, 8 elaborates)
+     - passes
+   * - R29
+     - OpenRAM's control logic registers the select on the port's own clock and keeps the word line, the sense
+       enable and (after a write) the write driver on while the clock is low. With the port's clock gated low after
+       an access, that row's word line stays on, with precharge off, until the port's next access: an LCT table's
+       port 0 after its last table write for the rest of operation. The macro's views do not describe that state.
+     - serious
+     - A reading of the macro's netlist found the failing case: a read held open on port 1, its word line on a row
+       that port 0 then writes (a copad table write after a port-1 read of the same row, whose own read the bypass
+       drops; an LCT table write after a port-1 read), so that the write fights the cell's held port-1 side.
+       Port 1 now takes an edge in every cycle that writes on port 0, and port 0 the edge after each write, so the
+       ports' accesses stay apart as with a free clock. A read stays open between its port's edges, as at a slower
+       clock: the write driver and the sense enable end after the replica delay, the bit lines float as they do
+       when idle, and no static path shows in the netlist.
+     - ``make port-clocks`` requires both edges (fault ``table_read_kept_at_write``); a transistor-level
+       simulation of a slice of the macro (20,000 devices, 1 ms held) was set up but did not finish
+     - open for the held read (not simulated); the write case passes
+   * - R30
+     - A port's gate enable held at 1 changes no output: scan capture holds every port deselected, sign-off's
+       mutant check replaces such a mutant as changing no output, and a stuck port adds only about 1.5 mW.
+     - minor
+     - The SRAM port clock check runs the bench with a watch that fails on a port clock edge in a cycle that does
+       not select the port, and with the copad tables' schedule held to the specification's table.
+     - ``make port-clocks`` in CI and make signoff; fault ``lookup_read_gate_stuck_on``; bad cases with the gates
+       held open and bank 0 selected for every slot
+     - passes
+   * - R31
+     - The SRAMs' view charges a flat 13.8 pJ (512x32) or 9.6 pJ (256x32) on each edge of each port clock,
+       selected or not. In the macro's netlist a deselected edge fires no word line, sense amplifier, precharge or
+       write driver, and a simulation of its control logic and input registers gave about 3.7 pJ for a port. The
+       saving in silicon is then about 3.4 mW, not the 23 mW that sign-off shows, and the 65 mW of release 1.1 is a
+       figure of the same view.
+     - serious (for the power goal)
+     - None in the design: the goal is the specification's sign-off figure, which rests on the kit's view. The
+       specification, the integration notes and the README state the SRAM power and its saving as estimates of that
+       view.
+     - sign-off power (the SRAMs' figures are the view's)
+     - open, stated
+   * - R32
+     - A top run without the partition's own sign-off report counts ``sora_match`` at 0 mW, so a power goal of
+       85 mW would pass a block of up to about 55 mW of its own.
+     - serious
+     - ``make signoff`` signs off the partition before the top, and the top's levels check needs the partition's
+       passing report on the same GDS, so every full sign-off of the top counts the partition's own 10.70 mW. The
+       run records give the power by part with the partition's figure.
+     - make signoff (the partition's 10.70 mW in ``power_mw``)
+     - passes
+   * - R33
+     - The specification said that no register takes dout in a cycle after a deselected edge. An LCT table that is
+       not read for slot 1 still has its dout taken into ``word[1]``, and the lookup's holding registers take dout
+       for invalid slots.
+     - minor
+     - The specification now says that such words are masked by their valid bits (``word_valid``,
+       ``formed_read``), which was already the case and is what the bench sees.
+     - every bench run, with a held or an undefined dout
+     - passes
+   * - R34
+     - The fault ``sram_writes_in_shift`` applied to the gated wrappers only with a fuzz factor, since its context
+       still had the macro clock on ``clk``.
+     - minor
+     - Its context is taken from the present wrappers.
+     - sign-off fault check at a release
      - passes

@@ -164,6 +164,13 @@ cell check                  every netlist on the approved cell list             
 reset path check            no path from a reset pin to an SRAM input through the   a register cleared from
                             registers' clear arcs, on the synthesized and the       its reset pin that drives
                             routed top (R19)                                        an SRAM select
+SRAM port clock check       the bench's workload, config and reset_core runs with   port-1 gates of the copad
+                            watches bound in: no SRAM port clocked in a cycle that  tables held open, and bank
+                            does not select it outside scan shift, no copad table   0 selected for every valid
+                            port selected but for a slot or a table write in its    slot (R30)
+                            place of the schedule, and every port's edges counted
+rtl proof remainder         the compare points that sign-off's rtl check leaves to  a miter whose output is
+                            random simulation, proved at 200,000 conflicts          the AND of two inputs
 ==========================  ======================================================  ==========================
 
 Planted faults
@@ -190,7 +197,16 @@ asynchronous_core_reset    R19         reset path check on the synthesized top  
 tables_on_core_edge        R7          floorplan check                                  yes
 sram_writes_in_shift       R8          scan shift simulation of the top, on a layout    yes
                                        made again from the faulty netlist
+lookup_read_gate_late      1.2 gates   random run                                       no
+lookup_port0_gate_off      1.2 gates   tables run                                       no
+table_read_gate_late       1.2 gates   review run                                       no
+table_write_gate_off       1.2 gates   config run                                       no
+lookup_read_gate_stuck_on  R30         SRAM port clock check, workload run              no
 =========================  ==========  ===============================================  ============
+
+The four faults marked 1.2 gates put each kind of SRAM port clock gate (copad table and LCT table, port 0 and
+port 1) one cycle late or stuck off. Each fails every one of the twelve runs in both simulators; the table names the
+run that the fault check holds it to.
 
 The R24 fault puts ``test_mode`` back on the test enable of ``u_word_gate`` in the LCT builder, the one
 gate of the lookup and the builder whose enable the ports show (see Clock gates in capture mode).
@@ -236,3 +252,43 @@ belong to the ECO's build. The comparison of the frozen and the patched synthesi
 fails on a synthesis compared with itself (``make test-eco-compare``). The ECO's final netlist is proved equal to
 the patched synthesis before sign-off (``make eco-equiv-layout``), and the proof fails on the 1.0 netlist
 (``make test-eco-equiv-layout``).
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the function of release 1.1 at the ports and lowers the power at the workload. Release 1.1's
+RTL and test patches are folded into the sources, and the bench and its twelve case folders equal the locked ones.
+The locked bench passes all twelve runs on the folded RTL, and fails the config, random and bc0 runs when
+``sora_config`` is taken back to release 1.0 (``expected 405c7a02 seen 405c7a01`` on the ID readback first), in
+the Verilator runs of ``make sim-verilator`` at commit ``b3c0914``.
+
+The change for power is a clock gate on each SRAM port (Sora-LCT specification, Memories). Five checks see it:
+
+- The bench runs are unchanged and pass in both simulators. A gate that is one cycle late or stuck off fails every
+  run; four planted faults keep one such gate of each kind (Planted faults).
+- A gate held open changes no output, and sign-off's mutant check proves such a mutant changes no output and
+  replaces it. The SRAM port clock check (``make port-clocks``) runs the workload, config and reset_core runs with
+  a watch bound into each SRAM wrapper that fails on a port clock edge in a cycle that does not select the port,
+  outside scan shift. Its bad case holds the port-1 gates of the copad tables open (R30).
+- A lookup that selects a bank for a slot that addresses another bank reads a word that no register keeps, and
+  also changes no output. Mutant 102 of the top is such a case (``index[k][10:9] == 2'(b)`` stuck at 1 in the
+  lookup's hits): in 1.0 the mutant check set it aside by its rule for SRAM pins, with the gates it survives. A
+  second watch in the port clock check holds every copad table port to its place of the schedule: port 0 takes
+  slot 0 of a copy in phase A and slot 3 in phase B, or a table write, and port 1 slots 1 and 2. It fails mutant
+  102 (copy 0's hits stuck at 1) on the workload and config runs, and its bad case selects bank 0 of each copy
+  for every valid slot.
+- The port clock check counts each port's edges in the workload run (2,646 cycles): 711 to 977 on a lookup port,
+  1,214 on an LCT table's port 1 and 25 on its port 0 (the table writes before the traffic).
+- Scan shift and capture are unchanged in the scan shift simulation: the gates' test enable is ``scan_en``, and
+  ``test_mode`` holds every port deselected.
+
+Sign-off's rtl check proves 11,576 of the top's 11,586 compare points and leaves ten to 20,000 random cycles: the
+overall parity bit of the SEC-DED encoder (``din0[0]`` of the eight SRAMs and ``u_lookup.held_write_word[0]``)
+and bit 1 of the copad builder's count of illegal pads (``u_config.illegal_pending[1]``). Both are wide XOR
+functions that synthesis restructures, and the check's SAT budget of 3,000 conflicts does not settle their
+comparison. Writing the parity from the data bits alone and the count as a tree of pairs, the form synthesis gives
+them, left the same ten points open, so the RTL keeps its clearer form. The remainder that the check writes is
+proved with 200,000 conflicts in about 5 s (``make rtl-rest``, in ``make signoff``), and the same remainder fails
+at 3,000. The RTL is also proved equal to the synthesized netlist by the equivalence check (``make equiv``, a
+checked certificate with no random part), and sign-off's equiv check proves the synthesized netlist equal to the
+final one, where an undecided point fails.
