@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-PDK_ROOT ?= /opt/pdk
+export PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 THREADS ?= 8
