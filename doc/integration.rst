@@ -12,6 +12,58 @@ named. The signed-off runs p24 and p25 rebuilt the same layouts from a later com
 same sign-off figures and hand-off views equal to those of p23 (Sora-LCT run records, runs p23 to p27). Every figure
 on a path through an SRAM rests on the SRAMs' typical-only views and is an estimate.
 
+Release 1.2
+-----------
+
+Release 1.2 keeps 1.1's function at the ports and lowers the power at the workload. It is a new layout of both
+levels from the sources, and it drops into 1.1's place: the pin plan places every signal pin as 1.1 has it, and
+sign-off's frozen check holds the ports, the pin shapes and positions, their order along each edge and the outline
+against 1.1's (run p44). The met5 straps and their feeds are unchanged. The hand-off views of 1.2 are those in
+``views/`` (``make handoff``); 1.0's are kept in ``views/1.0/`` and 1.1's in ``views/1.1/``. The chip should take
+1.2's views for a 1.2 block.
+
+Each SRAM port's clock now passes a clock gate (sky130_fd_sc_hd__sdlclkp_4) that is open in the cycles that select
+the port, at a table write on port 1 and in the cycle after a write on port 0, and during scan shift
+(Sora-LCT specification, Memories). For chip assembly this changes nothing but the figures below. The gates sit
+inside the block, their test enable is ``scan_en``, and the tester holds scan as before.
+
+==================================  ==================  ==================
+figure                              1.1 (p32)           1.2 (p44)
+==================================  ==================  ==================
+setup, func ss (ns)                 +0.753              +0.921
+hold, func ff (ns)                  +0.125              +0.121
+setup, shift ss (ns)                +3.122              +3.435
+flat timing, setup / hold (ns)      +0.752 / +0.122     +0.920 / +0.102
+power at the workload (mW)          105.0               82.97
+static drop, VDD (%)                0.379               0.296
+==================================  ==================  ==================
+
+The SRAM clock pins are the gates' outputs. Their insertion from the clock pin, measured on the routed netlists
+of both levels with extracted parasitics (flat timing of run p44), is 3.78 to 4.18 ns at ss, 2.13 to 2.33 ns at
+tt and 1.43 to 1.54 ns at ff, against means of 3.79 to 3.95, 2.12 to 2.23 and 1.42 to 1.49 ns at the registers
+that talk to each SRAM. The flat target check puts every SRAM clock pin within 0.344 ns of the registers that talk to it at ss (limit 0.5 ns). Every SRAM pin
+meets its setup with the SRAM's typical arc counted twice (worst +1.487 ns, a 512x32 web0), and every used dout
+pin reaches its first load within 80.1 um.
+
+The power by part at the workload (run p44):
+
+=============================================  ============  =================================================
+part                                           power (mW)    source
+=============================================  ============  =================================================
+top-level cells                                22.04         instance table of the top's power run
+six 512x32 SRAMs (1.22 to 1.68 each)           8.68          the same
+two 256x32 SRAMs (0.77 each)                   1.54          the same
+``sora_match``                                 10.70         the partition's power run
+workload total                                 42.97
+5 mW added to each SRAM for the drop           40.00         ``power.macro_mw`` of the specification's limits
+sign-off figure ``power_mw``                   82.97         sign-off power, p44
+=============================================  ============  =================================================
+
+The SRAM figures come from the kit's typical views, which charge a flat energy for each edge of each port clock,
+selected or not. A deselected edge costs the macro far less than that in its netlist, so the saving in silicon is
+smaller than these figures show (Sora-LCT design review, R31). Sign-off still adds 5 mW for each SRAM, so the drop
+above assumes the same SRAM currents as before.
+
 Release 1.1
 -----------
 
@@ -36,7 +88,8 @@ power at the workload (mW)          105.0               105.0
 static drop, VDD (%)                0.379               0.379
 ==================================  ==================  ==================
 
-The other figures of these notes are those of release 1.0, and 1.1 keeps them within the differences above.
+The other figures of these notes are those of release 1.0 unless a section names release 1.2. Release 1.1 keeps
+them within the differences above, and 1.2 within its own table.
 
 Ports and budgets
 -----------------
@@ -429,10 +482,9 @@ SDC        the three files of Constraints
 =========  ==========================================================================================
 
 A flat chip run also needs the partition's parasitics. The hand-off carries them beside the partition's views, at
-the same three RC corners. They and the partition's own timing models are still those of the partition's flow,
-written on the router's extraction, since the top was laid out with those models and release 1.1 keeps that
-layout. They serve only a flat chip run of the partition alone, and the top's models above hold the partition's
-paths as sign-off times them.
+the same three RC corners. Since release 1.2 they and the partition's own timing models are written on the
+extraction that sign-off uses, from the partition's exported layout, as the top's are. In 1.0 and 1.1 they were the
+router's own. The top's models above hold the partition's paths as sign-off times them.
 
 Fill and density
 ----------------

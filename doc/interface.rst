@@ -370,3 +370,6 @@ Release 1.1 differs from release 1.0 in two points, both visible through the reg
 - ID reads 0x5C7A02, where release 1.0 returns 0x5C7A01.
 - A clear keeps the events counted at its own edge. Release 1.0 dropped them with the earlier ones, so a
   GEM_BC0_MISMATCH or FIFO_OVERFLOW event at the edge of a clear was never counted.
+
+Release 1.2 is the same as release 1.1 at the ports and registers, ID included. It changes only the SRAMs' clocks
+inside the block (Sora-LCT specification, Memories).

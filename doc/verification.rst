@@ -271,18 +271,24 @@ The change for power is a clock gate on each SRAM port (Sora-LCT specification, 
   a watch bound into each SRAM wrapper that fails on a port clock edge in a cycle that does not select the port,
   outside scan shift. Its bad case holds the port-1 gates of the copad tables open (R30).
 - A lookup that selects a bank for a slot that addresses another bank reads a word that no register keeps, and
-  also changes no output. Mutant 102 of the top is such a case (``index[k][10:9] == 2'(b)`` stuck at 1 in the
-  lookup's hits): in 1.0 the mutant check set it aside by its rule for SRAM pins, with the gates it survives. A
-  second watch in the port clock check holds every copad table port to its place of the schedule: port 0 takes
-  slot 0 of a copy in phase A and slot 3 in phase B, or a table write, and port 1 slots 1 and 2. It fails mutant
-  102 (copy 0's hits stuck at 1) on the workload and config runs, and its bad case selects bank 0 of each copy
-  for every valid slot.
-- The port clock check counts each port's edges in the workload run (2,646 cycles): 711 to 977 on a lookup port,
-  1,214 on an LCT table's port 1 and 25 on its port 0 (the table writes before the traffic).
+  also changes no output. The mutant ``index[k][10:9] == 2'(b)`` stuck at 1 in the lookup's hits is such a case
+  (102 in 1.0 and 1.1, 103 in run p44): in 1.0 the mutant check set it aside by its rule for SRAM pins, and with
+  the gates it survives. A second watch in the port clock check holds every copad table port to its place of the
+  schedule: port 0 takes slot 0 of a copy in phase A and slot 3 in phase B, or a table write, and port 1 slots 1
+  and 2. It fails that mutant (copy 0's hits stuck at 1) on the workload and config runs, and its bad case selects
+  bank 0 of each copy for every valid slot.
+- The edges that keep the ports' accesses apart (port 1 at a write, port 0 after it) change no output in the
+  model either. The port clock check requires both. Mutant 90 of run p44 (``wrote0`` stuck at 0 in one copad
+  table bank) survives the bench; the check fails it when ``wrote0`` is held at 0 in every bank, on the workload
+  and config runs, and its third bad case leaves the LCT tables' port 1 unclocked at a write.
+- The port clock check counts each port's edges in the workload run (2,646 cycles): 699 to 1,002 on a lookup
+  port, 1,239 on an LCT table's port 1 and 50 on its port 0 (the 25 table writes before the traffic and the edge
+  after each).
 - Scan shift and capture are unchanged in the scan shift simulation: the gates' test enable is ``scan_en``, and
   ``test_mode`` holds every port deselected.
 
-Sign-off's rtl check proves 11,576 of the top's 11,586 compare points and leaves ten to 20,000 random cycles: the
+Sign-off's rtl check leaves ten of the top's compare points to 20,000 random cycles (10 of 11,586 on the folded 1.1
+design in run p36, 10 of 11,602 on 1.2 in run p44), and proves the rest: the
 overall parity bit of the SEC-DED encoder (``din0[0]`` of the eight SRAMs and ``u_lookup.held_write_word[0]``)
 and bit 1 of the copad builder's count of illegal pads (``u_config.illegal_pending[1]``). Both are wide XOR
 functions that synthesis restructures, and the check's SAT budget of 3,000 conflicts does not settle their
@@ -292,3 +298,7 @@ proved with 200,000 conflicts in about 5 s (``make rtl-rest``, in ``make signoff
 at 3,000. The RTL is also proved equal to the synthesized netlist by the equivalence check (``make equiv``, a
 checked certificate with no random part), and sign-off's equiv check proves the synthesized netlist equal to the
 final one, where an undecided point fails.
+
+In run p44 the top's mutants gave 30 of 30 and 17 of 20 in control logic. The three survivors are the two above
+and 104 (``u_stub_in.phase_a`` never reset), which is 103 of 1.0 and cannot change an output (Mutants and
+coverage). Coverage is 99.6% of lines and 98.9% of branches, as in 1.1.

@@ -48,9 +48,22 @@ p32   sora_lct    ECO, sign-off       +0.753    0.000     +0.125    0, 0   --   
 p33   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p28_eco.rst
 p34   sora_lct    GDS, sign-off       +0.985    0.000     +0.125    0, 0   --        49.8%        212,564     p28_eco.rst
 p35   sora_lct    ECO, sign-off       +0.753    0.000     +0.125    0, 0   --        49.8%        212,599     p28_eco.rst
+p36   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p36_power.rst
+p36   sora_lct    GDS, sign-off       +0.208    0.000     +0.127    0, 0   --        49.9%        218,079     p36_power.rst
+p37   sora_lct    GDS, partial        +0.904    0.000     +0.056    --     --        --           --          p36_power.rst
+p38   sora_lct    GDS, partial        +1.072    0.000     +0.120    --     --        --           --          p36_power.rst
+p39   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p36_power.rst
+p39   sora_lct    GDS, sign-off       --        --        --        0, 0   --        49.9%        217,791     p36_power.rst
+p40   sora_lct    GDS, partial        +0.496    0.000     +0.128    --     --        --           --          p36_power.rst
+p41   sora_lct    GDS, partial        --        --        --        --     --        --           --          p36_power.rst
+p42   sora_lct    GDS, partial        +0.921    0.000     +0.121    --     --        --           --          p36_power.rst
+p43   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p36_power.rst
+p44   sora_lct    GDS, sign-off       +0.921    0.000     +0.121    0, 0   --        49.8%        211,452     p36_power.rst
+p45   sora_lct    ECO of 1.1, power   --        --        --        --     --        --           --          p36_power.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
-Runs p01, p03 and p10 stopped at the stage shown. DRC counts start with routing. p28 and p29 are the ECO of
+Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
+(timing and power, p38 with the frozen table) on trial layouts, and p41 was judged on power alone. DRC counts start with routing. p28 and p29 are the ECO of
 release 1.1 on the routed top of p25 (configuration ``sora_lct_eco``); p28 is the one full sign-off run among its
 development runs, and p29 ran without DRC and LVS. p30 to p35 are the release runs of 1.1, which rebuilt both
 levels and the ECO.

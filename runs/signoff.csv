@@ -3,40 +3,21 @@ sora_lct,bench_crossing_cycles,2
 sora_lct,bench_full_crossings,1200
 sora_lct,bench_latency_max,11
 sora_lct,bench_latency_min,11
-sora_lct,cell_area_um2,212564
+sora_lct,cell_area_um2,211452
 sora_lct,core_area_um2,5.09686e+06
 sora_lct,die_area_um2,5.19208e+06
 sora_lct,die_aspect,1.5
 sora_lct,excepted_endpoints,2550
 sora_lct,exceptions,10
-sora_lct,hold_slack_ns,0.124953
+sora_lct,hold_slack_ns,0.120906
 sora_lct,latency_spread,0
 sora_lct,max_delays_ns,12.475
 sora_lct,period_ns,12.475
-sora_lct,power_mw,104.988
-sora_lct,setup_slack_ns,0.984693
-sora_lct,synth_cells,12233
-sora_lct,timed_endpoints,16855
-sora_lct,wire_length_um,1.93768e+06
-sora_lct_eco,bench_crossing_cycles,2
-sora_lct_eco,bench_full_crossings,1200
-sora_lct_eco,bench_latency_max,11
-sora_lct_eco,bench_latency_min,11
-sora_lct_eco,cell_area_um2,212599
-sora_lct_eco,core_area_um2,5.09686e+06
-sora_lct_eco,die_area_um2,5.19208e+06
-sora_lct_eco,die_aspect,1.5
-sora_lct_eco,excepted_endpoints,2550
-sora_lct_eco,exceptions,10
-sora_lct_eco,hold_slack_ns,0.124959
-sora_lct_eco,latency_spread,0
-sora_lct_eco,max_delays_ns,12.475
-sora_lct_eco,period_ns,12.475
-sora_lct_eco,power_mw,105.005
-sora_lct_eco,setup_slack_ns,0.752582
-sora_lct_eco,synth_cells,12304
-sora_lct_eco,timed_endpoints,16855
-sora_lct_eco,wire_length_um,1.9415e+06
+sora_lct,power_mw,82.9728
+sora_lct,setup_slack_ns,0.921059
+sora_lct,synth_cells,12336
+sora_lct,timed_endpoints,16769
+sora_lct,wire_length_um,2.08511e+06
 sora_match,bench_crossing_cycles,2
 sora_match,bench_full_crossings,1200
 sora_match,bench_latency_max,11
@@ -48,7 +29,7 @@ sora_match,excepted_endpoints,0
 sora_match,exceptions,4
 sora_match,hold_slack_ns,0.139112
 sora_match,period_ns,12.475
-sora_match,power_mw,10.7036
+sora_match,power_mw,10.702
 sora_match,setup_slack_ns,0.964284
 sora_match,synth_cells,7710
 sora_match,timed_endpoints,7098

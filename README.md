@@ -8,14 +8,69 @@ two levels: the top `sora_lct` with eight SRAMs, and the hardened match array `s
 
 ![Routed sora_lct](doc/sora_lct_route.png)
 
-The routed top (runs p25 and p27, one layout): the lookup field of six 512x32 SRAMs, one column per table copy,
+The routed top of release 1.2 (run p44): the lookup field of six 512x32 SRAMs, one column per table copy,
 `sora_match` between the two LCT tables in the east, and the input logic in the west band.
+
+## Release 1.2
+
+Release 1.2 keeps the function of release 1.1 at the ports and its place in the chip, and lowers the power at the
+sustained workload from 105.0 to 82.97 mW. Each SRAM port's clock passes a clock gate that is open only in the
+cycles that use the port (Sora-LCT specification, Memories), since the SRAMs' views charge every clock edge alike.
+1.1's RTL and test patches are folded into the sources, whose bench and cases equal the locked ones, and both levels
+are laid out afresh. The pins are placed as in 1.1's slot, and sign-off's frozen table holds the ports, pins, pin
+order and outline against a DEF of 1.1's die, rows, macros and pins (`views/1.1/sora_lct_slot.def`, `make
+slot-1.1`). The partition's timing views are now timed on sign-off's extraction, as the top's are. The run record
+is `runs/p36_power.rst`.
+
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit `f4c66a6` (runs p43 and p44) gave SIGNOFF PASS at
+`sora_match` (27 passed) and at `sora_lct` every check but `rebuilt` (32 passed), since 1.2's views were committed
+from that run's hand-off afterwards; every own check passed on both layouts. `runs/signoff.csv` holds its figures.
+The figures below are from p44, with the partition's 10.70 mW of p43 in `power_mw`.
+
+| target | specification or goal | 1.1 (p32) | 1.2 | source |
+|---|---|---|---|---|
+| power at the workload (`power_mw`) | at most 85 mW (goal) | 105.0 mW | 82.97 mW | sign-off power and goals, p44 |
+| the block's own power | at most 45 mW | 65.0 mW | 42.97 mW: SRAMs 10.22, top cells 22.04, partition 10.70 | sign-off power, p43 and p44 |
+| ports, pins, pin order, outline | as in 1.1's slot | | unchanged (4 of 4) | sign-off frozen against 1.1's slot, p44 |
+| clk_core, ss 1.60 V 100 C, 5% OCV | setup and hold >= 0 | +0.753 ns, +0.125 ns | +0.921 ns, +0.121 ns | sign-off, p44 |
+| flat timing of both levels | the same | +0.752 / +0.122 ns | +0.920 / +0.102 ns | flat timing, p44 |
+| scan shift | 20 MHz | setup +3.122 ns | setup +3.435 ns; every chain shifts its length | sign-off and scan simulation, p44 |
+| throughput, latency | 2 cycles a crossing, 11 cycles | 2.000, 11 / 11 | 2.000, 11 / 11 | bench, p44 |
+| SRAM port clocks | only in the cycles that use the port | | no other edge; 0 unneeded selects | port clock check, p44 |
+| SRAM clock pins to their registers | within 0.5 ns | | 0.344 ns worst at ss | flat target check, p44 |
+| SRAM paths at twice the typical arc | slack >= 0 | | +1.487 ns worst, an estimate | review paths, p44 |
+| SRAM dout to its first load | about 100 um | | 80.1 um worst | sram dout check, p44 |
+| DRC, LVS, antennas | clean | clean | 0 markers, LVS clean, 0 antenna nets | sign-off, p44 |
+| static IR drop | 2% | 0.38% | 0.30% | sign-off ir, p44 |
+| cells, area | | 12,304 synthesized, 212,599 um2 | 12,336 synthesized, 211,452 um2, 49.8% of the core | sign-off, p44 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.6% / 98.9%; 30/30, 19/20 | 99.6% / 98.9%; 30/30, 17/20 (each survivor failed by an own check or changing no output) | sign-off, p44 |
+| planted faults | every one caught | 2 of 2 (ECO), 11 of 11 | 14 of 14, the three release-only ones at a release | sign-off faults, p44 |
+
+### Status of release 1.2
+
+Closed: the folding of 1.1 into the sources, with the locked bench passing on them and failing on 1.0's
+`sora_config`; the SRAM port clock gates and their faults, the SRAM port clock check and its bad cases; the review
+of the plan (R29 to R34); the power goal, the frozen slot and the whole sign-off of both levels; every own check on
+the new layouts; the proof of the rtl check's remainder; 1.2's views in `views/`.
+
+Open:
+- R29 in part: between two edges of its port an SRAM read stays open, word line on, for as long as the port is
+  idle, as at a slower clock. The macro's views do not describe it, and a transistor-level simulation of that
+  state was set up and did not finish. The write that could meet it is kept apart by the release edges.
+- R31: the power saving is the SRAM views', which charge a flat energy for each clock edge. In silicon a deselected
+  edge costs less, so the saving is smaller than sign-off shows. The 85 mW goal is met on the views.
+- Sign-off's rtl check leaves ten compare points to random simulation (SEC-DED parity and a pad count, wide XOR
+  cones beyond its SAT budget). `make rtl-rest` proves them at a larger budget, and the equivalence check proves the
+  RTL equal to the synthesized netlist with no random part (Sora-LCT verification, Release 1.2).
+- The setup margin, +0.921 ns, is below 1.0's +0.985 ns (and above 1.1's +0.753 ns). The worst path is the
+  alignment's offset arithmetic, the family of 1.0's worst path, in a new layout; the SRAM gates are not on it.
+- Everything open for 1.0 and 1.1 below holds, but the ECO's own items, since 1.2 is a new layout.
 
 ## Release 1.1
 
 Release 1.1 keeps the events of a counter clear's own edge and reads ID 0x5C7A02 (Sora-LCT interface, Changes from
-release 1.0). It is an ECO on the routed 1.0 top: the RTL and test changes are patches in `eco/`, and `make
-eco-layout` copies the changed registers' new input cones into a copy of the routed 1.0 database, sweeps the gates
+release 1.0). It is an ECO on the routed 1.0 top: at its release commit the RTL and test changes are patches in
+`eco/`, and `make eco-layout` copies the changed registers' new input cones into a copy of the routed 1.0 database, sweeps the gates
 that then drive nothing, places and repairs only the new cells and routes only the changed nets with every other
 wire held. The partition is untouched. Its sign-off configuration `signoff/sora_lct_eco.toml` has the top's limits,
 a `[frozen]` table and the ECO's own goals. The run record is `runs/p28_eco.rst`.
@@ -61,7 +116,7 @@ Release 1.0 is commit `88f9c21`, tagged `v1.0`. On a clean clone of it, `make si
 check passed, lock and record included, all eleven planted faults were caught, the rebuilt views equalled the
 committed ones, and the figures equalled those of p24 and p25. The commit after it, `fdddcdf`, changes only the run
 record and this file. The 1.1 release runs rebuilt the same 1.0 layouts with the same figures (p30, p31, p33 and
-p34), and the 1.0 timing models in `views/` are regenerated from that layout (Status of release 1.0). The SRAMs have
+p34), and the 1.0 timing models, now in `views/1.0/`, are regenerated from that layout (Status of release 1.0). The SRAMs have
 typical-only timing views, so every figure on an SRAM path is an estimate.
 
 | target | specification | measured | source |
@@ -102,7 +157,7 @@ R28; the reference model, the twelve bench runs, mutants, coverage and planted f
 approved cell list with equivalence proofs; floorplan, power grid, scan, clock trees, routing and GDS of both levels;
 the whole sign-off of both levels and the project's own checks (flat timing, scan shift simulation, four-state reset
 check, clock targets, reset paths into the SRAMs, SRAM dout distance, SRAM paths at twice their arc, floorplan, cell
-and size checks); the hand-off views, with the top's abstract and timing models committed in `views/`.
+and size checks); the hand-off views, with the top's abstract and timing models committed in `views/` (kept in `views/1.0/` since release 1.2).
 
 Open:
 - The SRAM timing rests on typical-only views and is an estimate. Metal fill and the density rules are not run; the
@@ -121,7 +176,7 @@ Open:
   outputs. The silicon's clear acts on the level.
 - Settled after the release: the 1.0 timing models were timed on the router's own extraction, which put the clock
   tree 3 to 7% early, so their hold and clock-to-output arcs were up to 0.20 and 0.22 ns optimistic at ss. The
-  models are now written on the extraction that sign-off uses, and 1.0's models in `views/` were regenerated from
+  models are now written on the extraction that sign-off uses, and 1.0's models in `views/1.0/` were regenerated from
   the same layout (Sora-LCT integration notes, Timing model and abstract). The 1.0 layout, abstract and GDS are
   unchanged.
 
@@ -147,17 +202,20 @@ The test command, which CI runs on a clean clone:
 
     make -k ci
 
-It runs the model's self-test, the bad cases of the project's own checks, the four-state reset check,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis and equivalence of both levels,
-the reset path check on the synthesized top, both flows through placement with the floorplan check, the
-equivalence of the placed partition and `signoff run --early` on both placed layouts, and for release 1.1
-`signoff run --only lock,design,bench` on the patched copy with its synthesis, equivalence proof and cell check.
-`make signoff` rebuilds both levels to GDS, writes the hand-off views and runs the whole sign-off and the project's
-own checks, then lays out the ECO on the rebuilt 1.0 top and signs it off with its own checks. It took 86
-minutes in runs p30 to p32, with two release runs beside it for part of the time; the two DRC runs of the top
-take most of it. `make handoff` writes the views for chip assembly (GDS, LEF,
-Liberty and SPEF per corner, netlist, SDC) into `build/handoff/`, and `make views` copies the top's abstract and
-timing models into `views/`, where they are committed.
+It runs the model's self-test, the bad cases of the project's own checks, the four-state reset check, the SRAM
+port clock check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis and
+equivalence of both levels, the reset path check on the synthesized top, both flows through placement with the
+floorplan check, the equivalence of the placed partition and `signoff run --early` on both placed layouts. It took
+8 minutes on a clean clone of `ca91908`. `make signoff` rebuilds both levels to GDS, writes the hand-off views
+and runs the whole sign-off and the project's own checks; it took 42 minutes in run p44, most of it the
+top's DRC. `make handoff` writes the views for chip assembly (GDS, LEF, Liberty and SPEF per corner, netlist, SDC)
+into `build/handoff/`, and `make views` copies the top's abstract and timing models into `views/`, where they are
+committed.
+
+Releases 1.0 and 1.1 build from their release commits (`v1.0`, `v1.1`): `make signoff` there rebuilds 1.0, and at
+`v1.1` also lays out the ECO on the rebuilt 1.0 top and signs it off. Both were signed off against the
+specification's limits and the locked bench of their time; today's lock holds 1.1's bench, so their lock check
+fails outside their own time.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the sky130A PDK and the tools that
 `tools/README.rst` lists with the step each one runs. `build/` holds every result and is never committed.
@@ -166,12 +224,11 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the sky
 |---|---|
 | doc/ | specification, interface, floorplan, verification and integration notes, design review |
 | rtl/ | SystemVerilog of both levels |
-| tests/ | reference model, case generator and cases, testbenches, planted faults |
-| eco/ | release 1.1's RTL and test patches, and the faults that take the change back |
+| tests/ | reference model, case generator and cases, testbenches, SRAM port watch, planted faults |
 | constraints/ | SDC by level and mode |
 | flow/ | flow settings and hook scripts of both levels |
-| scripts/ | approved cell list, SRAM run-time views, the project's own checks and measurements |
-| views/ | abstract LEF and Liberty timing models of the routed top, written by `make handoff`; 1.1's in `views/1.1/` (`make eco-handoff`) |
+| scripts/ | approved cell list, SRAM run-time views, slot of 1.1, the project's own checks and measurements |
+| views/ | abstract LEF and Liberty timing models of the routed top of 1.2, written by `make handoff`; those of 1.0 and 1.1, as released, in `views/1.0/` and `views/1.1/`, with 1.1's slot |
 | signoff/ | sign-off configurations, the specification's locked limits, pending list |
 | runs/ | table and records of the layout runs, and the sign-off figures |
 | tools/ | tool calls, synthesis script, versions |
