@@ -1,4 +1,4 @@
-p36 to p48: release 1.2, power at the sustained workload
+p36 to p49: release 1.2, power at the sustained workload
 ========================================================
 
 Release 1.2 keeps the function and the chip-assembly slot of release 1.1 and lowers the power at the workload
@@ -139,6 +139,21 @@ flop, the family of 1.0's worst path, which the SRAM gates do not touch. The clo
 sit behind a gate delay; the port skew and the flat target check are within their limits. The 16 new gates, the 8
 ``wrote0`` registers and their enable logic add 32 cells to the synthesized top; the top's cell area fell by 1,147 um2 against 1.1 in the new layout, and the
 flat timing hold margin fell from +0.122 to +0.102 ns at ff.
+
+Release runs
+------------
+
+Release 1.2 is commit ``632bf7f``. On a clean clone of it in the project's home, ``make signoff`` (p46, p47, 44
+minutes) gave SIGNOFF PASS at both levels, 28 and 34 checks passed with lock, record, rebuilt, frozen and goals,
+and every own check passed. ``signoff run --release`` at both levels (p48, p49, the top's beside p47 for part of
+the time) gave SIGNOFF PASS with nothing open and 17 of 17 faults caught. Every figure equals p43's and p44's:
+
+.. code-block:: text
+
+   SIGNOFF PASS sora_match: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS sora_lct: 34 passed
+   power_mw 82.973 (at most 85)
+   frozen: ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
 
 What failed or stayed unchecked
 -------------------------------

@@ -60,10 +60,15 @@ p42   sora_lct    GDS, partial        +0.921    0.000     +0.121    --     --   
 p43   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p36_power.rst
 p44   sora_lct    GDS, sign-off       +0.921    0.000     +0.121    0, 0   --        49.8%        211,452     p36_power.rst
 p45   sora_lct    ECO of 1.1, power   --        --        --        --     --        --           --          p36_power.rst
+p46   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p36_power.rst
+p47   sora_lct    GDS, sign-off       +0.921    0.000     +0.121    0, 0   --        49.8%        211,452     p36_power.rst
+p48   sora_match  GDS, release        +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p36_power.rst
+p49   sora_lct    GDS, release        +0.921    0.000     +0.121    0, 0   --        49.8%        211,452     p36_power.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
-(timing and power, p38 with the frozen table) on trial layouts, and p41 was judged on power alone. DRC counts start with routing. p28 and p29 are the ECO of
+(timing and power, p38 with the frozen table) on trial layouts, and p41 and p45 were judged on power alone. p46 to
+p49 are the release runs of 1.2. DRC counts start with routing. p28 and p29 are the ECO of
 release 1.1 on the routed top of p25 (configuration ``sora_lct_eco``); p28 is the one full sign-off run among its
 development runs, and p29 ran without DRC and LVS. p30 to p35 are the release runs of 1.1, which rebuilt both
 levels and the ECO.

@@ -27,6 +27,13 @@ is `runs/p36_power.rst`.
 from that run's hand-off afterwards; every own check passed on both layouts. `runs/signoff.csv` holds its figures.
 The figures below are from p44, with the partition's 10.70 mW of p43 in `power_mw`.
 
+Release 1.2 is commit `632bf7f`, tagged `v1.2`. On a clean clone of it, `make signoff` (runs p46 and p47, 44
+minutes) gave SIGNOFF PASS at `sora_match` (28 passed) and at `sora_lct` (34 passed), lock, record, rebuilt, frozen
+and goals included, and every own check passed on both layouts. `signoff run --release` at both levels (runs p48
+and p49) then gave SIGNOFF PASS with nothing open: the rebuilt views equalled the committed ones, the goals and the
+frozen table held, and all 17 planted faults of the top were caught. The figures of all four runs equal p43's and
+p44's. The commits after `632bf7f` change only the run record and this file.
+
 | target | specification or goal | 1.1 (p32) | 1.2 | source |
 |---|---|---|---|---|
 | power at the workload (`power_mw`) | at most 85 mW (goal) | 105.0 mW | 82.97 mW | sign-off power and goals, p44 |
@@ -44,7 +51,7 @@ The figures below are from p44, with the partition's 10.70 mW of p43 in `power_m
 | static IR drop | 2% | 0.38% | 0.30% | sign-off ir, p44 |
 | cells, area | | 12,304 synthesized, 212,599 um2 | 12,336 synthesized, 211,452 um2, 49.8% of the core | sign-off, p44 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.6% / 98.9%; 30/30, 19/20 | 99.6% / 98.9%; 30/30, 17/20 (each survivor failed by an own check or changing no output) | sign-off, p44 |
-| planted faults | every one caught | 2 of 2 (ECO), 11 of 11 | 14 of 14, the three release-only ones at a release | sign-off faults, p44 |
+| planted faults | every one caught | 2 of 2 (ECO), 11 of 11 | 14 of 14; 17 of 17 at the release | sign-off faults, p44 and p49 |
 
 ### Status of release 1.2
 
