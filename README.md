@@ -213,7 +213,7 @@ It runs the model's self-test, the bad cases of the project's own checks, the fo
 port clock check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis and
 equivalence of both levels, the reset path check on the synthesized top, both flows through placement with the
 floorplan check, the equivalence of the placed partition and `signoff run --early` on both placed layouts. It took
-8 minutes on a clean clone of `ca91908`. `make signoff` rebuilds both levels to GDS, writes the hand-off views
+8 minutes on a clean clone of `632bf7f`. `make signoff` rebuilds both levels to GDS, writes the hand-off views
 and runs the whole sign-off and the project's own checks; it took 42 minutes in run p44, most of it the
 top's DRC. `make handoff` writes the views for chip assembly (GDS, LEF, Liberty and SPEF per corner, netlist, SDC)
 into `build/handoff/`, and `make views` copies the top's abstract and timing models into `views/`, where they are
