@@ -185,7 +185,8 @@ signoff-sora_lct:
 	$(MAKE) handoff
 	signoff run signoff/sora_lct.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct
 
-signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck sram-dout review-paths port-clocks rtl-rest
+signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck sram-dout review-paths port-clocks rtl-rest \
+	spare-check test-spare-check test-full-scan
 
 # The reset path check reads the synthesized top and the partition's model, or the top's sign-off layout.
 reset-paths-synth: build/sora_lct/synth/sora_lct.v $(MATCH_MODELS)
@@ -268,6 +269,68 @@ test-sram-dout:
 	if grep -q '^beyond limit: u_ram/dout0\[1\] 646.4 um' $(SRAM_DOUT_REPORT:.txt=_bad.txt); then \
 	  grep '^beyond limit' $(SRAM_DOUT_REPORT:.txt=_bad.txt); echo "PASS sram dout failed on the far register as it must"; \
 	else tail -n 20 $(SRAM_DOUT_REPORT:.txt=_bad.txt); echo "FAIL sram dout stopped without a verdict"; exit 1; fi
+
+# SPARE CELLS
+# Count, mix, tie-offs and register distances of each level's spare islands on its sign-off layout,
+# against the islands that its flow placed (Sora-LCT specification, Spare cells).
+SPARE_LIMIT_sora_match = 150
+SPARE_LIMIT_sora_lct = 250
+SPARE_ECO_sora_lct = --eco flow/sora_lct/spare_eco.txt
+SPARE_REPORT = $(SIGNOFF_OUT)/spares_$1.txt
+
+# $1 level, $2 DEF
+define spare_check
+	$(PYTHON) scripts/spares.py check $2 --level $1 --lef $(CELL_LEF) --mix flow/spare_mix.txt \
+		--plan $(call flow_results,$1)/spares/islands.txt --limit $(SPARE_LIMIT_$1) $(SPARE_ECO_$1)
+endef
+
+spare-check-sora_match spare-check-sora_lct: spare-check-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(call spare_check,$*,build/$*/final/$*.def) > $(call SPARE_REPORT,$*); status=$$?; \
+	cat $(call SPARE_REPORT,$*); exit $$status
+
+spare-check: spare-check-sora_match spare-check-sora_lct
+
+# The bad cases are copies of the top's layout with one fault each, and each must be refused with its
+# own message.
+SPARE_BAD_CASES = island:'every planned island is in the layout (missing 0)' \
+	open-input:'spare_i00_u0_sdfrtp_1_0/CLK is open' output:'spare_i00_u0_inv_2_0/Y is on' \
+	tie-high:'spare_i00_u0_tie/HI is on' moved:'first off: spare_i01_u0_xor2_2_0' far-register:'registers beyond' \
+	eco:'group response: .*short: .*o22a_2'
+
+test-spare-check:
+	@mkdir -p $(SIGNOFF_OUT)/spares_bad
+	@status=0; for entry in $(SPARE_BAD_CASES); do \
+	  case=$${entry%%:*}; message=$${entry#*:}; out=$(SIGNOFF_OUT)/spares_bad/$$case; \
+	  $(PYTHON) scripts/spares.py bad build/sora_lct/final/sora_lct.def --case $$case --out $$out.def > /dev/null || { status=1; continue; }; \
+	  if $(call spare_check,sora_lct,$$out.def) > $$out.txt; then \
+	    echo "FAIL spare check passed the layout with $$case"; status=1; \
+	  elif grep -q "^FAIL sora_lct: .*$$message" $$out.txt; then \
+	    echo "PASS spare check failed on $$case as it must"; \
+	  else tail -n 5 $$out.txt; echo "FAIL spare check stopped without the message for $$case"; status=1; fi; done; \
+	exit $$status
+
+# Full scan: the chain trace of the shift simulation counts every flip-flop but the spares. The bad case
+# renames one spare flip-flop of the partition, which must then be found on no chain.
+test-full-scan:
+	@mkdir -p $(SIGNOFF_OUT)/spares_bad
+	@sed 's/spare_i00_u0_sdfrtp_1_0/unchained_flop/' $(SIGNOFF_OUT)/sora_match/layout/final.v > $(SIGNOFF_OUT)/spares_bad/unchained.v
+	@if $(PYTHON) scripts/scan_chains.py --top sora_match $(SIGNOFF_OUT)/spares_bad/unchained.v > $(SIGNOFF_OUT)/spares_bad/unchained.txt 2>&1; then \
+	  echo "FAIL full scan passed a flip-flop on no chain"; exit 1; fi; \
+	if grep -q '^sora_match: 1 flip-flops are on no chain$$' $(SIGNOFF_OUT)/spares_bad/unchained.txt; then \
+	  tail -n 1 $(SIGNOFF_OUT)/spares_bad/unchained.txt; echo "PASS full scan failed on a flip-flop on no chain as it must"; \
+	else cat $(SIGNOFF_OUT)/spares_bad/unchained.txt; echo "FAIL full scan stopped without a verdict"; exit 1; fi
+
+# Picture of the routed top with its spare cells highlighted, cells alone drawn.
+picture-spares:
+	tail -n +2 views/sora_lct_spares.csv | cut -d, -f4 > build/sora_lct/final/spare_cells.txt
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(SRAM_LEFS) $(PARTITION_RESULTS)/sora_match.lef" \
+	IMAGE_DEF=build/sora_lct/final/sora_lct.def IMAGE_CELLS=build/sora_lct/final/spare_cells.txt \
+	IMAGE_AREA="0 0 2790.72 1860.48" IMAGE_WIDTH=1000 IMAGE_PNG=build/sora_lct/final/sora_lct_spares.png \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/scripts/save_image_eco.tcl > build/sora_lct/final/picture_spares.log 2>&1 \
+		|| { tail -20 build/sora_lct/final/picture_spares.log; exit 1; }
+
+.PHONY: spare-check spare-check-sora_match spare-check-sora_lct test-spare-check test-full-scan picture-spares
 
 # SLOT OF RELEASE 1.1
 # The start of the frozen table and of the pin plan: die, rows, macros and pins of the routed 1.1 top.
@@ -408,12 +471,16 @@ handoff: views-sora_lct
 		$(foreach corner,$(CORNER_NAMES),$(PARTITION_RESULTS)/sora_match_$(corner).lib) $(HANDOFF)/sora_match/
 	for corner in $(CORNER_NAMES); do \
 		cp build/sora_match/final/sora_match_$$corner.spef $(HANDOFF)/sora_match/sora_match_$$corner.spef; done
+	for level in sora_lct sora_match; do \
+		$(PYTHON) scripts/spares.py map build/$$level/final/$$level.def --level $$level --lef $(CELL_LEF) \
+			--out $(HANDOFF)/$${level}_spares.csv || exit 1; done
 	ls -l $(HANDOFF) $(HANDOFF)/sora_match
 
 # The committed copies of the abstract and the timing models.
 views: handoff
 	mkdir -p views
-	cp $(HANDOFF)/sora_lct.lef $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/sora_lct_$(corner).lib) views/
+	cp $(HANDOFF)/sora_lct.lef $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/sora_lct_$(corner).lib) \
+		$(HANDOFF)/sora_lct_spares.csv $(HANDOFF)/sora_match_spares.csv views/
 
 # The hand-off of release 1.1, from the ECO's routed top: the same views as release 1.0's, with the
 # partition's unchanged.

@@ -560,3 +560,160 @@ The cell ceilings are twice each level's estimate, 44,000 for the top and 24,000
 any netlist, from synthesis to the routed design, may be outside the approved list. COPAD_SLOTS is already at its
 top value, so the first synthesis, which put the total below the estimate of about 38,000 cells in Sora-LCT
 requirements, corrected the planned size, and nothing was added to reach the estimate.
+
+Spare cells
+-----------
+
+Both levels carry spare cells from release 1.3 on. They serve no function: they are a reserve of gates and
+flip-flops that a later fix can wire in by changing only the metal and via layers, since the part has no budget for
+new base layers. Every other cell of the netlists serves the function.
+
+Mix
+~~~
+
+The spares come in units. Each unit holds 15 cells of the approved list and one tie cell:
+
+=========================  =====  ===========================================================
+cell                       count  typical use in a fix
+=========================  =====  ===========================================================
+``inv_2``                  2      polarity, a buffer pair
+``buf_2``                  1      repair buffer on a rerouted net
+``dlygate4sd3_1``          1      hold repair, in scan shift too
+``nand2_2``                1      gating, enables
+``nor2_2``                 1      clears, OR with an inverter
+``and3_2``                 1      decodes, counter enables
+``o21ai_2``                1      set and hold terms
+``a22o_2``                 1      two-way selects, a21o with one input high
+``o22a_2``                 1      qualified compares
+``o211a_2``                1      enabled terms, o21a with one input high
+``o221a_2``                1      counter next-state terms, as synthesis maps them here
+``xor2_2``                 1      counter bits, compares
+``mux2_2``                 1      selects, hold paths
+``sdfrtp_1``               1      a register with asynchronous reset and scan input
+``conb_1``                 1      tie cell of the unit
+=========================  =====  ===========================================================
+
+The logic kinds follow the gates that synthesis uses for the design's counters, compares and selects (a22o, a221o,
+o221a, o22a and o211a are among the most common gates of both netlists). The buffer and the delay cell are there
+because a fix reroutes nets and must repair them without new cells: release 1.1's change needed nine repair buffers
+beside its 33 logic cells. A unit takes 151.4 um2 of spares and 3.8 um2 for its tie cell.
+
+Islands
+~~~~~~~
+
+The units are grouped into islands. Each island is one unit in two rows (more units in two rows each where it is
+enlarged), the cells 2 sites apart and the tie cell 1 site further from its neighbours, as legalisation requires.
+The islands are placed on the global placement before legalisation, so that the placed cells make way for them.
+Their centres are chosen from the registers' places so that every register of the level lies within the island
+radius of an island (Manhattan distance). An island can land off its centre where the rows are full or blocked, so
+the distances are measured again from the placed islands, and a register still beyond the radius gets an island of
+its own.
+
+===========  ==============  ===================  ===============================================
+level        island radius   limit at sign-off    enlarged islands
+===========  ==============  ===================  ===============================================
+top          200 um          250 um               the nearest to the registers of the counter
+                                                  clear (below)
+partition    130 um          150 um               none
+===========  ==============  ===================  ===============================================
+
+The radius is 50 um (20 um in the partition) below the limit, since legalisation, the clock tree and repair move
+registers after the islands are placed. An island is never put on a macro or within 10 um of one, nor in a row
+segment shorter than 40 um (such segments beside a macro get no tap cell), and it avoids the soft blockages over the
+channel mouths unless no place within 120 um of its centre is free. The flow writes its plan of every spare's place
+(``spares/islands.txt`` in the flow's results), and the spare map of each routed level (``views/LEVEL_spares.csv``)
+lists every spare's instance, cell, place and tie net.
+
+Every spare is named ``spare_iNN_uK_CELL_M`` (island NN, unit K) and its tie cell ``spare_iNN_uK_tie``. All of
+them are fixed in place (FIRM in the database, FIXED in DEF) and marked do-not-touch before legalisation, so no
+later step (clock tree, repair, scan, filler, antenna repair) moves, resizes or removes them.
+
+Tie-off
+~~~~~~~
+
+Every input pin of a unit's spares, the register's D, SCD, SCE, CLK and RESET_B included, is on the low output of
+the unit's own tie cell, a net of 42 pins. The high output is left open for a fix that needs a constant 1. Every
+output is open. The register therefore has its clock pin at 0 and no load on the clock tree, is held reset with Q at
+0, and is outside the scan chains. At the workload nothing in a spare switches, and a spare adds only its leakage.
+
+Count
+~~~~~
+
+The count is set by the cover and comes to about 2% of each level's placed standard cells (taps, fill, decaps and
+diodes not counted). On the placements of the first layouts with the plan (runs p50 and p51) it gives:
+
+=============  ========  =====  ===========  ========  ============
+level          islands   units  spare cells  share     area (um2)
+=============  ========  =====  ===========  ========  ============
+top            21        27     405          2.3%      4,190
+partition      15        15     225          2.6%      2,327
+=============  ========  =====  ===========  ========  ============
+
+The spares add 0.08 points of utilization to the top's core (5.10 mm2) and 1.3 points to the partition's (0.18 mm2).
+The leakage of a unit is 0.07 nW at tt, 25 C and 89 nW at ss, 100 C, so the spares of both levels add about 3 nW to
+sign-off's power and 4 uW at the slow corner. Each unit adds its tie net, about 150 um of wire on met1 and met2
+within the island.
+
+Islands of the counter clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter clear of release 1.1 (Sora-LCT interface, Changes from release 1.0) is the worked example of a fix. It
+changed ten registers and added 33 cells in their input cones, and nine repair buffers. Its cones, traced in the
+routed netlist of 1.1, fall into groups by register, and each group's cells map onto the spare kinds (and3b as
+``inv_2`` and ``and3_2``, a21o as ``a22o_2`` with B2 high, a221o as ``a22o_2``, ``nor2_2`` and ``inv_2``, o21a as
+``o211a_2`` with C1 high, every other gate as its own kind):
+
+=================================  =====  ===========  ==========================================================
+registers                          cells  spares       on the spare kinds
+=================================  =====  ===========  ==========================================================
+``response[1:0]``                  22     26           7 inv_2, 5 o22a_2, 4 o221a_2, 3 a22o_2, 2 and3_2, 2 nor2_2,
+                                                       1 o211a_2, 1 o21ai_2, 1 nand2_2
+``u_config.illegal_pending[4:0]``  7      7            3 o211a_2, 2 and3_2, 1 o221a_2, 1 inv_2
+``u_config.stub_pending``          2      2            1 a22o_2, 1 and3_2
+``u_config.gem_pending``           1      2            1 inv_2, 1 and3_2
+``u_config.overflow_pending``      1      1            1 o211a_2
+repair buffers of the change       9      9            9 buf_2
+total                              42     47
+=================================  =====  ===========  ==========================================================
+
+The island nearest the response registers holds five units and the one nearest ``illegal_pending`` three, so that
+each group's cells lie in the islands within the 250 um limit of its registers. The spare check takes each group's
+cells from those islands, nearest first, and what one group takes is gone for the next.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix is made on the routed database of the release, without removing fill and without legalisation, so that no
+cell moves. Its new logic is mapped onto the kinds of the islands near the changed registers, an unused input going
+to the unit's tie net or its tie cell's high output. Each spare pin that the fix uses is cut from the tie net and
+joined to its new net, and the spare's do-not-touch mark is cleared for it. The wiring changes on mcon, met1, via,
+met2, via2, met3, via3 and met4 only, since every cell pin is on li1 and is reached through mcon. Rerouted nets are
+repaired with the islands' buffers and delay cells, and an antenna fault is mended by a jumper to a higher metal,
+since a fix can add no diode.
+
+A spare register is clocked from a leaf net of the same clock and clock gate as the registers it joins (a
+clk_core register of the configuration band from a leaf of the free clk_core tree, for instance), which adds one
+load to that net, and its RESET_B goes to the reset net of those registers or to the high output. To keep full scan,
+its SCE is joined to the nearest ``scan_en`` net and it is stitched into the nearest chain of its clock: SCD takes
+the Q of a flip-flop of that chain, and the next flip-flop's SCD takes the spare's Q, through the unit's delay cell
+if shift hold at the fast corner needs it. The chain then grows by one, which changes the test patterns, and the
+scan shift simulation reads the new length from the netlist. After a fix, the clocks, slack and, for the partition,
+its timing views are run again.
+
+The fix is judged by sign-off's frozen table against the release's routed layout: ``keep`` holds ``base_layers``
+with the ports, pins, pin order and outline, and ``layers`` names the wiring layers above. A used spare keeps its
+cell and place, so ``except`` stays empty. The spare check then takes the list of the used spares
+(``--used``), whose pins it no longer holds to the tie-off.
+
+Checks
+~~~~~~
+
+``make spare-check`` reads each level's sign-off layout with the plan that its flow placed and the cell library's
+LEF, and fails if a planned island or spare is missing or not fixed at its planned place, if the share leaves 1.5%
+to 3%, if an island lacks any cell of the mix, if a spare input pin is open or on another net than its unit's tie
+net, if a spare output or a tie cell's high output is connected, if a tie net reaches another unit, if a register is
+farther than the limit from an island centre, or if a group of the counter clear does not find its spares. Its bad
+cases are copies of the top's layout with one fault each: an island removed, a spare's clock pin left open, a spare
+output or a tie's high output on a functional net, a spare moved by a site, a register far from every island and the
+response group's island without its ``o22a_2`` cells. The chain trace of the scan shift simulation fails if any
+flip-flop but the spares is on no chain, and its bad case is the partition with one spare renamed.

@@ -6,6 +6,7 @@ import sys
 
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|clkdlybuf\w*|dlymetal\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+FLOP = re.compile(r"__(s?e?df\w*)_\d+$")
 STATEMENT = re.compile(r"^\s*(\\\S+|\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)", re.S)
 
@@ -165,6 +166,15 @@ def main():
     chains = lengths[args.top]
     for chain, (count, inverted) in chains.items():
         print(f"chain {chain}: {count} flops{', inverted' if inverted else ''}")
+
+    # Full scan: every flip-flop of every level is on a chain, but the spare cells.
+    flops = [(name, instance) for name in order for instance, (master, _) in modules[name]["instances"].items()
+             if FLOP.search(master)]
+    spares = sum(1 for _, instance in flops if instance.startswith("spare_"))
+    chained = sum(count for count, _ in chains.values())
+    print(f"flip-flops: {len(flops) - spares} on {len(chains)} chains hold {chained}; {spares} spare flip-flops left out")
+    if chained != len(flops) - spares:
+        sys.exit(f"{args.top}: {len(flops) - spares - chained} flip-flops are on no chain")
 
     srams = sum(1 for name in order for master, _ in modules[name]["instances"].values()
                 if master.startswith("sky130_sram_"))

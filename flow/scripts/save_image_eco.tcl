@@ -1,5 +1,6 @@
-# PICTURE OF THE ECO'S CELLS
-# The band that holds the ECO's cells, with the cells alone drawn and the new ones highlighted.
+# PICTURE OF HIGHLIGHTED CELLS
+# An area of the layout with the cells alone drawn and those that IMAGE_CELLS lists highlighted: the
+# ECO's new cells of release 1.1, or the spare cells.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef [concat $::env(ADDITIONAL_LEFS)] {
@@ -18,5 +19,6 @@ foreach option {Nets/Power Nets/Ground Layers/li1 Layers/mcon Layers/met1 Layers
     Layers/met3 Layers/via3 Layers/met4 Layers/via4 Layers/met5} {
   lappend view -display_option [list $option false]
 }
-save_image -area $::env(IMAGE_AREA) -width 1600 {*}$view $::env(IMAGE_PNG)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -area $::env(IMAGE_AREA) -width $width {*}$view $::env(IMAGE_PNG)
 exit

@@ -79,7 +79,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+
+# SPARE CELLS
+# Islands of the spare mix go onto the global placement, each register within SPARE_RADIUS um of one
+# (Sora-LCT specification, Spare cells).
+# The islands nearest the registers of a counter clear (1.1's change) hold two units.
+export SPARE_MIX = $(PROJECT_ROOT)/flow/spare_mix.txt
+export SPARE_TIE = sky130_fd_sc_hd__conb_1
+export SPARE_RADIUS = 200
+export SPARE_MACRO_KEEPOUT = 10
+export SPARE_ECO = $(PROJECT_ROOT)/flow/sora_lct/spare_eco.txt
 
 # SCAN
 # clk_gem flops take chains 0 and 1 and clk_core flops chains 2 to 5. Chains 6 and 7 pass through

@@ -62,7 +62,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/cell_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+
+# SPARE CELLS
+# Islands of the spare mix go onto the global placement, each register within SPARE_RADIUS um of one
+# (Sora-LCT specification, Spare cells).
+export SPARE_MIX = $(PROJECT_ROOT)/flow/spare_mix.txt
+export SPARE_TIE = sky130_fd_sc_hd__conb_1
+export SPARE_RADIUS = 130
 
 # SCAN
 # The block's own ports carry its two chains, both on clk_core.
