@@ -278,9 +278,10 @@ The change for power is a clock gate on each SRAM port (Sora-LCT specification, 
   and 2. It fails that mutant (copy 0's hits stuck at 1) on the workload and config runs, and its bad case selects
   bank 0 of each copy for every valid slot.
 - The edges that keep the ports' accesses apart (port 1 at a write, port 0 after it) change no output in the
-  model either. The port clock check requires both. Mutant 90 of run p44 (``wrote0`` stuck at 0 in one copad
-  table bank) survives the bench; the check fails it when ``wrote0`` is held at 0 in every bank, on the workload
-  and config runs, and its third bad case leaves the LCT tables' port 1 unclocked at a write.
+  model either. The port clock check requires both. Mutant 90 of run p44 (``wrote0`` stuck at 0 in bank 1 of
+  copy 1 alone) survives the bench; the check fails it on the workload, config and reset_core runs, at that bank's
+  watch only, and its fourth bad case plants it. Its third bad case leaves the LCT tables' port 1 unclocked at a
+  write.
 - The port clock check counts each port's edges in the workload run (2,646 cycles): 699 to 1,002 on a lookup
   port, 1,239 on an LCT table's port 1 and 50 on its port 0 (the 25 table writes before the traffic and the edge
   after each).
