@@ -31,13 +31,13 @@ port-clocks: $(SIM_POPPY_FILES) $(PORT_WATCH)
 	grep '^PORT CLOCK .* cycles ' $(PORT_DIR)/workload.log | sed 's/^PORT CLOCK sora_lct_tb.dut./workload /; s/.u_port_watch//'; \
 	exit $$status
 
-# $1 patch, $2 patched file, $3 folder, $4 expected message (extended regular expression)
+# $1 patch, $2 patched files, $3 folder, $4 expected message (extended regular expression)
 define port_clock_bad_case
 	@rm -rf $3 && mkdir -p $3/rtl
 	@cp $2 $3/rtl/
 	@patch -s -d $3 -p1 < $1
-	@sed 's|^$2$$|$3/$2|' $(SIM_POPPY_FILES) > $3/files.f
-	@grep -q '^$3/$2$$' $3/files.f || { echo "FAIL port clocks: no $2 to replace"; exit 1; }
+	@sed $(foreach file,$2,-e 's|^$(file)$$|$3/$(file)|') $(SIM_POPPY_FILES) > $3/files.f
+	@for file in $2; do grep -q "^$3/$$file\$$" $3/files.f || { echo "FAIL port clocks: no $$file to replace"; exit 1; }; done
 	@$(call port_clock_run,$3/files.f,workload,$3/workload.log); \
 	if $(call port_clock_verdict,$3/workload.log); then \
 	  echo "FAIL port clocks passed with $(notdir $1)"; exit 1; fi; \
@@ -47,11 +47,12 @@ define port_clock_bad_case
 endef
 
 # The bad cases hold the port-1 gates of the copad tables open, select bank 0 of each copy for every
-# valid slot, and leave the LCT tables' port 1 unclocked at a write. None changes an output, and each must
-# fail.
+# valid slot, leave the LCT tables' port 1 unclocked at a write, and leave port 0 of one copad bank
+# unclocked after a write. None changes an output, and each must fail.
 test-port-clocks: $(SIM_POPPY_FILES) $(PORT_WATCH)
 	$(call port_clock_bad_case,$(PORT_BAD_PATCH),rtl/sora_sram_512x32.sv,$(PORT_DIR)/bad_gate,gen_bank.* port 1 clocked while deselected)
 	$(call port_clock_bad_case,tests/faults/lookup_select_unneeded.patch,rtl/sora_lookup.sv,$(PORT_DIR)/bad_select,bank 0 selected for no slot)
 	$(call port_clock_bad_case,tests/faults/table_read_kept_at_write.patch,rtl/sora_sram_256x32.sv,$(PORT_DIR)/bad_release,gen_table.* no edge to end an access next to a write)
+	$(call port_clock_bad_case,tests/faults/lookup_write_kept_in_one_bank.patch,rtl/sora_sram_512x32.sv rtl/sora_lookup.sv,$(PORT_DIR)/bad_bank_release,gen_copy\[1\]\.gen_bank\[1\]\.u_ram\.u_port_watch no edge to end an access next to a write)
 
 .PHONY: port-clocks test-port-clocks
