@@ -1,9 +1,9 @@
 p08, p09: sora_match from the clock tree to sign-off
 =====================================================
 
-We took the placement of p06 (7,710 synthesized cells, 1,644 scan flops in two chains) through the
+The placement of p06 (7,710 synthesized cells, 1,644 scan flops in two chains) was taken through the
 clock tree, timing repair at both corners, global and detailed routing on met1 to met4, antenna
-repair, filler cells and the GDS, and ran the whole sign-off on it. Every stage runs in seconds on
+repair, filler cells and the GDS, and the whole sign-off was run on it. Every stage runs in seconds on
 eight cores, so the whole flow from the netlist to the GDS and the views takes about 80 s.
 
 Clock tree and repair

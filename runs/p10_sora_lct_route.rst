@@ -1,7 +1,7 @@
 p10 to p13: sora_lct from the clock tree to sign-off
 =====================================================
 
-We took the top (12,293 synthesized cells, 3,586 scan flops) from its placement through the clock
+The top (12,293 synthesized cells, 3,586 scan flops) was taken from its placement through the clock
 tree, timing repair at both corners, global and detailed routing on met1 to met4, antenna repair,
 decap, filler cells and the GDS, with the partition's routed views of run p09. The flow runs through
 ``make layout-sora_lct``, which leaves the partition's own rules alone, and takes about two minutes

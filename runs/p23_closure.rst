@@ -65,7 +65,7 @@ drop 0.028%, 10.7 mW.
 The synthesized top lost 58 cells. The lookup and builder gates now take the same test enable as the other
 gates, so the netlist and the scan-enable tree changed slightly. The top's setup moved by +0.56 ns. Its worst
 path in p20, the packet CRC into ``u_config.bad_packet_pending``, now has more than 1 ns. Both layouts met, and
-the move is the spread between layouts of nearly the same netlist, so we did not look further.
+the move is the spread between layouts of nearly the same netlist, so it was not followed further.
 
 Worst paths
 -----------

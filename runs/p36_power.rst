@@ -2,8 +2,8 @@ p36 to p49: release 1.2, power at the sustained workload
 ========================================================
 
 Release 1.2 keeps the function and the chip-assembly slot of release 1.1 and lowers the power at the workload
-from 105.0 mW to at most 85 mW (sign-off ``power_mw``, which counts each SRAM at 5 mW beside its own power). We
-first folded 1.1 into the sources and signed off the folded design as it stood, to see where the power goes.
+from 105.0 mW to at most 85 mW (sign-off ``power_mw``, which counts each SRAM at 5 mW beside its own power). 1.1
+was first folded into the sources, and the folded design was signed off as it stood, to see where the power goes.
 
 Where the power goes (p36)
 --------------------------
@@ -12,7 +12,7 @@ Run p36 is ``make signoff`` on a clean clone of ``1e0b379`` (the folded sources,
 signed off (28 passed). The top failed on ``electrical`` (a buffer chain on one long net, ``load_slew6583/A`` at
 2.82 ns slew against 1.5 ns at ss), on ``record`` and ``rebuilt`` (1.0's figures and views), and its setup fell
 to +0.208 ns (``u_stub_in.fields[14]`` to ``u_align.write_target[1]``). The fresh layout of the 1.1 netlist is a
-worse draw than 1.0's, which the 1.1 ECO had kept. Its power is what we measured against:
+worse draw than 1.0's, which the 1.1 ECO had kept. Its power is the baseline of the measures:
 
 ====================================  ===========  ==========================================================
 part                                  power (mW)   note
