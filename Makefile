@@ -323,7 +323,7 @@ test-full-scan:
 
 # Picture of the routed top with its spare cells highlighted, cells alone drawn.
 picture-spares:
-	tail -n +2 views/sora_lct_spares.csv | cut -d, -f4 > build/sora_lct/final/spare_cells.txt
+	grep -v '^#' views/sora_lct_spares.csv | tail -n +2 | cut -d, -f4 > build/sora_lct/final/spare_cells.txt
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(SRAM_LEFS) $(PARTITION_RESULTS)/sora_match.lef" \
 	IMAGE_DEF=build/sora_lct/final/sora_lct.def IMAGE_CELLS=build/sora_lct/final/spare_cells.txt \
 	IMAGE_AREA="0 0 2790.72 1860.48" IMAGE_WIDTH=1000 IMAGE_PNG=build/sora_lct/final/sora_lct_spares.png \
@@ -331,6 +331,19 @@ picture-spares:
 		|| { tail -20 build/sora_lct/final/picture_spares.log; exit 1; }
 
 .PHONY: spare-check spare-check-sora_match spare-check-sora_lct test-spare-check test-full-scan picture-spares
+
+# SRAM SLICE
+# A transistor-level slice of the 512x32 macro holds a port-1 read and a port-0 write open through long
+# low clocks, with and without the release edges of the SRAM port clocks, at ss and ff (Sora-LCT design
+# review, R29). About 15 minutes a deck at ss and longer at ff; not part of make signoff.
+SLICE_DIR = build/slice
+
+sram-slice:
+	$(PYTHON) scripts/sram_slice.py gen $(SLICE_DIR) --corners ss ff
+	$(PYTHON) scripts/sram_slice.py run $(SLICE_DIR) --jobs 4 --timeout 3600
+	$(PYTHON) scripts/sram_slice.py report $(SLICE_DIR)
+
+.PHONY: sram-slice
 
 # SLOT OF RELEASE 1.1
 # The start of the frozen table and of the pin plan: die, rows, macros and pins of the routed 1.1 top.

@@ -18,6 +18,12 @@ its first layout that was signed off, against the specification's ordinary opera
 shift and capture, the first access after each reset, and the budgets. The function at the ports was found
 unchanged in every case.
 
+R35 to R48 came from a reading of the spare-cell plan for release 1.3 (Sora-LCT specification, Spare cells) and of
+its flow hook and check, before the layouts that were signed off, against ordinary operation, scan shift and
+capture, resets, hold at the fast corner, the power goal, the slot, sign-off's logic checks and whether a metal-only
+fix can be made and judged. A development layout of the partition with spares had passed sign-off but for its
+record. Each finding was settled in the plan, the hook or the check before the release layouts.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 19 8
@@ -326,3 +332,108 @@ unchanged in every case.
      - Its context is taken from the present wrappers.
      - sign-off fault check at a release
      - passes
+   * - R35
+     - Release 1.1's counter clear, the plan's worked example, needed nine repair buffers beside its 33 logic cells,
+       and its cones were 2 ns short before repair. A fix on spares at fixed islands needs as much repair, and the
+       mix had no buffer or delay cell, which a metal-only fix cannot add.
+     - serious
+     - Each unit holds a ``buf_2`` and a ``dlygate4sd3_1``, and the nine repair buffers are a group of the counter
+       clear that the check must find near its registers. An antenna fault of a fix is mended by a jumper, since no
+       diode can be added.
+     - spare check (group repair); trial fix
+     - passes (spare check, p53)
+   * - R36
+     - Nothing showed that a metal-only fix can be made and judged: the project's fix flow of 1.1 adds and places
+       cells.
+     - serious
+     - A trial fix on the routed 1.3 top wires spare cells into a functional net by metal alone, routes only the
+       changed nets with every other wire held, and is judged by the frozen table with ``base_layers`` kept.
+     - trial fix (run record of 1.3)
+     - trial pending
+   * - R37
+     - Every cell pin is on li1 and reached through mcon, and a spare's output or a tie's high output has no mcon yet.
+       A frozen table whose layers are met1 to met4 with via to via3 would fail every real fix.
+     - serious
+     - The plan names the wiring layers of a fix: mcon, met1, via, met2, via2, met3, via3 and met4.
+     - trial fix, frozen check
+     - trial pending
+   * - R38
+     - The spare check passed a layout with a spare's clock pin left open and one with a tie cell's high output on a
+       functional net, since it looked only at pins found on nets and skipped tie cells.
+     - serious
+     - The check reads each spare's pins from the cell library's LEF: every input must be on its unit's tie net,
+       every output and each tie's high output open, and a tie net must reach its own unit only. Each rule has a bad
+       case.
+     - ``make test-spare-check`` (seven bad cases) in make signoff
+     - passes (seven bad cases fail, p53)
+   * - R39
+     - The counter clear's islands were counted together, but its cones belong to registers up to 2,000 um apart,
+       so a group could pass on cells from an island far from its registers.
+     - serious
+     - The cones were traced per register in 1.1's routed netlist. Each group takes its cells from the islands
+       within 250 um of its registers, and the islands nearest the response and ``illegal_pending`` registers hold
+       five and three units.
+     - spare check, groups of the counter clear; bad case without the response island's ``o22a_2``
+     - passes (p53); bad case fails
+   * - R40
+     - Joining a spare register to "the nearest clk_core leaf" could put it behind the wrong clock gate or on
+       clk_gem, and its do-not-touch mark stops any reconnection.
+     - minor
+     - The plan clocks a spare register from a leaf of the same clock and gate as the registers it joins, clears
+       the mark of each spare that a fix uses, and runs clocks, slack and the partition's views again.
+     - sign-off of the fix (clocks, slack)
+     - stated in the plan
+   * - R41
+     - A spare register stitched into a chain needs shift hold at the fast corner, and the longer chain changes the
+       test patterns.
+     - minor
+     - The unit's delay cell can sit on the new SCD link, sign-off times shift hold at ff, and the plan states that
+       the chain grows by one.
+     - sign-off shift mode of the fix; scan shift simulation
+     - stated in the plan
+   * - R42
+     - An island can land off its centre (54.6 um in a development run), and the margins assumed it on its centre.
+     - minor
+     - The planner measures every register's distance again from the placed islands and adds an island for any
+       register beyond the radius.
+     - spare check distances
+     - passes (worst 199.6 um top, 128.1 um partition, p53)
+   * - R43
+     - The spare check could never pass after a first fix, since used spares leave the tie net.
+     - minor
+     - The check takes the list of used spares (``--used``) and holds only the others to the tie-off.
+     - trial fix, spare check with ``--used``
+     - trial pending
+   * - R44
+     - Listing the used spares under the frozen table's ``except`` would also hide a spare that was moved or
+       swapped.
+     - minor
+     - A used spare keeps its cell and place, so ``except`` stays empty.
+     - trial fix, frozen check
+     - trial pending
+   * - R45
+     - The usual fix round removes fill and legalises, which moves cells and changes the base layers.
+     - minor
+     - The plan forbids both in a metal-only fix.
+     - trial fix, frozen check
+     - trial pending
+   * - R46
+     - The spares are FIRM in the database, which DEF writes as FIXED, while the plan said fixed.
+     - note
+     - The plan says so. The check holds each spare to its planned place and to FIXED in the DEF.
+     - spare check
+     - passes
+   * - R47
+     - A tie net has 42 pins, not 39, and the plan's counts came from 1.2's placement, with the partition's record
+       power moved (10.41 against 10.70 mW) and the top's power to be measured again.
+     - note
+     - The plan gives the figures of the 1.3 layouts, and both levels are recorded again.
+     - record check of 1.3
+     - passes (p52, p53)
+   * - R48
+     - Nothing checked that every flip-flop but the spares is on a chain.
+     - note
+     - The chain trace of the scan shift simulation counts every flip-flop and fails if one but a spare is on no
+       chain. Its bad case renames a spare of the partition.
+     - ``make scan``, ``make test-full-scan`` in make signoff
+     - passes (p53)

@@ -3,34 +3,34 @@ sora_lct,bench_crossing_cycles,2
 sora_lct,bench_full_crossings,1200
 sora_lct,bench_latency_max,11
 sora_lct,bench_latency_min,11
-sora_lct,cell_area_um2,211452
+sora_lct,cell_area_um2,217328
 sora_lct,core_area_um2,5.09686e+06
 sora_lct,die_area_um2,5.19208e+06
 sora_lct,die_aspect,1.5
 sora_lct,excepted_endpoints,2550
 sora_lct,exceptions,10
-sora_lct,hold_slack_ns,0.120906
+sora_lct,hold_slack_ns,0.128866
 sora_lct,latency_spread,0
 sora_lct,max_delays_ns,12.475
 sora_lct,period_ns,12.475
-sora_lct,power_mw,82.9728
-sora_lct,setup_slack_ns,0.921059
+sora_lct,power_mw,82.9734
+sora_lct,setup_slack_ns,0.565197
 sora_lct,synth_cells,12336
 sora_lct,timed_endpoints,16769
-sora_lct,wire_length_um,2.08511e+06
+sora_lct,wire_length_um,2.09821e+06
 sora_match,bench_crossing_cycles,2
 sora_match,bench_full_crossings,1200
 sora_match,bench_latency_max,11
 sora_match,bench_latency_min,11
-sora_match,cell_area_um2,109878
+sora_match,cell_area_um2,111558
 sora_match,core_area_um2,183532
 sora_match,die_area_um2,192211
 sora_match,excepted_endpoints,0
 sora_match,exceptions,4
-sora_match,hold_slack_ns,0.139112
+sora_match,hold_slack_ns,0.139947
 sora_match,period_ns,12.475
-sora_match,power_mw,10.702
-sora_match,setup_slack_ns,0.964284
+sora_match,power_mw,10.4256
+sora_match,setup_slack_ns,0.970275
 sora_match,synth_cells,7710
 sora_match,timed_endpoints,7098
-sora_match,wire_length_um,383293
+sora_match,wire_length_um,381547

@@ -119,12 +119,12 @@ modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive during shift"
 
 # SLOT
-# Release 1.2 drops into the place that chip assembly keeps for 1.1: the same outline, ports, pin shapes,
-# positions and order. The start holds only 1.1's die, rows, macros and pins (make slot-1.1).
+# Releases 1.2 and 1.3 drop into the place that chip assembly keeps for 1.1: the same outline, ports, pin
+# shapes, positions and order. The start holds only 1.1's die, rows, macros and pins (make slot-1.1).
 [frozen]
 start = "views/1.1/sora_lct_slot.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a new layout that must fit the chip-assembly slot of release 1.1"
+reason = "releases 1.2 and 1.3 are new layouts that must fit the chip-assembly slot of release 1.1"
 
 # POWER
 # The workload's power with the SRAM port clocks gated (Sora-LCT specification, Power).
@@ -141,6 +141,11 @@ built = "build/handoff/sora_lct.lef"
 [[rebuilt]]
 committed = "views/sora_lct_*.lib"
 built = "build/handoff/sora_lct_*.lib"
+
+# The spare maps of both levels, from their routed layouts.
+[[rebuilt]]
+committed = "views/*_spares.csv"
+built = "build/handoff/*_spares.csv"
 
 # FAULTS
 # Each brings back the failing case of a serious row of the design review, and the run or check that

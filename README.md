@@ -27,7 +27,7 @@ is `runs/p36_power.rst`.
 from that run's hand-off afterwards; every own check passed on both layouts. `runs/signoff.csv` holds its figures.
 The figures below are from p44, with the partition's 10.70 mW of p43 in `power_mw`.
 
-Release 1.2 is commit `632bf7f`, tagged `v1.2`. On a clean clone of it, `make signoff` (runs p46 and p47, 44
+Release 1.2 is commit `632bf7f`. On a clean clone of it, `make signoff` (runs p46 and p47, 44
 minutes) gave SIGNOFF PASS at `sora_match` (28 passed) and at `sora_lct` (34 passed), lock, record, rebuilt, frozen
 and goals included, and every own check passed on both layouts. `signoff run --release` at both levels (runs p48
 and p49) then gave SIGNOFF PASS with nothing open: the rebuilt views equalled the committed ones, the goals and the
@@ -82,7 +82,7 @@ that then drive nothing, places and repairs only the new cells and routes only t
 wire held. The partition is untouched. Its sign-off configuration `signoff/sora_lct_eco.toml` has the top's limits,
 a `[frozen]` table and the ECO's own goals. The run record is `runs/p28_eco.rst`.
 
-Release 1.1 is commit `804ba1b`, tagged `v1.1`. On a clean clone of it, `make signoff` (runs p30 to p32) gave
+Release 1.1 is commit `804ba1b`. On a clean clone of it, `make signoff` (runs p30 to p32) gave
 SIGNOFF PASS at both levels and on the ECO, lock and record included, and every own check passed on both layouts.
 `signoff run --release` at both levels and on the ECO then (runs p33 to p35) gave SIGNOFF PASS with nothing open:
 the rebuilt views equalled the committed ones, the goals and the frozen table held, and all eleven faults of the top
@@ -118,7 +118,7 @@ Both levels are signed off. `make signoff SIGNOFF_FLAGS=--record` on a clean clo
 SIGNOFF PASS at `sora_match` (run p24) and at `sora_lct` (run p25), and every check of the project's own passed.
 The figures below are from those runs, and `runs/signoff.csv` holds them for the record check.
 
-Release 1.0 is commit `88f9c21`, tagged `v1.0`. On a clean clone of it, `make signoff` and then
+Release 1.0 is commit `88f9c21`. On a clean clone of it, `make signoff` and then
 `signoff run --release` at both levels (runs p26 and p27) gave SIGNOFF PASS at both levels with nothing open: every
 check passed, lock and record included, all eleven planted faults were caught, the rebuilt views equalled the
 committed ones, and the figures equalled those of p24 and p25. The commit after it, `fdddcdf`, changes only the run
@@ -219,10 +219,11 @@ top's DRC. `make handoff` writes the views for chip assembly (GDS, LEF, Liberty 
 into `build/handoff/`, and `make views` copies the top's abstract and timing models into `views/`, where they are
 committed.
 
-Releases 1.0 and 1.1 build from their release commits (`v1.0`, `v1.1`): `make signoff` there rebuilds 1.0, and at
-`v1.1` also lays out the ECO on the rebuilt 1.0 top and signs it off. Both were signed off against the
-specification's limits and the locked bench of their time; today's lock holds 1.1's bench, so their lock check
-fails outside their own time.
+Releases 1.0, 1.1 and 1.2 build from their release commits (`88f9c21`, `804ba1b`, `632bf7f`; tags do not travel
+with every copy of the repository, the commits do): `make signoff` at `88f9c21` rebuilds 1.0, at `804ba1b` also
+lays out the ECO on the rebuilt 1.0 top and signs it off, and at `632bf7f` rebuilds 1.2. 1.0 and 1.1 were signed
+off against the specification's limits and the locked bench of their time; today's lock holds 1.1's bench, so
+their lock check fails outside their own time.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the sky130A PDK and the tools that
 `tools/README.rst` lists with the step each one runs. `build/` holds every result and is never committed.
@@ -235,7 +236,7 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the sky
 | constraints/ | SDC by level and mode |
 | flow/ | flow settings and hook scripts of both levels |
 | scripts/ | approved cell list, SRAM run-time views, slot of 1.1, the project's own checks and measurements |
-| views/ | abstract LEF and Liberty timing models of the routed top of 1.2, written by `make handoff`; those of 1.0 and 1.1, as released, in `views/1.0/` and `views/1.1/`, with 1.1's slot |
+| views/ | abstract LEF and Liberty timing models of the routed top of 1.3 and the spare maps of both levels, written by `make handoff`; those of 1.0, 1.1 and 1.2, as released, in `views/1.0/`, `views/1.1/` and `views/1.2/`, with 1.1's slot |
 | signoff/ | sign-off configurations, the specification's locked limits, pending list |
 | runs/ | table and records of the layout runs, and the sign-off figures |
 | tools/ | tool calls, synthesis script, versions |
