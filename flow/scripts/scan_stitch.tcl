@@ -80,7 +80,7 @@ set clock_of [dict create]
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master findMTerm SCD] == "NULL" || [$master findMTerm SCE] == "NULL"} {
+  if {[$master findMTerm SCD] == "NULL" || [$master findMTerm SCE] == "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[[$inst findITerm SCD] getNet] != "NULL"} {

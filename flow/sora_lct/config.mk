@@ -66,7 +66,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/placement_blockages.tcl
 # The macro placer finds every macro fixed and only keeps cells this far off them.
 export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_sora_lct.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_check.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_spares.tcl
 
 # ROUTING LAYERS
 # Signals route on met1 to met4, and met5 carries the supply alone.
@@ -82,9 +82,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
 
 # SPARE CELLS
-# Islands of the spare mix go onto the global placement, each register within SPARE_RADIUS um of one
-# (Sora-LCT specification, Spare cells).
-# The islands nearest the registers of a counter clear (1.1's change) hold two units.
+# Islands of the spare mix, each register within SPARE_RADIUS um of one, from the committed plan
+# (Sora-LCT specification, Spare cells). They are placed after the grid, since islands dropped onto the
+# global placement pushed the logic of the channels aside and cost 0.32 ns of setup. The plan comes
+# from the flow's own planning on its placement without a plan (make spare-plan-sora_lct), where the
+# islands nearest the registers of the counter clear of 1.1 hold more units.
+export SPARE_PLAN = $(PROJECT_ROOT)/flow/sora_lct/spare_plan.txt
 export SPARE_MIX = $(PROJECT_ROOT)/flow/spare_mix.txt
 export SPARE_TIE = sky130_fd_sc_hd__conb_1
 export SPARE_RADIUS = 200
