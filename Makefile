@@ -381,7 +381,7 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 
 .PHONY: eco-src
 
-include tools/eco.mk
+include tools/eco.mk tools/spare_trial.mk
 
 # ECO CHECKS
 # The checks below read an ECO's layout in build/eco/final, laid out on the top that signoff-sora_lct built.
