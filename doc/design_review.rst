@@ -283,9 +283,11 @@ record. Each finding was settled in the plan, the hook or the check before the r
        ports' accesses stay apart as with a free clock. A read stays open between its port's edges, as at a slower
        clock: the write driver and the sense enable end after the replica delay, the bit lines float as they do
        when idle, and no static path shows in the netlist.
-     - ``make port-clocks`` requires both edges (fault ``table_read_kept_at_write``); a transistor-level
-       simulation of a slice of the macro (20,000 devices, 1 ms held) was set up but did not finish
-     - open for the held read (not simulated); the write case passes
+     - ``make port-clocks`` requires both edges (fault ``table_read_kept_at_write``); ``make sram-slice``, a
+       transistor-level slice of the macro (3,386 devices standing for 275,266) with a port-1 read and a port-0
+       write each held open for 3 us, at ss and ff
+     - passes for the stored data at ss and ff (without the release edges a write is lost at ss); the slice's
+       read data out is not judged
    * - R30
      - A port's gate enable held at 1 changes no output: scan capture holds every port deselected, sign-off's
        mutant check replaces such a mutant as changing no output, and a stuck port adds only about 1.5 mW.
@@ -354,8 +356,10 @@ record. Each finding was settled in the plan, the hook or the check before the r
      - Every cell pin is on li1 and reached through mcon, and a spare's output or a tie's high output has no mcon yet.
        A frozen table whose layers are met1 to met4 with via to via3 would fail every real fix.
      - serious
-     - The plan names the wiring layers of a fix: mcon, met1, via, met2, via2, met3, via3 and met4.
-     - trial fix, frozen check
+     - The plan names the wiring layers of a fix: mcon, met1, via, met2, via2, met3, via3 and met4. The trial fix
+       showed that the frozen table's ``layers`` holds the layers it names, so a fix's table holds via4 and met5,
+       and a check of the project shows that the li1 pads of the new mcon vias lie on their nets' li1 pins.
+     - trial fix, frozen check; pad check with its bad case
      - trial pending
    * - R38
      - The spare check passed a layout with a spare's clock pin left open and one with a tie cell's high output on a

@@ -603,11 +603,18 @@ Islands
 
 The units are grouped into islands. Each island is one unit in two rows (more units in two rows each where it is
 enlarged), the cells 2 sites apart and the tie cell 1 site further from its neighbours, as legalisation requires.
-The islands are placed on the global placement before legalisation, so that the placed cells make way for them.
-Their centres are chosen from the registers' places so that every register of the level lies within the island
-radius of an island (Manhattan distance). An island can land off its centre where the rows are full or blocked, so
-the distances are measured again from the placed islands, and a register still beyond the radius gets an island of
-its own.
+The islands' centres are chosen from the registers' places on a global placement, so that every register of the level
+lies within the island radius of an island (Manhattan distance). An island can land off its centre where the rows are
+full or blocked, so the distances are measured again from the placed islands, and a register still beyond the radius
+gets an island of its own.
+
+In the partition the islands are planned and placed on its global placement, before legalisation. At the top they
+are placed from a committed plan (``flow/sora_lct/spare_plan.txt``) right after the power grid, so that global
+placement makes room for them. The plan is the flow's own planning on the top's placement without a plan (``make
+spare-plan-sora_lct``). Islands dropped onto the top's global placement pushed the logic of the middle channel aside
+in legalisation, and its worst path, the packet CRC into ``u_config.check_valid``, lost 0.32 ns of setup (Sora-LCT
+run records, release 1.3). Placed from the plan, the registers move up to 42 um further from the islands than on
+the placement the plan was made on, which the top's 50 um margin covers.
 
 ===========  ==============  ===================  ===============================================
 level        island radius   limit at sign-off    enlarged islands
@@ -617,11 +624,11 @@ top          200 um          250 um               the nearest to the registers o
 partition    130 um          150 um               none
 ===========  ==============  ===================  ===============================================
 
-The radius is 50 um (20 um in the partition) below the limit, since legalisation, the clock tree and repair move
-registers after the islands are placed. An island is never put on a macro or within 10 um of one, nor in a row
+The radius is 50 um (20 um in the partition) below the limit, since placement, legalisation, the clock tree and
+repair move registers after the islands are planned. An island is never put on a macro or within 10 um of one, nor in a row
 segment shorter than 40 um (such segments beside a macro get no tap cell), and it avoids the soft blockages over the
-channel mouths unless no place within 120 um of its centre is free. The flow writes its plan of every spare's place
-(``spares/islands.txt`` in the flow's results), and the spare map of each routed level (``views/LEVEL_spares.csv``)
+channel mouths unless no place within 120 um of its centre is free. The flow writes the plan of every spare's place
+that it used (``spares/islands.txt`` in the flow's results), and the spare map of each routed level (``views/LEVEL_spares.csv``)
 lists every spare's instance, cell, place and tie net.
 
 Every spare is named ``spare_iNN_uK_CELL_M`` (island NN, unit K) and its tie cell ``spare_iNN_uK_tie``. All of
@@ -639,20 +646,23 @@ output is open. The register therefore has its clock pin at 0 and no load on the
 Count
 ~~~~~
 
-The count is set by the cover and comes to about 2% of each level's placed standard cells (taps, fill, decaps and
-diodes not counted). On the placements of the first layouts with the plan (runs p50 and p51) it gives:
+The count is set by the cover and by the enlarged islands, and comes to about 2.6% of each level's placed standard
+cells (taps, fill, decaps and diodes not counted). The cover alone would give about 2% (23 islands of one unit at the
+top); the six more units near the counter clear's registers add the rest. The routed layouts of release 1.3 (runs
+p52 and p53) hold:
 
 =============  ========  =====  ===========  ========  ============
 level          islands   units  spare cells  share     area (um2)
 =============  ========  =====  ===========  ========  ============
-top            21        27     405          2.3%      4,190
-partition      15        15     225          2.6%      2,327
+top            23        29     435          2.59%     4,500
+partition      15        15     225          2.65%     2,327
 =============  ========  =====  ===========  ========  ============
 
-The spares add 0.08 points of utilization to the top's core (5.10 mm2) and 1.3 points to the partition's (0.18 mm2).
-The leakage of a unit is 0.07 nW at tt, 25 C and 89 nW at ss, 100 C, so the spares of both levels add about 3 nW to
-sign-off's power and 4 uW at the slow corner. Each unit adds its tie net, about 150 um of wire on met1 and met2
-within the island.
+The spares add 0.09 points of utilization to the top's core (5.10 mm2) and 1.3 points to the partition's (0.18 mm2).
+The leakage of a unit is 0.07 nW at tt, 25 C and 89 nW at ss, 100 C. Sign-off's power runs give the spare and tie
+cells no internal or switching power at the workload, and 2.38 nW of leakage at the top (464 cells) and 1.23 nW in the
+partition (240 cells). Each unit adds its tie net, about 75 um of wire within the island (2,195 um at the top and
+1,109 um in the partition).
 
 Islands of the counter clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -686,10 +696,11 @@ Using a spare
 A fix is made on the routed database of the release, without removing fill and without legalisation, so that no
 cell moves. Its new logic is mapped onto the kinds of the islands near the changed registers, an unused input going
 to the unit's tie net or its tie cell's high output. Each spare pin that the fix uses is cut from the tie net and
-joined to its new net, and the spare's do-not-touch mark is cleared for it. The wiring changes on mcon, met1, via,
-met2, via2, met3, via3 and met4 only, since every cell pin is on li1 and is reached through mcon. Rerouted nets are
-repaired with the islands' buffers and delay cells, and an antenna fault is mended by a jumper to a higher metal,
-since a fix can add no diode.
+joined to its new net, and the spare's do-not-touch mark is cleared for it. Only the nets whose pins change are
+routed again, with every other wire held. The wiring changes on mcon, met1, via, met2, via2, met3, via3 and met4
+only. Every cell pin is on li1 and is reached through mcon, whose via carries a li1 pad of its cut's size on the pin,
+so the li1 mask does not change. Rerouted nets are repaired with the islands' buffers and delay cells, and an
+antenna fault is mended by a jumper to a higher metal, since a fix can add no diode.
 
 A spare register is clocked from a leaf net of the same clock and clock gate as the registers it joins (a
 clk_core register of the configuration band from a leaf of the free clk_core tree, for instance), which adds one
@@ -701,9 +712,16 @@ scan shift simulation reads the new length from the netlist. After a fix, the cl
 its timing views are run again.
 
 The fix is judged by sign-off's frozen table against the release's routed layout: ``keep`` holds ``base_layers``
-with the ports, pins, pin order and outline, and ``layers`` names the wiring layers above. A used spare keeps its
-cell and place, so ``except`` stays empty. The spare check then takes the list of the used spares
+with the ports, pins, pin order and outline, and ``layers`` holds via4 and met5, the masks above the fix's wiring.
+li1 is not held there, since the check counts each new mcon via's li1 pad as a li1 change; a check of the project
+shows instead that every li1 pad of the rerouted nets lies on a li1 pin of its own net, before and after. A used
+spare keeps its cell and place, so ``except`` stays empty. The spare check then takes the list of the used spares
 (``--used``), whose pins it no longer holds to the tie-off.
+
+The trial fix (``make spare-trial``) does this on the routed top: it wires a unit's ``inv_2`` pair into one
+functional net and a ``buf_2`` into another, routes the changed nets with every other wire held, and is judged by
+``signoff/sora_lct_trial.toml``. Its bad cases add one buffer, which the frozen table must refuse, and move one li1
+pad off its pin, which the pad check must refuse.
 
 Checks
 ~~~~~~

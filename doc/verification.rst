@@ -303,3 +303,36 @@ final one, where an undecided point fails.
 In run p44 the top's mutants gave 30 of 30 and 17 of 20 in control logic. The three survivors are the two above
 and 104 (``u_stub_in.phase_a`` never reset), which is 103 of 1.0 and cannot change an output (Mutants and
 coverage). Coverage is 99.6% of lines and 98.9% of branches, as in 1.1.
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells at both levels (Sora-LCT specification, Spare cells) and keeps the RTL, the bench and
+its cases of release 1.2. The spares enter at layout and serve no function, so the checks of the function are
+those of 1.2, run again on the new layouts:
+
+- Sign-off's equiv and rtl checks compare the final netlists, spares included, with the synthesized netlists and the
+  RTL, and pass with no setting for the spares: a spare has no fanout, and a spare flip-flop with its clock tied low
+  is matched by nothing and compared by nothing. The rtl check leaves the same ten compare points of the top to random
+  cycles as in 1.2 (10 of 11,626), and ``make rtl-rest`` proves them.
+- Sign-off's gatesim runs the bench on both final netlists from random starts and from all ones. The spare
+  flip-flops are held reset, and their outputs are open, so no X from them reaches a port.
+- The scan shift simulation shifts every chain its length on both routed netlists. The chain trace now also counts
+  every flip-flop of both levels and fails if one but a spare is on no chain (5,239 on chains, 44 spare flip-flops
+  left out). Its bad case renames a spare of the partition, which is then found on no chain.
+- The structure check finds no constant output, unread input or undriven net from the spares, whose outputs are
+  unconnected and whose inputs all sit on a tie cell.
+
+The spare check (``make spare-check``) holds the layouts to the plan, and its seven bad cases each fail with their
+own message (Sora-LCT specification, Spare cells, Checks).
+
+Mutant 90 of run p44 (``wrote0`` stuck at 0 in bank 1 of copy 1 alone) was run against the port clock check in its
+single-bank form: the check fails it on the workload, config and reset_core runs at that bank's watch only, and the
+fourth bad case of ``make test-port-clocks`` plants it.
+
+The SRAM slice (``make sram-slice``, design review R29) holds a port-1 read open for 3 us with the port's clock low,
+writes that row and another from port 0, holds a port-0 write open for 3 us, and reads the rows back. With the
+release edges of the design every stored bit is as written at ss and at ff. Without them the write under the held
+read is lost at ss, and a bit of the next written row flips; at ff the writes win. The read data out of the slice's
+sense amplifiers is not judged: at back-to-back reads its sense enable fires after the next clock edge, which the
+slice's lumped wire and decoder loads may cause.
