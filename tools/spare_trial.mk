@@ -12,8 +12,9 @@ TRIAL_LEFS = TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) \
 
 # {pair NET UNIT} puts the unit's two inv_2 in series on NET, {buffer NET UNIT} its buf_2. The two
 # below come from spare-trial-pick on the 1.3 layout, from islands that no group of the counter clear
-# draws on. A buffer on u_lookup._0899_ from spare_i03_u0 left a short between its two nets on met2.
-TRIAL_EDITS ?= {pair _3504_ spare_i04_u0} {buffer u_copad._3631_ spare_i08_u0}
+# draws on. On a development layout a buffer on u_lookup._0899_ from spare_i03_u0 left a short between
+# its two nets on met2.
+TRIAL_EDITS ?= {pair _3508_ spare_i04_u0} {buffer u_copad._3626_ spare_i08_u0}
 
 # CANDIDATES
 # Nets within TRIAL_REACH um of a unit's inv_2 pair or buf_2, with TRIAL_MIN_SLACK ns of setup slack
