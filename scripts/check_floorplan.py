@@ -416,8 +416,11 @@ def check_chains(report, level, settings, design, lef_pins):
             design["pin_net"][(inst, pin)] = net
             if inst != "PIN" and lef_pins.get(masters.get(inst), {}).get(pin) == "OUTPUT":
                 drivers[net] = (inst, pin)
-    flops = [name for name, master in masters.items() if "SCD" in lef_pins.get(master, {})]
-    report.result("chains", len(flops) > 0, f"{len(flops)} scan flops")
+    # Spare flip-flops stay out of the chains until a fix uses them.
+    spares = [name for name, master in masters.items() if "SCD" in lef_pins.get(master, {}) and name.startswith("spare_")]
+    flops = [name for name, master in masters.items()
+             if "SCD" in lef_pins.get(master, {}) and not name.startswith("spare_")]
+    report.result("chains", len(flops) > 0, f"{len(flops)} scan flops, {len(spares)} spare flops left out")
     domain = {flop: clock_port(design, drivers, masters, lef_pins, flop) for flop in flops}
     chained = set()
     for entry in settings["SCAN_CHAINS"].split():
@@ -458,7 +461,7 @@ def check_chains(report, level, settings, design, lef_pins):
     widest = max((sum(1 for inst, pin in pins if inst != "PIN" and
                       lef_pins.get(masters.get(inst), {}).get(pin) == "INPUT")
                   for net, pins in design["nets"].items()
-                  if any(pin == "SCE" for _, pin in pins)), default=0)
+                  if any(pin == "SCE" for _, pin in pins) and not net.startswith("spare_")), default=0)
     report.result("chains", reached == len(flops) and widest <= 64,
                   f"scan_en reaches {reached} scan flops through buffers, widest net {widest} loads")
 
