@@ -12,6 +12,45 @@ named. The signed-off runs p24 and p25 rebuilt the same layouts from a later com
 same sign-off figures and hand-off views equal to those of p23 (Sora-LCT run records, runs p23 to p27). Every figure
 on a path through an SRAM rests on the SRAMs' typical-only views and is an estimate.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps 1.2's function at the ports, its slot and its power, and adds islands of spare cells to both
+levels, so that a later fix can be made in the block's metal and via layers alone (Sora-LCT specification, Spare
+cells). For chip assembly nothing changes at the pins: sign-off's frozen check holds the ports, the pin shapes and
+positions, their order along each edge and the outline against 1.1's slot (run p56). The met5 straps and their feeds
+are unchanged. The hand-off views of 1.3 are those in ``views/`` (``make handoff``), with the spare maps of both
+levels (``views/sora_lct_spares.csv``, ``views/sora_match_spares.csv``); 1.2's are kept in ``views/1.2/``. The chip
+should take 1.3's views for a 1.3 block.
+
+The block holds 23 islands at the top (29 units, 435 spare cells and 29 tie cells) and 15 in ``sora_match`` (15
+units, 225 and 15), each spare fixed in place, with its inputs on its unit's tie cell and its outputs open. They draw
+no power at the workload but their leakage, 3.6 nW in all at the typical corner.
+
+A metal-only fix of the block is ordered as a new block release on 1.3's routed database: the block's team maps the
+change onto the islands near the changed registers, wires the spares and routes only the changed nets with every
+other wire held, and signs the block off again. Its frozen table keeps 1.3's base layers (every cell, its place and the
+fill), the ports, pins, pin order and outline, and holds via4 and met5, so that the change lies in mcon and met1 to
+met4. The chip then takes the new GDS, abstract and timing models of the block, and its own masks below mcon stay as
+they are. The trial fix of run p61 showed the procedure on 1.3's layout (Sora-LCT run records, release 1.3).
+
+==================================  ==================  ==================
+figure                              1.2 (p44)           1.3 (p56)
+==================================  ==================  ==================
+setup, func ss (ns)                 +0.921              +0.883
+hold, func ff (ns)                  +0.121              +0.126
+setup, shift ss (ns)                +3.435              +3.232
+clock skew at the registers (ns)    0.400               0.257
+power at the workload (mW)          82.97               83.01
+static drop, VDD (%)                0.296               0.300
+==================================  ==================  ==================
+
+The timing models of 1.3 follow the new clock tree of the top. At the slow corner (``scripts/model_arcs.py``, 20 fF
+outside each output) the clk_core insertion is 3.54 to 3.74 ns (1.2: 3.98 to 4.52 ns) and clk_gem's 1.64 to 2.12 ns
+(1.27 to 1.79 ns). The outputs come 0.3 to 0.7 ns earlier (``lct_strobe`` 5.22 to 5.43 ns against 5.89 to 6.12
+ns), and the setup arcs of ``stub_strobe`` and ``stub_bc0`` grow by up to 0.51 and 0.32 ns, to 2.22 and 2.24 ns, which
+the 5.0 ns input budget still covers. The clk_core minimum period of the slow model is 11.593 ns (11.555 ns).
+
 Release 1.2
 -----------
 
@@ -88,8 +127,8 @@ power at the workload (mW)          105.0               105.0
 static drop, VDD (%)                0.379               0.379
 ==================================  ==================  ==================
 
-The other figures of these notes are those of release 1.0 unless a section names release 1.2. Release 1.1 keeps
-them within the differences above, and 1.2 within its own table.
+The other figures of these notes are those of release 1.0 unless a section names release 1.2 or 1.3. Release 1.1
+keeps them within the differences above, and 1.2 and 1.3 within their own tables.
 
 Ports and budgets
 -----------------

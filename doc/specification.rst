@@ -649,12 +649,12 @@ Count
 The count is set by the cover and by the enlarged islands, and comes to about 2.6% of each level's placed standard
 cells (taps, fill, decaps and diodes not counted). The cover alone would give about 2% (23 islands of one unit at the
 top); the six more units near the counter clear's registers add the rest. The routed layouts of release 1.3 (runs
-p52 and p53) hold:
+p55 and p56) hold:
 
 =============  ========  =====  ===========  ========  ============
 level          islands   units  spare cells  share     area (um2)
 =============  ========  =====  ===========  ========  ============
-top            23        29     435          2.59%     4,500
+top            23        29     435          2.64%     4,500
 partition      15        15     225          2.65%     2,327
 =============  ========  =====  ===========  ========  ============
 
