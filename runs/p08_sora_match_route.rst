@@ -66,9 +66,9 @@ that reason. The figures were then recorded in ``runs/signoff.csv``.
 p09 is the same flow from an empty work folder, which gave the same databases bit for bit, the three
 timing views and the LEF, and the final whole sign-off.
 
-=============================  ==========  ===========  ===========
+=============================  ==========  ==========  ===========
 figure                         p06 place   p08         p09
-=============================  ==========  ===========  ===========
+=============================  ==========  ==========  ===========
 setup WNS, slow (ns)           +1.001      +0.880      +0.880
 hold WNS, fast (ns)            +0.039      +0.138      +0.138
 shift setup / hold (ns)        --          +35.11 /    +35.11 /
@@ -80,7 +80,7 @@ antenna violations             --          0           0
 static drop                    --          0.03%       0.03%
 utilization                    59.3%       61.3%       61.3%
 sign-off                       --          FAIL        PASS
-=============================  ==========  ===========  ===========
+=============================  ==========  ==========  ===========
 
 Views
 -----

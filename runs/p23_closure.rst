@@ -56,8 +56,9 @@ static drop, VDD (%)            0.383       0.379       0.379
 power (mW)                      105.4       105.0       105.0
 cell area (um2)                 216,825     212,564     212,564
 synthesized cells               12,291      12,233      12,233
-die (um)                        2,790.72 x 1,860.48 (aspect 1.500, 5,192,079 um2) in all runs
 ==============================  ==========  ==========  ==========
+
+The die is 2,790.72 x 1,860.48 um (aspect 1.500, 5,192,079 um2) in all three runs.
 
 The partition's RTL did not change, and p24 gave the figures of p19: setup +0.964 ns, hold +0.139 ns,
 drop 0.028%, 10.7 mW.
