@@ -343,7 +343,7 @@ record. Each finding was settled in the plan, the hook or the check before the r
        clear that the check must find near its registers. An antenna fault of a fix is mended by a jumper, since no
        diode can be added.
      - spare check (group repair); trial fix
-     - passes (spare check, p53)
+     - passes (spare check, p58)
    * - R36
      - Nothing showed that a metal-only fix can be made and judged: the project's fix flow of 1.1 adds and places
        cells.
@@ -351,7 +351,7 @@ record. Each finding was settled in the plan, the hook or the check before the r
      - A trial fix on the routed 1.3 top wires spare cells into a functional net by metal alone, routes only the
        changed nets with every other wire held, and is judged by the frozen table with ``base_layers`` kept.
      - trial fix (run record of 1.3)
-     - trial pending
+     - passes (trial fix, p61)
    * - R37
      - Every cell pin is on li1 and reached through mcon, and a spare's output or a tie's high output has no mcon yet.
        A frozen table whose layers are met1 to met4 with via to via3 would fail every real fix.
@@ -360,7 +360,7 @@ record. Each finding was settled in the plan, the hook or the check before the r
        showed that the frozen table's ``layers`` holds the layers it names, so a fix's table holds via4 and met5,
        and a check of the project shows that the li1 pads of the new mcon vias lie on their nets' li1 pins.
      - trial fix, frozen check; pad check with its bad case
-     - trial pending
+     - passes (trial fix, p61)
    * - R38
      - The spare check passed a layout with a spare's clock pin left open and one with a tie cell's high output on a
        functional net, since it looked only at pins found on nets and skipped tie cells.
@@ -369,7 +369,7 @@ record. Each finding was settled in the plan, the hook or the check before the r
        every output and each tie's high output open, and a tie net must reach its own unit only. Each rule has a bad
        case.
      - ``make test-spare-check`` (seven bad cases) in make signoff
-     - passes (seven bad cases fail, p53)
+     - passes (seven bad cases fail, p58)
    * - R39
      - The counter clear's islands were counted together, but its cones belong to registers up to 2,000 um apart,
        so a group could pass on cells from an island far from its registers.
@@ -378,7 +378,7 @@ record. Each finding was settled in the plan, the hook or the check before the r
        within 250 um of its registers, and the islands nearest the response and ``illegal_pending`` registers hold
        five and three units.
      - spare check, groups of the counter clear; bad case without the response island's ``o22a_2``
-     - passes (p53); bad case fails
+     - passes (p58); bad case fails
    * - R40
      - Joining a spare register to "the nearest clk_core leaf" could put it behind the wrong clock gate or on
        clk_gem, and its do-not-touch mark stops any reconnection.
@@ -401,26 +401,26 @@ record. Each finding was settled in the plan, the hook or the check before the r
      - The planner measures every register's distance again from the placed islands and adds an island for any
        register beyond the radius.
      - spare check distances
-     - passes (worst 199.6 um top, 128.1 um partition, p53)
+     - passes (worst 241.5 um top, 128.1 um partition, p58)
    * - R43
      - The spare check could never pass after a first fix, since used spares leave the tie net.
      - minor
      - The check takes the list of used spares (``--used``) and holds only the others to the tie-off.
      - trial fix, spare check with ``--used``
-     - trial pending
+     - passes (trial fix, p61)
    * - R44
      - Listing the used spares under the frozen table's ``except`` would also hide a spare that was moved or
        swapped.
      - minor
      - A used spare keeps its cell and place, so ``except`` stays empty.
      - trial fix, frozen check
-     - trial pending
+     - passes (trial fix, p61)
    * - R45
      - The usual fix round removes fill and legalises, which moves cells and changes the base layers.
      - minor
      - The plan forbids both in a metal-only fix.
      - trial fix, frozen check
-     - trial pending
+     - passes (trial fix, p61)
    * - R46
      - The spares are FIRM in the database, which DEF writes as FIXED, while the plan said fixed.
      - note
@@ -433,11 +433,11 @@ record. Each finding was settled in the plan, the hook or the check before the r
      - note
      - The plan gives the figures of the 1.3 layouts, and both levels are recorded again.
      - record check of 1.3
-     - passes (p52, p53)
+     - passes (p55, p56)
    * - R48
      - Nothing checked that every flip-flop but the spares is on a chain.
      - note
      - The chain trace of the scan shift simulation counts every flip-flop and fails if one but a spare is on no
        chain. Its bad case renames a spare of the partition.
      - ``make scan``, ``make test-full-scan`` in make signoff
-     - passes (p53)
+     - passes (p58)

@@ -64,11 +64,25 @@ p46   sora_match  GDS, sign-off       +0.964    0.000     +0.139    0, 0   --   
 p47   sora_lct    GDS, sign-off       +0.921    0.000     +0.121    0, 0   --        49.8%        211,452     p36_power.rst
 p48   sora_match  GDS, release        +0.964    0.000     +0.139    0, 0   --        61.5%        109,878     p36_power.rst
 p49   sora_lct    GDS, release        +0.921    0.000     +0.121    0, 0   --        49.8%        211,452     p36_power.rst
+p50   sora_match  GDS, sign-off       +0.949    0.000     +0.128    0, 0   --        62.3%        111,387     p50_spares.rst
+p51   sora_lct    GDS, partial        +0.772    0.000     +0.132    --     --        --           --          p50_spares.rst
+p52   sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p50_spares.rst
+p53   sora_lct    GDS, sign-off       +0.565    0.000     +0.129    0, 0   --        49.9%        217,328     p50_spares.rst
+p54   sora_lct    GDS, partial        +0.883    0.000     +0.126    --     --        --           --          p50_spares.rst
+p55   sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p50_spares.rst
+p56   sora_lct    GDS, sign-off       +0.883    0.000     +0.126    0, 0   --        49.9%        217,386     p50_spares.rst
+p57   sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p50_spares.rst
+p58   sora_lct    GDS, sign-off       +0.883    0.000     +0.126    0, 0   --        49.9%        217,386     p50_spares.rst
+p59   sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p50_spares.rst
+p60   sora_lct    GDS, release        +0.883    0.000     +0.126    0, 0   --        49.9%        217,386     p50_spares.rst
+p61   sora_lct    fix trial, partial  +0.883    0.000     +0.126    0, 0   --        --           --          p50_spares.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
 (timing and power, p38 with the frozen table) on trial layouts, and p41 and p45 were judged on power alone. p46 to
-p49 are the release runs of 1.2. DRC counts start with routing. p28 and p29 are the ECO of
+p49 are the release runs of 1.2. p50 to p61 are the runs of release 1.3 with spare cells: p51 and p54 partial sign-off
+runs of development layouts, p57 to p60 its release runs, and p61 the trial fix on its routed top, judged on nine
+checks. DRC counts start with routing. p28 and p29 are the ECO of
 release 1.1 on the routed top of p25 (configuration ``sora_lct_eco``); p28 is the one full sign-off run among its
 development runs, and p29 ran without DRC and LVS. p30 to p35 are the release runs of 1.1, which rebuilt both
 levels and the ECO.

@@ -8,8 +8,98 @@ two levels: the top `sora_lct` with eight SRAMs, and the hardened match array `s
 
 ![Routed sora_lct](doc/sora_lct_route.png)
 
-The routed top of release 1.2 (run p44): the lookup field of six 512x32 SRAMs, one column per table copy,
-`sora_match` between the two LCT tables in the east, and the input logic in the west band.
+The routed top of release 1.3 (run p56, `make picture-final-sora_lct`, reduced to 16 colours): the lookup field of
+six 512x32 SRAMs, one column per table copy, `sora_match` between the two LCT tables in the east, and the input
+logic in the west band.
+
+## Release 1.3
+
+Release 1.3 keeps the function of release 1.2 at the ports, its place in the chip and its power, and adds islands
+of spare cells to both levels, so that a fix found later can be made in the metal and via layers alone (Sora-LCT
+specification, Spare cells). Each unit of the mix holds 15 cells of the approved list (gates for counters, compares
+and selects, a buffer, a delay cell and a scan flip-flop with reset) and a tie cell that holds every spare input
+low. Every register lies within 250 um of an island at the top and 150 um in the partition, and the islands nearest
+the registers of 1.1's counter clear hold that change's cone cells, mapped onto the mix. The top's islands are placed
+from a committed plan before global placement; dropped onto the placement they had cost 0.32 ns of setup. A trial fix
+wires spares into two nets by metal alone and passes sign-off's frozen table with the base layers kept. The run record
+is `runs/p50_spares.rst`.
+
+![Spare islands of sora_lct](doc/sora_lct_spares.png)
+
+The routed top of 1.3 with its 435 spare cells and 29 tie cells highlighted (run p56, `make picture-spares`).
+
+`make signoff-sora_match` and `make signoff-sora_lct` with `SIGNOFF_FLAGS=--record` on a working copy of commit
+`fea5e9d`, rebuilt from synthesis (runs p55 and p56), gave SIGNOFF PASS at `sora_match` (27 passed) and at `sora_lct`
+every check but `rebuilt` (32 passed), since 1.3's views were committed from that run's hand-off afterwards.
+`runs/signoff.csv` holds its figures.
+
+Release 1.3 is commit `186356b`. On a clean clone of it, `make signoff` (runs p57 and p58, 47 minutes) gave SIGNOFF
+PASS at `sora_match` (28 passed) and at `sora_lct` (34 passed), lock, record, rebuilt, frozen and goals included,
+with the figures of p55 and p56. Of the project's own checks every one passed but one item of the flat target check:
+at ss the partition's port registers are clocked 0.440 ns after the top's registers that talk to them, against a
+limit of 0.3 ns (+0.259 ns at tt, +0.171 ns at ff); flat timing across the boundary passes with +1.327 ns of setup
+at ss and +0.302 ns of hold at ff. So `make signoff` exits with that failure. `signoff run --release` at both levels
+(runs p59 and p60) then gave SIGNOFF PASS at both levels with nothing open (28 and 34 passed): the rebuilt views and
+spare maps equalled the committed ones, the record, goals and frozen table held, and all 17 planted faults of the
+top were caught. The commits after `186356b` change only the run records, the design review table, this file and the
+tool list.
+
+| target | specification or goal | 1.2 (p44) | 1.3 | source |
+|---|---|---|---|---|
+| spare cells | about 2% of each level's placed cells; every island the whole mix | | top 435 in 23 islands (29 units), 2.64%; partition 225 in 15 islands, 2.65%; every island complete | spare check, p57 and p58 |
+| register to island | 250 um (top), 150 um (partition) | | worst 241.5 um and 128.1 um | spare check, p57 and p58 |
+| islands of the counter clear | its 33 cells (47 spares with its repair buffers) near its registers | | every group found in the islands within 250 um of its registers | spare check, p57 and p58 |
+| spares at the workload | leakage only | | no switching or internal power; 2.38 nW (top), 1.23 nW (partition) | sign-off power, p55 and p56 |
+| metal-only trial fix | base layers, ports, pins, outline unchanged | | 0 cells added, moved or removed, 7 nets rerouted; frozen, equiv, routing, antenna, slack, electrical, LVS and DRC pass | trial fix, p61 |
+| power at the workload (`power_mw`) | at most 85 mW (goal) | 82.97 mW | 83.01 mW | sign-off power and goals, p56 |
+| ports, pins, pin order, outline | as in 1.1's slot | unchanged (4 of 4) | unchanged (4 of 4) | sign-off frozen, p56 |
+| clk_core, ss 1.60 V 100 C, 5% OCV | setup and hold >= 0 | +0.921 ns, +0.121 ns | +0.883 ns, +0.126 ns | sign-off, p56 |
+| flat timing of both levels | the same | +0.920 / +0.102 ns | +0.882 / +0.126 ns; across the partition boundary +1.327 ns setup at ss, +0.302 ns hold at ff | flat timing, p58 |
+| scan shift | 20 MHz | setup +3.435 ns | setup +3.232 ns; every chain shifts its length; every flip-flop but the spares on a chain | sign-off and scan simulation, p56 and p58 |
+| throughput, latency | 2 cycles a crossing, 11 cycles | 2.000, 11 / 11 | 2.000, 11 / 11 | bench, p56 |
+| SRAM clock pins to their registers | within 0.5 ns | 0.344 ns worst | 0.268 ns worst at ss | flat target check, p58 |
+| partition's port registers to the top's | within 0.3 ns | +0.259 ns at ss | +0.440 ns at ss (missed), +0.259 ns at tt, +0.171 ns at ff | flat target check, p58 |
+| SRAM paths at twice the typical arc | slack >= 0 | +1.487 ns worst | +1.283 ns worst, an estimate | review paths, p58 |
+| SRAM dout to its first load | about 100 um | 80.1 um worst | 78.4 um worst (92.5 um routed) | sram dout check, p58 |
+| clock skew | | 0.400 ns | 0.257 ns | sign-off clocks, p56 |
+| DRC, LVS, antennas | clean | clean | 0 markers, LVS clean, 0 antenna nets | sign-off, p56 |
+| static IR drop | 2% | 0.30% | 0.30% | sign-off ir, p56 |
+| cells, area | | 12,336 synthesized, 211,452 um2, 49.8% | 12,336 synthesized, 217,386 um2, 49.9% of the core | sign-off, p56 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.6% / 98.9%; 30/30, 17/20 | 99.6% / 98.9%; 30/30, 17/20 (90 and 103 failed by the port clock check, 104 changes no output) | sign-off, p56 |
+| planted faults | every one caught | 14 of 14; 17 of 17 at the release | 14 of 14; 17 of 17 at the release | sign-off faults, p56 and p60 |
+
+### Status of release 1.3
+
+Closed: the spare plan in the specification, its review (R35 to R48) and every finding's fix; the spare islands of
+both levels and the spare check with its seven bad cases; the full-scan count of the chain trace; the committed plan
+of the top's islands and its generator; the spare maps; the trial metal-only fix and its two bad cases; the slot, the
+power goal and the whole sign-off of both levels with the spares in; the single-bank form of mutant 90, now a bad case
+of the SRAM port clock check; the transistor-level slice for R29 at ss and ff.
+
+Open:
+- The trial fix is neutral (an inverter pair and a buffer). No functional fix, no spare flip-flop stitched into a
+  chain, and no fix inside the partition has been tried; the counter clear's mapping onto the spares is a count of
+  cells, not a routed change.
+- The partition's clock arrives late at ss: its port registers are clocked 0.440 ns after the top's registers on
+  the other side, beyond the 0.3 ns that its port budgets allow (flat target check, p58). The top's tree in 1.3
+  reaches its registers about 0.6 ns sooner than in p53, and the clock hook found no tree net near the partition's
+  pin early enough: the best missed its aim by +0.398 ns at placement. Setup and hold across the boundary pass in
+  flat timing with more than 0.3 ns to spare, and the partition's own sign-off passes. No fix was tried for this
+  release; a feed from a higher tree net, with its own buffers, is the next step.
+- The top's committed plan leaves 8.5 um of the 250 um limit on its worst register (241.5 um): a placement that
+  moves that register further would fail the spare check, and the plan would have to be made again.
+- The spare share is 2.6% at both levels, above the 2% of the sizing: the cover of every register sets the islands'
+  count, and the counter clear's enlarged islands add six units at the top.
+- The setup margin, +0.883 ns, is 0.038 ns below 1.2's +0.921 ns, in a new layout of the same netlist. The worst
+  path runs from `u_config.check_opcode[0]` into the alignment's offset (`u_align.keep_offset[0]`), the family of
+  1.2's worst path; the packet CRC, which had fallen to +0.565 ns with the islands dropped onto the placement, has
+  +1.045 ns.
+- R29: the slice settles the stored data (every bit as written at ss and ff with the design's edges; without them a
+  write is lost at ss). Its read data out is not judged, since the slice's sense enable fires after the next edge at
+  back-to-back reads, and tt was not run.
+- R31 (the power saving is the SRAM views'), the rtl check's ten random points (proved by `make rtl-rest`), and
+  everything open for 1.0, 1.1 and 1.2 below holds.
+
 
 ## Release 1.2
 
@@ -54,6 +144,8 @@ p44's. The commits after `632bf7f` change only the run record and this file.
 | planted faults | every one caught | 2 of 2 (ECO), 11 of 11 | 14 of 14; 17 of 17 at the release | sign-off faults, p44 and p49 |
 
 ### Status of release 1.2
+
+The statements below are those of release 1.2; for R29, see release 1.3.
 
 Closed: the folding of 1.1 into the sources, with the locked bench passing on them and failing on 1.0's
 `sora_config`; the SRAM port clock gates and their faults, the SRAM port clock check and its bad cases; the review
