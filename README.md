@@ -305,11 +305,13 @@ It runs the model's self-test, the bad cases of the project's own checks, the fo
 port clock check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis and
 equivalence of both levels, the reset path check on the synthesized top, both flows through placement with the
 floorplan check, the equivalence of the placed partition and `signoff run --early` on both placed layouts. It took
-8 minutes on a clean clone of `632bf7f`. `make signoff` rebuilds both levels to GDS, writes the hand-off views
-and runs the whole sign-off and the project's own checks; it took 42 minutes in run p44, most of it the
+8 minutes on a clean clone of `186356b`. `make signoff` rebuilds both levels to GDS, writes the hand-off views
+and runs the whole sign-off and the project's own checks; it took 47 minutes in runs p57 and p58, most of it the
 top's DRC. `make handoff` writes the views for chip assembly (GDS, LEF, Liberty and SPEF per corner, netlist, SDC)
-into `build/handoff/`, and `make views` copies the top's abstract and timing models into `views/`, where they are
-committed.
+into `build/handoff/`, and `make views` copies the top's abstract and timing models and the spare maps into
+`views/`, where they are committed. After `make signoff`, `make spare-trial` makes the trial metal-only fix on the
+routed top, `make spare-trial-signoff` judges it and `make spare-trial-bad spare-trial-pads-bad` runs its bad cases.
+`make sram-slice` runs the SRAM slice, about half an hour on four cores.
 
 Releases 1.0, 1.1 and 1.2 build from their release commits (`88f9c21`, `804ba1b`, `632bf7f`; tags do not travel
 with every copy of the repository, the commits do): `make signoff` at `88f9c21` rebuilds 1.0, at `804ba1b` also
@@ -326,9 +328,9 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the sky
 | rtl/ | SystemVerilog of both levels |
 | tests/ | reference model, case generator and cases, testbenches, SRAM port watch, planted faults |
 | constraints/ | SDC by level and mode |
-| flow/ | flow settings and hook scripts of both levels |
-| scripts/ | approved cell list, SRAM run-time views, slot of 1.1, the project's own checks and measurements |
+| flow/ | flow settings and hook scripts of both levels, the spare mix and the top's plan of spare islands |
+| scripts/ | approved cell list, SRAM run-time views, slot of 1.1, spare planner, spare check and map, SRAM slice, the project's own checks and measurements |
 | views/ | abstract LEF and Liberty timing models of the routed top of 1.3 and the spare maps of both levels, written by `make handoff`; those of 1.0, 1.1 and 1.2, as released, in `views/1.0/`, `views/1.1/` and `views/1.2/`, with 1.1's slot |
-| signoff/ | sign-off configurations, the specification's locked limits, pending list |
+| signoff/ | sign-off configurations (with the trial fix's), the specification's locked limits, pending list |
 | runs/ | table and records of the layout runs, and the sign-off figures |
 | tools/ | tool calls, synthesis script, versions |
