@@ -363,7 +363,7 @@ slot-1.1:
 # ECO
 # For an ECO on the routed top, the frozen sources stay as they are. The ECO's RTL and test changes are
 # patches in eco/, applied in name order to a copy of the sources, whose design description names the
-# copy's files. Release 1.1's patches are folded into the sources; eco/ holds none now.
+# copy's files. The bench faults are written again for the copy. eco/ holds the changes of release 1.4.
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -378,6 +378,10 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 	@cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/design.json --copy $(ECO_SRC) --out $@
+	rm -rf $(ECO_DIR)/faults
+	mkdir -p $(ECO_DIR)/faults
+	for fault in tests/faults/*.patch; do \
+		sed -E 's#^(---|\+\+\+) (a|b)/(rtl|tests)/#\1 \2/$(ECO_SRC)/\3/#' $$fault > $(ECO_DIR)/faults/$$(basename $$fault); done
 
 .PHONY: eco-src
 
