@@ -2,6 +2,7 @@ SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 THREADS ?= 8
 SYNTH_EFFORT ?= medium
 
@@ -30,7 +31,7 @@ include tools/tools.mk tools/sim.mk tools/four_state.mk tools/port_clocks.mk too
 .PHONY: all cells sram-views match-models synth synth-sora_match synth-sora_lct equiv equiv-sora_match equiv-sora_lct \
 	check-cells test-check-cells check-floorplan test-check-floorplan early placed-netlists equiv-placed early-placed \
 	ci ci-function ci-checks ci-layout test-model signoff signoff-sora_match signoff-sora_lct signoff-checks \
-	test-check-targets review-paths test-review-paths sram-dout test-sram-dout handoff views reset-paths-synth \
+	test-check-targets review-paths test-review-paths sram-dout test-sram-dout handoff views-1.3 reset-paths-synth \
 	reset-paths-layout test-reset-paths
 
 all: synth
@@ -160,16 +161,17 @@ ci-layout: synth equiv check-cells reset-paths-synth check-floorplan equiv-place
 ci: ci-checks ci-function ci-layout
 
 # SIGN-OFF
-# Each level is built from its RTL to GDS and judged whole by the sign-off command, the partition first,
-# since the top's run needs the partition's verdict on the same GDS. The project's own checks follow:
-# flat timing, scan shift, the targets that the command does not measure, the reset paths into the SRAMs and
-# the four-state reset check.
+# Release 1.4 is a metal-only ECO on the routed 1.3 top. The partition is built from its RTL to GDS and
+# judged first, since the top's run needs the partition's verdict on the same GDS. The 1.3 top is then
+# built from its own sources to its hand-off views, the ECO is laid out on it and judged whole by its
+# own configuration, and the project's own checks run on the ECO's layout.
 # Every step runs, and the target fails if any of them failed.
 signoff:
 	@status=0; \
 	$(MAKE) signoff-sora_match || status=1; \
-	$(MAKE) signoff-sora_lct || status=1; \
-	$(MAKE) -k signoff-checks || status=1; \
+	$(MAKE) base-sora_lct || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
@@ -179,14 +181,71 @@ signoff-sora_match:
 	$(MAKE) views-sora_match
 	signoff run signoff/sora_match.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_match
 
-signoff-sora_lct:
+# The routed top of release 1.3 with its hand-off views, from the 1.3 sources.
+base-sora_lct:
 	$(MAKE) flow-sora_lct FLOW_TARGET=finish
 	$(MAKE) final-sora_lct
 	$(MAKE) handoff
+
+# The sign-off of release 1.3 itself, which make signoff no longer runs.
+signoff-sora_lct: base-sora_lct
 	signoff run signoff/sora_lct.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct
 
+# The own checks of release 1.3, on its layout and sign-off folder.
 signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck sram-dout review-paths port-clocks rtl-rest \
 	spare-check test-spare-check test-full-scan
+
+# ECO SIGN-OFF
+# The ECO's checks read the sign-off folders under ECO_SIGNOFF_OUT, where the ECO's run stands in for the
+# top's.
+ECO_SIGNOFF_OUT = build/eco/signoff
+
+signoff-eco:
+	$(MAKE) eco-src
+	$(MAKE) eco-synth
+	$(MAKE) eco-metal
+	$(MAKE) eco-handoff
+	signoff run signoff/sora_lct_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct_eco
+
+ECO_OWN_CHECKS = flat-timing scan-sora_match scan-sora_lct reset-paths-layout sram-dout review-paths rtl-rest \
+	eco-check-targets eco-floorplan eco-xcheck eco-cross test-eco-cross eco-masks test-eco-masks eco-pads test-eco-pads \
+	eco-spare-check spare-check-sora_match test-spare-check eco-full-scan test-eco-full-scan test-full-scan \
+	xcheck port-clocks
+
+eco-checks: eco-signoff-links
+	$(MAKE) -k SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FLAT_DIR=build/eco/flat_timing SCAN_DIR=build/eco/scan \
+		RESET_DIR=build/eco/reset_paths $(ECO_OWN_CHECKS)
+
+eco-signoff-links:
+	rm -rf $(ECO_SIGNOFF_OUT)
+	mkdir -p $(ECO_SIGNOFF_OUT)
+	ln -s ../../signoff/sora_lct_eco $(ECO_SIGNOFF_OUT)/sora_lct
+	ln -s ../../signoff/sora_match $(ECO_SIGNOFF_OUT)/sora_match
+
+# The spare check of the ECO's layout: the spares that the ECO wired in are left out of the tie-off
+# checks, and every other spare must still wait as placed.
+eco-spare-check:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(call spare_check,sora_lct,build/eco/final/sora_lct.def) --used $(ECO_EDIT)/used.txt > $(SIGNOFF_OUT)/spares_eco.txt; \
+	status=$$?; cat $(SIGNOFF_OUT)/spares_eco.txt; exit $$status
+
+# Full scan on the ECO's layout: the used spare flip-flop is counted and must be on a chain. The bad case
+# takes it off its chain in a copy of the netlist.
+eco-full-scan:
+	$(PYTHON) scripts/scan_chains.py --top sora_lct $(SCAN_NETLISTS_sora_lct)
+
+test-eco-full-scan:
+	@mkdir -p $(SIGNOFF_OUT)/spares_bad
+	@$(PYTHON) scripts/scan_chains.py --top sora_lct --bypass $$(grep sdfrtp $(ECO_EDIT)/used.txt | head -n 1) \
+	  --bypass-out $(SIGNOFF_OUT)/spares_bad/bypassed.v $(firstword $(SCAN_NETLISTS_sora_lct))
+	@if $(PYTHON) scripts/scan_chains.py --top sora_lct $(SIGNOFF_OUT)/spares_bad/bypassed.v \
+	    $(wordlist 2,9,$(SCAN_NETLISTS_sora_lct)) > $(SIGNOFF_OUT)/spares_bad/bypassed.txt 2>&1; then \
+	  echo "FAIL full scan passed the used spare flip-flop off its chain"; exit 1; fi; \
+	if grep -q '^sora_lct: 1 flip-flops are on no chain$$' $(SIGNOFF_OUT)/spares_bad/bypassed.txt; then \
+	  tail -n 1 $(SIGNOFF_OUT)/spares_bad/bypassed.txt; echo "PASS full scan failed on the used spare off its chain as it must"; \
+	else cat $(SIGNOFF_OUT)/spares_bad/bypassed.txt; echo "FAIL full scan stopped without a verdict"; exit 1; fi
+
+.PHONY: base-sora_lct signoff-eco eco-checks eco-signoff-links eco-spare-check eco-full-scan test-eco-full-scan
 
 # The reset path check reads the synthesized top and the partition's model, or the top's sign-off layout.
 reset-paths-synth: build/sora_lct/synth/sora_lct.v $(MATCH_MODELS)
@@ -323,7 +382,7 @@ test-full-scan:
 
 # Picture of the routed top with its spare cells highlighted, cells alone drawn.
 picture-spares:
-	grep -v '^#' views/sora_lct_spares.csv | tail -n +2 | cut -d, -f4 > build/sora_lct/final/spare_cells.txt
+	grep -v '^#' views/1.3/sora_lct_spares.csv | tail -n +2 | cut -d, -f4 > build/sora_lct/final/spare_cells.txt
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(SRAM_LEFS) $(PARTITION_RESULTS)/sora_match.lef" \
 	IMAGE_DEF=build/sora_lct/final/sora_lct.def IMAGE_CELLS=build/sora_lct/final/spare_cells.txt \
 	IMAGE_AREA="0 0 2790.72 1860.48" IMAGE_WIDTH=1000 IMAGE_PNG=build/sora_lct/final/sora_lct_spares.png \
@@ -385,7 +444,7 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 
 .PHONY: eco-src
 
-include tools/eco.mk tools/spare_trial.mk
+include tools/eco.mk tools/eco_metal.mk tools/spare_trial.mk
 
 # ECO CHECKS
 # The checks below read an ECO's layout in build/eco/final, laid out on the top that signoff-sora_lct built.
@@ -493,34 +552,38 @@ handoff: views-sora_lct
 			--out $(HANDOFF)/$${level}_spares.csv || exit 1; done
 	ls -l $(HANDOFF) $(HANDOFF)/sora_match
 
-# The committed copies of the abstract and the timing models.
-views: handoff
-	mkdir -p views
+# The committed copies of release 1.3's abstract, timing models and spare maps, which the 1.4 sign-off
+# compares with those of the rebuilt base.
+views-1.3: handoff
+	mkdir -p views/1.3
 	cp $(HANDOFF)/sora_lct.lef $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/sora_lct_$(corner).lib) \
-		$(HANDOFF)/sora_lct_spares.csv $(HANDOFF)/sora_match_spares.csv views/
+		$(HANDOFF)/sora_lct_spares.csv $(HANDOFF)/sora_match_spares.csv views/1.3/
 
-# The hand-off of release 1.1, from the ECO's routed top: the same views as release 1.0's, with the
-# partition's unchanged.
+# The hand-off of release 1.4, from the ECO's routed top: the same views as release 1.3's, the spare
+# map marking the spares used, and the partition's views unchanged.
 ECO_HANDOFF = build/eco/handoff
 
 eco-handoff: eco-views
 	rm -rf $(ECO_HANDOFF)
 	mkdir -p $(ECO_HANDOFF)/sora_match
 	cp build/eco/final/sora_lct.gds build/eco/final/sora_lct.v $(ECO_HANDOFF)/
-	{ echo "# Abstract of sora_lct 1.1, generated by 'make eco-handoff' from the ECO's routed top. Do not edit."; \
+	{ echo "# Abstract of sora_lct 1.4, generated by 'make eco-handoff' from the ECO's routed top. Do not edit."; \
 		grep -v '^# generated-by:' $(ECO_RESULTS)/sora_lct.lef; } > $(ECO_HANDOFF)/sora_lct.lef
 	for corner in $(CORNER_NAMES); do \
-		{ echo "/* Timing model of sora_lct 1.1 at the $$corner corner, generated by 'make eco-handoff' from the ECO's routed top. Do not edit. */"; \
+		{ echo "/* Timing model of sora_lct 1.4 at the $$corner corner, generated by 'make eco-handoff' from the ECO's routed top. Do not edit. */"; \
 		grep -v '^/\* generated-by:' $(ECO_RESULTS)/sora_lct_$$corner.lib; } > $(ECO_HANDOFF)/sora_lct_$$corner.lib; done
 	for corner in $(CORNER_NAMES); do \
 		cp build/eco/final/sora_lct_$$corner.spef $(ECO_HANDOFF)/sora_lct_$$corner.spef; done
 	cp constraints/sora_lct.func.sdc constraints/sora_lct.shift.sdc constraints/sora_lct.common.sdc $(ECO_HANDOFF)/
 	cp -r $(HANDOFF)/sora_match/. $(ECO_HANDOFF)/sora_match/
+	$(PYTHON) scripts/spares.py map build/eco/final/sora_lct.def --level sora_lct --lef $(CELL_LEF) \
+		--used $(ECO_EDIT)/used.txt --generator "make eco-handoff" --out $(ECO_HANDOFF)/sora_lct_spares.csv
+	cp $(HANDOFF)/sora_match_spares.csv $(ECO_HANDOFF)/
 	ls -l $(ECO_HANDOFF)
 
-# The committed copies of release 1.1's abstract and timing models.
-views-1.1: eco-handoff
-	mkdir -p views/1.1
-	cp $(ECO_HANDOFF)/sora_lct.lef $(foreach corner,$(CORNER_NAMES),$(ECO_HANDOFF)/sora_lct_$(corner).lib) views/1.1/
+# The committed copies of release 1.4's abstract, timing models and spare maps.
+views-1.4: eco-handoff
+	cp $(ECO_HANDOFF)/sora_lct.lef $(foreach corner,$(CORNER_NAMES),$(ECO_HANDOFF)/sora_lct_$(corner).lib) \
+		$(ECO_HANDOFF)/sora_lct_spares.csv $(ECO_HANDOFF)/sora_match_spares.csv views/
 
-.PHONY: eco-handoff views-1.1
+.PHONY: eco-handoff views-1.4

@@ -132,6 +132,12 @@ def trace(modules, name, blocks):
     return chains
 
 
+def tied(pins):
+    clock = pins.get("CLK")
+    name = clock if isinstance(clock, str) else " ".join(clock or [])
+    return re.fullmatch(r"\\?spare_i\d+_u\d+_low", name.strip()) is not None
+
+
 def cut(path, flops, out):
     text = open(path).read()
     hits = 0
@@ -145,14 +151,38 @@ def cut(path, flops, out):
     return hits
 
 
+def bypass(path, flop, out):
+    """A copy in which the flop is taken off its chain: its successor reads the flop's scan input."""
+    text = open(path).read()
+    block = re.compile(r"(?<=\s)(\\?" + re.escape(flop) + r"\s*\()(.*?)(\);)", re.S)
+    found = block.search(text)
+    if not found:
+        sys.exit(f"{path}: no flop {flop}")
+    scan_in = re.search(r"\.SCD\(([^)]*)\)", found.group(2)).group(1).strip()
+    output = re.search(r"\.Q\(([^)]*)\)", found.group(2)).group(1).strip()
+    body = found.group(2).replace(f".SCD({scan_in})", ".SCD(1'b0)", 1)
+    text = text[:found.start(2)] + body + text[found.end(2):]
+    successor = re.compile(r"\.SCD\(" + re.escape(output) + r"\s*\)")
+    text, count = successor.subn(f".SCD({scan_in})", text, count=1)
+    if not count:
+        sys.exit(f"{path}: no flop takes the scan output {output} of {flop}")
+    open(out, "w").write(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace each scan chain of a netlist from scan_in to scan_out.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--args", help="plusargs file for the shift simulation")
     parser.add_argument("--cut", help="file of flop names whose scan data input is tied low in the copy")
     parser.add_argument("--cut-out", help="netlist copy with those links cut")
+    parser.add_argument("--bypass", help="flop to take off its chain in a copy, for a bad case")
+    parser.add_argument("--bypass-out", help="netlist copy with that flop off its chain")
     parser.add_argument("netlists", nargs="+", help="the top's netlist and those of its hardened blocks")
     args = parser.parse_args()
+    if args.bypass:
+        bypass(args.netlists[0], args.bypass, args.bypass_out)
+        print(f"{args.bypass_out}: {args.bypass} taken off its chain")
+        return 0
 
     modules = read_modules(args.netlists)
     if args.top not in modules:
@@ -167,12 +197,15 @@ def main():
     for chain, (count, inverted) in chains.items():
         print(f"chain {chain}: {count} flops{', inverted' if inverted else ''}")
 
-    # Full scan: every flip-flop of every level is on a chain, but the spare cells.
-    flops = [(name, instance) for name in order for instance, (master, _) in modules[name]["instances"].items()
+    # Full scan: every flip-flop of every level is on a chain, but the spare cells that wait on their
+    # unit's tie net. A spare that a change has clocked counts as any other flip-flop.
+    flops = [(name, instance, pins) for name in order for instance, (master, pins) in modules[name]["instances"].items()
              if FLOP.search(master)]
-    spares = sum(1 for _, instance in flops if instance.startswith("spare_"))
+    spares = sum(1 for _, instance, pins in flops if instance.startswith("spare_") and tied(pins))
+    used = sum(1 for _, instance, pins in flops if instance.startswith("spare_") and not tied(pins))
     chained = sum(count for count, _ in chains.values())
-    print(f"flip-flops: {len(flops) - spares} on {len(chains)} chains hold {chained}; {spares} spare flip-flops left out")
+    print(f"flip-flops: {len(flops) - spares} on {len(chains)} chains hold {chained}; {spares} spare flip-flops left out"
+          + (f", {used} used spare flip-flops counted" if used else ""))
     if chained != len(flops) - spares:
         sys.exit(f"{args.top}: {len(flops) - spares - chained} flip-flops are on no chain")
 

@@ -133,18 +133,19 @@ figure = "power_mw"
 max = 85
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models must equal those that make handoff writes from this layout.
+# Release 1.3's committed abstract and timing models must equal those that make handoff writes from this
+# layout.
 [[rebuilt]]
-committed = "views/sora_lct.lef"
+committed = "views/1.3/sora_lct.lef"
 built = "build/handoff/sora_lct.lef"
 
 [[rebuilt]]
-committed = "views/sora_lct_*.lib"
+committed = "views/1.3/sora_lct_*.lib"
 built = "build/handoff/sora_lct_*.lib"
 
 # The spare maps of both levels, from their routed layouts.
 [[rebuilt]]
-committed = "views/*_spares.csv"
+committed = "views/1.3/*_spares.csv"
 built = "build/handoff/*_spares.csv"
 
 # FAULTS

@@ -159,7 +159,8 @@ figure = "power_mw"
 max = 85
 
 # HAND-OFF VIEWS
-# The committed abstract and timing models must equal those that make eco-handoff writes from this layout.
+# The committed abstract, timing models and spare maps of 1.4 must equal those that make eco-handoff
+# writes from this layout.
 [[rebuilt]]
 committed = "views/sora_lct.lef"
 built = "build/eco/handoff/sora_lct.lef"
@@ -168,10 +169,23 @@ built = "build/eco/handoff/sora_lct.lef"
 committed = "views/sora_lct_*.lib"
 built = "build/eco/handoff/sora_lct_*.lib"
 
-# The spare maps of both levels, from their routed layouts.
 [[rebuilt]]
 committed = "views/*_spares.csv"
 built = "build/eco/handoff/*_spares.csv"
+
+# The base: the 1.3 top that make builds from the 1.3 sources gives the released views of 1.3, so the
+# ECO starts from the layout that was released.
+[[rebuilt]]
+committed = "views/1.3/sora_lct.lef"
+built = "build/handoff/sora_lct.lef"
+
+[[rebuilt]]
+committed = "views/1.3/sora_lct_*.lib"
+built = "build/handoff/sora_lct_*.lib"
+
+[[rebuilt]]
+committed = "views/1.3/*_spares.csv"
+built = "build/handoff/*_spares.csv"
 
 # FAULTS
 # Each brings back the failing case of a serious row of the design review, and the run or check that
