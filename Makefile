@@ -151,12 +151,17 @@ test-model:
 ci-function:
 	signoff run signoff/sora_match.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_match.function
 	signoff run signoff/sora_lct.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_lct.function
+	$(MAKE) eco-src
+	signoff run signoff/sora_lct_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_lct_eco.function
 
 ci-checks: test-model test-check-cells test-check-floorplan test-check-targets test-reset-paths test-size test-sram-dout xcheck \
-	port-clocks test-port-clocks test-rtl-rest
+	port-clocks test-port-clocks test-rtl-rest test-eco-cross-readback
 
 ci-layout: synth equiv check-cells reset-paths-synth check-floorplan equiv-placed early-placed
 	$(MAKE) check-cells NETLISTS="build/sora_match/placed/sora_match.v build/sora_lct/placed/sora_lct.v"
+	$(MAKE) eco-src
+	$(MAKE) eco-synth eco-equiv
+	$(MAKE) check-cells NETLISTS=build/eco/synth/sora_lct.v
 
 ci: ci-checks ci-function ci-layout
 
@@ -444,7 +449,7 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 
 .PHONY: eco-src
 
-include tools/eco.mk tools/eco_metal.mk tools/spare_trial.mk
+include tools/eco.mk tools/eco_metal.mk tools/eco_cross.mk tools/spare_trial.mk
 
 # ECO CHECKS
 # The checks below read an ECO's layout in build/eco/final, laid out on the top that signoff-sora_lct built.

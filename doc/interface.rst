@@ -147,15 +147,16 @@ Registers
 
 Registers are 24 bits wide at most. Unused bits read as zero.
 
-=======  =================  ======  ==========  ====================================================
+=======  =================  ======  ==========  ======================================================================
 address  name               access  reset       fields
-=======  =================  ======  ==========  ====================================================
-0x00     ID                 RO      0x5C7A02    block identifier
+=======  =================  ======  ==========  ======================================================================
+0x00     ID                 RO      0x5C7A03    block identifier
 0x01     MATCH_WINDOW       RW      0x7         [0] crossing N-1, [1] crossing N, [2] crossing N+1 enabled
 0x02     COPAD_WINDOW       RW      0x12        [1:0] largest pad gap, [4] adjacent eta partitions allowed
 0x03     ORBIT_LENGTH       RW      0xDEC       [11:0] crossings per orbit, 0 means 4,096
 0x04     COUNTER_CLEAR      WO      0           [0] writing 1 clears every counter
-0x05     STATUS             RO      0           [0] phase locked, [1] stub labels valid, [2] GEM labels valid, [3] aligned
+0x05     STATUS             RO      0           [0] phase locked, [1] stub labels valid, [2] GEM labels valid, [3] aligned,
+                                                [4] alignment lost since the last clear or core reset
 0x10     COPAD_CORRECTED    RO      0           copad table words corrected
 0x11     COPAD_DOUBLE       RO      0           copads dropped for a double error
 0x12     LCT_CORRECTED      RO      0           LCT table words corrected
@@ -168,7 +169,7 @@ address  name               access  reset       fields
 0x19     ILLEGAL_PAD        RO      0           valid clusters with a pad above 191
 0x1A     DISPLACED          RO      0           copads displaced by a copad table write
 0x1B     COPAD_LOST         RO      0           copads beyond the slot count (always 0 at 8 slots)
-=======  =================  ======  ==========  ====================================================
+=======  =================  ======  ==========  ======================================================================
 
 Counters are 8 bits wide and saturate at 255. A counter may grow by more than one at an edge. A write to a
 read-only or unmapped address is accepted and changes nothing. A read of an unmapped address returns zero.
@@ -315,7 +316,9 @@ own gem_bc0 counts in h, so a word that the label rules make label 0 has h = 0.
 
 The stream is aligned while both labels are valid and the phase-B cycle pops a word with d = 0. Only an aligned
 pop delivers copads. Because the GEM lead is fixed, an aligned stream stays aligned. STATUS[3] shows whether the
-most recent phase-B cycle popped a word with d = 0.
+most recent phase-B cycle popped a word with d = 0. STATUS[4] (ALIGN_LOST) is set at the edge at which STATUS[3]
+falls from 1 to 0, always a phase-B edge, and holds until a COUNTER_CLEAR or a core reset. It shows a loss of
+alignment between two reads of STATUS even when the stream has aligned again.
 
 A marker offset of j crossings moves the lead of the words that the labels select by 2j cycles. From the nominal
 11.5 cycles only an offset of one crossing either way stays inside the 9 to 14 cycles that the FIFO serves. A larger
@@ -373,3 +376,24 @@ Release 1.1 differs from release 1.0 in two points, both visible through the reg
 
 Release 1.2 is the same as release 1.1 at the ports and registers, ID included. It changes only the SRAMs' clocks
 inside the block (Sora-LCT specification, Memories).
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 differs from release 1.3 in two points, both visible through the registers.
+
+- ID reads 0x5C7A03, where release 1.3 returns 0x5C7A02.
+- STATUS[4] (ALIGN_LOST) reads 1 once STATUS[3] has fallen from 1 to 0 since the last COUNTER_CLEAR or core reset.
+  Release 1.3 reads 0 there.
+
+The bit is set at the edge at which STATUS[3] falls. A COUNTER_CLEAR clears it at E(N)+2, and a core reset clears
+it. The special cases are:
+
+- A GEM reset clears STATUS[3] between edges, which is no fall, so STATUS[4] keeps its value.
+- At a strobe restart, STATUS[3] is updated as at any phase-B edge, and the pop there is normally on target. After
+  the phase locks again, the first phase-B pop finds no stub labels unless the locking crossing carries stub_bc0.
+  STATUS[3] then falls there and sets STATUS[4]. A lock on the marker crossing leaves both as they were.
+- A clear takes effect at a phase-A edge and a fall at a phase-B edge, so the two never meet. A clear at the
+  phase-A edge just before a fall leaves the bit set, and one at the phase-A edge just after it clears the bit.
+
+Everything else at the ports and registers is release 1.3's, bit for bit.

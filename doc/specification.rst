@@ -735,3 +735,117 @@ cases are copies of the top's layout with one fault each: an island removed, a s
 output or a tie's high output on a functional net, a spare moved by a site, a register far from every island and the
 response group's island without its ``o22a_2`` cells. The chain trace of the scan shift simulation fails if any
 flip-flop but the spares is on no chain, and its bad case is the partition with one spare renamed.
+
+Release 1.4 plan
+----------------
+
+Release 1.4 is a metal-only change on the routed top of release 1.3. It adds the sticky STATUS bit ALIGN_LOST,
+moves ID to 0x5C7A03, and feeds the partition's clock pin from an earlier net of the clk_core tree, so that the
+partition's port registers are clocked within the 0.3 ns that its port budgets assume. Every cell of 1.3 keeps its
+master and place, fill and the used spares included. Only the wiring from mcon to met4 changes, and the partition is
+not changed. The RTL and test changes are patches of the 1.3 sources (``eco/``), so that release 1.3 still builds
+from its commit and ``make signoff`` lays the ECO out on the 1.3 top that it builds.
+
+Function
+~~~~~~~~
+
+STATUS[4] (ALIGN_LOST) reads 1 once STATUS[3] has fallen from 1 to 0 since the last COUNTER_CLEAR or core reset,
+so that a loss of alignment between two reads of STATUS is seen even when the stream has aligned again. STATUS[3]
+changes only at phase-B edges, and ALIGN_LOST is set at the edge at which it falls. A COUNTER_CLEAR clears it at
+its edge and, as for the counters, keeps a fall at that same edge. The two cannot meet in this design, since a
+clear takes effect at a phase-A edge and the alignment unit's phase-B copy is the load cycle registered, which is
+never a phase-A cycle. The table gives the special cases.
+
+==================  =========================================================================================
+event               ALIGN_LOST
+==================  =========================================================================================
+core reset          cleared, with every register of the configuration band
+GEM reset           unchanged, since the reset clears STATUS[3] without a phase-B edge, which is no fall
+strobe restart      STATUS[3] is updated at the restart edge as at any phase-B edge. After the next lock, the
+                    first pop finds no stub labels unless the locking crossing carries stub_bc0, so STATUS[3]
+                    falls there and sets ALIGN_LOST. A lock on the marker crossing changes neither.
+COUNTER_CLEAR       cleared at its phase-A edge (E(N)+2). A fall at the phase-B edge before it is cleared with
+                    it, and one at the phase-B edge after it sets the bit again.
+==================  =========================================================================================
+
+Cones
+~~~~~
+
+The patched sources were synthesized by the same script as 1.3's (``make eco-synth``, 12,372 cells against
+12,336), and the two netlists were compared register by register. The comparison leaves exactly three points: the
+new register ``u_config.align_lost``, which has no partner in 1.3, the data of ``response[0]`` (ID bit 0), and the
+data of ``response[4]`` (STATUS bit 4), which rests on the new register. Synthesis builds the new register's next
+state as one ``a32o`` of aligned_status, the alignment unit's phase_b, the inverted alignment term, ALIGN_LOST and
+the inverted clear, and folds the two readback bits into its ``a211o`` trees of the read mux. Neither form is a
+spare kind, so the change is mapped by hand onto nets that the routed 1.3 top already has:
+
+================================  ===========================================================================
+net of 1.3                        function
+================================  ===========================================================================
+``_2675_``                        aligned_status (STATUS[3]), the flip-flop's Q
+``u_align._0942_``                its next state, equal to Q but at a phase-B edge
+``u_config._0181_``               inverted COUNTER_CLEAR, as the counters take it
+``_4641_``, ``_4875_``            read address equal to 0x05 and to 0x00
+``_4807_``, ``_4702_``            readback bits 4 and 0 of 1.3, each ahead of its rebuffer to the response register
+``clknet_leaf_19_clk_core``       free clk_core leaf of aligned_status and of the counters next to island 13
+``net3246``                       core reset of those counters
+``scan_enable_leaf_113``          scan enable of aligned_status
+================================  ===========================================================================
+
+A fall is aligned_status at 1 with its next state at 0, so ALIGN_LOST's next state is ``Q & !D | ALIGN_LOST &
+!clear`` of the aligned_status flip-flop. STATUS bit 4 of 1.3 reads 0 at address 0x05 and ID bit 0 reads 0 at
+address 0x00, so a multiplexer selected by the 0x05 decode and an OR with the 0x00 decode give the new readback.
+Everything comes from unit 0 of island 13, 30 um from aligned_status and 70 um from the read mux, which no group of
+the counter clear draws on:
+
+================================  =========  ====================================================================
+spare                             kind       wiring
+================================  =========  ====================================================================
+``spare_i13_u0_inv_2_0``          inv_2      A from ``u_align._0942_``
+``spare_i13_u0_a22o_2_0``         a22o_2     ``_2675_`` and the inverter for the fall, ALIGN_LOST and ``u_config._0181_``
+``spare_i13_u0_sdfrtp_1_0``       sdfrtp_1   ALIGN_LOST. CLK on the leaf, RESET_B on ``net3246``, SCE on the scan enable
+``spare_i13_u0_mux2_2_0``         mux2_2     S from ``_4641_``, A0 from ``_4807_``, A1 from ALIGN_LOST, to ``rebuffer3247``
+``spare_i13_u0_o22a_2_0``         o22a_2     both pairs from ``_4702_`` and ``_4875_``, to ``rebuffer3233``
+================================  =========  ====================================================================
+
+The new flip-flop joins chain 2 between aligned_status and ``u_align.gem_label[0]``: its SCD takes aligned_status's
+Q, which it reads anyway, and gem_label[0]'s SCD takes ALIGN_LOST. Both neighbours sit on the same clock leaf, so no
+delay cell is needed for shift hold. Chain 2 grows from 411 to 412 flip-flops. The plan is the edit list
+``flow/sora_lct/eco_1.4.txt``, which the ECO stage reads.
+
+Partition clock
+~~~~~~~~~~~~~~~
+
+In 1.3 the clock hook fed the partition's clock buffer (``clock_buffer_u_match_clk_core``, a ``buf_8`` beside the
+pin) from ``clknet_7_5_0_clk_core``, a level-7 net that arrives at 1.85 ns at the slow corner. The hook searched the
+free nets within 400 um of the pin first and stopped there once it had four candidates, and it estimated each by
+its arrival plus 0.4 ns. All nets within 400 um are level 7 and below, so the best of them missed the aim by
++0.398 ns at the tree step, and the routed top had the partition's registers 0.440 ns late at the slow corner. The
+earlier rising nets of the tree, at levels 1, 3 and 5, lie 1,000 um and more from the pin.
+
+The change moves the buffer's input to ``clknet_5_2_0_clk_core``, a level-5 net driven by an ``inv_16`` that
+arrives at 1.34 ns and whose routing already reaches x = 1,950 um. No spare buffer is needed: the added wire is about
+1,000 um on the tree's own inverter. The hook stays as 1.3 built it, since the base must rebuild unchanged. The next
+full layout lets the hook search every reach and rank the candidates by the estimated arrival at the pin rather than
+at the driver.
+
+Estimate
+~~~~~~~~
+
+Timing of the edited netlist and of the start, both on the placement's estimated parasitics (``make eco-estimate``):
+
+========  ==================  ==================  ====================  ==================================
+corner    pin, 1.3 (ns)       pin, 1.4 (ns)       registers' mean (ns)  partition late, expected (ns)
+========  ==================  ==================  ====================  ==================================
+ss        1.992               1.556               3.098 to 2.975        0.440 - 0.436 + 0.123 = +0.13
+tt        1.180               0.927               1.792 to 1.717        0.259 - 0.253 + 0.075 = +0.08
+ff        0.832               0.655               1.253 to 1.197        0.171 - 0.177 + 0.056 = +0.05
+========  ==================  ==================  ====================  ==================================
+
+The registers' mean moves too, because ``clknet_7_5_0_clk_core`` loses the long branch to the buffer. On the new
+paths the worst setup slack at the slow corner is +1.09 ns (into ``response[4]``) and the worst hold slack at the
+fast corner +0.34 ns, which is the shift path from ALIGN_LOST into gem_label[0]. The whole top's setup falls from
++0.787 to +0.699 ns on these parasitics, so a margin somewhat below 1.3's +0.883 ns is expected from the moved tree.
+Five spares are used (one each of inv_2, a22o_2, sdfrtp_1, mux2_2 and o22a_2) and 18 nets are routed again:
+the 5 new nets, the unit's tie net, the 10 nets that gain or lose a pin and the two clock nets of the feed. The
+sign-off goal allows 27. The estimate of the wire is about 1,300 um more than the 3,800 um that those nets had.

@@ -308,4 +308,9 @@ release = true
 [[fault]]
 name = "align_lost_never_set"
 patch = "eco/faults/align_lost_never_set.patch"
-fails = "bench:run/test=status"
+fails = "bench:run/test=align"
+
+[[fault]]
+name = "identifier_of_1_3"
+patch = "eco/faults/identifier_of_1_3.patch"
+fails = "bench:run/test=config"
