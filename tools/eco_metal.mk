@@ -32,11 +32,11 @@ ECO_ESTIMATE = $(ECO_EDIT)/estimate.txt
 ECO_DRIVEN = $(shell awk '$$1 == "output" {print $$2 "/" $$3}' $(ECO_PLAN))
 ECO_ESTIMATE_RUNS = ss_100C_1v60:func:slow tt_025C_1v80:func:typical ff_n40C_1v95:func:fast ff_n40C_1v95:shift:fast
 
-# $1 database, $2 corner, $3 mode, $4 view, $5 label, $6 log
+# $1 database, $2 corner, $3 mode, $4 view, $5 label, $6 log, $7 pins whose paths are reported
 define eco_estimate
 	EST_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$2.lib $(KIT_SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_$4.lib" \
 	EST_DB=$1 EST_SDC=constraints/sora_lct.$3.sdc EST_LABEL="$5 $2 $3" \
-	EST_PATHS="max {$(ECO_DRIVEN)} min {$(ECO_DRIVEN)}" \
+	EST_PATHS="$(if $7,max {$7} min {$7})" \
 	$(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/eco_metal_estimate.tcl > $6 2>&1
 endef
 
@@ -44,8 +44,8 @@ eco-estimate:
 	@rm -f $(ECO_ESTIMATE)
 	@for run in $(ECO_ESTIMATE_RUNS); do \
 	  IFS=: read corner mode view <<< "$$run"; \
-	  ( $(call eco_estimate,$(TOP_RESULTS)/6_final.odb,$$corner,$$mode,$$view,start,$(ECO_EDIT)/estimate_start_$$corner.$$mode.log) ) & \
-	  ( $(call eco_estimate,$(ECO_EDIT)/eco_edited.odb,$$corner,$$mode,$$view,edited,$(ECO_EDIT)/estimate_edited_$$corner.$$mode.log) ); \
+	  ( $(call eco_estimate,$(TOP_RESULTS)/6_final.odb,$$corner,$$mode,$$view,start,$(ECO_EDIT)/estimate_start_$$corner.$$mode.log,) ) & \
+	  ( $(call eco_estimate,$(ECO_EDIT)/eco_edited.odb,$$corner,$$mode,$$view,edited,$(ECO_EDIT)/estimate_edited_$$corner.$$mode.log,$(ECO_DRIVEN)) ); \
 	  wait; \
 	  for label in start edited; do \
 	    grep -q 'worst slack' $(ECO_EDIT)/estimate_$${label}_$$corner.$$mode.log || \
