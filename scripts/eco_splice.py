@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF before routing, with the frozen nets' wires")
     parser.add_argument("--routed", required=True, help="DEF after routing the listed nets")
     parser.add_argument("--nets", required=True, help="names of the nets routed again")
+    parser.add_argument("--branches", help="branch nets routed for a net that keeps its wires, with that net")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -71,6 +72,21 @@ def main():
         placed[name] = routed[name]
     if unrouted:
         raise SystemExit(f"eco splice: {len(unrouted)} nets have no wires after routing: {', '.join(unrouted[:5])}")
+
+    # BRANCHES
+    # A branch was routed as a net of its own from a pin on its net's wire. Its wiring is added to the
+    # net's, which keeps every wire that it had.
+    branches = [line.split() for line in open(args.branches) if line.strip()] if args.branches else []
+    for branch, name in branches:
+        if branch not in routed or name not in placed:
+            raise SystemExit(f"eco splice: branch {branch} or its net {name} is missing")
+        wiring = re.search(r"\+ ROUTED (.*?)\s*;\s*$", routed[branch], re.S)
+        if not wiring:
+            raise SystemExit(f"eco splice: branch {branch} has no wires after routing")
+        entry = placed[name].rstrip()
+        if not entry.endswith(";") or "+ ROUTED" not in entry:
+            raise SystemExit(f"eco splice: net {name} has no wires to branch from")
+        placed[name] = entry[:-1].rstrip() + "\n      NEW " + wiring.group(1) + " ;\n"
     with open(args.out, "w") as out:
         out.write(head)
         out.write(f"NETS {len(order)} ;\n")
@@ -78,8 +94,8 @@ def main():
             out.write(placed[name])
         out.write("END NETS\n")
         out.write(tail)
-    print(f"eco splice: wiring of {len(names)} nets and {len(added)} antenna cells taken from the routed DEF, "
-          f"{len(order) - len(names)} nets as placed")
+    print(f"eco splice: wiring of {len(names)} nets, {len(branches)} branches and {len(added)} antenna cells taken "
+          f"from the routed DEF, {len(order) - len(names)} nets as placed")
 
 
 if __name__ == "__main__":

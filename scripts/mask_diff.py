@@ -15,8 +15,8 @@ LAYER_NAMES = {
 }
 PURPOSES = {5: "label", 16: "pin", 20: "drawing", 44: "drawing"}
 
-# Layers from mcon up may carry the change; every other layer must be equal.
-WIRING = {(67, 44), (68, 20), (68, 44), (69, 20), (69, 44), (70, 20), (70, 44), (71, 20), (71, 44), (72, 20)}
+# Layers from mcon to met4 may carry the change; every other layer must be equal.
+WIRING = {(67, 44), (68, 20), (68, 44), (69, 20), (69, 44), (70, 20), (70, 44), (71, 20)}
 
 
 def layer_name(layer, datatype):
@@ -31,7 +31,7 @@ def layer_name(layer, datatype):
 
 def wiring_layer(layer, datatype):
     # Labels and pins of the wiring metals go with their drawing layers.
-    return (layer, datatype) in WIRING or (layer in (68, 69, 70, 71, 72) and datatype in (5, 16))
+    return (layer, datatype) in WIRING or (layer in (68, 69, 70, 71) and datatype in (5, 16))
 
 
 def texts(cell, index):
@@ -150,6 +150,19 @@ def compare(start_path, final_path, top_name):
     return masks
 
 
+def add_met5(path, out, top_name):
+    """The bad case: a met5 rectangle of 1 by 10 um added at the middle of the top."""
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell(layout.cell_by_name(top_name))
+    centre = top.bbox().center()
+    size = int(round(1 / layout.dbu))
+    top.shapes(layout.layer(72, 20)).insert(db.Box(centre.x, centre.y, centre.x + size, centre.y + 10 * size))
+    layout.write(out)
+    print(f"mask diff bad case: met5 rectangle added at {centre}")
+    return 0
+
+
 def move_one(path, out, top_name):
     """The bad case: the first standard cell of the top moved one site east."""
     layout = db.Layout()
@@ -173,13 +186,16 @@ def main():
     check.add_argument("final", help="GDS of the changed layout")
     check.add_argument("--top", required=True)
     check.add_argument("--label", default="final")
-    bad = commands.add_parser("move")
-    bad.add_argument("gds")
-    bad.add_argument("--top", required=True)
-    bad.add_argument("--out", required=True)
+    for name in ("move", "met5"):
+        bad = commands.add_parser(name)
+        bad.add_argument("gds")
+        bad.add_argument("--top", required=True)
+        bad.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "move":
         return move_one(args.gds, args.out, args.top)
+    if args.command == "met5":
+        return add_met5(args.gds, args.out, args.top)
 
     masks = compare(args.start, args.final, args.top)
     differs = sorted(key for key, (changed, _) in masks.items() if changed)
@@ -195,10 +211,10 @@ def main():
         return 1
     if front:
         print(f"FAIL mask diff {args.label}: {', '.join(layer_name(*key) for key in front)} differ, "
-              f"where only mcon to met5 may")
+              f"where only mcon to met4 may")
         return 1
     print(f"PASS mask diff {args.label}: masks to order: {', '.join(layer_name(*key) for key in differs)}; "
-          f"li1 and every layer below it unchanged")
+          f"li1 and every layer below it, via4 and met5 unchanged")
     return 0
 
 

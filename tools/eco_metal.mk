@@ -67,7 +67,7 @@ eco-route:
 		|| { tail -20 $(ECO_EDIT)/route.log; exit 1; }
 	grep '^eco' $(ECO_EDIT)/route.log
 	$(PYTHON) scripts/eco_splice.py --placed $(ECO_EDIT)/eco_placed.def --routed $(ECO_EDIT)/eco_routed.def \
-		--nets $(ECO_EDIT)/routed_nets.txt --out $(ECO_EDIT)/eco_spliced.def
+		--nets $(ECO_EDIT)/routed_nets.txt --branches $(ECO_EDIT)/branch_nets.txt --out $(ECO_EDIT)/eco_spliced.def
 	mkdir -p $(ECO_RESULTS) build/eco/final
 	$(ECO_LEFS) ECO_SPLICED_DEF=$(ECO_EDIT)/eco_spliced.def ECO_DIR=$(ECO_EDIT) ECO_DB=$(ECO_RESULTS)/6_1_fill.odb \
 		$(PIN_CPUS) $(LAYPNR) -exit -no_init -threads $(THREADS) flow/scripts/eco_metal_finish.tcl > $(ECO_EDIT)/finish.log 2>&1 \

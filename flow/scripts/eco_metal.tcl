@@ -31,7 +31,8 @@ proc find_net {name} {
 
 # PLAN
 # output INST PIN NET: a new net driven by a spare. input INST PIN NET: a spare input leaves its
-# unit's tie net for NET. move INST PIN NET: a pin of the design goes over to NET.
+# unit's tie net for NET. move INST PIN NET: a pin of the design goes over to NET. branch INST PIN NET
+# X Y LAYER: as move, but NET keeps its wires and gains a branch from the point (um) on its wire.
 set handle [open $::env(ECO_PLAN)]
 set edits {}
 foreach line [split [read $handle] "\n"] {
@@ -39,12 +40,14 @@ foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  if {[llength $line] != 4 || [lindex $line 0] ni {output input move}} {
+  set kind [lindex $line 0]
+  if {!($kind in {output input move} && [llength $line] == 4) && !($kind eq "branch" && [llength $line] == 7)} {
     error "eco: unreadable plan line: $line"
   }
   lappend edits $line
 }
 close $handle
+set branches {}
 
 foreach edit [lsearch -all -inline -index 0 $edits output] {
   lassign $edit kind inst_name pin net_name
@@ -81,12 +84,16 @@ foreach edit $edits {
     $inst setDoNotTouch 0
     dict set used $inst_name 1
   } elseif {[string match spare_* $inst_name] || $old eq "NULL"} {
-    error "eco: $inst_name/$pin is a spare or open pin, which move does not take"
+    error "eco: $inst_name/$pin is a spare or open pin, which $kind does not take"
   }
   $iterm disconnect
   $iterm connect $net
   dict set touched [$old getName] 1
-  dict set touched $net_name 1
+  if {$kind eq "branch"} {
+    lappend branches [list $net_name $inst_name $pin {*}[lrange $edit 4 6]]
+  } else {
+    dict set touched $net_name 1
+  }
   puts "eco: $inst_name/$pin from [$old getName] to $net_name"
 }
 
@@ -96,7 +103,10 @@ close $handle
 set handle [open $eco_dir/routed_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] "\n"]
 close $handle
-puts "eco: [dict size $used] spares used, [dict size $touched] nets to route again"
+set handle [open $eco_dir/branches.txt w]
+puts $handle [join $branches "\n"]
+close $handle
+puts "eco: [dict size $used] spares used, [dict size $touched] nets to route again, [llength $branches] branches"
 
 # The edited netlist with the start's placement, for timing on estimated parasitics before routing.
 write_db $eco_dir/eco_edited.odb

@@ -43,11 +43,25 @@ foreach {kind pins} $::env(EST_PATHS) {
   foreach pin $pins {
     set paths [find_timing_paths -through [get_pins $pin] -path_delay $kind -group_path_count 1]
     if {[llength $paths] == 0} {
+      set paths [find_timing_paths -to [get_pins $pin] -path_delay $kind -group_path_count 1]
+    }
+    if {[llength $paths] == 0} {
       puts "eco estimate $label: $kind through $pin: no path"
       continue
     }
     set path [lindex $paths 0]
     puts [format "eco estimate %s: %s through %s: slack %.3f ns (%s to %s)" $label $kind $pin \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# PARTITION BOUNDARY
+set boundary [get_pins -of_objects [get_cells u_match] -filter "direction != input || name !~ clk*"]
+foreach kind {max min} {
+  set path [lindex [find_timing_paths -through $boundary -path_delay $kind -group_path_count 1] 0]
+  if {$path ne ""} {
+    puts [format "eco estimate %s: %s at the partition boundary: slack %.3f ns (%s to %s)" $label $kind \
       [get_property $path slack] [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]]]
   }

@@ -24,6 +24,15 @@ set margin [expr {10 * [$block getDbUnitsPerMicron]}]
 set handle [open $eco_dir/routed_nets.txt]
 set routed [split [string trim [read $handle]] "\n"]
 close $handle
+if {[file exists $eco_dir/branch_nets.txt]} {
+  set handle [open $eco_dir/branch_nets.txt]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {$line ne ""} {
+      lappend routed [lindex $line 1]
+    }
+  }
+  close $handle
+}
 set x0 {}
 foreach name $routed {
   set net [$block findNet $name]
