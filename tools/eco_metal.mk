@@ -26,17 +26,18 @@ eco-edit:
 
 # ESTIMATE
 # The start and the edited netlist, both on the placement's estimated parasitics, at each corner in the
-# functional mode and at the fast corner in shift mode. Every path through a spare that the plan drives
-# must meet.
+# functional mode and at the fast corner in shift mode, with the worst paths across the partition's
+# boundary. Every path through a spare output or a pin that the plan wires must meet.
 ECO_ESTIMATE = $(ECO_EDIT)/estimate.txt
 ECO_DRIVEN = $(shell awk '$$1 == "output" {print $$2 "/" $$3}' $(ECO_PLAN))
+ECO_PINS = $(shell awk '($$1 == "input" || $$1 == "move") && $$3 != "CLK" {gsub(/[{}]/, "", $$2); print "{" $$2 "/" $$3 "}"}' $(ECO_PLAN))
 ECO_ESTIMATE_RUNS = ss_100C_1v60:func:slow tt_025C_1v80:func:typical ff_n40C_1v95:func:fast ff_n40C_1v95:shift:fast
 
 # $1 database, $2 corner, $3 mode, $4 view, $5 label, $6 log, $7 pins whose paths are reported
 define eco_estimate
 	EST_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$2.lib $(KIT_SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_$4.lib" \
 	EST_DB=$1 EST_SDC=constraints/sora_lct.$3.sdc EST_LABEL="$5 $2 $3" \
-	EST_PATHS="$(if $7,max {$7} min {$7})" \
+	EST_PATHS='$(if $7,max {$7} min {$7})' \
 	$(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) flow/scripts/eco_metal_estimate.tcl > $6 2>&1
 endef
 
@@ -45,7 +46,7 @@ eco-estimate:
 	@for run in $(ECO_ESTIMATE_RUNS); do \
 	  IFS=: read corner mode view <<< "$$run"; \
 	  ( $(call eco_estimate,$(TOP_RESULTS)/6_final.odb,$$corner,$$mode,$$view,start,$(ECO_EDIT)/estimate_start_$$corner.$$mode.log,) ) & \
-	  ( $(call eco_estimate,$(ECO_EDIT)/eco_edited.odb,$$corner,$$mode,$$view,edited,$(ECO_EDIT)/estimate_edited_$$corner.$$mode.log,$(ECO_DRIVEN)) ); \
+	  ( $(call eco_estimate,$(ECO_EDIT)/eco_edited.odb,$$corner,$$mode,$$view,edited,$(ECO_EDIT)/estimate_edited_$$corner.$$mode.log,$(ECO_DRIVEN) $(ECO_PINS)) ); \
 	  wait; \
 	  for label in start edited; do \
 	    grep -q 'worst slack' $(ECO_EDIT)/estimate_$${label}_$$corner.$$mode.log || \
@@ -86,21 +87,27 @@ eco-route:
 
 # MASKS
 # The layers of 1.4's GDS that differ from 1.3's, compared flat where the cells differ. li1 and every
-# layer below it must be equal. The bad case moves one standard cell of 1.4's GDS by a site.
+# layer below it, via4 and met5 must be equal. The bad cases are 1.4's GDS with one standard cell moved
+# by a site, and with a met5 rectangle added.
 eco-masks:
 	$(KLAYOUT_PYTHON) scripts/mask_diff.py compare build/sora_lct/final/sora_lct.gds build/eco/final/sora_lct.gds \
 		--top sora_lct --label 1.4 | tee build/eco/final/masks.txt; exit $${PIPESTATUS[0]}
 
+MASK_BAD_CASES = move:'li1 (67/20).* differ, where only mcon to met4 may' met5:'met5 (72/20) differ, where only mcon to met4 may'
+
 test-eco-masks:
 	@mkdir -p build/eco/masks_bad
-	@$(KLAYOUT_PYTHON) scripts/mask_diff.py move build/eco/final/sora_lct.gds --top sora_lct \
-		--out build/eco/masks_bad/sora_lct.gds > build/eco/masks_bad/move.log 2>&1 || { cat build/eco/masks_bad/move.log; exit 1; }
-	@if $(KLAYOUT_PYTHON) scripts/mask_diff.py compare build/sora_lct/final/sora_lct.gds build/eco/masks_bad/sora_lct.gds \
-	    --top sora_lct --label moved > build/eco/masks_bad/compare.txt 2>&1; then \
-	  echo "FAIL mask diff passed a GDS with a cell moved"; exit 1; fi; \
-	if grep -q '^FAIL mask diff moved: .*li1 (67/20).* differ, where only mcon to met5 may' build/eco/masks_bad/compare.txt; then \
-	  grep 'moved one site' build/eco/masks_bad/move.log; echo "PASS mask diff failed on the moved cell as it must"; \
-	else tail -n 5 build/eco/masks_bad/compare.txt; echo "FAIL mask diff stopped without the moved cell's layers"; exit 1; fi
+	@status=0; for entry in $(MASK_BAD_CASES); do \
+	  case=$${entry%%:*}; message=$${entry#*:}; out=build/eco/masks_bad/$$case; \
+	  $(KLAYOUT_PYTHON) scripts/mask_diff.py $$case build/eco/final/sora_lct.gds --top sora_lct --out $$out.gds \
+	    > $$out.log 2>&1 || { cat $$out.log; status=1; continue; }; \
+	  if $(KLAYOUT_PYTHON) scripts/mask_diff.py compare build/sora_lct/final/sora_lct.gds $$out.gds --top sora_lct \
+	      --label $$case > $$out.txt 2>&1; then \
+	    echo "FAIL mask diff passed the GDS of bad case $$case"; status=1; \
+	  elif grep -q "^FAIL mask diff $$case: .*$$message" $$out.txt; then \
+	    grep 'bad case' $$out.log; echo "PASS mask diff failed on bad case $$case as it must"; \
+	  else tail -n 5 $$out.txt; echo "FAIL mask diff stopped without the layers of bad case $$case"; status=1; fi; done; \
+	exit $$status
 
 # LI1 PADS
 # The li1 pads of the routed nets' mcon vias, before and after, lie on li1 pins of their own nets.
