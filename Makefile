@@ -216,7 +216,7 @@ signoff-eco:
 ECO_OWN_CHECKS = test-eco-base flat-timing scan-sora_match scan-sora_lct reset-paths-layout sram-dout review-paths rtl-rest \
 	eco-check-targets eco-floorplan eco-xcheck eco-cross test-eco-cross eco-masks test-eco-masks eco-pads test-eco-pads \
 	eco-spare-check spare-check-sora_match test-spare-check eco-full-scan test-eco-full-scan test-full-scan \
-	xcheck port-clocks
+	eco-spare-paths xcheck port-clocks
 
 eco-checks: eco-signoff-links
 	$(MAKE) -k SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FLAT_DIR=build/eco/flat_timing SCAN_DIR=build/eco/scan \
@@ -518,6 +518,23 @@ eco-paths:
 	  openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/eco_paths.tcl \
 	    > build/eco/final/paths_$$corner.txt 2>&1 || { tail -20 build/eco/final/paths_$$corner.txt; exit 1; }; \
 	  grep '^eco paths' build/eco/final/paths_$$corner.txt; done
+
+# The worst paths through the spares that release 1.4 wired in, on its sign-off layout and parasitics:
+# setup at the slow corner, hold at the fast one in both modes. Every slack must be positive.
+ECO_SPARE_PATH_RUNS = ss_100C_1v60:func:slow ff_n40C_1v95:func:fast ff_n40C_1v95:shift:fast
+
+eco-spare-paths:
+	@status=0; for run in $(ECO_SPARE_PATH_RUNS); do \
+	  IFS=: read corner mode view <<< "$$run"; report=build/eco/final/spare_paths_$$corner.$$mode.txt; \
+	  SIGNOFF_OUT=$(SIGNOFF_OUT)/sora_lct CORNER=$$corner SDC=constraints/sora_lct.$$mode.sdc NEW_CELLS=$(ECO_EDIT)/used.txt \
+	  LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(KIT_SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_$$view.lib" \
+	  openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/eco_paths.tcl > $$report 2>&1 \
+	    || { tail -20 $$report; status=1; continue; }; \
+	  grep '^eco paths' $$report | sed "s/^eco paths/eco paths $$mode/" | grep -v 'cells found'; \
+	  if grep -q '^eco paths .*slack *-' $$report; then echo "FAIL eco paths: a path through a used spare misses"; status=1; fi; \
+	done; [ $$status = 0 ] && echo "PASS eco paths: every path through the used spares meets"; exit $$status
+
+.PHONY: eco-spare-paths
 
 # Picture of the band that holds the ECO's cells (x0 y0 x1 y1 in um), the new cells highlighted.
 ECO_PICTURE_AREA ?= 200 1120 1650 1320

@@ -24,6 +24,13 @@ capture, resets, hold at the fast corner, the power goal, the slot, sign-off's l
 fix can be made and judged. A development layout of the partition with spares had passed sign-off but for its
 record. Each finding was settled in the plan, the hook or the check before the release layouts.
 
+R49 to R57 came from a reading of the plan for release 1.4 (Sora-LCT specification, Release 1.4 plan), of its RTL
+and test patches, of the ECO stage and of a first development layout of it, against ordinary operation, the clear,
+resets and restart, scan shift and capture with chain 2 one flip-flop longer, hold at the fast corner, the slot and
+the equivalence. The reading evaluated the mapped cones on the 1.3 netlist and timed both layouts with extracted
+parasitics. The function, resets and scan stitching were found as the plan says. The first layout had routed the
+level-5 clock net again whole, which R49 changed before the release layouts.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 19 8
@@ -441,3 +448,70 @@ record. Each finding was settled in the plan, the hook or the check before the r
        chain. Its bad case renames a spare of the partition.
      - ``make scan``, ``make test-full-scan`` in make signoff
      - passes (p58)
+   * - R49
+     - The ECO stage routed ``clknet_5_2_0_clk_core`` again whole to add the partition's feed: 1,476 um against
+       878 um, 183 um of it without the clock's routing rule, and the level-6 inputs 0.05 to 0.14 ns later with
+       slew up from 0.28 to 0.46 ns at the slow corner, ten SRAM clock pins among its 839 sinks.
+     - serious
+     - The net keeps its wires and rule, and the feed is a branch routed under the same rule from a point on its met4
+       wire, joined to it in the splice (1,253 um, 5.3 um of taper at pin access).
+     - ECO stage, sign-off clocks and slack, ``make eco-check-targets``
+     - passes (p63)
+   * - R50
+     - The frozen table, the mask list and the pad check compare with the 1.3 top that ``make`` rebuilds. A rebuild
+       that differed in a fill or tap cell would pass them, and the metal would be made for a base that was never
+       released.
+     - serious
+     - The base check holds the rebuilt top and partition to the release's cells, masters and places, grid and die,
+       fingerprinted from the 1.3 release layouts, before the ECO starts.
+     - ``make eco-base``, bad case ``make test-eco-base`` (one fill cell swapped)
+     - passes (p63)
+   * - R51
+     - With the partition clocked earlier, paths from the partition into the top lose hold at the fast corner and
+       paths into it lose setup at the slow corner (0.16 and 0.29 ns on one pair of paths), and the placement's
+       estimate overstates the pin's gain (0.32 ns with extracted parasitics against 0.44).
+     - minor
+     - The estimate reports the boundary's worst paths, and the plan takes the lateness from flat timing of the
+       routed layout.
+     - ``make eco-estimate``, ``make flat-timing`` on the ECO, ``make eco-check-targets``
+     - passes (p63)
+   * - R52
+     - The estimate covered only paths through the spares' outputs, not the new flip-flop's scan input and reset or
+       the moved pins.
+     - minor
+     - Every pin that the plan wires is reported, and every path through the used spares is reported and judged on
+       the sign-off parasitics.
+     - ``make eco-estimate``, ``make eco-spare-paths``
+     - passes (p63)
+   * - R53
+     - The mask list accepted a change of via4 or met5, which the frozen table holds.
+     - minor
+     - Only mcon to met4 may differ.
+     - ``make eco-masks``, bad case ``make test-eco-masks`` (a met5 rectangle)
+     - passes (p63)
+   * - R54
+     - A GEM reset asserts asynchronously and can set ALIGN_LOST when it falls within the setup window of a phase-B
+       edge, as it can disturb every register of the read side.
+     - note
+     - The specification and the interface notes say so.
+     - none; sign-off does not judge reset-domain crossings
+     - stated
+   * - R55
+     - Scan capture and test patterns of the longer chain are not exercised; only shift is simulated.
+     - note
+     - The integration notes give chain 2 as 412 flip-flops with the new one after aligned_status.
+     - ``make scan`` (shift of the new length)
+     - passes (p63)
+   * - R56
+     - The plan counted 12,372 cells for 1.4's synthesis against 12,336, but the first figure holds the 9 macros.
+     - minor
+     - 12,363 standard cells against 12,336.
+     - none
+     - corrected
+   * - R57
+     - The views of 1.4 were not yet committed, so the rebuilt check could not pass.
+     - note
+     - They are committed from the release run.
+     - sign-off rebuilt
+     - passes (p63)
+

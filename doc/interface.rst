@@ -389,7 +389,8 @@ Release 1.4 differs from release 1.3 in two points, both visible through the reg
 The bit is set at the edge at which STATUS[3] falls. A COUNTER_CLEAR clears it at E(N)+2, and a core reset clears
 it. The special cases are:
 
-- A GEM reset clears STATUS[3] between edges, which is no fall, so STATUS[4] keeps its value.
+- A GEM reset clears STATUS[3] between edges, which is no fall, so STATUS[4] keeps its value. A GEM reset that
+  asserts within the setup window of a phase-B edge can still set it.
 - At a strobe restart, STATUS[3] is updated as at any phase-B edge, and the pop there is normally on target. After
   the phase locks again, the first phase-B pop finds no stub labels unless the locking crossing carries stub_bc0.
   STATUS[3] then falls there and sets STATUS[4]. A lock on the marker crossing leaves both as they were.

@@ -760,7 +760,9 @@ never a phase-A cycle. The table gives the special cases.
 event               ALIGN_LOST
 ==================  =========================================================================================
 core reset          cleared, with every register of the configuration band
-GEM reset           unchanged, since the reset clears STATUS[3] without a phase-B edge, which is no fall
+GEM reset           unchanged, since the reset clears STATUS[3] without a phase-B edge, which is no fall. The
+                    reset asserts asynchronously, so one that asserts within the setup window of a phase-B edge
+                    can still set the bit, as it can disturb any register of the read side.
 strobe restart      STATUS[3] is updated at the restart edge as at any phase-B edge. After the next lock, the
                     first pop finds no stub labels unless the locking crossing carries stub_bc0, so STATUS[3]
                     falls there and sets ALIGN_LOST. A lock on the marker crossing changes neither.
@@ -771,8 +773,8 @@ COUNTER_CLEAR       cleared at its phase-A edge (E(N)+2). A fall at the phase-B 
 Cones
 ~~~~~
 
-The patched sources were synthesized by the same script as 1.3's (``make eco-synth``, 12,372 cells against
-12,336), and the two netlists were compared register by register. The comparison leaves exactly three points: the
+The patched sources were synthesized by the same script as 1.3's (``make eco-synth``, 12,363 standard cells
+against 12,336), and the two netlists were compared register by register. The comparison leaves exactly three points: the
 new register ``u_config.align_lost``, which has no partner in 1.3, the data of ``response[0]`` (ID bit 0), and the
 data of ``response[4]`` (STATUS bit 4), which rests on the new register. Synthesis builds the new register's next
 state as one ``a32o`` of aligned_status, the alignment unit's phase_b, the inverted alignment term, ALIGN_LOST and
@@ -824,10 +826,13 @@ its arrival plus 0.4 ns. All nets within 400 um are level 7 and below, so the be
 earlier rising nets of the tree, at levels 1, 3 and 5, lie 1,000 um and more from the pin.
 
 The change moves the buffer's input to ``clknet_5_2_0_clk_core``, a level-5 net driven by an ``inv_16`` that
-arrives at 1.34 ns and whose routing already reaches x = 1,950 um. No spare buffer is needed: the added wire is about
-1,000 um on the tree's own inverter. The hook stays as 1.3 built it, since the base must rebuild unchanged. The next
-full layout lets the hook search every reach and rank the candidates by the estimated arrival at the pin rather than
-at the driver.
+arrives at 1.34 ns and whose met4 wire ends at x = 1,950 um, about 340 um from the buffer. No spare buffer is needed.
+The net feeds three level-6 inverters and, below them, 839 sinks with ten of the SRAM clock pins, so it keeps its
+wires and its non-default rule: the new pin is reached by a branch that the router draws, under the same rule, from
+a point on the net's met4 wire (x = 1,950.625 um, y = 1,176.0 um) to the buffer's input, and the branch's wiring is
+joined to the net's. ``clknet_7_5_0_clk_core`` loses the buffer and is routed again, which shortens it. The hook
+stays as 1.3 built it, since the base must rebuild unchanged. The next full layout lets the hook search every reach
+and rank the candidates by the estimated arrival at the pin rather than at the driver.
 
 Estimate
 ~~~~~~~~
@@ -842,10 +847,31 @@ tt        1.180               0.927               1.792 to 1.717        0.259 - 
 ff        0.832               0.655               1.253 to 1.197        0.171 - 0.177 + 0.056 = +0.05
 ========  ==================  ==================  ====================  ==================================
 
-The registers' mean moves too, because ``clknet_7_5_0_clk_core`` loses the long branch to the buffer. On the new
-paths the worst setup slack at the slow corner is +1.09 ns (into ``response[4]``) and the worst hold slack at the
-fast corner +0.34 ns, which is the shift path from ALIGN_LOST into gem_label[0]. The whole top's setup falls from
-+0.787 to +0.699 ns on these parasitics, so a margin somewhat below 1.3's +0.883 ns is expected from the moved tree.
-Five spares are used (one each of inv_2, a22o_2, sdfrtp_1, mux2_2 and o22a_2) and 18 nets are routed again:
-the 5 new nets, the unit's tie net, the 10 nets that gain or lose a pin and the two clock nets of the feed. The
-sign-off goal allows 27. The estimate of the wire is about 1,300 um more than the 3,800 um that those nets had.
+The registers' mean moves too, because ``clknet_7_5_0_clk_core`` loses the long branch to the buffer and
+``clknet_5_2_0_clk_core`` gains one. On the new paths the worst setup slack at the slow corner is +1.09 ns (into
+``response[4]``) and the worst hold slack at the fast corner +0.34 ns, which is the shift path from ALIGN_LOST into
+gem_label[0]. Every pin that the plan wires is reported, the new flip-flop's reset (+3.37 ns of removal slack at the
+slow corner) and the moved rebuffer inputs included. Across the partition's boundary, paths from the partition into
+the top lose hold at the fast corner and paths into the partition lose setup at the slow corner, since the
+partition is clocked earlier than in 1.3. The whole top's setup falls from +0.787 to +0.699 ns on these parasitics,
+so a margin somewhat below 1.3's +0.883 ns is expected from the moved tree. The placement's parasitics do not see the
+routed clock wire, so the lateness across the boundary is taken from the flat timing of the routed layout, not from
+this table.
+
+Five spares are used (one each of inv_2, a22o_2, sdfrtp_1, mux2_2 and o22a_2). 17 nets are routed again: the 5 new
+nets, the unit's tie net, the 10 nets that gain or lose a pin and ``clknet_7_5_0_clk_core``. The branch adds wire to
+an 18th, ``clknet_5_2_0_clk_core``. The sign-off goal allows 27 rerouted nets. The routed nets had 2,920 um of wire,
+and about 1,200 um more are expected, a third of it the branch.
+
+Checks
+~~~~~~
+
+The ECO is judged by its own configuration (``signoff/sora_lct_eco.toml``), which includes the top's locked limits.
+Its frozen table starts from the 1.3 top that ``make`` builds, so ``make eco-base`` first holds that top and the
+partition to the release's cells with their masters and places, the power grid and the die (``views/1.3/base.txt``,
+written from the release layouts of 1.3). The mask list (``make eco-masks``) compares the GDS of 1.4 with 1.3's layer
+by layer, flat wherever the cells differ, and fails if a layer below mcon, via4 or met5 differs. The li1 pad check
+(``make eco-pads``) shows every li1 pad of the rerouted nets on a li1 pin of its own net. The spare check takes the
+used spares, the chain trace counts the used spare flip-flop and fails if it is on no chain, and every path through
+the used spares is reported on the sign-off parasitics (``make eco-spare-paths``). Each of these checks has a bad case
+that it must refuse.

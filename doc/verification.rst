@@ -336,3 +336,39 @@ release edges of the design every stored bit is as written at ss and at ff. With
 read is lost at ss, and a bit of the next written row flips; at ff the writes win. The read data out of the slice's
 sense amplifiers is not judged: at back-to-back reads its sense enable fires after the next clock edge, which the
 slice's lumped wire and decoder loads may cause.
+
+Release 1.4
+-----------
+
+Release 1.4 adds STATUS[4] and ID 0x5C7A03 (Sora-LCT interface, Changes from release 1.3) as patches of the 1.3
+sources in ``eco/``, which ``make eco-src`` applies to a copy. The patched model records each fall of STATUS[3] at a
+phase-B edge and stops with an error on a case in which a clear and a fall meet. The sign-off command takes at most
+twelve bench runs, so the new cases form a section of the align run (356 to 1,018 cycles):
+
+- alignment lost and regained between two STATUS reads (0x0F, then 0x1F)
+- a GEM reset while aligned, with STATUS[4] set (0x13 during the reset, 0x1F after) and clear (0x03, then 0x0F)
+- a core reset with STATUS[4] set (0x03, then 0x0F)
+- a clear at the phase-A edge just before a fall (0x1F, the fall kept) and just after one (0x0F)
+- strobe restarts that lock again on the marker crossing (no fall) and between markers (0x15, then 0x1F)
+
+The generator checks that the fall crossings and the clears next to them agree in all eight timings of the
+synchronizers. The config, random and fifo cases change only in their ID and STATUS readbacks; the other eight runs
+are unchanged.
+
+Two faults are planted in the patched copy: ``align_lost_never_set`` (the set term held at 0) fails the align run,
+and ``identifier_of_1_3`` (ID 0x5C7A02) fails the config run. The bench faults of 1.3 are written again for the copy
+and caught as before. ``make eco-cross`` runs the 1.3 bench and cases (config and fifo) on the 1.4 netlist and the
+1.4 bench and cases (config and align) on the 1.3 netlist, and each run must fail on readbacks of ID and STATUS
+alone, every error that the bench counted being printed and accepted. Its bad case gives the 1.3 top for both, so
+that the 1.3 bench passes and the check must fail, and ``make test-eco-cross-readback`` holds the pattern to 2 lines
+that it must take and 9 that it must refuse.
+
+On the patched copy the mutants gave 30 of 30 and 17 of 20 in control logic, with the survivors of 1.3, and no
+mutant of the sign-off draw fell in the new logic. Ten mutations of the new logic made by hand were run on the align
+run, and nine fail it. The tenth, a clear that also drops a fall of its own edge, cannot change an output, since a
+clear and a fall never meet. Coverage is 99.6% of lines and 98.9% of branches, as in 1.3.
+
+The ECO's netlist carries the new register as the spare flip-flop ``spare_i13_u0_sdfrtp_1_0``. Sign-off's equiv
+check proves it equal to the resynthesized netlist, in which the register is ``u_config.align_lost``, and its rtl
+check proves it against the patched RTL. The chain trace counts the used spare on chain 2 and fails if it is taken
+off its chain (``make test-eco-full-scan``), and the scan shift simulation shifts chain 2 at its new length of 412.

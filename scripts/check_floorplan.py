@@ -416,10 +416,13 @@ def check_chains(report, level, settings, design, lef_pins):
             design["pin_net"][(inst, pin)] = net
             if inst != "PIN" and lef_pins.get(masters.get(inst), {}).get(pin) == "OUTPUT":
                 drivers[net] = (inst, pin)
-    # Spare flip-flops stay out of the chains until a fix uses them.
-    spares = [name for name, master in masters.items() if "SCD" in lef_pins.get(master, {}) and name.startswith("spare_")]
-    flops = [name for name, master in masters.items()
-             if "SCD" in lef_pins.get(master, {}) and not name.startswith("spare_")]
+    # Spare flip-flops stay out of the chains until a fix uses them: a spare whose clock has left its
+    # unit's tie net is a flip-flop like any other.
+    def waiting(name):
+        return name.startswith("spare_") and re.fullmatch(r"spare_i\d+_u\d+_low", design["pin_net"].get((name, "CLK")) or "")
+
+    spares = [name for name, master in masters.items() if "SCD" in lef_pins.get(master, {}) and waiting(name)]
+    flops = [name for name, master in masters.items() if "SCD" in lef_pins.get(master, {}) and not waiting(name)]
     report.result("chains", len(flops) > 0, f"{len(flops)} scan flops, {len(spares)} spare flops left out")
     domain = {flop: clock_port(design, drivers, masters, lef_pins, flop) for flop in flops}
     chained = set()
