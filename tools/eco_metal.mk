@@ -110,18 +110,22 @@ test-eco-masks:
 	exit $$status
 
 # LI1 PADS
-# The li1 pads of the routed nets' mcon vias, before and after, lie on li1 pins of their own nets.
+# The li1 pads of the mcon vias of the routed nets and of the net that gained a branch, before and after, lie on
+# li1 pins of their own nets.
+ECO_CHANGED_NETS = $(ECO_EDIT)/changed_nets.txt
+
 eco-pads:
-	$(PYTHON) scripts/via_pads.py $(ECO_START_DEF) --lef $(CELL_LEF) --nets $(ECO_EDIT)/routed_nets.txt --label 1.3
-	$(PYTHON) scripts/via_pads.py build/eco/final/sora_lct.def --lef $(CELL_LEF) --nets $(ECO_EDIT)/routed_nets.txt --label 1.4
+	{ cat $(ECO_EDIT)/routed_nets.txt; awk '{print $$2}' $(ECO_EDIT)/branch_nets.txt; } > $(ECO_CHANGED_NETS)
+	$(PYTHON) scripts/via_pads.py $(ECO_START_DEF) --lef $(CELL_LEF) --nets $(ECO_CHANGED_NETS) --label 1.3
+	$(PYTHON) scripts/via_pads.py build/eco/final/sora_lct.def --lef $(CELL_LEF) --nets $(ECO_CHANGED_NETS) --label 1.4
 
 # The bad case moves the first li1 pad of the first routed net 1 um along its wire, off its pin.
 test-eco-pads:
 	@mkdir -p build/eco/pads_bad
-	@net=$$(head -n 1 $(ECO_EDIT)/routed_nets.txt); \
+	@net=$$(head -n 1 $(ECO_CHANGED_NETS)); \
 	perl -0pe "s/(\n *- \Q$$net\E .*?li1 \( )(\d+)/\$$1.(\$$2+1000)/se" build/eco/final/sora_lct.def > build/eco/pads_bad/pads.def
 	@if cmp -s build/eco/final/sora_lct.def build/eco/pads_bad/pads.def; then echo "FAIL via pads bad case: no pad moved"; exit 1; fi
-	@if $(PYTHON) scripts/via_pads.py build/eco/pads_bad/pads.def --lef $(CELL_LEF) --nets $(ECO_EDIT)/routed_nets.txt \
+	@if $(PYTHON) scripts/via_pads.py build/eco/pads_bad/pads.def --lef $(CELL_LEF) --nets $(ECO_CHANGED_NETS) \
 	    --label bad > build/eco/pads_bad/pads.txt; then \
 	  cat build/eco/pads_bad/pads.txt; echo "FAIL via pads passed a pad off its pin"; exit 1; fi; \
 	if grep -q '^FAIL via pads: bad: 1 of ' build/eco/pads_bad/pads.txt; then \
