@@ -420,10 +420,10 @@ picture-spares:
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/scripts/save_image_eco.tcl > build/sora_lct/final/picture_spares.log 2>&1 \
 		|| { tail -20 build/sora_lct/final/picture_spares.log; exit 1; }
 
-# Pictures of release 1.4's change: the rerouted nets and the used spares over the band between the
-# partition's clock feed and island 13, and island 13 alone.
+# Pictures of release 1.4's change: the rerouted nets, the clock net that gained the branch and the used
+# spares over the band between the partition's clock feed and island 13, and island 13 alone.
 ECO_IMAGE = TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(SRAM_LEFS) $(PARTITION_RESULTS)/sora_match.lef" \
-	IMAGE_DEF=build/eco/final/sora_lct.def IMAGE_CELLS=build/eco/edit/used.txt IMAGE_NETS=build/eco/edit/routed_nets.txt \
+	IMAGE_DEF=build/eco/final/sora_lct.def IMAGE_CELLS=build/eco/edit/used.txt IMAGE_NETS=$(ECO_CHANGED_NETS) \
 	QT_QPA_PLATFORM=offscreen
 
 picture-eco-1.4:

@@ -12,6 +12,45 @@ named. The signed-off runs p24 and p25 rebuilt the same layouts from a later com
 same sign-off figures and hand-off views equal to those of p23 (Sora-LCT run records, runs p23 to p27). Every figure
 on a path through an SRAM rests on the SRAMs' typical-only views and is an estimate.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change on the routed 1.3 block. It adds STATUS[4] (ALIGN_LOST) and reads ID 0x5C7A03
+(Sora-LCT interface, Changes from release 1.3), and it clocks the partition's port registers with the top's, which
+1.3 had 0.440 ns late at the slow corner. Firmware that checks the ID must accept 0x5C7A03. Nothing changes at the
+pins: sign-off's frozen table holds the ports, pin shapes, pin order and outline, and every cell with its master and
+place, fill included (run p63). The partition and its views are 1.3's.
+
+For a foundry order, the masks that change are mcon, met1, via, met2, via2, met3, via3 and met4 (``make eco-masks``,
+p63). li1 and every layer below it, via4 and met5 are those of 1.3, so the chip's base layers stay as they are and
+only the block's metal masks above li1 are made again. The hand-off views of 1.4 are those in ``views/`` (``make
+eco-handoff``), and 1.3's are kept in ``views/1.3/``. The spare map marks the five spares that 1.4 uses, all in island
+13 of the top, and every other spare is still free.
+
+Scan chain 2 is one flip-flop longer, 412 against 411: the new register sits after ``u_align.aligned_status``. Test
+patterns made for 1.3 must be made again for chain 2.
+
+==================================  ==================  ==================
+figure                              1.3 (p56, p58)      1.4 (p63)
+==================================  ==================  ==================
+setup, func ss (ns)                 +0.883              +0.874
+hold, func ff (ns)                  +0.126              +0.126
+setup, shift ss (ns)                +3.232              +3.231
+clock skew at the registers (ns)    0.257               0.354
+partition late, ss / tt / ff (ns)   +0.440 / +0.259 /   +0.014 / +0.023 /
+                                    +0.171              +0.016
+power at the workload (mW)          83.01               83.02
+static drop, VDD (%)                0.300               0.301
+==================================  ==================  ==================
+
+The timing models of 1.4 follow the moved clock tree. At the slow corner (``scripts/model_arcs.py``, 20 fF outside
+each output) the clk_core insertion is 3.35 to 3.74 ns (1.3: 3.54 to 3.74 ns), ``lct_strobe`` comes 0.10 ns later
+(5.32 to 5.52 ns), ``lct_word`` and ``lct_bc0`` 0.02 ns earlier, and the minimum period is 11.602 ns (11.593 ns).
+The stub input registers are clocked 0.10 ns later, below the level-5 net that gained the branch, so the hold arcs of
+``stub_word``, ``stub_strobe`` and ``stub_bc0`` grow by 0.10 ns (to 2.79, 2.03 and 2.19 ns) and their setup arcs
+shrink by up to 0.09 ns. The GEM and reset arcs are unchanged. The setup arcs of ``scan_en`` and ``scan_in`` grow by
+up to 0.38 ns, to 2.93 and 0.80 ns, since they reach the partition, which is now clocked earlier.
+
 Release 1.3
 -----------
 
