@@ -456,7 +456,7 @@ level-5 clock net again whole, which R49 changed before the release layouts.
      - The net keeps its wires and rule, and the feed is a branch routed under the same rule from a point on its met4
        wire, joined to it in the splice (1,253 um, 5.3 um of taper at pin access).
      - ECO stage, sign-off clocks and slack, ``make eco-check-targets``
-     - passes (p63)
+     - passes (p63, p66)
    * - R50
      - The frozen table, the mask list and the pad check compare with the 1.3 top that ``make`` rebuilds. A rebuild
        that differed in a fill or tap cell would pass them, and the metal would be made for a base that was never
@@ -465,7 +465,7 @@ level-5 clock net again whole, which R49 changed before the release layouts.
      - The base check holds the rebuilt top and partition to the release's cells, masters and places, grid and die,
        fingerprinted from the 1.3 release layouts, before the ECO starts.
      - ``make eco-base``, bad case ``make test-eco-base`` (one fill cell swapped)
-     - passes (p63)
+     - passes (p63, p66)
    * - R51
      - With the partition clocked earlier, paths from the partition into the top lose hold at the fast corner and
        paths into it lose setup at the slow corner (0.16 and 0.29 ns on one pair of paths), and the placement's
@@ -474,7 +474,7 @@ level-5 clock net again whole, which R49 changed before the release layouts.
      - The estimate reports the boundary's worst paths, and the plan takes the lateness from flat timing of the
        routed layout.
      - ``make eco-estimate``, ``make flat-timing`` on the ECO, ``make eco-check-targets``
-     - passes (p63)
+     - passes (p63, p66)
    * - R52
      - The estimate covered only paths through the spares' outputs, not the new flip-flop's scan input and reset or
        the moved pins.
@@ -482,13 +482,13 @@ level-5 clock net again whole, which R49 changed before the release layouts.
      - Every pin that the plan wires is reported, and every path through the used spares is reported and judged on
        the sign-off parasitics.
      - ``make eco-estimate``, ``make eco-spare-paths``
-     - passes (p63)
+     - passes (p63, p66)
    * - R53
      - The mask list accepted a change of via4 or met5, which the frozen table holds.
      - minor
      - Only mcon to met4 may differ.
      - ``make eco-masks``, bad case ``make test-eco-masks`` (a met5 rectangle)
-     - passes (p63)
+     - passes (p63, p66)
    * - R54
      - A GEM reset asserts asynchronously and can set ALIGN_LOST when it falls within the setup window of a phase-B
        edge, as it can disturb every register of the read side.
@@ -501,7 +501,7 @@ level-5 clock net again whole, which R49 changed before the release layouts.
      - note
      - The integration notes give chain 2 as 412 flip-flops with the new one after aligned_status.
      - ``make scan`` (shift of the new length)
-     - passes (p63)
+     - passes (p63, p66)
    * - R56
      - The plan counted 12,372 cells for 1.4's synthesis against 12,336, but the first figure holds the 9 macros.
      - minor
@@ -511,7 +511,7 @@ level-5 clock net again whole, which R49 changed before the release layouts.
    * - R57
      - The views of 1.4 were not yet committed, so the rebuilt check could not pass.
      - note
-     - They are committed from the release run.
+     - They are committed from the hand-off of p63, and the clean-clone build of the release rebuilds them equal.
      - sign-off rebuilt
-     - passes (p63)
+     - passes (p66, p68)
 

@@ -21,6 +21,40 @@ Runs
 - p65 and p66 are ``make signoff`` on a clean clone of the release commit, and p67 and p68 ``signoff run
   --release`` at both levels.
 
+Release runs
+------------
+
+On a clean clone of the release commit ``7b7fba3``, with ``build/`` empty, ``make signoff`` (p65 and p66) ran 54
+minutes and exited 0. p65 gave SIGNOFF PASS at ``sora_match`` (28 passed) with 1.3's figures (+0.970 ns setup,
++0.140 ns hold). The 1.3 top rebuilt and equalled the released layout (``make eco-base``), the ECO stage laid the
+change out on it, and p66 gave SIGNOFF PASS at ``sora_lct_eco`` (34 passed, the ECO sign-off 31 minutes, DRC its
+longest check at 1,857 s) with every figure of p63 to the last digit: setup +0.874 ns, hold +0.126 ns, shift +3.231
+ns, skew 0.354 ns, ``power_mw`` 83.02, drop 0.301%, ``nets_rerouted`` 18, no cell added, removed, resized or moved,
+16 of 16 planted faults caught. Every own check of ``make eco-checks`` passed: the flat target check at ss, tt and
+ff (the partition's port registers +0.014, +0.023 and +0.016 ns from the top's), flat timing, both scan shift
+simulations, the chain trace (chain 2 at 412), the mask list and its two bad cases, the li1 pad check and its bad
+case, the cross check of the two benches, the spare check of the unused spares and the paths through the used
+ones. The flat target check of p66, and the end of its sign-off:
+
+::
+
+   PASS clocks: ss_100C_1v60 u_match: insertion 1.910 ns at its clock pin, 500 port registers inside at 3.489 ns
+        mean, 343 outside at 3.475 ns mean (3.379 to 3.731), skew +0.014 ns (limit 0.3)
+   PASS clocks: tt_025C_1v80 u_match: insertion 1.103 ns at its clock pin, ... skew +0.023 ns (limit 0.3)
+   PASS clocks: ff_n40C_1v95 u_match: insertion 0.742 ns at its clock pin, ... skew +0.016 ns (limit 0.3)
+
+   PASS  frozen       7 of 7 items passed, 228 s
+   PASS  lvs          12 of 12 items passed, 1091 s
+   PASS  drc          3 of 3 items passed, 1857 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  faults       16 of 16 items passed, 114 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sora_lct_eco: 34 passed
+
+``signoff run --release`` on that build then gave SIGNOFF PASS at ``sora_match`` (p67, 28 passed) and at
+``sora_lct_eco`` (p68, 34 passed, 19 of 19 planted faults caught), with the same figures; the rebuilt views and spare
+maps equalled the committed ones and the record of ``runs/signoff.csv`` held (21 of 21 items).
+
 Plan against the result
 -----------------------
 

@@ -76,13 +76,23 @@ p58   sora_lct    GDS, sign-off       +0.883    0.000     +0.126    0, 0   --   
 p59   sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p50_spares.rst
 p60   sora_lct    GDS, release        +0.883    0.000     +0.126    0, 0   --        49.9%        217,386     p50_spares.rst
 p61   sora_lct    fix trial, partial  +0.883    0.000     +0.126    0, 0   --        --           --          p50_spares.rst
+p62   sora_lct    ECO, partial        --        --        --        --     --        --           --          p62_eco_metal.rst
+p63   sora_lct    ECO, sign-off       +0.874    0.000     +0.126    0, 0   --        49.9%        217,386     p62_eco_metal.rst
+p64   sora_lct    ECO, partial        +0.874    0.000     +0.126    --     --        --           --          p62_eco_metal.rst
+p65   sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p62_eco_metal.rst
+p66   sora_lct    ECO, sign-off       +0.874    0.000     +0.126    0, 0   --        49.9%        217,386     p62_eco_metal.rst
+p67   sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p62_eco_metal.rst
+p68   sora_lct    ECO, release        +0.874    0.000     +0.126    0, 0   --        49.9%        217,386     p62_eco_metal.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
 (timing and power, p38 with the frozen table) on trial layouts, and p41 and p45 were judged on power alone. p46 to
 p49 are the release runs of 1.2. p50 to p61 are the runs of release 1.3 with spare cells: p51 and p54 partial sign-off
 runs of development layouts, p57 to p60 its release runs, and p61 the trial fix on its routed top, judged on nine
-checks. DRC counts start with routing. p28 and p29 are the ECO of
+checks. p62 to p68 are the runs of release 1.4, the metal-only ECO on the routed 1.3 top (configuration
+``sora_lct_eco``; its utilization and cell area are 1.3's, since no cell is added): p62 was stopped in DRC and its
+figures were not kept, p64 is the partial ``--record`` run, p65 and p66 are ``make signoff`` on a clean clone of the
+release commit, and p67 and p68 its release runs. DRC counts start with routing. p28 and p29 are the ECO of
 release 1.1 on the routed top of p25 (configuration ``sora_lct_eco``); p28 is the one full sign-off run among its
 development runs, and p29 ran without DRC and LVS. p30 to p35 are the release runs of 1.1, which rebuilt both
 levels and the ECO.

@@ -12,6 +12,83 @@ The routed top of release 1.3 (run p56, `make picture-final-sora_lct`, reduced t
 six 512x32 SRAMs, one column per table copy, `sora_match` between the two LCT tables in the east, and the input
 logic in the west band.
 
+## Release 1.4
+
+Release 1.4 is a metal-only change on the routed top of release 1.3. It adds STATUS[4] (ALIGN_LOST), which holds a
+fall of STATUS[3] until a clear or a core reset, reads ID 0x5C7A03 (Sora-LCT interface, Changes from release 1.3),
+and clocks the partition's port registers with the top's, which 1.3 had 0.440 ns late at the slow corner. The
+change uses five spare cells of island 13 (an inverter, an `a22o`, the scan flip-flop, a mux and an `o22a`), moves
+the partition's clock buffer onto a level-5 net of the clk_core tree by a routed branch, and routes only the 17
+changed nets with every other wire held (Sora-LCT specification, Release 1.4 plan). Every cell of 1.3 keeps its master
+and place, and only mcon and met1 to met4 change. The partition is 1.3's.
+
+The RTL and test changes are patches of the 1.3 sources in `eco/`, so 1.3 still builds from its commit. `make
+signoff` builds the partition and the 1.3 top from the sources, holds the rebuilt top to the released one (`make
+eco-base`), lays the ECO out on it (`make eco-metal`) and judges it by `signoff/sora_lct_eco.toml`, which includes
+the top's locked limits, a frozen table with `base_layers` and goals of no cell added, removed, resized or moved. The
+run record is `runs/p62_eco_metal.rst`.
+
+![Changed nets of 1.4](doc/sora_lct_eco_nets.png)
+
+The rerouted nets and the level-5 clock net with its branch (orange), from the partition's clock buffer at the lower
+right to island 13 (run p63, `make picture-eco-1.4`, reduced to 16 colours).
+
+Release 1.4 is commit `7b7fba3`. On a clean clone of it, `make signoff` (runs p65 and p66, 54 minutes) exited 0:
+SIGNOFF PASS at `sora_match` (28 passed) and at `sora_lct_eco` (34 passed; lock, record, rebuilt, frozen, goals,
+equiv, rtl, faults, DRC and LVS included), and every own check of `make eco-checks` passed, the flat target check
+at all three corners among them, with the figures of p63 below to the last digit. `signoff run --release` at both
+levels (runs p67 and p68) then gave SIGNOFF PASS at both levels (28 and 34 passed): the rebuilt views and
+spare maps equalled the committed ones, the record, goals and frozen table held, and all 19 planted faults of the
+top were caught. The commits after `7b7fba3` change only this file, the run
+records and the design review table.
+
+| target | specification or goal | 1.3 (p56, p58) | 1.4 | source |
+|---|---|---|---|---|
+| cells added, removed, resized, moved | 0 (metal only) | | 0, 0, 0, 0 | sign-off frozen and goals, p63 |
+| base layers, ports, pins, pin order, outline; via4 and met5 | as 1.3 | | unchanged (7 of 7) | sign-off frozen, p63 |
+| masks that change | mcon to met4 only | | mcon, met1, via, met2, via2, met3, via3, met4; li1 and below, via4, met5 unchanged | mask list, p63 |
+| nets rerouted | at most 27 (1.5 x the estimate of 18) | | 18 (17 routed again, 1 with a branch) | sign-off goals, p63 |
+| spares used | mapped onto islands near the registers | | 5 in island 13; the 430 others pass the spare check | spare check, p63 |
+| the change seen | each release's bench fails on the other's netlist at ID and STATUS only | | 1.3 bench fails config and fifo on 1.4, 1.4 bench fails config and align on 1.3; both planted faults caught | eco-cross and sign-off faults, p63 |
+| partition's port registers to the top's | within 0.3 ns | +0.440 / +0.259 / +0.171 ns at ss / tt / ff | +0.014 / +0.023 / +0.016 ns | flat target check, p63 |
+| partition's clock pin, ss / tt / ff | | 2.322 / 1.332 / 0.893 ns | 1.910 / 1.104 / 0.742 ns | flat timing, p63 |
+| across the boundary: setup ss, hold ff (both modes) | >= 0 | +1.327, +0.302 ns | +1.661, +0.255 ns | flat timing, p63 |
+| clk_core, ss 1.60 V 100 C, 5% OCV | setup and hold >= 0 | +0.883 ns, +0.126 ns | +0.874 ns, +0.126 ns | sign-off, p63 |
+| scan shift | 20 MHz | setup +3.232 ns | setup +3.231 ns; chain 2 shifts 412 | sign-off and scan simulation, p63 |
+| clock skew | | 0.257 ns | 0.354 ns | sign-off clocks, p63 |
+| SRAM clock pins to their registers | within 0.5 ns | 0.268 ns | 0.368 ns | flat target check, p63 |
+| SRAM paths at twice the typical arc | slack >= 0 | +1.283 ns | +1.236 ns, an estimate | review paths, p63 |
+| power at the workload (`power_mw`) | at most 85 mW (goal) | 83.01 mW | 83.02 mW | sign-off power and goals, p63 |
+| DRC, LVS, antennas, static drop | clean, 2% | clean, 0.300% | 0 markers, LVS clean, 0 antenna nets, 0.301% | sign-off, p63 |
+| coverage, mutants (patched copy) | 90%; 26 of 30 and 14 of 20 | 99.6% / 98.9%; 30/30, 17/20 | 99.6% / 98.9%; 30/30, 17/20 | sign-off, p63 |
+| planted faults | every one caught | 14 of 14; 17 of 17 at the release | 16 of 16; 19 of 19 at the release | sign-off faults, p63 and p68 |
+
+### Status of release 1.4
+
+Closed: the plan in the specification and its review (R49 to R57), each finding settled; the patched model, cases and
+align run with their two planted faults, and the cross check of the two benches; the ECO stage, with the estimate
+before routing, the branch that keeps the clock net's wires and rule, and metal jumpers for antennas; the base
+check, the mask list, the li1 pad check, the spare check of the unused spares, the chain trace with the used spare,
+each with its bad case; the partition's clock within 0.3 ns at every corner, so that every own check passes; 1.4's
+views in `views/`; `make signoff` on a clean clone of `7b7fba3` exits 0, and the release runs pass at both levels
+(p65 to p68).
+
+Open:
+- The setup margin is +0.874 ns, 0.009 ns below 1.3's, and the skew at the registers 0.354 ns against 0.257 ns: the
+  subtree of `clknet_7_5_0_clk_core` is clocked earlier without its branch to the partition's buffer and that of
+  `clknet_5_2_0_clk_core` later with it. The worst path is 1.3's, from `u_config.check_opcode[0]` into the
+  alignment's offset.
+- The SRAM clock pins of copy 1 bank 1 sit 0.368 ns from their registers at ss (0.268 ns in 1.3), within the 0.5 ns.
+- The clock hook that fed the partition in 1.3 is unchanged, since the base must rebuild as released; the next full
+  layout should let it search every reach and rank the nets by the arrival at the pin (Sora-LCT specification,
+  Release 1.4 plan).
+- Scan capture of the new flip-flop and patterns for chain 2 at its new length are not run; only shift is
+  simulated. A GEM reset that asserts within the setup window of a phase-B edge can set ALIGN_LOST (R54), which is
+  stated and not simulated.
+- The trial fix and the counter-clear mapping of 1.3 were not run again. The 8.5 um margin of the top's worst register
+  to its island is unchanged, as a metal-only change moves nothing.
+- Everything open for 1.0 to 1.3 below holds, but the partition's late clock, which 1.4 mends.
+
 ## Release 1.3
 
 Release 1.3 keeps the function of release 1.2 at the ports, its place in the chip and its power, and adds islands
@@ -304,20 +381,27 @@ The test command, which CI runs on a clean clone:
 It runs the model's self-test, the bad cases of the project's own checks, the four-state reset check, the SRAM
 port clock check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis and
 equivalence of both levels, the reset path check on the synthesized top, both flows through placement with the
-floorplan check, the equivalence of the placed partition and `signoff run --early` on both placed layouts. It took
-8 minutes on a clean clone of `186356b`. `make signoff` rebuilds both levels to GDS, writes the hand-off views
-and runs the whole sign-off and the project's own checks; it took 47 minutes in runs p57 and p58, most of it the
-top's DRC. `make handoff` writes the views for chip assembly (GDS, LEF, Liberty and SPEF per corner, netlist, SDC)
-into `build/handoff/`, and `make views` copies the top's abstract and timing models and the spare maps into
-`views/`, where they are committed. After `make signoff`, `make spare-trial` makes the trial metal-only fix on the
-routed top, `make spare-trial-signoff` judges it and `make spare-trial-bad spare-trial-pads-bad` runs its bad cases.
-`make sram-slice` runs the SRAM slice, about half an hour on four cores.
+floorplan check, the equivalence of the placed partition and `signoff run --early` on both placed layouts, and of
+release 1.4's change the patched model's self-test, its cases, the cross check's pattern test, the synthesis of the
+patched top and its equivalence. It took 10 minutes on a clean clone of `7b7fba3`.
 
-Releases 1.0, 1.1 and 1.2 build from their release commits (`88f9c21`, `804ba1b`, `632bf7f`; tags do not travel
-with every copy of the repository, the commits do): `make signoff` at `88f9c21` rebuilds 1.0, at `804ba1b` also
-lays out the ECO on the rebuilt 1.0 top and signs it off, and at `632bf7f` rebuilds 1.2. 1.0 and 1.1 were signed
-off against the specification's limits and the locked bench of their time; today's lock holds 1.1's bench, so
-their lock check fails outside their own time.
+`make signoff` builds the partition to GDS and signs it off, builds the top of release 1.3 to GDS from the same
+sources, holds it to the released 1.3 layout (`make eco-base`), lays out the metal-only change of 1.4 on it
+(`make eco-metal`), writes 1.4's hand-off views and judges them by `signoff/sora_lct_eco.toml`, and then runs the
+project's own checks on the ECO (`make eco-checks`). It took 54 minutes in runs p65 and p66, 31 of them the sign-off of the ECO, whose DRC is the longest check. `make handoff`
+writes the views of the 1.3 top for chip assembly (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) into
+`build/handoff/`, and `make eco-handoff` those of 1.4 into `build/eco/handoff/`; `make views-1.4` copies 1.4's
+abstract, timing models and spare maps into `views/`, and `make views-1.3` 1.3's into `views/1.3/`, where they are
+committed. `make signoff-sora_lct` signs off the 1.3 top by `signoff/sora_lct.toml`, as 1.3 did. After the 1.3 top
+is built, `make spare-trial` makes the trial metal-only fix of 1.3 on it, `make spare-trial-signoff` judges it and
+`make spare-trial-bad spare-trial-pads-bad` runs its bad cases. `make sram-slice` runs the SRAM slice, about half
+an hour on four cores.
+
+Releases 1.0, 1.1, 1.2 and 1.3 build from their release commits (`88f9c21`, `804ba1b`, `632bf7f`, `186356b`; tags
+do not travel with every copy of the repository, the commits do): `make signoff` at `88f9c21` rebuilds 1.0, at
+`804ba1b` also lays out the ECO on the rebuilt 1.0 top and signs it off, at `632bf7f` rebuilds 1.2 and at `186356b`
+rebuilds 1.3. 1.0 and 1.1 were signed off against the specification's limits and the locked bench of their time; the lock has
+changed since, and their lock check was not run again against today's.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the sky130A PDK and the tools that
 `tools/README.rst` lists with the step each one runs. `build/` holds every result and is never committed.
@@ -330,7 +414,8 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the sky
 | constraints/ | SDC by level and mode |
 | flow/ | flow settings and hook scripts of both levels, the spare mix and the top's plan of spare islands |
 | scripts/ | approved cell list, SRAM run-time views, slot of 1.1, spare planner, spare check and map, SRAM slice, the project's own checks and measurements |
-| views/ | abstract LEF and Liberty timing models of the routed top of 1.3 and the spare maps of both levels, written by `make handoff`; those of 1.0, 1.1 and 1.2, as released, in `views/1.0/`, `views/1.1/` and `views/1.2/`, with 1.1's slot |
-| signoff/ | sign-off configurations (with the trial fix's), the specification's locked limits, pending list |
+| views/ | abstract LEF and Liberty timing models of the routed top of 1.4 and the spare maps of both levels (used spares marked), written by `make eco-handoff`; those of 1.0 to 1.3, as released, in `views/1.0/` to `views/1.3/`, with 1.1's slot |
+| eco/ | release 1.4's change as patches of the 1.3 RTL and tests, and its planted faults |
+| signoff/ | sign-off configurations (with the ECO's and the trial fix's), the specification's locked limits, pending list |
 | runs/ | table and records of the layout runs, and the sign-off figures |
 | tools/ | tool calls, synthesis script, versions |
