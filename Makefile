@@ -31,7 +31,7 @@ include tools/tools.mk tools/sim.mk tools/four_state.mk tools/port_clocks.mk too
 .PHONY: all cells sram-views match-models synth synth-sora_match synth-sora_lct equiv equiv-sora_match equiv-sora_lct \
 	check-cells test-check-cells check-floorplan test-check-floorplan early placed-netlists equiv-placed early-placed \
 	ci ci-function ci-checks ci-layout test-model signoff signoff-sora_match signoff-sora_lct signoff-checks \
-	test-check-targets review-paths test-review-paths sram-dout test-sram-dout handoff views-1.3 reset-paths-synth \
+	test-check-targets review-paths test-review-paths sram-dout test-sram-dout handoff views-release reset-paths-synth \
 	reset-paths-layout test-reset-paths
 
 all: synth
@@ -151,32 +151,24 @@ test-model:
 ci-function:
 	signoff run signoff/sora_match.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_match.function
 	signoff run signoff/sora_lct.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_lct.function
-	$(MAKE) eco-src
-	signoff run signoff/sora_lct_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/sora_lct_eco.function
 
 ci-checks: test-model test-check-cells test-check-floorplan test-check-targets test-reset-paths test-size test-sram-dout xcheck \
-	port-clocks test-port-clocks test-rtl-rest test-eco-cross-readback
+	port-clocks test-port-clocks test-rtl-rest
 
 ci-layout: synth equiv check-cells reset-paths-synth check-floorplan equiv-placed early-placed
 	$(MAKE) check-cells NETLISTS="build/sora_match/placed/sora_match.v build/sora_lct/placed/sora_lct.v"
-	$(MAKE) eco-src
-	$(MAKE) eco-synth eco-equiv
-	$(MAKE) check-cells NETLISTS=build/eco/synth/sora_lct.v
 
 ci: ci-checks ci-function ci-layout
 
 # SIGN-OFF
-# Release 1.4 is a metal-only ECO on the routed 1.3 top. The partition is built from its RTL to GDS and
-# judged first, since the top's run needs the partition's verdict on the same GDS. The 1.3 top is then
-# built from its own sources to its hand-off views, the ECO is laid out on it and judged whole by its
-# own configuration, and the project's own checks run on the ECO's layout.
-# Every step runs, and the target fails if any of them failed.
+# The partition is built from its RTL to GDS and judged first, since the top's run needs the partition's
+# verdict on the same GDS. The top is then laid out from its RTL, judged, and held to the project's own
+# checks. Every step runs, and the target fails if any of them failed.
 signoff:
 	@status=0; \
 	$(MAKE) signoff-sora_match || status=1; \
-	$(MAKE) base-sora_lct || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
+	$(MAKE) signoff-sora_lct || status=1; \
+	$(MAKE) -k signoff-checks || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
@@ -186,97 +178,38 @@ signoff-sora_match:
 	$(MAKE) views-sora_match
 	signoff run signoff/sora_match.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_match
 
-# The routed top of release 1.3 with its hand-off views, from the 1.3 sources.
-base-sora_lct:
+# The routed top with its hand-off views.
+layout-top:
 	$(MAKE) flow-sora_lct FLOW_TARGET=finish
 	$(MAKE) final-sora_lct
 	$(MAKE) handoff
 
-# The sign-off of release 1.3 itself, which make signoff no longer runs.
-signoff-sora_lct: base-sora_lct
+signoff-sora_lct: layout-top
 	signoff run signoff/sora_lct.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct
 
-# The own checks of release 1.3, on its layout and sign-off folder.
+# The project's own checks, on the layouts and sign-off folders of both levels.
 signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck sram-dout review-paths port-clocks rtl-rest \
-	spare-check test-spare-check test-full-scan
+	spare-check test-spare-check test-full-scan partition-base test-partition-base
 
-# ECO SIGN-OFF
-# The ECO's checks read the sign-off folders under ECO_SIGNOFF_OUT, where the ECO's run stands in for the
-# top's.
-ECO_SIGNOFF_OUT = build/eco/signoff
+# PARTITION OF RELEASE 1.3
+# The partition must be the released one of 1.3, cell for cell, with the same grid and die.
+# views/1.3/base.txt was written from the release layouts of 1.3. The bad case swaps the master of one
+# fill cell in a copy of the partition's DEF.
+partition-base:
+	$(PYTHON) scripts/base_print.py --level sora_match:build/sora_match/final/sora_match.def --expect views/1.3/base.txt
 
-signoff-eco:
-	$(MAKE) eco-base
-	$(MAKE) eco-src
-	$(MAKE) eco-synth
-	$(MAKE) eco-metal
-	$(MAKE) eco-handoff
-	signoff run signoff/sora_lct_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct_eco
-
-ECO_OWN_CHECKS = test-eco-base flat-timing scan-sora_match scan-sora_lct reset-paths-layout sram-dout review-paths rtl-rest \
-	eco-check-targets eco-floorplan eco-xcheck eco-cross test-eco-cross eco-masks test-eco-masks eco-pads test-eco-pads \
-	eco-spare-check spare-check-sora_match test-spare-check eco-full-scan test-eco-full-scan test-full-scan \
-	eco-spare-paths xcheck port-clocks
-
-eco-checks: eco-signoff-links
-	$(MAKE) -k SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FLAT_DIR=build/eco/flat_timing SCAN_DIR=build/eco/scan \
-		RESET_DIR=build/eco/reset_paths $(ECO_OWN_CHECKS)
-
-eco-signoff-links:
-	rm -rf $(ECO_SIGNOFF_OUT)
-	mkdir -p $(ECO_SIGNOFF_OUT)
-	ln -s ../../signoff/sora_lct_eco $(ECO_SIGNOFF_OUT)/sora_lct
-	ln -s ../../signoff/sora_match $(ECO_SIGNOFF_OUT)/sora_match
-
-# The spare check of the ECO's layout: the spares that the ECO wired in are left out of the tie-off
-# checks, and every other spare must still wait as placed.
-eco-spare-check:
-	@mkdir -p $(SIGNOFF_OUT)
-	@$(call spare_check,sora_lct,build/eco/final/sora_lct.def) --used $(ECO_EDIT)/used.txt > $(SIGNOFF_OUT)/spares_eco.txt; \
-	status=$$?; cat $(SIGNOFF_OUT)/spares_eco.txt; exit $$status
-
-# Full scan on the ECO's layout: the used spare flip-flop is counted and must be on a chain. The bad case
-# takes it off its chain in a copy of the netlist.
-eco-full-scan:
-	$(PYTHON) scripts/scan_chains.py --top sora_lct $(SCAN_NETLISTS_sora_lct)
-
-test-eco-full-scan:
-	@mkdir -p $(SIGNOFF_OUT)/spares_bad
-	@$(PYTHON) scripts/scan_chains.py --top sora_lct --bypass $$(grep sdfrtp $(ECO_EDIT)/used.txt | head -n 1) \
-	  --bypass-out $(SIGNOFF_OUT)/spares_bad/bypassed.v $(firstword $(SCAN_NETLISTS_sora_lct))
-	@if $(PYTHON) scripts/scan_chains.py --top sora_lct $(SIGNOFF_OUT)/spares_bad/bypassed.v \
-	    $(wordlist 2,9,$(SCAN_NETLISTS_sora_lct)) > $(SIGNOFF_OUT)/spares_bad/bypassed.txt 2>&1; then \
-	  echo "FAIL full scan passed the used spare flip-flop off its chain"; exit 1; fi; \
-	if grep -q '^sora_lct: 1 flip-flops are on no chain$$' $(SIGNOFF_OUT)/spares_bad/bypassed.txt; then \
-	  tail -n 1 $(SIGNOFF_OUT)/spares_bad/bypassed.txt; echo "PASS full scan failed on the used spare off its chain as it must"; \
-	else cat $(SIGNOFF_OUT)/spares_bad/bypassed.txt; echo "FAIL full scan stopped without a verdict"; exit 1; fi
-
-# BASE OF THE ECO
-# The 1.3 top that make builds must be the released one, cell for cell, with the same grid and die, and
-# so must the partition: the metal of 1.4 is made for that base. views/1.3/base.txt was written from the
-# release layouts of 1.3. The bad case swaps the master of one fill cell in a copy of the top's DEF.
-BASE_LEVELS = --level sora_lct:build/sora_lct/final/sora_lct.def --level sora_match:build/sora_match/final/sora_match.def
-
-base-print:
-	$(PYTHON) scripts/base_print.py $(BASE_LEVELS) --out views/1.3/base.txt
-	sed -i "1s/.*/# Base of the routed layouts of release 1.3 (cells with masters and places, power grid, die), generated by 'make base-print' from the 1.3 release layouts. Do not edit./" views/1.3/base.txt
-
-eco-base:
-	$(PYTHON) scripts/base_print.py $(BASE_LEVELS) --expect views/1.3/base.txt
-
-test-eco-base:
-	@mkdir -p build/eco/base_bad
+test-partition-base:
+	@mkdir -p build/partition_base_bad
 	@perl -pe 'if (!$$done && s/^(\s*- FILLER_\S+ sky130_fd_sc_hd__fill_)8 /$${1}4 /) { $$done = 1 }' \
-	  build/sora_lct/final/sora_lct.def > build/eco/base_bad/sora_lct.def
-	@if $(PYTHON) scripts/base_print.py --level sora_lct:build/eco/base_bad/sora_lct.def \
-	    --level sora_match:build/sora_match/final/sora_match.def --expect views/1.3/base.txt > build/eco/base_bad/print.txt; then \
-	  echo "FAIL base print passed a top with one fill cell swapped"; exit 1; fi; \
-	if grep -q '^FAIL base print: sora_lct cells differ' build/eco/base_bad/print.txt; then \
+	  build/sora_match/final/sora_match.def > build/partition_base_bad/sora_match.def
+	@if $(PYTHON) scripts/base_print.py --level sora_match:build/partition_base_bad/sora_match.def \
+	    --expect views/1.3/base.txt > build/partition_base_bad/print.txt; then \
+	  echo "FAIL base print passed a partition with one fill cell swapped"; exit 1; fi; \
+	if grep -q '^FAIL base print: sora_match cells differ' build/partition_base_bad/print.txt; then \
 	  echo "PASS base print failed on the swapped fill cell as it must"; \
-	else cat build/eco/base_bad/print.txt; echo "FAIL base print stopped without a verdict"; exit 1; fi
+	else cat build/partition_base_bad/print.txt; echo "FAIL base print stopped without a verdict"; exit 1; fi
 
-.PHONY: base-print eco-base test-eco-base
-.PHONY: base-sora_lct signoff-eco eco-checks eco-signoff-links eco-spare-check eco-full-scan test-eco-full-scan
+.PHONY: layout-top signoff-checks partition-base test-partition-base
 
 # The reset path check reads the synthesized top and the partition's model, or the top's sign-off layout.
 reset-paths-synth: build/sora_lct/synth/sora_lct.v $(MATCH_MODELS)
@@ -413,28 +346,14 @@ test-full-scan:
 
 # Picture of the routed top with its spare cells highlighted, cells alone drawn.
 picture-spares:
-	grep -v '^#' views/1.3/sora_lct_spares.csv | tail -n +2 | cut -d, -f4 > build/sora_lct/final/spare_cells.txt
+	grep -v "^#" $(HANDOFF)/sora_lct_spares.csv | tail -n +2 | cut -d, -f4 > build/sora_lct/final/spare_cells.txt
 	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(SRAM_LEFS) $(PARTITION_RESULTS)/sora_match.lef" \
 	IMAGE_DEF=build/sora_lct/final/sora_lct.def IMAGE_CELLS=build/sora_lct/final/spare_cells.txt \
-	IMAGE_AREA="0 0 2790.72 1860.48" IMAGE_WIDTH=1000 IMAGE_PNG=build/sora_lct/final/sora_lct_spares.png \
+	IMAGE_AREA="$$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' build/sora_lct/final/sora_lct.def)" IMAGE_WIDTH=1000 IMAGE_PNG=build/sora_lct/final/sora_lct_spares.png \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/scripts/save_image_eco.tcl > build/sora_lct/final/picture_spares.log 2>&1 \
 		|| { tail -20 build/sora_lct/final/picture_spares.log; exit 1; }
 
-# Pictures of release 1.4's change: the rerouted nets, the clock net that gained the branch and the used
-# spares over the band between the partition's clock feed and island 13, and island 13 alone.
-ECO_IMAGE = TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(SRAM_LEFS) $(PARTITION_RESULTS)/sora_match.lef" \
-	IMAGE_DEF=build/eco/final/sora_lct.def IMAGE_CELLS=build/eco/edit/used.txt IMAGE_NETS=$(ECO_CHANGED_NETS) \
-	QT_QPA_PLATFORM=offscreen
-
-picture-eco-1.4:
-	$(ECO_IMAGE) IMAGE_AREA="1150 820 2250 1320" IMAGE_WIDTH=1400 IMAGE_PNG=build/eco/final/sora_lct_eco_nets.png \
-		openroad -gui -no_splash flow/scripts/save_image_eco.tcl > build/eco/final/picture_nets.log 2>&1 \
-		|| { tail -20 build/eco/final/picture_nets.log; exit 1; }
-	$(ECO_IMAGE) IMAGE_AREA="1560 1130 1720 1230" IMAGE_WIDTH=1000 IMAGE_PNG=build/eco/final/sora_lct_eco_island.png \
-		openroad -gui -no_splash flow/scripts/save_image_eco.tcl > build/eco/final/picture_island.log 2>&1 \
-		|| { tail -20 build/eco/final/picture_island.log; exit 1; }
-
-.PHONY: spare-check spare-check-sora_match spare-check-sora_lct test-spare-check test-full-scan picture-spares picture-eco-1.4
+.PHONY: spare-check spare-check-sora_match spare-check-sora_lct test-spare-check test-full-scan picture-spares
 
 # SRAM SLICE
 # A transistor-level slice of the 512x32 macro holds a port-1 read and a port-0 write open through long
@@ -449,25 +368,10 @@ sram-slice:
 
 .PHONY: sram-slice
 
-# SLOT OF RELEASE 1.1
-# The start of the frozen table and of the pin plan: die, rows, macros and pins of the routed 1.1 top.
-# SLOT_LAYOUT names the DEF of that top, built from the 1.1 release commit (make flow-sora_lct
-# FLOW_TARGET=finish final-sora_match final-sora_lct eco-src eco-synth eco-layout there).
-SLOT_LAYOUT ?= build/eco/final/sora_lct.def
-
-slot-1.1:
-	test -f $(SLOT_LAYOUT)
-	mkdir -p views/1.1
-	$(PYTHON) scripts/slot_def.py --def $(SLOT_LAYOUT) --macro 'sky130_sram_.*' --macro sora_match \
-		--note "Slot of release 1.1 (die, rows, macros and pins), generated by 'make slot-1.1' from its routed top. Do not edit." \
-		--out views/1.1/sora_lct_slot.def
-
-.PHONY: slot-1.1
-
 # ECO
 # For an ECO on the routed top, the frozen sources stay as they are. The ECO's RTL and test changes are
 # patches in eco/, applied in name order to a copy of the sources, whose design description names the
-# copy's files. The bench faults are written again for the copy. eco/ holds the changes of release 1.4.
+# copy's files. The bench faults are written again for the copy.
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -489,66 +393,7 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 
 .PHONY: eco-src
 
-include tools/eco.mk tools/eco_metal.mk tools/eco_cross.mk tools/spare_trial.mk
-
-# ECO CHECKS
-# The checks below read an ECO's layout in build/eco/final, laid out on the top that signoff-sora_lct built.
-
-# Outline, utilization, pin sides, approved cells and the clock skews at the macros, on the ECO's layout.
-eco-check-targets: $(APPROVED)
-	$(PYTHON) scripts/check_targets.py --approved $(APPROVED) $(SRAMS:%=--macro %) --macro sora_match \
-	  --level sora_match:build/sora_match/final/sora_match.def --level sora_lct:build/eco/final/sora_lct.def \
-	  $(FLOORPLAN_LEFS:%=--lef %) --synth build/sora_match/synth/sora_match.v --synth build/eco/synth/sora_lct.v \
-	  --cells build/sora_match/final/sora_match.v --cells build/eco/final/sora_lct.v \
-	  $(FLAT_CORNERS:%=--clocks build/eco/flat_timing/%.clocks)
-
-# Every floorplan and scan target of the top, held on the ECO's routed layout.
-eco-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --level sora_lct --def build/eco/final/sora_lct.def \
-		$(FLOORPLAN_LEFS:%=--lef %) --netlist build/eco/synth/sora_lct.v --netlist build/sora_match/synth/sora_match.v
-
-# The worst paths through the ECO's cells, at the slow corner for setup and the fast one for hold.
-eco-paths:
-	$(PYTHON) scripts/eco_new_cells.py --start build/sora_lct/final/sora_lct.def --final build/eco/final/sora_lct.def \
-		--out build/eco/final/new_cells.txt > build/eco/final/new_cells.log; head -n 1 build/eco/final/new_cells.log
-	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	  SIGNOFF_OUT=build/signoff/sora_lct_eco CORNER=$$corner SDC=constraints/sora_lct.func.sdc \
-	  NEW_CELLS=build/eco/final/new_cells.txt LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(KIT_SRAM_LIBS) \
-	    $(PARTITION_RESULTS)/sora_match_$$(case $$corner in ss*) echo slow;; *) echo fast;; esac).lib" \
-	  openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/eco_paths.tcl \
-	    > build/eco/final/paths_$$corner.txt 2>&1 || { tail -20 build/eco/final/paths_$$corner.txt; exit 1; }; \
-	  grep '^eco paths' build/eco/final/paths_$$corner.txt; done
-
-# The worst paths through the spares that release 1.4 wired in, on its sign-off layout and parasitics:
-# setup at the slow corner, hold at the fast one in both modes. Every slack must be positive.
-ECO_SPARE_PATH_RUNS = ss_100C_1v60:func:slow ff_n40C_1v95:func:fast ff_n40C_1v95:shift:fast
-
-eco-spare-paths:
-	@status=0; for run in $(ECO_SPARE_PATH_RUNS); do \
-	  IFS=: read corner mode view <<< "$$run"; report=build/eco/final/spare_paths_$$corner.$$mode.txt; \
-	  SIGNOFF_OUT=$(SIGNOFF_OUT)/sora_lct CORNER=$$corner SDC=constraints/sora_lct.$$mode.sdc NEW_CELLS=$(ECO_EDIT)/used.txt \
-	  LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(KIT_SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_$$view.lib" \
-	  openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/eco_paths.tcl > $$report 2>&1 \
-	    || { tail -20 $$report; status=1; continue; }; \
-	  grep '^eco paths' $$report | sed "s/^eco paths/eco paths $$mode/" | grep -v 'cells found'; \
-	  if grep -q '^eco paths .*slack *-' $$report; then echo "FAIL eco paths: a path through a used spare misses"; status=1; fi; \
-	done; [ $$status = 0 ] && echo "PASS eco paths: every path through the used spares meets"; exit $$status
-
-.PHONY: eco-spare-paths
-
-# Picture of the band that holds the ECO's cells (x0 y0 x1 y1 in um), the new cells highlighted.
-ECO_PICTURE_AREA ?= 200 1120 1650 1320
-
-picture-eco:
-	$(PYTHON) scripts/eco_new_cells.py --start build/sora_lct/final/sora_lct.def --final build/eco/final/sora_lct.def \
-		--out build/eco/final/new_cells.txt > build/eco/final/new_cells.log; head -n 1 build/eco/final/new_cells.log
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) ADDITIONAL_LEFS="$(SRAM_LEFS) $(PARTITION_RESULTS)/sora_match.lef" \
-	IMAGE_DEF=build/eco/final/sora_lct.def IMAGE_CELLS=build/eco/final/new_cells.txt IMAGE_AREA="$(ECO_PICTURE_AREA)" \
-	IMAGE_PNG=build/eco/final/sora_lct_eco_band.png QT_QPA_PLATFORM=offscreen \
-		openroad -gui -no_splash flow/scripts/save_image_eco.tcl > build/eco/final/picture.log 2>&1 \
-		|| { tail -20 build/eco/final/picture.log; exit 1; }
-
-.PHONY: eco-check-targets eco-floorplan picture-eco eco-paths
+include tools/eco.mk tools/eco_metal.mk tools/spare_trial.mk
 
 # PARASITICS OF THE TOP'S VIEWS
 # The timing views and the hand-off SPEF of the routed top are written on the extraction that sign-off
@@ -614,38 +459,9 @@ handoff: views-sora_lct
 			--out $(HANDOFF)/$${level}_spares.csv || exit 1; done
 	ls -l $(HANDOFF) $(HANDOFF)/sora_match
 
-# The committed copies of release 1.3's abstract, timing models and spare maps, which the 1.4 sign-off
-# compares with those of the rebuilt base.
-views-1.3: handoff
-	mkdir -p views/1.3
+# The committed copies of the release's abstract, timing models and spare maps.
+views-release: handoff
 	cp $(HANDOFF)/sora_lct.lef $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/sora_lct_$(corner).lib) \
-		$(HANDOFF)/sora_lct_spares.csv $(HANDOFF)/sora_match_spares.csv views/1.3/
+		$(HANDOFF)/sora_lct_spares.csv $(HANDOFF)/sora_match_spares.csv views/
 
-# The hand-off of release 1.4, from the ECO's routed top: the same views as release 1.3's, the spare
-# map marking the spares used, and the partition's views unchanged.
-ECO_HANDOFF = build/eco/handoff
-
-eco-handoff: eco-views
-	rm -rf $(ECO_HANDOFF)
-	mkdir -p $(ECO_HANDOFF)/sora_match
-	cp build/eco/final/sora_lct.gds build/eco/final/sora_lct.v $(ECO_HANDOFF)/
-	{ echo "# Abstract of sora_lct 1.4, generated by 'make eco-handoff' from the ECO's routed top. Do not edit."; \
-		grep -v '^# generated-by:' $(ECO_RESULTS)/sora_lct.lef; } > $(ECO_HANDOFF)/sora_lct.lef
-	for corner in $(CORNER_NAMES); do \
-		{ echo "/* Timing model of sora_lct 1.4 at the $$corner corner, generated by 'make eco-handoff' from the ECO's routed top. Do not edit. */"; \
-		grep -v '^/\* generated-by:' $(ECO_RESULTS)/sora_lct_$$corner.lib; } > $(ECO_HANDOFF)/sora_lct_$$corner.lib; done
-	for corner in $(CORNER_NAMES); do \
-		cp build/eco/final/sora_lct_$$corner.spef $(ECO_HANDOFF)/sora_lct_$$corner.spef; done
-	cp constraints/sora_lct.func.sdc constraints/sora_lct.shift.sdc constraints/sora_lct.common.sdc $(ECO_HANDOFF)/
-	cp -r $(HANDOFF)/sora_match/. $(ECO_HANDOFF)/sora_match/
-	$(PYTHON) scripts/spares.py map build/eco/final/sora_lct.def --level sora_lct --lef $(CELL_LEF) \
-		--used $(ECO_EDIT)/used.txt --generator "make eco-handoff" --out $(ECO_HANDOFF)/sora_lct_spares.csv
-	cp $(HANDOFF)/sora_match_spares.csv $(ECO_HANDOFF)/
-	ls -l $(ECO_HANDOFF)
-
-# The committed copies of release 1.4's abstract, timing models and spare maps.
-views-1.4: eco-handoff
-	cp $(ECO_HANDOFF)/sora_lct.lef $(foreach corner,$(CORNER_NAMES),$(ECO_HANDOFF)/sora_lct_$(corner).lib) \
-		$(ECO_HANDOFF)/sora_lct_spares.csv $(ECO_HANDOFF)/sora_match_spares.csv views/
-
-.PHONY: eco-handoff views-1.4
+.PHONY: views-release

@@ -20,7 +20,8 @@ module sora_align (
     output logic        gem_mismatch,
     output logic        stub_labels_valid,
     output logic        gem_labels_valid,
-    output logic        aligned_status
+    output logic        aligned_status,
+    output logic        aligned_fall      // STATUS[3] falls at this edge
 );
 
     // LABEL ARITHMETIC
@@ -303,6 +304,9 @@ module sora_align (
     assign fifo_read = !fifo_empty && ((load && (stub_bc0 ? discard_marked : discard_plain)) || (phase_b && (stub_bc0_q ? pop_marked : pop_plain)));
 
     // STATUS
+    // STATUS[3] falls only at a phase-B edge; a GEM reset clears it without an edge, which is no fall.
+    assign aligned_fall = phase_b && aligned_status && !aligned;
+
     always_ff @(posedge clk_core or negedge read_rst_n) begin
         if (!read_rst_n) begin
             aligned_status <= 1'b0;

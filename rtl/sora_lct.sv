@@ -122,6 +122,7 @@ module sora_lct #(
     logic        stub_labels_valid;
     logic        gem_labels_valid;
     logic        aligned_status;
+    logic        aligned_fall;
 
     sora_align u_align (
         .clk_core          (clk_core),
@@ -144,7 +145,8 @@ module sora_lct #(
         .gem_mismatch      (gem_mismatch),
         .stub_labels_valid (stub_labels_valid),
         .gem_labels_valid  (gem_labels_valid),
-        .aligned_status    (aligned_status)
+        .aligned_status    (aligned_status),
+        .aligned_fall      (aligned_fall)
     );
 
     // CONFIGURATION
@@ -181,6 +183,7 @@ module sora_lct #(
         .stub_labels_valid  (stub_labels_valid),
         .gem_labels_valid   (gem_labels_valid),
         .aligned_status     (aligned_status),
+        .aligned_fall       (aligned_fall),
         .copad_corrected    (copad_corrected),
         .copad_double       (copad_double),
         .copad_displaced    (copad_displaced),

@@ -52,7 +52,9 @@ def main():
     for line in lines:
         print(f"base print: {line}")
     if args.expect:
-        expected = [line.strip() for line in open(args.expect) if line.strip() and not line.startswith("#")]
+        levels = {level.split(":", 1)[0] for level in args.level}
+        expected = [line.strip() for line in open(args.expect)
+                    if line.strip() and not line.startswith("#") and line.split()[0] in levels]
         differ = [line.split()[0] + " " + line.split()[1] for line in lines if line not in expected]
         if differ or len(expected) != len(lines):
             print(f"FAIL base print: {', '.join(differ) or 'the number of parts'} differ from {args.expect}")

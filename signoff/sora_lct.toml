@@ -238,6 +238,17 @@ patch = "tests/faults/table_read_kept_at_write.patch"
 command = "make port-clocks PORT_RUNS=workload"
 says = "FAIL port clocks workload"
 
+# Release 1.4's change: a fall of STATUS[3] sets STATUS[4], and ID names the release.
+[[fault]]
+name = "align_lost_never_set"
+patch = "tests/faults/align_lost_never_set.patch"
+fails = "bench:run/test=align"
+
+[[fault]]
+name = "identifier_of_1_3"
+patch = "tests/faults/identifier_of_1_3.patch"
+fails = "bench:run/test=config"
+
 # The flow places the top's macros again when their script has changed.
 [[fault]]
 name = "tables_on_core_edge"

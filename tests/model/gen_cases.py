@@ -1,3 +1,4 @@
+import copy
 import os
 import random
 import sys
@@ -1397,7 +1398,7 @@ def assert_lcts(stim, rows, bunches, present):
 
 
 # ALIGNMENT FROM RESET
-def align_test(name, gem_first_edge_ps, seed, stub_first):
+def align_test(name, gem_first_edge_ps, seed, stub_first, lost=False):
     stim = Stimulus(name, gem_first_edge_ps=gem_first_edge_ps, seed=seed)
     tables = Tables(stim.rng)
     identity = Identity(tables, stim.rng)
@@ -1418,20 +1419,156 @@ def align_test(name, gem_first_edge_ps, seed, stub_first):
     expected[stim.packet(register_read(REG_STATUS))] = (REG_STATUS, 0xF)
     while stim.next_bunch() < last:
         stim.crossing()
+    if lost:
+        end = last + 420
+        orbit_bc0(stim, orbit, last, end)
+        identity.fill(stim, range(last + 4, end + 4))
+        meetings, falls, regained = align_lost(stim, orbit, expected)
     stim.run(14)
-    rows, _ = write_case(stim)
+    rows, nominal = write_case(stim)
     expect_readbacks(stim, rows, expected)
     assert_lcts(stim, rows, [b for b in range(first + orbit + 4, last) if b in stim.stub_words
                              and stim.core[stim.phase_a_rows[b][0]][3] == stim.stub_words[b]], True)
     assert_lcts(stim, rows, range(26, first - 6), False)
+    if lost:
+        phase_b = {row + 2: bunch for bunch, rows in stim.phase_a_rows.items() for row in rows}
+        assert [phase_b[edge] for edge in nominal.fall_edges] == falls, (name, nominal.fall_edges)
+        assert settled(stim, rows, regained) == len(regained), (name, 'not realigned')
+        core_rows, gem_rows = stim.rows()
+        for run in model.cdc_runs(core_rows, gem_rows, stim.gem_first):
+            for clear_edge, fall_edge in meetings:
+                assert clear_edge in run.clear_edges and fall_edge in run.fall_edges, (name, clear_edge, fall_edge)
 
 
 def align():
-    align_test('align', 13000, 61, stub_first=False)
+    align_test('align', 13000, 61, stub_first=False, lost=True)
 
 
 def align_phase2():
     align_test('align_phase2', 10000 + CORE_PERIOD_PS + 9500, 62, stub_first=True)
+
+
+# ALIGNMENT LOST
+def falls_ahead(stim, crossings):
+    """Crossings whose phase-B edge drops STATUS[3] within the next crossings, from a copy of the
+    stimulus run ahead. A clear that meets a fall has to be placed before it."""
+    probe = copy.deepcopy(stim)
+    first_row = len(probe.core)
+    probe.run(crossings)
+    core_rows, gem_rows = probe.rows()
+    nominal = model.simulate(core_rows, gem_rows, probe.gem_first)
+    phase_b = {row + 2: bunch for bunch, rows in probe.phase_a_rows.items() for row in rows}
+    return [phase_b[edge] for edge in nominal.fall_edges if edge > first_row]
+
+
+def align_lost(stim, orbit, expected):
+    """STATUS[4] through falls of STATUS[3], clears beside them, both resets and two strobe restarts.
+    Markers come on every orbit on both streams. Return the edges of the clears placed next to a fall
+    and of those falls."""
+    def status(value):
+        expected[stim.packet(register_read(REG_STATUS))] = (REG_STATUS, value)
+
+    def run_to(bunch):
+        while stim.next_bunch() < bunch:
+            stim.crossing()
+
+    def boundary():
+        return (stim.next_bunch() // orbit + 1) * orbit
+
+    # A GEM stream one crossing early keeps its labels until the marker offset repeats on the next
+    # orbit. The labels then skip one, and the phase-B cycle of the crossing four before that marker
+    # holds the word ahead of its target, which drops STATUS[3] for one crossing.
+    def stream_early():
+        marker = boundary()
+        stim.shift_gem(marker - 5, -1)
+        falls = falls_ahead(stim, marker + orbit - stim.next_bunch())
+        assert falls == [marker + orbit - 4], falls
+        return falls[0]
+
+    meetings = []
+    falls = []
+    regained = []
+
+    # lost and regained between two reads
+    status(0xF)
+    fall = stream_early()
+    run_to(fall + 10)
+    status(0x1F)
+    falls.append(fall)
+    regained.append(range(fall + 4, fall + 9))
+
+    # GEM reset with STATUS[4] set, the stream put back in step while the FIFO is held. The labels
+    # start again at the first GEM marker after the reset.
+    held = stim.next_bunch() + 10
+    stim.hold_gem_reset(held, held + 8)
+    stim.shift_gem(held + 2, 1)
+    run_to(held - 2)
+    status(0x13)
+    run_to((held + 8) // orbit * orbit + orbit + 10)
+    status(0x1F)
+
+    # clear, then GEM reset with STATUS[4] clear
+    stim.packet(register_write(REG_COUNTER_CLEAR, 1))
+    status(0xF)
+    held = stim.next_bunch() + 10
+    stim.hold_gem_reset(held, held + 8)
+    run_to(held - 2)
+    status(0x3)
+    run_to((held + 8) // orbit * orbit + orbit + 10)
+    status(0xF)
+
+    # clear at the phase-A edge before a fall keeps it
+    fall = stream_early()
+    run_to(fall - 1)
+    meetings.append((stim.packet(register_write(REG_COUNTER_CLEAR, 1)), fall))
+    run_to(fall + 10)
+    status(0x1F)
+    falls.append(fall)
+
+    # core reset, the stream put back in step while the write side is held
+    stim.run(8)
+    stim.shift_gem(stim.next_bunch() + 7, 1)
+    stim.reset(5)
+    stim.release()
+    run_to(boundary() - 2)
+    stim.packet(register_write(REG_ORBIT_LENGTH, orbit))
+    stim.packet(register_write(REG_MATCH_WINDOW, 2))
+    status(0x3)
+    run_to(boundary() + orbit + 10)
+    status(0xF)
+
+    # clear at the phase-A edge after a fall drops it
+    fall = stream_early()
+    run_to(fall)
+    meetings.append((stim.packet(register_write(REG_COUNTER_CLEAR, 1)), fall))
+    run_to(fall + 10)
+    status(0xF)
+    falls.append(fall)
+
+    # restart relocked on a marker crossing: its pop is on target, so STATUS[3] stays up
+    marker = boundary()
+    run_to(marker - 2)
+    stim.crossing(strobe=(0, 0), word=0)
+    stim.crossing(strobe=(0, 0), word=0)
+    run_to(marker + 10)
+    status(0xF)
+    regained.append(range(marker + 4, marker + 9))
+
+    # restart relocked between markers: the first pop after it finds no stub labels, a fall
+    marker = boundary() + orbit
+    run_to(marker - 8)
+    stim.crossing(strobe=(0, 0), word=0)
+    stim.crossing(strobe=(0, 0), word=0)
+    falls.append(stim.next_bunch())
+    run_to(marker - 3)
+    status(0x15)
+    run_to(marker + 10)
+    status(0x1F)
+    regained.append(range(marker + 4, marker + 9))
+
+    # a clear acts at E(N)+2 and a fall at the phase-B edge E(M)+1
+    meetings = [(stim.phase_a_rows[clear][-1] + 3, stim.phase_a_rows[fall][-1] + 2) for clear, fall in meetings]
+    return meetings, falls, [bunch for bunches in regained for bunch in bunches]
 
 
 # CORE RESET
@@ -1974,8 +2111,8 @@ def fifo_test():
     assert set(entries[-8:]) == set(range(8)), entries
     assert settled(stim, rows, kept) == len(kept), 'fifo: words kept in a full FIFO lost'
     values = counter_values(stim, rows, full_reads)
-    assert values[0x18] == 1 and values[0x16] == 0 and values[REG_STATUS] == 0xF, values
-    assert got[paused_reads[0][0]][1] == 3
+    assert values[0x18] == 1 and values[0x16] == 0 and values[REG_STATUS] == 0x1F, values
+    assert got[paused_reads[0][0]][1] == 0x13
     assert counter_values(stim, rows, empty_reads)[0x15] == values[0x15] > 8, 'fifo: drops while paused'
     for bunch, _ in full_reads[:1] + empty_reads[:1] + stall_reads:
         assert got[bunch][2], (stim.name, bunch, 'FIFO_OVERFLOW readback unchecked')

@@ -28,7 +28,7 @@ REG_COPAD_WINDOW = 0x02
 REG_ORBIT_LENGTH = 0x03
 REG_COUNTER_CLEAR = 0x04
 REG_STATUS = 0x05
-ID_VALUE = 0x5C7A02
+ID_VALUE = 0x5C7A03
 
 REGISTER_RESET = {REG_MATCH_WINDOW: 0x7, REG_COPAD_WINDOW: 0x12, REG_ORBIT_LENGTH: 0xDEC}
 REGISTER_MASK = {REG_MATCH_WINDOW: 0x7, REG_COPAD_WINDOW: 0x13, REG_ORBIT_LENGTH: 0xFFF}
@@ -335,6 +335,11 @@ def count_edge(counters, events, clear):
     return after
 
 
+def align_lost_edge(lost, fall, clear):
+    """STATUS[4] after an edge. A clear keeps a fall of its own edge."""
+    return fall or (lost and not clear)
+
+
 def label_offset(head, target, length):
     return (head - target + length // 2) % length - length // 2
 
@@ -398,6 +403,8 @@ class SoraModel:
         self.output_loaded = None
         self.output_value = (0, 0, 0, 0)
         self.trace = []
+        self.fall_edges = []
+        self.clear_edges = []
         self.reset_core()
         self.reset_read_side()
 
@@ -438,6 +445,7 @@ class SoraModel:
     def reset_core(self):
         self.regs = dict(REGISTER_RESET)
         self.counters = {name: 0 for name in COUNTER_NAMES}
+        self.align_lost = False
         self.locked = False
         self.next_phase = None
         self.crossing_bad = False
@@ -562,7 +570,7 @@ class SoraModel:
         regs_before = dict(self.regs)
         counters_before = dict(self.counters)
         status_before = (1 | (int(self.stub_valid) << 1) | (int(self.gem_valid) << 2)
-                         | (int(self.aligned) << 3))
+                         | (int(self.aligned) << 3) | (int(self.align_lost) << 4))
         events = collections.Counter()
 
         # crossing phase
@@ -651,6 +659,7 @@ class SoraModel:
             self.sample(e, word, bc0, length)
 
         # FIFO read side
+        aligned_before = self.aligned
         if (read_active and phase is not None
                 and (self.options['lock_read_side'] or not lock_edge)
                 and (self.options['restart_pop'] or not restart)):
@@ -661,6 +670,18 @@ class SoraModel:
             self.stub_valid = False
             self.stub_memory = None
         self.counters = count_edge(self.counters, events, clear)
+
+        # STATUS[3] falls only at a phase-B edge, where the pop decides it. A reset of the read side clears
+        # it between edges, which is no fall. A clear comes at a phase-A edge, so the two never meet, and
+        # the model refuses a case in which they do.
+        fall = phase == 'B' and aligned_before and not self.aligned
+        if fall and clear:
+            raise ModelError('a clear and a fall of STATUS[3] at edge %d' % e)
+        if fall:
+            self.fall_edges.append(e)
+        if clear:
+            self.clear_edges.append(e)
+        self.align_lost = align_lost_edge(self.align_lost, fall, clear)
 
         for old in [position for position in self.window if position < self.crossing - 4]:
             del self.window[old]

@@ -133,6 +133,48 @@ class CounterTest(unittest.TestCase):
             model.count_edge(self.counters(), {'lct_lost': 1}, True)
 
 
+class AlignLostTest(unittest.TestCase):
+    def test_fall_sets_and_holds(self):
+        self.assertTrue(model.align_lost_edge(False, True, False))
+        self.assertTrue(model.align_lost_edge(True, False, False))
+        self.assertFalse(model.align_lost_edge(False, False, False))
+
+    def test_clear(self):
+        self.assertFalse(model.align_lost_edge(True, False, True))
+        self.assertTrue(model.align_lost_edge(True, True, True))
+
+    def phase_b_edge(self, gem_reset=False, clear=False):
+        """A model at a locked phase-B edge with STATUS[3] set, whose pop leaves it unaligned."""
+        core_rows = [(1, 0, 0, 0)] * 4
+        gem_rows = [(0 if gem_reset else 1, 0, 0)] * 4
+        sim = model.SoraModel(core_rows, gem_rows, 16000)
+        sim.core_sync = [1, 1, 1]
+        sim.read_sync = [1, 1]
+        sim.locked = True
+        sim.next_phase = 'B'
+        sim.aligned = True
+        sim.read_side = lambda *args, **settings: setattr(sim, 'aligned', False)
+        if clear:
+            sim.schedule(2, 'reg_write', (model.REG_COUNTER_CLEAR, 1))
+        sim.core_edge(2)
+        return sim
+
+    def test_phase_b_fall(self):
+        sim = self.phase_b_edge()
+        self.assertTrue(sim.align_lost)
+        self.assertEqual(sim.fall_edges, [2])
+
+    def test_gem_reset_is_no_fall(self):
+        sim = self.phase_b_edge(gem_reset=True)
+        self.assertFalse(sim.aligned)
+        self.assertFalse(sim.align_lost)
+        self.assertEqual(sim.fall_edges, [])
+
+    def test_clear_at_fall_refused(self):
+        with self.assertRaises(model.ModelError):
+            self.phase_b_edge(clear=True)
+
+
 class LabelTest(unittest.TestCase):
     def run_labels(self, markers, length=8, crossings=32):
         state = (False, 0, None)

@@ -1,316 +1,0 @@
-include = "signoff/sora_lct.limits.toml"
-design = "build/eco/design.json"
-
-# Release 1.4, a metal-only ECO on the routed top of release 1.3. Its sources are the patched copy that
-# make eco-src writes, its synthesis that copy's, and its layout the ECO stage's, which starts from the
-# 1.3 top that make builds. The partition is the one that 1.3 signs off.
-[vars]
-match_views = "build/sora_match/flow/results/sky130hd/sora_match/base"
-
-[files]
-synth = "build/eco/synth/sora_lct.v"
-def = "build/eco/final/sora_lct.def"
-gds = "build/eco/final/sora_lct.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sora_lct.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sora_lct.shift.sdc"]
-
-# MACROS
-# The SRAMs' LEF copies carry an antenna gate area on every input pin.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[macro]]
-name = "sora_match"
-lef = "$match_views/sora_match.lef"
-gds = "build/sora_match/final/sora_match.gds"
-lib = { slow = "$match_views/sora_match_slow.lib", typical = "$match_views/sora_match_typical.lib", fast = "$match_views/sora_match_fast.lib" }
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM views limit address and mask slew to 0.04 ns, beyond their own table and met by no cell of the library; these pins are held to the SDC's limit"
-
-# SUPPLY
-# The die takes its supply at both ends of each met5 strap that spans the core, 12 um and 2,778 um
-# from its west edge, as the grid is sized in the floorplan notes. The short strap at the south-east
-# corner is fed through the grid.
-[power]
-sources.VDD = [
-  ["met5", 12.0, 51.68], ["met5", 2778.0, 51.68], ["met5", 12.0, 106.08], ["met5", 2778.0, 106.08],
-  ["met5", 12.0, 160.48], ["met5", 2778.0, 160.48], ["met5", 12.0, 214.88], ["met5", 2778.0, 214.88],
-  ["met5", 12.0, 269.28], ["met5", 2778.0, 269.28], ["met5", 12.0, 323.68], ["met5", 2778.0, 323.68],
-  ["met5", 12.0, 378.08], ["met5", 2778.0, 378.08], ["met5", 12.0, 432.48], ["met5", 2778.0, 432.48],
-  ["met5", 12.0, 486.88], ["met5", 2778.0, 486.88], ["met5", 12.0, 541.28], ["met5", 2778.0, 541.28],
-  ["met5", 12.0, 595.68], ["met5", 2778.0, 595.68], ["met5", 12.0, 650.08], ["met5", 2778.0, 650.08],
-  ["met5", 12.0, 704.48], ["met5", 2778.0, 704.48], ["met5", 12.0, 758.88], ["met5", 2778.0, 758.88],
-  ["met5", 12.0, 813.28], ["met5", 2778.0, 813.28], ["met5", 12.0, 867.68], ["met5", 2778.0, 867.68],
-  ["met5", 12.0, 922.08], ["met5", 2778.0, 922.08], ["met5", 12.0, 976.48], ["met5", 2778.0, 976.48],
-  ["met5", 12.0, 1030.88], ["met5", 2778.0, 1030.88], ["met5", 12.0, 1085.28], ["met5", 2778.0, 1085.28],
-  ["met5", 12.0, 1139.68], ["met5", 2778.0, 1139.68], ["met5", 12.0, 1194.08], ["met5", 2778.0, 1194.08],
-  ["met5", 12.0, 1248.48], ["met5", 2778.0, 1248.48], ["met5", 12.0, 1302.88], ["met5", 2778.0, 1302.88],
-  ["met5", 12.0, 1357.28], ["met5", 2778.0, 1357.28], ["met5", 12.0, 1411.68], ["met5", 2778.0, 1411.68],
-  ["met5", 12.0, 1466.08], ["met5", 2778.0, 1466.08], ["met5", 12.0, 1520.48], ["met5", 2778.0, 1520.48],
-  ["met5", 12.0, 1574.88], ["met5", 2778.0, 1574.88], ["met5", 12.0, 1629.28], ["met5", 2778.0, 1629.28],
-  ["met5", 12.0, 1683.68], ["met5", 2778.0, 1683.68], ["met5", 12.0, 1738.08], ["met5", 2778.0, 1738.08],
-  ["met5", 12.0, 1792.48], ["met5", 2778.0, 1792.48], ["met5", 12.0, 1846.88], ["met5", 2778.0, 1846.88],
-]
-sources.VSS = [
-  ["met5", 12.0, 24.48], ["met5", 2778.0, 24.48], ["met5", 12.0, 78.88], ["met5", 2778.0, 78.88],
-  ["met5", 12.0, 133.28], ["met5", 2778.0, 133.28], ["met5", 12.0, 187.68], ["met5", 2778.0, 187.68],
-  ["met5", 12.0, 242.08], ["met5", 2778.0, 242.08], ["met5", 12.0, 296.48], ["met5", 2778.0, 296.48],
-  ["met5", 12.0, 350.88], ["met5", 2778.0, 350.88], ["met5", 12.0, 405.28], ["met5", 2778.0, 405.28],
-  ["met5", 12.0, 459.68], ["met5", 2778.0, 459.68], ["met5", 12.0, 514.08], ["met5", 2778.0, 514.08],
-  ["met5", 12.0, 568.48], ["met5", 2778.0, 568.48], ["met5", 12.0, 622.88], ["met5", 2778.0, 622.88],
-  ["met5", 12.0, 677.28], ["met5", 2778.0, 677.28], ["met5", 12.0, 731.68], ["met5", 2778.0, 731.68],
-  ["met5", 12.0, 786.08], ["met5", 2778.0, 786.08], ["met5", 12.0, 840.48], ["met5", 2778.0, 840.48],
-  ["met5", 12.0, 894.88], ["met5", 2778.0, 894.88], ["met5", 12.0, 949.28], ["met5", 2778.0, 949.28],
-  ["met5", 12.0, 1003.68], ["met5", 2778.0, 1003.68], ["met5", 12.0, 1058.08], ["met5", 2778.0, 1058.08],
-  ["met5", 12.0, 1112.48], ["met5", 2778.0, 1112.48], ["met5", 12.0, 1166.88], ["met5", 2778.0, 1166.88],
-  ["met5", 12.0, 1221.28], ["met5", 2778.0, 1221.28], ["met5", 12.0, 1275.68], ["met5", 2778.0, 1275.68],
-  ["met5", 12.0, 1330.08], ["met5", 2778.0, 1330.08], ["met5", 12.0, 1384.48], ["met5", 2778.0, 1384.48],
-  ["met5", 12.0, 1438.88], ["met5", 2778.0, 1438.88], ["met5", 12.0, 1493.28], ["met5", 2778.0, 1493.28],
-  ["met5", 12.0, 1547.68], ["met5", 2778.0, 1547.68], ["met5", 12.0, 1602.08], ["met5", 2778.0, 1602.08],
-  ["met5", 12.0, 1656.48], ["met5", 2778.0, 1656.48], ["met5", 12.0, 1710.88], ["met5", 2778.0, 1710.88],
-  ["met5", 12.0, 1765.28], ["met5", 2778.0, 1765.28], ["met5", 12.0, 1819.68], ["met5", 2778.0, 1819.68],
-]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement; the scan ports stand in the RTL with their outputs tied low"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_gem_fifo.write_gray", "u_gem_fifo.read_gray"]
-reason = "FIFO pointers in Gray code, each through a two-stage synchronizer into the other clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_gem_fifo.overflow_toggle"]
-reason = "a toggle per dropped GEM word, counted in clk_core on each change of its synchronized copy"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_gem_fifo.gen_entry*.word"]
-reason = "FIFO words, read in clk_core only at entries that the synchronized write pointer has passed"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_gem_n"]
-modes = ["func"]
-reason = "asynchronous reset pins: rst_core_n sampled by the core reset sequencer's two-stage synchronizer, and both pins released through a two-stage reset synchronizer on each side of the FIFO"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_gem_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive during shift"
-
-# METAL-ONLY CHANGE
-# Every cell of 1.3 keeps its master and place, fill and the spares used included, and so do the pins
-# and outline. layers holds the masks that it names, so it names those above the change's wiring. li1
-# is left out although no wire runs on it: each mcon via of a routed net carries a li1 pad of its cut's
-# size, which the check counts as a li1 change. make eco-masks shows the li1 mask and every layer below
-# it unchanged in the GDS.
-[frozen]
-start = "build/sora_lct/final/sora_lct.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["via4", "met5"]
-reason = "release 1.4 is a metal-only change on the routed 1.3 top: only the wiring from mcon to met4 may differ"
-
-# The plan's estimate (Sora-LCT specification, Release 1.4 plan), nets with half as much again in hand.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 27
-
-# POWER
-# The workload's power with the SRAM port clocks gated (Sora-LCT specification, Power).
-[[goal]]
-figure = "power_mw"
-max = 85
-
-# HAND-OFF VIEWS
-# The committed abstract, timing models and spare maps of 1.4 must equal those that make eco-handoff
-# writes from this layout.
-[[rebuilt]]
-committed = "views/sora_lct.lef"
-built = "build/eco/handoff/sora_lct.lef"
-
-[[rebuilt]]
-committed = "views/sora_lct_*.lib"
-built = "build/eco/handoff/sora_lct_*.lib"
-
-[[rebuilt]]
-committed = "views/*_spares.csv"
-built = "build/eco/handoff/*_spares.csv"
-
-# The base: the 1.3 top that make builds from the 1.3 sources gives the released views of 1.3, so the
-# ECO starts from the layout that was released.
-[[rebuilt]]
-committed = "views/1.3/sora_lct.lef"
-built = "build/handoff/sora_lct.lef"
-
-[[rebuilt]]
-committed = "views/1.3/sora_lct_*.lib"
-built = "build/handoff/sora_lct_*.lib"
-
-[[rebuilt]]
-committed = "views/1.3/*_spares.csv"
-built = "build/handoff/*_spares.csv"
-
-# FAULTS
-# Each brings back the failing case of a serious row of the design review, and the run or check that
-# covers the row must fail on it. make eco-src writes the bench faults again for the patched copy. The
-# others change the 1.3 sources that the base layout and its checks are built from. Those that need
-# synthesis or a layout run only at a release.
-[[fault]]
-name = "payload_one_crossing_off"
-patch = "build/eco/faults/payload_one_crossing_off.patch"
-fails = "bench:run/test=review"
-
-[[fault]]
-name = "slot_one_by_rank"
-patch = "build/eco/faults/slot_one_by_rank.patch"
-fails = "bench:run/test=review"
-
-[[fault]]
-name = "packet_unchecked"
-patch = "build/eco/faults/packet_unchecked.patch"
-fails = "bench:run/test=config"
-
-[[fault]]
-name = "head_by_fixed_delay"
-patch = "build/eco/faults/head_by_fixed_delay.patch"
-fails = "bench:run/test=align"
-
-[[fault]]
-name = "marker_moves_at_once"
-patch = "build/eco/faults/marker_moves_at_once.patch"
-fails = "bench:run/test=bc0"
-
-[[fault]]
-name = "full_fifo_overwrites"
-patch = "build/eco/faults/full_fifo_overwrites.patch"
-fails = "bench:run/test=fifo"
-
-[[fault]]
-name = "restart_keeps_labels"
-patch = "build/eco/faults/restart_keeps_labels.patch"
-fails = "bench:run/test=strobe"
-
-# R24: the gates of the lookup and the LCT builder were open in capture cycles. Of these only the
-# builder's word gate shows at the ports.
-[[fault]]
-name = "word_gate_open_in_capture"
-patch = "build/eco/faults/word_gate_open_in_capture.patch"
-fails = "bench:run/test=reset_core"
-
-[[fault]]
-name = "asynchronous_core_reset"
-patch = "tests/faults/asynchronous_core_reset.patch"
-build = "make synth-sora_lct THREADS=4"
-command = "make reset-paths-synth"
-says = "FAIL reset paths synth"
-needs = ["build/sora_match/synth/sora_match.v"]
-release = true
-
-# Each kind of SRAM port clock gate, with its enable one cycle late or stuck off.
-[[fault]]
-name = "lookup_read_gate_late"
-patch = "build/eco/faults/lookup_read_gate_late.patch"
-fails = "bench:run/test=random"
-
-[[fault]]
-name = "lookup_port0_gate_off"
-patch = "build/eco/faults/lookup_port0_gate_off.patch"
-fails = "bench:run/test=tables"
-
-[[fault]]
-name = "table_read_gate_late"
-patch = "build/eco/faults/table_read_gate_late.patch"
-fails = "bench:run/test=review"
-
-[[fault]]
-name = "table_write_gate_off"
-patch = "build/eco/faults/table_write_gate_off.patch"
-fails = "bench:run/test=config"
-
-# A gate held open loses the power measure and changes no output, so the SRAM port clock check must see it.
-[[fault]]
-name = "lookup_read_gate_stuck_on"
-patch = "tests/faults/lookup_read_gate_stuck_on.patch"
-command = "make port-clocks PORT_RUNS=workload"
-says = "FAIL port clocks workload"
-
-# A read left open on port 1 while port 0 writes changes no output in the model, so the SRAM port clock
-# check must see it.
-[[fault]]
-name = "table_read_kept_at_write"
-patch = "tests/faults/table_read_kept_at_write.patch"
-command = "make port-clocks PORT_RUNS=workload"
-says = "FAIL port clocks workload"
-
-# The flow places the top's macros again when their script has changed.
-[[fault]]
-name = "tables_on_core_edge"
-patch = "tests/faults/tables_on_core_edge.patch"
-command = "make check-floorplan THREADS=4"
-says = "FAIL channels: outer channels of the tables"
-needs = ["build/sora_match/synth/sora_match.v"]
-release = true
-
-# The top is laid out again from its new netlist, and the shift runs on that layout rather than on
-# the signed-off one. The flow does not start over for a new netlist alone, so its folder goes first.
-[[fault]]
-name = "sram_writes_in_shift"
-patch = "tests/faults/sram_writes_in_shift.patch"
-build = "make synth-sora_lct THREADS=4 && rm -rf build/sora_lct/flow && make layout-sora_lct final-sora_lct THREADS=4"
-command = "make scan-sora_lct SCAN_NETLISTS_sora_lct='build/sora_lct/final/sora_lct.v build/sora_match/final/sora_match.v'"
-says = "SRAM clock edges during shift with a write enabled"
-needs = [
-  "build/sora_lct/final/sora_lct.v", "build/sora_match/final/sora_match.v", "build/sora_match/final/sora_match.gds",
-  "build/sora_match/flow/results/sky130hd/sora_match/base/sora_match_slow.lib",
-  "build/sora_match/flow/results/sky130hd/sora_match/base/sora_match_typical.lib",
-  "build/sora_match/flow/results/sky130hd/sora_match/base/sora_match_fast.lib",
-]
-release = true
-
-# The change itself, taken back in the patched copy.
-[[fault]]
-name = "align_lost_never_set"
-patch = "eco/faults/align_lost_never_set.patch"
-fails = "bench:run/test=align"
-
-[[fault]]
-name = "identifier_of_1_3"
-patch = "eco/faults/identifier_of_1_3.patch"
-fails = "bench:run/test=config"
