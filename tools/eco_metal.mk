@@ -1,12 +1,12 @@
-# ECO OF RELEASE 1.4: METAL-ONLY CHANGE ON THE ROUTED 1.3 TOP
-# Needs the variables of tools/tools.mk and tools/eco.mk, which are included first. The plan's edits
-# wire spares and move pins on the routed top that make builds for 1.3, only the changed nets are
-# routed again, and the flow's final report and GDS merge run on the spliced layout (Sora-LCT
-# specification, Release 1.4 plan).
-ECO_PLAN ?= flow/sora_lct/eco_1.4.txt
+# METAL-ONLY ECO ON THE ROUTED TOP
+# Needs the variables of tools/tools.mk and tools/eco.mk, which are included first. The edits of the plan
+# in ECO_PLAN wire spares and move pins on the routed top that make builds, only the changed nets are
+# routed again, and the flow's final report and GDS merge run on the spliced layout. Release 1.4 used
+# this stage on the 1.3 top with the plan of its release commit (Sora-LCT specification, Release 1.4 plan).
+ECO_PLAN ?=
 ECO_EDIT = build/eco/edit
 ECO_START_DEF ?= build/sora_lct/final/sora_lct.def
-ECO_LEFS = TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) \
+ECO_LEFS = TOOL_HOOKS=$(CURDIR)/tools/hooks.tcl TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) \
 	ADDITIONAL_LEFS="$(abspath $(SRAM_LEFS)) $(PARTITION_RESULTS)/sora_match.lef"
 
 eco-metal:
@@ -16,6 +16,7 @@ eco-metal:
 
 # EDITS
 eco-edit:
+	@test -n "$(ECO_PLAN)" || { echo "FAIL eco edit: no plan given (ECO_PLAN)"; exit 1; }
 	test -f $(ECO_START_DEF)
 	rm -rf $(ECO_EDIT) $(ECO_FLOW) build/eco/final
 	mkdir -p $(ECO_EDIT)

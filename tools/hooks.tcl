@@ -1,0 +1,22 @@
+# ROUTABILITY AFTER PLACEMENT
+# Returns 1 when the placement's congestion estimate is clean.
+proc place_routability {report} {
+  return [check_routability -report_file $report]
+}
+
+# REPAIR ON ROUTED WIRES
+# Timing and limits are repaired on wires extracted exactly with the given rules, and the changed
+# nets are routed again by the same command.
+proc routed_repair {rules} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules -exact] -hold_margin 0.05
+}
+
+proc routed_extract {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules -exact
+}
+
+# METAL-ONLY ECO ROUTING
+# No cell may be added, so an antenna fault is cured by a jumper to a higher metal, not by a diode.
+proc eco_route_options {} {
+  return {-bridge_antennas}
+}
