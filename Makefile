@@ -125,11 +125,17 @@ check-floorplan: report-place-sora_match report-place-sora_lct
 	$(PYTHON) scripts/check_floorplan.py --level sora_lct --def $(TOP_RESULTS)/3_place.def \
 		$(FLOORPLAN_LEFS:%=--lef %) --netlist build/sora_lct/synth/sora_lct.v --netlist build/sora_match/synth/sora_match.v
 
-# The bad case has lct_word[5] moved to the west edge and must be refused.
+# The bad cases have lct_word[5] moved to the west edge, and the die and rows of releases 1.0 to 1.4,
+# and must be refused.
 test-check-floorplan:
 	if $(PYTHON) scripts/check_floorplan.py --level sora_lct --checks pins \
 		--def tests/cases/check_floorplan_pin_west.def; then \
 		echo "the floorplan check passed a pin on the wrong edge"; exit 1; fi
+	@mkdir -p build
+	$(PYTHON) scripts/check_floorplan.py --level sora_lct --checks outline \
+		--def tests/cases/check_floorplan_die_1x.def > build/check_floorplan_outline_bad.txt; \
+	if [ $$? = 0 ]; then echo "the floorplan check passed the die of releases 1.0 to 1.4"; exit 1; fi; \
+	grep '^FAIL outline: die 5192079 um2 against 3894000 um2' build/check_floorplan_outline_bad.txt
 
 # PLACED NETLISTS
 placed-netlists: report-place-sora_match report-place-sora_lct
@@ -189,7 +195,24 @@ signoff-sora_lct: layout-top
 
 # The project's own checks, on the layouts and sign-off folders of both levels.
 signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck sram-dout review-paths port-clocks rtl-rest \
-	spare-check test-spare-check test-full-scan partition-base test-partition-base
+	spare-check test-spare-check test-full-scan partition-base test-partition-base supply-points test-supply-points
+
+# SUPPLY POINTS
+# Sign-off feeds the grid at both ends of each met5 strap, 12 um inside the die, as power.sources lists
+# them. The list must match the straps of the routed top. The bad case is the list of releases 1.0 to 1.4.
+supply-points:
+	$(PYTHON) scripts/supply_points.py build/sora_lct/final/sora_lct.def --check signoff/sora_lct.toml
+
+test-supply-points:
+	@mkdir -p build/supply_points_bad
+	@if $(PYTHON) scripts/supply_points.py build/sora_lct/final/sora_lct.def --check tests/cases/supply_points_1x.toml \
+	    > build/supply_points_bad/check.txt; then \
+	  cat build/supply_points_bad/check.txt; echo "FAIL supply points passed the list of releases 1.0 to 1.4"; exit 1; fi; \
+	if grep -q '^FAIL supply points: tests/cases/supply_points_1x.toml differs' build/supply_points_bad/check.txt; then \
+	  echo "PASS supply points failed on the list of releases 1.0 to 1.4 as it must"; \
+	else cat build/supply_points_bad/check.txt; echo "FAIL supply points stopped without a verdict"; exit 1; fi
+
+.PHONY: supply-points test-supply-points
 
 # PARTITION OF RELEASE 1.3
 # The partition must be the released one of 1.3, cell for cell, with the same grid and die.
@@ -354,6 +377,20 @@ picture-spares:
 		|| { tail -20 build/sora_lct/final/picture_spares.log; exit 1; }
 
 .PHONY: spare-check spare-check-sora_match spare-check-sora_lct test-spare-check test-full-scan picture-spares
+
+# CHANNEL USE AND CONGESTION
+# The routing use of each channel of the macro field at the worst cut, and a picture of the gcells over the
+# global router's adjusted capacity, from the top's global route (Sora-LCT floorplan notes, Channel plan).
+CHANNEL_LEFS = $(SRAM_LEFS:%=--lef %) --lef $(PARTITION_RESULTS)/sora_match.lef
+
+channel-use:
+	$(call export_layout,sora_lct,5_1_grt.odb,build/sora_lct/grt)
+	$(PYTHON) scripts/channel_use.py --def build/sora_lct/grt/sora_lct.def --guide $(TOP_RESULTS)/route.guide \
+		$(CHANNEL_LEFS) --out build/sora_lct/grt/channel_use.txt
+	$(PYTHON) scripts/congestion_map.py --def build/sora_lct/grt/sora_lct.def $(CHANNEL_LEFS) \
+		--report build/sora_lct/flow/reports/sky130hd/sora_lct/base/congestion.rpt --png build/sora_lct/grt/congestion.png
+
+.PHONY: channel-use
 
 # SRAM SLICE
 # A transistor-level slice of the 512x32 macro holds a port-1 read and a port-0 write open through long

@@ -13,6 +13,8 @@ TABLE = "sky130_sram_1kbyte_1rw1r_32x256_8"
 PARTITION = "sora_match"
 ROW_HEIGHT = 2.72
 TAP_REACH = 14.0
+DIE_AREA_LIMIT = 3894000
+CHANNELS = [(113.0, 127.0), (143.0, 157.0)]
 
 # PLAN
 # Port sides, utilization window at placement, chains and supply pin layer of each level.
@@ -21,7 +23,7 @@ LEVELS = {
         "west": r"gem_cluster\[\d+\]|gem_bc0|stub_word\[\d+\]|stub_strobe|stub_bc0|clk_core|clk_gem|"
                 r"rst_core_n|rst_gem_n|scan_en|test_mode|scan_in\[\d+\]",
         "east": r"lct_word\[\d+\]|lct_strobe|lct_bc0|scan_out\[\d+\]",
-        "utilization": (40.0, 60.0),
+        "utilization": (55.0, 72.0),
         "supply_layer": "met5",
         "aspect": 1.5,
     },
@@ -198,12 +200,11 @@ def check_outline(report, level, settings, design):
     report.result("outline", x0 <= cx0 and y0 <= cy0 and cx1 <= x1 and cy1 <= y1,
                   f"core {cx1 - cx0:.2f} x {cy1 - cy0:.2f} um inside the die")
     if level == "sora_lct":
-        planned = (float(settings["OUTLINE_CELL_AREA"]) + float(settings["OUTLINE_SRAM_AREA"])) / \
-            ((cx1 - cx0) * (cy1 - cy0))
-        target = float(settings["OUTLINE_UTILIZATION"])
-        report.result("outline", abs(planned - target) < 0.01,
-                      f"outline holds the synthesized cells of both levels and the SRAMs at {100 * planned:.1f}% "
-                      f"against {100 * target:.0f}%")
+        rows = int(settings["CORE_ROWS"])
+        report.result("outline", abs((cy1 - cy0) - rows * 2.72) < 0.01,
+                      f"core {cy1 - cy0:.2f} um high, {rows} rows planned")
+        report.result("outline", width * height <= DIE_AREA_LIMIT,
+                      f"die {width * height:.0f} um2 against {DIE_AREA_LIMIT} um2")
 
 
 def check_utilization(report, level, design, sizes, netlists):
@@ -301,13 +302,14 @@ def check_macros(report, level, design, sizes):
                       f"copy {copy} bank {bank} orientation {macros[name]['orient']} (DEF), {want} planned")
     for bank in range(3):
         west, east = boxes[lookup[(0, bank)]], boxes[lookup[(1, bank)]]
-        report.result("channels", abs(west[1] - east[1]) < 0.01 and 60 <= east[0] - west[2] <= 80,
+        report.result("channels", abs(west[1] - east[1]) < 0.01 and 90 <= east[0] - west[2] <= 110,
                       f"bank {bank}: copy 0 west of copy 1 with a {east[0] - west[2]:.1f} um column gap")
-    for bank in range(2):
+    for bank, (low, high) in enumerate(CHANNELS):
         for copy in range(2):
             lower, upper = boxes[lookup[(copy, bank)]], boxes[lookup[(copy, bank + 1)]]
-            report.result("channels", 100 <= upper[1] - lower[3] <= 150,
-                          f"copy {copy}: {upper[1] - lower[3]:.1f} um channel over bank {bank}")
+            report.result("channels", low <= upper[1] - lower[3] <= high,
+                          f"copy {copy}: {upper[1] - lower[3]:.1f} um channel over bank {bank}, "
+                          f"{low:.0f} to {high:.0f} planned")
 
     # SRAM top edges on the 6.9 um grid plus 0.8 um
     for name, component in sorted(macros.items()):

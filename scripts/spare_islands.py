@@ -40,11 +40,49 @@ def read_floor(path):
     return floor
 
 
+# REGISTER PLACES
+# The plan reads the placement before legalisation, where timing repair can leave a register over a
+# macro. Such a register is taken at the nearest free site of a row, where legalisation will put it,
+# or no island could ever come within the radius of it.
+def outside_macros(floor, rows, x, y):
+    if not any(kind == "macro" and x0 < x < x1 and y0 < y < y1 for kind, x0, y0, x1, y1 in floor["blocked"]):
+        return x, y
+    best = None
+    for row in rows:
+        free = numpy.flatnonzero(row["free"])
+        if not len(free):
+            continue
+        sites = row["x"] + free * row["step"]
+        nearest = sites[numpy.argmin(numpy.abs(sites - x))]
+        cost = abs(nearest - x) + abs(row["y"] - y)
+        if best is None or cost < best[0]:
+            best = (cost, int(nearest), row["y"])
+    return (best[1], best[2]) if best else (x, y)
+
+
+# ROUTED PLACES
+# The registers of a routed layout of the same netlist stand where the flow puts them once the islands
+# are in, which a placement without islands does not show. Their places replace the floor's by name.
+def routed_places(path, registers, dbu):
+    text = open(path).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    places = {}
+    for name, x, y in re.findall(r"^\s*- (\S+) sky130_fd_sc_hd__s?e?df\w* .*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \)",
+                                 text, re.M):
+        places[name.replace("\\", "")] = (int(x) * dbu // units, int(y) * dbu // units)
+    moved = [(name, *places[name.replace("\\", "")]) for name, _, _ in registers if name.replace("\\", "") in places]
+    if len(moved) < len(registers) * 0.9:
+        sys.exit(f"spare islands: {path} places {len(moved)} of {len(registers)} registers")
+    return moved
+
+
 # ISLAND CENTRES
 # Greedy cover: each new centre is the uncovered register that covers the most uncovered registers
 # within the radius, so every register ends within the radius of a centre.
-def cover(points, radius):
+def cover(points, radius, seeds=()):
     uncovered = numpy.ones(len(points), bool)
+    for sx, sy in seeds:
+        uncovered &= numpy.abs(points[:, 0] - sx) + numpy.abs(points[:, 1] - sy) > radius
     centres = []
     while uncovered.any():
         candidates = numpy.flatnonzero(uncovered)
@@ -230,6 +268,7 @@ def main():
     parser.add_argument("--tie", required=True)
     parser.add_argument("--radius", type=float, required=True, help="cover radius in um")
     parser.add_argument("--eco", help="groups of registers whose nearest island holds more units")
+    parser.add_argument("--registers-def", help="routed layout whose register places replace the floor's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -244,22 +283,29 @@ def main():
     registers = floor["registers"]
     if not registers:
         sys.exit("spare islands: no registers")
-    points = numpy.array([(x, y) for _, x, y in registers], float)
-    centres = cover(points, radius)
-
-    units = [1] * len(centres)
-    for group in read_groups(args.eco) if args.eco else []:
-        for pattern in group["registers"]:
-            match = pattern_regex(pattern)
-            hits = [(x, y) for name, x, y in registers if match.fullmatch(name.replace("\\", ""))]
-            if not hits:
-                sys.exit(f"spare islands: no register matches {pattern}")
-            for x, y in hits:
-                nearest = min(range(len(centres)), key=lambda i: abs(centres[i][0] - x) + abs(centres[i][1] - y))
-                units[nearest] = max(units[nearest], group["units"])
-
+    if args.registers_def:
+        registers = routed_places(args.registers_def, registers, dbu)
     strict = segments(floor, soft=False)
     loose = segments(floor, soft=True)
+    points = numpy.array([outside_macros(floor, strict, x, y) for _, x, y in registers], float)
+    # A group of the counter clear that needs more than one unit gets an island of its own, centred on the
+    # group's register with the most of the others within the radius, and the cover starts from these.
+    seeds = []
+    for group in read_groups(args.eco) if args.eco else []:
+        places = []
+        for pattern in group["registers"]:
+            match = pattern_regex(pattern)
+            hits = [outside_macros(floor, strict, x, y) for name, x, y in registers
+                    if match.fullmatch(name.replace("\\", ""))]
+            if not hits:
+                sys.exit(f"spare islands: no register matches {pattern}")
+            places += hits
+        if group["units"] > 1:
+            centre = max(places, key=lambda p: sum(abs(p[0] - q[0]) + abs(p[1] - q[1]) <= radius for q in places))
+            seeds.append(((int(centre[0]), int(centre[1])), group["units"]))
+    centres = [centre for centre, _ in seeds] + cover(points, radius, [centre for centre, _ in seeds])
+    units = [count for _, count in seeds] + [1] * (len(centres) - len(seeds))
+
     lines = unit_lines(mix, widths, args.tie)
     islands = []
 
@@ -267,9 +313,13 @@ def main():
         island_lines = []
         for _ in range(count):
             island_lines += [list(line) for line in lines]
-        placed = place_island(strict, centre, island_lines, widths, args.tie, dbu)
-        if placed is None:
-            placed = place_island(loose, centre, island_lines, widths, args.tie, dbu)
+        # A register beside a narrow channel may have no room within the first search, so a second,
+        # wider one follows before the soft blockages are used.
+        placed = None
+        for rows, search in ((strict, 120), (strict, 240), (loose, 120), (loose, 240)):
+            placed = place_island(rows, centre, island_lines, widths, args.tie, dbu, search)
+            if placed is not None:
+                break
         if placed is None:
             sys.exit(f"spare islands: no room for an island at {centre[0] / dbu:.1f} {centre[1] / dbu:.1f}")
         take((strict, loose), placed, widths)

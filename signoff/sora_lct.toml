@@ -40,47 +40,43 @@ name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask slew to 0.04 ns, beyond their own table and met by no cell of the library; these pins are held to the SDC's limit"
 
 # SUPPLY
-# The die takes its supply at both ends of each met5 strap that spans the core, 12 um and 2,778 um
-# from its west edge, as the grid is sized in the floorplan notes. The short strap at the south-east
-# corner is fed through the grid.
+# The die takes its supply at both ends of each met5 strap that spans the core, 12 um from the west and
+# east edges, as the grid is sized in the floorplan notes. The points are the straps of the routed top,
+# listed by scripts/supply_points.py from its DEF.
 [power]
 sources.VDD = [
-  ["met5", 12.0, 51.68], ["met5", 2778.0, 51.68], ["met5", 12.0, 106.08], ["met5", 2778.0, 106.08],
-  ["met5", 12.0, 160.48], ["met5", 2778.0, 160.48], ["met5", 12.0, 214.88], ["met5", 2778.0, 214.88],
-  ["met5", 12.0, 269.28], ["met5", 2778.0, 269.28], ["met5", 12.0, 323.68], ["met5", 2778.0, 323.68],
-  ["met5", 12.0, 378.08], ["met5", 2778.0, 378.08], ["met5", 12.0, 432.48], ["met5", 2778.0, 432.48],
-  ["met5", 12.0, 486.88], ["met5", 2778.0, 486.88], ["met5", 12.0, 541.28], ["met5", 2778.0, 541.28],
-  ["met5", 12.0, 595.68], ["met5", 2778.0, 595.68], ["met5", 12.0, 650.08], ["met5", 2778.0, 650.08],
-  ["met5", 12.0, 704.48], ["met5", 2778.0, 704.48], ["met5", 12.0, 758.88], ["met5", 2778.0, 758.88],
-  ["met5", 12.0, 813.28], ["met5", 2778.0, 813.28], ["met5", 12.0, 867.68], ["met5", 2778.0, 867.68],
-  ["met5", 12.0, 922.08], ["met5", 2778.0, 922.08], ["met5", 12.0, 976.48], ["met5", 2778.0, 976.48],
-  ["met5", 12.0, 1030.88], ["met5", 2778.0, 1030.88], ["met5", 12.0, 1085.28], ["met5", 2778.0, 1085.28],
-  ["met5", 12.0, 1139.68], ["met5", 2778.0, 1139.68], ["met5", 12.0, 1194.08], ["met5", 2778.0, 1194.08],
-  ["met5", 12.0, 1248.48], ["met5", 2778.0, 1248.48], ["met5", 12.0, 1302.88], ["met5", 2778.0, 1302.88],
-  ["met5", 12.0, 1357.28], ["met5", 2778.0, 1357.28], ["met5", 12.0, 1411.68], ["met5", 2778.0, 1411.68],
-  ["met5", 12.0, 1466.08], ["met5", 2778.0, 1466.08], ["met5", 12.0, 1520.48], ["met5", 2778.0, 1520.48],
-  ["met5", 12.0, 1574.88], ["met5", 2778.0, 1574.88], ["met5", 12.0, 1629.28], ["met5", 2778.0, 1629.28],
-  ["met5", 12.0, 1683.68], ["met5", 2778.0, 1683.68], ["met5", 12.0, 1738.08], ["met5", 2778.0, 1738.08],
-  ["met5", 12.0, 1792.48], ["met5", 2778.0, 1792.48], ["met5", 12.0, 1846.88], ["met5", 2778.0, 1846.88],
+  ["met5", 12.0, 51.68], ["met5", 2399.3, 51.68], ["met5", 12.0, 106.08], ["met5", 2399.3, 106.08],
+  ["met5", 12.0, 160.48], ["met5", 2399.3, 160.48], ["met5", 12.0, 214.88], ["met5", 2399.3, 214.88],
+  ["met5", 12.0, 269.28], ["met5", 2399.3, 269.28], ["met5", 12.0, 323.68], ["met5", 2399.3, 323.68],
+  ["met5", 12.0, 378.08], ["met5", 2399.3, 378.08], ["met5", 12.0, 432.48], ["met5", 2399.3, 432.48],
+  ["met5", 12.0, 486.88], ["met5", 2399.3, 486.88], ["met5", 12.0, 541.28], ["met5", 2399.3, 541.28],
+  ["met5", 12.0, 595.68], ["met5", 2399.3, 595.68], ["met5", 12.0, 650.08], ["met5", 2399.3, 650.08],
+  ["met5", 12.0, 704.48], ["met5", 2399.3, 704.48], ["met5", 12.0, 758.88], ["met5", 2399.3, 758.88],
+  ["met5", 12.0, 813.28], ["met5", 2399.3, 813.28], ["met5", 12.0, 867.68], ["met5", 2399.3, 867.68],
+  ["met5", 12.0, 922.08], ["met5", 2399.3, 922.08], ["met5", 12.0, 976.48], ["met5", 2399.3, 976.48],
+  ["met5", 12.0, 1030.88], ["met5", 2399.3, 1030.88], ["met5", 12.0, 1085.28], ["met5", 2399.3, 1085.28],
+  ["met5", 12.0, 1139.68], ["met5", 2399.3, 1139.68], ["met5", 12.0, 1194.08], ["met5", 2399.3, 1194.08],
+  ["met5", 12.0, 1248.48], ["met5", 2399.3, 1248.48], ["met5", 12.0, 1302.88], ["met5", 2399.3, 1302.88],
+  ["met5", 12.0, 1357.28], ["met5", 2399.3, 1357.28], ["met5", 12.0, 1411.68], ["met5", 2399.3, 1411.68],
+  ["met5", 12.0, 1466.08], ["met5", 2399.3, 1466.08], ["met5", 12.0, 1520.48], ["met5", 2399.3, 1520.48],
+  ["met5", 12.0, 1574.88], ["met5", 2399.3, 1574.88],
 ]
 sources.VSS = [
-  ["met5", 12.0, 24.48], ["met5", 2778.0, 24.48], ["met5", 12.0, 78.88], ["met5", 2778.0, 78.88],
-  ["met5", 12.0, 133.28], ["met5", 2778.0, 133.28], ["met5", 12.0, 187.68], ["met5", 2778.0, 187.68],
-  ["met5", 12.0, 242.08], ["met5", 2778.0, 242.08], ["met5", 12.0, 296.48], ["met5", 2778.0, 296.48],
-  ["met5", 12.0, 350.88], ["met5", 2778.0, 350.88], ["met5", 12.0, 405.28], ["met5", 2778.0, 405.28],
-  ["met5", 12.0, 459.68], ["met5", 2778.0, 459.68], ["met5", 12.0, 514.08], ["met5", 2778.0, 514.08],
-  ["met5", 12.0, 568.48], ["met5", 2778.0, 568.48], ["met5", 12.0, 622.88], ["met5", 2778.0, 622.88],
-  ["met5", 12.0, 677.28], ["met5", 2778.0, 677.28], ["met5", 12.0, 731.68], ["met5", 2778.0, 731.68],
-  ["met5", 12.0, 786.08], ["met5", 2778.0, 786.08], ["met5", 12.0, 840.48], ["met5", 2778.0, 840.48],
-  ["met5", 12.0, 894.88], ["met5", 2778.0, 894.88], ["met5", 12.0, 949.28], ["met5", 2778.0, 949.28],
-  ["met5", 12.0, 1003.68], ["met5", 2778.0, 1003.68], ["met5", 12.0, 1058.08], ["met5", 2778.0, 1058.08],
-  ["met5", 12.0, 1112.48], ["met5", 2778.0, 1112.48], ["met5", 12.0, 1166.88], ["met5", 2778.0, 1166.88],
-  ["met5", 12.0, 1221.28], ["met5", 2778.0, 1221.28], ["met5", 12.0, 1275.68], ["met5", 2778.0, 1275.68],
-  ["met5", 12.0, 1330.08], ["met5", 2778.0, 1330.08], ["met5", 12.0, 1384.48], ["met5", 2778.0, 1384.48],
-  ["met5", 12.0, 1438.88], ["met5", 2778.0, 1438.88], ["met5", 12.0, 1493.28], ["met5", 2778.0, 1493.28],
-  ["met5", 12.0, 1547.68], ["met5", 2778.0, 1547.68], ["met5", 12.0, 1602.08], ["met5", 2778.0, 1602.08],
-  ["met5", 12.0, 1656.48], ["met5", 2778.0, 1656.48], ["met5", 12.0, 1710.88], ["met5", 2778.0, 1710.88],
-  ["met5", 12.0, 1765.28], ["met5", 2778.0, 1765.28], ["met5", 12.0, 1819.68], ["met5", 2778.0, 1819.68],
+  ["met5", 12.0, 24.48], ["met5", 2399.3, 24.48], ["met5", 12.0, 78.88], ["met5", 2399.3, 78.88],
+  ["met5", 12.0, 133.28], ["met5", 2399.3, 133.28], ["met5", 12.0, 187.68], ["met5", 2399.3, 187.68],
+  ["met5", 12.0, 242.08], ["met5", 2399.3, 242.08], ["met5", 12.0, 296.48], ["met5", 2399.3, 296.48],
+  ["met5", 12.0, 350.88], ["met5", 2399.3, 350.88], ["met5", 12.0, 405.28], ["met5", 2399.3, 405.28],
+  ["met5", 12.0, 459.68], ["met5", 2399.3, 459.68], ["met5", 12.0, 514.08], ["met5", 2399.3, 514.08],
+  ["met5", 12.0, 568.48], ["met5", 2399.3, 568.48], ["met5", 12.0, 622.88], ["met5", 2399.3, 622.88],
+  ["met5", 12.0, 677.28], ["met5", 2399.3, 677.28], ["met5", 12.0, 731.68], ["met5", 2399.3, 731.68],
+  ["met5", 12.0, 786.08], ["met5", 2399.3, 786.08], ["met5", 12.0, 840.48], ["met5", 2399.3, 840.48],
+  ["met5", 12.0, 894.88], ["met5", 2399.3, 894.88], ["met5", 12.0, 949.28], ["met5", 2399.3, 949.28],
+  ["met5", 12.0, 1003.68], ["met5", 2399.3, 1003.68], ["met5", 12.0, 1058.08], ["met5", 2399.3, 1058.08],
+  ["met5", 12.0, 1112.48], ["met5", 2399.3, 1112.48], ["met5", 12.0, 1166.88], ["met5", 2399.3, 1166.88],
+  ["met5", 12.0, 1221.28], ["met5", 2399.3, 1221.28], ["met5", 12.0, 1275.68], ["met5", 2399.3, 1275.68],
+  ["met5", 12.0, 1330.08], ["met5", 2399.3, 1330.08], ["met5", 12.0, 1384.48], ["met5", 2399.3, 1384.48],
+  ["met5", 12.0, 1438.88], ["met5", 2399.3, 1438.88], ["met5", 12.0, 1493.28], ["met5", 2399.3, 1493.28],
+  ["met5", 12.0, 1547.68], ["met5", 2399.3, 1547.68],
 ]
 
 # SCAN
@@ -119,12 +115,18 @@ modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive during shift"
 
 # SLOT
-# Releases 1.2 and 1.3 drop into the place that chip assembly keeps for 1.1: the same outline, ports, pin
-# shapes, positions and order. The start holds only 1.1's die, rows, macros and pins (make slot-1.1).
+# Release 2.0 is a smaller slot, but every signal pin keeps its port, its edge and its order along the
+# edge from the slot of 1.1, which 1.2 to 1.4 kept (make slot-1.1 at the 1.4 release commit wrote it).
 [frozen]
 start = "views/1.1/sora_lct_slot.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "releases 1.2 and 1.3 are new layouts that must fit the chip-assembly slot of release 1.1"
+keep = ["ports", "pin_order"]
+reason = "release 2.0 moves to a smaller slot but keeps the ports and the edge and order of every pin of 1.4"
+
+# OUTLINE
+# Release 2.0's slot: at most three quarters of the die of releases 1.0 to 1.4, at the locked aspect.
+[[goal]]
+figure = "die_area_um2"
+max = 3894000
 
 # POWER
 # The workload's power with the SRAM port clocks gated (Sora-LCT specification, Power).
@@ -133,19 +135,19 @@ figure = "power_mw"
 max = 85
 
 # HAND-OFF VIEWS
-# Release 1.3's committed abstract and timing models must equal those that make handoff writes from this
-# layout.
+# The committed abstract and timing models of the release must equal those that make handoff writes from
+# this layout.
 [[rebuilt]]
-committed = "views/1.3/sora_lct.lef"
+committed = "views/sora_lct.lef"
 built = "build/handoff/sora_lct.lef"
 
 [[rebuilt]]
-committed = "views/1.3/sora_lct_*.lib"
+committed = "views/sora_lct_*.lib"
 built = "build/handoff/sora_lct_*.lib"
 
 # The spare maps of both levels, from their routed layouts.
 [[rebuilt]]
-committed = "views/1.3/*_spares.csv"
+committed = "views/*_spares.csv"
 built = "build/handoff/*_spares.csv"
 
 # FAULTS

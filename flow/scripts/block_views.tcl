@@ -47,7 +47,7 @@ if {[string match 6_* $stage] && [info exists ::env(VIEW_SPEF)]} {
 }
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -corner $model_corner -library_name $::env(DESIGN_NAME)_$model_corner \
+write_timing_model -scene $model_corner -library_name $::env(DESIGN_NAME)_$model_corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$model_corner.lib
 
 # ABSTRACT

@@ -17,6 +17,6 @@ foreach corner {slow fast} {
 }
 close $summary
 report_clock_skew > $::env(REPORTS_DIR)/4_cts_skew.txt
-report_checks -path_delay max -corner slow -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_cts_paths.txt
-report_checks -path_delay max -corner slow >> $::env(REPORTS_DIR)/4_cts_paths.txt
-report_checks -path_delay min -corner fast >> $::env(REPORTS_DIR)/4_cts_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_cts_paths.txt
+report_checks -path_delay max -scenes slow >> $::env(REPORTS_DIR)/4_cts_paths.txt
+report_checks -path_delay min -scenes fast >> $::env(REPORTS_DIR)/4_cts_paths.txt

@@ -115,6 +115,40 @@ proc partition_insertion {lib_files master} {
 
 # Feeds a macro clock pin through a new buffer beside it, from the free net that brings it nearest
 # the aim. Returns the miss in ns, or "" with the pin left as it was if no net does better than keep.
+# Every free net of the clock is a candidate, ranked by its estimated arrival at the pin: its arrival
+# at the driver, the buffers and a wire from the net's nearest pin. The best few are then connected in
+# turn and timed on the placement's parasitics.
+# A net whose other sinks the new load delays by more than 0.05 ns is passed over, since that moves
+# every register below it: a long wire on a trunk of the tree slowed one level by 0.8 ns.
+set ::clock_feed_delay 0.4
+set ::clock_feed_per_um 0.0005
+set ::clock_feed_trials 16
+set ::clock_feed_disturbance 0.05
+
+# The clock port's own net is a candidate too, and each net is tapped at its pin nearest the macro's
+# and at its driver. Where a feed through a buf_8 comes more than clock_feed_early off its aim, slower
+# or faster tap cells are tried as well.
+set ::clock_tap_masters {sky130_fd_sc_hd__buf_8}
+set ::clock_tap_slower {sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set ::clock_tap_faster {sky130_fd_sc_hd__clkbuf_16}
+set ::clock_feed_early 0.1
+
+proc port_arrival {port corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_ports $port]]
+  if {![regexp "\\($port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "clock plan: no rising arrival at port $port: $text"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc clock_sink {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock plan: [$net getName] has no sink"
+}
 proc hang_on_tree {block iterm port aim keep} {
   set dbu [$block getDbUnitsPerMicron]
   set inst [$iterm getInst]
@@ -124,28 +158,37 @@ proc hang_on_tree {block iterm port aim keep} {
   set old_net [$iterm getNet]
 
   set candidates {}
-  foreach reach {400 800 1600} {
-    foreach free [free_clock_nets $block $port] {
-      set driver [clock_driver $free]
-      if {$driver == "NULL"} {
-        continue
-      }
-      lassign [clock_point $driver] dx dy
-      if {abs($dx - $x) + abs($dy - $y) > $reach * $dbu} {
-        continue
-      }
-      set arrival [clock_arrival [iterm_name $driver] $port slow]
-      lappend candidates [list [expr {abs($arrival + 0.4 - $aim)}] $free]
+  foreach free [free_clock_nets $block $port] {
+    set driver [clock_driver $free]
+    if {$driver == "NULL" && [llength [$free getBTerms]] == 0} {
+      continue
     }
-    if {[llength $candidates] >= 4} {
-      break
+    set distance 1e12
+    set tap {}
+    foreach other [$free getITerms] {
+      lassign [clock_point $other] ox oy
+      if {abs($ox - $x) + abs($oy - $y) < $distance} {
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        set tap [list $ox $oy]
+      }
+    }
+    set source [expr {$driver == "NULL" ? [port_arrival $port slow] : [clock_arrival [iterm_name $driver] $port slow]}]
+    set estimate [expr {$source + $::clock_feed_delay + $::clock_feed_per_um * $distance / $dbu}]
+    lappend candidates [list [expr {abs($estimate - $aim)}] $free $estimate $tap nearest]
+    if {$driver != "NULL"} {
+      lassign [clock_point $driver] dx dy
+      set estimate [expr {$source + $::clock_feed_delay + $::clock_feed_per_um * (abs($dx - $x) + abs($dy - $y)) / $dbu}]
+      lappend candidates [list [expr {abs($estimate - $aim)}] $free $estimate [list $dx $dy] driver]
     }
   }
 
+  # The buffer beside the pin drives it, and a tap buffer at the candidate's nearest pin drives the wire
+  # between them, so that the tree net takes one short stub.
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
   set net [odb::dbNet_create $block "clock_to_$name"]
   $net setSigType CLOCK
   $iterm connect $net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] "clock_buffer_$name"]
+  set buffer [odb::dbInst_create $block $master "clock_buffer_$name"]
   [$buffer findITerm X] connect $net
   set row [expr {round(2.72 * $dbu)}]
   set box [$inst getBBox]
@@ -162,29 +205,58 @@ proc hang_on_tree {block iterm port aim keep} {
   }
   $buffer setLocation $bx [expr {$by - $by % $row}]
   $buffer setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block "clock_feed_$name"]
+  $feed setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  set tap_buffer [odb::dbInst_create $block $master "clock_tap_$name"]
+  [$tap_buffer findITerm X] connect $feed
+  $tap_buffer setPlacementStatus PLACED
   global_connect
 
   set best ""
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 4] {
-    set free [lindex $candidate 1]
-    [$buffer findITerm A] connect $free
-    estimate_parasitics -placement
-    set miss [expr {[clock_arrival [iterm_name $iterm] $port slow] - $aim}]
-    puts [format "clock plan: %s from %s misses its aim by %+.3f ns" [iterm_name $iterm] [$free getName] $miss]
-    if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
-      set best [list $free $miss]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::clock_feed_trials - 1}]] {
+    lassign $candidate rank free estimate tap where
+    lassign $tap tx ty
+    $tap_buffer setLocation $tx [expr {$ty - $ty % $row}]
+    set sink [clock_sink $free]
+    set before [clock_arrival [iterm_name $sink] $port slow]
+    set tap_masters [list [lindex $::clock_tap_masters 0]]
+    for {set index 0} {$index < [llength $tap_masters]} {incr index} {
+      set tap_master [lindex $tap_masters $index]
+      $tap_buffer swapMaster [[ord::get_db] findMaster $tap_master]
+      [$tap_buffer findITerm A] connect $free
+      estimate_parasitics -placement
+      set arrival [clock_arrival [iterm_name $iterm] $port slow]
+      set miss [expr {$arrival - $aim}]
+      set delay [expr {[clock_arrival [iterm_name $sink] $port slow] - $before}]
+      puts [format "clock plan: %s from %s at %s through %s misses its aim by %+.3f ns (arrival %.3f ns, estimated %.3f ns), its other sinks %+.3f ns" \
+              [iterm_name $iterm] [$free getName] $where $tap_master $miss $arrival $estimate $delay]
+      if {$delay <= $::clock_feed_disturbance && ($best eq "" || abs($miss) < abs([lindex $best 1]))} {
+        set best [list $free $miss $tap $tap_master]
+      }
+      [$tap_buffer findITerm A] disconnect
+      if {$index == 0 && $miss < -$::clock_feed_early} {
+        lappend tap_masters {*}$::clock_tap_slower
+      } elseif {$index == 0 && $miss > $::clock_feed_early} {
+        lappend tap_masters {*}$::clock_tap_faster
+      }
     }
-    [$buffer findITerm A] disconnect
   }
   if {$best eq "" || ($keep ne "" && abs([lindex $best 1]) >= abs($keep))} {
     $iterm connect $old_net
     odb::dbInst_destroy $buffer
+    odb::dbInst_destroy $tap_buffer
     odb::dbNet_destroy $net
+    odb::dbNet_destroy $feed
     estimate_parasitics -placement
     return ""
   }
-  [$buffer findITerm A] connect [lindex $best 0]
+  lassign [lindex $best 2] tx ty
+  $tap_buffer setLocation $tx [expr {$ty - $ty % $row}]
+  $tap_buffer swapMaster [[ord::get_db] findMaster [lindex $best 3]]
+  [$tap_buffer findITerm A] connect [lindex $best 0]
   $buffer setDoNotTouch 1
+  $tap_buffer setDoNotTouch 1
   estimate_parasitics -placement
   return [lindex $best 1]
 }
@@ -258,14 +330,16 @@ foreach entry $::macro_clock_pins {
   lassign $entry port inst_name pin_name
   set inst [$block findInst $inst_name]
   set insertion [partition_insertion $::env(SLOW_LIB_FILES) [[$inst getMaster] getName]]
-  set aim [expr {[register_mean $port slow] - $insertion}]
+  set times [talking_arrivals $inst $port]
+  set aim [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $insertion}]
   set miss [hang_on_tree $block [$inst findITerm $pin_name] $port $aim ""]
   lappend hung [list $inst_name/$pin_name $miss]
 }
 
 # The SRAMs stay with the tree builder, but a pin that it clocks more than 0.15 ns off the registers
-# that talk to its SRAM gets a buffer of its own where that comes nearer. A pin behind its port's
-# clock gate keeps the gate's clock.
+# that talk to its SRAM gets a buffer of its own where that comes nearer. Every SRAM clock pin stands
+# behind its port's clock gate, whose delay the tree builder does not see, so the buffer feeds the
+# gate's clock input, aimed the pin's miss earlier.
 foreach inst [$block getInsts] {
   if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
     continue
@@ -274,16 +348,20 @@ foreach inst [$block getInsts] {
   set aim [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   foreach pin_name {clk0 clk1} {
     set iterm [$inst findITerm $pin_name]
-    set driver [clock_driver [$iterm getNet]]
-    if {$driver != "NULL" && [[$driver getMTerm] getName] eq "GCLK"} {
+    set miss [expr {[clock_arrival [iterm_name $iterm] clk_core slow] - $aim}]
+    if {abs($miss) <= 0.15} {
       continue
     }
-    set miss [expr {[clock_arrival [iterm_name $iterm] clk_core slow] - $aim}]
-    if {abs($miss) > 0.15} {
-      set new_miss [hang_on_tree $block $iterm clk_core $aim $miss]
-      if {$new_miss ne ""} {
-        lappend hung [list [iterm_name $iterm] $new_miss]
-      }
+    set driver [clock_driver [$iterm getNet]]
+    set fed $iterm
+    set fed_aim $aim
+    if {$driver != "NULL" && [[$driver getMTerm] getName] eq "GCLK"} {
+      set fed [[$driver getInst] findITerm CLK]
+      set fed_aim [expr {[clock_arrival [iterm_name $fed] clk_core slow] - $miss}]
+    }
+    set new_miss [hang_on_tree $block $fed clk_core $fed_aim $miss]
+    if {$new_miss ne ""} {
+      lappend hung [list [iterm_name $iterm] $new_miss]
     }
   }
 }
@@ -337,6 +415,6 @@ foreach corner {slow fast} {
 close $summary
 report_clock_skew > $::env(REPORTS_DIR)/4_cts_skew.txt
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_cts_latency.txt
-report_checks -path_delay max -corner slow -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_cts_paths.txt
-report_checks -path_delay max -corner slow >> $::env(REPORTS_DIR)/4_cts_paths.txt
-report_checks -path_delay min -corner fast >> $::env(REPORTS_DIR)/4_cts_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $::env(REPORTS_DIR)/4_cts_paths.txt
+report_checks -path_delay max -scenes slow >> $::env(REPORTS_DIR)/4_cts_paths.txt
+report_checks -path_delay min -scenes fast >> $::env(REPORTS_DIR)/4_cts_paths.txt

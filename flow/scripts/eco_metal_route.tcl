@@ -121,8 +121,9 @@ puts "eco: $held nets held with their wires, [dict size $touched] nets routed ag
 # Cell pins are on li1 and reached through mcon, so met1 to met4 carry the new wiring.
 set_routing_layers -signal met1-met4
 global_route -verbose
-# No cell may be added, so an antenna fault is cured by a jumper to a higher metal, not by a diode.
-set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+# No cell may be added, so antenna faults are left to the router's own options (TOOL_HOOKS).
+source $::env(TOOL_HOOKS)
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 {*}[eco_route_options] \
   -output_drc $eco_dir/route_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
   lappend route_args -or_seed $::env(OR_SEED)

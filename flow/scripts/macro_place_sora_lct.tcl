@@ -12,15 +12,22 @@ set site_width 0.46
 set row_height 2.72
 
 # LOOKUP FIELD
+# Rows and channels as sized in the floorplan notes: the port-1 channel over bank 0 is narrower than
+# the port-0 channel over bank 1, which also carries the write data. The outer bands take the rest of
+# the core's height.
 set lookup_master sky130_sram_2kbyte_1rw1r_32x512_8
 set west_band 250.0                     ;# logic west of the field
-set column_gap 70.0                     ;# address channel, also west of copy 0
-set row_channel 143.1                   ;# data channels between the rows, 136 to 150 after snapping
+set west_gap 60.0                       ;# copy 0's port-0 address
+set column_gap 100.0                    ;# copy 1's port-0 and copy 0's port-1 address
+set port1_channel 120.0                 ;# over bank 0
+set port0_channel 150.0                 ;# over bank 1
 
 # EAST REGION
 set table_master sky130_sram_1kbyte_1rw1r_32x256_8
 set partition_master sora_match
-set table_channel 40.0                  ;# on the outer edges of each LCT table
+set table_channel 40.0                  ;# on the east edge of each LCT table
+set table_band 30.0                     ;# north of table 0 and south of table 1
+set builder_band 100.0                  ;# east of the partition, for the LCT builder
 
 # Every SRAM's top edge sits 0.8 um above a multiple of 6.9 um, an offset at which the macros' pins
 # route on this kit.
@@ -60,9 +67,11 @@ if {[llength $lookup] != 6} {
 set master [[lindex $lookup 0] getMaster]
 set sram_width [expr {double([$master getWidth]) / $dbu}]
 set sram_height [expr {double([$master getHeight]) / $dbu}]
-set stack [expr {3 * $sram_height + 2 * $row_channel}]
+set stack [expr {3 * $sram_height + $port1_channel + $port0_channel}]
 set stack_y0 [expr {($core_y0 + $core_y1 - $stack) / 2}]
-set column_x [list [snap [expr {$core_x0 + $west_band + $column_gap}] $core_x0 $site_width]]
+set row_y0 [list $stack_y0 [expr {$stack_y0 + $sram_height + $port1_channel}] \
+              [expr {$stack_y0 + 2 * $sram_height + $port1_channel + $port0_channel}]]
+set column_x [list [snap [expr {$core_x0 + $west_band + $west_gap}] $core_x0 $site_width]]
 lappend column_x [snap [expr {[lindex $column_x 0] + $sram_width + $column_gap}] $core_x0 $site_width]
 
 set placed {}
@@ -75,7 +84,7 @@ foreach inst $lookup {
     error "macro placement: copy $copy bank $bank of $name is out of the plan"
   }
   lappend placed "$copy $bank"
-  set top [sram_top [expr {$stack_y0 + $bank * ($sram_height + $row_channel) + $sram_height}] nearest]
+  set top [sram_top [expr {[lindex $row_y0 $bank] + $sram_height}] nearest]
   set orientation [expr {$bank == 1 ? "MX" : "R0"}]
   place_fixed $inst [lindex $column_x $copy] [expr {$top - $sram_height}] $orientation
   puts [format "macro placement: %s copy %d bank %d at %.2f %.2f %s" $name $copy $bank [lindex $column_x $copy] [expr {$top - $sram_height}] $orientation]
@@ -102,10 +111,10 @@ foreach inst $tables {
     error "macro placement: no table number in $name"
   }
   if {$table == 0} {
-    set y [expr {[sram_top [expr {$core_y1 - $table_channel}] down] - $table_height}]
+    set y [expr {[sram_top [expr {$core_y1 - $table_band}] down] - $table_height}]
     place_fixed $inst $table_x $y MX
   } elseif {$table == 1} {
-    set y [expr {[sram_top [expr {$core_y0 + $table_channel + $table_height}] up] - $table_height}]
+    set y [expr {[sram_top [expr {$core_y0 + $table_band + $table_height}] up] - $table_height}]
     place_fixed $inst $table_x $y R0
   } else {
     error "macro placement: table $table of $name is out of the plan"
@@ -117,7 +126,7 @@ if {[dict size $table_bottom] != 2} {
   error "macro placement: the two LCT tables do not carry the numbers 0 and 1"
 }
 
-# The partition sits in the middle of the east region, between the LCT tables.
+# The partition sits between the LCT tables, with a band for the LCT builder east of it.
 set partitions [masters_of $block $partition_master]
 if {[llength $partitions] != 1} {
   error "macro placement: [llength $partitions] instances of $partition_master, 1 expected"
@@ -126,8 +135,9 @@ set partition [lindex $partitions 0]
 set master [$partition getMaster]
 set partition_width [expr {double([$master getWidth]) / $dbu}]
 set partition_height [expr {double([$master getHeight]) / $dbu}]
-set x [snap [expr {($field_x1 + $core_x1 - $partition_width) / 2}] $core_x0 $site_width]
-set y [snap [expr {($core_y0 + $core_y1 - $partition_height) / 2}] $core_y0 $row_height]
+set x [snap [expr {$core_x1 - $builder_band - $partition_width}] $core_x0 $site_width]
+set y [snap [expr {([dict get $table_bottom 1] + $table_height + [dict get $table_bottom 0] - $partition_height) / 2}] \
+         $core_y0 $row_height]
 set north_gap [expr {[dict get $table_bottom 0] - $y - $partition_height}]
 set south_gap [expr {$y - [dict get $table_bottom 1] - $table_height}]
 if {$north_gap < 60 || $south_gap < 60} {

@@ -1,19 +1,22 @@
 # CHANNEL BLOCKAGES
 # Global placement fills the channels between macros with logic, and global routing then overflows
-# where the channels open. Channels narrower than 80 um, between two macros or between a macro and
-# the core edge, are covered by a soft blockage whole. Wider ones up to 160 um get one over each
+# where the channels open. Channels up to 110 um wide, between two macros or between a macro and the
+# core edge, are covered by a soft blockage whole: the column gaps, which carry the address buses north
+# and south, the outer bands and the tables' outer channels. Wider ones up to 160 um get one over each
 # mouth, 40 um deep, and keep their middle for the registers next to the SRAM data pins. Repair
 # buffers may still go into a soft blockage.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set narrow [expr {80 * $dbu}]
+set narrow [expr {110 * $dbu}]
 set wide [expr {160 * $dbu}]
 set mouth [expr {40 * $dbu}]
 
+# Only the SRAMs bound channels. Beside the partition the top places its input buffers, and east of it
+# the LCT builder and the output registers.
 set boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -83,3 +86,4 @@ foreach a $boxes {
   }
 }
 puts "placement blockages: $count soft blockages over macro channels"
+

@@ -14,9 +14,9 @@ puts $report [format "setup total negative slack, slow corner %.3f ns" [total_ne
 puts $report [format "setup worst slack, fast corner %.3f ns" [worst_slack -max -corner fast]]
 puts $report [format "hold worst slack, fast corner %.3f ns" [worst_slack -min -corner fast]]
 puts $report [format "hold total negative slack, fast corner %.3f ns" [total_negative_slack -min -corner fast]]
-report_checks -path_delay max -corner slow -group_path_count 5 -format end > $paths
-report_checks -path_delay max -corner slow -fields {slew cap fanout} >> $paths
-report_checks -path_delay min -corner fast >> $paths
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $paths
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} >> $paths
+report_checks -path_delay min -scenes fast >> $paths
 
 # AREA
 set block [ord::get_db_block]
@@ -45,7 +45,8 @@ puts $report [format "utilization %.1f%% (cells, taps and macros over the core)"
                 [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 
 # ROUTABILITY
-set clean [check_routability -report_file $::env(REPORTS_DIR)/3_place_congestion.rpt]
+source $::env(TOOL_HOOKS)
+set clean [place_routability $::env(REPORTS_DIR)/3_place_congestion.rpt]
 puts $report "routability [expr {$clean ? "clean" : "congested"}]"
 close $report
 

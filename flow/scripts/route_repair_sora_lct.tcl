@@ -1,11 +1,13 @@
 # REPAIR ON THE ROUTED WIRES
 # Long nets across the lookup field are routed round the crowded column gap, and their routed load can
 # break a limit that the estimates met, such as the SRAMs' 27.6 fF on dout. Timing and limits are
-# repaired on wires extracted with the slow corner's rules, and the changed nets routed again.
+# repaired on wires extracted with the slow corner's rules, and the changed nets routed again. The
+# router's own commands for these two steps stand in the hooks of TOOL_HOOKS.
+source $::env(TOOL_HOOKS)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-repair_routed_timing -extract_args [list -ext_model_file $::env(SLOW_RCX_RULES) -exact] -hold_margin 0.05
+routed_repair $::env(SLOW_RCX_RULES)
 
 # LIMITS ON NETS HELD BY TEST_MODE
 # Nets that test_mode holds constant get no slew in the repairs above, but sign-off still holds
@@ -13,7 +15,7 @@ repair_routed_timing -extract_args [list -ext_model_file $::env(SLOW_RCX_RULES) 
 # free, slew and load are repaired with 15% in hand, since sign-off gives each cut more resistance
 # than these rules, and the changed nets are routed again.
 unset_case_analysis [get_ports test_mode]
-extract_parasitics -for_timing -ext_model_file $::env(SLOW_RCX_RULES) -exact
+routed_extract $::env(SLOW_RCX_RULES)
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 detailed_placement

@@ -97,6 +97,23 @@ if {[llength $flops] == 0} {
   error "scan stitch: no scan flop found; the swap after the floorplan did not run"
 }
 
+# PLACES OF THE FLOPS
+# The flow skips its placement without pins when every pin is placed already, as the top's pins are,
+# and the flops then all stand at one point. They are placed here first. Stitching unplaced flops
+# strings each chain in name order across the die.
+if {[all_pins_placed]} {
+  global_placement -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+set places [dict create]
+foreach inst $flops {
+  dict incr places [scan_location $inst]
+}
+set crowded [tcl::mathfunc::max {*}[dict values $places]]
+if {$crowded > [llength $flops] / 10} {
+  error "scan stitch: $crowded of [llength $flops] scan flops share one place; the flops are not placed"
+}
+
 # SYNCHRONIZER PAIRS
 # A first stage takes its data from a flop of the other clock, from an asynchronous input port or from
 # a constant (a reset synchronizer), and feeds only the second stage. The pair is kept together in its

@@ -78,6 +78,9 @@ if {$plan_given} {
 
   # PLAN
   set eco [expr {[info exists ::env(SPARE_ECO)] ? [list --eco $::env(SPARE_ECO)] : {}}]
+  if {[info exists ::env(SPARE_PLAN_REGISTERS)] && $::env(SPARE_PLAN_REGISTERS) ne ""} {
+    lappend eco --registers-def $::env(SPARE_PLAN_REGISTERS)
+  }
   exec python3 [file join [file dirname [info script]] .. .. scripts spare_islands.py] $spare_dir/floor.txt \
     --mix $spare_mix --tie $spare_tie --radius $::env(SPARE_RADIUS) {*}$eco --out $spare_dir/islands.txt >@ stdout
 }

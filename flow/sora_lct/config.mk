@@ -5,6 +5,8 @@ export PLATFORM = sky130hd
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 BUILD_DIR ?= $(PROJECT_ROOT)/build
+# Steps that need the router's own commands or options are procedures in the tools' hooks.
+export TOOL_HOOKS ?= $(PROJECT_ROOT)/tools/hooks.tcl
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # NETLIST AND CONSTRAINTS
@@ -38,16 +40,16 @@ endif
 export DONT_USE_CELLS := $(shell cut -f1 $(DONT_USE_LIST))
 
 # OUTLINE
-# The core holds the synthesized standard cells of both levels and the eight SRAMs at 46%. The die
-# is 1.5 times as wide as it is tall, and the core keeps a margin of 4 rows and 20 sites inside it.
-# OUTLINE_CELL_AREA is the measured synthesized area and fixes the outline at RTL freeze.
+# The core height is the macro stack of the lookup field with its channels, in whole rows, and the die
+# is 1.5 times as wide as it is tall, with a margin of 4 rows and 20 sites inside it (Sora-LCT
+# floorplan notes, Outline). OUTLINE_CELL_AREA is the measured synthesized area of both levels, which
+# the floorplan check holds to the netlists.
 export OUTLINE_CELL_AREA ?= 247582
 export OUTLINE_SRAM_AREA = 2088636
-export OUTLINE_UTILIZATION = 0.46
+export CORE_ROWS = 583
 export CORE_MARGIN_X = 9.2
 export CORE_MARGIN_Y = 10.88
-DIE_HEIGHT := $(shell awk 'BEGIN { area = ($(OUTLINE_CELL_AREA) + $(OUTLINE_SRAM_AREA)) / $(OUTLINE_UTILIZATION); \
-                 rows = int(sqrt(area / 1.5) / 2.72 + 0.5); printf "%.2f", rows * 2.72 + 2 * $(CORE_MARGIN_Y) }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", $(CORE_ROWS) * 2.72 + 2 * $(CORE_MARGIN_Y) }')
 DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 1.5 * $(DIE_HEIGHT) }')
 CORE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", int(($(DIE_WIDTH) - 2 * $(CORE_MARGIN_X)) / 0.46) * 0.46 }')
 export DIE_AREA := 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
@@ -85,8 +87,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
 # Islands of the spare mix, each register within SPARE_RADIUS um of one, from the committed plan
 # (Sora-LCT specification, Spare cells). They are placed after the grid, since islands dropped onto the
 # global placement pushed the logic of the channels aside and cost 0.32 ns of setup. The plan comes
-# from the flow's own planning on its placement without a plan (make spare-plan-sora_lct), where the
-# islands nearest the registers of the counter clear of 1.1 hold more units.
+# from the flow's own planning on its placement without a plan (make spare-plan-sora_lct), with the
+# register places of the last routed top where there is one, and the islands nearest the registers of
+# the counter clear of 1.1 hold more units.
 export SPARE_PLAN = $(PROJECT_ROOT)/flow/sora_lct/spare_plan.txt
 export SPARE_MIX = $(PROJECT_ROOT)/flow/spare_mix.txt
 export SPARE_TIE = sky130_fd_sc_hd__conb_1
@@ -113,6 +116,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair_sora_lct.tcl
 export REPAIR_SDC_FILE = $(PROJECT_ROOT)/constraints/sora_lct.flow.sdc
 export HOLD_SLACK_MARGIN = 0.15
+# In the smaller outline the packet check from the stub input registers to the configuration unit runs
+# about 700 um along the port-0 channel, and came to +0.50 ns at sign-off when repair stopped at zero
+# slack, so repair keeps 0.4 ns in hand.
+export SETUP_SLACK_MARGIN = 0.4
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers_sora_lct.tcl

@@ -5,6 +5,8 @@ export PLATFORM = sky130hd
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 BUILD_DIR ?= $(PROJECT_ROOT)/build
+# Steps that need the router's own commands or options are procedures in the tools' hooks.
+export TOOL_HOOKS ?= $(PROJECT_ROOT)/tools/hooks.tcl
 KIT_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # NETLIST AND CONSTRAINTS
