@@ -1,36 +1,113 @@
 Floorplan and power
 ===================
 
-The top, ``sora_lct``, is a rectangle 1.5 times as wide as it is tall. Its core holds the eight SRAMs
-and the standard cells of both levels at 46% utilization, with ``sora_match`` placed in it as a
-hardened block. Every macro is placed by ``flow/scripts/macro_place_sora_lct.tcl``, which finds the
+The top, ``sora_lct``, is a rectangle 1.5 times as wide as it is tall. Its core holds the eight SRAMs,
+``sora_match`` as a hardened block, and the top's standard cells. Every macro is placed by ``flow/scripts/macro_place_sora_lct.tcl``, which finds the
 macros by master name and tells them apart by the copy, bank and table numbers in their instance
 names. The floorplan check ``scripts/check_floorplan.py`` holds each placed level to the numbers below.
 
 Outline
 -------
 
-We size the core from the measured synthesized area of the frozen RTL. Both netlists together hold
-247,582 um2 of standard cells (155,572 at the top and 92,010 in the partition), and the SRAMs take
-2,088,636 um2 (six of 683.1 x 416.54 um and two of 479.78 x 397.5 um). At 46% that asks for 5.08 mm2
-of core. The core height is rounded to whole rows, the die is 1.5 times as wide as tall, and the core
-keeps 4 rows and 20 sites of margin inside it.
+Release 2.0 keeps the function, the partition and the pin edges of 1.4 in a slot a quarter smaller:
+the die may take at most 3,894,000 um2, three quarters of the 5,192,079 um2 of releases 1.0 to 1.4,
+at an aspect of 1.49 to 1.51. The old outline came from the first synthesis at 46% utilization. The
+new one comes from the macro field, since the eight SRAMs (2.09 mm2) and the partition (0.19 mm2)
+take 60.1% of the new core on their own and the standard cells of the top only 0.20 mm2 after
+placement.
 
-==========  ========================  ===========================
-level       die (um)                  core (um)
-==========  ========================  ===========================
-sora_lct    2790.72 x 1860.48         2771.96 x 1838.72 (45.8%)
-sora_match  418.14 x 459.68           408.94 x 448.80 (50.1%)
-==========  ========================  ===========================
+The core height is the lookup field's stack: three rows of 416.54 um, a port-1 channel of 120 um, a
+port-0 channel of 150 um and two outer bands of at least 30 um, 1,579.6 um in all, or 581 rows. Each
+macro's top edge is then snapped to the 6.9 um grid (below), which moves a row of macros by up to
+3.45 um, so two rows more keep both bands at 30 um or more: 583 rows (1,585.76 um). The die is 1.5
+times as wide as tall, and the core keeps 4 rows and 20 sites of margin inside it (``CORE_ROWS`` in
+``flow/sora_lct/config.mk``).
 
-``OUTLINE_CELL_AREA`` in each level's ``config.mk`` carries the measured area, and the outline is
-computed from it, so it changes only when that figure is set again. The check fails when the figure
-is more than 5% away from the area of the current netlists. The first synthesis gave 242,186 um2,
-which led to the same top outline, since the core height rounds to the same 676 rows.
+==========  ========================  ===========================  =============
+level       die (um)                  core (um)                    die (um2)
+==========  ========================  ===========================  =============
+sora_lct    2411.28 x 1607.52         2392.46 x 1585.76            3,876,181
+sora_match  418.14 x 459.68           408.94 x 448.80              192,211
+==========  ========================  ===========================  =============
 
-The plan's core of 2,934 x 1,956 um assumed 0.55 mm2 of cells. The first synthesis came to less than
-half of that, so the core is 162 um narrower and 117 um lower. The lookup field keeps its size, and
-the east region, which takes the difference in width, is 1,016 um wide instead of about 1,200 um.
+The die is 74.7% of 1.4's. Across, the core holds the west band (250 um), the west gap (60 um), the two
+macro columns (683.1 um each) with the column gap (100 um), the east gap (96.6 um beside the tables
+and 98.4 um beside the partition), the LCT tables' column (479.78 um) and the tables' outer channel
+(40 um). We count utilization as standard cells, taps and macros over the core: 60.1% for the macros
+alone and 66.4% at detailed placement (run p96).
+
+How much further the channels would allow: in height, the snapping left the outer bands at 35.7 and
+36.4 um, so two rows could go (0.3% of the die) if the snap took the slack from the bands. The row
+channels cannot shrink, since they already carry more than the global router's adjusted capacity
+(below). In width, the east gap could go to about 60 um before the copads into the partition's west
+edge run short of vertical tracks, which would save 1.5% of the die.
+
+Channel plan
+------------
+
+The demand comes from the global route of the 1.3 top that the 1.4 release run rebuilt (p66, the base
+of 1.4's metal-only change, whose 18 rerouted nets do not change it). ``scripts/channel_use.py`` cuts
+each channel across at every gcell along it and counts the nets whose route guides cross the cut on
+the layers that run along the channel (met1 and met3 in a row channel, met2 and met4 in a column
+gap). The worst cut of each channel is the demand. Capacity is the track count across the channel,
+and the adjusted capacity is what the global router may fill after the layer adjustments of
+``route_layers_sora_lct.tcl`` (0.6, 0.45, 0.2 and 0.15 on met1 to met4). The last column is the
+measured use of the signed-off layout (p96) against the same adjusted capacity.
+
+=========================  ==========  ==============  =========  ==========  ==========  ===========
+channel                    1.3 width   1.3 demand      2.0 width  2.0         1.3 demand  2.0 use
+                           (um)        (nets, layers)  (um)       adjusted    against     (p96)
+                                                                  capacity    2.0
+=========================  ==========  ==============  =========  ==========  ==========  ===========
+port-1, copy 1             142.4       101 / 131       114.8      135 / 135   75% / 97%   92% / 104%
+port-0, copy 1             142.4       202 / 188       149.3      176 / 176   115% / 107% 98% / 109%
+column gap, bank 1         69.9        109 / 93        99.8       119 / 92    92% / 101%  92% / 103%
+outer band, bank 0 south   153.0       26 / 34         35.7       42 / 42     62% / 81%   60% / 57%
+west band and gap          320.2       330 / 299       310.0      370 / 286   89% / 105%  72% / 85%
+copy 1 to the partition    298.5       148 / 99        98.4       117 / 91    126% / 109% 108% / 130%
+=========================  ==========  ==============  =========  ==========  ==========  ===========
+
+Demand is given as met1 / met3 for row channels and bands, and met2 / met4 for the vertical ones. In
+1.3, copy 0's channels carried less than copy 1's (34% and 45% of their raw tracks against 36% and
+61%). In 2.0 copy 0's port-1 and port-0 channels carry nearly as much as copy 1's (121 / 143 and 120 /
+138 nets), since the west band's overflow of logic now reaches them.
+
+Read as a plan, the table says:
+
+* The row channels lose height against 1.3 (142.4 um each), the port-1 channel more than the port-0
+  channel, which also carries the write data to every bank and is 34.5 um wider after snapping. At
+  1.3's demand the port-0 channel of copy 1 runs about 10% over its adjusted capacity. The outer
+  bands, which 1.3 used to 8%, give up their height for it.
+* The column gap grows from 70 to 100 um, since it was the tightest area of 1.3's route (110% at the
+  mouth of the bank-1 gap). It carries copy 1's port-0 address and copy 0's port-1 address, and every
+  net between the row channels.
+* The east gap is where 1.3 had 1,016 um and used a quarter. The partition's 291 input pins span
+  its west edge from 575 to 1,031 um, in front of copy 1's bank 1, so every input turns there from a
+  row channel's mouth. At 1.3's demand the gap runs over on met4 by a tenth.
+* The west band keeps 250 um with the 60 um gap before copy 0's port-0 address pins; its length falls
+  from 1,839 to 1,586 um.
+
+At this outline, then, the row channels and the east gap cannot be routed within the adjusted
+capacity at 1.3's demand, and the signed-off layout confirms it: its global route leaves 2,836 gcell
+edges over the adjusted capacity by 3,475 tracks, mostly met1 in the row channels, and no edge short
+of tracks (1.3: 4,642 edges and 7,818 tracks). Holding the worst cuts of the row channels at their adjusted met3
+capacity would take about 21 um more of height (7 um for the port-1 channel of copy 0, 14 um for the
+port-0 channel of copy 1), 8 rows, or a die of about 3.98 mm2 at aspect 1.5, above the 3,894,000 um2
+of the target.
+
+Data flow
+---------
+
+* The copads: read data of both copies leave their row channels east, copy 0's across the column gap
+  and through copy 1's channels, to the decoders and the partition's input buffers in the east gap.
+* The stubs: from the west pins through the west band's input registers and the row channels to the
+  partition, about 1,600 um.
+* Table writes: from configuration in the west band to the din0 pins of the tables on their outer
+  edges, over 2,000 um, through the outer bands.
+* Addresses: copy 0's port-0 address from the west gap, copy 1's port-0 and copy 0's port-1 address
+  in the column gap, copy 1's port-1 address in the east gap.
+* Outputs: the partition's outputs east to the LCT builder in the band east of the partition and
+  between it and the tables, and on to the east pins.
 
 Lookup field
 ------------
@@ -40,21 +117,20 @@ column and copy 1 in the east column, bank 0 at the bottom and bank 2 at the top
 (MX), so that banks 0 and 1 face each other with their port-1 data and banks 1 and 2 with their
 port-0 data. The address pins on the macros' side edges reach the column gaps.
 
-* The west band, where the GEM FIFO, the stub input, configuration and the copad builder are
-  placed, is 250 um wide. Copy 0 follows after a gap of 70 um, at x = 329.36 um.
-* The column gap is 69.9 um, and copy 1 ends at x = 1765.48 um.
-* The rows are centred in the core. Each macro's top edge is snapped to 0.8 um above a multiple of
-  6.9 um, which leaves row channels of 142.4 um and about 152 um to the core edge above and below.
+* Copy 0 starts at x = 319.24 um, after the 250 um west band and the 60 um west gap, and copy 1 at
+  x = 1,102.16 um after the 100 um column gap.
+* The stack is centred in the core. Each macro's top edge is snapped to 0.8 um above a multiple of
+  6.9 um, which gives row channels of 114.76 um over bank 0 and 149.26 um over bank 1, and outer bands
+  of 35.68 and 36.44 um.
 
 East region
 -----------
 
-The east region is 1,016 um wide. The two 256x32 LCT tables sit in its corners, 40 um inside the
-north, south and east core edges, with their port-1 edge toward the partition: table 0 mirrored in
-the north-east and table 1 upright in the south-east. The 40 um channels carry the write data and
-the side-edge address pins. ``sora_match`` is centred between the lookup field and the east edge
-(300 um on each side) and between the tables (250 um to each). The LCT builder fills the space
-between the partition, the tables and the east pins.
+The two 256x32 LCT tables stand in one column 40 um inside the east core edge, table 0 mirrored
+36.4 um below the north core edge and table 1 upright 34.0 um above the south edge, each with its
+port-1 edge toward the partition. ``sora_match`` stands between them, 129.1 and 131.5 um from each,
+with its east edge 100 um inside the core edge: that band and the two gaps between the partition and
+the tables hold the LCT builder and the output registers.
 
 Pins
 ----
@@ -73,18 +149,32 @@ sora_match outputs (pairings, cathode strips,          east   the LCT builder li
 scan_out)
 =====================================================  =====  ==========================================
 
-The pin scripts only fix the edge. The placer chooses positions along it after a first placement of
-the cells. Signal pins are on met3 at both levels.
+Every signal pin of the top keeps the layer (met3), shape, edge and order of the slot of 1.1, which
+1.2 to 1.4 kept. Along its edge each pin's height is scaled by the ratio of the die heights
+(0.8640), snapped to the met3 tracks and kept at least 1.36 um above the pin below
+(``flow/scripts/pins_sora_lct.tcl``). The 321 west pins span 606.90 to 1,486.82 um, and 293 of their
+320 gaps are at the 1.36 um minimum (271 were in the slot of 1.1). The 74 east pins span 406.98 to
+1,155.66 um. The sign-off configuration holds ports and pin order against that slot.
+
+A run with the pins spread over the whole edge height (p72) drew the west band's logic into the
+port-1 channel, and its overflow grew by a fifth, so the scaled positions stay.
 
 Channels and keep-outs
 ----------------------
 
 Global placement fills channels between macros with logic, and global routing then overflows where
 the channels open. ``flow/scripts/placement_blockages.tcl`` puts soft placement blockages over every
-channel narrower than 80 um (the column gaps and the tables' outer channels) and over both mouths,
-40 um deep, of the channels between 80 and 160 um (the row channels). The middle of each row
-channel stays open for the registers that take the SRAMs' read data. The macro placer adds a soft
-halo of 10 um round each macro. Repair buffers may go into a soft blockage.
+channel between SRAMs, or between an SRAM and the core edge, up to 110 um wide: the column gap, the
+gaps between copy 1 and the tables, the outer bands and the tables' outer channels. The row
+channels, 115 to 160 um, get one over each mouth, 40 um deep, and keep their middle for the registers
+that take the SRAMs' read data. The partition bounds no channel, since its input buffers stand in
+the gap west of it and the LCT builder east of it. The macro placer adds a soft halo of 10 um round
+each macro. Repair buffers may go into a soft blockage.
+
+With the column gap open (p69), 1,000 cells of the lookup and repair buffers stood in it and its
+vertical overflow was 991 tracks. Blocking every channel up to 160 um (p76) pushed the alignment
+and configuration units west, lengthened the nets across the field, and doubled the overflow. A
+fence that held those two units in the west band (p73, p79) did worse still.
 
 No macro leaves a sliver of row against the core edge, since a row under 14 um gets no tap.
 
@@ -149,25 +239,30 @@ shape of VDD and VSS is connected.
 
 The static drop limits are 2% (36 mV) at the top and 1% (18 mV) in the partition. We size the grid
 for 125 mW: 40 mW for the SRAMs at 5 mW each, and about 60 mW of top logic and 25 mW of partition
-logic, which is the vectorless estimate at placement (43 mW and 18 mW at the slow corner) with room
-for the clock tree. The average current density is 69 mA over 5.10 mm2, or 1.36e-8 A/um2.
+logic, the vectorless estimate of the first layouts with room for the clock tree. The average
+current density is 69.4 mA over the 3.794 mm2 core of release 2.0, or 1.83e-8 A/um2.
 
 * met5, fed only at both ends on the die's west and east edges: a strap collects
-  1.36e-8 x 54.4 x 2,772 = 2.05 mA, and its 24.7 ohm (0.0285 ohm/sq over 3.2 um, 2,772 um long) drop
-  2.05 mA x 24.7 / 8 = 6.3 mV, or 0.35%, at the middle.
-* The partition draws 13.9 mA through the 8 met5 straps of each net that cross it, 1.7 mA each.
-  With 508 um to the east edge and 2,264 um to the west edge in parallel (3.7 ohm), that adds
-  6.3 mV, so the worst point of the top is about 0.7%.
+  1.83e-8 x 54.4 x 2,387 = 2.38 mA between its feeds, and its 21.3 ohm (0.0285 ohm/sq over 3.2 um,
+  2,387 um long) drop 2.38 mA x 21.3 / 8 = 6.3 mV, or 0.35%, at the middle. This is the figure of
+  releases 1.0 to 1.4, since the current a strap collects and its resistance both shrink with its
+  length.
+* The partition draws 13.9 mA, through the 9 VDD and 8 VSS straps that cross it, about 1.7 mA each.
+  Its centre is 306 um from the east feed and 2,081 um from the west one (2.38 ohm in parallel), which
+  adds 4.1 mV there. Superposed, the worst point of the top is about 8.7 mV, or 0.48%.
 * met1 rails between met4 straps 108.8 um apart, at the partition's density (7.6e-8 A/um2, or
   2.1e-7 A per um of rail at 0.26 ohm/um): 2.1e-7 x 0.26 x 108.8^2 / 8 = 0.08 mV.
 * met4 straps between met5 crossings 54.4 um apart: 7.6e-8 x 108.8 x 0.029 x 54.4^2 / 8 = 0.09 mV.
 * Each SRAM draws 2.8 mA through about 15 via stacks a net from met5 to its met4 ring, 0.2 mA each,
   against 2.49 mA for a single via4 cut.
 
-Sign-off feeds the top at both ends of each met5 strap, at 12 um and 2,778 um from the west edge,
-as in the end-fed case above. It read 0.370% on VDD and 0.379% on VSS in run p23, close to the
-0.35% estimated for the middle of a strap. The margin lets met4, which is also the top signal layer, keep its straps 108.8 um apart,
-and the wide met5 straps cost no signal track.
+Sign-off feeds the top at both ends of each met5 strap that spans the core, at 12 um and 2,399.3 um
+from the west edge, 58 points a net (``power.sources``). ``scripts/supply_points.py`` lists them from
+the routed DEF, and ``make supply-points`` holds the configuration to the routed straps; its bad case
+is the list of releases 1.0 to 1.4, whose east points lie outside the new die. Sign-off read
+DROP_FIGURES in run p97, below the 0.48% estimated for the point next to the partition, since the
+workload draws 83 mW rather than the 125 mW of the sizing. The margin lets met4, which is also the
+top signal layer, keep its straps 108.8 um apart, and the wide met5 straps cost no signal track.
 
 Scan
 ----

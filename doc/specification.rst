@@ -439,6 +439,19 @@ partition), against the plan's 0.55 mm2. The outline is fixed from that figure:
 The core keeps 4 rows and 20 sites of margin inside the die. The floorplan note gives the placement of every macro
 in this outline.
 
+Release 2.0 moves to a slot of at most three quarters of that die, 3,894,000 um2 at the same aspect. Its outline is
+set by the macro field rather than by a utilization: the lookup stack of three 416.54 um rows, a 120 um port-1
+channel, a 150 um port-0 channel and two outer bands of at least 30 um needs 581 rows, and two rows more leave room
+for the snap of the macros' top edges:
+
+::
+
+   rows   = 583, core height 1,585.76 um
+   die    = 2,411.28 x 1,607.52 um (1.5 : 1) = 3,876,181 um2, core 2,392.46 x 1,585.76 um = 3.794 mm2
+
+The macros alone take 60.1% of that core. The floorplan notes derive the widths of the bands, channels and gaps from
+the routing demand of the 1.3 top and give what the channels of the signed-off layout carry.
+
 Floorplan
 ---------
 
@@ -482,7 +495,9 @@ west   ``gem_cluster``, ``gem_bc0``, ``stub_word``, ``stub_strobe``, ``stub_bc0`
 east   ``lct_word``, ``lct_strobe``, ``lct_bc0``, ``scan_out``                       74
 =====  ============================================================================  =====
 
-The west edge gives the 321 pins an average pitch of about 6 um.
+In releases 1.0 to 1.4 the west edge gave the 321 pins an average pitch of about 6 um, most of them 1.36 um apart in
+one span. Release 2.0 keeps every pin's edge and order, scales its height with the die and keeps the 1.36 um
+minimum, so the west pins span 880 um (floorplan notes, Pins).
 
 Power grid
 ~~~~~~~~~~
@@ -616,11 +631,22 @@ in legalisation, and its worst path, the packet CRC into ``u_config.check_valid`
 run records, release 1.3). Placed from the plan, the registers move up to 42 um further from the islands than on
 the placement the plan was made on, which the top's 50 um margin covers.
 
+Release 2.0 plans the top's islands on the register places of its routed top where one exists (``make
+spare-plan-sora_lct`` after a layout), since in the smaller outline a plan made on a placement without islands left
+four registers up to 292 um from their island once the islands stood in the layout (run p91). The radius and the
+margin stay. A group of the counter clear that needs more than one unit no longer enlarges the island nearest its
+registers: it gets an island of its own, centred on its register with the most of the group's others within the
+radius, and the cover of the other registers starts from these islands. Enlarging the island nearest each register,
+as in 1.3, gave the ``illegal`` group three islands in the smaller outline and the spares came to 3.3% of the placed
+cells, over the 3% that the spare check allows; enlarging one island for each group (p93 to p95) left the group's
+island off its registers once the islands stood in the layout, and the fix of a group could not be mapped within
+250 um.
+
 ===========  ==============  ===================  ===============================================
 level        island radius   limit at sign-off    enlarged islands
 ===========  ==============  ===================  ===============================================
-top          200 um          250 um               the nearest to the registers of the counter
-                                                  clear (below)
+top          200 um          250 um               one of its own for each group of the counter
+                                                  clear that needs more than one unit (below)
 partition    130 um          150 um               none
 ===========  ==============  ===================  ===============================================
 
