@@ -37,7 +37,7 @@ the data flow across the field, channel capacity against demand, the boundary's 
 and the SRAM clock pins, the drop with the new grid, the spares' reach, scan order and pin access on the shorter
 edges. The reading recomputed the plan's arithmetic, measured the layout with the project's channel and supply
 scripts and timed it with the flow's parasitics. Each finding was settled before the layout that was signed off
-(p91).
+(p96).
 
 .. list-table::
    :header-rows: 1
@@ -530,9 +530,9 @@ scripts and timed it with the flow's parasitics. Each finding was settled before
      - serious
      - The stitch places the design first when every pin is placed, and stops with an error when a tenth of the
        flops share one place.
-     - ``flow/scripts/scan_stitch.tcl``; the guard fails on the unplaced netlist (p91 record); scan shift
+     - ``flow/scripts/scan_stitch.tcl``; the guard fails on the unplaced netlist (run record of 2.0); scan shift
        simulation and the floorplan check's chains
-     - fixed; passes (p91, p92)
+     - fixed; passes (p96, p97)
    * - R59
      - The power grid section and the supply points still described the 1.x die: 68 of the sign-off's 136 supply
        points lay east of the new die.
@@ -540,13 +540,13 @@ scripts and timed it with the flow's parasitics. Each finding was settled before
      - The section is redone for 2.0 (0.35% at mid-strap, about 0.48% beside the partition). The points come from the
        routed straps by ``scripts/supply_points.py``, and ``make supply-points`` holds the configuration to them.
      - ``make supply-points``, its bad case the 1.x list; sign-off ir
-     - passes (p92)
+     - passes (p97)
    * - R60
      - The locked limits hold the 1.x die area, and 3,894,000 um2 stood only in the floorplan check.
      - moderate
      - A goal of at most 3,894,000 um2 in the top's configuration, beside the locked one.
      - sign-off goals; the floorplan check's outline, bad case the 1.x die
-     - passes (p92)
+     - passes (p97)
    * - R61
      - Every SRAM clock pin stands behind its port's clock gate, and the clock hook skipped such pins, so its SRAM
        rule never acted: 7 of 16 pins were more than 0.15 ns off their registers, up to +0.522 ns.
@@ -554,7 +554,7 @@ scripts and timed it with the flow's parasitics. Each finding was settled before
      - A pin more than 0.15 ns off gets its gate's clock input fed from the tree net that brings the pin nearest
        its registers.
      - ``4_cts_macro_clocks.txt``; the flat target check (0.5 ns) at three corners
-     - passes (p91, p92)
+     - passes (p96, p97)
    * - R62
      - The partition's clock buffer hung on a level-3 trunk with 730 um of wire, whose other sinks it delayed; the
        candidates' estimates were 0.6 to 2.2 ns off what was measured.
@@ -564,20 +564,20 @@ scripts and timed it with the flow's parasitics. Each finding was settled before
        candidate, faster or slower tap cells are tried where a feed misses by more than 0.1 ns, and the log gives
        each estimate beside the measured arrival.
      - ``4_1_cts.log``; the flat target check at three corners; flat timing across the boundary
-     - passes (p91, p92)
+     - passes (p96, p97)
    * - R63
      - The blockage rule covered the east gap beside the partition and the band east of it, where the LCT builder
        and the output registers were to stand.
      - moderate
      - Only SRAMs bound channels for the rule.
      - ``placement_blockages.tcl``; the floorplan check's blockages
-     - fixed (p91)
+     - fixed (p96)
    * - R64
      - The channel table's arithmetic held, but its text misstated the widths after snapping, gave the soft halo
        tracks it does not free, and did not say that copy 0's channels carry as much as copy 1's.
      - moderate
      - The table gains the measured use of the signed-off layout and the text is corrected.
-     - ``scripts/channel_use.py`` on the global route of p91
+     - ``scripts/channel_use.py`` on the global route of p96
      - done
    * - R65
      - The stack needs 581 rows, not 583, and the snap took 5.2 um from the port-1 channel and gave it to the bands.
@@ -591,29 +591,30 @@ scripts and timed it with the flow's parasitics. Each finding was settled before
      - moderate
      - Measured on the sign-off layout.
      - ``make sram-dout``
-     - SRAM_DOUT_STATUS
+     - passes (p97): worst 80.4 um
    * - R67
      - Spare reach holds only as the placement follows the committed plan; with a plan given, the flow checks no
        distance.
      - minor
-     - The plan is made again from the final scripts, and the spare check measures every register against the
-       islands on the sign-off layout.
+     - The plan is made on the register places of the routed top, with an island of its own for each group of the
+       counter clear that needs more than one unit (Sora-LCT specification, Spare cells), and the spare check
+       measures every register against the islands on the sign-off layout.
      - ``make spare-check``, with its bad cases
-     - SPARE_STATUS
+     - passes (p97): worst register 246.1 um, every group mapped
    * - R68
      - The west pins stand at the 1.36 um minimum for 293 of 320 gaps, against 271 in 1.1's slot; the specification
        still gave an average pitch of about 6 um.
      - minor
      - The notes give the pitch; DRC and antennas of the sign-off layout judge the access.
      - sign-off drc and antenna
-     - passes (p92)
+     - passes (p97)
    * - R69
      - The partition's copad budget (7.8 ns) is exceeded by the top's copads (8.58 ns after launch), although the
        partition's abstract gives the top +2.04 ns.
      - minor
      - The boundary is judged flat: the partition's own paths from its pins are shorter than its budget assumes.
      - flat timing across the boundary in both modes
-     - passes (p92)
+     - passes (p97)
    * - R70
      - The plan gave channel widths but no map of the data flow across the field.
      - minor

@@ -54,18 +54,18 @@ and the adjusted capacity is what the global router may fill after the layer adj
 ``route_layers_sora_lct.tcl`` (0.6, 0.45, 0.2 and 0.15 on met1 to met4). The last column is the
 measured use of the signed-off layout (p96) against the same adjusted capacity.
 
-=========================  ==========  ==============  =========  ==========  ==========  ===========
-channel                    1.3 width   1.3 demand      2.0 width  2.0         1.3 demand  2.0 use
-                           (um)        (nets, layers)  (um)       adjusted    against     (p96)
+=========================  ==========  ==============  =========  ==========  ============  ============
+channel                    1.3 width   1.3 demand      2.0 width  2.0         1.3 demand    2.0 use
+                           (um)        (nets, layers)  (um)       adjusted    against       (p96)
                                                                   capacity    2.0
-=========================  ==========  ==============  =========  ==========  ==========  ===========
-port-1, copy 1             142.4       101 / 131       114.8      135 / 135   75% / 97%   92% / 104%
-port-0, copy 1             142.4       202 / 188       149.3      176 / 176   115% / 107% 98% / 109%
-column gap, bank 1         69.9        109 / 93        99.8       119 / 92    92% / 101%  92% / 103%
-outer band, bank 0 south   153.0       26 / 34         35.7       42 / 42     62% / 81%   60% / 57%
-west band and gap          320.2       330 / 299       310.0      370 / 286   89% / 105%  72% / 85%
-copy 1 to the partition    298.5       148 / 99        98.4       117 / 91    126% / 109% 108% / 130%
-=========================  ==========  ==============  =========  ==========  ==========  ===========
+=========================  ==========  ==============  =========  ==========  ============  ============
+port-1, copy 1             142.4       101 / 131       114.8      135 / 135   75% / 97%     92% / 104%
+port-0, copy 1             142.4       202 / 188       149.3      176 / 176   115% / 107%   98% / 109%
+column gap, bank 1         69.9        109 / 93        99.8       119 / 92    92% / 101%    92% / 103%
+outer band, bank 0 south   153.0       26 / 34         35.7       42 / 42     62% / 81%     60% / 57%
+west band and gap          320.2       330 / 299       310.0      370 / 286   89% / 105%    72% / 85%
+copy 1 to the partition    298.5       148 / 99        98.4       117 / 91    126% / 109%   108% / 130%
+=========================  ==========  ==============  =========  ==========  ============  ============
 
 Demand is given as met1 / met3 for row channels and bands, and met2 / met4 for the vertical ones. In
 1.3, copy 0's channels carried less than copy 1's (34% and 45% of their raw tracks against 36% and
@@ -178,6 +178,21 @@ fence that held those two units in the west band (p73, p79) did worse still.
 
 No macro leaves a sliver of row against the core edge, since a row under 14 um gets no tap.
 
+Clock feeds of the macros
+-------------------------
+
+The tree is built without the partition's clock pin, and ``flow/scripts/cts_repair_sora_lct.tcl`` feeds it
+afterwards, aimed at the mean arrival of the top's registers that talk to the partition less the partition's own
+insertion. Every SRAM clock pin stands behind its port's clock gate, and a pin more than 0.15 ns off the registers
+that talk to its SRAM has the gate's clock input fed the same way. Every net of the tree that no gate or odd count of
+inverters lies ahead of is a candidate, the clock port's own net among them, tapped at its pin nearest the macro and
+at its driver. A tap buffer there drives the wire to a ``buf_8`` beside the pin, so the tree net takes one short
+stub. The candidates are ranked by their estimated arrival at the pin, the best 16 are connected in turn and timed
+on the placement's parasitics, faster or slower tap cells are tried where a ``buf_8`` tap misses by more than 0.1 ns,
+and a net whose other sinks the feed delays by more than 0.05 ns is passed over. In the release layout (p96) the
+partition is fed from ``clknet_0_clk_core`` at its driver, +0.052 ns from its aim, and six SRAM pins within 0.02 ns
+of theirs.
+
 SRAM read data
 --------------
 
@@ -188,28 +203,26 @@ and it fails when a distance exceeds 100 um (``SRAM_DOUT_LIMIT``). Antenna diode
 loads. The LCT tables are read on port 1 only, so their 64 dout0 pins have no load and are listed
 as unused.
 
-The table gives the worst pin of each port in run p23, make signoff on a clean clone of 410ad3b, and
-the signed-off run p25 gave the same figures.
+The table gives the worst pin of each port of release 2.0 in run p97, the sign-off of the release layout p96.
 
 ===============  ============  ==========  ============  ==========
 macro            dout0         dout0       dout1         dout1
                  distance      routed      distance      routed
                  (um)          (um)        (um)          (um)
 ===============  ============  ==========  ============  ==========
-copy 0, bank 0   51.8          51.6        81.8          83.1
-copy 0, bank 1   51.9          52.4        76.8          76.5
-copy 0, bank 2   52.1          52.0        64.3          66.2
-copy 1, bank 0   39.3          38.2        76.1          76.5
-copy 1, bank 1   59.7          59.9        61.9          62.2
-copy 1, bank 2   80.1          79.8        63.4          63.2
-LCT table 0      unused        unused      83.0          83.5
-LCT table 1      unused        unused      82.6          82.1
+copy 0, bank 0   24.3          24.5        73.0          72.5
+copy 0, bank 1   58.4          59.6        80.4          80.8
+copy 0, bank 2   60.3          60.6        62.3          61.9
+copy 1, bank 0   21.4          21.4        79.7          79.3
+copy 1, bank 1   76.2          76.3        70.9          71.6
+copy 1, bank 2   76.7          76.2        31.7          30.6
+LCT table 0      unused        unused      76.0          77.0
+LCT table 1      unused        unused      72.8          73.1
 ===============  ============  ==========  ============  ==========
 
-All 448 used pins are within the limit. The worst is dout1[2] of LCT table 0 at 83.0 um, which
-feeds its read data register in the LCT builder directly. That register stands in the channel
-between the table's port-1 edge and the partition, 57 um east of the pin and 24 um below it. The
-lookup pins feed buffers that the timing repair placed next to the macros.
+All 448 used pins are within the limit. The worst is dout1[11] of copy 0 bank 1 at 80.4 um, which feeds a buffer
+that the timing repair placed in the port-1 channel. The three ports whose worst pins the reading of the plan
+measured at 100 to 106 um on the first layout (R66) are within 80.4 um here.
 
 Partition
 ---------
@@ -260,8 +273,8 @@ Sign-off feeds the top at both ends of each met5 strap that spans the core, at 1
 from the west edge, 58 points a net (``power.sources``). ``scripts/supply_points.py`` lists them from
 the routed DEF, and ``make supply-points`` holds the configuration to the routed straps; its bad case
 is the list of releases 1.0 to 1.4, whose east points lie outside the new die. Sign-off read
-DROP_FIGURES in run p97, below the 0.48% estimated for the point next to the partition, since the
-workload draws 83 mW rather than the 125 mW of the sizing. The margin lets met4, which is also the
+0.247% on VDD and 0.245% on VSS in run p97, at copy 1 bank 1, below the 0.48% estimated beside the
+partition, since the workload draws 83 mW rather than the 125 mW of the sizing. The margin lets met4, which is also the
 top signal layer, keep its straps 108.8 um apart, and the wide met5 straps cost no signal track.
 
 Scan

@@ -1,7 +1,8 @@
 Sora-LCT integration notes
 ==========================
 
-Sora-LCT is delivered as one hard block, ``sora_lct``, of 2,790.72 x 1,860.48 um. It contains its hardened
+Sora-LCT is delivered as one hard block, ``sora_lct``, of 2,411.28 x 1,607.52 um in release 2.0 (2,790.72 x
+1,860.48 um in releases 1.0 to 1.4). It contains its hardened
 partition ``sora_match`` and eight SRAM macros, and chip assembly sees none of them. The block sits between the
 pattern finder, which drives the stub bus into its west edge, and the link serializer, which takes the LCTs from its
 east edge. It needs two asynchronous clocks, two resets and one supply pair. Every data port is registered at the
@@ -11,6 +12,61 @@ Measured figures come from run p23, ``make signoff`` on a clean clone of commit 
 named. The signed-off runs p24 and p25 rebuilt the same layouts from a later commit with the same design, with the
 same sign-off figures and hand-off views equal to those of p23 (Sora-LCT run records, runs p23 to p27). Every figure
 on a path through an SRAM rests on the SRAMs' typical-only views and is an estimate.
+
+Release 2.0
+-----------
+
+Release 2.0 has the function and ID of release 1.4 (0x5C7A03) and needs no firmware change. It is a new layout of
+the top in a smaller slot, 2,411.28 x 1,607.52 um (3,876,181 um2, 74.7% of 1.4's 2,790.72 x 1,860.48 um), with
+1.3's ``sora_match`` inside as released. Every signal pin keeps its layer, shape, edge and order. Along its edge
+each pin moved: the west pins span 606.90 to 1,486.82 um and the east pins 406.98 to 1,155.66 um, most of them
+1.36 um apart (Sora-LCT floorplan notes, Pins). Sign-off's frozen check holds the ports and the pin order against
+1.1's slot (run p97). The abstract, timing models and spare maps of 2.0 are those in ``views/`` (``make handoff``),
+and 1.4's are kept in ``views/1.4/``.
+
+The supply comes in at both ends of each met5 strap that spans the core, 12.0 um and 2,399.3 um from the west edge,
+29 straps and 58 points a net. At the workload the block draws 82.84 mW (1.4: 83.02 mW), and the static drop is
+0.247% on VDD and 0.245% on VSS (1.4: 0.301%).
+
+==================================  ==================  ==================
+figure, run p97 against p63         1.4                 2.0
+==================================  ==================  ==================
+setup, func ss (ns)                 +0.874              +1.069
+hold, func ff (ns)                  +0.126              +0.133
+setup, shift ss (ns)                +3.231              +2.949
+clk_core insertion at ss (ns)       3.35 to 3.74        3.78 to 4.00
+partition late, ss / tt / ff (ns)   +0.014 / +0.023 /   +0.076 / -0.052 /
+                                    +0.016              -0.116
+SRAM clock pins to their registers  0.368               0.305
+at ss (ns)
+power at the workload (mW)          83.02               82.84
+static drop                         0.301%              0.247%
+==================================  ==================  ==================
+
+The timing models follow the new tree and placement. At the slow corner (``scripts/model_arcs.py``, 20 fF outside
+each output) ``lct_strobe`` and ``lct_bc0`` come 0.66 to 0.88 ns earlier than in 1.4 (4.65 to 4.73 ns), since their
+registers now stand at the east pins, and ``lct_word`` at 4.50 to 4.81 ns. The hold arcs of the stub inputs grow by
+up to 0.29 ns (``stub_strobe`` 2.30 to 2.43 ns, ``stub_word`` up to 3.02 ns) and their setup arcs shrink by up to
+0.7 ns. The reset pins' setup arcs are more negative, and ``gem_cluster``'s hold arcs rise from -0.011 to 0.602 ns
+at their least. Budgets in the chip's constraints should be checked against the models of ``views/``.
+
+The scan chains were stitched again, now by location (Sora-LCT design review, R58), and the lengths of chains 2, 4
+and 5 changed (1.4 from the scan trace of p66):
+
+=====  =====  =====  =========
+chain  1.4    2.0    clock
+=====  =====  =====  =========
+0      975    975    clk_gem
+1      981    981    clk_gem
+2      412    407    clk_core
+3      407    407    clk_core
+4      413    409    clk_core
+5      408    417    clk_core
+6, 7   822    822    clk_core (partition)
+=====  =====  =====  =========
+
+Test patterns must be made again for 2.0. The top holds 23 spare islands (29 units, 435 spare cells and 29 tie
+cells), listed with their places in ``views/sora_lct_spares.csv``; the partition's 15 are 1.3's.
 
 Release 1.4
 -----------
@@ -373,8 +429,8 @@ The tables are not reset and must be written after every power-up and every scan
 #. Hold both resets low with both clocks running, then release them in either order.
 #. Drive ``stub_strobe`` high in the first cycle of every crossing. The first strobe after the core leaves reset
    locks the phase (STATUS bit 0). Wait for the first ``lct_strobe`` pulse before sending any packet.
-#. Read the ID register (0x00, which returns 0x5C7A02) to check the packet path. The response comes back in
-   ``lct_word[31:0]`` of the same crossing's output with bit 30 set.
+#. Read the ID register (0x00, which returns 0x5C7A03 in releases 1.4 and 2.0) to check the packet path. The
+   response comes back in ``lct_word[31:0]`` of the same crossing's output with bit 30 set.
 #. Write every table word with encoded writes, one packet per crossing: the 1,536 words of the copad table and the
    256 words of the LCT tables, written to both tables at once (table code 3). That is 1,792 crossings, about 45 us.
 #. Write ORBIT_LENGTH if the orbit is not 3,564 crossings, and MATCH_WINDOW and COPAD_WINDOW if they differ from

@@ -398,3 +398,7 @@ it. The special cases are:
   phase-A edge just before a fall leaves the bit set, and one at the phase-A edge just after it clears the bit.
 
 Everything else at the ports and registers is release 1.3's, bit for bit.
+
+Release 2.0 is the same as release 1.4 at the ports and registers, ID 0x5C7A03 included. It is a new layout in a
+smaller outline, and only the timing at the pins and the scan chains' lengths change (Sora-LCT integration notes,
+Release 2.0).

@@ -202,6 +202,8 @@ lookup_port0_gate_off      1.2 gates   tables run                               
 table_read_gate_late       1.2 gates   review run                                       no
 table_write_gate_off       1.2 gates   config run                                       no
 lookup_read_gate_stuck_on  R30         SRAM port clock check, workload run              no
+align_lost_never_set       1.4         align run                                        no
+identifier_of_1_3          1.4         config run                                       no
 =========================  ==========  ===============================================  ============
 
 The four faults marked 1.2 gates put each kind of SRAM port clock gate (copad table and LCT table, port 0 and
@@ -372,3 +374,22 @@ The ECO's netlist carries the new register as the spare flip-flop ``spare_i13_u0
 check proves it equal to the resynthesized netlist, in which the register is ``u_config.align_lost``, and its rtl
 check proves it against the patched RTL. The chain trace counts the used spare on chain 2 and fails if it is taken
 off its chain (``make test-eco-full-scan``), and the scan shift simulation shifts chain 2 at its new length of 412.
+
+Release 2.0
+-----------
+
+Release 2.0 folds 1.4's patches into ``rtl/`` and ``tests/``, so the bench and the twelve case folders equal the
+locked ones, and its two planted faults join the top's configuration. The bench, coverage and mutants ran on the
+folded sources at both levels in CI (7 minutes on a clean clone) and in the sign-off of the release layout (p97):
+16 of 16 bench items, 99.6% of lines and 98.9% of branches, and the mutant survivors 90, 103 and 104 of 1.2 to 1.4,
+all 16 planted faults outside a release caught. The cross check of the 1.3 and 1.4 benches builds at 1.4's release
+commit and is not run on 2.0, whose function is 1.4's.
+
+On the layout of 2.0 every own check ran and passed (p97): the scan shift of all eight chains in their new lengths
+(975, 981, 407, 407, 409, 417, 822 and 822), the four-state reset check, flat timing at three corners in both
+modes, the target check at three corners, the floorplan and cell checks, the reset paths, the SRAM port clocks, the
+read data distances, the SRAM paths at twice their arcs, the rtl proof remainder, the spare check with its bad cases,
+the partition against 1.3's released layout, and the supply points. Three checks are new with 2.0: the supply
+points (``make supply-points``, bad case 1.x's list), the die area in the floorplan check (bad case 1.x's die and
+rows) and the scan stitch's guard against unplaced flops, which stopped the stitch on the unplaced netlist once. Scan
+capture and test patterns for the new chain lengths are not run; only shift is simulated.

@@ -83,6 +83,39 @@ p65   sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --   
 p66   sora_lct    ECO, sign-off       +0.874    0.000     +0.126    0, 0   --        49.9%        217,386     p62_eco_metal.rst
 p67   sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p62_eco_metal.rst
 p68   sora_lct    ECO, release        +0.874    0.000     +0.126    0, 0   --        49.9%        217,386     p62_eco_metal.rst
+p69   sora_lct    global route        +0.940    0.000     +0.150    --     0.0987    --           --          p69_area.rst
+p70   sora_lct    global route        +0.873    0.000     +0.150    --     0.0989    --           --          p69_area.rst
+p71   sora_lct    global route        +0.546    0.000     +0.150    --     0.0996    --           --          p69_area.rst
+p72   sora_lct    global route        +0.400    0.000     +0.150    --     0.0985    --           --          p69_area.rst
+p73   sora_lct    global route        +0.177    0.000     +0.150    --     0.0944    --           --          p69_area.rst
+p74   sora_lct    global route        +1.165    0.000     +0.150    --     0.0989    --           --          p69_area.rst
+p75   sora_lct    global route        +0.384    0.000     +0.150    --     0.0992    --           --          p69_area.rst
+p76   sora_lct    global route        +0.489    0.000     +0.150    --     0.0986    --           --          p69_area.rst
+p77   sora_lct    global route        +1.165    0.000     +0.150    --     0.0989    --           --          p69_area.rst
+p78   sora_lct    GDS, partial        +0.931    0.000     +0.126    --     0.0992    --           --          p69_area.rst
+p79   sora_lct    GDS                 +0.539    0.000     +0.150    0      0.0992    --           --          p69_area.rst
+p80   sora_lct    global route        +0.076    0.000     +0.150    --     0.0993    --           --          p69_area.rst
+p81   sora_lct    global route        +0.384    0.000     +0.150    --     0.0992    --           --          p69_area.rst
+p82   sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p69_area.rst
+p83   sora_lct    global route        +0.856    0.000     +0.150    --     0.0996    --           --          p69_area.rst
+p84   sora_lct    GDS                 +0.274    0.000     +0.150    0      0.0991    --           --          p69_area.rst
+p85   sora_lct    GDS, stopped        --        --        --        --     --        --           --          p69_area.rst
+p86   sora_lct    global route        +1.004    0.000     +0.150    --     0.0996    --           --          p69_area.rst
+p87   sora_lct    global route        +1.024    0.000     +0.150    --     0.0996    --           --          p69_area.rst
+p88   sora_lct    GDS                 --        --        --        0      0.0991    --           --          p69_area.rst
+p89   sora_lct    GDS                 --        --        --        0      0.0991    --           --          p69_area.rst
+p90   sora_lct    GDS                 --        --        --        0      0.0991    --           --          p69_area.rst
+p91   sora_lct    GDS                 +0.791    0.000     +0.150    0      0.0991    --           --          p69_area.rst
+p92   sora_lct    GDS, sign-off       +0.496    0.000     +0.128    0, 0   --        --           217,320     p69_area.rst
+p93   sora_lct    GDS                 +0.856    0.000     +0.150    0      0.0988    --           --          p69_area.rst
+p94   sora_lct    GDS                 +0.843    0.000     +0.150    0      0.0989    --           --          p69_area.rst
+p95   sora_lct    GDS                 +0.684    0.000     +0.150    0      0.0986    --           --          p69_area.rst
+p96   sora_lct    GDS                 +1.069    0.000     +0.150    0      0.0982    66.4%        --          p69_area.rst
+p97   sora_lct    GDS, sign-off       +1.069    0.000     +0.133    0, 0   --        66.6%        222,852     p69_area.rst
+p98   sora_match  GDS, sign-off       P98_SETUP --        --        --     --        --           --          p69_area.rst
+p99   sora_lct    GDS, sign-off       P99_SETUP --        --        --     --        --           --          p69_area.rst
+p100  sora_match  GDS, release        P100      --        --        --     --        --           --          p69_area.rst
+p101  sora_lct    GDS, release        P101      --        --        --     --        --           --          p69_area.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
@@ -96,3 +129,10 @@ release commit, and p67 and p68 its release runs. DRC counts start with routing.
 release 1.1 on the routed top of p25 (configuration ``sora_lct_eco``); p28 is the one full sign-off run among its
 development runs, and p29 ran without DRC and LVS. p30 to p35 are the release runs of 1.1, which rebuilt both
 levels and the ECO.
+
+p69 to p101 are the runs of release 2.0 in its smaller outline. The global route runs stopped after global routing,
+and their WNS and hold are the flow's after the clock tree on placement parasitics, so is the WNS of the GDS runs but
+p78, whose partial sign-off (timing, layout, logic and project groups) gives its figures. Their record gives the
+global router's overflow, which the overflow column (the global placer's) does not show. p85 was stopped after
+electrical and clocks had failed. p92 and p97 are full sign-off runs of p91 and p96, p97 with ``--record``. p98 and
+p99 are ``make signoff`` on a clean clone of the release commit, and p100 and p101 its release runs.
