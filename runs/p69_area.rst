@@ -1,4 +1,4 @@
-p69 to p101: release 2.0, release 1.4's function in a die a quarter smaller
+p69 to p103: release 2.0, release 1.4's function in a die a quarter smaller
 ===========================================================================
 
 Release 2.0 lays the top out again from RTL in a slot of at most 3,894,000 um2, three quarters of the die of
@@ -51,7 +51,8 @@ p96          the counter clear's groups on islands of their own    2,836, 3,475 
 
 p82 is the sign-off of the partition on this build (SIGNOFF PASS, 28 passed), p85 the top's sign-off of p84, stopped
 once electrical and clocks had failed (below), p92 that of p91 and p97 that of p96, the layout of the release. p98
-and p99 are ``make signoff`` on a clean clone of the release commit, and p100 and p101 its release runs.
+and p99 are ``make signoff`` on a clean clone of ``0d9d9da``, the first commit with the views of 2.0, p100 and p101
+on a clean clone of the release commit ``4f6a7e3``, and p102 and p103 its release runs.
 
 What moved the overflow
 -----------------------
@@ -190,6 +191,23 @@ The worst setup path runs from the stub input registers in copy 0's port-0 chann
 in copy 1's, about 700 um along the channel. With repair stopping at zero slack (p91) it came to +0.496 ns at
 sign-off, 0.38 ns below 1.4's, its wire into the check driven by two ``inv_2`` through 121 fF. Repair now keeps
 0.4 ns in hand (``SETUP_SLACK_MARGIN``), and the same path meets with +1.069 ns.
+
+Release runs
+------------
+
+``make signoff`` on a clean clone of ``0d9d9da`` (p98, p99) ran 38 minutes and exited 0, with SIGNOFF PASS at both
+levels and every own check passing. That run showed the planted fault of the tables' channels (R7) unable to reach
+its check: with the tables on the north and south core edges too, the flow stopped in detailed placement on a tap
+cell under the planned spare ``spare_i01_u2_a22o_2_0``. The fault now moves the tables onto the east edge alone, and
+the floorplan check refuses it there (``FAIL channels: outer channels of the tables: 36.4 um north, 34.0 um south,
+0.0 and 0.0 um east``). The release commit ``4f6a7e3`` holds that patch.
+
+On a clean clone of ``4f6a7e3``, with ``build/`` empty, ``make signoff`` (p100, p101) ran 35 minutes and exited 0:
+SIGNOFF PASS at ``sora_match`` (28 passed) and at ``sora_lct`` (34 passed, record, rebuilt, frozen and goals
+included; DRC 1,269 s, LVS 828 s), every own check passing, and every figure equal to p97's. ``signoff run
+--release`` on that build then gave SIGNOFF PASS at ``sora_match`` (p102, 28 passed) and at ``sora_lct`` (p103, 34 passed,
+28 minutes): the rebuilt views and spare maps equalled the committed ones, the record held (21 of 21 items), and all
+19 planted faults were caught, the three that need synthesis or a layout among them.
 
 Before and after
 ----------------

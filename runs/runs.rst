@@ -112,10 +112,12 @@ p94   sora_lct    GDS                 +0.843    0.000     +0.150    0      0.098
 p95   sora_lct    GDS                 +0.684    0.000     +0.150    0      0.0986    --           --          p69_area.rst
 p96   sora_lct    GDS                 +1.069    0.000     +0.150    0      0.0982    66.4%        --          p69_area.rst
 p97   sora_lct    GDS, sign-off       +1.069    0.000     +0.133    0, 0   --        66.6%        222,852     p69_area.rst
-p98   sora_match  GDS, sign-off       P98_SETUP --        --        --     --        --           --          p69_area.rst
-p99   sora_lct    GDS, sign-off       P99_SETUP --        --        --     --        --           --          p69_area.rst
-p100  sora_match  GDS, release        P100      --        --        --     --        --           --          p69_area.rst
-p101  sora_lct    GDS, release        P101      --        --        --     --        --           --          p69_area.rst
+p98   sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p69_area.rst
+p99   sora_lct    GDS, sign-off       +1.069    0.000     +0.133    0, 0   --        66.6%        222,852     p69_area.rst
+p100  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p69_area.rst
+p101  sora_lct    GDS, sign-off       +1.069    0.000     +0.133    0, 0   --        66.6%        222,852     p69_area.rst
+p102  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p69_area.rst
+p103  sora_lct    GDS, release        +1.069    0.000     +0.133    0, 0   --        66.6%        222,852     p69_area.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
@@ -135,4 +137,5 @@ and their WNS and hold are the flow's after the clock tree on placement parasiti
 p78, whose partial sign-off (timing, layout, logic and project groups) gives its figures. Their record gives the
 global router's overflow, which the overflow column (the global placer's) does not show. p85 was stopped after
 electrical and clocks had failed. p92 and p97 are full sign-off runs of p91 and p96, p97 with ``--record``. p98 and
-p99 are ``make signoff`` on a clean clone of the release commit, and p100 and p101 its release runs.
+p99 are ``make signoff`` on a clean clone of the commit that first held the views of 2.0, p100 and p101 on a clean
+clone of the release commit, and p102 and p103 its release runs.

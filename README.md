@@ -6,11 +6,90 @@ cathode and anode windows in SEC-DED protected tables, matches them against the 
 crossings and sends the two best LCTs of every bunch crossing, eleven core cycles after the stubs. It is built as
 two levels: the top `sora_lct` with eight SRAMs, and the hardened match array `sora_match`.
 
-![Routed sora_lct](doc/sora_lct_route.png)
+![Routed sora_lct, release 2.0](doc/sora_lct_route_2.0.png)
 
-The routed top of release 1.3 (run p56, `make picture-final-sora_lct`, reduced to 16 colours): the lookup field of
-six 512x32 SRAMs, one column per table copy, `sora_match` between the two LCT tables in the east, and the input
-logic in the west band.
+The routed top of release 2.0 (run p96, `make picture-final-sora_lct`, reduced to 16 colours): the lookup field of
+six 512x32 SRAMs, one column per table copy, the LCT tables and `sora_match` in one column in the east, and the
+input logic in the west band, in a die of 2,411.28 x 1,607.52 um.
+
+## Release 2.0
+
+Release 2.0 is release 1.4's function, bit for bit and with its ID 0x5C7A03, in a die a quarter smaller: 3,876,181
+um2 against 5,192,079 um2, at aspect 1.5, with the partition of 1.3 as released and every pin on its edge and in its
+order. The top is laid out again from RTL with a new floorplan, grid, clock tree and spare plan (Sora-LCT floorplan
+notes). 1.4's patches are folded into `rtl/` and `tests/`, whose bench and cases now equal the locked ones, and 1.4
+stays the product for 1.x's slot, built from its release commit.
+
+The plan came first: the routing demand of each channel of the macro field, taken from the 1.3 top's global route,
+against the tracks of the new widths, and from that the arrangement, the pins, keep-outs, grid, clock feeds and spare
+islands. A reading of the plan with the first layout at hand gave R58 to R70 of the design review; the serious one,
+R58, found that since 1.2 the scan chains had been stitched on an unplaced netlist, in name order across the die.
+The run record is `runs/p69_area.rst`, with the channel use of the release layout and its congestion map.
+
+![Congestion of the global route, release 2.0](doc/sora_lct_congestion_2.0.png)
+
+The gcells of the release layout's global route over the router's adjusted capacity, yellow for one track over and
+red for ten or more (run p96, `make channel-use`): the row channels at the column gap's mouths and copy 1's port-0
+channel.
+
+Release 2.0 is commit `4f6a7e3`. On a clean clone of it, `make signoff` (runs p100 and p101, 35 minutes) exited 0:
+SIGNOFF PASS at `sora_match` (28 passed) and at `sora_lct` (34 passed; lock, record, rebuilt, frozen, goals, equiv,
+rtl, faults, DRC and LVS included), and every own check of `make signoff-checks` passed, with the figures of p97
+below to the last digit. `signoff run --release` at both levels (runs p102 and p103) then gave SIGNOFF PASS at both levels (28 and 34
+passed): the rebuilt views and spare maps equalled the committed ones, the record, goals and frozen table held, and
+all 19 planted faults of the top were caught. The
+commits after `4f6a7e3` change only this file, the run records and the pending list.
+
+| target | specification or goal | 1.4 (p63, p66) | 2.0 | source |
+|---|---|---|---|---|
+| die area | at most 3,894,000 um2 (goal), aspect 1.49 to 1.51 | 5,192,079 um2 | 3,876,181 um2 (2,411.28 x 1,607.52 um), aspect 1.5 | sign-off goals, p97 |
+| ports, pin edges and order | as 1.4 (1.1's slot) | unchanged | 0 changes | sign-off frozen, p97 |
+| utilization (cells, taps, macros over the core) | | 49.9% | 66.6% (macros alone 60.1%) | floorplan check, p97 |
+| wire length | | 2.09 m | 1.87 m | sign-off, p97 |
+| global route over the adjusted capacity | none | 4,642 edges by 7,818 tracks (1.3) | 2,836 edges by 3,475 tracks, none short of tracks | router, p96 |
+| clk_core, ss 1.60 V 100 C, 5% OCV | setup and hold >= 0 | +0.874 ns, +0.126 ns | +1.069 ns, +0.133 ns | sign-off, p97 |
+| scan shift | 20 MHz | setup +3.231 ns | setup +2.949 ns; chains 975, 981, 407, 407, 409, 417, 822, 822 | sign-off and scan simulation, p97 |
+| clock skew at the registers | against 1.3's 0.257 ns | 0.354 ns | 0.457 ns (port registers 0.258 ns) | sign-off clocks, p97 |
+| partition's port registers to the top's | within 0.3 ns | +0.014 / +0.023 / +0.016 ns | +0.076 / -0.052 / -0.116 ns at ss / tt / ff | flat target check, p97 |
+| partition's clock pin, ss / tt / ff | | 1.910 / 1.103 / 0.742 ns | 2.257 / 1.197 / 0.740 ns | flat target check, p97 |
+| across the boundary: setup ss, hold ff (both modes) | >= 0 | +1.661, +0.255 ns | +1.401, +0.317 ns | flat timing, p97 |
+| SRAM clock pins to their registers | within 0.5 ns | 0.368 ns | 0.305 ns | flat target check, p97 |
+| SRAM data out to the first load | about 100 um | 83.0 um (1.3) | 80.4 um | SRAM dout check, p97 |
+| SRAM paths at twice the typical arc | slack >= 0 | +1.236 ns | +1.317 ns, an estimate | review paths, p97 |
+| power at the workload (`power_mw`) | at most 85 mW (goal) | 83.02 mW | 82.84 mW | sign-off power and goals, p97 |
+| static drop | 2% | 0.301% | 0.247% | sign-off ir, p97 |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0 markers, LVS clean, 0 antenna nets | sign-off, p97 |
+| spares | about 2% of the placed cells, every register within 250 um | 435 cells, 2.64% (1.3) | 435 cells in 23 islands, 2.57%, worst register 246.1 um | spare check, p97 |
+| coverage, mutants | 90%; 85% and 70% | 99.6% / 98.9%; 30/30, 17/20 | 99.6% / 98.9%; 30/30, 17/20 | sign-off, p97 |
+| planted faults | every one caught | 16 of 16; 19 of 19 at the release | 16 of 16; 19 of 19 at the release | sign-off faults, p97 and p103 |
+
+### Status of release 2.0
+
+Closed: the fold of 1.4 with its two planted faults; the plan and its reading (R58 to R70), each finding settled;
+the die at 74.7% of 1.4's with the goal in the top's configuration; the scan stitch on placed flops with its guard;
+the clock hook's feeds of the partition and of the SRAM gates, each within 0.1 ns of its aim at the tree; the spare
+plan on the routed places with islands of their own for the counter clear; the supply points with their check; the
+router's own commands and options behind `tools/hooks.tcl`, so that the layout scripts keep to OpenROAD's;
+the views of 2.0 in `views/` and 1.4's in `views/1.4/`; the integration notes of 2.0; `make signoff` on a clean
+clone of `4f6a7e3` exits 0, and the release runs pass at both levels (p100 to p103).
+
+Open:
+- The global route of the release layout is not free of overflow: 2,836 gcell edges are over the router's adjusted
+  capacity by 3,475 tracks, most of it met1 in the row channels, though no edge is short of tracks and detailed
+  routing ends with no violation (1.3: 4,642 edges by 7,818 tracks). At 1.3's demand the row channels need about
+  21 um more of height, a die of about 3.98 mm2, above the target. Five different floorplan and placement changes
+  (p71, p72, p73, p76, p80) did not bring it down further (Sora-LCT floorplan notes, Channel plan). It stands in
+  `signoff/pending` as the project's own row `global-route-overflow`, which sign-off does not judge.
+- The skew at the registers is 0.457 ns against 1.3's 0.257 ns. The tree was built anew, and where the spread comes
+  from was not analysed; the port registers lie within 0.258 ns of their mean, inside the 0.5 ns limit. The worst
+  setup path is the packet check, from the stub input registers to `u_config.bad_packet_pending`, about 700 um
+  along the port-0 channel; the setup margin is 0.195 ns above 1.4's.
+- Scan capture and test patterns for the new chain lengths are not run; only shift is simulated. A GEM reset within
+  the setup window of a phase-B edge (R54) is stated and not simulated, as in 1.4.
+- The trial metal-only fix of 1.3 (`make spare-trial`) names nets of the 1.3 layout and was not run on 2.0; the
+  metal-only ECO stage is kept and takes its plan as a variable.
+- Releases 1.2 to 1.4 were stitched on an unplaced netlist (R58); their chains shift correctly, as their shift
+  simulations showed, but run across the die.
 
 ## Release 1.4
 
@@ -22,7 +101,9 @@ the partition's clock buffer onto a level-5 net of the clk_core tree by a routed
 changed nets with every other wire held (Sora-LCT specification, Release 1.4 plan). Every cell of 1.3 keeps its master
 and place, and only mcon and met1 to met4 change. The partition is 1.3's.
 
-The RTL and test changes are patches of the 1.3 sources in `eco/`, so 1.3 still builds from its commit. `make
+At its release commit `7b7fba3` the RTL and test changes are patches of the 1.3 sources in `eco/`, so 1.3 still
+builds from its commit; release 2.0 folds them into the sources, and the paragraphs below describe 1.4 as built at
+`7b7fba3`. `make
 signoff` builds the partition and the 1.3 top from the sources, holds the rebuilt top to the released one (`make
 eco-base`), lays the ECO out on it (`make eco-metal`) and judges it by `signoff/sora_lct_eco.toml`, which includes
 the top's locked limits, a frozen table with `base_layers` and goals of no cell added, removed, resized or moved. The
@@ -381,27 +462,24 @@ The test command, which CI runs on a clean clone:
 It runs the model's self-test, the bad cases of the project's own checks, the four-state reset check, the SRAM
 port clock check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis and
 equivalence of both levels, the reset path check on the synthesized top, both flows through placement with the
-floorplan check, the equivalence of the placed partition and `signoff run --early` on both placed layouts, and of
-release 1.4's change the patched model's self-test, its cases, the cross check's pattern test, the synthesis of the
-patched top and its equivalence. It took 10 minutes on a clean clone of `7b7fba3`.
+floorplan check, the equivalence of the placed partition and `signoff run --early` on both placed layouts. It took
+7 minutes 30 seconds on a clean clone of `5820680`.
 
-`make signoff` builds the partition to GDS and signs it off, builds the top of release 1.3 to GDS from the same
-sources, holds it to the released 1.3 layout (`make eco-base`), lays out the metal-only change of 1.4 on it
-(`make eco-metal`), writes 1.4's hand-off views and judges them by `signoff/sora_lct_eco.toml`, and then runs the
-project's own checks on the ECO (`make eco-checks`). It took 54 minutes in runs p65 and p66, 31 of them the sign-off of the ECO, whose DRC is the longest check. `make handoff`
-writes the views of the 1.3 top for chip assembly (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) into
-`build/handoff/`, and `make eco-handoff` those of 1.4 into `build/eco/handoff/`; `make views-1.4` copies 1.4's
-abstract, timing models and spare maps into `views/`, and `make views-1.3` 1.3's into `views/1.3/`, where they are
-committed. `make signoff-sora_lct` signs off the 1.3 top by `signoff/sora_lct.toml`, as 1.3 did. After the 1.3 top
-is built, `make spare-trial` makes the trial metal-only fix of 1.3 on it, `make spare-trial-signoff` judges it and
-`make spare-trial-bad spare-trial-pads-bad` runs its bad cases. `make sram-slice` runs the SRAM slice, about half
-an hour on four cores.
+`make signoff` builds the partition to GDS and signs it off, builds the top to GDS with its hand-off views and signs
+it off by `signoff/sora_lct.toml`, and then runs the project's own checks (`make signoff-checks`). It took
+35 minutes in runs p100 and p101, most of them the top's sign-off, whose DRC is its longest check. `make handoff` writes the views for chip assembly (GDS, LEF, Liberty and SPEF
+per corner, netlist, SDC) into `build/handoff/`, and `make views-release` copies the abstract, timing models and
+spare maps into `views/`, where they are committed. `make spare-plan-sora_lct` plans the top's spare islands on a
+placement without a plan and the register places of the routed top, and writes `flow/sora_lct/spare_plan.txt`. `make
+channel-use` measures the channels of the macro field on the top's global route and draws its congestion map. `make
+sram-slice` runs the SRAM slice, about half an hour on four cores.
 
-Releases 1.0, 1.1, 1.2 and 1.3 build from their release commits (`88f9c21`, `804ba1b`, `632bf7f`, `186356b`; tags
+Releases 1.0 to 1.4 build from their release commits (`88f9c21`, `804ba1b`, `632bf7f`, `186356b`, `7b7fba3`; tags
 do not travel with every copy of the repository, the commits do): `make signoff` at `88f9c21` rebuilds 1.0, at
-`804ba1b` also lays out the ECO on the rebuilt 1.0 top and signs it off, at `632bf7f` rebuilds 1.2 and at `186356b`
-rebuilds 1.3. 1.0 and 1.1 were signed off against the specification's limits and the locked bench of their time; the lock has
-changed since, and their lock check was not run again against today's.
+`804ba1b` also lays out the ECO on the rebuilt 1.0 top and signs it off, at `632bf7f` rebuilds 1.2, at `186356b`
+rebuilds 1.3, and at `7b7fba3` rebuilds 1.3 and lays out and signs off 1.4's metal-only change on it. 1.0 and 1.1
+were signed off against the specification's limits and the locked bench of their time; the lock has changed since,
+and their lock check was not run again against today's.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the sky130A PDK and the tools that
 `tools/README.rst` lists with the step each one runs. `build/` holds every result and is never committed.
@@ -413,9 +491,8 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the sky
 | tests/ | reference model, case generator and cases, testbenches, SRAM port watch, planted faults |
 | constraints/ | SDC by level and mode |
 | flow/ | flow settings and hook scripts of both levels, the spare mix and the top's plan of spare islands |
-| scripts/ | approved cell list, SRAM run-time views, slot of 1.1, spare planner, spare check and map, SRAM slice, the project's own checks and measurements |
-| views/ | abstract LEF and Liberty timing models of the routed top of 1.4 and the spare maps of both levels (used spares marked), written by `make eco-handoff`; those of 1.0 to 1.3, as released, in `views/1.0/` to `views/1.3/`, with 1.1's slot |
-| eco/ | release 1.4's change as patches of the 1.3 RTL and tests, and its planted faults |
-| signoff/ | sign-off configurations (with the ECO's and the trial fix's), the specification's locked limits, pending list |
+| scripts/ | approved cell list, SRAM run-time views, slot of 1.1, spare planner, spare check and map, supply points, channel use and congestion map, SRAM slice, the project's own checks and measurements |
+| views/ | abstract LEF and Liberty timing models of the routed top of 2.0 and the spare maps of both levels, written by `make handoff`; those of 1.0 to 1.4, as released, in `views/1.0/` to `views/1.4/`, with 1.1's slot and 1.3's base print |
+| signoff/ | sign-off configurations (with the trial fix's), the specification's locked limits, pending list |
 | runs/ | table and records of the layout runs, and the sign-off figures |
 | tools/ | tool calls, synthesis script, versions |
