@@ -33,7 +33,7 @@ sora_match  418.14 x 459.68           408.94 x 448.80              192,211
 The die is 74.7% of 1.4's. Across, the core holds the west band (250 um), the west gap (60 um), the two
 macro columns (683.1 um each) with the column gap (100 um), the east gap (96.6 um beside the tables
 and 98.4 um beside the partition), the LCT tables' column (479.78 um) and the tables' outer channel
-(40 um). We count utilization as standard cells, taps and macros over the core: 60.1% for the macros
+(40 um). Utilization counts standard cells, taps and macros over the core: 60.1% for the macros
 alone and 66.4% at detailed placement (run p96).
 
 How much further the channels would allow: in height, the snapping left the outer bands at 35.7 and
@@ -250,7 +250,7 @@ VSS are met4 straps, and a macro grid on each joins them to the met5 straps that
 flow checks after the grid is built that every macro supply pin sits on a supply net and that every
 shape of VDD and VSS is connected.
 
-The static drop limits are 2% (36 mV) at the top and 1% (18 mV) in the partition. We size the grid
+The static drop limits are 2% (36 mV) at the top and 1% (18 mV) in the partition. The grid is sized
 for 125 mW: 40 mW for the SRAMs at 5 mW each, and about 60 mW of top logic and 25 mW of partition
 logic, the vectorless estimate of the first layouts with room for the clock tree. The average
 current density is 69.4 mA over the 3.794 mm2 core of release 2.0, or 1.83e-8 A/um2.

@@ -375,7 +375,7 @@ one core period without the clock trees and give them no hold check. At chip lev
 asynchronous. The crossing phase of clk_core comes in on ``stub_strobe`` (high in phase A) and leaves on
 ``lct_strobe``, so the chip must drive ``stub_strobe`` from the same crossing count that times the stub source.
 
-We measured the insertion delay from each clock pin to the block's sinks on the p23 routed netlists of both levels
+The insertion delay from each clock pin to the block's sinks was measured on the p23 routed netlists of both levels
 with their extracted parasitics (maximum RC at ss, minimum at ff), the functional SDC and its 5% derates
 (``scripts/clock_latency.tcl``). Early is the smallest minimum-delay arrival of the rising edge, late the largest
 maximum-delay one, and the mean is taken midway between the two, as the port budgets count it.
@@ -576,7 +576,7 @@ clk_gem minimum period                        7.537               4.145         
 The insertion delays and the clock-to-output arcs of the model are nominal, while its setup and hold arcs already
 carry the SDC's derates on both the data and the clock side. The timing tool writes the earliest and the latest sink
 of each clock without the 5% derates, and the arrivals of Clocks carry them. The model's minimum times 0.95 is the
-earliest arrival that we measured from an ideal edge, and its maximum times 1.05 the latest, to within 1 ps at ss and
+earliest arrival measured from an ideal edge, and its maximum times 1.05 the latest, to within 1 ps at ss and
 ff. For clk_core at ss, 3.071 ns gives 2.917 ns at an SRAM clk0 pin and 3.413 ns gives 3.584 ns against 3.583 ns at
 the registers. At ff, 1.167 and 1.300 ns give 1.109 and 1.365 ns against 1.109 and 1.366 ns. The mean arrival, from
 which the budgets count, lies midway between early and late and is therefore a nominal figure too (clk_core
@@ -585,7 +585,7 @@ to that mean.
 
 The chip's timing must apply its own derates to the model's clock-to-output arcs and none to its setup and hold arcs,
 as ``set_timing_derate`` does without ``-cell_check``. With 5% either way on the model's delays, a chip run on the model
-gives the block's flat sign-off figures to within 6 ps on every port that we compared, at ss and ff.
+gives the block's flat sign-off figures to within 6 ps on every port compared, at ss and ff.
 
 The models handed off with release 1.0 were timed on the router's own extraction, which puts the clock trees 0.11 to
 0.12 ns (ss) and 0.07 to 0.09 ns (ff) earlier than sign-off's. Against sign-off, their hold arcs are up to 0.20 ns (ss) and 0.10 ns
@@ -633,9 +633,9 @@ Partition port budgets
 ----------------------
 
 The match array is timed on its own, so its SDC carries the share of each boundary path that lies
-in the top. We derive those shares from the top's floorplan: the partition sits in the middle of the
+in the top. Those shares come from the top's floorplan: the partition sits in the middle of the
 east region, its west edge about 1.8 mm from the west pins and 0.1 to 1.5 mm from the lookup field's
-data channels. Delays below are at ss, 1.60 V, 100 C. We take 0.5 ns for a register's clock to
+data channels. Delays below are at ss, 1.60 V, 100 C, with 0.5 ns for a register's clock to
 output, 0.75 ns per mm for a buffered met3 or met4 route, and 0.3 ns for the skew between the top's
 registers and the partition's, since the budgets count from the mean clock arrival at each level's
 own registers.
@@ -656,10 +656,10 @@ cathode_strip                      builder, ranking, bend
 - Copads. The decode is not registered at the top, so its whole cone lies outside: the syndrome's
   XOR tree (about 1.6 ns), the correction and double-error flag (about 1.2 ns), the clock to output
   of the read data register and up to 1.5 mm of route (1.5 ns), and the skew. That is 5.0 ns, and
-  we give the top 7.8 ns. The partition keeps 12.475 - 7.8 - 0.37 = 4.3 ns for its input buffers and
+  the top is given 7.8 ns. The partition keeps 12.475 - 7.8 - 0.37 = 4.3 ns for its input buffers and
   the window register's load enable, which need about 1.5 ns.
 - Stubs and controls. These leave registers in the west band and only cross the die. The route
-  follows a row channel of the lookup field, so we allow 1.8 mm (1.4 ns), and the total is 2.2 ns.
+  follows a row channel of the lookup field, so 1.8 mm (1.4 ns) is allowed, and the total is 2.2 ns.
   The budget of 4.5 ns leaves room for the detour at the channel mouths. Inside, the partition only
   registers them, so 7.6 ns is far more than it needs.
 - Pairing outputs. They are registered in the partition and reach their pins in about 1.5 ns

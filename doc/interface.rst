@@ -10,7 +10,7 @@ Terms
 -----
 
 - A crossing lasts two clk_core cycles, phase A and phase B. The stub word of crossing N is sampled at the
-  rising edge that ends its phase-A cycle. We call that edge E(N). E(N+1) = E(N) + 2 cycles.
+  rising edge that ends its phase-A cycle, called E(N) here. E(N+1) = E(N) + 2 cycles.
 - Edges are counted in clk_core cycles from E(N), so E(N)+11 is eleven rising edges after E(N).
 - A stub crossing is counted on the stub bus. A GEM crossing is one word of the GEM bus. GEM crossing M carries
   the clusters that belong to stub crossing M.

@@ -5,7 +5,7 @@ Sora-LCT is the GEM-CSC stub correlator of the endcap muon trigger ASIC, one per
 clusters of the two GEM layers into copads, looks up each copad's half-strip window and wire-group range, compares
 the copads of three crossings with the four cathode-anode pairings of the chamber's CSC stubs, and sends the two
 best LCTs of every bunch crossing. The core runs on clk_core at 80.16 MHz, twice the bunch clock, so a crossing
-takes two core cycles, which we call phase A and phase B. The block takes one crossing every two cycles with all
+takes two core cycles, called phase A and phase B. The block takes one crossing every two cycles with all
 copad slots full, and its latency is 11 core cycles on every crossing.
 
 The block is built in sky130 from the approved subset of sky130_fd_sc_hd and eight SRAM macros of
@@ -507,7 +507,7 @@ The met5 straps cross the SRAMs and the partition and join their met4 supply pin
 met4 with its supply pins on met4.
 
 The static IR drop limit is 3% per rail, counting each SRAM at 5 mW (Sora-LCT requirements, Requirements). The drops
-of the two levels add, so we split it as 2% for the top and 1% for the partition, each measured from its own supply
+of the two levels add, so it is split as 2% for the top and 1% for the partition, each measured from its own supply
 pins.
 
 Power
@@ -528,7 +528,7 @@ extracted parasitics and the uncertainties of the clock table. The shift mode is
 After uncertainty and OCV about 11.5 ns of the 12.475 ns cycle is left for logic and wire.
 
 The SRAMs have typical views only. Sign-off derates them by 10%, but the kit's own cells are 1.3 to 2.0 times
-slower at ss than at tt, so we plan every SRAM path at twice its typical delay, and those figures are estimates. For
+slower at ss than at tt, so every SRAM path is planned at twice its typical delay, and those figures are estimates. For
 a read, the data leave on the falling edge, 6.24 ns after the rising edge, and the macro takes at most 0.53 ns at
 typical, 1.06 ns as planned. That leaves 12.475 - 6.24 - 1.06 - 0.37 = 4.8 ns for the dout buffer, the wire to the
 read data register and its setup. Address and control setup is 0.10 ns at typical and is planned at 0.21 ns.

@@ -93,7 +93,7 @@ Mutants and coverage
 The sign-off command's mutant check passes at both levels with its default draw: 30 of 30 mutants and 19 of 20 in
 control logic at each level (runs p24 and p25, as in p19 and p20). The two survivors, and the partition's mutant 95
 that the command sets aside, cannot change an output. The command also set aside, by its rule and without a proof,
-mutant 102 of the top and mutant 106 of the partition. We worked through both, and neither can change an output
+mutant 102 of the top and mutant 106 of the partition. Both were analysed, and neither can change an output
 while scan_en is 0.
 
 - Mutant 102 of the top holds the bank compare of slot 0 against bank 1 of copy 0 at 1, so a valid slot 0 also
