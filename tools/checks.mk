@@ -93,6 +93,75 @@ test-scan-sram: $(SIM_SRAMS)
 
 test-scan: test-scan-sora_match test-scan-sora_lct test-scan-sram
 
+# SCAN CAPTURE SIMULATION
+# The routed top with the routed partition is loaded by shift, takes one capture edge with scan_en low on
+# clk_core (even patterns) or clk_gem (odd ones) while the other clock stays low, and is unloaded by shift.
+# Every unloaded bit is compared with the netlists before scan insertion of both levels, loaded directly
+# with the same pattern in the same run. That reference keeps the layout's flop names, so the chains map
+# onto it by name.
+CAPTURE_DIR := build/scan/capture
+CAPTURE_BENCH := tests/tb/sora_capture_tb.sv
+CAPTURE_REFERENCE := build/sora_lct/synth/sora_lct.v build/sora_match/synth/sora_match.v
+CAPTURE_FAULTS := tests/cases/scan_capture_faults.txt
+CAPTURE_PATTERNS := 48
+CAPTURE_BAD_PATTERNS := 4
+CAPTURE_MAP = $(PYTHON) scripts/scan_capture.py --top sora_lct --reference $(CAPTURE_REFERENCE) \
+  --reference-out $(CAPTURE_DIR)/reference.v --map-out $(CAPTURE_DIR)/sora_capture_map.svh \
+  --access-out $(CAPTURE_DIR)/sora_capture_access.svh --list-out $(CAPTURE_DIR)/flops.txt
+
+# $1 run name, $2 layout netlists, $3 patterns
+define scan_capture
+	@printf '%s\n' '--threads $(CHECK_THREADS)' '--timescale 1ns/1ps' -I$(CAPTURE_DIR) $(SIM_CELLS) $(SIM_SRAMS) \
+	  $2 $(CAPTURE_DIR)/reference.v $(CAPTURE_BENCH) > $(CAPTURE_DIR)/$1.f
+	@$(call simulate_gates,$(CAPTURE_DIR)/$1.f,sora_capture_tb,+patterns=$3) > $(CAPTURE_DIR)/$1.log 2>&1 || true
+endef
+
+# $1 run name, $2 and $3 texts of the expected BENCH FAIL line, $4 the fault
+define capture_bad_case
+	if grep -qx 'BENCH PASS' $(CAPTURE_DIR)/$1.log; then echo "FAIL scan capture passed $4"; exit 1; fi; \
+	if grep 'BENCH FAIL' $(CAPTURE_DIR)/$1.log | grep -F "$2" | grep -qF "$3"; then \
+	  grep 'BENCH FAIL' $(CAPTURE_DIR)/$1.log | grep -F "$2" | grep -F "$3" | head -n 2; \
+	  echo "PASS scan capture with $4 failed as it must"; \
+	else tail -n 20 $(CAPTURE_DIR)/$1.log; echo "FAIL scan capture with $4 failed without: $2 ... $3"; exit 1; fi
+endef
+
+capture: $(SIM_SRAMS)
+	@mkdir -p $(CAPTURE_DIR)
+	@$(CAPTURE_MAP) $(SCAN_NETLISTS_sora_lct) > $(CAPTURE_DIR)/map.log 2>&1 || { cat $(CAPTURE_DIR)/map.log; \
+	  echo "FAIL scan capture: no map of the chains (log $(CAPTURE_DIR)/map.log)"; exit 1; }
+	@cat $(CAPTURE_DIR)/map.log
+	$(call scan_capture,sora_lct,$(SCAN_NETLISTS_sora_lct),$(CAPTURE_PATTERNS))
+	@grep -E '^capture|^clock gate|SRAM macros' $(CAPTURE_DIR)/sora_lct.log || true
+	@$(call sim_verdict,$(CAPTURE_DIR)/sora_lct.log,scan capture sora_lct)
+
+# The bad cases are copies of the top's layout netlist under the map of the real layout: one clock gate's
+# test enable tied low, which must miss shift clocks, another's tied high, which must capture where its
+# enable is low, and one flop taken off its chain, whose chain must fail.
+test-capture: $(SIM_SRAMS)
+	@mkdir -p $(CAPTURE_DIR)
+	@gate=$$(awk '$$1 == "gate_low" {print $$2}' $(CAPTURE_FAULTS)); \
+	$(CAPTURE_MAP) --tie "$$gate/SCE=1'b0" --tie-out $(CAPTURE_DIR)/gate_low.v $(SCAN_NETLISTS_sora_lct) \
+	  > $(CAPTURE_DIR)/gate_low.map.log 2>&1 || { cat $(CAPTURE_DIR)/gate_low.map.log; exit 1; }
+	$(call scan_capture,gate_low,$(CAPTURE_DIR)/gate_low.v $(SIGNOFF_OUT)/sora_match/layout/final.v,$(CAPTURE_BAD_PATTERNS))
+	@gate=$$(awk '$$1 == "gate_low" {print $$2}' $(CAPTURE_FAULTS)); \
+	$(call capture_bad_case,gate_low,clock gate $$gate: ,missed shift clocks,the test enable of $$gate tied low)
+	@gate=$$(awk '$$1 == "gate_high" {print $$2}' $(CAPTURE_FAULTS)); \
+	$(CAPTURE_MAP) --tie "$$gate/SCE=1'b1" --tie-out $(CAPTURE_DIR)/gate_high.v $(SCAN_NETLISTS_sora_lct) \
+	  > $(CAPTURE_DIR)/gate_high.map.log 2>&1 || { cat $(CAPTURE_DIR)/gate_high.map.log; exit 1; }
+	$(call scan_capture,gate_high,$(CAPTURE_DIR)/gate_high.v $(SIGNOFF_OUT)/sora_match/layout/final.v,$(CAPTURE_BAD_PATTERNS))
+	@gate=$$(awk '$$1 == "gate_high" {print $$2}' $(CAPTURE_FAULTS)); \
+	$(call capture_bad_case,gate_high,clock gate $$gate: ,differ after capture,the test enable of $$gate tied high)
+	@flop=$$(awk '$$1 == "dropped" {print $$2}' $(CAPTURE_FAULTS)); \
+	$(PYTHON) scripts/scan_chains.py --top sora_lct --bypass "$$flop" --bypass-out $(CAPTURE_DIR)/dropped.v \
+	  $(SCAN_NETLISTS_sora_lct) || exit 1
+	$(call scan_capture,dropped,$(CAPTURE_DIR)/dropped.v $(SIGNOFF_OUT)/sora_match/layout/final.v,$(CAPTURE_BAD_PATTERNS))
+	@flop=$$(awk '$$1 == "dropped" {print $$2}' $(CAPTURE_FAULTS)); \
+	chain=$$(awk -v flop="$$flop" '$$5 == flop {print $$1}' $(CAPTURE_DIR)/flops.txt); \
+	test -n "$$chain" || { echo "FAIL scan capture: $$flop is on no chain of the map"; exit 1; }; \
+	$(call capture_bad_case,dropped,chain $$chain: ,captured bits on,$$flop taken off chain $$chain)
+
+.PHONY: capture test-capture
+
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # Every stage's database of each level is written out so that each netlist from synthesis to routing is
 # held to the approved cells.
