@@ -194,8 +194,9 @@ signoff-sora_lct: layout-top
 	signoff run signoff/sora_lct.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct
 
 # The project's own checks, on the layouts and sign-off folders of both levels.
-signoff-checks: flat-timing scan check-targets reset-paths-layout xcheck sram-dout review-paths port-clocks rtl-rest \
-	spare-check test-spare-check test-full-scan partition-base test-partition-base supply-points test-supply-points
+signoff-checks: flat-timing scan capture test-capture check-targets reset-paths-layout xcheck sram-dout review-paths \
+	port-clocks rtl-rest spare-check test-spare-check test-full-scan partition-base test-partition-base supply-points \
+	test-supply-points
 
 # SUPPLY POINTS
 # Sign-off feeds the grid at both ends of each met5 strap, 12 um inside the die, as power.sources lists
