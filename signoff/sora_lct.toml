@@ -115,12 +115,12 @@ modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive during shift"
 
 # SLOT
-# Release 2.0 is a smaller slot, but every signal pin keeps its port, its edge and its order along the
-# edge from the slot of 1.1, which 1.2 to 1.4 kept (make slot-1.1 at the 1.4 release commit wrote it).
+# Release 2.1 is a drop-in for 2.0: the same die and core, ports, pin shapes and pin order as the slot that
+# make slot-2.0 wrote from the routed top of the 2.0 release commit.
 [frozen]
-start = "views/1.1/sora_lct_slot.def"
-keep = ["ports", "pin_order"]
-reason = "release 2.0 moves to a smaller slot but keeps the ports and the edge and order of every pin of 1.4"
+start = "views/2.0/sora_lct_slot.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.1 changes the clock tree only and keeps 2.0's slot for chip assembly"
 
 # OUTLINE
 # Release 2.0's slot: at most three quarters of the die of releases 1.0 to 1.4, at the locked aspect.
