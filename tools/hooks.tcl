@@ -20,3 +20,19 @@ proc routed_extract {rules} {
 proc eco_route_options {} {
   return {-bridge_antennas}
 }
+
+# ESTIMATES FROM THE EXTRACTION RULES
+# Wire estimates that foretell extraction by the given rules, in place of the platform's values per
+# layer. They stay in force for later estimates.
+proc estimate_by_rules {rules} {
+  set_extraction_rules_file -flow $rules
+}
+
+# TREE EVENED ON GLOBAL ROUTES
+# The standing trees are evened out on wire estimates from the global routes that foretell extraction
+# by the given rules, without regard to the data paths.
+proc even_clock_trees {rules max_skew max_slew} {
+  estimate_by_rules $rules
+  estimate_parasitics -global_routing
+  repair_clock_tree -max_skew $max_skew -max_slew $max_slew -no_timing -judge_by skew -rounds 8 -more_rounds
+}

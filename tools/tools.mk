@@ -172,7 +172,10 @@ flow-sora_lct: views-sora_match
 # The top's own stages, on the partition's views and GDS as they stand, so that the partition's rules
 # above are not run again. LAYOUT_TARGET names the flow's target, or do-STAGE to start a stage over.
 LAYOUT_TARGET ?= finish
-CTS_ARGS_sora_lct = -sink_clustering_enable -repair_clock_nets -max_skew 0.2
+# The top's tree aims at 0.25 ns of slew at the slow corner: at the builder's own aim of 0.16 ns it took 12 to
+# 15 levels and 3.4 ns to reach the registers, at 0.25 ns 8 to 10 levels and 2.7 ns, and the evening and trim
+# that follow keep the typical corner's clock slew under sign-off's 150 ps.
+CTS_ARGS_sora_lct = -sink_clustering_enable -repair_clock_nets -max_skew 0.2 -max_slew 0.25
 
 layout-sora_lct:
 	test -f build/sora_lct/synth/sora_lct.v
