@@ -18,7 +18,21 @@ unset_case_analysis [get_ports test_mode]
 routed_extract $::env(SLOW_RCX_RULES)
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
+
+# CLOCK TRIM ON THE ROUTED WIRES
+# The leaves are trimmed once more on the extracted wires, which the trim on the global routes could
+# only foretell to within about 0.1 ns, and resized cells are routed again with the repair's changes.
+source [file join [file dirname [info script]] clock_trim.tcl]
+clock_trim $::env(REPORTS_DIR)/5_2_clock_trim.txt {} 0.03 0
 detailed_placement
+foreach inst [lsort -unique $::clock_trim_changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getWire] != "NULL" && ![$net isSpecial]} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 set_case_analysis 0 [get_ports test_mode]

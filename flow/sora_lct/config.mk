@@ -116,6 +116,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair_sora_lct.tcl
 export REPAIR_SDC_FILE = $(PROJECT_ROOT)/constraints/sora_lct.flow.sdc
 export HOLD_SLACK_MARGIN = 0.15
+# The tree is evened out on a global route of the placed design within the tree step, and trimmed at
+# its leaves on the routing step's own global routes, both with estimates from the slow extraction rules
+# (Sora-LCT floorplan notes, Clock tree).
+export CTS_EVEN_SKEW = 0.08
+export CTS_EVEN_SLEW = 0.21
+export CLOCK_ESTIMATE_RULES = $(SLOW_RCX_RULES)
 # In the smaller outline the packet check from the stub input registers to the configuration unit runs
 # about 700 um along the port-0 channel, and came to +0.50 ns at sign-off when repair stopped at zero
 # slack, so repair keeps 0.4 ns in hand.
@@ -123,6 +129,7 @@ export SETUP_SLACK_MARGIN = 0.4
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers_sora_lct.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_trim_sora_lct.tcl
 # Antennas are left to the repair after detailed routing, which bridges with metal. Diodes or
 # repeaters on the global routes loaded the long nets across the lookup field and broke their slew.
 export SKIP_ANTENNA_REPAIR = 1
