@@ -128,6 +128,12 @@ reason = "release 2.1 changes the clock tree only and keeps 2.0's slot for chip 
 figure = "die_area_um2"
 max = 3894000
 
+# CLOCK TREE
+# The top's registers within 0.25 ns of each other at ss (Sora-LCT floorplan notes, Clock tree).
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.25
+
 # POWER
 # The workload's power with the SRAM port clocks gated (Sora-LCT specification, Power).
 [[goal]]

@@ -3,9 +3,9 @@
 # branches: the clock gate of the lookup's held words drives 170 registers across 1.5 mm, and its
 # branch came 0.1 ns behind the rest once routed. On the global routes with estimates from the
 # extraction rules, and again on the extracted wires, each leaf whose registers sit more than a band
-# off the registers' mean is
-# tried at the other sizes of its cell, and then its driver, and the size that brings the leaf nearest
-# the mean is kept if no other leaf leaves the band, or its own offset, by more than
+# off the registers' mean is tried at the other sizes of its cell, and then its driver, and the size
+# that brings the leaf nearest the mean is kept if no other leaf leaves the band, or its own offset, by
+# more than
 # clock_trim_disturbance. No trial may leave a register pin's slew over clock_trim_slew at the slow
 # corner (sign-off's limit is 150 ps at the typical one, which came to about 60% of the slow corner's
 # figure on these trees), and leaves over it are first given the smallest size that meets it.
