@@ -11,10 +11,13 @@ TRIAL_LEFS = TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) \
 	ADDITIONAL_LEFS="$(abspath $(SRAM_LEFS)) $(PARTITION_RESULTS)/sora_match.lef"
 
 # {pair NET UNIT} puts the unit's two inv_2 in series on NET, {buffer NET UNIT} its buf_2. The two
-# below come from spare-trial-pick on the 1.3 layout, from islands that no group of the counter clear
-# draws on. On a development layout a buffer on u_lookup._0899_ from spare_i03_u0 left a short between
-# its two nets on met2.
-TRIAL_EDITS ?= {pair _3508_ spare_i04_u0} {buffer u_copad._3626_ spare_i08_u0}
+# below come from spare-trial-pick on the 2.0 layout. Islands 14 and 11 lie north and east of the
+# partition, in two of the least used channels of the top, and no group of the counter clear draws on
+# them (the spare check takes the groups' cells, repair buffers included, from islands 0, 1, 12 and 15
+# to 21). Both nets are synthesis's, so a layout of the same netlist has them whatever its buffers and
+# clock tree are named. On a 1.3 development layout a buffer on u_lookup._0899_ from spare_i03_u0 left
+# a short between its two nets on met2.
+TRIAL_EDITS ?= {pair u_lct_builder._0207_ spare_i14_u0} {buffer u_lct_builder._0131_ spare_i11_u0}
 
 # CANDIDATES
 # Nets within TRIAL_REACH um of a unit's inv_2 pair or buf_2, with TRIAL_MIN_SLACK ns of setup slack
@@ -71,12 +74,13 @@ spare-trial:
 
 # The li1 pads of the routed nets' mcon vias, before and after, must lie on their nets' li1 pins, since
 # the frozen check leaves li1 unheld. The spare check then reads the trial layout with the used spares'
-# pins no longer held to their tie nets.
+# pins no longer held to their tie nets, and the mask list follows.
 spare-trial-check:
 	$(PYTHON) scripts/via_pads.py $(TRIAL_START_DEF) --lef $(CELL_LEF) --nets $(TRIAL)/edit/routed_nets.txt --label start
 	$(PYTHON) scripts/via_pads.py $(TRIAL)/final/sora_lct.def --lef $(CELL_LEF) --nets $(TRIAL)/edit/routed_nets.txt --label trial
 	$(call spare_check,sora_lct,$(TRIAL)/final/sora_lct.def) --used $(TRIAL)/edit/used.txt > $(TRIAL)/spares.txt; \
 		status=$$?; cat $(TRIAL)/spares.txt; exit $$status
+	$(MAKE) --no-print-directory spare-trial-masks
 
 # The bad case moves the first li1 pad of the first routed net 1 um along its wire, off its pin.
 spare-trial-pads-bad:
@@ -90,6 +94,30 @@ spare-trial-pads-bad:
 	if grep -q '^FAIL via pads: bad: 1 of ' $(TRIAL)/bad/pads.txt; then \
 	  cat $(TRIAL)/bad/pads.txt; echo "PASS via pads failed on the moved pad as it must"; \
 	else cat $(TRIAL)/bad/pads.txt; echo "FAIL via pads stopped without a verdict"; exit 1; fi
+
+# MASKS
+# The layers of the trial GDS that differ from the release's, compared flat where the cells differ: only
+# mcon to met4 may. The bad cases are the trial GDS with a standard cell moved by a site, and with a
+# met5 rectangle added.
+TRIAL_START_GDS ?= $(TRIAL_START_DEF:.def=.gds)
+
+spare-trial-masks:
+	$(KLAYOUT_PYTHON) scripts/mask_diff.py compare $(TRIAL_START_GDS) $(TRIAL)/final/sora_lct.gds \
+		--top sora_lct --label trial | tee $(TRIAL)/masks.txt; exit $${PIPESTATUS[0]}
+
+spare-trial-masks-bad:
+	@mkdir -p $(TRIAL)/bad
+	@status=0; for entry in $(MASK_BAD_CASES); do \
+	  case=$${entry%%:*}; message=$${entry#*:}; out=$(TRIAL)/bad/masks_$$case; \
+	  $(KLAYOUT_PYTHON) scripts/mask_diff.py $$case $(TRIAL)/final/sora_lct.gds --top sora_lct --out $$out.gds \
+	    > $$out.log 2>&1 || { cat $$out.log; status=1; continue; }; \
+	  if $(KLAYOUT_PYTHON) scripts/mask_diff.py compare $(TRIAL_START_GDS) $$out.gds --top sora_lct \
+	      --label $$case > $$out.txt 2>&1; then \
+	    echo "FAIL mask diff passed the trial GDS of bad case $$case"; status=1; \
+	  elif grep -q "^FAIL mask diff $$case: .*$$message" $$out.txt; then \
+	    grep 'bad case' $$out.log; echo "PASS mask diff failed on bad case $$case of the trial as it must"; \
+	  else tail -n 5 $$out.txt; echo "FAIL mask diff stopped without the layers of bad case $$case"; status=1; fi; done; \
+	exit $$status
 
 # SIGN-OFF OF THE TRIAL
 TRIAL_CHECKS ?= frozen,equiv,structure,routing,antenna,slack,electrical,lvs
@@ -112,4 +140,5 @@ spare-trial-bad:
 	  echo "PASS spare trial bad case: the frozen check refused the new cell as it must"; \
 	else tail -n 10 $(TRIAL)/bad/signoff.log; echo "FAIL spare trial bad case: the frozen check stopped without the new cell"; exit 1; fi
 
-.PHONY: spare-trial-pick spare-trial spare-trial-check spare-trial-pads-bad spare-trial-signoff spare-trial-bad
+.PHONY: spare-trial-pick spare-trial spare-trial-check spare-trial-pads-bad spare-trial-masks spare-trial-masks-bad \
+	spare-trial-signoff spare-trial-bad
