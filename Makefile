@@ -200,9 +200,11 @@ signoff-checks: flat-timing scan capture test-capture check-targets reset-paths-
 
 # SUPPLY POINTS
 # Sign-off feeds the grid at both ends of each met5 strap, 12 um inside the die, as power.sources lists
-# them. The list must match the straps of the routed top. The bad case is the list of releases 1.0 to 1.4.
+# them. The list must match the straps of the routed top, in the trial fix's configuration too. The bad
+# case is the list of releases 1.0 to 1.4.
 supply-points:
 	$(PYTHON) scripts/supply_points.py build/sora_lct/final/sora_lct.def --check signoff/sora_lct.toml
+	$(PYTHON) scripts/supply_points.py build/sora_lct/final/sora_lct.def --check signoff/sora_lct_trial.toml
 
 test-supply-points:
 	@mkdir -p build/supply_points_bad
