@@ -118,6 +118,7 @@ p100  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --   
 p101  sora_lct    GDS, sign-off       +1.069    0.000     +0.133    0, 0   --        66.6%        222,852     p69_area.rst
 p102  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p69_area.rst
 p103  sora_lct    GDS, release        +1.069    0.000     +0.133    0, 0   --        66.6%        222,852     p69_area.rst
+p104  sora_lct    trial, sign-off     +1.069    0.000     +0.133    0, 0   --        66.6%        222,852     p104_spare_trial.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
@@ -138,4 +139,5 @@ p78, whose partial sign-off (timing, layout, logic and project groups) gives its
 global router's overflow, which the overflow column (the global placer's) does not show. p85 was stopped after
 electrical and clocks had failed. p92 and p97 are full sign-off runs of p91 and p96, p97 with ``--record``. p98 and
 p99 are ``make signoff`` on a clean clone of the commit that first held the views of 2.0, p100 and p101 on a clean
-clone of the release commit, and p102 and p103 its release runs.
+clone of the release commit, and p102 and p103 its release runs. p104 is the trial metal-only fix on the routed top of
+release 2.0, judged by a whole sign-off run of its own configuration.
