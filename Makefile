@@ -194,7 +194,7 @@ signoff-sora_lct: layout-top
 	signoff run signoff/sora_lct.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct
 
 # The project's own checks, on the layouts and sign-off folders of both levels.
-signoff-checks: flat-timing scan capture test-capture check-targets reset-paths-layout xcheck sram-dout review-paths \
+signoff-checks: flat-timing scan capture test-capture check-targets reset-paths-layout xcheck sram-dout review-paths clock-tree \
 	port-clocks rtl-rest spare-check test-spare-check test-full-scan partition-base test-partition-base supply-points \
 	test-supply-points
 
@@ -263,6 +263,32 @@ test-rtl-rest:
 	else cat build/rest_proof_bad.log; echo "FAIL rest proof stopped without a verdict"; exit 1; fi
 
 .PHONY: rtl-rest test-rtl-rest
+
+# CLOCK TREE REPORT
+# Arrival of the top's register clock pins by clock, corner, floorplan region and tree level on the top's
+# sign-off layout, with the earliest and latest register and the branch to each. A report beside
+# sign-off's clock_skew_ns, which is the spread of the same arrivals at ss.
+CLOCK_TREE_DIR = $(SIGNOFF_OUT)/clock_tree
+
+# $1 corner, $2 view corner of the partition
+define clock_tree
+	SIGNOFF_OUT=$(SIGNOFF_OUT)/sora_lct CORNER=$1 SDC=constraints/sora_lct.func.sdc REPORT=$(CLOCK_TREE_DIR)/$1.tsv \
+	LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$1.lib $(KIT_SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_$2.lib" \
+	openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/clock_tree_report.tcl > $(CLOCK_TREE_DIR)/$1.log 2>&1 \
+		|| { tail -n 20 $(CLOCK_TREE_DIR)/$1.log; exit 1; }
+	for clock in clk_core clk_gem; do \
+		$(PYTHON) scripts/clock_tree_table.py $(CLOCK_TREE_DIR)/$1.tsv $(SIGNOFF_OUT)/sora_lct/layout/final.def \
+			--clock $$clock --label $1 > $(CLOCK_TREE_DIR)/$1_$$clock.txt || exit 1; \
+		head -n 1 $(CLOCK_TREE_DIR)/$1_$$clock.txt; done
+endef
+
+clock-tree:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@$(call clock_tree,ss_100C_1v60,slow)
+	@$(call clock_tree,tt_025C_1v80,typical)
+	@$(call clock_tree,ff_n40C_1v95,fast)
+
+.PHONY: clock-tree
 
 # REVIEW PATHS
 # The SRAM paths and the pop cycle that the design review named, on the top's sign-off layout. Every
