@@ -194,9 +194,9 @@ signoff-sora_lct: layout-top
 	signoff run signoff/sora_lct.toml $(SIGNOFF_FLAGS) --out build/signoff/sora_lct
 
 # The project's own checks, on the layouts and sign-off folders of both levels.
-signoff-checks: flat-timing scan capture test-capture check-targets reset-paths-layout xcheck sram-dout review-paths clock-tree \
-	port-clocks rtl-rest spare-check test-spare-check test-full-scan partition-base test-partition-base supply-points \
-	test-supply-points
+signoff-checks: flat-timing scan capture test-capture check-targets reset-paths-layout xcheck sram-dout review-paths \
+	clock-tree clock-latency port-clocks rtl-rest spare-check test-spare-check test-full-scan partition-base \
+	test-partition-base supply-points test-supply-points
 
 # SUPPLY POINTS
 # Sign-off feeds the grid at both ends of each met5 strap, 12 um inside the die, as power.sources lists
@@ -289,6 +289,28 @@ clock-tree:
 	@$(call clock_tree,ff_n40C_1v95,fast)
 
 .PHONY: clock-tree
+
+# CLOCK INSERTION
+# Insertion delay from each clock pin to the sinks of both levels at ss, tt and ff on the sign-off
+# layouts and parasitics, from an ideal edge at the pins as the timing models count it, for the
+# integration notes.
+# $1 corner, $2 view corner of the partition
+define clock_latency
+	LATENCY_CORNER=$1 LATENCY_TOP=sora_lct LATENCY_IDEAL_PORTS=1 \
+	LATENCY_LEVELS="- $(SIGNOFF_OUT)/sora_lct u_match $(SIGNOFF_OUT)/sora_match" LATENCY_SDC=constraints/sora_lct.func.sdc \
+	LATENCY_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$1.lib $(KIT_SRAM_LIBS)" \
+	sta -no_splash -exit scripts/clock_latency.tcl > $(CLOCK_TREE_DIR)/latency_$1.txt 2>&1 \
+		|| { tail -n 20 $(CLOCK_TREE_DIR)/latency_$1.txt; exit 1; }
+	grep -A12 '^clock latency' $(CLOCK_TREE_DIR)/latency_$1.txt
+endef
+
+clock-latency:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@$(call clock_latency,ss_100C_1v60)
+	@$(call clock_latency,tt_025C_1v80)
+	@$(call clock_latency,ff_n40C_1v95)
+
+.PHONY: clock-latency
 
 # REVIEW PATHS
 # The SRAM paths and the pop cycle that the design review named, on the top's sign-off layout. Every
