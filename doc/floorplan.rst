@@ -178,6 +178,87 @@ fence that held those two units in the west band (p73, p79) did worse still.
 
 No macro leaves a sliver of row against the core edge, since a row under 14 um gets no tap.
 
+Clock tree
+----------
+
+Both clocks enter on met3 pins of the west edge, ``clk_core`` 1,486.8 um up and ``clk_gem`` 1,149.5 um
+up. The placement before the tree is the same in 2.0 and 2.1, so the sinks below hold for both.
+
+=======================  =================  =========  =================
+region                   clk_core           of them    clk_gem
+                         registers          gated      registers
+=======================  =================  =========  =================
+west band                276                257        1,736
+west gap                 90                 71         220
+copy 0 port-1 channel    115                114
+copy 0 port-0 channel    83                 59
+column gap               54                 51
+copy 1 port-1 channel    115                115
+copy 1 port-0 channel    411                150
+east gap                 36                 36
+east region              460                367
+all                      1,640              1,220      1,956
+=======================  =================  =========  =================
+
+``clk_core`` also clocks the 16 SRAM pins, each behind its port's clock gate, and the partition's pin,
+which the tree builder does not see (below). Ten register clock gates of ``clk_core`` stand between the
+tree and 1,220 registers. Seven serve one region each. Three span the lookup field: the hold gate
+(``u_lookup.u_hold_gate``, 170 registers from 294 to 1,808 um across), the read gate (256 registers,
+807 to 1,821 um) and the configuration check gate (47 registers, 597 to 1,467 um). The eight entry
+gates of the GEM FIFO take 242 registers each of ``clk_gem``, all in the west band and gap.
+
+Release 2.0's tree spread the top's ``clk_core`` registers over 0.457 ns at ss, with a mean arrival of
+3.609 ns (p97). The builder had balanced them to 0.136 ns on placement estimates at 12 to 15 cells from
+the port, many of them ``buf_1``, ``buf_2`` and ``clkbuf_1`` cells that it adds as delay. Once routed,
+the branches through the crowded row channels and the column gap ran longer and on met1 and met2 in
+places, and their weak cells slowed most. The table gives how well each estimate on 2.0's routed
+layout (p96, signed off in p97) followed sign-off's arrival at each register.
+
+===========================================  ==================  =========  =========
+estimate                                     spread of the       error,     error,
+                                             arrivals (ns)       std. dev.  range (ns)
+===========================================  ==================  =========  =========
+placement, platform wire values              0.124               0.081      0.383
+placement, extraction rules                  0.281               0.068      0.348
+global routes, extraction rules              0.393               0.029      0.159
+routed wires, the flow's extraction          0.452               0.022      0.114
+sign-off                                     0.457
+===========================================  ==================  =========  =========
+
+The 2.1 tree is built, evened and trimmed in that order of estimates:
+
+* Builder. The tree builder aims at 0.25 ns of slew at the registers at ss, in place of its own
+  0.16 ns, and keeps its skew bound of 0.2 ns, which its reserve for routing takes up, so it
+  balances as far as its placement estimates go. At 0.25 ns it builds 8 to 10 cells from the port
+  and reaches the registers in 2.62 to 2.69 ns (p111), against 12 to 15 cells and 3.39 to 3.44 ns.
+  The leaves drive up to the builder's 64 register pins; a cap of 32 took the tree to 3.5 ns (p112). No
+  cluster diameter is set. The cells are the builder's choice of buffers and inverters; a list of
+  clock buffers alone took 13 levels and 3.7 ns (p106).
+* Evening. Within the tree step, before the macros are fed, the tree is evened out to 0.08 ns on a
+  global route of the placed design, with estimates from the slow extraction rules, at a slew aim of
+  0.21 ns, and with the SRAM clock pins held off (``flow/scripts/cts_repair_sora_lct.tcl``).
+* Trim. On the routing step's own global routes, and again on the extracted wires after detailed
+  routing, each leaf whose registers sit more than 0.05 ns (then 0.03 ns) off the registers' mean is
+  tried at the other sizes of its cell and of its driver (``flow/scripts/clock_trim.tcl``). No trial
+  may leave a register's clock slew over 0.225 ns at ss, which was about 135 ps at tt, against
+  sign-off's limit of 150 ps. A leaf that no size brings under that limit is split in two on the
+  global routes.
+
+The goal is 0.25 ns at ss, 2% of the period and two thirds of the setup uncertainty of 0.37 ns. The
+trim on the global routes can only foretell the routed arrivals to within about 0.1 ns, so the last
+trim works on the extracted wires, whose error against sign-off was 0.11 ns at most.
+
+The root cell stands beside the port, and the first net runs down the west band into copy 0's port-0
+channel. There the trunk splits west to the west band and east along the port-0 channels, across the
+column gap, to the east region. No clock wire crosses a macro, since met1 to met3 are closed over the
+SRAMs. No routing rule is added to the builder's own, which gives its upper levels double spacing.
+In the development layout p124 that was 40 nets and 10.3 mm, almost all on met3 and met4, each
+taking about 2.5 tracks where a signal takes one. A trunk along a row channel thus takes under 2% of
+its adjusted met3 capacity (135 to 176 tracks).
+
+The partition's pin and the SRAM gates' clock pins are fed after the evening and before the trim, as
+below, so that their aims follow the evened tree.
+
 Clock feeds of the macros
 -------------------------
 
