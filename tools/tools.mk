@@ -207,7 +207,15 @@ picture-final-sora_match picture-final-sora_lct: picture-final-%:
 		IMAGE_DEF=$(CURDIR)/build/$*/final/$*.def IMAGE_PNG=$(CURDIR)/build/$*/final/$*.png \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image_final.tcl RUN_LOG_NAME_STEM=picture_final run
 
-.PHONY: picture-final-sora_match picture-final-sora_lct
+# Picture of the top's clock nets over its macros, from the same DEF.
+picture-clock-sora_lct:
+	QT_QPA_PLATFORM=offscreen $(PIN_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(CURDIR)/flow/sora_lct/config.mk WORK_HOME=$(CURDIR)/build/sora_lct/flow \
+		OPENROAD_EXE=$$(command -v $(OPENROAD_VIEWER)) NUM_CORES=$(THREADS) \
+		IMAGE_DEF=$(CURDIR)/build/sora_lct/final/sora_lct.def IMAGE_PNG=$(CURDIR)/build/sora_lct/final/sora_lct_clock.png \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image_clock.tcl RUN_LOG_NAME_STEM=picture_clock run
+
+.PHONY: picture-final-sora_match picture-final-sora_lct picture-clock-sora_lct
 # The top's own views for chip assembly, from its routed layout: LEF, and Liberty and SPEF per corner.
 # Each model is timed on the parasitics that view-parasitics-sora_lct extracts from the exported layout.
 views-sora_lct: view-parasitics-sora_lct
