@@ -232,17 +232,25 @@ The 2.1 tree is built, evened and trimmed in that order of estimates:
   balances as far as its placement estimates go. At 0.25 ns it builds 8 to 10 cells from the port
   and reaches the registers in 2.62 to 2.69 ns (p111), against 12 to 15 cells and 3.39 to 3.44 ns.
   The leaves drive up to the builder's 64 register pins; a cap of 32 took the tree to 3.5 ns (p112). No
-  cluster diameter is set. The cells are the builder's choice of buffers and inverters; a list of
-  clock buffers alone took 13 levels and 3.7 ns (p106).
-* Evening. Within the tree step, before the macros are fed, the tree is evened out to 0.08 ns on a
-  global route of the placed design, with estimates from the slow extraction rules, at a slew aim of
-  0.21 ns, and with the SRAM clock pins held off (``flow/scripts/cts_repair_sora_lct.tcl``).
+  cluster diameter is set. The cells are the builder's choice of buffers and inverters, which still
+  holds delay cells where branches are balanced (``bufbuf_8``, ``buf_2``, ``clkbuf_2``); a list of
+  clock buffers alone took 13 levels and 3.7 ns (p106). The aim binds at the registers only, and the
+  trunk's slew reaches about 0.48 ns at ss where an ``inv_12`` drives 288 fF.
+* Evening. Within the tree step, before the macros are fed, the tree is evened out on a global route
+  of the placed design, with estimates from the slow extraction rules and the SRAM clock pins held off
+  (``flow/scripts/cts_repair_sora_lct.tcl``). It aims at 0.08 ns and a slew of 0.21 ns and reaches
+  0.171 ns from 0.345 ns with the slew unchanged at 0.216 ns, since its later rounds gain nothing; the
+  trims below take it further.
 * Trim. On the routing step's own global routes, and again on the extracted wires after detailed
   routing, each leaf whose registers sit more than 0.05 ns (then 0.03 ns) off the registers' mean is
   tried at the other sizes of its cell and of its driver (``flow/scripts/clock_trim.tcl``). No trial
-  may leave a register's clock slew over 0.225 ns at ss, which was about 135 ps at tt, against
-  sign-off's limit of 150 ps. A leaf that no size brings under that limit is split in two on the
-  global routes.
+  may take a leaf's register clock slew over 0.225 ns at ss, about 135 ps at tt against sign-off's
+  limit of 150 ps, or further over it. A leaf that no size brings under that limit is split in two on
+  the global routes if it is over 0.24 ns, since a split leaf runs early and stays so.
+* Feed and repair. On the extracted wires the partition's feed is aimed again, its tap and buffer
+  tried at other sizes (``flow/scripts/clock_feed.tcl``), since its 2.5 mm wire came out 0.16 ns off
+  its placement estimate. The repair on the routed wires then runs once more, since the trims and
+  the feed follow its first pass.
 
 The goal is 0.25 ns at ss, 2% of the period and two thirds of the setup uncertainty of 0.37 ns. The
 trim on the global routes can only foretell the routed arrivals to within about 0.1 ns, so the last
@@ -252,12 +260,14 @@ The root cell stands beside the port, and the first net runs down the west band 
 channel. There the trunk splits west to the west band and east along the port-0 channels, across the
 column gap, to the east region. No clock wire crosses a macro, since met1 to met3 are closed over the
 SRAMs. No routing rule is added to the builder's own, which gives its upper levels double spacing.
-In the development layout p124 that was 40 nets and 10.3 mm, almost all on met3 and met4, each
-taking about 2.5 tracks where a signal takes one. A trunk along a row channel thus takes under 2% of
-its adjusted met3 capacity (135 to 176 tracks).
+In the development layout p124 that was 48 nets (the two port nets and the outputs of the eight FIFO
+entry gates among them) and 10.3 mm, 95% of it on met3 and met4, each wire taking about 2.5 tracks
+where a signal takes one. A trunk along a row channel thus takes under 2% of its adjusted met3
+capacity (135 to 176 tracks).
 
-The partition's pin and the SRAM gates' clock pins are fed after the evening and before the trim, as
-below, so that their aims follow the evened tree.
+The partition's pin and the SRAM gates' clock pins are fed after the evening and before the trims, as
+below, on placement estimates with the extraction rules. The SRAM pins are left to the tree where
+those put them within 0.15 ns of their registers, and the partition's feed is aimed again once routed.
 
 Clock feeds of the macros
 -------------------------

@@ -3,14 +3,16 @@
 # branches: the clock gate of the lookup's held words drives 170 registers across 1.5 mm, and its
 # branch came 0.1 ns behind the rest once routed. On the global routes with estimates from the
 # extraction rules, and again on the extracted wires, each leaf whose registers sit more than a band
-# off the registers' mean is tried at the other sizes of its cell, and then its driver, and the size
-# that brings the leaf nearest the mean is kept if no other leaf leaves the band, or its own offset, by
-# more than
-# clock_trim_disturbance. No trial may leave a register pin's slew over clock_trim_slew at the slow
-# corner (sign-off's limit is 150 ps at the typical one, which came to about 60% of the slow corner's
-# figure on these trees), and leaves over it are first given the smallest size that meets it.
+# off the registers' mean is tried at the other sizes of its cell, and then its driver. The size that
+# brings the leaf nearest the mean is kept if no other leaf leaves the band, or its own offset, by more
+# than clock_trim_disturbance, and no leaf's register slew goes over clock_trim_slew at the slow corner,
+# or further over it. Sign-off's limit is 150 ps at the typical corner, which came to about 60% of the
+# slow corner's figure on these trees. Leaves over clock_trim_slew are first given the size that meets
+# it nearest the mean, and one that no size brings under it is split if it is over
+# clock_trim_split_slew, since a split leaf runs early and no size brings it back within the limit.
 set ::clock_trim_disturbance 0.02
 set ::clock_trim_slew 0.225
+set ::clock_trim_split_slew 0.24
 
 proc slow_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
@@ -183,7 +185,7 @@ proc clock_trim {report_file refresh band split} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
         lappend ::clock_trim_changed $inst
         puts $report [format "  %s: slew %.3f ns, %s -> %s, slew %.3f ns" $leaf $slew $original [lindex $best 1] [lindex $best 2]]
-      } elseif {[family_sizes $original] eq "" || !$split} {
+      } elseif {[family_sizes $original] eq "" || !$split || $slew <= $::clock_trim_split_slew} {
         puts $report [format "  %s: slew %.3f ns, over %.3f ns, no size meets it" $leaf $slew $::clock_trim_slew]
       } else {
         set copy [split_leaf $leaf [dict get $leaves $leaf]]
@@ -211,7 +213,7 @@ proc clock_trim {report_file refresh band split} {
         }
       }
       set best [list $offset "" ""]
-      set slew_before [tcl::mathfunc::max {*}[dict values [leaf_slews $leaves]]]
+      set slews_before [leaf_slews $leaves]
       foreach candidate $candidates {
         set inst [sta::sta_to_db_inst $candidate]
         set original [[$inst getMaster] getName]
@@ -226,8 +228,10 @@ proc clock_trim {report_file refresh band split} {
               set worse 1
             }
           }
-          if {[tcl::mathfunc::max {*}[dict values [leaf_slews $leaves]]] > max($::clock_trim_slew, $slew_before)} {
-            set worse 1
+          dict for {other slew} [leaf_slews $leaves] {
+            if {$slew > max($::clock_trim_slew, [dict get $slews_before $other] + 0.001)} {
+              set worse 1
+            }
           }
           set miss [expr {abs([dict get $trial $leaf] - $target)}]
           if {!$worse && $miss < [lindex $best 0] - 0.005} {
