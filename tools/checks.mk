@@ -162,6 +162,26 @@ test-capture: $(SIM_SRAMS)
 
 .PHONY: capture test-capture
 
+# CLOCK TREE ESTIMATE
+# The clock tree report on a flow database of the top, with wire estimates from its global routes and the
+# slow extraction rules, as the tree step and the trim see the tree (ESTIMATE_STAGE: 4_cts after the
+# evening, 5_1_grt after the first trim). Beside make clock-tree, for the plan's estimates.
+ESTIMATE_STAGE ?= 4_cts
+
+clock-tree-estimate:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	ESTIMATE_DB=$(TOP_RESULTS)/$(ESTIMATE_STAGE).odb ESTIMATE_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	TOOL_HOOKS=tools/hooks.tcl CORNER=ss_100C_1v60 SDC=constraints/sora_lct.func.sdc \
+	REPORT=$(CLOCK_TREE_DIR)/estimate_$(ESTIMATE_STAGE).tsv \
+	LIBS="$(SLOW_CELL_LIB) $(KIT_SRAM_LIBS) $(PARTITION_RESULTS)/sora_match_slow.lib" \
+		$(LAYPNR) -exit -no_init -threads $(CHECK_THREADS) scripts/clock_tree_report.tcl \
+		> $(CLOCK_TREE_DIR)/estimate_$(ESTIMATE_STAGE).log 2>&1 || { tail -n 20 $(CLOCK_TREE_DIR)/estimate_$(ESTIMATE_STAGE).log; exit 1; }
+	$(PYTHON) scripts/clock_tree_table.py $(CLOCK_TREE_DIR)/estimate_$(ESTIMATE_STAGE).tsv build/sora_lct/final/sora_lct.def \
+		--label "estimate $(ESTIMATE_STAGE)" > $(CLOCK_TREE_DIR)/estimate_$(ESTIMATE_STAGE).txt
+	head -n 1 $(CLOCK_TREE_DIR)/estimate_$(ESTIMATE_STAGE).txt
+
+.PHONY: clock-tree-estimate
+
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # Every stage's database of each level is written out so that each netlist from synthesis to routing is
 # held to the approved cells.
