@@ -39,6 +39,13 @@ edges. The reading recomputed the plan's arithmetic, measured the layout with th
 scripts and timed it with the flow's parasitics. Each finding was settled before the layout that was signed off
 (p96).
 
+R71 to R79 came from a reading of the clock-tree plan of release 2.1 (Sora-LCT floorplan notes, Clock tree) and
+of the scripts that carry it out, with its first full layout (p124) at hand: skew against the data paths that used
+it, hold at the fast corner, the feeds of the partition and the SRAMs, scan shift across both clocks, and clock
+power. The reading timed both the 2.0 and the p124 layouts flat, top and partition, on sign-off's parasitics. R71,
+R73, R75 and R76 changed the flow before the layouts that were signed off; the others were settled in the notes or
+by a check that already stood.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 19 8
@@ -622,3 +629,67 @@ scripts and timed it with the flow's parasitics. Each finding was settled before
        the net groups at each channel's worst cut.
      - ``scripts/channel_use.py``
      - done
+   * - R71
+     - The partition's feed was aimed on placement estimates and never again: once routed, its port registers ran
+       0.222 ns ahead of the top's registers that talk to them at ss (limit 0.3 ns, 2.0: +0.076 ns), and the top's
+       paths into the partition lost about 0.33 ns.
+     - moderate
+     - The feed is aimed again on the extracted wires, by the sizes of its tap and of its buffer beside the pin.
+     - ``make check-targets`` (flat clocks at ss, tt and ff)
+     - passes (p129): -0.047, +0.003 and -0.012 ns
+   * - R72
+     - The SRAM feeds are decided on the same estimates; none was fed, and two clk0 pins of copy 0 came 0.26 ns off
+       their registers' mean once routed (0.335 ns from the farthest, limit 0.5 ns).
+     - minor
+     - Left to the check; the floorplan notes say so.
+     - ``make check-targets`` (SRAM clock pins) and ``make review-paths``
+     - passes (p129): 0.312 ns at most
+   * - R73
+     - Both trims come after the last hold repair, and nothing repaired hold after them: at ff, 290 register
+       endpoints had under 0.15 ns of hold slack (2.0: 44), the worst 0.119 ns.
+     - moderate
+     - The repair on the routed wires runs again after the trims and the feed.
+     - sign-off slack, hold in both modes at ff; flat timing
+     - passes (p129): +0.111 ns at ff in both modes
+   * - R74
+     - The evening misses its own aims without stopping (0.171 ns against 0.08 ns, slew 0.216 ns against
+       0.21 ns), and the plan gave 0.08 ns as if reached.
+     - moderate
+     - The notes give the evening's result; the trims and sign-off's goal on clock_skew_ns carry the bound.
+     - the tree step's log, and sign-off goals
+     - done
+   * - R75
+     - Splitting four ``clk_gem`` leaves for slews of 0.227 to 0.234 ns widened that clock's spread from 0.030 to
+       0.078 ns, and its shift hold paths under 0.15 ns at ff from 35 to 238.
+     - minor
+     - Leaves are split only over 0.24 ns of slew at ss.
+     - the trim's report, and ``make clock-tree``
+     - done (p129): no leaf split
+   * - R76
+     - The trim's slew guard took the worst slew before the trial as its limit, so one leaf over 0.225 ns freed the
+       others; nine register clock pins were over it at ss and the typical corner read 138.8 ps.
+     - moderate
+     - No trial may take any leaf over 0.225 ns, or further over it.
+     - sign-off clocks (slew at tt, limit 150 ps)
+     - passes (p129): 136.2 ps
+   * - R77
+     - The trim on the global routes is not foretelling: the routed trim undid three of its thirteen changes, and a
+       shared driver went back and forth within one pass.
+     - minor
+     - None; the routed trim is the last word, and the notes give the global-route trim's error.
+     - the trims' reports
+     - stated
+   * - R78
+     - The plan's text differed from the layout: 48 nets with the builder's rule, not 40; delay cells remain
+       (``bufbuf_8``, ``buf_2``, ``clkbuf_2``); the trunk's slew reaches 0.48 ns at ss, since the aim binds at the
+       registers only.
+     - minor
+     - The text is corrected.
+     - the floorplan notes
+     - done
+   * - R79
+     - The project's own checks had not run on p124, whose sign-off ran slack and clocks only.
+     - minor
+     - ``make signoff`` on the release commit runs them all.
+     - ``make signoff-checks``
+     - passes on the release runs

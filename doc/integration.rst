@@ -1,7 +1,7 @@
 Sora-LCT integration notes
 ==========================
 
-Sora-LCT is delivered as one hard block, ``sora_lct``, of 2,411.28 x 1,607.52 um in release 2.0 (2,790.72 x
+Sora-LCT is delivered as one hard block, ``sora_lct``, of 2,411.28 x 1,607.52 um in releases 2.0 and 2.1 (2,790.72 x
 1,860.48 um in releases 1.0 to 1.4). It contains its hardened
 partition ``sora_match`` and eight SRAM macros, and chip assembly sees none of them. The block sits between the
 pattern finder, which drives the stub bus into its west edge, and the link serializer, which takes the LCTs from its
@@ -13,6 +13,73 @@ named. The signed-off runs p24 and p25 rebuilt the same layouts from a later com
 same sign-off figures and hand-off views equal to those of p23 (Sora-LCT run records, runs p23 to p27). Every figure
 on a path through an SRAM rests on the SRAMs' typical-only views and is an estimate.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a new clock tree at the top (Sora-LCT floorplan notes, Clock tree), and a drop-in
+for it. The function and ID (0x5C7A03), the outline, the ports, every pin's layer, shape, edge and order, the supply
+points and the partition (1.3's) are 2.0's; sign-off's frozen check holds ports, pins, pin order and outline against
+2.0's slot (``views/2.0/sora_lct_slot.def``, run p129). The spare islands keep 2.0's plan. Nothing changes at the
+pins, but the clock insertion does, and the timing models with it. The abstract, timing models and spare maps of 2.1
+are those in ``views/``, and 2.0's are kept in ``views/2.0/``.
+
+The insertion from an ideal edge at each clock pin to the sinks, with the SDC's 5% derates, on the sign-off layouts
+of both levels (``make clock-latency``; 2.1 run p129, 2.0 the release layout p97). Early is the smallest early
+arrival, late the largest late one:
+
+==========================  ==================  ==================  ==================  ==================
+sinks, early to late (ns)   ss, 2.0             ss, 2.1             tt, 2.1             ff, 2.1
+==========================  ==================  ==================  ==================  ==================
+clk_core, top registers     3.159 to 3.971      2.715 to 3.187      1.485 to 1.777      0.969 to 1.172
+clk_core, port registers    3.241 to 3.971      2.729 to 3.187      1.485 to 1.777      0.969 to 1.172
+clk_core, SRAM clock pins   3.197 to 3.903      2.718 to 3.314      1.491 to 1.812      0.977 to 1.177
+clk_core, partition         3.359 to 3.803      2.721 to 3.099      1.512 to 1.726      0.973 to 1.123
+registers
+clk_gem, all registers      1.595 to 1.820      1.653 to 1.880      0.904 to 1.026      0.603 to 0.689
+==========================  ==================  ==================  ==================  ==================
+
+The mean clk_core arrival at the top's registers falls from 3.524 to 2.923 ns at ss, 1.968 to 1.608 ns at tt and
+1.321 to 1.062 ns at ff, and that of clk_gem rises from 1.709 to 1.770 ns at ss. The timing models give the
+insertion as their clock tree paths (rising edge, sharpest slew, ``scripts/model_arcs.py``):
+
+=====================  ==================  ==================  ==================  ==================
+model (ns)             clk_core, 2.0       clk_core, 2.1       clk_gem, 2.0        clk_gem, 2.1
+=====================  ==================  ==================  ==================  ==================
+slow, min to max       2.851 to 3.782      2.540 to 3.157      1.679 to 1.733      1.740 to 1.790
+typical, min to max    1.561 to 2.083      1.422 to 1.726      0.930 to 0.969      0.952 to 0.977
+fast, min to max       1.034 to 1.391      0.950 to 1.121      0.625 to 0.658      0.635 to 0.656
+=====================  ==================  ==================  ==================  ==================
+
+The models' maxima equal the latest SRAM clock pin's arrival less its 5% derate at every corner (3.314 / 1.05 =
+3.156 ns at ss, 1.812 / 1.05 = 1.726 ns at tt, 1.177 / 1.05 = 1.121 ns at ff). Their minima lie below the
+registers' earliest arrival, since the model's shortest clock path may end at any sink; which sink sets it was not
+broken down. A chip that balances
+its tree to the block should take the models of ``views/``, since 2.0's overstate clk_core's insertion by about
+0.6 ns at ss.
+
+The partition's port registers are clocked with the top's registers that talk to them to within 0.047 ns at ss,
+0.003 ns at tt and 0.012 ns at ff (2.0: 0.076, 0.052 and 0.116 ns). At the workload the block draws 81.26 mW
+(2.0: 82.84 mW), 4.07 mW of it in the clock network (2.0: 5.28 mW), and the static drop is 0.246% on VDD.
+
+=====================================  ==================  ==================
+figure, run p129 against p97           2.0                 2.1
+=====================================  ==================  ==================
+setup, func ss (ns)                    +1.069              +1.115
+hold, func ff (ns)                     +0.133              +0.111
+setup, shift ss (ns)                   +2.949              +3.389
+spread of the top's clk_core           0.457               0.178
+registers at ss (ns)
+partition late, ss / tt / ff (ns)      +0.076 / -0.052 /   -0.047 / +0.003 /
+                                       -0.116              -0.012
+SRAM clock pins to their registers     0.305               0.312
+at ss (ns)
+power at the workload (mW)             82.84               81.26
+static drop                            0.247%              0.246%
+=====================================  ==================  ==================
+
+The scan chains are 2.0's (975, 981, 407, 407, 409, 417, and 822 and 822 in the partition), and their capture was
+simulated on 2.1's routed netlists (Sora-LCT verification notes). Test patterns made for 2.0 hold for 2.1's chains.
+
 Release 2.0
 -----------
 
@@ -21,8 +88,8 @@ the top in a smaller slot, 2,411.28 x 1,607.52 um (3,876,181 um2, 74.7% of 1.4's
 1.3's ``sora_match`` inside as released. Every signal pin keeps its layer, shape, edge and order. Along its edge
 each pin moved: the west pins span 606.90 to 1,486.82 um and the east pins 406.98 to 1,155.66 um, most of them
 1.36 um apart (Sora-LCT floorplan notes, Pins). Sign-off's frozen check holds the ports and the pin order against
-1.1's slot (run p97). The abstract, timing models and spare maps of 2.0 are those in ``views/`` (``make handoff``),
-and 1.4's are kept in ``views/1.4/``.
+1.1's slot (run p97). The abstract, timing models and spare maps of 2.0 are kept in ``views/2.0/`` (``make
+handoff`` at its release commit), and 1.4's in ``views/1.4/``.
 
 The supply comes in at both ends of each met5 strap that spans the core, 12.0 um and 2,399.3 um from the west edge,
 29 straps and 58 points a net. At the workload the block draws 82.84 mW (1.4: 83.02 mW), and the static drop is

@@ -153,6 +153,9 @@ four-state reset check      from an unknown start, no control output is unknown 
                             after reset, in the four-state simulator                unwritten table
 scan shift simulation       shifts through every chain of each routed netlist       one broken scan link, and
                             and watches every SRAM write enable (R8)                shift with test_mode low
+scan capture simulation     loads every chain of the routed levels by shift,        a gate's test enable tied
+                            captures on one clock with scan_en low and unloads,     low, another's tied high,
+                            against the netlists before scan insertion              a flop taken off its chain
 flat timing                 both routed levels linked with their parasitics, every  clk_core at 6 ns
                             mode and corner
 target check                clock arrival at the SRAMs and the partition against    late SRAM and partition
@@ -393,3 +396,29 @@ the partition against 1.3's released layout, and the supply points. Three checks
 points (``make supply-points``, bad case 1.x's list), the die area in the floorplan check (bad case 1.x's die and
 rows) and the scan stitch's guard against unplaced flops, which stopped the stitch on the unplaced netlist once. Scan
 capture and test patterns for the new chain lengths are not run; only shift is simulated.
+
+Release 2.1
+-----------
+
+Release 2.1 changes only the top's clock tree, so the bench, coverage and mutants are 2.0's and ran again in the
+sign-off of the release layout. Scan capture is simulated for the first time since 1.4's change (``make capture``,
+``scripts/scan_capture.py``, ``tests/tb/sora_capture_tb.sv``). The routed top with the routed partition is loaded by
+shift, takes one capture edge with scan_en low, on clk_core for even patterns and on clk_gem for odd ones with the
+other clock held low, and is unloaded by shift. Every unloaded bit is compared with the synthesized netlists of both
+levels before scan insertion, which keep the layout's flop names and are loaded directly with the same pattern in the
+same run. Both designs take the same inputs, drawn again for each pattern with the resets held inactive and
+test_mode at 1. The SRAM read data are forced to the same random words in both, since the models drive unknown data
+while test mode keeps the macros deselected; the flops behind them are compared, the macros' read path is not.
+
+On 2.1's layouts (p129) 48 patterns compared 238,816 bits over the eight chains (975, 981, 407, 407, 409, 417, 822
+and 822 flops) with none wrong and none unknown in the reference. Each of the 24 clock gates that clock flops was
+seen closed with its flops holding, and all but the configuration check gate (``u_config.u_check_gate``, whose
+enable is rare in random patterns) were also seen open. No SRAM write enable rose in any netlist. The bad cases
+(``make test-capture``) fail with their own messages: a gate's test enable tied low misses shift clocks, another's
+tied high captures where its enable is low, and a flop taken off chain 4 makes that chain differ. The simulation has
+no delays, so it does not judge the capture edge's timing, which sign-off's hold check in shift mode does; resets
+are held inactive throughout. Both runs take about 3 minutes.
+
+Every own check ran and passed on 2.1's layout (p129), the capture simulation among them. A GEM reset within the
+setup window of a phase-B edge (R54) is stated and not simulated, as in 1.4 and 2.0.
+

@@ -119,6 +119,31 @@ p101  sora_lct    GDS, sign-off       +1.069    0.000     +0.133    0, 0   --   
 p102  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p69_area.rst
 p103  sora_lct    GDS, release        +1.069    0.000     +0.133    0, 0   --        66.6%        222,852     p69_area.rst
 p104  sora_lct    trial, sign-off     +1.069    0.000     +0.133    0, 0   --        66.6%        222,852     p104_spare_trial.rst
+p105  sora_lct    GDS, flow           --        --        --        --     --        --           --          p105_clock_tree.rst
+p106  sora_lct    GDS, flow           --        --        --        --     --        --           --          p105_clock_tree.rst
+p107  sora_lct    GDS, flow           --        --        --        --     --        --           --          p105_clock_tree.rst
+p108  sora_lct    GDS, flow           --        --        --        --     --        --           --          p105_clock_tree.rst
+p109  sora_lct    GDS, flow           --        --        --        --     --        --           --          p105_clock_tree.rst
+p110  sora_lct    clock tree          --        --        --        --     --        --           --          p105_clock_tree.rst
+p111  sora_lct    GDS, flow           --        --        --        --     --        --           --          p105_clock_tree.rst
+p112  sora_lct    clock tree          --        --        --        --     --        --           --          p105_clock_tree.rst
+p113  sora_lct    clock tree          --        --        --        --     --        --           --          p105_clock_tree.rst
+p114  sora_lct    clock tree          --        --        --        --     --        --           --          p105_clock_tree.rst
+p115  sora_lct    clock tree          --        --        --        --     --        --           --          p105_clock_tree.rst
+p116  sora_lct    GDS, partial        +1.209    0.000     +0.121    --     --        --           --          p105_clock_tree.rst
+p117  sora_lct    GDS, flow           --        --        --        --     --        --           --          p105_clock_tree.rst
+p118  sora_lct    clock tree          --        --        --        --     --        --           --          p105_clock_tree.rst
+p119  sora_lct    GDS, partial        +1.100    0.000     +0.091    --     --        --           --          p105_clock_tree.rst
+p120  sora_lct    GDS, partial        +1.108    0.000     +0.095    --     --        --           --          p105_clock_tree.rst
+p121  sora_lct    GDS, partial        +0.994    0.000     +0.087    --     --        --           --          p105_clock_tree.rst
+p122  sora_lct    GDS, flow           --        --        --        --     --        --           --          p105_clock_tree.rst
+p123  sora_lct    GDS, partial        +1.184    0.000     +0.105    --     --        --           --          p105_clock_tree.rst
+p124  sora_lct    GDS, partial        +1.183    0.000     +0.105    0      --        --           --          p105_clock_tree.rst
+p125  sora_lct    GDS, partial        +1.115    0.000     +0.111    0      --        --           --          p105_clock_tree.rst
+p126  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
+p127  sora_lct    GDS, sign-off       +1.183    0.000     +0.105    0, 0   --        --           --          p105_clock_tree.rst
+p128  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
+p129  sora_lct    GDS, sign-off       +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
@@ -141,3 +166,11 @@ electrical and clocks had failed. p92 and p97 are full sign-off runs of p91 and 
 p99 are ``make signoff`` on a clean clone of the commit that first held the views of 2.0, p100 and p101 on a clean
 clone of the release commit, and p102 and p103 its release runs. p104 is the trial metal-only fix on the routed top of
 release 2.0, judged by a whole sign-off run of its own configuration.
+
+p105 to p129 are the runs of release 2.1, a planned clock tree at the top in 2.0's outline. p105 to p125 started
+from the same placed database in flow folders of their own; p110, p112 to p115 and p118 stopped at or in the tree
+step. Their record gives the tree's depth, latency and spread, which these columns do not. The partial runs were
+judged by sign-off's clocks and slack checks alone. p126 and p127 are ``make signoff`` on a clean clone of
+``7de5336`` and p128 and p129 on a clean clone of ``f3fc843``, both with ``--record``; their top failed only
+``rebuilt``, since 2.1's views were committed from p129 afterwards.
+

@@ -6,11 +6,80 @@ cathode and anode windows in SEC-DED protected tables, matches them against the 
 crossings and sends the two best LCTs of every bunch crossing, eleven core cycles after the stubs. It is built as
 two levels: the top `sora_lct` with eight SRAMs, and the hardened match array `sora_match`.
 
-![Routed sora_lct, release 2.0](doc/sora_lct_route_2.0.png)
+![Routed sora_lct, release 2.1](doc/sora_lct_route_2.1.png)
 
-The routed top of release 2.0 (run p96, `make picture-final-sora_lct`, reduced to 16 colours): the lookup field of
+The routed top of release 2.1 (run p129, `make picture-final-sora_lct`, reduced to 16 colours): the lookup field of
 six 512x32 SRAMs, one column per table copy, the LCT tables and `sora_match` in one column in the east, and the
 input logic in the west band, in a die of 2,411.28 x 1,607.52 um.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with a planned clock tree at the top, and a drop-in for it: the same function and ID
+(0x5C7A03), outline, ports, pin shapes and order, supply points, spare plan and partition (1.3's). Sign-off's frozen
+table holds ports, pins, pin order and outline against 2.0's slot, which `make slot-2.0` wrote from the release
+layout of 2.0 (`views/2.0/sora_lct_slot.def`).
+
+2.0's tree spread the top's registers over 0.457 ns at ss. The tree builder had balanced them to 0.136 ns on
+placement estimates, with many weak delay cells, and the routed branches through the crowded row channels ran later
+than those estimates foretold. The plan (Sora-LCT floorplan notes, Clock tree) builds a shorter tree, 8 to 10 cells
+deep at a slew aim of 0.25 ns, evens it out on a global route with the extraction rules within the tree step, trims
+its leaves by size on the routing step's global routes and again on the extracted wires, and aims the partition's
+feed again once routed. A reading of the plan with its first layout at hand gave R71 to R79 of the design review.
+Scan capture is now simulated on the routed netlists (`make capture`, with three bad cases), and the trial
+metal-only fix was made on the 2.x spare base. The run record is `runs/p105_clock_tree.rst`.
+
+![Clock nets of release 2.1](doc/sora_lct_clock_2.1.png)
+
+The clock nets of 2.1 over the macros and cells (run p129, `make picture-clock-sora_lct`): the trunk runs from the
+ports on the west edge along the west band and the port-0 channels to the column gap and the east region.
+
+The figures below are those of run p129, `make signoff` with `--record` on a clean clone of `f3fc843`, whose layout
+the release commit keeps; its top failed only `rebuilt`, since 2.1's views were committed from it afterwards.
+
+| target | specification or goal | 2.0 (p97) | 2.1 (p129) | source |
+|---|---|---|---|---|
+| clock_skew_ns (top's clk_core registers, ss) | at most 0.25 ns (goal) | 0.457 ns | 0.178 ns (tt 0.129, ff 0.097; clk_gem 0.050) | sign-off goals; clock tree report |
+| mean clk_core arrival, ss | not above 2.0's | 3.609 ns | 3.105 ns (estimate at global route 3.012 ns) | sign-off clocks; clock tree report |
+| clock power at the workload | | 5.28 mW | 4.07 mW | sign-off power |
+| clock slew at the registers, tt | at most 150 ps | 101.7 ps | 136.2 ps | sign-off clocks |
+| outline, ports, pins, pin order | as 2.0 | | unchanged (4 of 4) | sign-off frozen |
+| clk_core, ss 1.60 V 100 C, 5% OCV | setup not below 1.4's +0.874 ns, hold >= 0 | +1.069 ns, +0.133 ns | +1.115 ns, +0.111 ns | sign-off |
+| scan shift | 20 MHz | setup +2.949 ns | setup +3.389 ns; chains as 2.0 | sign-off and scan simulation |
+| scan capture | every chain, both clocks, gates' test enables | not run | 238,816 bits compared, none wrong; three bad cases fail | capture simulation |
+| port registers to their mean, ss | within 0.5 ns | 0.258 ns | 0.112 ns | sign-off clocks |
+| partition's port registers to the top's | within 0.3 ns | +0.076 / -0.052 / -0.116 ns | -0.047 / +0.003 / -0.012 ns at ss / tt / ff | flat target check |
+| across the boundary: setup ss, hold ff | >= 0 | +1.401, +0.317 ns | +1.114, +0.460 ns | flat timing |
+| SRAM clock pins to their registers | within 0.5 ns | 0.305 ns | 0.312 ns | flat target check |
+| SRAM data out to the first load | about 100 um | 80.4 um | 74.9 um | SRAM dout check |
+| SRAM paths at twice the typical arc | slack >= 0 | +1.317 ns | +1.606 ns, an estimate | review paths |
+| global route over the adjusted capacity | no worse than 2.0's | 2,836 edges by 3,475 tracks | 2,759 edges by 3,550 tracks, none short of tracks | router |
+| power at the workload (`power_mw`) | at most 85 mW (goal) | 82.84 mW | 81.26 mW | sign-off power and goals |
+| static drop, DRC, LVS, antennas | 2%, clean | 0.247%, clean | 0.246%, 0 markers, LVS clean, 0 antenna nets | sign-off |
+| spares | about 2%, every register within 250 um | 435 cells, 2.57%, 246.1 um | 435 cells, 2.61%, 246.1 um | spare check |
+| wire length, cell area | | 1.87 m, 222,852 um2 | 1.85 m, 213,999 um2 | sign-off |
+
+### Status of release 2.1
+
+Closed: the analysis of 2.0's spread by region and level; the plan, its reading (R71 to R79) and the tree built to
+it, with `clock_skew_ns` at most 0.25 ns as a goal in the top's configuration and the project's own measure by clock
+and corner (`make clock-tree`, `make clock-latency`); the mean arrival 0.50 ns below 2.0's; the partition's and
+SRAMs' feeds within their limits at all three corners; the frozen table against 2.0's slot; scan capture on the
+routed netlists with its bad cases; the impersonal wording of the notes; 2.0's views moved to `views/2.0/` and 2.1's
+in `views/`.
+
+Open:
+- The global route's overflow over the adjusted capacity is 2,759 gcell edges by 3,550 tracks, 75 tracks (2%) more
+  than 2.0's and 77 edges fewer, from the new tree's and repair's cells in the row channels; no edge is short of
+  tracks and detailed routing ends clean. The pending row `global-route-overflow` stands with that figure.
+- The evening within the tree step stops at 0.171 ns against its aim of 0.08 ns (R74), and the trim on the global
+  routes foretells the routed arrivals only to about 0.1 ns (R77); the trim on the extracted wires closes the gap.
+  The SRAM clock pins are still fed on placement estimates (R72), within 0.312 ns of their registers.
+- The clock slew at the registers is 136.2 ps at tt against the 150 ps limit, up from 101.7 ps with the slew aim;
+  hold at ff is +0.111 ns against 2.0's +0.133 ns.
+- In the capture simulation the configuration check gate was never seen open in 48 patterns, the SRAM read data are
+  forced, and the resets stay inactive. A GEM reset within the setup window of a phase-B edge (R54) is stated and
+  not simulated.
+- The spare plan depends on a routed top existing; `make signoff` uses the committed plan.
 
 ## Release 2.0
 
@@ -463,21 +532,27 @@ It runs the model's self-test, the bad cases of the project's own checks, the fo
 port clock check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis and
 equivalence of both levels, the reset path check on the synthesized top, both flows through placement with the
 floorplan check, the equivalence of the placed partition and `signoff run --early` on both placed layouts. It took
-7 minutes 30 seconds on a clean clone of `5820680`.
+7 minutes 6 seconds on a clean clone of `f3fc843`.
 
 `make signoff` builds the partition to GDS and signs it off, builds the top to GDS with its hand-off views and signs
-it off by `signoff/sora_lct.toml`, and then runs the project's own checks (`make signoff-checks`). It took
-35 minutes in runs p100 and p101, most of them the top's sign-off, whose DRC is its longest check. `make handoff` writes the views for chip assembly (GDS, LEF, Liberty and SPEF
+it off by `signoff/sora_lct.toml`, and then runs the project's own checks (`make signoff-checks`), the scan capture
+simulation and the clock reports (`make clock-tree`, `make clock-latency`) among them. It took 39 minutes in runs
+p128 and p129, most of them the top's sign-off, whose DRC is its longest check. `make handoff` writes the views for chip assembly (GDS, LEF, Liberty and SPEF
 per corner, netlist, SDC) into `build/handoff/`, and `make views-release` copies the abstract, timing models and
 spare maps into `views/`, where they are committed. `make spare-plan-sora_lct` plans the top's spare islands on a
 placement without a plan and the register places of the routed top, and writes `flow/sora_lct/spare_plan.txt`. `make
 channel-use` measures the channels of the macro field on the top's global route and draws its congestion map. `make
-sram-slice` runs the SRAM slice, about half an hour on four cores.
+picture-clock-sora_lct` draws the top's clock nets, and `make clock-tree-estimate` reports the tree on a flow database
+with estimates from its global routes. `make spare-trial` makes the trial metal-only fix on the routed top, and `make
+slot-2.0` wrote 2.0's slot at its release commit. `make sram-slice` runs the SRAM slice, about half an hour on four
+cores.
 
-Releases 1.0 to 1.4 build from their release commits (`88f9c21`, `804ba1b`, `632bf7f`, `186356b`, `7b7fba3`; tags
+Releases 1.0 to 2.0 build from their release commits (`88f9c21`, `804ba1b`, `632bf7f`, `186356b`, `7b7fba3`,
+`4f6a7e3`; tags
 do not travel with every copy of the repository, the commits do): `make signoff` at `88f9c21` rebuilds 1.0, at
 `804ba1b` also lays out the ECO on the rebuilt 1.0 top and signs it off, at `632bf7f` rebuilds 1.2, at `186356b`
-rebuilds 1.3, and at `7b7fba3` rebuilds 1.3 and lays out and signs off 1.4's metal-only change on it. 1.0 and 1.1
+rebuilds 1.3, at `7b7fba3` rebuilds 1.3 and lays out and signs off 1.4's metal-only change on it, and at `4f6a7e3`
+rebuilds 2.0. 1.0 and 1.1
 were signed off against the specification's limits and the locked bench of their time; the lock has changed since,
 and their lock check was not run again against today's.
 
@@ -491,8 +566,8 @@ The project needs the sign-off command `signoff`, OpenROAD-flow-scripts, the sky
 | tests/ | reference model, case generator and cases, testbenches, SRAM port watch, planted faults |
 | constraints/ | SDC by level and mode |
 | flow/ | flow settings and hook scripts of both levels, the spare mix and the top's plan of spare islands |
-| scripts/ | approved cell list, SRAM run-time views, slot of 1.1, spare planner, spare check and map, supply points, channel use and congestion map, SRAM slice, the project's own checks and measurements |
-| views/ | abstract LEF and Liberty timing models of the routed top of 2.0 and the spare maps of both levels, written by `make handoff`; those of 1.0 to 1.4, as released, in `views/1.0/` to `views/1.4/`, with 1.1's slot and 1.3's base print |
+| scripts/ | approved cell list, SRAM run-time views, slots, spare planner, spare check and map, supply points, channel use and congestion map, clock tree and insertion reports, scan chain trace and capture map, SRAM slice, the project's own checks and measurements |
+| views/ | abstract LEF and Liberty timing models of the routed top of 2.1 and the spare maps of both levels, written by `make handoff`; those of 1.0 to 2.0, as released, in `views/1.0/` to `views/2.0/`, with the slots of 1.1 and 2.0 and 1.3's base print |
 | signoff/ | sign-off configurations (with the trial fix's), the specification's locked limits, pending list |
 | runs/ | table and records of the layout runs, and the sign-off figures |
 | tools/ | tool calls, synthesis script, versions |
