@@ -252,6 +252,25 @@ The 2.1 tree is built, evened and trimmed in that order of estimates:
   its placement estimate. The repair on the routed wires then runs once more, since the trims and
   the feed follow its first pass.
 
+The estimate of the arrival by region is the routing step's, on its global routes after the first trim
+(``make clock-tree-estimate``), beside sign-off's on the release layout (p129, ``make clock-tree``), at ss:
+
+=======================  =========================  =========================
+region                   estimate (ns)              sign-off (ns)
+=======================  =========================  =========================
+west band                2.960 to 3.028             3.040 to 3.101
+west gap                 2.963 to 3.024             3.044 to 3.129
+copy 0 port-1 channel    2.983 to 3.033             3.084 to 3.177
+copy 0 port-0 channel    2.959 to 3.072             3.048 to 3.218
+column gap               2.961 to 3.075             3.081 to 3.217
+copy 1 port-1 channel    2.958 to 3.060             3.133 to 3.166
+copy 1 port-0 channel    2.953 to 3.067             3.079 to 3.203
+east gap                 2.985 to 3.056             3.155 to 3.165
+east region              2.970 to 3.023             3.051 to 3.195
+all, spread              0.122                      0.178
+all, mean                3.012                      3.105
+=======================  =========================  =========================
+
 The goal is 0.25 ns at ss, 2% of the period and two thirds of the setup uncertainty of 0.37 ns. The
 trim on the global routes can only foretell the routed arrivals to within about 0.1 ns, so the last
 trim works on the extracted wires, whose error against sign-off was 0.11 ns at most.
@@ -280,9 +299,17 @@ inverters lies ahead of is a candidate, the clock port's own net among them, tap
 at its driver. A tap buffer there drives the wire to a ``buf_8`` beside the pin, so the tree net takes one short
 stub. The candidates are ranked by their estimated arrival at the pin, the best 16 are connected in turn and timed
 on the placement's parasitics, faster or slower tap cells are tried where a ``buf_8`` tap misses by more than 0.1 ns,
-and a net whose other sinks the feed delays by more than 0.05 ns is passed over. In the release layout (p96) the
+and a net whose other sinks the feed delays by more than 0.05 ns is passed over. In 2.0's release layout (p96) the
 partition is fed from ``clknet_0_clk_core`` at its driver, +0.052 ns from its aim, and six SRAM pins within 0.02 ns
 of theirs.
+
+In 2.1 the feeds follow the evened tree, whose mean arrival at the registers is 2.746 ns on the tree step's
+estimates against 3.432 ns in 2.0, so the partition's aim moved 0.7 ns earlier. No tree net reaches it in time but
+the port's own, and the partition is fed from ``clk_core`` at the pin through a ``clkbuf_16`` tap, -0.059 ns from
+its aim on those estimates (run p129). Once routed, the 2.5 mm feed came out -0.167 ns from its aim, and the routed
+repair took the buffer beside the pin from ``buf_8`` to ``clkbuf_8``, which brings it to -0.064 ns. Every SRAM pin
+lies within 0.15 ns of its registers' mean on the tree step's estimates, so none is fed (2.0: six), and the routed
+layout puts them within 0.312 ns of their registers at ss (limit 0.5 ns).
 
 SRAM read data
 --------------
