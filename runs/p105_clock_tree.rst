@@ -1,4 +1,4 @@
-p105 to p133: release 2.1, the top's clock tree planned and bounded
+p105 to p134: release 2.1, the top's clock tree planned and bounded
 ===================================================================
 
 Release 2.1 is 2.0 with a planned clock tree at the top, in 2.0's slot, with the same function, ID, ports, pins and
@@ -230,6 +230,29 @@ both levels compared on both clocks::
 The same ran on 2.0's netlists during development with the same counts, and on p127's. The configuration check
 gate was never seen open in 48 patterns, so its capture of new data is not shown; the SRAM read data are forced in
 both netlists, so the macros' read path is not exercised; the resets stay inactive.
+
+Trial metal-only fix
+--------------------
+
+p134 made the trial fix of p104 again on the routed top of 2.1 (p129's build), with the same edits: an inverter pair
+from island 14 on ``u_lct_builder._0207_`` and a buffer from island 11 on ``u_lct_builder._0131_``, synthesized
+nets beside the partition on islands that no group of the counter clear draws on. The nets and islands are the same
+in 2.0 and 2.1, since the netlist and the spare plan are. ``make spare-trial``::
+
+   spare trial: u_lct_builder._0207_ -> spare_i14_u0_inv_2_0 -> spare_i14_u0_inv_2_0_y -> spare_i14_u0_inv_2_1 -> spare_i14_u0_inv_2_1_y (2 loads)
+   spare trial: u_lct_builder._0131_ -> spare_i11_u0_buf_2_0 -> spare_i11_u0_buf_2_0_x (1 loads)
+   spare trial: 17762 nets held with their wires, 7 nets routed again
+   spare trial: wire of the routed nets 160.9 um before, 290.2 um after, +129.3 um
+   PASS via pads: trial: all 88 li1 pads of 7 nets on their nets' li1 pins
+   PASS mask diff trial: masks to order: mcon (67/44), met1 (68/20), via (68/44), met2 (69/20), via2 (69/44), met3 (70/20), via3 (70/44), met4 (71/20); li1 and every layer below it, via4 and met5 unchanged
+
+Its bad cases failed as they must (one added buffer refused by the frozen check, one li1 pad moved off its pin, a
+cell moved by a site and a met5 rectangle added to the GDS). ``signoff run signoff/sora_lct_trial.toml --record``
+gave SIGNOFF PASS (31 passed, 21 minutes): frozen base layers, ports, pins, pin order and outline with 0 changes,
+cells added, removed, resized and moved 0, 7 nets rerouted (goal at most 7), setup +1.116 ns and hold +0.111 ns as
+in the release layout, 81.27 mW. A first run of it failed ``lvs`` and ``levels`` only because its build copy lacked
+the partition's own sign-off folder, which the top's run names for the partition's GDS; with it copied in, the
+second run passed.
 
 What failed or was not run
 --------------------------

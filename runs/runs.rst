@@ -144,6 +144,7 @@ p126  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --   
 p127  sora_lct    GDS, sign-off       +1.183    0.000     +0.105    0, 0   --        --           --          p105_clock_tree.rst
 p128  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
 p129  sora_lct    GDS, sign-off       +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
+p134  sora_lct    trial, sign-off     +1.116    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
@@ -172,5 +173,6 @@ from the same placed database in flow folders of their own; p110, p112 to p115 a
 step. Their record gives the tree's depth, latency and spread, which these columns do not. The partial runs were
 judged by sign-off's clocks and slack checks alone. p126 and p127 are ``make signoff`` on a clean clone of
 ``7de5336`` and p128 and p129 on a clean clone of ``f3fc843``, both with ``--record``; their top failed only
-``rebuilt``, since 2.1's views were committed from p129 afterwards.
+``rebuilt``, since 2.1's views were committed from p129 afterwards. p134 is the trial metal-only fix on p129's
+routed top, judged by a whole sign-off run of its own configuration.
 

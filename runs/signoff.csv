@@ -22,21 +22,21 @@ sora_lct_trial,bench_crossing_cycles,2
 sora_lct_trial,bench_full_crossings,1200
 sora_lct_trial,bench_latency_max,11
 sora_lct_trial,bench_latency_min,11
-sora_lct_trial,cell_area_um2,222852
+sora_lct_trial,cell_area_um2,213999
 sora_lct_trial,core_area_um2,3.79387e+06
 sora_lct_trial,die_area_um2,3.87618e+06
 sora_lct_trial,die_aspect,1.5
 sora_lct_trial,excepted_endpoints,2556
 sora_lct_trial,exceptions,10
-sora_lct_trial,hold_slack_ns,0.132646
+sora_lct_trial,hold_slack_ns,0.11143
 sora_lct_trial,latency_spread,0
 sora_lct_trial,max_delays_ns,12.475
 sora_lct_trial,period_ns,12.475
-sora_lct_trial,power_mw,82.8494
-sora_lct_trial,setup_slack_ns,1.06856
+sora_lct_trial,power_mw,81.2667
+sora_lct_trial,setup_slack_ns,1.11607
 sora_lct_trial,synth_cells,12363
 sora_lct_trial,timed_endpoints,16775
-sora_lct_trial,wire_length_um,1.86566e+06
+sora_lct_trial,wire_length_um,1.84654e+06
 sora_match,bench_crossing_cycles,2
 sora_match,bench_full_crossings,1200
 sora_match,bench_latency_max,11
