@@ -139,6 +139,37 @@ proc clock_sink {net} {
   }
   error "clock plan: [$net getName] has no sink"
 }
+
+proc has_clock_sink {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return [expr {[llength [$net getBTerms]] > 0 && [clock_driver $net] != "NULL"}]
+}
+
+# A tree net whose last sink a feed took is removed with the buffer or inverter that drove it, and so
+# on up the tree while each net above is left without a sink. Returns the names of the removed cells.
+proc prune_clock_net {net} {
+  set removed {}
+  while {$net != "NULL" && ![has_clock_sink $net]} {
+    set driver [clock_driver $net]
+    if {$driver == "NULL" || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]] || [$inst findITerm A] == "NULL"} {
+      break
+    }
+    set above [[$inst findITerm A] getNet]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+  return $removed
+}
 proc hang_on_tree {block iterm port aim keep} {
   set dbu [$block getDbUnitsPerMicron]
   set inst [$iterm getInst]
@@ -151,6 +182,10 @@ proc hang_on_tree {block iterm port aim keep} {
   foreach free [free_clock_nets $block $port] {
     set driver [clock_driver $free]
     if {$driver == "NULL" && [llength [$free getBTerms]] == 0} {
+      continue
+    }
+    # A net that an earlier feed left without a sink is no candidate.
+    if {![has_clock_sink $free]} {
       continue
     }
     set distance 1e12
@@ -247,6 +282,12 @@ proc hang_on_tree {block iterm port aim keep} {
   [$tap_buffer findITerm A] connect [lindex $best 0]
   $buffer setDoNotTouch 1
   $tap_buffer setDoNotTouch 1
+  if {$old_net != "NULL"} {
+    set removed [prune_clock_net $old_net]
+    if {[llength $removed] > 0} {
+      puts "clock plan: [iterm_name $iterm] left its tree net without a sink: removed [join $removed {, }]"
+    }
+  }
   estimate_parasitics -placement
   return [lindex $best 1]
 }
