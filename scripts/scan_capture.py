@@ -179,7 +179,7 @@ def hierarchical(root, path):
     return root + "." + ".".join(part if re.fullmatch(r"\w+", part) else f"\\{part} " for part in parts)
 
 
-def write_map(out, access_out, chains, flop_clocks, gates, srams, reference_masters):
+def write_map(out, access_out, chains, flop_clocks, gates, srams, reference_masters, directed):
     chained = [(path, chain, position, parity) for chain, (flops, _) in chains.items()
                for position, (path, parity) in enumerate(flops)]
     gate_names = sorted(gates)
@@ -204,6 +204,7 @@ def write_map(out, access_out, chains, flop_clocks, gates, srams, reference_mast
     table("int", "FLOP_GATE", [str(gate_index[flop_clocks[path][0]]) if flop_clocks[path][0] else "-1"
                                for path, _, _, _ in chained])
     table("string", "FLOP_NAME", [f'"{path}"' for path, _, _, _ in chained])
+    table("int", "FLOP_DIRECTED", [str(directed.get(path, -1)) for path, _, _, _ in chained])
     lines.append("localparam string GATE_NAME [GATES] = '{" + ", ".join(f'"{name}"' for name in gate_names) + "};")
     lines.append("localparam int GATE_CLOCK [GATES] = '{" + ", ".join(str(CLOCKS.index(gates[name]))
                                                                       for name in gate_names) + "};")
@@ -242,6 +243,32 @@ def write_map(out, access_out, chains, flop_clocks, gates, srams, reference_mast
     return chained
 
 
+# DIRECTED BITS
+# Lines of a pattern (a regular expression searched in each chained flop's path) and a bit. The directed
+# patterns load those flops with that bit, the rest drawn, so that a rarely met state occurs. Each pattern
+# must match a flop, and no flop may get both bits.
+def read_directed(path, chained_paths):
+    directed = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        if len(fields) != 2 or fields[1] not in ("0", "1"):
+            sys.exit(f"{path}:{number}: want a pattern and a bit 0 or 1: {line}")
+        pattern = re.compile(fields[0])
+        matched = [flop for flop, _ in chained_paths if pattern.search(flop)]
+        if not matched:
+            sys.exit(f"{path}:{number}: {fields[0]} matches no chained flop")
+        for flop in matched:
+            if directed.setdefault(flop, int(fields[1])) != int(fields[1]):
+                sys.exit(f"{path}:{number}: {flop} is directed to both bits")
+        print(f"directed {fields[1]}: {fields[0]}: {len(matched)} flops")
+    if not directed:
+        sys.exit(f"{path}: no directed flop")
+    return directed
+
+
 def tie(path, instance, pin, value, out):
     text = open(path).read()
     block = re.compile(r"(?<=\s)(\\?" + re.escape(instance) + r"\s*\()(.*?)(\);)", re.S)
@@ -263,6 +290,7 @@ def main():
     parser.add_argument("--map-out", required=True, help="include file of the bench: chains and flops")
     parser.add_argument("--access-out", required=True, help="include file of the bench: reads of both netlists")
     parser.add_argument("--list-out", help="plain list of the mapped flops: chain, position, clock, gate, name")
+    parser.add_argument("--directed", help="file of flop patterns and the bits that the directed patterns load")
     parser.add_argument("--tie", help="INSTANCE/PIN=VALUE to tie in a copy of the top's layout netlist")
     parser.add_argument("--tie-out")
     parser.add_argument("netlists", nargs="+", help="the top's layout netlist and those of its hardened blocks")
@@ -297,7 +325,8 @@ def main():
         if flop_kind(layout_masters[path]) != flop_kind(reference_masters[path]):
             sys.exit(f"{path}: {layout_masters[path]} in the layout, {reference_masters[path]} before scan insertion")
 
-    chained = write_map(args.map_out, args.access_out, chains, flop_clocks, gates, srams, reference_masters)
+    directed = read_directed(args.directed, chained_paths) if args.directed else {}
+    chained = write_map(args.map_out, args.access_out, chains, flop_clocks, gates, srams, reference_masters, directed)
     gated = sum(1 for path, _, _, _ in chained if flop_clocks[path][0])
     if args.list_out:
         with open(args.list_out, "w") as handle:

@@ -118,6 +118,7 @@ module sora_capture_tb;
   int reference_load_wrong = 0;
   int reference_edge_wrong = 0;
   int captures [2];
+  int directed_patterns = 0;
   int failures = 0;
   int reported = 0;
 
@@ -201,12 +202,17 @@ module sora_capture_tb;
 
   initial begin
     int patterns;
+    int directed;
     int longest;
     int previous_clock;
 
     // RUN SETTINGS
     patterns = 16;
     void'($value$plusargs("patterns=%d", patterns));
+    // Every fourth pattern, a clk_core capture, loads the map's directed flops with their bits (+directed=0:
+    // none), so that states which drawn bits seldom give, such as a clock gate's enable, occur.
+    directed = 1;
+    void'($value$plusargs("directed=%d", directed));
     if (patterns < 2 || patterns > MAX_PATTERNS) begin
       $display("BENCH FAIL: +patterns must be 2 to %0d, so that both clocks capture", MAX_PATTERNS);
       $fatal(1);
@@ -238,9 +244,16 @@ module sora_capture_tb;
       int clock;
       clock = pattern % 2 == 0 ? CORE : GEM;
 
-      if (pattern < patterns)
+      if (pattern < patterns) begin
         for (int flop = 0; flop < FLOPS; flop++)
           want[flop] = draw();
+        if (directed != 0 && pattern % 4 == 0) begin
+          for (int flop = 0; flop < FLOPS; flop++)
+            if (FLOP_DIRECTED[flop] >= 0)
+              want[flop] = FLOP_DIRECTED[flop][0];
+          directed_patterns++;
+        end
+      end
       shift(longest, pattern > 0, pattern < patterns);
       if (pattern > 0)
         check_unload(previous_clock);
@@ -359,6 +372,7 @@ module sora_capture_tb;
     for (int clock = 0; clock < 2; clock++)
       $display("capture %s: %0d edges, flops changed by the edge: %0d on clk_core, %0d on clk_gem",
                clock_name(clock), captures[clock], changed[clock][CORE], changed[clock][GEM]);
+    $display("capture: %0d directed patterns", directed_patterns);
     for (int gate = 0; gate < GATES; gate++)
       if (gate_flops[gate] > 0)
         $display("clock gate %s (%s): %0d flops, open at %0d captures (%0d new bits taken), closed at %0d (%0d bits held against another D), %0d bits compared, %0d wrong, %0d not loaded by shift",
@@ -397,8 +411,11 @@ module sora_capture_tb;
                  GATE_NAME[gate]);
         failures++;
       end
-      if (gate_flops[gate] > 0 && gate_took[gate] == 0)
-        $display("clock gate %s: no capture with the gate open changed a gated flop", GATE_NAME[gate]);
+      if (gate_flops[gate] > 0 && gate_took[gate] == 0) begin
+        $display("BENCH FAIL: clock gate %s: no capture with the gate open changed a gated flop, so its opening is not shown",
+                 GATE_NAME[gate]);
+        failures++;
+      end
       if (gate_wrong[gate] > 0) begin
         $display("BENCH FAIL: clock gate %s: %0d gated bits differ after capture (open %0d, closed %0d)",
                  GATE_NAME[gate], gate_wrong[gate], gate_open[gate], gate_closed[gate]);
