@@ -103,17 +103,18 @@ CAPTURE_DIR := build/scan/capture
 CAPTURE_BENCH := tests/tb/sora_capture_tb.sv
 CAPTURE_REFERENCE := build/sora_lct/synth/sora_lct.v build/sora_match/synth/sora_match.v
 CAPTURE_FAULTS := tests/cases/scan_capture_faults.txt
+CAPTURE_DIRECTED := tests/cases/scan_capture_directed.txt
 CAPTURE_PATTERNS := 48
 CAPTURE_BAD_PATTERNS := 4
-CAPTURE_MAP = $(PYTHON) scripts/scan_capture.py --top sora_lct --reference $(CAPTURE_REFERENCE) \
+CAPTURE_MAP = $(PYTHON) scripts/scan_capture.py --top sora_lct --reference $(CAPTURE_REFERENCE) --directed $(CAPTURE_DIRECTED) \
   --reference-out $(CAPTURE_DIR)/reference.v --map-out $(CAPTURE_DIR)/sora_capture_map.svh \
   --access-out $(CAPTURE_DIR)/sora_capture_access.svh --list-out $(CAPTURE_DIR)/flops.txt
 
-# $1 run name, $2 layout netlists, $3 patterns
+# $1 run name, $2 layout netlists, $3 patterns, $4 further plusargs
 define scan_capture
 	@printf '%s\n' '--threads $(CHECK_THREADS)' '--timescale 1ns/1ps' -I$(CAPTURE_DIR) $(SIM_CELLS) $(SIM_SRAMS) \
 	  $2 $(CAPTURE_DIR)/reference.v $(CAPTURE_BENCH) > $(CAPTURE_DIR)/$1.f
-	@$(call simulate_gates,$(CAPTURE_DIR)/$1.f,sora_capture_tb,+patterns=$3) > $(CAPTURE_DIR)/$1.log 2>&1 || true
+	@$(call simulate_gates,$(CAPTURE_DIR)/$1.f,sora_capture_tb,+patterns=$3 $4) > $(CAPTURE_DIR)/$1.log 2>&1 || true
 endef
 
 # $1 run name, $2 and $3 texts of the expected BENCH FAIL line, $4 the fault
@@ -131,12 +132,13 @@ capture: $(SIM_SRAMS)
 	  echo "FAIL scan capture: no map of the chains (log $(CAPTURE_DIR)/map.log)"; exit 1; }
 	@cat $(CAPTURE_DIR)/map.log
 	$(call scan_capture,sora_lct,$(SCAN_NETLISTS_sora_lct),$(CAPTURE_PATTERNS))
-	@grep -E '^capture|^clock gate|SRAM macros' $(CAPTURE_DIR)/sora_lct.log || true
+	@grep -E '^capture|^clock gate|SRAM macros|BENCH FAIL' $(CAPTURE_DIR)/sora_lct.log || true
 	@$(call sim_verdict,$(CAPTURE_DIR)/sora_lct.log,scan capture sora_lct)
 
 # The bad cases are copies of the top's layout netlist under the map of the real layout: one clock gate's
 # test enable tied low, which must miss shift clocks, another's tied high, which must capture where its
-# enable is low, and one flop taken off its chain, whose chain must fail.
+# enable is low, and one flop taken off its chain, whose chain must fail. The real layout without the
+# directed bits must then fail on the gate that only those bits open.
 test-capture: $(SIM_SRAMS)
 	@mkdir -p $(CAPTURE_DIR)
 	@gate=$$(awk '$$1 == "gate_low" {print $$2}' $(CAPTURE_FAULTS)); \
@@ -159,6 +161,9 @@ test-capture: $(SIM_SRAMS)
 	chain=$$(awk -v flop="$$flop" '$$5 == flop {print $$1}' $(CAPTURE_DIR)/flops.txt); \
 	test -n "$$chain" || { echo "FAIL scan capture: $$flop is on no chain of the map"; exit 1; }; \
 	$(call capture_bad_case,dropped,chain $$chain: ,captured bits on,$$flop taken off chain $$chain)
+	$(call scan_capture,undirected,$(SCAN_NETLISTS_sora_lct),$(CAPTURE_PATTERNS),+directed=0)
+	@gate=$$(awk '$$1 == "undirected" {print $$2}' $(CAPTURE_FAULTS)); \
+	$(call capture_bad_case,undirected,clock gate $$gate: ,no capture with the gate open,no directed bits)
 
 .PHONY: capture test-capture
 
