@@ -243,8 +243,12 @@ proc hang_on_tree {block iterm port aim keep} {
     lassign $candidate rank free estimate tap where
     lassign $tap tx ty
     $tap_buffer setLocation $tx [expr {$ty - $ty % $row}]
-    set sink [clock_sink $free]
-    set before [clock_arrival [iterm_name $sink] $port slow]
+    # The pin's own net may have had no other sink, which the tap then delays alone.
+    set sink ""
+    if {[has_clock_sink $free]} {
+      set sink [clock_sink $free]
+      set before [clock_arrival [iterm_name $sink] $port slow]
+    }
     set tap_masters [list [lindex $::clock_tap_masters 0]]
     for {set index 0} {$index < [llength $tap_masters]} {incr index} {
       set tap_master [lindex $tap_masters $index]
@@ -253,7 +257,7 @@ proc hang_on_tree {block iterm port aim keep} {
       estimate_parasitics -placement
       set arrival [clock_arrival [iterm_name $iterm] $port slow]
       set miss [expr {$arrival - $aim}]
-      set delay [expr {[clock_arrival [iterm_name $sink] $port slow] - $before}]
+      set delay [expr {$sink eq "" ? 0.0 : [clock_arrival [iterm_name $sink] $port slow] - $before}]
       puts [format "clock plan: %s from %s at %s through %s misses its aim by %+.3f ns (arrival %.3f ns, estimated %.3f ns), its other sinks %+.3f ns" \
               [iterm_name $iterm] [$free getName] $where $tap_master $miss $arrival $estimate $delay]
       if {$delay <= $::clock_feed_disturbance && ($best eq "" || abs($miss) < abs([lindex $best 1]))} {

@@ -60,11 +60,15 @@ foreach entry $::macro_clock_pins {
 # The SRAMs stay with the tree builder, but a pin that it clocks more than 0.15 ns off the registers
 # that talk to its SRAM gets a buffer of its own where that comes nearer. Every SRAM clock pin stands
 # behind its port's clock gate, whose delay the tree builder does not see, so the buffer feeds the
-# gate's clock input, aimed the pin's miss earlier.
+# gate's clock input, aimed the pin's miss earlier. The SRAMs are listed first, since a feed may remove
+# tree cells that it leaves without a sink.
+set srams {}
 foreach inst [$block getInsts] {
-  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
+    lappend srams $inst
   }
+}
+foreach inst $srams {
   set times [talking_arrivals $inst clk_core]
   set aim [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   foreach pin_name {clk0 clk1} {
