@@ -407,17 +407,24 @@ shift, takes one capture edge with scan_en low, on clk_core for even patterns an
 other clock held low, and is unloaded by shift. Every unloaded bit is compared with the synthesized netlists of both
 levels before scan insertion, which keep the layout's flop names and are loaded directly with the same pattern in the
 same run. Both designs take the same inputs, drawn again for each pattern with the resets held inactive and
-test_mode at 1. The SRAM read data are forced to the same random words in both, since the models drive unknown data
+test_mode at 1. Every fourth pattern, a clk_core capture, loads the flops listed in
+``tests/cases/scan_capture_directed.txt`` with fixed bits and draws the rest: the crossing locked in phase B and no
+stub valid bit, the state in which the configuration check gate (``u_config.u_check_gate``) opens, which drawn bits
+give in one clk_core capture of 32. The SRAM read data are forced to the same random words in both, since the models drive unknown data
 while test mode keeps the macros deselected; the flops behind them are compared, the macros' read path is not.
 
-On 2.1's layouts (p129) 48 patterns compared 238,816 bits over the eight chains (975, 981, 407, 407, 409, 417, 822
-and 822 flops) with none wrong and none unknown in the reference. Each of the 24 clock gates that clock flops was
-seen closed with its flops holding, and all but the configuration check gate (``u_config.u_check_gate``, whose
-enable is rare in random patterns) were also seen open. No SRAM write enable rose in any netlist. The bad cases
-(``make test-capture``) fail with their own messages: a gate's test enable tied low misses shift clocks, another's
-tied high captures where its enable is low, and a flop taken off chain 4 makes that chain differ. The simulation has
+On 2.1's layouts (p129) 48 patterns of drawn bits alone compared 251,520 bits over the eight chains (975, 981, 407,
+407, 409, 417, 822 and 822 flops) with none wrong and none unknown in the reference. Each of the 24 clock gates that
+clock flops was seen closed with its flops holding, and all but the configuration check gate were also seen open.
+With the directed patterns, on the layouts of the release commit's clean-clone sign-off (p139), the same count of
+bits was compared with none wrong, and that gate was open at 12 of the 24 clk_core captures, where its 47 flops took
+290 new bits; each of the 24 gates is now seen both open and closed, and the bench fails a gate with flops that no
+capture shows open. No SRAM write enable rose in any netlist. The bad cases (``make test-capture``) fail with their
+own messages: a gate's test enable tied low misses shift clocks, another's tied high captures where its enable is
+low, a flop taken off chain 4 makes that chain differ, and the real layout without the directed bits (48 patterns)
+never shows the configuration check gate open. The simulation has
 no delays, so it does not judge the capture edge's timing, which sign-off's hold check in shift mode does; resets
-are held inactive throughout. Both runs take about 3 minutes.
+are held inactive throughout. Both runs took about 3 minutes for p129, and 74 s and 55 s for p139.
 
 Every own check ran and passed on 2.1's layout (p129), the capture simulation among them. A GEM reset within the
 setup window of a phase-B edge (R54) is stated and not simulated, as in 1.4 and 2.0.

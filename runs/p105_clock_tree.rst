@@ -206,9 +206,11 @@ hold across it rises by as much.
 Scan capture
 ------------
 
-``make capture`` on p129's routed netlists (2 minutes): 48 patterns, 24 capture edges on each clock, 238,816 bits
-compared against the netlists before scan insertion, none wrong and none unknown in the reference, every chain of
-both levels compared on both clocks::
+``make capture`` on p129's routed netlists (2 minutes): 48 patterns, 24 capture edges on each clock, 251,520 bits
+(5,240 chained flops, 48 unloads) compared against the netlists before scan insertion, none wrong and none unknown
+in the reference, every chain of both levels compared on both clocks. The first release candidate's notes gave 238,816 bits;
+the clean-clone sign-off of that commit (p136) counts 251,520 from the same chains, with every other line below
+equal, and the chain lines themselves sum to it::
 
    capture clk_core chain 0: 975 flops, 23400 bits compared, 0 wrong, 0 unknown in the reference
    capture clk_core chain 6: 822 flops, 19728 bits compared, 0 wrong, 0 unknown in the reference
@@ -228,8 +230,89 @@ both levels compared on both clocks::
    PASS scan capture with u_config.count[7]$_DFF_PP0_ taken off chain 4 failed as it must
 
 The same ran on 2.0's netlists during development with the same counts, and on p127's. The configuration check
-gate was never seen open in 48 patterns, so its capture of new data is not shown; the SRAM read data are forced in
-both netlists, so the macros' read path is not exercised; the resets stay inactive.
+gate was never seen open in those 48 patterns, so its capture of new data was not shown.
+
+Since then every fourth pattern (a clk_core capture) loads the flops of ``tests/cases/scan_capture_directed.txt``
+with fixed bits: ``u_stub_in.locked`` 1, ``u_stub_in.phase_a`` 0 and the four stub valid bits 0, the state in which
+that gate opens on a nonzero stub input register. The bench now fails any gate with flops that no capture shows
+open, and the bad cases add the real layout without the directed bits. p139 ran both on copies of p136's layout
+and synthesized netlists (``make capture`` 74 s, ``make test-capture`` 55 s)::
+
+   capture: 12 directed patterns
+   capture clk_core: 24 edges, flops changed by the edge: 19354 on clk_core, 0 on clk_gem
+   clock gate u_config.u_check_gate.u_cell (clk_core): 47 flops, open at 12 captures (290 new bits taken),
+      closed at 12 (286 bits held against another D), 2256 bits compared, 0 wrong, 0 not loaded by shift
+   BENCH PASS
+   PASS scan capture sora_lct
+
+   BENCH FAIL: clock gate u_config.u_check_gate.u_cell: no capture with the gate open changed a gated flop, so
+      its opening is not shown
+   PASS scan capture with no directed bits failed as it must
+
+251,520 bits were compared with none wrong, and the three earlier bad cases still fail with their messages (the
+tied-high gate now at 163 bits, open at 1 capture of 2). The SRAM read data stay forced in both netlists, so the
+macros' read path is not exercised, and the resets stay inactive.
+
+Release runs
+------------
+
+On a clean clone of the first release candidate ``3df2786``, with ``build/`` empty, ``make signoff`` (p130, p131)
+ran 39 minutes and exited 0: SIGNOFF PASS at ``sora_match`` (28 passed) and at ``sora_lct`` (34 passed, record,
+rebuilt, frozen, goals and faults included; DRC 1,167 s, LVS 694 s), every own check passing, and every figure equal
+to p129's. ``signoff run --release`` passed at ``sora_match`` (p132, 28 passed); at ``sora_lct`` (p133) it was cut
+during DRC when its machine shut down, and its log was lost with the build folders.
+
+The same ran again on a new clean clone of ``3df2786`` on a faster host: ``make signoff`` (p135, p136) in 17
+minutes, exit 0, with the same verdicts and figures (DRC 478 s, LVS 300 s). The top's main lines::
+
+   pass setup/func/ss_100C_1v60: 1.1151 ns (at least 0), u_match/pair_distance[22] to u_lct_builder.rank_address[14]$_DFF_P_/D
+   pass hold/func/ff_n40C_1v95: 0.11143 ns (at least 0), stub_word[45] to u_stub_in.fields[43]$_DFF_P_/D
+   pass setup/shift/ss_100C_1v60: 3.3895 ns (at least 0)
+   pass total: 81.26 mW on the run test=workload, mode func, corner tt_025C_1v80
+   "clock_skew_ns": 0.17792299999999983
+   PASS  frozen       4 of 4 items passed, 58 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   SIGNOFF PASS sora_lct: 34 passed
+
+   PASS clocks: ss_100C_1v60 u_match: insertion 1.649 ns at its clock pin, 500 port registers inside at 3.238 ns
+        mean, 343 outside at 3.285 ns mean (3.202 to 3.379), skew -0.047 ns (limit 0.3)
+   ss_100C_1v60 clk_core: 1640 registers, arrival (early+late)/2 3.040 to 3.218 ns, spread 0.178, mean 3.105
+   PASS scan capture sora_lct
+
+Its release runs: ``sora_match`` passed (p137, 28 passed, 2 minutes); ``sora_lct`` failed (p138, 11 minutes)::
+
+   ERROR faults       18 of 19 items passed, 132 s
+           error sram_writes_in_shift: the fault's build failed, which is no catch
+   SIGNOFF FAIL sora_lct (not signed off): 33 passed; failed: faults
+
+The release-only fault ``sram_writes_in_shift`` lets the SRAMs write in shift, rebuilds the top from that RTL and
+must fail the scan shift simulation. Its build stopped in the tree step, in the feed script::
+
+   Error: cts.tcl, 90 clock plan: clknet_leaf_36_clk_core has no sink
+
+With the patched RTL the tree builder put several SRAM gates' clock inputs alone on leaf nets. A feed moves such a
+pin off its leaf net, so the net is left without a sink, and the trials on that net read the disturbance of its
+other sinks from a sink that no longer exists. The feed script now reads no disturbance on a net without other
+sinks, passes over nets that an earlier feed emptied, removes an emptied net with the cells above it that it leaves
+without a sink, and lists the SRAMs before their feeds. The fault's build (p140, with the mended script on a copy of
+p135's partition) then ran to the GDS, removing 14 tree buffers behind seven SRAM gate feeds, and its scan shift
+failed as it must::
+
+   clock plan: u_lookup.gen_copy\[1\].gen_bank\[2\].u_ram.u_gate1.u_cell/CLK left its tree net without a sink:
+      removed clkbuf_leaf_35_clk_core, clkbuf_5_25__f_clk_core, clkbuf_4_8_0_clk_core
+   BENCH FAIL: 1132 SRAM clock edges during shift with a write enabled
+   FAIL scan shift sora_lct (log build/scan/sora_lct.log)
+
+On a clean clone of the release commit ``e950a59``, which holds the mended script and the directed capture,
+``make signoff`` (p141, p142) ran 19 minutes and exited 0: SIGNOFF PASS at ``sora_match`` (28 passed) and at
+``sora_lct`` (34 passed; rebuilt 6 of 6, so the layout, views and spare maps equal p129's; frozen 4 of 4; goals 10
+of 10; faults 16 of 16), every own check passing, and every figure equal to p136's. The tree step's log shows 35
+lines of the clock plan and no net removed, as the release build never leaves a tree net without a sink. Its
+release runs passed::
+
+   SIGNOFF PASS sora_match: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults   (p143, 2 minutes)
+   PASS  faults       19 of 19 items passed, 241 s
+   SIGNOFF PASS sora_lct: 34 passed                                                                    (p144, 13 minutes)
 
 Trial metal-only fix
 --------------------

@@ -144,7 +144,21 @@ p126  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --   
 p127  sora_lct    GDS, sign-off       +1.183    0.000     +0.105    0, 0   --        --           --          p105_clock_tree.rst
 p128  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
 p129  sora_lct    GDS, sign-off       +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
+p130  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
+p131  sora_lct    GDS, sign-off       +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
+p132  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
+p133  sora_lct    release, cut        --        --        --        --     --        --           --          p105_clock_tree.rst
 p134  sora_lct    trial, sign-off     +1.116    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
+p135  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
+p136  sora_lct    GDS, sign-off       +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
+p137  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
+p138  sora_lct    GDS, release        +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
+p139  sora_lct    capture simulation  --        --        --        --     --        --           --          p105_clock_tree.rst
+p140  sora_lct    fault build, GDS    --        --        --        --     --        --           --          p105_clock_tree.rst
+p141  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
+p142  sora_lct    GDS, sign-off       +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
+p143  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
+p144  sora_lct    GDS, release        +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
@@ -173,6 +187,13 @@ from the same placed database in flow folders of their own; p110, p112 to p115 a
 step. Their record gives the tree's depth, latency and spread, which these columns do not. The partial runs were
 judged by sign-off's clocks and slack checks alone. p126 and p127 are ``make signoff`` on a clean clone of
 ``7de5336`` and p128 and p129 on a clean clone of ``f3fc843``, both with ``--record``; their top failed only
-``rebuilt``, since 2.1's views were committed from p129 afterwards. p134 is the trial metal-only fix on p129's
-routed top, judged by a whole sign-off run of its own configuration.
+``rebuilt``, since 2.1's views were committed from p129 afterwards. p130 and p131 are ``make signoff`` on a clean
+clone of the first release candidate ``3df2786``, and p132 and p133 its release runs; p133 was cut during DRC when
+its machine shut down, and its log was lost with the machine's build folders. p134 is the trial metal-only fix on
+p129's routed top, judged by a whole sign-off run of its own configuration. p135 and p136 are ``make signoff`` on a
+new clean clone of ``3df2786`` on a faster host, and p137 and p138 its release runs; p138 failed ``faults``, whose
+release-only fault ``sram_writes_in_shift`` could not be built. p139 is the capture simulation with directed
+patterns on copies of p136's netlists, and p140 that fault's build and scan shift with the mended feed script.
+p141 and p142 are ``make signoff`` on a clean clone of the release commit ``e950a59``, and p143 and p144 its release
+runs.
 

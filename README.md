@@ -25,7 +25,7 @@ than those estimates foretold. The plan (Sora-LCT floorplan notes, Clock tree) b
 deep at a slew aim of 0.25 ns, evens it out on a global route with the extraction rules within the tree step, trims
 its leaves by size on the routing step's global routes and again on the extracted wires, and aims the partition's
 feed again once routed. A reading of the plan with its first layout at hand gave R71 to R79 of the design review.
-Scan capture is now simulated on the routed netlists (`make capture`, with three bad cases), and the trial
+Scan capture is now simulated on the routed netlists (`make capture`, with four bad cases), and the trial
 metal-only fix was made on the 2.x spare base. The run record is `runs/p105_clock_tree.rst`.
 
 ![Clock nets of release 2.1](doc/sora_lct_clock_2.1.png)
@@ -33,8 +33,17 @@ metal-only fix was made on the 2.x spare base. The run record is `runs/p105_cloc
 The clock nets of 2.1 over the macros and cells (run p129, `make picture-clock-sora_lct`): the trunk runs from the
 ports on the west edge along the west band and the port-0 channels to the column gap and the east region.
 
-The figures below are those of run p129, `make signoff` with `--record` on a clean clone of `f3fc843`, whose layout
-the release commit keeps; its top failed only `rebuilt`, since 2.1's views were committed from it afterwards.
+Release 2.1 is commit `e950a59`. A first candidate, `3df2786`, passed `make signoff` on clean clones twice (p130 and
+p131, 39 minutes; p135 and p136 on a faster host, 17 minutes): exit 0, SIGNOFF PASS at `sora_match` (28 passed) and
+at `sora_lct` (34 passed), every own check passing, and the figures below to the last digit. Its release runs passed
+at `sora_match` (p132 and p137, 28 passed) but not at the top: p133 was cut during DRC when its machine shut down,
+and p138 failed `faults` (18 of 19 caught). Its release-only fault `sram_writes_in_shift` rebuilds the top from
+patched RTL, and that build stopped in the clock tree step: there the feeds of the SRAM gates left leaf nets of the
+new tree without a sink, and the next feed took such a net for a candidate. `e950a59` passes over and removes such nets
+in the feed script, which the release build never meets, and adds the directed patterns of the capture simulation.
+On a clean clone of `e950a59`, `make signoff` (p141 and p142, 19 minutes) exited 0: SIGNOFF PASS at `sora_match` (28 passed) and at `sora_lct` (34 passed; rebuilt 6 of 6, so the views and spare maps built from it equal the committed ones of p129, frozen 4 of 4, goals 10 of 10), every own check passing, the directed capture and its four bad cases among them, and the figures below to the last digit; its tree step removed no net. `signoff run --release` then passed at both levels: `sora_match` (p143, 28 passed) and `sora_lct` (p144, 34 passed, all 19 planted faults caught). The commits after `e950a59` change only this file, the notes and the run records. The figures below are
+those of run p129, `make signoff` with `--record` on a clean clone of `f3fc843`, whose layout the release commit
+keeps.
 
 | target | specification or goal | 2.0 (p97) | 2.1 (p129) | source |
 |---|---|---|---|---|
@@ -45,7 +54,7 @@ the release commit keeps; its top failed only `rebuilt`, since 2.1's views were 
 | outline, ports, pins, pin order | as 2.0 | | unchanged (4 of 4) | sign-off frozen |
 | clk_core, ss 1.60 V 100 C, 5% OCV | setup not below 1.4's +0.874 ns, hold >= 0 | +1.069 ns, +0.133 ns | +1.115 ns, +0.111 ns | sign-off |
 | scan shift | 20 MHz | setup +2.949 ns | setup +3.389 ns; chains as 2.0 | sign-off and scan simulation |
-| scan capture | every chain, both clocks, gates' test enables | not run | 238,816 bits compared, none wrong; three bad cases fail | capture simulation |
+| scan capture | every chain, both clocks, gates' test enables | not run | 251,520 bits compared, none wrong; with directed patterns every gate seen open and closed; four bad cases fail (p142) | capture simulation |
 | port registers to their mean, ss | within 0.5 ns | 0.258 ns | 0.112 ns | sign-off clocks |
 | partition's port registers to the top's | within 0.3 ns | +0.076 / -0.052 / -0.116 ns | -0.047 / +0.003 / -0.012 ns at ss / tt / ff | flat target check |
 | across the boundary: setup ss, hold ff | >= 0 | +1.401, +0.317 ns | +1.114, +0.460 ns | flat timing |
@@ -57,6 +66,7 @@ the release commit keeps; its top failed only `rebuilt`, since 2.1's views were 
 | static drop, DRC, LVS, antennas | 2%, clean | 0.247%, clean | 0.246%, 0 markers, LVS clean, 0 antenna nets | sign-off |
 | spares | about 2%, every register within 250 um | 435 cells, 2.57%, 246.1 um | 435 cells, 2.61%, 246.1 um | spare check |
 | wire length, cell area | | 1.87 m, 222,852 um2 | 1.85 m, 213,999 um2 | sign-off |
+| trial metal-only fix from the spare islands | base layers, ports, pins, outline unchanged | SIGNOFF PASS (p104) | SIGNOFF PASS, 31 passed; 0 cells added, removed, resized or moved, 7 nets rerouted, mcon to met4 | trial sign-off, p134 |
 
 ### Status of release 2.1
 
@@ -64,8 +74,10 @@ Closed: the analysis of 2.0's spread by region and level; the plan, its reading 
 it, with `clock_skew_ns` at most 0.25 ns as a goal in the top's configuration and the project's own measure by clock
 and corner (`make clock-tree`, `make clock-latency`); the mean arrival 0.50 ns below 2.0's; the partition's and
 SRAMs' feeds within their limits at all three corners; the frozen table against 2.0's slot; scan capture on the
-routed netlists with its bad cases; the impersonal wording of the notes; 2.0's views moved to `views/2.0/` and 2.1's
-in `views/`.
+routed netlists with its bad cases, every clock gate with flops seen open and closed; the trial metal-only fix on the 2.x spare base, on 2.0's layout (p104) and on
+2.1's (p134), each signed off by its own configuration; the impersonal wording of the notes; 2.0's views moved to
+`views/2.0/` and 2.1's in `views/`; `make signoff` on a clean clone of the release commit and the release runs at
+both levels (p141 to p144).
 
 Open:
 - The global route's overflow over the adjusted capacity is 2,759 gcell edges by 3,550 tracks, 75 tracks (2%) more
@@ -76,9 +88,11 @@ Open:
   The SRAM clock pins are still fed on placement estimates (R72), within 0.312 ns of their registers.
 - The clock slew at the registers is 136.2 ps at tt against the 150 ps limit, up from 101.7 ps with the slew aim;
   hold at ff is +0.111 ns against 2.0's +0.133 ns.
-- In the capture simulation the configuration check gate was never seen open in 48 patterns, the SRAM read data are
-  forced, and the resets stay inactive. A GEM reset within the setup window of a phase-B edge (R54) is stated and
-  not simulated.
+- In the capture simulation the SRAM read data are forced and the resets stay inactive; the configuration check
+  gate is seen open only in the directed patterns (p139, p142), since drawn bits alone never opened it in 48
+  patterns. A GEM reset within the setup window of a phase-B edge (R54) is stated and not simulated.
+- The feed script's removal of tree nets left without a sink has run only on a changed design, the rebuilt fault of
+  the release run (p140, p144), where it removed 14 buffers; the release build never meets it.
 - The spare plan depends on a routed top existing; `make signoff` uses the committed plan.
 
 ## Release 2.0
