@@ -561,6 +561,54 @@ slot-2.0:
 
 .PHONY: slot-2.0
 
+# SCAN CHAINS AGAINST ANOTHER LAYOUT
+# The chain map of this build's routed netlists against that of another build's, as of a release commit
+# (CHAIN_BASE, that build's folder), flop by flop and chain by chain with the inversions and clocks; then
+# three changed maps, each of which the comparison must fail: two flops swapped, one inversion flipped,
+# and the map of a copy of the routed top with one flop taken off its chain. That copy is made by
+# scripts/scan_chains.py --bypass, which stops on a flop whose scan input net is an escaped name, so the first
+# flop of chain 4 from position 50 that it takes is used.
+CHAIN_DIR := build/scan/chains
+CHAIN_NETLISTS = build/sora_lct/final/sora_lct.v build/sora_match/final/sora_match.v
+CHAIN_BASE ?=
+
+# $1 case, $2 text that the failure must print, $3 what was changed
+define chain_bad_case
+	if $(PYTHON) scripts/chain_map.py compare $(CHAIN_DIR)/sora_lct.map $(CHAIN_DIR)/$1.map > $(CHAIN_DIR)/$1.log 2>&1; then \
+	  echo "FAIL chain compare passed with $3"; exit 1; fi; \
+	if grep -q "^$2" $(CHAIN_DIR)/$1.log && grep -q '^FAIL chain maps differ' $(CHAIN_DIR)/$1.log; then \
+	  grep "^$2" $(CHAIN_DIR)/$1.log | head -n 2; echo "PASS chain compare with $3 failed as it must"; \
+	else cat $(CHAIN_DIR)/$1.log; echo "FAIL chain compare with $3 failed without: $2"; exit 1; fi
+endef
+
+chain-compare:
+	@test -n "$(CHAIN_BASE)" || { echo "FAIL chain compare: CHAIN_BASE names no build folder"; exit 1; }
+	@for netlist in $(CHAIN_NETLISTS) $(CHAIN_NETLISTS:build/%=$(CHAIN_BASE)/%); do \
+	  test -f $$netlist || { echo "FAIL chain compare: no $$netlist"; exit 1; }; done
+	@mkdir -p $(CHAIN_DIR)
+	$(PYTHON) scripts/chain_map.py map --top sora_lct --out $(CHAIN_DIR)/base.map $(CHAIN_NETLISTS:build/%=$(CHAIN_BASE)/%)
+	$(PYTHON) scripts/chain_map.py map --top sora_lct --out $(CHAIN_DIR)/sora_lct.map $(CHAIN_NETLISTS)
+	$(PYTHON) scripts/chain_map.py compare $(CHAIN_DIR)/base.map $(CHAIN_DIR)/sora_lct.map
+	@awk '$$1 == 3 && $$2 == 100 { keep = $$5; held = $$0; next } \
+	  $$1 == 3 && $$2 == 101 { name = $$5; $$5 = keep; print; split(held, f, " "); f[5] = name; \
+	  print f[1], f[2], f[3], f[4], f[5]; next } { print }' $(CHAIN_DIR)/sora_lct.map > $(CHAIN_DIR)/swapped.map
+	@$(call chain_bad_case,swapped,chain 3 position 100: flop ,two flops of chain 3 swapped)
+	@awk '$$1 == 5 && $$2 == 200 { $$3 = 1 - $$3 } { print }' $(CHAIN_DIR)/sora_lct.map > $(CHAIN_DIR)/inverted.map
+	@$(call chain_bad_case,inverted,chain 5 position 200: inversion ,an inversion flipped on chain 5)
+	@for position in $$(seq 50 69); do \
+	  flop=$$(awk -v p=$$position '$$1 == 4 && $$2 == p { print $$5 }' $(CHAIN_DIR)/sora_lct.map); \
+	  $(PYTHON) scripts/scan_chains.py --top sora_lct --bypass "$$flop" --bypass-out $(CHAIN_DIR)/dropped.v \
+	    build/sora_lct/final/sora_lct.v > $(CHAIN_DIR)/dropped_copy.log 2>&1 && break; \
+	  rm -f $(CHAIN_DIR)/dropped.v; done; \
+	test -f $(CHAIN_DIR)/dropped.v || { echo "FAIL chain compare: no flop of chain 4 taken off"; exit 1; }; \
+	echo "chain 4 position $$position: $$flop taken off its chain"; \
+	length=$$(awk '$$1 == "chain" && $$2 == 4 { print $$3 }' $(CHAIN_DIR)/sora_lct.map); \
+	$(PYTHON) scripts/chain_map.py map --top sora_lct --out $(CHAIN_DIR)/dropped.map \
+	  $(CHAIN_DIR)/dropped.v build/sora_match/final/sora_match.v > /dev/null && \
+	$(call chain_bad_case,dropped,chain 4: $$length flops against $$(($$length - 1)),a flop taken off chain 4 in the netlist)
+
+.PHONY: chain-compare
+
 # The committed copies of the release's abstract, timing models and spare maps.
 views-release: handoff
 	cp $(HANDOFF)/sora_lct.lef $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/sora_lct_$(corner).lib) \
