@@ -159,6 +159,7 @@ p141  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --   
 p142  sora_lct    GDS, sign-off       +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
 p143  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
 p144  sora_lct    GDS, release        +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
+p145  sora_lct    chain maps          --        --        --        --     --        --           --          p145_chain_maps.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
@@ -196,4 +197,7 @@ release-only fault ``sram_writes_in_shift`` could not be built. p139 is the capt
 patterns on copies of p136's netlists, and p140 that fault's build and scan shift with the mended feed script.
 p141 and p142 are ``make signoff`` on a clean clone of the release commit ``e950a59``, and p143 and p144 its release
 runs.
+
+p145 compares the scan chain maps of the routed tops of 2.0, rebuilt from its release commit ``4f6a7e3``, and 2.1
+(p141 and p142), flop by flop.
 
