@@ -1,5 +1,5 @@
-Floorplan and power
-===================
+Sora-LCT floorplan notes
+========================
 
 The top, ``sora_lct``, is a rectangle 1.5 times as wide as it is tall. Its core holds the eight SRAMs,
 ``sora_match`` as a hardened block, and the top's standard cells. Every macro is placed by ``flow/scripts/macro_place_sora_lct.tcl``, which finds the

@@ -77,8 +77,13 @@ power at the workload (mW)             82.84               81.26
 static drop                            0.247%              0.246%
 =====================================  ==================  ==================
 
-The scan chains are 2.0's (975, 981, 407, 407, 409, 417, and 822 and 822 in the partition), and their capture was
-simulated on 2.1's routed netlists (Sora-LCT verification notes). Test patterns made for 2.0 hold for 2.1's chains.
+The scan chains are 2.0's (975, 981, 407, 407, 409, 417, and 822 and 822 in the partition), flop for flop: the chain
+maps of the two routed tops hold the same flop at every position of every chain, with the same inversion from
+``scan_in`` and the same clock (``make chain-compare``, run p145), and no chain inverts. Test patterns made for 2.0
+therefore shift into and out of 2.1's chains bit for bit. Their expected responses rest on the logic as well, which
+both releases synthesize to the same netlists; sign-off proves each layout netlist equal to its synthesized one. No
+2.0 pattern set was applied to 2.1. The capture of 2.1's routed netlists was simulated with patterns of its own
+(Sora-LCT verification notes, Release 2.1).
 
 Release 2.0
 -----------
@@ -377,7 +382,7 @@ VSS    34      3.2 um     54.4 um      24.48 to 1,819.68          9.20 to 2,781.
 =====  ======  =========  ===========  =========================  ===========================
 
 VDD and VSS straps alternate 27.2 um apart. Under them the grid has met4 straps of 1.6 um every 108.8 um over the
-logic, the SRAMs' and the partition's met4 supply pins, and met1 rails on every row (Sora-LCT floorplan and power,
+logic, the SRAMs' and the partition's met4 supply pins, and met1 rails on every row (Sora-LCT floorplan notes,
 Power grid).
 
 Sign-off feeds each full strap at both of its ends, at x = 12.0 um and x = 2,778.0 um, which is 68 points for each

@@ -1,5 +1,5 @@
-Sora-LCT verification
-=====================
+Sora-LCT verification notes
+===========================
 
 The block is verified against a reference model written from the specification. The model
 (``tests/model/sora_model.py``) is cycle-exact at the ports and works at crossing level inside. Its generator

@@ -161,5 +161,5 @@ What failed or stayed unchecked
 - The SRAM figures rest on the kit's typical views, which charge a flat energy for each clock edge (R31). The
   saving in silicon is smaller; the 1.1 figure is an estimate of the same kind.
 - A read held open between its port's edges was not simulated at transistor level (R29).
-- Sign-off's rtl check leaves ten compare points to random simulation, as in 1.1 (Sora-LCT verification, Release
+- Sign-off's rtl check leaves ten compare points to random simulation, as in 1.1 (Sora-LCT verification notes, Release
   1.2); ``make rtl-rest`` proves them.
