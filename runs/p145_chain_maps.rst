@@ -1,5 +1,5 @@
-p145: scan chain maps of releases 2.0 and 2.1
-==============================================
+p145 and p146: scan chain maps of releases 2.0 and 2.1
+======================================================
 
 Release 2.1 rebuilt the top's clock tree on 2.0's placement and kept the chain lengths of 2.0. Equal lengths do not
 show that a pattern set made for 2.0 loads the same flops in 2.1, since the stitch orders flops by location and the
@@ -20,6 +20,11 @@ Inputs
 - 2.1: the routed netlists of p141 and p142, ``make signoff`` on a clean clone of the release commit ``e950a59``.
 - The synthesized netlists of both levels are identical in the two builds, and so is the partition's routed netlist.
   The top's routed netlists differ in the clock tree and the repair buffers.
+
+p146 repeated the comparison on a clean clone of ``b218f9e``, the commit that holds the target, with both levels of
+2.1 laid out there (``make views-sora_match layout-top``, then ``make chain-compare``; 3 minutes in all). Its top's
+routed netlist equals p142's byte for byte, its abstract, timing models and spare maps equal the committed views,
+and the comparison and its three changed maps gave the lines below again.
 
 Result
 ------

@@ -160,6 +160,7 @@ p142  sora_lct    GDS, sign-off       +1.115    0.000     +0.111    0, 0   --   
 p143  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p105_clock_tree.rst
 p144  sora_lct    GDS, release        +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
 p145  sora_lct    chain maps          --        --        --        --     --        --           --          p145_chain_maps.rst
+p146  sora_lct    chain maps          --        --        --        --     --        --           --          p145_chain_maps.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
@@ -199,5 +200,5 @@ p141 and p142 are ``make signoff`` on a clean clone of the release commit ``e950
 runs.
 
 p145 compares the scan chain maps of the routed tops of 2.0, rebuilt from its release commit ``4f6a7e3``, and 2.1
-(p141 and p142), flop by flop.
+(p141 and p142), flop by flop, and p146 repeats it on a clean clone of the commit that holds the comparison.
 
