@@ -79,10 +79,10 @@ static drop                            0.247%              0.246%
 
 The scan chains are 2.0's (975, 981, 407, 407, 409, 417, and 822 and 822 in the partition), flop for flop: the chain
 maps of the two routed tops hold the same flop at every position of every chain, with the same inversion from
-``scan_in`` and the same clock (``make chain-compare``, run p145), and no chain inverts. Test patterns made for 2.0
-therefore shift into and out of 2.1's chains bit for bit. Their expected responses rest on the logic as well, which
-both releases synthesize to the same netlists; sign-off proves each layout netlist equal to its synthesized one. No
-2.0 pattern set was applied to 2.1. The capture of 2.1's routed netlists was simulated with patterns of its own
+``scan_in`` and the same clock (``make chain-compare``, runs p145 and p146), and no chain inverts. Test patterns made
+for 2.0 therefore shift into and out of 2.1's chains bit for bit. Their expected responses rest on the logic as well,
+which both releases synthesize to the same netlists; sign-off proves each layout netlist equal to its synthesized one.
+No 2.0 pattern set was applied to 2.1. The capture of 2.1's routed netlists was simulated with patterns of its own
 (Sora-LCT verification notes, Release 2.1).
 
 Release 2.0

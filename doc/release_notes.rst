@@ -77,13 +77,13 @@ such nets in the feed script, which the release build never meets, and adds the 
 simulation. On a clean clone of ``e950a59``, ``make signoff`` (p141 and p142, 19 minutes) exited 0: SIGNOFF PASS at
 ``sora_match`` (28 passed) and at ``sora_lct`` (34 passed; rebuilt 6 of 6, so the views and spare maps built from it
 equal the committed ones of p129, frozen 4 of 4, goals 10 of 10), every own check passing, the directed capture and
-its four bad cases among them, and the figures below to the last digit; its tree step removed no net.
-``signoff run --release`` then passed at both levels: ``sora_match`` (p143, 28 passed) and ``sora_lct`` (p144, 34
-passed, all 19 planted faults caught). The commits after ``e950a59`` change only the README, the notes and the run
-records, and add the comparison of the scan chain maps with 2.0's (``make chain-compare``, run p145), which found
-them equal flop by flop. The figures below are those of run p129, ``make signoff`` with ``--record`` on a clean clone of ``f3fc843``,
-whose layout the release commit keeps. ``make signoff`` took 39 minutes in runs p128 and p129, most of them the top's
-sign-off, whose DRC is its longest check.
+its four bad cases among them, and the figures below to the last digit; its tree step removed no net. ``signoff run
+--release`` then passed at both levels: ``sora_match`` (p143, 28 passed) and ``sora_lct`` (p144, 34 passed, all 19
+planted faults caught). The commits after ``e950a59`` change only the README, the notes and the run records, and add
+the comparison of the scan chain maps with 2.0's (``make chain-compare``, runs p145 and p146), which found them equal
+flop by flop. The figures below are those of run p129, ``make signoff`` with ``--record`` on a clean clone of
+``f3fc843``, whose layout the release commit keeps. ``make signoff`` took 39 minutes in runs p128 and p129, most of
+them the top's sign-off, whose DRC is its longest check.
 
 .. list-table::
    :header-rows: 1

@@ -47,8 +47,8 @@ views, so every figure on an SRAM path and the power are estimates.
 | `clock_skew_ns`, goal of 2.1 | at most 0.25 ns | 0.178 ns at ss (tt 0.129, ff 0.097) | sign-off goals, clock tree report, p142 |
 
 The scan chain maps of 2.0 and 2.1 are equal flop by flop, so test patterns made for 2.0 shift into 2.1's chains bit
-for bit (`make chain-compare`, run p145). The commits after `e950a59` change only the documents, the run records and
-that comparison (script and make target); the README's figures come from p141 and p142 at `e950a59`.
+for bit (`make chain-compare`, runs p145 and p146). The commits after `e950a59` change only the documents, the run
+records and that comparison (script and make target); the README's figures come from p141 and p142 at `e950a59`.
 
 ## Closed and open
 
@@ -67,8 +67,10 @@ Open:
   notes, Release 2.1).
 - The clock tree's margins: slew at the registers 136.2 ps against 150 ps at tt, the evening within the tree step and
   the SRAM clock feeds on placement estimates (Sora-LCT design review, R72, R74 and R77).
-- Two mutants survive that cannot change an output (Sora-LCT verification notes, Mutants and coverage). The other
-  open items of earlier releases stand in the Sora-LCT release notes, each under its release's status.
+- Mutants that survive the bench (p142, p141): 90 and 103 of the top, which the SRAM port clock check fails, 104 of
+  the top and 108 of the partition, which cannot change an output (Sora-LCT verification notes, Mutants and coverage
+  and Release 1.2). The other open items of earlier releases stand in the Sora-LCT release notes, each under its
+  release's status.
 
 ## Releases
 
