@@ -95,8 +95,8 @@ The test command, which CI runs on a clean clone:
 It runs the model's self-test, the bad cases of the project's own checks, the four-state reset check, the SRAM
 port clock check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis and
 equivalence of both levels, the reset path check, both flows through placement with the floorplan check, the
-equivalence of the placed partition and `signoff run --early` on both placed layouts. It took CI_TIME on a clean
-clone of CI_COMMIT.
+equivalence of the placed partition and `signoff run --early` on both placed layouts. It took 2 minutes 43 seconds
+on a clean clone of `4b85a91`.
 
 `make signoff` builds the partition to GDS and signs it off, builds the top to GDS with its hand-off views and signs
 it off by `signoff/sora_lct.toml`, and then runs the project's own checks (`make signoff-checks`). It took 19
