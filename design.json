@@ -4,6 +4,7 @@
     "rtl/sora_clock_gate.sv",
     "rtl/sora_sync.sv",
     "rtl/sora_reset_sync.sv",
+    "rtl/sora_reset_sample.sv",
     "rtl/sora_core_reset.sv",
     "rtl/sora_sram_512x32.sv",
     "rtl/sora_sram_256x32.sv",

@@ -14,6 +14,7 @@ module sora_align (
     input  logic        fifo_empty,
     input  logic        head_bc0,
     input  logic        head_after_drop,    // first word written after a drop
+    input  logic        head_old,           // the head's age reaches eight at this edge
     output logic        fifo_read,
     output logic        aligned,
     output logic        stub_mismatch,
@@ -88,11 +89,15 @@ module sora_align (
     // STUB LABELS
     // stub_next and stub_target always hold advance(stub_label) and ahead(stub_next) for the current orbit
     // length. A write of ORBIT_LENGTH comes at the phase-A edge right after its check edge, so its target is
-    // formed at the check from the packet in the input register.
+    // formed at the check from the packet in the input register. A write that changes the length while the
+    // stub labels are invalid, or to a length at or below a label in force, makes both label sets invalid,
+    // so that each is set again by its own next marker and the two never count from different orbits.
+    logic        orbit_reset;
     logic [11:0] orbit_length_next;
     logic [11:0] stub_label;
     logic [11:0] stub_next;      // label of the coming crossing unless a marker moves it
     logic [11:0] stub_target;    // stub_next + 3
+    logic        stub_zero;      // stub_next is 0
     logic [11:0] target_step;    // stub_target after a step without a marker
     logic [11:0] write_target;   // stub_target after a write of ORBIT_LENGTH
     logic [11:0] stub_memory;    // label of the last mismatched marker
@@ -107,6 +112,9 @@ module sora_align (
     logic        memory_valid_next;
 
     assign orbit_length_next = orbit_write ? orbit_value : orbit_length;
+    assign orbit_reset = orbit_write && (orbit_value != orbit_length)
+                         && (!stub_labels_valid || (orbit_value != 12'd0
+                             && (stub_label >= orbit_value || (gem_labels_valid && gem_label >= orbit_value))));
     assign stub_restart = !stub_labels_valid || stub_repeat;
     assign stub_move = stub_bc0_q && stub_restart;
     assign stub_mismatch = phase_b && stub_labels_valid && (stub_bc0_q ? (stub_next != 12'd0) : (stub_next == 12'd0));
@@ -139,7 +147,7 @@ module sora_align (
             stub_labels_valid <= 1'b0;
             stub_memory_valid <= 1'b0;
             stub_repeat <= 1'b0;
-        end else if (restart) begin
+        end else if (restart || orbit_reset) begin
             stub_labels_valid <= 1'b0;
             stub_memory_valid <= 1'b0;
             stub_repeat <= 1'b0;
@@ -158,11 +166,13 @@ module sora_align (
             stub_next <= 12'd1;
             stub_target <= 12'd4;
             target_step <= 12'd5;
+            stub_zero <= 1'b0;
             stub_memory <= 12'd0;
         end else begin
             stub_label <= label_next;
             stub_next <= next_next;
             stub_target <= target_next;
+            stub_zero <= next_next == 12'd0;
             if (orbit_length_next == 12'd1 || orbit_length_next == 12'd2) begin
                 target_step <= next_next[0] ? 12'd1 : 12'd2;
             end else begin
@@ -198,10 +208,12 @@ module sora_align (
     assign head_labels_valid = gem_labels_valid && !head_after_drop;
     assign gem_move = head_bc0 && (head_after_drop || !gem_labels_valid || gem_repeat);
     assign head_valid = head_labels_valid || head_bc0;
-    assign gem_mismatch = fifo_read && head_labels_valid && (head_bc0 ? (gem_next != 12'd0) : (gem_next == 12'd0));
 
     always_ff @(posedge clk_core or negedge read_rst_n) begin
         if (!read_rst_n) begin
+            gem_labels_valid <= 1'b0;
+            gem_memory_valid <= 1'b0;
+        end else if (orbit_reset) begin
             gem_labels_valid <= 1'b0;
             gem_memory_valid <= 1'b0;
         end else if (fifo_read) begin
@@ -300,8 +312,39 @@ module sora_align (
     assign pop_plain = !plain_ready || plain_offset[1] || plain_offset[0];
     assign pop_marked = !marked_ready || marked_offset[1] || marked_offset[0];
 
-    assign aligned = phase_b && !fifo_empty && (stub_bc0_q ? (marked_ready && marked_offset[1]) : (plain_ready && plain_offset[1]));
-    assign fifo_read = !fifo_empty && ((load && (stub_bc0 ? discard_marked : discard_plain)) || (phase_b && (stub_bc0_q ? pop_marked : pop_plain)));
+    // A word leaves at the latest at the edge at which its age reaches eight, the longest lead that the
+    // FIFO serves, so that no word is held beyond it or popped after waiting through an unlocked phase.
+    // After the GEM labels are set or moved by a marker, no word is popped as aligned until a stub marker
+    // has fallen on label 0 or set or moved the stub labels, because until then the two label sets may
+    // count from markers of different orbits.
+    logic gem_unconfirmed;
+    logic stub_confirm;
+    logic on_target;
+
+    assign stub_confirm = stub_bc0_q && (stub_zero || stub_restart);
+    assign on_target = stub_bc0_q ? (marked_ready && marked_offset[1]) : (plain_ready && plain_offset[1]);
+    assign aligned = phase_b && !fifo_empty && on_target && !gem_move && (!gem_unconfirmed || stub_confirm);
+    assign fifo_read = !fifo_empty && ((load && (head_old || (stub_bc0 ? discard_marked : discard_plain)))
+                                       || (phase_b && (head_old || (stub_bc0_q ? pop_marked : pop_plain))));
+
+    always_ff @(posedge clk_core or negedge read_rst_n) begin
+        if (!read_rst_n) begin
+            gem_unconfirmed <= 1'b0;
+        end else if (fifo_read && gem_move) begin
+            gem_unconfirmed <= 1'b1;
+        end else if (phase_b && stub_confirm) begin
+            gem_unconfirmed <= 1'b0;
+        end
+    end
+
+    // MARKER EVENTS
+    // A marker word on label 0 that leaves without an aligned pop while the stub labels stand shows an offset
+    // between the streams, which is counted with the GEM marker mismatches, once an orbit.
+    logic stub_ready;
+
+    assign stub_ready = stub_labels_valid || (load ? stub_bc0 : stub_bc0_q);
+    assign gem_mismatch = fifo_read && head_labels_valid
+                          && (head_bc0 ? ((gem_next != 12'd0) || (stub_ready && !aligned)) : (gem_next == 12'd0));
 
     // STATUS
     // STATUS[3] falls only at a phase-B edge; a GEM reset clears it without an edge, which is no fall.

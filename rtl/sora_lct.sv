@@ -29,12 +29,15 @@ module sora_lct #(
 
     // RESETS
     // A FIFO side runs only while both resets are released. The two pins are combined ahead of that side's
-    // synchronizer, so that every clear comes from one synchronizer output and cannot pulse.
+    // synchronizer, so that every clear comes from one synchronizer output and cannot pulse. The read side's
+    // clear asserts at a clk_core edge, because the core registers that sample the read side keep running
+    // through a GEM reset.
     logic both_rst_n;     // low while either pin is
     logic core_rst_n;     // clk_core
     logic sram_deselect;  // clk_core, from one cycle ahead of core_rst_n
     logic write_rst_n;    // FIFO write side, clk_gem
     logic read_rst_n;     // FIFO read side and GEM labels, clk_core
+    logic toggle_rst_n;   // overflow toggle, clk_gem, from the core reset
 
     assign both_rst_n = rst_core_n && rst_gem_n;
 
@@ -53,11 +56,18 @@ module sora_lct #(
         .rst_sync_n (write_rst_n)
     );
 
-    sora_reset_sync u_read_reset (
+    sora_reset_sample u_read_reset (
         .clk        (clk_core),
         .rst_n      (both_rst_n),
         .test_mode  (test_mode),
         .rst_sync_n (read_rst_n)
+    );
+
+    sora_reset_sync u_toggle_reset (
+        .clk        (clk_gem),
+        .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (toggle_rst_n)
     );
 
     // STUB INPUT
@@ -96,20 +106,24 @@ module sora_lct #(
     logic         fifo_read;
     logic         fifo_empty;
     logic [241:0] fifo_head;
+    logic         fifo_head_old;
     logic         fifo_overflow;
 
     sora_gem_fifo u_gem_fifo (
-        .clk_gem     (clk_gem),
-        .write_rst_n (write_rst_n),
-        .gem_cluster (gem_cluster),
-        .gem_bc0     (gem_bc0),
-        .clk_core    (clk_core),
-        .read_rst_n  (read_rst_n),
-        .scan_en     (scan_en),
-        .read        (fifo_read),
-        .empty       (fifo_empty),
-        .head        (fifo_head),
-        .overflow    (fifo_overflow)
+        .clk_gem      (clk_gem),
+        .write_rst_n  (write_rst_n),
+        .toggle_rst_n (toggle_rst_n),
+        .gem_cluster  (gem_cluster),
+        .gem_bc0      (gem_bc0),
+        .clk_core     (clk_core),
+        .read_rst_n   (read_rst_n),
+        .event_rst_n  (core_rst_n),
+        .scan_en      (scan_en),
+        .read         (fifo_read),
+        .empty        (fifo_empty),
+        .head         (fifo_head),
+        .head_old     (fifo_head_old),
+        .overflow     (fifo_overflow)
     );
 
     // ALIGNMENT
@@ -139,6 +153,7 @@ module sora_lct #(
         .fifo_empty        (fifo_empty),
         .head_bc0          (fifo_head[240]),
         .head_after_drop   (fifo_head[241]),
+        .head_old          (fifo_head_old),
         .fifo_read         (fifo_read),
         .aligned           (aligned),
         .stub_mismatch     (stub_mismatch),
