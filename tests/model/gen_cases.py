@@ -1424,15 +1424,24 @@ def align_test(name, gem_first_edge_ps, seed, stub_first, lost=False):
         orbit_bc0(stim, orbit, last, end)
         identity.fill(stim, range(last + 4, end + 4))
         meetings, falls, regained = align_lost(stim, orbit, expected)
+        far_row = len(stim.core)
+        far = far_markers(stim, orbit, identity, expected)
     stim.run(14)
     rows, nominal = write_case(stim)
     expect_readbacks(stim, rows, expected)
+    if lost:
+        for name, reads, absent, back in far:
+            if reads:
+                values = counter_values(stim, rows, reads)
+                assert values[REG_STATUS] == 0x7 and 4 <= values[0x16] <= 5, (name, values)
+            assert settled(stim, rows, absent) == 0, (name, 'LCT from another crossing')
+            assert settled(stim, rows, back) == len(back), (name, 'not realigned')
     assert_lcts(stim, rows, [b for b in range(first + orbit + 4, last) if b in stim.stub_words
                              and stim.core[stim.phase_a_rows[b][0]][3] == stim.stub_words[b]], True)
     assert_lcts(stim, rows, range(26, first - 6), False)
     if lost:
         phase_b = {row + 2: bunch for bunch, rows in stim.phase_a_rows.items() for row in rows}
-        assert [phase_b[edge] for edge in nominal.fall_edges] == falls, (name, nominal.fall_edges)
+        assert [phase_b[edge] for edge in nominal.fall_edges if edge <= far_row] == falls, (name, nominal.fall_edges)
         assert settled(stim, rows, regained) == len(regained), (name, 'not realigned')
         core_rows, gem_rows = stim.rows()
         for run in model.cdc_runs(core_rows, gem_rows, stim.gem_first):
@@ -1477,7 +1486,9 @@ def align_lost(stim, orbit, expected):
 
     # A GEM stream one crossing early keeps its labels until the marker offset repeats on the next
     # orbit. The labels then skip one, and the phase-B cycle of the crossing four before that marker
-    # holds the word ahead of its target, which drops STATUS[3] for one crossing.
+    # holds the word ahead of its target, which drops STATUS[3]. No pop is aligned from the move of the
+    # GEM labels until the stub marker, so the crossings of the three words popped meanwhile get no
+    # copads.
     def stream_early():
         marker = boundary()
         stim.shift_gem(marker - 5, -1)
@@ -1492,10 +1503,10 @@ def align_lost(stim, orbit, expected):
     # lost and regained between two reads
     status(0xF)
     fall = stream_early()
-    run_to(fall + 10)
+    run_to(fall + 13)
     status(0x1F)
     falls.append(fall)
-    regained.append(range(fall + 4, fall + 9))
+    regained.append(range(fall + 7, fall + 12))
 
     # GEM reset with STATUS[4] set, the stream put back in step while the FIFO is held. The labels
     # start again at the first GEM marker after the reset.
@@ -1569,6 +1580,70 @@ def align_lost(stim, orbit, expected):
     # a clear acts at E(N)+2 and a fall at the phase-B edge E(M)+1
     meetings = [(stim.phase_a_rows[clear][-1] + 3, stim.phase_a_rows[fall][-1] + 2) for clear, fall in meetings]
     return meetings, falls, [bunch for bunches in regained for bunch in bunches]
+
+
+def far_markers(stim, orbit, identity, expected):
+    """GEM markers more than one crossing off the stub markers, a single GEM marker off while the labels
+    are invalid, and ORBIT_LENGTH written below the labels in force. The match window holds only the
+    stub's own crossing. Return (name, readbacks, crossings without LCTs, crossings with them)."""
+    def run_to(bunch):
+        while stim.next_bunch() < bunch:
+            stim.crossing()
+
+    def gem_markers_from(first, shift):
+        for marker in [m for m in stim.gem_bc0 if m >= first]:
+            stim.gem_bc0.discard(marker)
+        for marker in range(first // orbit * orbit + orbit, first + 40 * orbit, orbit):
+            stim.gem_bc0.add(marker + shift)
+
+    end = (stim.next_bunch() // orbit + 40) * orbit
+    orbit_bc0(stim, orbit, (stim.next_bunch() // orbit + 1) * orbit, end, gem=False)
+    identity.fill(stim, range(stim.next_bunch(), end + 4))
+    result = []
+
+    # After a GEM reset the GEM markers come two crossings late, then six crossings early. The labels
+    # of each stream count on their own markers, so nothing restarts them, and the word on target
+    # arrives 2.5 cycles before its pop or waits longer than the FIFO serves. The stream never aligns,
+    # and each orbit counts one GEM marker mismatch.
+    for name, shift in (('two late', 2), ('six early', -6)):
+        held = (stim.next_bunch() // orbit + 1) * orbit + 2
+        stim.hold_gem_reset(held, held + 3)
+        drift = sum(step for _, step in stim.gem_shifts)
+        if drift:
+            stim.shift_gem(held + 1, -drift)
+        gem_markers_from(held, shift)
+        run_to(held + 2 * orbit)
+        stim.packet(register_write(REG_COUNTER_CLEAR, 1))
+        run_to(held + 7 * orbit)
+        result.append((name, counter_reads(stim, (0x16, REG_STATUS)), list(range(held + 4, held + 7 * orbit)), []))
+
+    # A single GEM marker 16 crossings late after a GEM reset, the markers in place after it. Its
+    # labels pair each stub crossing with the GEM crossing 16 on, which carries the same identity copad,
+    # until the marker offset has repeated and moved the GEM labels, two orbits on.
+    held = (stim.next_bunch() // orbit + 1) * orbit + 2
+    stim.hold_gem_reset(held, held + 3)
+    first = (held // orbit + 1) * orbit
+    gem_markers_from(held, 0)
+    stim.gem_bc0.discard(first)
+    stim.gem_bc0.add(first + 16)
+    run_to(first + 3 * orbit + 12)
+    result.append(('single marker 16 late', [], list(range(held + 4, first + 2 * orbit + 3)),
+                   list(range(first + 2 * orbit + 4, first + 2 * orbit + 12))))
+
+    # ORBIT_LENGTH written below the label in force. Both label sets turn invalid, and each starts again
+    # at its stream's first marker of the new length.
+    short = 16
+    run_to((stim.next_bunch() // orbit + 1) * orbit + short)
+    written = stim.packet(register_write(REG_ORBIT_LENGTH, short))
+    expected[stim.packet(register_read(REG_STATUS))] = (REG_STATUS, 0x11)
+    restart = stim.next_bunch() + 6
+    stim.stub_bc0 = {m for m in stim.stub_bc0 if m <= written}
+    stim.gem_bc0 = {m for m in stim.gem_bc0 if m <= written}
+    orbit_bc0(stim, short, restart, end)
+    run_to(restart + short + 12)
+    result.append(('orbit written below the labels', [], list(range(written + 4, restart + 3)),
+                   list(range(restart + 4, restart + 12))))
+    return result
 
 
 # CORE RESET
@@ -1653,6 +1728,23 @@ def reset_core():
         stim.crossing()
     after_third = list(range(third + orbit + 4, third + orbit + 18))
 
+    # Core reset alone while the GEM link runs on with its markers. The source sends its first strobe
+    # on a marker crossing two orbits after the release, so that the FIFO has filled and dropped
+    # meanwhile. The words kept from the first ones after the release carry the identity copads of
+    # stub crossings whole orbits on, and none of them may be popped as aligned.
+    stim.run(4)
+    stim.reset(5)
+    stim.release()
+    late = (stim.next_bunch() // orbit + 2) * orbit
+    while stim.next_bunch() < late:
+        stim.crossing(strobe=(0, 0), word=0, bc0=0)
+    stim.crossing()
+    stim.packet(register_write(REG_ORBIT_LENGTH, orbit))
+    while stim.next_bunch() < late + orbit + 12:
+        stim.crossing()
+    late_waited = list(range(late + 2, late + orbit + 3))
+    late_back = list(range(late + orbit + 4, late + orbit + 12))
+
     # Copads in every bus slot of five bunches, each slot with its own table word, and LCT table 1
     # rewritten to differ from table 0. The muons of a crossing meet copad A (wire groups 0 to 5) in
     # copy 0 and copad B (20 to 25) in copy 1, and the fillers (40 to 43) meet nothing.
@@ -1719,6 +1811,8 @@ def reset_core():
     assert_lcts(stim, rows, after_first, True)
     assert_lcts(stim, rows, after_second, True)
     assert_lcts(stim, rows, after_third, True)
+    assert_lcts(stim, rows, late_waited, False)
+    assert_lcts(stim, rows, late_back, True)
     row = output_at(stim, rows, first)
     assert row[1] == 1 and row[2] == 1 and row[0] == 0 and row[5], 'first crossing after reset'
     assert_lcts(stim, rows, [b for b in after_first if b % 8 in (3, 4)], True)
@@ -1741,7 +1835,8 @@ def reset_gem():
     identity.fill(stim, range(stim.next_bunch(), end + 4))
     expected = {}
 
-    # first reset: the first word accepted after it carries gem_bc0
+    # First reset: the first word accepted after it carries gem_bc0. No pop is aligned from the GEM
+    # marker that sets the labels until the stub marker of the same orbit, three crossings later.
     accepted = 96
     reset_start = accepted - 14
     stim.gem_reset_until(reset_start, accepted)
@@ -1750,7 +1845,7 @@ def reset_gem():
         stim.gem_words[bunch] = 0
     window_bunches = [reset_start - 7]
     dead = list(range(reset_start - 3, accepted - 1))
-    back = list(range(accepted, accepted + 12))
+    back = list(range(accepted + 3, accepted + 15))
 
     # second reset: the first word accepted is not a bc0 word
     accepted_two = 131
@@ -1759,7 +1854,7 @@ def reset_gem():
     for bunch in (accepted_two - 16, accepted_two - 15):
         stim.gem_words[bunch] = 0
     unused = list(range(accepted_two - 13, 143))
-    back_two = list(range(145, end - 2))
+    back_two = list(range(147, end - 2))
 
     while stim.next_bunch() < reset_start:
         stim.crossing()
@@ -1860,6 +1955,37 @@ def bc0_test():
         results.append((name, side, reads, tail))
         stim.crossing()
 
+    # Both markers re-phased upstream by the same number of crossings. The GEM labels take the new offset
+    # three crossings before the stub labels, and no pop between is aligned. Around the second orbit's
+    # marker each GEM word carries the identity copad of the stub crossing that a pairing off by the
+    # move would give it, so that any LCT there comes from another crossing, and only the stub's own
+    # crossing is matched.
+    stim.packet(register_write(REG_MATCH_WINDOW, 2))
+    moved_end = (stim.next_bunch() // orbit + 11) * orbit
+    orbit_bc0(stim, orbit, (stim.next_bunch() // orbit + 1) * orbit, moved_end)
+    identity.fill(stim, range(stim.next_bunch(), moved_end + 8))
+    moves = []
+    for shift in (1, 2, -1):
+        b = (stim.next_bunch() // orbit + 1) * orbit
+        for marker in [m for m in stim.stub_bc0 if m >= b]:
+            stim.stub_bc0.discard(marker)
+            stim.stub_bc0.add(marker + shift)
+        for marker in [m for m in stim.gem_bc0 if m >= b]:
+            stim.gem_bc0.discard(marker)
+            stim.gem_bc0.add(marker + shift)
+        second = min(marker for marker in stim.stub_bc0 if marker >= b + orbit)
+        crossed = list(range(second - 5, second + 4))
+        for bunch in crossed:
+            layer1 = [0] * 8
+            layer2 = [0] * 8
+            index = identity.indices[(bunch - shift) % 8]
+            layer1[(bunch - shift) % 8], layer2[(bunch - shift) % 8] = layer_pair(index)
+            stim.gem_words[bunch] = gem_bus(layer1, layer2)
+        while stim.next_bunch() < b + 3 * orbit - 3:
+            stim.crossing()
+        moves.append((shift, crossed, list(range(second + 4, second + orbit - 4))))
+    stim.packet(register_write(REG_MATCH_WINDOW, 7))
+
     # Orbit of 4,096 crossings after a core reset. The strobe comes back three crossings after the
     # release, so that the FIFO collects words while the phase is unlocked and holds as many as in
     # steady running when the stub labels restart. The crossing with the stub marker then finds the
@@ -1904,6 +2030,10 @@ def bc0_test():
             assert values[other] == previous[other], (name, 'other side counted')
         assert settled(stim, rows, tail) == len(tail), (name, 'not realigned')
         previous = values
+
+    for shift, crossed, after in moves:
+        assert settled(stim, rows, crossed) == 0, ('bc0: LCT from another crossing at a move', shift)
+        assert settled(stim, rows, after) == len(after), ('bc0: not realigned after a move', shift)
 
     reads = {item[0]: item[1:3] for item in nominal.trace if item[1] in ('discard', 'pop')}
     assert reads[stim.phase_a_rows[clear_bunch + 1][0] + 1][0] == 'discard', 'bc0: no discard at the clear'
@@ -1997,9 +2127,34 @@ def strobe_test():
     stim.slip(3)
     moved += relabelled(16)
     moved_reads = counter_reads(stim, (0x18, 0x17))
+
+    # Words that waited through an unlocked phase. Two faults end crossing x, one strobe in x + 1 locks
+    # the phase again, and the source then stops, so that x + 2 and x + 3 restart the core once more,
+    # while the GEM link runs on with its markers. The source comes back on the marker crossing two
+    # orbits on. The FIFO still holds the words of x + 7 on, whose identity copads are those of the
+    # stub crossings two orbits on, but none of them may be popped as aligned. The GEM labels start
+    # again at the first marker after the drops, and the stream is aligned from the three crossings
+    # that follow that orbit's stub marker on.
+    x = (stim.next_bunch() // orbit + 2) * orbit
+    waited_end = x + 4 * orbit
+    orbit_bc0(stim, orbit, x, waited_end)
+    identity.fill(stim, range(stim.next_bunch(), waited_end + 4))
+    while stim.next_bunch() < x - 1:
+        stim.crossing()
+    stim.crossing(strobe=(0, 0), word=0)
+    stim.crossing(strobe=(0, 0), word=0)
+    stim.crossing()
+    while stim.next_bunch() < x + 2 * orbit:
+        stim.crossing(strobe=(0, 0), word=0, bc0=0)
+    while stim.next_bunch() < x + 3 * orbit + 12:
+        stim.crossing()
+    waited = list(range(x + 2 * orbit, x + 3 * orbit + 3))
+    waited_back = list(range(x + 3 * orbit + 4, x + 3 * orbit + 10))
     stim.run(14)
 
     rows, _ = write_case(stim)
+    assert_lcts(stim, rows, waited, False)
+    assert settled(stim, rows, waited_back) == len(waited_back), 'strobe: not realigned after waiting words'
     values = counter_values(stim, rows, reads)
     assert values == {0x18: 3, 0x17: 0, 0x16: 0}, values
     assert counter_values(stim, rows, fault_reads) == {0x18: 6}
@@ -2039,6 +2194,21 @@ def full_entries(stim, nominal):
     return entries
 
 
+def kept_pops(nominal):
+    """Pops of words written before the first drop of a strobe fault's stall that leave after it."""
+    first_drop = None
+    previous = None
+    result = []
+    for item in nominal.trace:
+        if item[1] == 'drop' and previous == 'restart':
+            first_drop = item
+        if item[1] in ('drop', 'restart'):
+            previous = item[1]
+        if item[1] == 'pop' and first_drop is not None and item[0] > first_drop[0] and item[4] < first_drop[2]:
+            result.append(item)
+    return result
+
+
 def fifo_test():
     stim = Stimulus('fifo', gem_first_edge_ps=16000, seed=111)
     tables = Tables(stim.rng)
@@ -2061,6 +2231,9 @@ def fifo_test():
     for _ in range(orbit + 2):
         stim.crossing(strobe=(0, 0), word=0)
     resume = stim.next_bunch()
+    # The crossing that locks the phase again reads STATUS. The kept words leave from the oldest on, so
+    # the GEM labels are still valid at E(N)+2 after two of them.
+    resume_status = stim.packet(register_read(REG_STATUS))
     while stim.next_bunch() < resume + orbit + 10:
         stim.crossing()
     full_reads = counter_reads(stim, (0x15, 0x18, 0x16, REG_STATUS))
@@ -2078,11 +2251,14 @@ def fifo_test():
     back = list(range(pause + orbit + 12, pause + 2 * orbit - 2))
 
     # Full FIFO at each entry. At an orbit of 8 crossings every stall ends on a crossing with a stub
-    # marker, which sets the stub labels that the restart cleared, so the eight words kept in the
-    # full FIFO are popped aligned after it, for the bunches one orbit on, which carry the same
-    # identity copad. Stalls come every four orbits, and each finds the read pointer three entries
+    # marker, which sets the stub labels that the restart cleared. The eight words kept in the full
+    # FIFO have waited through the stall, so they are discarded and none is popped aligned for the
+    # bunches one orbit on, which carry the same identity copad. The labels start again at the first
+    # GEM marker written after the drops, and the stream is aligned again from the thirteenth crossing
+    # after the stall. Stalls come every four orbits, and each finds the read pointer three entries
     # on from the one before, so that every entry is the oldest while words drop. FIFO_OVERFLOW is
-    # read and cleared after each stall, so that each readback holds the drops of one stall.
+    # read and cleared after each stall, so that each readback holds the drops of one stall. The orbit
+    # is shorter than the interface supports, only to bring a marker after every stall.
     short = 8
     while stim.next_bunch() % orbit != orbit - 1:
         stim.crossing()
@@ -2093,27 +2269,50 @@ def fifo_test():
     stim.packet(register_write(REG_COUNTER_CLEAR, 1))
     stim.run(5)
     kept = []
+    realigned = []
     stall_reads = []
     for _ in range(8):
         for _ in range(short + 2):
             stim.crossing(strobe=(0, 0), word=0)
         resume = stim.next_bunch()
         kept += list(range(resume + 3, resume + 11))
+        realigned += list(range(resume + 13, resume + 18))
         stim.run(11)
         stall_reads += counter_reads(stim, (0x15,))
         stim.packet(register_write(REG_COUNTER_CLEAR, 1))
         stim.run(FULL_GAP - 13)
     stim.run(4)
 
+    # Drops on their way into clk_core at a GEM reset. A strobe fault and 28 crossings without strobes
+    # fill the FIFO, which then drops a word at every clk_gem edge, and rst_gem_n falls just after one
+    # of those edges, stays low for three clk_gem cycles and is released. FIFO_OVERFLOW must count every
+    # drop, those whose event is still in the synchronizer at the reset included.
+    gem_reset_clear = stim.packet(register_write(REG_COUNTER_CLEAR, 1))
+    stim.run(3)
+    for _ in range(28):
+        stim.crossing(strobe=(0, 0), word=0)
+    stim.hold_gem_reset(stim.next_bunch() - 2, stim.next_bunch() + 1)
+    stim.run(4)
+    gem_reset_reads = counter_reads(stim, (0x15,))
+    stim.run(14)
+
     rows, nominal = write_case(stim)
+    clear_edge = stim.phase_a_rows[gem_reset_clear][0] + 3
+    read_edge = stim.phase_a_rows[gem_reset_reads[0][0]][0] + 3
+    drops = [item for item in nominal.trace if item[1] == 'drop' and clear_edge <= item[0] + 2 < read_edge]
+    assert len(drops) >= 10, ('fifo: too few drops before the GEM reset', len(drops))
+    assert counter_values(stim, rows, gem_reset_reads)[0x15] == len(drops), 'fifo: drops lost at a GEM reset'
     got = readbacks(stim, rows)
     entries = full_entries(stim, nominal)
     assert set(entries[-8:]) == set(range(8)), entries
-    assert settled(stim, rows, kept) == len(kept), 'fifo: words kept in a full FIFO lost'
+    assert settled(stim, rows, kept) == 0, 'fifo: words kept in a full FIFO popped aligned'
+    assert settled(stim, rows, realigned) == len(realigned), 'fifo: not realigned after a full FIFO'
+    assert not kept_pops(nominal), 'fifo: words kept in a full FIFO popped aligned'
     values = counter_values(stim, rows, full_reads)
     assert values[0x18] == 1 and values[0x16] == 0 and values[REG_STATUS] == 0x1F, values
     assert got[paused_reads[0][0]][1] == 0x13
     assert counter_values(stim, rows, empty_reads)[0x15] == values[0x15] > 8, 'fifo: drops while paused'
+    assert got[resume_status][2] and got[resume_status][1] & 0x4, ('fifo: GEM labels lost at a full FIFO', got[resume_status])
     for bunch, _ in full_reads[:1] + empty_reads[:1] + stall_reads:
         assert got[bunch][2], (stim.name, bunch, 'FIFO_OVERFLOW readback unchecked')
     assert all(got[bunch][1] > 0 for bunch, _ in stall_reads), 'fifo: stall without drops'

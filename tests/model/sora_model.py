@@ -6,6 +6,7 @@ COPAD_TABLE_WORDS = 1536
 LCT_TABLE_WORDS = 256
 FIFO_DEPTH = 8
 LATENCY = 11
+OLD_EDGES = 6      # a word leaves at the latest this many edges after it can first be read
 
 CORE_PERIOD_PS = 12475
 GEM_PERIOD_PS = 24950
@@ -28,7 +29,7 @@ REG_COPAD_WINDOW = 0x02
 REG_ORBIT_LENGTH = 0x03
 REG_COUNTER_CLEAR = 0x04
 REG_STATUS = 0x05
-ID_VALUE = 0x5C7A03
+ID_VALUE = 0x5C7A04
 
 REGISTER_RESET = {REG_MATCH_WINDOW: 0x7, REG_COPAD_WINDOW: 0x12, REG_ORBIT_LENGTH: 0xDEC}
 REGISTER_MASK = {REG_MATCH_WINDOW: 0x7, REG_COPAD_WINDOW: 0x13, REG_ORBIT_LENGTH: 0xFFF}
@@ -327,6 +328,14 @@ def next_label(valid, label, memory, bc0, length):
     return True, predicted, predicted, 1
 
 
+def marker_moves(valid, label, memory, bc0, length):
+    """A marker that sets the labels or moves them to a repeated offset."""
+    if not bc0:
+        return False
+    predicted = (label + 1) % length
+    return not valid or (predicted != 0 and memory == predicted)
+
+
 def count_edge(counters, events, clear):
     """Counters after an edge. A clear keeps the events of its own edge."""
     after = dict.fromkeys(COUNTER_NAMES, 0) if clear else dict(counters)
@@ -368,8 +377,8 @@ KEPT_BY_FLUSH = ('overflow', 'label_count')
 class SoraModel:
     """Block model, one run over the rows of core.hex and gem.hex.
 
-    read_delay: core edges after the first core edge that follows a GEM write before the
-    read side can pop that word. write_delay: GEM edges after the first GEM edge that
+    read_delay: core edges after the first core edge that follows a GEM write until the
+    synchronized write pointer shows that word; the read side can take it one edge later. write_delay: GEM edges after the first GEM edge that
     follows a pop before the write side sees the free entry. overflow_delay: core edges
     after the first core edge that follows a drop until it is counted."""
 
@@ -394,7 +403,7 @@ class SoraModel:
         self.copad_table = [None] * COPAD_TABLE_WORDS
         self.lct_tables = [[None] * LCT_TABLE_WORDS, [None] * LCT_TABLE_WORDS]
         self.core_sync = [0, 0, 0]
-        self.read_sync = [0, 0]
+        self.read_stages = [0, 0, 0]
         self.gem_sync = [0, 0]
         self.core_into_gem_sync = [0, 0]
         self.crossing = -1
@@ -407,6 +416,7 @@ class SoraModel:
         self.clear_edges = []
         self.reset_core()
         self.reset_read_side()
+        self.reset_write_side()
 
     # TIME
     def gem_time(self, edge):
@@ -454,26 +464,26 @@ class SoraModel:
         self.stub_label = 0
         self.stub_memory = None
         self.stub_before = (False, 0)
+        self.stub_confirm = False
         self.window = {}
         self.pending = collections.defaultdict(list)
         self.output_loaded = None
         self.output_value = (0, 0, 0, 0)
 
     def reset_read_side(self):
-        self.reset_fifo()
+        self.fifo = collections.deque()
+        self.pop_edges = []
+        self.pops_seen = 0
         self.gem_valid = False
         self.gem_label = 0
         self.gem_memory = None
+        self.gem_unconfirmed = False
         self.aligned = False
-        for edge in list(self.pending):
-            self.pending[edge] = [item for item in self.pending[edge] if item[0] != 'overflow']
 
-    def reset_fifo(self):
-        self.fifo = collections.deque()
+    def reset_write_side(self):
         self.drop_pending = False
         self.written = 0
-        self.pop_edges = []
-        self.pops_seen = 0
+        self.pops_seen = len(self.pop_edges)
 
     def flush(self, edge):
         for later in list(self.pending):
@@ -511,7 +521,7 @@ class SoraModel:
         core_low = self.core_reset_low_at(self.gem_time(g))
         gem_low = not rst_gem
         if gem_low or core_pulse:
-            self.reset_fifo()
+            self.reset_write_side()
         if core_pulse:
             self.core_into_gem_sync = [0, 0]
         gem_active = not gem_low and (self.gem_sync[1] or self.test_mode)
@@ -530,22 +540,36 @@ class SoraModel:
             self.trace.append((first_core, 'drop', g))
             self.drop_pending = True
             return
-        self.fifo.append({'bus': bus, 'bc0': bc0, 'visible': first_core + self.read_delay, 'gem_edge': g,
+        self.fifo.append({'bus': bus, 'bc0': bc0, 'visible': first_core + self.read_delay + 1, 'gem_edge': g,
                           'after_drop': self.drop_pending})
         self.drop_pending = False
         self.written += 1
 
     # CORE EDGE
     def core_edge(self, e):
-        rst, strobe, bc0, word = self.core_rows[e - 1]
+        rst = self.core_rows[e - 1][0]
         self.test_mode = self.test_mode_row is not None and e - 1 >= self.test_mode_row
-        # Either reset pin clears the FIFO's read side at once.
-        if not rst or self.gem_reset_low_between(core_time(e - 1), core_time(e)):
+        low_in_cycle = not rst or self.gem_reset_low_between(core_time(e - 1), core_time(e))
+        low_at_edge = not rst or self.gem_reset_low_at(core_time(e))
+        if self.test_mode:
+            # test_mode takes the read side's clear straight from the pins
+            if low_in_cycle:
+                self.reset_read_side()
+            self.read_stages = [0, 0, 0] if low_at_edge else [1, 1, 1]
+            self.core_edge_body(e, not low_at_edge)
+            return
+        # Either pin clears the first stage of the read side's reset at once, and two stages sample it,
+        # so the read side runs at an edge when the last stage was high before it, and is cleared right
+        # after an edge at which the last stage takes 0.
+        held = 0 if low_in_cycle else self.read_stages[0]
+        read_active = bool(self.read_stages[2])
+        self.read_stages = [0 if low_at_edge else 1, held, self.read_stages[1]]
+        self.core_edge_body(e, read_active)
+        if not self.read_stages[2]:
             self.reset_read_side()
-            self.read_sync = [0, 0]
-        read_low = not rst or self.gem_reset_low_at(core_time(e))
-        read_active = not read_low and (bool(self.read_sync[1]) or self.test_mode)
-        self.read_sync = [0, 0] if read_low else [1, self.read_sync[0]]
+
+    def core_edge_body(self, e, read_active):
+        rst, strobe, bc0, word = self.core_rows[e - 1]
 
         # test_mode bypasses the synchronizers, so the pin clears and releases the core directly
         if self.test_mode and not rst:
@@ -626,6 +650,8 @@ class SoraModel:
         # writes and loads
         output_record = None
         clear = False
+        length_before = orbit_length(self.regs[REG_ORBIT_LENGTH])
+        orbit_reset = False
         for kind, data in items:
             if kind == 'packet_check':
                 self.packet_check(e, data, events)
@@ -634,6 +660,8 @@ class SoraModel:
                 if address == REG_COUNTER_CLEAR:
                     clear = clear or bool(value & 1)
                 elif address in REGISTER_MASK:
+                    if address == REG_ORBIT_LENGTH:
+                        orbit_reset = self.orbit_reset(value & REGISTER_MASK[address])
                     self.regs[address] = value & REGISTER_MASK[address]
             elif kind == 'lct_write' and not self.test_mode:
                 tables, address, value = data
@@ -654,7 +682,16 @@ class SoraModel:
                 events['fifo_overflow'] += 1
 
         # stub sampling and labels
+        # A write of ORBIT_LENGTH comes at a phase-A edge. Where it makes the labels invalid, the pop decision
+        # at that edge still takes the labels and length in force before it.
         length = orbit_length(self.regs[REG_ORBIT_LENGTH])
+        decision = None
+        if orbit_reset:
+            assert phase == 'A', 'ORBIT_LENGTH written at a phase-B edge %d' % e
+            valid, label, _, _ = next_label(self.stub_valid, self.stub_label, self.stub_memory, bc0, length_before)
+            decision = (valid, label, length_before)
+            self.stub_valid = False
+            self.stub_memory = None
         if phase == 'A':
             self.sample(e, word, bc0, length)
 
@@ -663,7 +700,10 @@ class SoraModel:
         if (read_active and phase is not None
                 and (self.options['lock_read_side'] or not lock_edge)
                 and (self.options['restart_pop'] or not restart)):
-            self.read_side(e, phase, length, events, deliver=not restart)
+            self.read_side(e, phase, length, events, deliver=not restart, decision=decision)
+        if orbit_reset:
+            self.gem_valid = False
+            self.gem_memory = None
         # A restart can lengthen or shorten a crossing at the source, so the stub labels wait for the next
         # marker, as after a reset.
         if restart:
@@ -686,6 +726,15 @@ class SoraModel:
         for old in [position for position in self.window if position < self.crossing - 4]:
             del self.window[old]
         self.set_output(e, None if restart else output_record)
+
+    def orbit_reset(self, value):
+        """A write that changes ORBIT_LENGTH while the stub labels are invalid, or to a length at or below a
+        label in force, makes both label sets invalid."""
+        if value == self.regs[REG_ORBIT_LENGTH]:
+            return False
+        if not self.stub_valid:
+            return True
+        return value != 0 and (self.stub_label >= value or (self.gem_valid and self.gem_label >= value))
 
     def set_output(self, e, record):
         if record is not None:
@@ -738,6 +787,7 @@ class SoraModel:
         self.stub_before = (self.stub_valid, self.stub_label)
         valid, label, memory, mismatch = next_label(self.stub_valid, self.stub_label, self.stub_memory, bc0, length)
         self.stub_valid, self.stub_label, self.stub_memory = valid, label, memory
+        self.stub_confirm = bool(bc0) and valid and label == 0
         if mismatch:
             self.schedule(e + 1, 'label_count', ('stub_bc0_mismatch', 1))
         record = {
@@ -807,42 +857,65 @@ class SoraModel:
             self.schedule(e + 2, 'count', ('lct_double', double))
 
     # COPAD PATH
-    def read_side(self, e, phase, length, events, deliver):
+    def read_side(self, e, phase, length, events, deliver, decision=None):
         head = self.fifo[0] if self.fifo and self.fifo[0]['visible'] <= e else None
         if phase == 'A':
-            if self.options['discard_label'] == 'current':
-                stub_valid, stub_label = self.stub_valid, self.stub_label
-            else:
-                stub_valid = self.stub_before[0]
-                stub_label = (self.stub_before[1] + 1) % length
-            if head is None or not stub_valid:
-                return
-            gem_valid, gem_memory = self.head_labels(head)
-            valid, label, memory, mismatch = next_label(gem_valid, self.gem_label, gem_memory, head['bc0'], length)
-            if not (valid if self.options['head_bc0_valid'] else gem_valid):
-                return
-            if label_offset(label, (stub_label + 3) % length, length) < 0:
-                self.leave(e, (valid, label, memory, mismatch), events, 'discard')
+            if head is not None:
+                self.read_phase_a(e, head, length, events, decision)
             return
-
         self.aligned = False
-        if head is None:
-            return
+        confirm = self.stub_confirm
+        moved = False
+        if head is not None:
+            moved = self.read_phase_b(e, head, length, events, deliver, confirm)
+        # A stub marker that falls on label 0, or sets or moves the stub labels, ends the hold on aligned
+        # pops at its phase-B edge, unless a GEM marker sets or moves the GEM labels at the same edge.
+        if confirm and not moved:
+            self.gem_unconfirmed = False
+
+    def read_phase_a(self, e, head, length, events, decision):
+        # A word leaves at the latest at the edge at which its age reaches eight.
+        old = e >= head['visible'] + OLD_EDGES
         gem_valid, gem_memory = self.head_labels(head)
+        if decision is not None:
+            stub_valid, stub_label, length = decision
+        elif self.options['discard_label'] == 'current':
+            stub_valid, stub_label = self.stub_valid, self.stub_label
+        else:
+            stub_valid = self.stub_before[0]
+            stub_label = (self.stub_before[1] + 1) % length
+        state = next_label(gem_valid, self.gem_label, gem_memory, head['bc0'], length)
+        valid = state[0] if self.options['head_bc0_valid'] else gem_valid
+        behind = stub_valid and valid and label_offset(state[1], (stub_label + 3) % length, length) < 0
+        if old or behind:
+            self.leave(e, head, state, events, 'discard' if behind else 'old', stub_valid, length)
+
+    def read_phase_b(self, e, head, length, events, deliver, confirm):
+        """Pop, discard or hold the head at a phase-B edge. Return whether a word that sets or moves the
+        GEM labels leaves."""
+        old = e >= head['visible'] + OLD_EDGES
+        gem_valid, gem_memory = self.head_labels(head)
+        moves = marker_moves(gem_valid, self.gem_label, gem_memory, head['bc0'], length)
         state = next_label(gem_valid, self.gem_label, gem_memory, head['bc0'], length)
         valid, label = state[0], state[1]
         if not self.options['head_bc0_valid']:
             valid = gem_valid
         if not valid or not self.stub_valid:
-            self.leave(e, state, events, 'unused')
-            return
+            self.leave(e, head, state, events, 'unused', self.stub_valid, length)
+            return moves
         offset = label_offset(label, (self.stub_label + 3) % length, length)
         if offset > 0:
-            return
+            if old:
+                self.leave(e, head, state, events, 'old', True, length)
+                return moves
+            return False
         if offset < 0:
-            self.leave(e, state, events, 'discard')
-            return
-        self.leave(e, state, events, 'pop')
+            self.leave(e, head, state, events, 'discard', True, length)
+            return moves
+        if moves or (self.gem_unconfirmed and not confirm):
+            self.leave(e, head, state, events, 'held off', True, length)
+            return moves
+        self.leave(e, head, state, events, 'pop', True, length)
         self.aligned = True
         _, illegal, _ = build_copads(head['bus'], 0, self.slots)
         events['illegal_pad'] += illegal
@@ -851,6 +924,7 @@ class SoraModel:
             self.schedule(e + 1, 'copad_read_a', record)
             self.schedule(e + 2, 'copad_read_b', record)
             self.schedule(e + 4, 'window_write', record)
+        return False
 
     def head_labels(self, head):
         """The first word written after a drop starts the GEM labels afresh, as after a reset."""
@@ -858,13 +932,20 @@ class SoraModel:
             return False, None
         return self.gem_valid, self.gem_memory
 
-    def leave(self, e, state, events, how):
+    def leave(self, e, head, state, events, how, stub_valid, length):
+        gem_valid, gem_memory = self.head_labels(head)
+        predicted = (self.gem_label + 1) % length
+        if marker_moves(gem_valid, self.gem_label, gem_memory, head['bc0'], length):
+            self.gem_unconfirmed = True
+        # A marker word on label 0 that leaves without an aligned pop while the stub labels stand shows an
+        # offset between the streams.
+        offset_event = head['bc0'] and gem_valid and predicted == 0 and stub_valid and how != 'pop'
         self.fifo.popleft()
         self.pop_edges.append(e)
         self.gem_valid, self.gem_label, self.gem_memory, mismatch = state
-        if mismatch:
+        if mismatch or offset_event:
             events['gem_bc0_mismatch'] += 1
-        self.trace.append((e, how, self.gem_label if self.gem_valid else None, self.crossing))
+        self.trace.append((e, how, self.gem_label if self.gem_valid else None, self.crossing, head['gem_edge']))
 
     def copad_read(self, record, regs, write, positions):
         if 0 in positions:

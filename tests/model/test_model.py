@@ -144,16 +144,17 @@ class AlignLostTest(unittest.TestCase):
         self.assertTrue(model.align_lost_edge(True, True, True))
 
     def phase_b_edge(self, gem_reset=False, clear=False):
-        """A model at a locked phase-B edge with STATUS[3] set, whose pop leaves it unaligned."""
+        """A model at a locked phase-B edge with STATUS[3] set. Its pop leaves it unaligned, or with a GEM
+        reset, the pop is aligned and the read side's clear takes effect right after the edge."""
         core_rows = [(1, 0, 0, 0)] * 4
         gem_rows = [(0 if gem_reset else 1, 0, 0)] * 4
         sim = model.SoraModel(core_rows, gem_rows, 16000)
         sim.core_sync = [1, 1, 1]
-        sim.read_sync = [1, 1]
+        sim.read_stages = [0, 0, 1] if gem_reset else [1, 1, 1]
         sim.locked = True
         sim.next_phase = 'B'
         sim.aligned = True
-        sim.read_side = lambda *args, **settings: setattr(sim, 'aligned', False)
+        sim.read_side = lambda *args, **settings: setattr(sim, 'aligned', gem_reset)
         if clear:
             sim.schedule(2, 'reg_write', (model.REG_COUNTER_CLEAR, 1))
         sim.core_edge(2)
@@ -209,6 +210,13 @@ class LabelTest(unittest.TestCase):
         labels, mismatches = self.run_labels({0, 16, 24})
         self.assertEqual(labels[8], 0)
         self.assertEqual(mismatches, 1)
+
+    def test_marker_moves(self):
+        self.assertTrue(model.marker_moves(False, 0, None, True, 16))
+        self.assertTrue(model.marker_moves(True, 4, 5, True, 16))
+        self.assertFalse(model.marker_moves(True, 4, 6, True, 16))
+        self.assertFalse(model.marker_moves(True, 15, None, True, 16))
+        self.assertFalse(model.marker_moves(False, 0, None, False, 16))
 
     def test_offset(self):
         self.assertEqual(model.label_offset(1, 3562, 3564), 3)
