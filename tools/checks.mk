@@ -216,9 +216,11 @@ check-targets: $(APPROVED) $(TARGET_LAYOUTS)
 .PHONY: flat-timing test-flat-timing scan scan-sora_match scan-sora_lct test-scan test-scan-sora_match test-scan-sora_lct \
 	test-scan-sram check-targets
 
-# RESET PATHS INTO THE SRAMS
-# No path from a reset pin reaches an SRAM input through the registers' clear arcs, in functional mode.
-# Run on the synthesized top in CI and on its routed netlist after sign-off.
+# RESET PATHS
+# No path from a reset pin reaches an SRAM input through the registers' clear arcs, in functional mode, and
+# no clear that such a path passes changes a register or clock gate input that the same clear leaves
+# running, outside the samplers that the script accepts with their reasons. Run on the synthesized top in
+# CI and on its routed netlist after sign-off.
 RESET_DIR := build/reset_paths
 RESET_PORTS := rst_core_n rst_gem_n
 
@@ -238,15 +240,23 @@ reset-paths-synth reset-paths-layout: reset-paths-%:
 	if [ $$status = 0 ] && grep -q '^reset paths: PASS' $$log; then echo "PASS reset paths $*"; \
 	else echo "FAIL reset paths $* (log $$log)"; exit 1; fi
 
-# The bad case clears an SRAM select register from its reset pin and must be refused.
+# $1 bad case, $2 text of its expected FAIL line, $3 the fault
+define reset_paths_bad_case
+	if $(call reset_paths,$1,tests/cases/$1.v,tests/cases/reset_paths_bad.sdc, \
+	    $(SLOW_CELL_LIB) $(SRAM_LIBS),rst_n,$(RESET_DIR)/$1.log); then \
+	  echo "FAIL reset paths passed $3"; exit 1; fi; \
+	if grep -q '^reset paths: FAIL, [0-9]* $2' $(RESET_DIR)/$1.log; then \
+	  grep '^reset paths: ' $(RESET_DIR)/$1.log; \
+	else tail -n 20 $(RESET_DIR)/$1.log; echo "FAIL reset paths stopped on $1 without: $2"; exit 1; fi
+endef
+
+# One bad case clears an SRAM select register from its reset pin, the other a register that a flip-flop
+# without a clear samples, and each must be refused for its own fault.
 test-reset-paths:
 	@mkdir -p $(RESET_DIR)
-	@if $(call reset_paths,reset_paths_bad,tests/cases/reset_paths_bad.v,tests/cases/reset_paths_bad.sdc, \
-	    $(SLOW_CELL_LIB) $(SRAM_LIBS),rst_n,$(RESET_DIR)/bad.log); then \
-	  echo "FAIL reset paths passed a reset pin that reaches an SRAM select"; exit 1; fi; \
-	if grep -q '^reset paths: FAIL' $(RESET_DIR)/bad.log; then \
-	  grep '^reset paths: ' $(RESET_DIR)/bad.log; echo "PASS reset paths failed on the bad case as it must"; \
-	else tail -n 20 $(RESET_DIR)/bad.log; echo "FAIL reset paths stopped without a verdict on the bad case"; exit 1; fi
+	@$(call reset_paths_bad_case,reset_paths_bad,SRAM input pins are reached,a reset pin that reaches an SRAM select)
+	@$(call reset_paths_bad_case,reset_paths_clear_bad,endpoints are reached through a clear,a sampled clear)
+	@echo "PASS reset paths failed on both bad cases as they must"
 
 # BUILT SIZE
 # The top is built only with eight copad slots, so elaboration must stop at any other size and pass at eight.
