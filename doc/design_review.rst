@@ -39,6 +39,10 @@ edges. The reading recomputed the plan's arithmetic, measured the layout with th
 scripts and timed it with the flow's parasitics. Each finding was settled before the layout that was signed off
 (p96).
 
+R80 to R84 are defects of the alignment and the GEM reset in release 2.1, each shown by a case run on its RTL, or
+for R84 by a check run on its synthesized netlist, and mended in release 2.2 (Sora-LCT interface, Changes from
+release 2.1).
+
 R71 to R79 came from a reading of the clock-tree plan of release 2.1 (Sora-LCT floorplan notes, Clock tree) and
 of the scripts that carry it out, with its first full layout (p124) at hand: skew against the data paths that used
 it, hold at the fast corner, the feeds of the partition and the SRAMs, scan shift across both clocks, and clock
@@ -508,9 +512,9 @@ by a check that already stood.
      - A GEM reset asserts asynchronously and can set ALIGN_LOST when it falls within the setup window of a phase-B
        edge, as it can disturb every register of the read side.
      - note
-     - The specification and the interface notes say so.
-     - none; sign-off does not judge reset-domain crossings
-     - stated
+     - Release 2.2 clears the read side right after a clk_core edge (R84).
+     - the reset path check (R84)
+     - fixed in 2.2
    * - R55
      - Scan capture and test patterns of the longer chain are not exercised; only shift is simulated.
      - note
@@ -693,3 +697,41 @@ by a check that already stood.
      - ``make signoff`` on the release commit runs them all.
      - ``make signoff-checks``
      - passes on the release runs
+   * - R80
+     - Words that waited in the FIFO while the phase was unlocked were popped as aligned an orbit later, after a
+       restart or a core reset alone, when the source locked again on a marker crossing.
+     - serious
+     - Every word leaves at the latest at age 8, counted from the synchronized write pointer.
+     - bench runs strobe, reset_core and fifo
+     - passes (2.2)
+   * - R81
+     - GEM markers two or more crossings off still aligned, or paired stale held words, and nothing was counted; so
+       did a single misplaced marker while the labels were invalid, and an ORBIT_LENGTH write below the labels.
+     - serious
+     - The read side takes a word from age 2 to age 8 only, a marker word on label 0 that leaves unaligned is
+       counted, and such an ORBIT_LENGTH write makes both label sets invalid.
+     - bench run align
+     - passes (2.2)
+   * - R82
+     - A move of both markers paired the new GEM labels with the old stub target for three crossings.
+     - serious
+     - No pop is aligned from a marker that sets or moves the GEM labels until a stub marker on label 0 or one that
+       sets or moves the stub labels.
+     - bench run bc0
+     - passes (2.2)
+   * - R83
+     - FIFO_OVERFLOW lost the drops still on their way into clk_core at a GEM reset.
+     - moderate
+     - The overflow toggle and its detector are cleared by the core reset only.
+     - bench run fifo
+     - passes (2.2)
+   * - R84
+     - The GEM reset cleared the FIFO read side asynchronously while the core registers that sample it kept running,
+       so an edge inside the clear's spread could take a stale or mixed head as an aligned pop or count false
+       events.
+     - serious
+     - The read side's clear comes from ``sora_reset_sample`` and acts right after a clk_core edge, and the read
+       side reads the write pointer one register later than its synchronizer.
+     - the reset path check, ``make reset-paths-synth`` and ``make reset-paths-layout``; its bad cases
+       ``make test-reset-paths``
+     - passes (2.2)

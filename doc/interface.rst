@@ -150,11 +150,12 @@ Registers are 24 bits wide at most. Unused bits read as zero.
 =======  =================  ======  ==========  ======================================================================
 address  name               access  reset       fields
 =======  =================  ======  ==========  ======================================================================
-0x00     ID                 RO      0x5C7A03    block identifier
+0x00     ID                 RO      0x5C7A04    block identifier
 0x01     MATCH_WINDOW       RW      0x7         [0] crossing N-1, [1] crossing N, [2] crossing N+1 enabled
 0x02     COPAD_WINDOW       RW      0x12        [1:0] largest pad gap, [4] adjacent eta partitions allowed
-0x03     ORBIT_LENGTH       RW      0xDEC       [11:0] crossings per orbit, 0 means 4,096
-0x04     COUNTER_CLEAR      WO      0           [0] writing 1 clears every counter
+0x03     ORBIT_LENGTH       RW      0xDEC       [11:0] crossings per orbit, 16 to 4,095, 0 means 4,096; shorter orbits
+                                                are not supported
+0x04     COUNTER_CLEAR      WO      0           [0] writing 1 clears every counter; reads as zero
 0x05     STATUS             RO      0           [0] phase locked, [1] stub labels valid, [2] GEM labels valid, [3] aligned,
                                                 [4] alignment lost since the last clear or core reset
 0x10     COPAD_CORRECTED    RO      0           copad table words corrected
@@ -163,7 +164,8 @@ address  name               access  reset       fields
 0x13     LCT_DOUBLE         RO      0           LCTs dropped for a double error
 0x14     BAD_PACKET         RO      0           packets ignored for key, check or address
 0x15     FIFO_OVERFLOW      RO      0           GEM words dropped at a full FIFO
-0x16     GEM_BC0_MISMATCH   RO      0           GEM bc0 markers out of place, and missing ones
+0x16     GEM_BC0_MISMATCH   RO      0           GEM bc0 markers out of place, missing ones, and marker words that leave
+                                                the FIFO unaligned (Pops)
 0x17     STUB_BC0_MISMATCH  RO      0           stub bc0 markers out of place, and missing ones
 0x18     STROBE_FAULT       RO      0           pipeline restarts after two out-of-phase crossings
 0x19     ILLEGAL_PAD        RO      0           valid clusters with a pad above 191
@@ -288,6 +290,13 @@ FIFO looks full from the write side is dropped and counted (FIFO_OVERFLOW). The 
 more drops is marked, and the read side starts its GEM labels afresh at that word, as after a reset. Words written
 before the drop keep their labels, so a bc0 word among them cannot restart the labels across the gap.
 
+The write pointer reaches the read side through two synchronizer stages and one more register. A word's age at a
+clk_core edge is the number of edges since the one at which the second stage showed it. The read side can take a
+word from age 2 on, and a word leaves at the latest at the edge at which its age reaches 8 (Pops). A word on
+target is therefore popped as aligned only if its lead is about 8 to 15 cycles, which holds 9 to 14 with margin,
+and never at 7.5 or 15.5 cycles. The FIFO fills only while the read side stops, with the phase unlocked, and the
+words kept then leave unused, up to two a crossing, once it runs again.
+
 Crossing labels
 ~~~~~~~~~~~~~~~
 
@@ -301,29 +310,44 @@ Both streams carry labels from 0 to L-1.
 - GEM labels. Each word that leaves the FIFO, popped or discarded, takes the next label. The first word with gem_bc0
   after a reset, or at or after the first word written after a drop, gets label 0. Mismatches, missing markers and
   the move to a repeated offset work as for the stub labels and are counted in GEM_BC0_MISMATCH.
+- ORBIT_LENGTH. A write takes effect at E(N)+2 for a packet in stub crossing N (Configuration timing). A write that
+  changes the length while the stub labels are invalid, or to a length at or below the label of stub crossing N or
+  of the last GEM word that left, makes both label sets invalid at that edge, and each is set again by its own next
+  marker. After any other write both label sets count on under the new length.
 
 Pops
 ~~~~
 
-The read side runs only while the phase is locked. In crossing k it serves target label t = label(k) + 3. The head
-word's label h is compared with t modulo L, as a signed offset d = h - t between -L/2 and L/2 - 1. The head word's
-own gem_bc0 counts in h, so a word that the label rules make label 0 has h = 0.
+The read side runs only while the phase is locked, from the cycle that locks it. In crossing k it serves target
+label t = label(k) + 3. The head word's label h is compared with t modulo L, as a signed offset d = h - t between
+-floor(L/2) and ceil(L/2) - 1. The head word's own gem_bc0 counts in h, so a word that the label rules make label 0
+has h = 0. The head word is the oldest one of age 2 or more, and at most one word leaves at an edge.
 
-- Phase-A cycle: if both labels are valid, d < 0 and the FIFO is not empty, the head word is discarded.
+- Phase-A cycle, the locking one included: the head word is discarded if both labels are valid and d < 0, or if its
+  age reaches 8 at the edge that ends the cycle.
 - Phase-B cycle: if the FIFO is empty nothing happens. If the GEM labels are not valid yet, or the stub labels are
-  not, the head word is popped and not used. Otherwise a word with d = 0 is popped and its copads are those of GEM
-  crossing t, a word with d < 0 is discarded, and a word with d > 0 is held.
+  not, the head word is popped and not used. Otherwise a word with d = 0 is popped, a word with d < 0 is discarded,
+  and a word with d > 0 is held, or discarded if its age reaches 8 at the edge.
 
-The stream is aligned while both labels are valid and the phase-B cycle pops a word with d = 0. Only an aligned
-pop delivers copads. Because the GEM lead is fixed, an aligned stream stays aligned. STATUS[3] shows whether the
-most recent phase-B cycle popped a word with d = 0. STATUS[4] (ALIGN_LOST) is set at the edge at which STATUS[3]
-falls from 1 to 0, always a phase-B edge, and holds until a COUNTER_CLEAR or a core reset. It shows a loss of
-alignment between two reads of STATUS even when the stream has aligned again.
+A word with d = 0 popped in a phase-B cycle is an aligned pop, and its copads are those of GEM crossing t, unless
+the GEM labels are on hold. A marker word that sets the GEM labels (after a reset, a drop or an ORBIT_LENGTH write
+that made them invalid) or moves them to a repeated offset puts them on hold, itself included. The hold ends at the
+phase-B edge of a stub crossing whose stub_bc0 falls on label 0 or sets or moves the stub labels, so that crossing's
+pop can be aligned. A word popped on hold is not used. The two label sets may count from markers of different
+orbits until then, since the GEM labels take a marker about three crossings before the stub labels take the same
+one.
+
+Only an aligned pop delivers copads. Because the GEM lead is fixed, an aligned stream stays aligned. STATUS[3] shows
+whether the most recent phase-B cycle made an aligned pop. STATUS[4] (ALIGN_LOST) is set at the edge at which
+STATUS[3] falls from 1 to 0, always a phase-B edge, and holds until a COUNTER_CLEAR or a core reset. It shows a loss
+of alignment between two reads of STATUS even when the stream has aligned again.
 
 A marker offset of j crossings moves the lead of the words that the labels select by 2j cycles. From the nominal
-11.5 cycles only an offset of one crossing either way stays inside the 9 to 14 cycles that the FIFO serves. A larger
-offset is counted at every orbit and the stream never aligns, because the wanted word comes after its pop or
-overflows the FIFO.
+11.5 cycles only an offset of one crossing either way stays inside the 9 to 14 cycles that the FIFO serves. At a
+larger offset the word on target is either not yet in the FIFO at its pop or leaves at age 8 before its target
+comes, so the stream never aligns. A marker word that the GEM labels give label 0, and that leaves without an
+aligned pop while the stub labels are valid (a crossing's own stub_bc0 counting), is counted in GEM_BC0_MISMATCH,
+so such an offset is counted once an orbit.
 
 Resets and restarts
 -------------------
@@ -335,24 +359,32 @@ Resets and restarts
   of those low edges the core runs as usual and takes its stub pins. The SRAMs take no access from the third low
   edge on, so a table write at the second is carried out, and a packet action that would complete at a later edge is
   lost.
-- rst_gem_n asserts at once. The GEM write side leaves reset at the second rising clk_gem edge at which both
-  rst_gem_n and rst_core_n are high and the core pin has been synchronized into the GEM domain. The FIFO's read side
-  is cleared while either pin is low and runs from the second rising clk_core edge at which both are high.
+- rst_gem_n asserts at once on the GEM write side, which then writes no entry. The write side leaves reset at the
+  second rising clk_gem edge at which both rst_gem_n and rst_core_n are high and the core pin has been synchronized
+  into the GEM domain. The FIFO's read side is cleared right after the second rising clk_core edge that follows the
+  fall of either pin, however short the pulse, and leaves reset at the third rising clk_core edge at which both pins
+  are high. Up to that second edge the read side runs on the words it holds, and a pop there is aligned or not as
+  at any other edge.
 - While the core is in reset, the stub pins are ignored, lct_word, lct_strobe and lct_bc0 are zero, the registers
   return to their reset values, the counters clear, the phase unlocks, the stub labels become invalid and every
-  valid bit in the window and the pipelines clears. While rst_core_n is low, the FIFO is empty and the GEM labels
-  are invalid. The tables keep their contents.
+  valid bit in the window and the pipelines clears. From the second clk_core edge after rst_core_n falls until the
+  read side leaves reset, the FIFO is empty and the GEM labels are invalid. The tables keep their contents.
 - lct_strobe stays low until 11 cycles after the first crossing that the core takes after a reset. A source sends
   configuration packets only after the first lct_strobe pulse that follows the release of rst_core_n. A packet sent
   earlier is ignored without a count if the core is still in reset or the phase is not yet locked.
 - While rst_gem_n is low, the GEM pins are ignored and the FIFO empties, and the GEM labels become invalid. The stub
-  path, the window and the configuration keep running, so copads already in the window are still matched.
+  path, the window and the configuration keep running, so copads already in the window are still matched. Copads
+  popped before the reset still enter the window. Every word dropped before the reset is counted in FIFO_OVERFLOW,
+  since only the core reset clears the drop count on its way into clk_core.
 - Strobe faults. While locked, a crossing is out of phase when stub_strobe is 0 in its phase-A cycle or 1 in its
   phase-B cycle. A single such crossing changes nothing. After a second one in a row, the block counts a
   STROBE_FAULT at the edge that ends it, clears the window, every in-flight valid bit and every pending packet
   action, unlocks the phase and makes the stub labels invalid. The GEM labels and the registers are kept. The
   outputs stay zero until 11 cycles after the next lock, and copads enter the window again only from the pop of the
-  next crossing with stub_bc0 (Crossing labels, Pops).
+  next crossing with stub_bc0 (Crossing labels, Pops). At the restart edge, the output crossing that would start
+  there is zero, a copad table write due there is lost, and a packet checked there is neither carried out nor
+  counted. The COPAD_CORRECTED, COPAD_DOUBLE, DISPLACED, LCT_CORRECTED and LCT_DOUBLE events due there are dropped,
+  and the other events of that edge are counted.
 
 The tables are not reset. After power-up, and after any scan test, every table word must be written before its
 data are trusted.
@@ -389,8 +421,8 @@ Release 1.4 differs from release 1.3 in two points, both visible through the reg
 The bit is set at the edge at which STATUS[3] falls. A COUNTER_CLEAR clears it at E(N)+2, and a core reset clears
 it. The special cases are:
 
-- A GEM reset clears STATUS[3] between edges, which is no fall, so STATUS[4] keeps its value. A GEM reset that
-  asserts within the setup window of a phase-B edge can still set it.
+- A GEM reset clears STATUS[3] right after a clk_core edge, with the rest of the read side, which is no fall, so
+  STATUS[4] keeps its value.
 - At a strobe restart, STATUS[3] is updated as at any phase-B edge, and the pop there is normally on target. After
   the phase locks again, the first phase-B pop finds no stub labels unless the locking crossing carries stub_bc0.
   STATUS[3] then falls there and sets STATUS[4]. A lock on the marker crossing leaves both as they were.
@@ -402,3 +434,29 @@ Everything else at the ports and registers is release 1.3's, bit for bit.
 Release 2.0 is the same as release 1.4 at the ports and registers, ID 0x5C7A03 included. It is a new layout in a
 smaller outline, and only the timing at the pins and the scan chains' lengths change (Sora-LCT integration notes,
 Release 2.0).
+
+Release 2.1 is the same as release 2.0 at the ports and registers. It changes only the clock tree.
+
+Changes from release 2.1
+------------------------
+
+Release 2.2 differs from release 2.1 in these points, all visible at the outputs or through the registers.
+
+- ID reads 0x5C7A04, where release 2.1 returns 0x5C7A03.
+- The read side takes a word from age 2 on and discards it at the latest at age 8, in any cycle in which it runs.
+  Release 2.1 took a word from age 1 and held a word ahead of its target without bound, so words that had waited
+  through an unlocked phase, or a GEM stream two or more crossings off, could be popped as aligned.
+- No pop is aligned while the GEM labels are on hold, from the marker word that sets or moves them to the next stub
+  marker that falls on label 0 or sets or moves the stub labels. After a GEM reset, the copads of the crossing of
+  the first GEM marker and of the two after it are therefore lost.
+- A write that changes ORBIT_LENGTH while the stub labels are invalid, or to a length at or below a label in force,
+  makes both label sets invalid. Release 2.1 set such a label to 0 at its next step, at different edges for the two
+  streams.
+- GEM_BC0_MISMATCH also counts a marker word on label 0 that leaves without an aligned pop while the stub labels are
+  valid.
+- FIFO_OVERFLOW counts the words dropped just before a GEM reset. Release 2.1 lost the drops of the last two or
+  three clk_gem edges before one.
+- The FIFO's read side is cleared right after the second clk_core edge that follows a reset pin's fall, and leaves
+  reset one edge later than in release 2.1. Release 2.1 cleared it at once.
+
+The outline, pins and timing budgets are release 2.1's (Sora-LCT integration notes, Release 2.2).

@@ -26,9 +26,12 @@ clk_gem     24.95 ns    50 ns    0.75 / 0.05 ns     recovered from the optical l
 The two clocks are asynchronous. Only these signals cross between them:
 
 - the FIFO's Gray write and read pointers, each through a two-flop ``sora_sync``,
-- the FIFO entries, which the core reads only after the write pointer that covers them has been synchronized,
+- the FIFO entries, which the core reads only from the second edge after the write pointer that covers them has
+  been synchronized,
 - the FIFO overflow event, as a toggle synchronized into clk_core,
-- each domain's reset into the other domain, through ``sora_reset_sync``,
+- both reset pins into the FIFO's write side, through ``sora_reset_sync``, and into its read side, through
+  ``sora_reset_sample``,
+- the core's reset into clk_gem for the overflow toggle, through ``sora_reset_sync``,
 - ``rst_core_n`` into clk_core, through ``sora_core_reset``.
 
 Resets
@@ -40,8 +43,16 @@ third register, so that the core enters and leaves reset at clock edges. The SRA
 stage, one cycle before the core's clears act. An asynchronous clear of the core would turn the SRAM selects, write
 enable and address multiplexers at any time in the cycle: a table write at the SRAM pins could then land in another
 row with valid check bits, which SEC-DED never reports. clk_core must therefore run while ``rst_core_n`` is low.
-Each pin is also synchronized into the FIFO's two sides, where it clears that side's pointer, so a reset of either
-domain empties the FIFO. Every valid bit is reset (window, stub pipeline, copad pipeline, output). Wide data
+Each pin also clears the FIFO's two sides, so a reset of either domain empties the FIFO. The write side takes the
+clear at once, which stops every entry write, and releases it through ``sora_reset_sync``. The read side takes it
+through ``sora_reset_sample``, whose first stage holds the clear until a clk_core edge and whose two sampling stages
+assert and release it right after clk_core edges, because the core registers that sample the read side (the copad
+builder's pop registers, the configuration's event registers) keep running through a GEM reset. A clear of the read
+side in mid-cycle would reach them by paths of different lengths, which no timing check relates to the edge. The
+read side reads the write pointer through one more register than its synchronizer, so that the write side's clear
+shows there only after the read side's own clear has acted. The overflow toggle and its detector are cleared by the
+core reset only, the toggle through a ``sora_reset_sync`` in clk_gem once the core is in reset, so that a drop on its
+way into clk_core at a GEM reset is still counted. Every valid bit is reset (window, stub pipeline, copad pipeline, output). Wide data
 registers are not reset, because nothing reads them while their valid bit is clear.
 
 The core's reset follows the pin three rising clk_core edges late. The core enters reset at the third edge that
@@ -52,18 +63,20 @@ complete at a later edge is lost.
 
 A reset of the core domain alone:
 
-- at once, while the pin is low: empties the FIFO, holds the GEM write side and the FIFO's read side in reset and
-  makes the GEM labels invalid, so the core sees no GEM word in the cycles before its own reset,
+- at once, while the pin is low: holds the GEM write side in reset, and from the second clk_core edge the FIFO's read
+  side, which empties the FIFO and makes the GEM labels invalid, so the core sees no new GEM word in the cycles
+  before its own reset,
 - while the core is in reset: ignores the stub pins and holds ``lct_word``, ``lct_strobe`` and ``lct_bc0`` at zero,
   returns the registers to their reset values, clears the counters, unlocks the phase, makes the stub labels
   invalid and clears every valid bit in the window and the pipelines.
 
 A reset of the GEM domain alone:
 
-- ignores the GEM pins, empties the FIFO and makes the GEM labels invalid,
+- ignores the GEM pins, and from the second clk_core edge empties the FIFO and makes the GEM labels invalid,
 - leaves the stub path, the window and the configuration running, so copads already in the window are still
   matched and LCTs keep leaving the block,
-- stops new copads from entering the window until a GEM bc0 has labelled the stream again and it is aligned.
+- stops new copads from entering the window until a GEM bc0 has labelled the stream again, the next stub bc0 has
+  ended the hold on the new labels and the stream is aligned.
 
 Neither reset touches the SRAM contents. After power-up, and after any scan test, every table word must be written
 before its data are trusted. No port accepts a transfer while the logic behind it is in reset, and a packet that
@@ -84,7 +97,9 @@ are cleared, the phase unlocks, and the outputs stay zero until 11 cycles after 
 become invalid, as after a reset, because the restart can lengthen or shorten a crossing at the source: a strobe
 one cycle early leaves the core one crossing behind the source, and one three cycles late one ahead. Copads enter
 the window again once the next ``stub_bc0`` has set the labels. Kept labels would pair GEM crossing N with stub
-crossing N+1 and send wrong LCTs as valid until the marker offset repeated on the next orbit. One bad strobe
+crossing N+1 and send wrong LCTs as valid until the marker offset repeated on the next orbit. The GEM words that
+wait in the FIFO while the phase is unlocked are too old for their targets when the read side runs again, and leave
+unused. One bad strobe
 changes nothing, because realigning on it would move in-flight work onto the other phase, where table writes meet
 reads.
 
@@ -279,29 +294,31 @@ after its edge and is registered 12.475 - 5.0 = 7.475 ns after it arrives. From 
    149.7 - 13.75 + 7.475 = 143.4 ns = 143.4 / 12.475 = 11.5 cycles
 
 The compare for stub crossing M-1 needs crossing M in the window at E(M-1)+1 = E(M)-1, so the copad path has about
-11.5 - 1 = 10.5 cycles from the FIFO write. It needs 9:
+11.5 - 1 = 10.5 cycles from the FIFO write. It needs 10:
 
-================================================  =======
-step                                              cycles
-================================================  =======
-write pointer synchronized into clk_core          up to 3
-wait for the phase-B cycle                        up to 1
-pop, centre pad and table index registered        1
-lookup, phase-B slots one cycle after phase A     2
-read data register                                1
-SEC-DED decode into the window register           1
-total                                             9
-================================================  =======
+==================================================  =======
+step                                                cycles
+==================================================  =======
+write pointer synchronized into clk_core            up to 3
+one more register, against the write side's clear   1
+wait for the phase-B cycle                          up to 1
+pop, centre pad and table index registered          1
+lookup, phase-B slots one cycle after phase A       2
+read data register                                  1
+SEC-DED decode into the window register             1
+total                                               10
+==================================================  =======
 
-The 1.5 cycles left over are spent in the FIFO, since the pop is scheduled at E(M)-5, 6.5 cycles after the write,
-where 5 are needed. The pop cycle registers only the centre pad and table index (about 9.5 ns at ss), and the
+The cycles left over are spent in the FIFO, since the pop is scheduled at E(M)-5, 6.5 cycles after the write. The pop cycle registers only the centre pad and table index (about 9.5 ns at ss), and the
 partner test finishes in the next cycle beside the lookup, because it does not set the table address (Sora-LCT
 architecture, Pipeline). At 8 slots, slot i holds the copad of layer-1 cluster i and no compaction stands in the
 path. At 6 slots the plan has the compaction take the spare cycle.
 
 The budget counts the pop cycle apart from the synchronizer, which is one cycle more than the path needs. A word
-written 9 cycles before E(M) is visible at its pop edge E(M)-5 with one cycle to spare for a synchronizer that
-resolves one edge late, so 9 cycles is the shortest lead that works.
+written 9 cycles before E(M) is shown by the synchronizer's second stage at E(M)-7 at the latest, even where the
+first stage resolves one edge late, and the read side takes it from the second edge after that, at its pop edge
+E(M)-5. So 9 cycles is the shortest lead that works. A word written 8 cycles or less before E(M) is never in time,
+which keeps a GEM stream two crossings late (7.5 cycles) from aligning.
 
 Latency
 ~~~~~~~
@@ -384,9 +401,14 @@ Alignment
 The core labels stub crossings from ``stub_bc0`` and GEM words from ``gem_bc0``, both modulo ORBIT_LENGTH. In stub
 crossing k the read side serves target label k + 3. In phase A it may discard a head word that is behind the
 target, and in phase B it pops the word on target, discards one behind it, or holds one ahead of it. A new bc0
-offset is taken only when it repeats on the next bc0, and a single mismatch is only counted. Copads enter the window
-only from aligned pops, so after a reset they start once both bc0 markers have labelled their streams. The exact
-rules are in Sora-LCT interface, GEM input and alignment.
+offset is taken only when it repeats on the next bc0, and a single mismatch is only counted. Every word leaves at
+the latest at the edge at which its age reaches 8, counted from the edge at which the synchronized write pointer
+showed it, so no word is held beyond the longest lead or popped after waiting through an unlocked phase. The GEM
+labels take a marker about three crossings before the stub labels take the same one, so after the GEM labels are
+set or moved by a marker no pop is aligned until a stub marker has fallen on label 0 or set or moved the stub
+labels. A write of ORBIT_LENGTH that could leave the two label sets wrapping at different crossings makes both
+invalid. Copads enter the window only from aligned pops, so after a reset they start once both bc0 markers have
+labelled their streams. The exact rules are in Sora-LCT interface, GEM input and alignment.
 
 Sizes
 -----
@@ -404,13 +426,17 @@ Sizes
   holds three or four words in steady state. The write side sees the read pointer two clk_gem edges late and so
   counts up to five before a write. At the longest usable lead of 14 cycles it holds five words and counts six.
   Eight entries, the next power of two for the Gray pointers, keep a further word of margin for a synchronizer that
-  resolves one edge late.
+  resolves one edge late. Since every word leaves at the latest at age 8, about 10 cycles after its write, the FIFO
+  fills only while the read side stops.
 
 The lead that works runs from 9 cycles (copad lead budget above) to 14 cycles, which keeps the write side's count
 below eight with that margin. A bc0 offset of j crossings between the two streams shifts the effective lead by 2j
 cycles, so from the nominal 11.5 cycles the FIFO recovers an offset of one crossing either way (9.5 and 13.5
 cycles). The same range covers a GEM link that leads by five or seven crossings instead of six. A larger offset
-leaves the stream unaligned (STATUS bit 3 low) instead of pairing the wrong crossings.
+leaves the stream unaligned (STATUS bit 3 low) instead of pairing the wrong crossings: at 7.5 cycles the word on
+target is not in time for its pop, and from 15.5 cycles it reaches age 8 before its pop. Its marker word then
+leaves unaligned once an orbit and is counted in GEM_BC0_MISMATCH. Orbits shorter than 16 crossings are not
+supported, since the signed offsets of the words that a full FIFO spans would alias.
 
 Die and core outline
 --------------------
@@ -786,9 +812,8 @@ never a phase-A cycle. The table gives the special cases.
 event               ALIGN_LOST
 ==================  =========================================================================================
 core reset          cleared, with every register of the configuration band
-GEM reset           unchanged, since the reset clears STATUS[3] without a phase-B edge, which is no fall. The
-                    reset asserts asynchronously, so one that asserts within the setup window of a phase-B edge
-                    can still set the bit, as it can disturb any register of the read side.
+GEM reset           unchanged, since the reset clears STATUS[3] right after a clk_core edge, with the rest of the
+                    read side, which is no fall. The pop at that edge is judged as at any other.
 strobe restart      STATUS[3] is updated at the restart edge as at any phase-B edge. After the next lock, the
                     first pop finds no stub labels unless the locking crossing carries stub_bc0, so STATUS[3]
                     falls there and sets ALIGN_LOST. A lock on the marker crossing changes neither.
