@@ -100,13 +100,19 @@ reason = "a toggle per dropped GEM word, counted in clk_core on each change of i
 [[crossing]]
 scheme = "qualified"
 from = ["u_gem_fifo.gen_entry*.word"]
-reason = "FIFO words, read in clk_core only at entries that the synchronized write pointer has passed"
+reason = "FIFO words, read in clk_core only at entries that the synchronized write pointer has passed, from the second edge after"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_gem_n"]
 modes = ["func"]
-reason = "asynchronous reset pins: rst_core_n sampled by the core reset sequencer's two-stage synchronizer, and both pins released through a two-stage reset synchronizer on each side of the FIFO"
+reason = "asynchronous reset pins: rst_core_n sampled by the core reset sequencer's two-stage synchronizer, both pins released through a two-stage reset synchronizer on the FIFO's write side, and held by a first stage and sampled by two more on its read side"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.third"]
+modes = ["func"]
+reason = "the core reset into clk_gem, where a two-stage reset synchronizer clears the FIFO's overflow toggle once the core is in reset, so that a GEM reset keeps the drops on their way into clk_core"
 
 [[crossing]]
 scheme = "other"
@@ -115,12 +121,12 @@ modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds both resets inactive during shift"
 
 # SLOT
-# Release 2.1 is a drop-in for 2.0: the same die and core, ports, pin shapes and pin order as the slot that
+# Releases 2.1 and 2.2 are drop-ins for 2.0: the same die and core, ports, pin shapes and pin order as the slot that
 # make slot-2.0 wrote from the routed top of the 2.0 release commit.
 [frozen]
 start = "views/2.0/sora_lct_slot.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 changes the clock tree only and keeps 2.0's slot for chip assembly"
+reason = "releases 2.1 and 2.2 keep 2.0's slot for chip assembly: 2.1 changes the clock tree only, and 2.2 mends the alignment and the GEM reset"
 
 # OUTLINE
 # Release 2.0's slot: at most three quarters of the die of releases 1.0 to 1.4, at the locked aspect.
@@ -245,6 +251,36 @@ name = "table_read_kept_at_write"
 patch = "tests/faults/table_read_kept_at_write.patch"
 command = "make port-clocks PORT_RUNS=workload"
 says = "FAIL port clocks workload"
+
+# Release 2.2's mend of the alignment and the GEM reset (design review R80 to R84).
+[[fault]]
+name = "words_kept_past_age"
+patch = "tests/faults/words_kept_past_age.patch"
+fails = "bench:run/test=strobe"
+
+[[fault]]
+name = "head_seen_at_once"
+patch = "tests/faults/head_seen_at_once.patch"
+fails = "bench:run/test=bc0"
+
+[[fault]]
+name = "pops_during_label_move"
+patch = "tests/faults/pops_during_label_move.patch"
+fails = "bench:run/test=bc0"
+
+[[fault]]
+name = "drops_lost_at_gem_reset"
+patch = "tests/faults/drops_lost_at_gem_reset.patch"
+fails = "bench:run/test=fifo"
+
+[[fault]]
+name = "asynchronous_read_clear"
+patch = "tests/faults/asynchronous_read_clear.patch"
+build = "make synth-sora_lct THREADS=4"
+command = "make reset-paths-synth"
+says = "FAIL reset paths synth"
+needs = ["build/sora_match/synth/sora_match.v"]
+release = true
 
 # Release 1.4's change: a fall of STATUS[3] sets STATUS[4], and ID names the release.
 [[fault]]

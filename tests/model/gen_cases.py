@@ -1984,6 +1984,34 @@ def bc0_test():
         while stim.next_bunch() < b + 3 * orbit - 3:
             stim.crossing()
         moves.append((shift, crossed, list(range(second + 4, second + orbit - 4))))
+
+    # GEM markers two crossings late after a GEM reset, at this case's GEM lead of 11.5 cycles. The word on
+    # target is written 2.5 cycles before its pop and the synchronizer shows it one edge before, so only the
+    # read side's third pointer register keeps it from aligning. Each orbit counts one GEM marker mismatch.
+    frame = max(stim.stub_bc0)
+    late_end = stim.next_bunch() + 12 * orbit
+    orbit_bc0(stim, orbit, frame + orbit, late_end)
+    identity.fill(stim, range(stim.next_bunch(), late_end + 8))
+    late_held = (stim.next_bunch() // orbit + 1) * orbit + 2
+    stim.hold_gem_reset(late_held, late_held + 3)
+    for marker in [m for m in stim.gem_bc0 if m >= late_held]:
+        stim.gem_bc0.discard(marker)
+        stim.gem_bc0.add(marker + 2)
+    while stim.next_bunch() < late_held + 2 * orbit:
+        stim.crossing()
+    stim.packet(register_write(REG_COUNTER_CLEAR, 1))
+    while stim.next_bunch() < late_held + 6 * orbit:
+        stim.crossing()
+    late_reads = counter_reads(stim, (0x16, REG_STATUS))
+    late_absent = list(range(late_held + 4, stim.next_bunch() - 2))
+    restored = (stim.next_bunch() // orbit + 1) * orbit + 2
+    stim.hold_gem_reset(restored, restored + 3)
+    for marker in [m for m in stim.gem_bc0 if m >= restored]:
+        stim.gem_bc0.discard(marker)
+        stim.gem_bc0.add(marker - 2)
+    while stim.next_bunch() < restored + 2 * orbit:
+        stim.crossing()
+    late_back = list(range(restored + orbit + 4, restored + 2 * orbit - 2))
     stim.packet(register_write(REG_MATCH_WINDOW, 7))
 
     # Orbit of 4,096 crossings after a core reset. The strobe comes back three crossings after the
@@ -2031,6 +2059,10 @@ def bc0_test():
         assert settled(stim, rows, tail) == len(tail), (name, 'not realigned')
         previous = values
 
+    late_values = counter_values(stim, rows, late_reads)
+    assert late_values[REG_STATUS] == 0x7 and late_values[0x16] == 4, ('bc0: GEM markers two late', late_values)
+    assert settled(stim, rows, late_absent) == 0, 'bc0: LCT with GEM markers two late'
+    assert settled(stim, rows, late_back) == len(late_back), 'bc0: not realigned after GEM markers two late'
     for shift, crossed, after in moves:
         assert settled(stim, rows, crossed) == 0, ('bc0: LCT from another crossing at a move', shift)
         assert settled(stim, rows, after) == len(after), ('bc0: not realigned after a move', shift)
