@@ -210,7 +210,8 @@ module sora_capture_tb;
     patterns = 16;
     void'($value$plusargs("patterns=%d", patterns));
     // Every fourth pattern, a clk_core capture, loads the map's directed flops with their bits (+directed=0:
-    // none), so that states which drawn bits seldom give, such as a clock gate's enable, occur.
+    // none), so that states which drawn bits seldom give, such as a clock gate's enable, occur. With
+    // +directed=-1 every clk_core capture loads them with the other bits, so that the state never occurs.
     directed = 1;
     void'($value$plusargs("directed=%d", directed));
     if (patterns < 2 || patterns > MAX_PATTERNS) begin
@@ -247,11 +248,15 @@ module sora_capture_tb;
       if (pattern < patterns) begin
         for (int flop = 0; flop < FLOPS; flop++)
           want[flop] = draw();
-        if (directed != 0 && pattern % 4 == 0) begin
+        if (directed > 0 && pattern % 4 == 0) begin
           for (int flop = 0; flop < FLOPS; flop++)
             if (FLOP_DIRECTED[flop] >= 0)
               want[flop] = FLOP_DIRECTED[flop][0];
           directed_patterns++;
+        end else if (directed < 0 && clock == CORE) begin
+          for (int flop = 0; flop < FLOPS; flop++)
+            if (FLOP_DIRECTED[flop] >= 0)
+              want[flop] = !FLOP_DIRECTED[flop][0];
         end
       end
       shift(longest, pattern > 0, pattern < patterns);
