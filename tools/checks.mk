@@ -137,8 +137,8 @@ capture: $(SIM_SRAMS)
 
 # The bad cases are copies of the top's layout netlist under the map of the real layout: one clock gate's
 # test enable tied low, which must miss shift clocks, another's tied high, which must capture where its
-# enable is low, and one flop taken off its chain, whose chain must fail. The real layout without the
-# directed bits must then fail on the gate that only those bits open.
+# enable is low, and one flop taken off its chain, whose chain must fail. The real layout with the directed
+# bits inverted in every clk_core capture must then fail on the gate that those bits open.
 test-capture: $(SIM_SRAMS)
 	@mkdir -p $(CAPTURE_DIR)
 	@gate=$$(awk '$$1 == "gate_low" {print $$2}' $(CAPTURE_FAULTS)); \
@@ -161,9 +161,9 @@ test-capture: $(SIM_SRAMS)
 	chain=$$(awk -v flop="$$flop" '$$5 == flop {print $$1}' $(CAPTURE_DIR)/flops.txt); \
 	test -n "$$chain" || { echo "FAIL scan capture: $$flop is on no chain of the map"; exit 1; }; \
 	$(call capture_bad_case,dropped,chain $$chain: ,captured bits on,$$flop taken off chain $$chain)
-	$(call scan_capture,undirected,$(SCAN_NETLISTS_sora_lct),$(CAPTURE_PATTERNS),+directed=0)
+	$(call scan_capture,undirected,$(SCAN_NETLISTS_sora_lct),$(CAPTURE_PATTERNS),+directed=-1)
 	@gate=$$(awk '$$1 == "undirected" {print $$2}' $(CAPTURE_FAULTS)); \
-	$(call capture_bad_case,undirected,clock gate $$gate: ,no capture with the gate open,no directed bits)
+	$(call capture_bad_case,undirected,clock gate $$gate: ,no capture with the gate open,the directed bits inverted)
 
 .PHONY: capture test-capture
 
