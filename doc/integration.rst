@@ -1,7 +1,7 @@
 Sora-LCT integration notes
 ==========================
 
-Sora-LCT is delivered as one hard block, ``sora_lct``, of 2,411.28 x 1,607.52 um in releases 2.0 and 2.1 (2,790.72 x
+Sora-LCT is delivered as one hard block, ``sora_lct``, of 2,411.28 x 1,607.52 um in releases 2.0 to 2.2 (2,790.72 x
 1,860.48 um in releases 1.0 to 1.4). It contains its hardened
 partition ``sora_match`` and eight SRAM macros, and chip assembly sees none of them. The block sits between the
 pattern finder, which drives the stub bus into its west edge, and the link serializer, which takes the LCTs from its
@@ -489,9 +489,11 @@ Resets and bring-up
   The stub source may send stub words from the release of ``rst_core_n`` on. It must send configuration packets only
   after the first ``lct_strobe`` pulse that follows the release, which comes 11 cycles after the first crossing that
   the core takes. A packet sent earlier can be ignored without a count.
-- ``rst_gem_n`` asserts at once and is released through a synchronizer. The GEM write side leaves reset at the
-  second rising clk_gem edge at which both reset pins, each synchronized into that domain, are high, and the FIFO's
-  read side at the second clk_core edge at which both are high. A low on either pin empties the FIFO.
+- ``rst_gem_n`` asserts at once on the GEM write side and is released through a synchronizer. The write side
+  leaves reset at the second rising clk_gem edge at which both reset pins, each synchronized into that domain, are
+  high. The FIFO's read side is cleared right after the second clk_core edge that follows the fall of either pin,
+  however short the pulse, and leaves reset at the third clk_core edge at which both are high. A low on either pin
+  empties the FIFO, and every word dropped before a GEM reset is still counted.
 
 Either domain can be reset alone. A GEM reset stops new copads until the stream is aligned again, while a core reset
 clears everything but the table contents. Sora-LCT interface, Resets and restarts gives the full effect of each.
@@ -501,12 +503,13 @@ The tables are not reset and must be written after every power-up and every scan
 #. Hold both resets low with both clocks running, then release them in either order.
 #. Drive ``stub_strobe`` high in the first cycle of every crossing. The first strobe after the core leaves reset
    locks the phase (STATUS bit 0). Wait for the first ``lct_strobe`` pulse before sending any packet.
-#. Read the ID register (0x00, which returns 0x5C7A03 in releases 1.4 and 2.0) to check the packet path. The
-   response comes back in ``lct_word[31:0]`` of the same crossing's output with bit 30 set.
+#. Read the ID register (0x00, which returns 0x5C7A04 in release 2.2 and 0x5C7A03 in releases 1.4 to 2.1) to check
+   the packet path. The response comes back in ``lct_word[31:0]`` of the same crossing's output with bit 30 set.
 #. Write every table word with encoded writes, one packet per crossing: the 1,536 words of the copad table and the
    256 words of the LCT tables, written to both tables at once (table code 3). That is 1,792 crossings, about 45 us.
 #. Write ORBIT_LENGTH if the orbit is not 3,564 crossings, and MATCH_WINDOW and COPAD_WINDOW if they differ from
-   their reset values.
+   their reset values. A write that changes ORBIT_LENGTH before the stub labels are valid makes both label sets
+   wait for their next markers.
 #. Send ``gem_bc0`` and ``stub_bc0`` on crossing 0 of the orbit and wait until STATUS shows both label sets valid
    (bits 1 and 2) and the stream aligned (bit 3). This takes up to three orbits, because a bc0 that disagrees with
    the labels is taken only when it repeats on the next orbit.

@@ -19,30 +19,37 @@ workload          2,646    every copad slot full on 1,200 crossings with matches
                            figures
 random            2,602    random traffic over all formats and windows, register windows changed; dense
                            competing matches over every selection-tree node; ORBIT_LENGTH writes
-config            962      every register and counter read back, bad key, check and address, stale-field
+config            1,052    every register and counter read back, bad key, check and address, stale-field
                            empty crossings (R3); copad formation over every cluster pair and eta step
 tables            658      table writes under full traffic, displaced slots, same-word bypass, single and
                            double errors in both tables
 review            750      winners in N-1, N and N+1 (R1), two muons in every quality order (R2), bends of
                            -127 and +127 (R10), wide clusters (R11), illegal pads (R14), the centre clamp,
                            clusters past pad 191 at eta 2 and 7 (R20)
-reset_core        726      core reset alone in mid-traffic, in phase A and phase B, and an access in the
+reset_core        906      core reset alone in mid-traffic, in phase A and phase B, and an access in the
                            first cycle after it; table writes at the second and third edge after the pin
                            falls (R19); a packet in the first cycle with the pin high and one after the
                            first lct_strobe (R22); at the end, capture mode (test_mode 1, scan_en 0),
                            entered while the last LCTs of crossings with a copad in every slot are in
                            the builder, with registers read back and a reset that the pin applies
-                           directly
+                           directly; a source that first strobes on a marker crossing two orbits after a
+                           core reset, the FIFO's kept words never aligned (R80)
 reset_gem         376      GEM reset alone in mid-traffic, and a word at the first edge the FIFO takes
-align             356      alignment from reset, crossing identity checked through matches (R4)
-align_phase2      356      the same at another clk_gem phase
-bc0               1,760    bc0 late, early, missing and shifted on both streams, with short orbits (R5);
-                           a label restart at ORBIT_LENGTH 0
-strobe            715      single and double out-of-phase crossings, restart and relock (R12), copad table
+align             1,980    alignment from reset, crossing identity checked through matches (R4); GEM
+                           markers two late and six early, a single one 16 late, and ORBIT_LENGTH written
+                           below the labels, none aligned and the offset counted each orbit (R81)
+align_phase2      356      the same alignment from reset at another clk_gem phase
+bc0               2,694    bc0 late, early, missing and shifted on both streams, with short orbits (R5);
+                           both markers moved by +1, +2 and -1 with no LCT from another crossing (R82);
+                           GEM markers two late at a lead of 11.5 cycles (R81); a label restart at
+                           ORBIT_LENGTH 0
+strobe            903      single and double out-of-phase crossings, restart and relock (R12), copad table
                            writes cancelled by a restart, LCTs only after the next stub marker, restarts
-                           after a strobe one cycle early and three cycles late (R21)
-fifo              1,052    FIFO full with the strobe held off, kept words delivered aligned, a bc0 word kept
-                           across a drop, FIFO empty (R5), FIFO_OVERFLOW read back after every stall
+                           after a strobe one cycle early and three cycles late (R21); words that waited
+                           through an unlocked phase never aligned (R80)
+fifo              1,154    FIFO full with the strobe held off, kept words never aligned (R80), GEM labels
+                           kept through the stall, a bc0 word kept across a drop, FIFO empty (R5),
+                           FIFO_OVERFLOW read back after every stall and across a GEM reset (R83)
 ================  =======  ==================================================================================
 
 All twelve runs take about 1 s together in Verilator. The workload run gives 2.000 core cycles a crossing, 1,200 full
@@ -165,8 +172,10 @@ floorplan check             outline, utilization, macros, pins, chains, layers  
 cell check                  every netlist on the approved cell list                 a 4-stack and a drive-1
                                                                                     gate
 reset path check            no path from a reset pin to an SRAM input through the   a register cleared from
-                            registers' clear arcs, on the synthesized and the       its reset pin that drives
-                            routed top (R19)                                        an SRAM select
+                            registers' clear arcs, and no clear that the pins       its reset pin that drives
+                            reach changing an input of a register or clock gate     an SRAM select, and one
+                            that it leaves running, but the samplers it accepts,    sampled by a flip-flop
+                            on the synthesized and the routed top (R19, R84)        without a clear
 SRAM port clock check       the bench's workload, config and reset_core runs with   port-1 gates of the copad
                             watches bound in: no SRAM port clocked in a cycle that  tables held open, and bank
                             does not select it outside scan shift, no copad table   0 selected for every valid
@@ -207,6 +216,11 @@ table_write_gate_off       1.2 gates   config run                               
 lookup_read_gate_stuck_on  R30         SRAM port clock check, workload run              no
 align_lost_never_set       1.4         align run                                        no
 identifier_of_1_3          1.4         config run                                       no
+words_kept_past_age        R80         strobe run                                       no
+head_seen_at_once          R81         bc0 run                                          no
+pops_during_label_move     R82         bc0 run                                          no
+drops_lost_at_gem_reset    R83         fifo run                                         no
+asynchronous_read_clear    R84         reset path check on the synthesized top          yes
 =========================  ==========  ===============================================  ============
 
 The four faults marked 1.2 gates put each kind of SRAM port clock gate (copad table and LCT table, port 0 and
@@ -429,3 +443,38 @@ are held inactive throughout. Both runs took about 3 minutes for p129, and 74 s 
 Every own check ran and passed on 2.1's layout (p129), the capture simulation among them. A GEM reset within the
 setup window of a phase-B edge (R54) is stated and not simulated, as in 1.4 and 2.0.
 
+
+Release 2.2
+-----------
+
+Release 2.2 mends the alignment and the GEM reset of 2.1 (Sora-LCT interface, Changes from release 2.1; design
+review, R80 to R84). The model follows the mended rules: a word is seen one edge later than the synchronizer shows
+it, leaves at the latest at age 8, pops are held off from a GEM marker that sets or moves the labels to the next
+confirming stub marker, ORBIT_LENGTH writes at or below a label in force make both label sets invalid, the offset
+of a marker word that leaves unaligned is counted, drop events outlive a GEM reset, and the read side is cleared two
+edges after a pin falls. Every case was written again from it, and each new scenario was seen to fail on 2.1's RTL
+in its own rows and to pass on 2.2's (run p147):
+
+- strobe: words that waited in the FIFO through an unlocked phase, the source back on a marker crossing two orbits
+  on, whose stubs the kept words' identity copads match;
+- reset_core: the same after a core reset alone with the GEM link running;
+- fifo: the words kept over each full-FIFO stall never aligned (this replaces 2.1's check that they were), STATUS
+  read in the locking crossing with the GEM labels kept, and FIFO_OVERFLOW across a GEM reset that falls just after
+  a dropping clk_gem edge;
+- align: GEM markers two late and six early, one count an orbit and STATUS 0x07, a single GEM marker 16 crossings
+  late while the labels are invalid, and ORBIT_LENGTH written below the labels in force;
+- bc0: both markers moved by +1, +2 and -1 crossings with GEM words that only a pairing off by the move would match,
+  and GEM markers two late at a lead of 11.5 cycles, where only the third pointer register keeps the word on target
+  from aligning.
+
+Expectations that the mend changes everywhere were made again from the model: the three crossings held off after a
+GEM marker sets or moves the labels (reset_gem, align), and a word taken one edge later. The fifo case's stalls run
+at an orbit of 8 crossings, below the supported 16, only to bring a marker after every stall.
+
+The asynchronous clear of R84 cannot be shown by a zero-delay simulation. The reset path check stands for it: it
+fails on 2.1's synthesized top with 349 endpoints behind the read side's clear and passes on 2.2's (run p147).
+Five faults keep the failing cases of R80 to R84 (Planted faults), and ``full_fifo_overwrites``, which showed at no
+output once the kept words leave unused, is caught again through the STATUS read in the fifo case.
+
+Sign-off's mutant check gives the survivors 90, 104 and 105, which are 2.1's 90, 103 and 104 renumbered. No timed or
+gate-level simulation of a GEM reset in mid-cycle was run.

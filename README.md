@@ -12,6 +12,29 @@ The routed top of release 2.1 (run p129, `make picture-final-sora_lct`): the loo
 column per table copy, the LCT tables and `sora_match` in one column in the east, and the input logic in the west
 band, in a die of 2,411.28 x 1,607.52 um.
 
+## Release 2.2 status
+
+Release 2.2 mends the alignment and the GEM reset of 2.1 (Sora-LCT interface, Changes from release 2.1; Sora-LCT
+design review, R80 to R84). ID reads 0x5C7A04. It is laid out in 2.0's slot from the mended RTL (`b7d89f6`) with the
+top's spare plan made again (`eab3510`), and it is not signed off:
+
+- `make signoff` on the working build of `9e831aa` (run p149): `sora_match` SIGNOFF PASS (28 passed); `sora_lct`
+  SIGNOFF FAIL on one goal alone, `clock_skew_ns` 0.311 ns at ss against at most 0.25 (tt 0.164, ff 0.121), with
+  32 checks passed, 20 of 20 planted faults caught and every project check passing (`make -k signoff-checks`).
+  The first layout of 2.2 on 2.1's spare plan (p148) met the goal at 0.175 ns but failed the spare check. The
+  tree's spread after the trim was not analysed further in this release; it is the open item of 2.2.
+- Figures of p149 at ss/ff: setup +0.833 / hold +0.114 ns (func), shift setup +3.583 ns; GEM in +11.351 /
+  +0.119 ns, stub in +1.479 (`stub_strobe`) / +0.122 ns, LCT out +3.783 / +0.307 ns; clk_gem +10.821 / +0.119 ns;
+  port skew 0.150 ns; flat +0.834 / +0.107 ns; SRAM paths at twice the arc +0.955 ns (estimate); power 81.43 mW
+  (estimate); static drop 0.247% (top), 0.026% (partition); 12,599 cells synthesized at the top; 5,273 flops on 8
+  chains (976, 982, 414, 415, 415, 427, 822, 822), capture simulated on 253,104 bits with none wrong. The global
+  route ends 3,050 gcell edges over by 3,566 tracks, 660 of them short; 2.1's layout rebuilt with today's router
+  reads 3,887 edges by 4,632 tracks, 1,245 short, where p129 read 2,759 by 3,550 (the pending row's figure).
+- The bench, coverage and mutants pass on the mended RTL (survivors 90, 104 and 105, which are 2.1's 90, 103 and
+  104); every new scenario fails on 2.1's RTL and passes on 2.2's (run p147).
+
+The rest of this README describes release 2.1, the last release signed off.
+
 ## Targets and results
 
 Release 2.1 is commit `e950a59`, and both levels are signed off: `make signoff` on a clean clone of it gave SIGNOFF
