@@ -202,3 +202,11 @@ runs.
 p145 compares the scan chain maps of the routed tops of 2.0, rebuilt from its release commit ``4f6a7e3``, and 2.1
 (p141 and p142), flop by flop, and p146 repeats it on a clean clone of the commit that holds the comparison.
 
+
+p147 is the alignment mend of release 2.2 tested against 2.1's RTL and netlist (run record p147). p148 is ``make
+signoff`` on the working build of the mended RTL with 2.1's spare plan: ``sora_match`` SIGNOFF PASS (28 passed),
+``sora_lct`` failed only ``record`` (cell area +1.2%, excepted endpoints +3%), ``clock_skew_ns`` 0.175 ns, and the
+project's spare check failed (24 registers beyond 250 um, worst 350.5 um). p149 is the top laid out again with the
+spare plan made from 2.2's placement, ``make signoff-sora_lct SIGNOFF_FLAGS=--record`` and ``make -k
+signoff-checks`` at ``9e831aa``: every project check passes, and sign-off fails only the goal ``clock_skew_ns``,
+0.311 ns at ss (tt 0.164, ff 0.121) against 0.25.
