@@ -225,7 +225,8 @@ routed wires, the flow's extraction          0.452               0.022      0.11
 sign-off                                     0.457
 ===========================================  ==================  =========  =========
 
-The 2.1 tree is built, evened and trimmed in that order of estimates:
+The tree of 2.1 and 2.2 is built, evened and trimmed in that order of estimates; the trim took its
+present rules in 2.2 (Sora-LCT run records, runs p150 to p153):
 
 * Builder. The tree builder aims at 0.25 ns of slew at the registers at ss, in place of its own
   0.16 ns, and keeps its skew bound of 0.2 ns, which its reserve for routing takes up, so it
@@ -243,10 +244,17 @@ The 2.1 tree is built, evened and trimmed in that order of estimates:
   trims below take it further.
 * Trim. On the routing step's own global routes, and again on the extracted wires after detailed
   routing, each leaf whose registers sit more than 0.05 ns (then 0.03 ns) off the registers' mean is
-  tried at the other sizes of its cell and of its driver (``flow/scripts/clock_trim.tcl``). No trial
-  may take a leaf's register clock slew over 0.225 ns at ss, about 135 ps at tt against sign-off's
-  limit of 150 ps, or further over it. A leaf that no size brings under that limit is split in two on
-  the global routes if it is over 0.24 ns, since a split leaf runs early and stays so.
+  tried at the other sizes of its cell and of up to six cells above it, through clock gates
+  (``flow/scripts/clock_trim.tcl``). A cell above the leaf is tried only while no leaf below it sits
+  beyond the band on the other side of the mean, so that a gated branch that runs late as a whole is
+  brought in at its root. A size is kept if it brings the leaf at least 5 ps nearer the mean, the
+  spread of the leaves does not grow, and no other leaf leaves the band, or the offset it had when the
+  pass began, by more than 0.02 ns. No trial may take a leaf's register clock slew over 0.225 ns at
+  ss, about 135 ps at tt against sign-off's limit of 150 ps, or further over it. A leaf that no size
+  brings under that limit is split in two on the global routes if it is over 0.24 ns, since a split
+  leaf runs early and stays so. On the global routes, where new nets are still routed afterwards, an
+  early leaf that no size brings within the band gets a buffer beside it on its input net, of the
+  size from ``clkbuf_1`` to ``buf_8`` that brings it nearest the mean under the same rules.
 * Feed and repair. On the extracted wires the partition's feed is aimed again, its tap and buffer
   tried at other sizes (``flow/scripts/clock_feed.tcl``), since its 2.5 mm wire came out 0.16 ns off
   its placement estimate. The repair on the routed wires then runs once more, since the trims and
