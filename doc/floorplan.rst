@@ -261,23 +261,24 @@ present rules in 2.2 (Sora-LCT run records, runs p150 to p153):
   the feed follow its first pass.
 
 The estimate of the arrival by region is the routing step's, on its global routes after the first trim
-(``make clock-tree-estimate``), beside sign-off's on the release layout (p129, ``make clock-tree``), at ss:
+(``make clock-tree-estimate ESTIMATE_STAGE=5_1_grt``), beside sign-off's on the routed layout (``make clock-tree``),
+at ss, for the release layouts of 2.1 (p129) and 2.2 (p154):
 
-=======================  =========================  =========================
-region                   estimate (ns)              sign-off (ns)
-=======================  =========================  =========================
-west band                2.960 to 3.028             3.040 to 3.101
-west gap                 2.963 to 3.024             3.044 to 3.129
-copy 0 port-1 channel    2.983 to 3.033             3.084 to 3.177
-copy 0 port-0 channel    2.959 to 3.072             3.048 to 3.218
-column gap               2.961 to 3.075             3.081 to 3.217
-copy 1 port-1 channel    2.958 to 3.060             3.133 to 3.166
-copy 1 port-0 channel    2.953 to 3.067             3.079 to 3.203
-east gap                 2.985 to 3.056             3.155 to 3.165
-east region              2.970 to 3.023             3.051 to 3.195
-all, spread              0.122                      0.178
-all, mean                3.012                      3.105
-=======================  =========================  =========================
+=======================  ====================  ====================  ====================  ====================
+region                   estimate, 2.1 (ns)    sign-off, 2.1 (ns)    estimate, 2.2 (ns)    sign-off, 2.2 (ns)
+=======================  ====================  ====================  ====================  ====================
+west band                2.960 to 3.028        3.040 to 3.101        3.097 to 3.193        3.194 to 3.290
+west gap                 2.963 to 3.024        3.044 to 3.129        3.081 to 3.199        3.159 to 3.280
+copy 0 port-1 channel    2.983 to 3.033        3.084 to 3.177        3.081 to 3.148        3.218 to 3.235
+copy 0 port-0 channel    2.959 to 3.072        3.048 to 3.218        3.082 to 3.188        3.179 to 3.298
+column gap               2.961 to 3.075        3.081 to 3.217        3.088 to 3.216        3.217 to 3.295
+copy 1 port-1 channel    2.958 to 3.060        3.133 to 3.166        3.124 to 3.217        3.214 to 3.296
+copy 1 port-0 channel    2.953 to 3.067        3.079 to 3.203        3.055 to 3.237        3.162 to 3.354
+east gap                 2.985 to 3.056        3.155 to 3.165        3.081 to 3.236        3.176 to 3.346
+east region              2.970 to 3.023        3.051 to 3.195        3.090 to 3.239        3.180 to 3.344
+all, spread              0.122                 0.178                 0.185                 0.195
+all, mean                3.012                 3.105                 3.140                 3.244
+=======================  ====================  ====================  ====================  ====================
 
 The goal is 0.25 ns at ss, 2% of the period and two thirds of the setup uncertainty of 0.37 ns. The
 trim on the global routes can only foretell the routed arrivals to within about 0.1 ns, so the last

@@ -1,5 +1,5 @@
-p150 to p154: release 2.2's clock trim
-======================================
+p150 to p158: release 2.2's clock trim and sign-off
+===================================================
 
 The first layouts of release 2.2 kept 2.1's clock plan (Sora-LCT floorplan notes, Clock tree). On 2.1's spare
 plan (p148) sign-off's ``clock_skew_ns`` was 0.175 ns at ss; once the top's spare plan was made again from 2.2's
@@ -14,17 +14,17 @@ Sign-off's ``clock_skew_ns`` is the spread of the top's ``clk_core`` registers' 
 between its early and late arrival. The clock tree report of p149 (``make clock-tree``) grouped by tree cell, each
 cell with the mean offset of the registers below it from the mean of all 1,671 (3.233 ns):
 
-==================================  ============  =========  ================  ==========================
-cell                                master        registers  mean offset (ns)  offsets below it (ns)
-==================================  ============  =========  ================  ==========================
-``u_response_gate.u_cell``          ``sdlclkp_4``  150        +0.152            +0.141 to +0.180
-``u_output_gate.u_cell``            ``sdlclkp_4``  65         +0.127            +0.085 to +0.150
-``clkbuf_leaf_1_clk_core``          ``clkbuf_8``   310        +0.095            -0.047 to +0.180
-``u_copad.u_pop_gate.u_cell``       ``sdlclkp_4``  320        -0.076            -0.087 to -0.067
-``clkbuf_leaf_7_clk_core``          ``buf_16``     53         -0.086            -0.131 to +0.021
-``clkbuf_leaf_15_clk_core``         ``buf_6``      12         -0.131            -0.131 to -0.129
-``clkbuf_leaf_21_clk_core``         ``buf_4``      7          -0.130            -0.131 to -0.129
-==================================  ============  =========  ================  ==========================
+==================================  ==============  =========  ================  ==========================
+cell                                master          registers  mean offset (ns)  offsets below it (ns)
+==================================  ==============  =========  ================  ==========================
+``u_response_gate.u_cell``          ``sdlclkp_4``   150        +0.152            +0.141 to +0.180
+``u_output_gate.u_cell``            ``sdlclkp_4``   65         +0.127            +0.085 to +0.150
+``clkbuf_leaf_1_clk_core``          ``clkbuf_8``    310        +0.095            -0.047 to +0.180
+``u_copad.u_pop_gate.u_cell``       ``sdlclkp_4``   320        -0.076            -0.087 to -0.067
+``clkbuf_leaf_7_clk_core``          ``buf_16``      53         -0.086            -0.131 to +0.021
+``clkbuf_leaf_15_clk_core``         ``buf_6``       12         -0.131            -0.131 to -0.129
+``clkbuf_leaf_21_clk_core``         ``buf_4``       7          -0.130            -0.131 to -0.129
+==================================  ==============  =========  ================  ==========================
 
 The latest registers are the response and output registers in the east region, each behind its clock gate. Both
 gates hang on ``clkbuf_leaf_1_clk_core`` at (1,684, 1,080) um, the response gate beside it at (1,596, 1,047) um
@@ -77,11 +77,17 @@ Sign-off of the layout
 ----------------------
 
 p154 is ``make signoff-sora_lct SIGNOFF_FLAGS=--record`` and ``make -k signoff-checks`` on the working build at
-``5a61bee`` (p153's trim), on the partition of p148: the flow rebuilt p153's layout to the last digit, and sign-off
+``5a61bee`` (p153's trim), with the partition built in the same folder: the flow rebuilt p153's layout to the last digit, and sign-off
 gave SIGNOFF PASS at the top, 33 checks passed with ``record`` renewed (19 figures written to ``runs/signoff.csv``),
 20 of 20 planted faults caught and the goals 10 of 10: ``clock_skew_ns`` 0.195 ns at ss (tt 0.129, ff 0.108),
 ``power_mw`` 81.35, die 3,876,181 um2. The project's checks all passed. The hand-off views and spare maps were
 committed from this build (``make views-release``); the spare maps equal p149's.
+
+p155 and p156 are ``make signoff`` on a clean clone of the release commit ``e78d9f7``, whose build started empty
+(24 minutes): SIGNOFF PASS at ``sora_match`` (28 passed) and at ``sora_lct`` (34 passed, ``record`` compared against
+p154's), the project's checks passing with the same 135 lines as p154, and every sign-off figure equal to p154's
+but the simulator's run time. p157 and p158 are ``signoff run --release`` on that build: SIGNOFF PASS at both
+levels, 28 and 34 passed, the top's fault check 24 of 24 items with the faults planted only at a release.
 
 What stays open
 ---------------

@@ -161,6 +161,15 @@ p143  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --   
 p144  sora_lct    GDS, release        +1.115    0.000     +0.111    0, 0   --        66.4%        213,999     p105_clock_tree.rst
 p145  sora_lct    chain maps          --        --        --        --     --        --           --          p145_chain_maps.rst
 p146  sora_lct    chain maps          --        --        --        --     --        --           --          p145_chain_maps.rst
+p150  sora_lct    GDS, timing         +0.840    0.000     +0.111    --     --        --           --          p150_clock_trim.rst
+p151  sora_lct    GDS, timing         +0.814    0.000     +0.112    --     --        --           --          p150_clock_trim.rst
+p152  sora_lct    GDS, timing         +0.826    0.000     +0.113    --     --        --           --          p150_clock_trim.rst
+p153  sora_lct    GDS, timing         +0.853    0.000     +0.108    --     --        --           --          p150_clock_trim.rst
+p154  sora_lct    GDS, sign-off       +0.853    0.000     +0.108    0, 0   --        66.5%        216,419     p150_clock_trim.rst
+p155  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p150_clock_trim.rst
+p156  sora_lct    GDS, sign-off       +0.853    0.000     +0.108    0, 0   --        66.5%        216,419     p150_clock_trim.rst
+p157  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p150_clock_trim.rst
+p158  sora_lct    GDS, release        +0.853    0.000     +0.108    0, 0   --        66.5%        216,419     p150_clock_trim.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
@@ -210,3 +219,11 @@ project's spare check failed (24 registers beyond 250 um, worst 350.5 um). p149 
 spare plan made from 2.2's placement, ``make signoff-sora_lct SIGNOFF_FLAGS=--record`` and ``make -k
 signoff-checks`` at ``9e831aa``: every project check passes, and sign-off fails only the goal ``clock_skew_ns``,
 0.311 ns at ss (tt 0.164, ff 0.121) against 0.25.
+
+p150 to p153 are the top laid out again from p149's placement with the clock trim changed step by step, each judged
+by sign-off's timing checks alone and the clock tree report; their rows give sign-off's slack, and their record the
+tree's spread (run record p150 to p158). p154 is ``make signoff-sora_lct SIGNOFF_FLAGS=--record`` and ``make -k
+signoff-checks`` on the working build of ``5a61bee``: SIGNOFF PASS at the top, 33 passed, ``clock_skew_ns`` 0.195
+ns, every project check passing.p155 and p156 are ``make signoff`` on a clean clone of the release commit
+``e78d9f7`` (24 minutes), with the figures of p154 to the last digit, and p157 and p158 its release runs, SIGNOFF
+PASS at both levels.

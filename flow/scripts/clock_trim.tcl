@@ -5,7 +5,7 @@
 # extraction rules, and again on the extracted wires, each leaf whose registers sit more than a band
 # off the registers' mean is tried at the other sizes of its cell, and then of each cell above it up
 # to clock_trim_ancestors cells, through clock gates, since a gated branch can run late as a whole:
-# 2.2's first layout with its own spare plan had the response and output gates' 215 registers 0.13 to
+# 2.2's first layout with its own spare plan had the response and output gates' 215 registers 0.09 to
 # 0.18 ns behind the mean, where no size of a leaf or its driver helped. The size that brings the
 # leaf nearest the mean is kept if no other leaf leaves the band, or the offset it had when the pass
 # began, by more than clock_trim_disturbance, the spread of the leaves does not grow, and no leaf's
