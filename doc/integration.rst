@@ -13,6 +13,81 @@ named. The signed-off runs p24 and p25 rebuilt the same layouts from a later com
 same sign-off figures and hand-off views equal to those of p23 (Sora-LCT run records, runs p23 to p27). Every figure
 on a path through an SRAM rests on the SRAMs' typical-only views and is an estimate.
 
+Release 2.2
+-----------
+
+Release 2.2 mends the alignment and the GEM reset of 2.1, and its function differs from 2.1's as the Sora-LCT
+interface notes list it (Changes from release 2.1). ID reads 0x5C7A04: firmware that checks the ID must accept it.
+It is a drop-in for 2.0 and 2.1 otherwise: the outline, the ports, every pin's layer, shape, edge and order, the
+supply points and the partition (1.3's) are 2.0's, and sign-off's frozen check holds ports, pins, pin order and
+outline against 2.0's slot (run p154). The top is laid out again from the mended RTL with the clock plan of 2.1, the
+trim's rules of 2.2 (Sora-LCT floorplan notes, Clock tree) and a spare plan made again from 2.2's placement, 24
+islands of 480 planned cells. The abstract, timing models and spare maps of 2.2 are those in ``views/``, and 2.1's
+are kept in ``views/2.1/``.
+
+The insertion from an ideal edge at each clock pin to the sinks, with the SDC's 5% derates, on the sign-off layouts
+of both levels (``make clock-latency``; 2.2 run p154, 2.1 run p129). Early is the smallest early arrival, late the
+largest late one:
+
+==========================  ==================  ==================  ==================  ==================
+sinks, early to late (ns)   ss, 2.1             ss, 2.2             tt, 2.2             ff, 2.2
+==========================  ==================  ==================  ==================  ==================
+clk_core, top registers     2.715 to 3.187      2.841 to 3.345      1.567 to 1.868      1.032 to 1.255
+clk_core, port registers    2.729 to 3.187      2.848 to 3.334      1.580 to 1.857      1.042 to 1.240
+clk_core, SRAM clock pins   2.718 to 3.314      2.686 to 3.343      1.502 to 1.861      1.007 to 1.235
+clk_core, partition         2.721 to 3.099      2.906 to 3.299      1.609 to 1.834      1.041 to 1.199
+registers
+clk_gem, all registers      1.653 to 1.880      1.342 to 1.546      0.725 to 0.868      0.488 to 0.598
+==========================  ==================  ==================  ==================  ==================
+
+The mean clk_core arrival at the top's registers rises from 2.923 to 3.075 ns at ss, 1.608 to 1.717 ns at tt and
+1.062 to 1.146 ns at ff, and that of clk_gem falls from 1.770 to 1.446 ns at ss. The timing models give the insertion as their clock tree paths (rising edge, sharpest
+slew, ``scripts/model_arcs.py``):
+
+=====================  ==================  ==================  ==================  ==================
+model (ns)             clk_core, 2.1       clk_core, 2.2       clk_gem, 2.1        clk_gem, 2.2
+=====================  ==================  ==================  ==================  ==================
+slow, min to max       2.540 to 3.157      2.802 to 3.186      1.740 to 1.790      1.413 to 1.473
+typical, min to max    1.422 to 1.726      1.566 to 1.779      0.952 to 0.977      0.764 to 0.827
+fast, min to max       0.950 to 1.121      1.044 to 1.195      0.635 to 0.656      0.513 to 0.570
+=====================  ==================  ==================  ==================  ==================
+
+The models' maxima of 2.2 equal the latest register's arrival less its 5% derate at every corner (3.345 / 1.05 =
+3.186 ns at ss, 1.868 / 1.05 = 1.779 ns at tt, 1.255 / 1.05 = 1.195 ns at ff; clk_gem 1.546 / 1.05 = 1.472 ns at
+ss). Which sink sets their minima was not traced. A chip that balances its tree to the block should take the models
+of ``views/``: clk_gem's insertion is about 0.3 ns below 2.1's.
+
+The port arcs of the slow model move with the tree and the placement. The setup arcs of ``gem_cluster`` and
+``gem_bc0`` grow by about 0.35 ns (to at most +0.062 ns) and their hold arcs fall by as much, with clk_gem's
+insertion. The stub inputs' setup arcs fall (``stub_strobe`` 2.550 to 2.358 ns, ``stub_bc0`` 2.394 to 2.085 ns,
+``stub_word`` at most -0.609 ns). The outputs come later: ``lct_word`` 4.199 to 4.625 ns (2.1: 4.001 to 4.344),
+``lct_bc0`` 4.526 to 4.647 ns (4.207 to 4.266) and ``lct_strobe`` 4.925 to 5.154 ns (4.238 to 4.260), since the
+placer put ``lct_strobe``'s register 565 um west of its pin. Sign-off's port budgets hold at ss: GEM inputs +11.340
+ns, stub inputs +1.440 ns (``stub_strobe``), LCT outputs +3.723 ns (``lct_strobe``); hold at ff +0.115, +0.124 and
++0.288 ns.
+
+=====================================  ==================  ==================
+figure, run p154 against p129          2.1                 2.2
+=====================================  ==================  ==================
+setup, func ss (ns)                    +1.115              +0.853
+hold, func ff (ns)                     +0.111              +0.108
+setup, shift ss (ns)                   +3.389              +3.600
+spread of the top's clk_core           0.178               0.195
+registers at ss (ns)
+partition late, ss / tt / ff (ns)      -0.047 / +0.003 /   +0.016 / -0.006 /
+                                       -0.012              -0.033
+SRAM clock pins to their registers     0.312               0.316
+at ss (ns)
+power at the workload (mW)             81.26               81.35
+clock network at the workload (mW)     4.07                4.34
+static drop                            0.246%              0.247%
+=====================================  ==================  ==================
+
+The scan chains change with the mend, which adds flops to the FIFO, the alignment and the read side's reset: 976,
+982, 414, 415, 415 and 427 flops at the top and 822 and 822 in the partition (2.1: 975, 981, 407, 407, 409, 417,
+822, 822). Test patterns made for 2.1 do not apply to 2.2. The capture of 2.2's routed netlists was simulated with
+patterns of its own, 253,104 bits compared with none wrong (run p154; Sora-LCT verification notes, Release 2.2).
+
 Release 2.1
 -----------
 

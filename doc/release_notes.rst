@@ -1,7 +1,7 @@
 Sora-LCT release notes
 ======================
 
-Sora-LCT, the GEM-CSC stub correlator of an endcap muon trigger ASIC, has been released seven times, from 1.0 to 2.1.
+Sora-LCT, the GEM-CSC stub correlator of an endcap muon trigger ASIC, has been released eight times, from 1.0 to 2.2.
 The releases stand here newest first, each with its release commit, the runs that gave its figures and what stayed
 open. The runs themselves are listed and described in the Sora-LCT run records.
 
@@ -12,6 +12,9 @@ open. The runs themselves are listed and described in the Sora-LCT run records.
    * - release
      - commit
      - change
+   * - 2.2
+     - ``e78d9f7``
+     - The alignment and GEM reset of 2.1 mended in 2.0's slot, ID 0x5C7A04.
    * - 2.1
      - ``e950a59``
      - Release 2.0 with a planned clock tree at the top, ``clock_skew_ns`` 0.178 ns.
@@ -35,12 +38,188 @@ open. The runs themselves are listed and described in the Sora-LCT run records.
      - ``88f9c21``
      - The first sign-off of both levels.
 
-Releases 1.0 to 2.0 build from their release commits (``88f9c21``, ``804ba1b``, ``632bf7f``, ``186356b``, ``7b7fba3``,
-``4f6a7e3``; tags do not travel with every copy of the repository, the commits do): ``make signoff`` at ``88f9c21``
+Releases 1.0 to 2.1 build from their release commits (``88f9c21``, ``804ba1b``, ``632bf7f``, ``186356b``, ``7b7fba3``,
+``4f6a7e3``, ``e950a59``; tags do not travel with every copy of the repository, the commits do): ``make signoff`` at ``88f9c21``
 rebuilds 1.0, at ``804ba1b`` also lays out the ECO on the rebuilt 1.0 top and signs it off, at ``632bf7f`` rebuilds
 1.2, at ``186356b`` rebuilds 1.3, at ``7b7fba3`` rebuilds 1.3 and lays out and signs off 1.4's metal-only change on
-it, and at ``4f6a7e3`` rebuilds 2.0. 1.0 and 1.1 were signed off against the specification's limits and the locked
+it, at ``4f6a7e3`` rebuilds 2.0 and at ``e950a59`` rebuilds 2.1. 1.0 and 1.1 were signed off against the specification's limits and the locked
 bench of their time; the lock has changed since, and their lock check was not run again against today's.
+
+Release 2.2
+-----------
+
+Release 2.2 mends the alignment and GEM reset defects of 2.1: words that had waited in the FIFO through an unlocked
+phase, and GEM streams two or more crossings off, were popped as aligned; a marker move on both streams paired
+wrong crossings for three crossings; FIFO_OVERFLOW lost the drops of the last clk_gem edges before a GEM reset; and
+the GEM reset cleared the FIFO's read side asynchronously under a running core. The RTL of ``b7d89f6`` mends each
+cause (Sora-LCT interface notes, Changes from release 2.1; Sora-LCT design review, R80 to R84), and ID reads
+0x5C7A04. Each defect has a test that fails on 2.1's RTL and passes on 2.2's: a scenario of the bench for the first
+four, and the reset path check's new part for the fifth (run p147; Sora-LCT verification notes, Release 2.2). Five
+planted faults bring back R80 to R84.
+
+2.2 is a drop-in for 2.0 and 2.1: the same outline, ports, pin shapes and order, supply points and partition (1.3's),
+which sign-off's frozen table holds against 2.0's slot. The top is laid out again from the mended RTL. On 2.1's
+spare plan (p148) the spare check failed, 24 registers standing more than 250 um from an island, so the plan was
+made again from 2.2's placement (``eab3510``). With it the clock tree spread over 0.311 ns at ss (p149), above the
+goal of 0.25 ns: the branches of the response and output clock gates ran 0.09 to 0.18 ns late as a whole, which
+the trim could not reach by sizing a leaf or its driver, and the trim on the extracted wires widened the spread.
+The trim now sizes cells above a leaf, through clock gates, judges each trial against the offsets at the pass's
+start, may not widen the spread, and puts a buffer ahead of an early leaf that no size brings in (Sora-LCT
+floorplan notes, Clock tree). The runs are described in their run records (Sora-LCT run records, run p147 and runs
+p150 to p158).
+
+.. figure:: sora_lct_route_2.2.png
+   :width: 100%
+   :alt: Routed sora_lct, release 2.2
+
+   The routed top of 2.2 (run p154, ``make picture-final-sora_lct``): 2.0's arrangement, with the lookup field of six
+   512x32 SRAMs, the LCT tables and ``sora_match`` in the east column, and the input logic in the west band.
+
+Release 2.2 is commit ``e78d9f7``. On a clean clone of it, ``make signoff`` (runs p155 and p156, 24 minutes) exited
+0: SIGNOFF PASS at ``sora_match`` (28 passed) and at ``sora_lct`` (34 passed; lock, record, rebuilt, frozen and goals
+among them), every own check passing, and the figures below to the last digit. ``signoff run --release`` then
+passed at both levels: ``sora_match`` (p157, 28 passed) and ``sora_lct`` (p158, 34 passed, all 24 fault items, the
+faults planted only at a release among them). The commits after ``e78d9f7`` change only the README, the notes, the
+run records and a comment of the trim script. The figures below are those of run p154, ``make signoff-sora_lct``
+with ``--record`` and ``make -k signoff-checks`` on the working build of ``5a61bee``, whose flow the release commit
+keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification or goal
+     - 2.1 (p129)
+     - 2.2 (p154)
+     - source
+   * - clock_skew_ns (top's clk_core registers, ss)
+     - at most 0.25 ns (goal)
+     - 0.178 ns
+     - 0.195 ns (tt 0.129, ff 0.108)
+     - sign-off goals; clock tree report
+   * - clock slew at the registers, tt
+     - at most 150 ps
+     - 136.2 ps
+     - 139.8 ps
+     - sign-off clocks
+   * - outline, ports, pins, pin order
+     - as 2.0
+     - unchanged (4 of 4)
+     - unchanged (4 of 4)
+     - sign-off frozen
+   * - clk_core, ss 1.60 V 100 C, 5% OCV
+     - setup and hold >= 0
+     - +1.115 ns, +0.111 ns
+     - +0.853 ns, +0.108 ns
+     - sign-off
+   * - clk_gem
+     - setup and hold >= 0
+     - +10.824 ns, +0.119 ns
+     - +10.823 ns, +0.115 ns
+     - sign-off timing tables
+   * - port budgets at ss: GEM in, stub in, LCT out
+     - setup >= 0
+     - +11.364, +1.383, +4.414 ns
+     - +11.340, +1.440, +3.723 ns
+     - sign-off timing tables
+   * - scan shift
+     - 20 MHz
+     - setup +3.389 ns; chains as 2.0
+     - setup +3.600 ns; 8 chains (976, 982, 414, 415, 415, 427, 822, 822) shift exactly their lengths
+     - sign-off and scan simulation
+   * - scan capture
+     - every chain, both clocks, gates' test enables
+     - 251,520 bits compared, none wrong
+     - 253,104 bits compared, none wrong; every gate with flops seen open and closed; four bad cases fail
+     - capture simulation
+   * - port registers to their mean, ss
+     - within 0.5 ns
+     - 0.112 ns
+     - 0.100 ns
+     - sign-off clocks
+   * - partition's port registers to the top's
+     - within 0.3 ns
+     - -0.047 / +0.003 / -0.012 ns at ss / tt / ff
+     - +0.016 / -0.006 / -0.033 ns
+     - flat target check
+   * - across the boundary: setup ss, hold ff
+     - >= 0
+     - +1.114, +0.460 ns
+     - +1.181, +0.362 ns
+     - flat timing
+   * - SRAM clock pins to their registers
+     - within 0.5 ns
+     - 0.312 ns
+     - 0.316 ns
+     - flat target check
+   * - SRAM data out to the first load
+     - about 100 um
+     - 74.9 um
+     - 82.2 um
+     - SRAM dout check
+   * - SRAM paths at twice the typical arc
+     - slack >= 0
+     - +1.606 ns, an estimate
+     - +0.954 ns, an estimate
+     - review paths
+   * - global route over the adjusted capacity
+     - no worse than 2.0's
+     - 2,759 edges by 3,550 tracks, none short (p129); 3,887 by 4,632, 1,245 short with today's router
+     - 3,050 edges by 3,566 tracks, 660 short
+     - router
+   * - power at the workload (``power_mw``)
+     - at most 85 mW (goal)
+     - 81.26 mW
+     - 81.35 mW, 4.34 mW of it the clock network
+     - sign-off power and goals
+   * - static drop, DRC, LVS, antennas
+     - 2%, clean
+     - 0.246%, 0 markers, LVS clean, 0 antenna nets
+     - 0.247%, 0 markers, LVS clean, 0 antenna nets
+     - sign-off
+   * - spares
+     - about 2%, every register within 250 um
+     - 435 cells, 2.61%, 246.1 um
+     - 24 islands, 450 cells, 2.66%, 228.2 um
+     - spare check
+   * - wire length, cell area
+     -
+     - 1.85 m, 213,999 um2
+     - 1.82 m, 216,419 um2
+     - sign-off
+   * - cells synthesized at the top
+     - about 38,000 in both levels (estimate)
+     - 12,363
+     - 12,590
+     - sign-off size
+
+Status of release 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Closed: the five defects, each with a test that fails on 2.1 and passes on 2.2 and a planted fault; the interface
+notes and specification stating the mended rules; the layout in 2.0's slot with a new spare plan, signed off at the
+top with ``clock_skew_ns`` at 0.195 ns; the hand-off views of 2.2 in ``views/`` and 2.1's in ``views/2.1/``.
+
+Open:
+
+- The response and output clock gates' branches run about 0.1 ns behind the mean of the top's registers (p154): the
+  trim reaches them by sizes alone, and no feed aims a register clock gate's input the way the SRAM gates' inputs
+  are aimed. The trim's estimates missed sign-off's arrival at single leaves by up to 0.05 ns in runs p150 to p153.
+- ``lct_strobe``'s register stands 565 um from its pin, and its clock-to-output at ss grew from 4.26 to 5.15 ns
+  (Sora-LCT integration notes, Release 2.2); sign-off's output setup slack is +3.723 ns at ss.
+- The global route ends 3,050 gcell edges over by 3,566 tracks, 660 of them short, and detailed routing ends clean.
+  2.1's layout rebuilt with today's router reads 3,887 edges by 4,632 tracks, 1,245 short, where p129 read 2,759 by
+  3,550 with none short, the figure of the pending row ``global-route-overflow``, which stands as it is.
+- A single marker misplaced by one crossing while its labels are invalid cannot be told from a legal one-crossing
+  offset, and pairs one crossing off until the next marker moves the labels. The lead window accepts about 8 to 15
+  cycles, not exactly the 9 to 14 that the specification derives. The bench's FIFO stall section runs at an orbit of
+  8 crossings, below the supported 16. No timed or gate-level simulation of a GEM reset in mid-cycle was run; the
+  reset path check stands for it.
+- Test patterns of 2.1 do not apply, since the chains change with the mend. The trial metal-only fix was not made
+  on 2.2's layout: its two edits name nets of the 2.0 and 2.1 netlists, on 2.2's the first net has no load, and
+  ``make spare-trial`` stops after routing. Its configuration ``sora_lct_trial`` and scripts stay in the tree and
+  run on the layouts of ``e950a59`` and ``4f6a7e3``.
+- Mutants 90, 104 and 105 of the top survive the bench (2.1's 90, 103 and 104).
 
 Release 2.1
 -----------

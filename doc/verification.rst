@@ -478,3 +478,9 @@ output once the kept words leave unused, is caught again through the STATUS read
 
 Sign-off's mutant check gives the survivors 90, 104 and 105, which are 2.1's 90, 103 and 104 renumbered. No timed or
 gate-level simulation of a GEM reset in mid-cycle was run.
+
+Every own check ran and passed on 2.2's layout (run p154). The capture simulation of the routed netlists compared
+253,104 bits on the eight chains (976, 982, 414, 415, 415, 427, 822 and 822 flops) at both clocks with none wrong,
+and with its directed patterns saw every clock gate that drives flops open and closed; its four bad cases failed.
+Sign-off's fault check passed 20 of 20 items there; the four faults that need synthesis or a layout are planted
+only in a release run.

@@ -6,94 +6,88 @@ cathode and anode windows in SEC-DED protected tables, matches them against the 
 crossings and sends the two best LCTs of every bunch crossing, eleven core cycles after the stubs. It is built as
 two levels: the top `sora_lct` with eight SRAMs, and the hardened match array `sora_match`.
 
-![Routed sora_lct, release 2.1](doc/sora_lct_route_2.1.png)
+![Routed sora_lct, release 2.2](doc/sora_lct_route_2.2.png)
 
-The routed top of release 2.1 (run p129, `make picture-final-sora_lct`): the lookup field of six 512x32 SRAMs, one
+The routed top of release 2.2 (run p154, `make picture-final-sora_lct`): the lookup field of six 512x32 SRAMs, one
 column per table copy, the LCT tables and `sora_match` in one column in the east, and the input logic in the west
 band, in a die of 2,411.28 x 1,607.52 um.
 
-## Release 2.2 status
-
-Release 2.2 mends the alignment and the GEM reset of 2.1 (Sora-LCT interface, Changes from release 2.1; Sora-LCT
-design review, R80 to R84). ID reads 0x5C7A04. It is laid out in 2.0's slot from the mended RTL (`b7d89f6`) with the
-top's spare plan made again (`eab3510`), and it is not signed off:
-
-- `make signoff` on the working build of `9e831aa` (run p149): `sora_match` SIGNOFF PASS (28 passed); `sora_lct`
-  SIGNOFF FAIL on one goal alone, `clock_skew_ns` 0.311 ns at ss against at most 0.25 (tt 0.164, ff 0.121), with
-  32 checks passed, 20 of 20 planted faults caught and every project check passing (`make -k signoff-checks`).
-  The first layout of 2.2 on 2.1's spare plan (p148) met the goal at 0.175 ns but failed the spare check. The
-  tree's spread after the trim was not analysed further in this release; it is the open item of 2.2.
-- Figures of p149 at ss/ff: setup +0.833 / hold +0.114 ns (func), shift setup +3.583 ns; GEM in +11.351 /
-  +0.119 ns, stub in +1.479 (`stub_strobe`) / +0.122 ns, LCT out +3.783 / +0.307 ns; clk_gem +10.821 / +0.119 ns;
-  port skew 0.150 ns; flat +0.834 / +0.107 ns; SRAM paths at twice the arc +0.955 ns (estimate); power 81.43 mW
-  (estimate); static drop 0.247% (top), 0.026% (partition); 12,599 cells synthesized at the top; 5,273 flops on 8
-  chains (976, 982, 414, 415, 415, 427, 822, 822), capture simulated on 253,104 bits with none wrong. The global
-  route ends 3,050 gcell edges over by 3,566 tracks, 660 of them short; 2.1's layout rebuilt with today's router
-  reads 3,887 edges by 4,632 tracks, 1,245 short, where p129 read 2,759 by 3,550 (the pending row's figure).
-- The bench, coverage and mutants pass on the mended RTL (survivors 90, 104 and 105, which are 2.1's 90, 103 and
-  104); every new scenario fails on 2.1's RTL and passes on 2.2's (run p147).
-
-The rest of this README describes release 2.1, the last release signed off.
-
 ## Targets and results
 
-Release 2.1 is commit `e950a59`, and both levels are signed off: `make signoff` on a clean clone of it gave SIGNOFF
-PASS at `sora_match` (run p141, 28 passed) and at `sora_lct` (run p142, 34 passed), and every check of the project's
-own passed. The figures below are read from the reports of those runs, which equal those of p129 (`make signoff
---record` on a clean clone of `f3fc843`, whose layout the release keeps). Timing is the worst of both modes at
-every corner with extracted parasitics; ss is 1.60 V, 100 C and ff 1.95 V, -40 C. The SRAMs have typical-only
-views, so every figure on an SRAM path and the power are estimates.
+Release 2.2 is commit `e78d9f7`. It mends the alignment and the GEM reset of 2.1 (Sora-LCT interface notes, Changes
+from release 2.1; Sora-LCT design review, R80 to R84), reads ID 0x5C7A04, and is laid out again in 2.0's slot. On a
+clean clone of it, `make signoff` (runs p155 and p156, 24 minutes) exited 0: SIGNOFF PASS at `sora_match` (28
+passed) and at `sora_lct` (34 passed; lock, record, rebuilt, frozen and goals among them), every project check
+passing, and the figures of p154 to the last digit. `signoff run --release` then passed at both levels (p157, 28
+passed; p158, 34 passed, with all 24 fault items, the release-only faults among them). The figures below are read
+from the reports of p154 (`make signoff-sora_lct SIGNOFF_FLAGS=--record` and `make -k signoff-checks` on the working
+build of `5a61bee`, whose flow the release commit keeps) and of p155 for `sora_match`. Timing is the worst of both
+modes at every corner with extracted parasitics; ss is 1.60 V, 100 C and ff 1.95 V, -40 C. The SRAMs have
+typical-only views, so every figure on an SRAM path and the power are estimates.
 
-| target | specification | release 2.1 | source, run |
+| target | specification | release 2.2 | source, run |
 |---|---|---|---|
-| clk_core 80.16 MHz (12.475 ns) at ss with 5% OCV, uncertainty 0.37 ns setup and 50 ps hold | setup and hold >= 0 | setup +1.115 ns at ss, hold +0.111 ns at ff (+0.351 ns at ss); partition +0.970 / +0.140 ns | sign-off slack, p142 and p141 |
-| clk_gem 40.08 MHz (24.95 ns), asynchronous, uncertainty 0.75 ns setup and 50 ps hold | setup and hold >= 0 | setup +10.824 ns (the synchronizers' first stage under its bound), hold +0.119 ns at ff | sign-off timing tables, p142 |
-| scan shift at 20 MHz on both clocks | setup and hold >= 0, every chain shifts | setup +3.389 ns at ss, hold +0.111 ns at ff; all 8 chains shift exactly their lengths | sign-off slack, scan shift simulation, p142 |
-| GEM clusters, 11.2 ns input delay | met | paths from the GEM inputs: setup +11.364 ns at ss, hold +0.119 ns at ff | sign-off timing tables, p142 |
-| stub word, 5.0 ns input delay | met | paths from the stub inputs: setup +1.383 ns at ss (`stub_strobe`), hold +0.111 ns at ff | sign-off timing tables, p142 |
-| LCT outputs, 6.2 ns output delay | met | output setup +4.414 ns at ss, output hold +0.283 ns at ff | sign-off slack, p142 |
-| port registers on each clock | within 0.5 ns of their mean | clk_core 0.112 ns, clk_gem 0.029 ns at ss | sign-off clocks, p142 |
-| latency, stub input register to LCT output register | at most 11 core cycles, the same on every crossing | 11 on every crossing (spread 0) | bench workload, sign-off goals, p142 |
-| throughput | one crossing every two core cycles, all copad slots full | 2.000 cycles a crossing over 1,200 full crossings | bench workload, sign-off goals, p142 |
-| size | 8 copad slots; about 38,000 cells (estimate); eight SRAMs | 8 slots; 12,363 cells synthesized at the top and 7,710 in the partition (20,062 in both, buffers and ties aside); six 512x32 and two 256x32 SRAMs | synthesis, sign-off size, p142 and p141 |
-| outline | rectangle at aspect 1.5; 46% starting utilization at RTL freeze; since 2.0 a die of at most 3,894,000 um2 | die 2,411.28 x 1,607.52 um, 3,876,181 um2, aspect 1.500. The 1.0 outline held 45.8% at RTL freeze; 2.0's is set by the macro field within the die goal, the macros alone taking 60.1% of its core. Reached: 66.4% of the core (cells, taps and macros) | floorplan check, sign-off goals, p142 |
-| pin edges | GEM and stub inputs west, LCT outputs east | 395 signal pins on their planned edges; ports, pins, pin order and outline as in 2.0's slot (4 of 4) | floorplan check, sign-off frozen, p142 |
-| layers | signals on met1 to met4; grid on met4 and met5 | 0 signal nets above met4 at both levels; supply on met4 and met5 (the partition's on met4) | sign-off routing and grid, p142 and p141 |
-| static IR drop, each SRAM at 5 mW | at most 3% per rail, shared 2% top and 1% partition | top 0.246% VDD, 0.243% VSS; partition 0.025% VDD, 0.026% VSS | sign-off ir, p142 and p141 |
-| approved cells | only the approved list, in every netlist from synthesis to routing | 14 netlists, every instance approved | cell check, p142 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets at both levels | sign-off, p142 and p141 |
-| full scan and clock gating | every flop on a chain; gated clocks | 5,240 flops on 8 chains (the 44 unused spare flops aside) and 40 clock gates; capture simulated on both clocks, 251,520 bits with none wrong, every gate with flops seen open and closed | chain trace, capture simulation, p142 |
-| flat timing across the hierarchy | the same as each level's | setup +0.967 ns at ss, hold +0.100 ns at ff; across the boundary +1.114 and +0.460 ns; the partition's port registers within 0.047 ns of the top's | flat timing, flat target check, p142 |
-| SRAM paths at twice their typical arc | slack >= 0 | +1.606 ns (read data), an estimate | review paths, p142 |
-| power at the workload (`power_mw`), goal of 1.2 | at most 85 mW | 81.26 mW, an estimate; 40 mW of it the eight SRAMs at 5 mW | sign-off power and goals, p142 |
-| die area, goal of 2.0 | at most 3,894,000 um2 | 3,876,181 um2 | sign-off goals, p142 |
-| `clock_skew_ns`, goal of 2.1 | at most 0.25 ns | 0.178 ns at ss (tt 0.129, ff 0.097) | sign-off goals, clock tree report, p142 |
+| clk_core 80.16 MHz (12.475 ns) at ss with 5% OCV, uncertainty 0.37 ns setup and 50 ps hold | setup and hold >= 0 | setup +0.853 ns at ss, hold +0.108 ns at ff (+0.461 ns at ss); partition +0.970 / +0.140 ns | sign-off slack, p154 and p155 |
+| clk_gem 40.08 MHz (24.95 ns), asynchronous, uncertainty 0.75 ns setup and 50 ps hold | setup and hold >= 0 | setup +10.823 ns (the synchronizers' first stage under its bound), hold +0.115 ns at ff | sign-off timing tables, p154 |
+| scan shift at 20 MHz on both clocks | setup and hold >= 0, every chain shifts | setup +3.600 ns at ss, hold +0.108 ns at ff; all 8 chains shift exactly their lengths | sign-off slack, scan shift simulation, p154 |
+| GEM clusters, 11.2 ns input delay | met | paths from the GEM inputs: setup +11.340 ns at ss, hold +0.115 ns at ff | sign-off timing tables, p154 |
+| stub word, 5.0 ns input delay | met | paths from the stub inputs: setup +1.440 ns at ss (`stub_strobe`), hold +0.124 ns at ff | sign-off timing tables, p154 |
+| LCT outputs, 6.2 ns output delay | met | output setup +3.723 ns at ss (`lct_strobe`), output hold +0.288 ns at ff | sign-off timing tables, p154 |
+| port registers on each clock | within 0.5 ns of their mean | clk_core 0.100 ns, clk_gem 0.031 ns at ss | sign-off clocks, p154 |
+| latency, stub input register to LCT output register | at most 11 core cycles, the same on every crossing | 11 on every crossing (spread 0) | bench workload, sign-off goals, p154 |
+| throughput | one crossing every two core cycles, all copad slots full | 2.000 cycles a crossing over 1,200 full crossings | bench workload, sign-off goals, p154 |
+| size | 8 copad slots; about 38,000 cells (estimate); eight SRAMs | 8 slots; 12,590 cells synthesized at the top and 7,710 in the partition (12,582 and 7,707 buffers and ties aside); six 512x32 and two 256x32 SRAMs | synthesis, sign-off size, p154 and p155 |
+| outline | rectangle at aspect 1.5; 46% starting utilization at RTL freeze; since 2.0 a die of at most 3,894,000 um2 | die 2,411.28 x 1,607.52 um, 3,876,181 um2, aspect 1.500. The 1.0 outline held 45.8% at RTL freeze; 2.0's is set by the macro field within the die goal, the macros alone taking 60.1% of its core. Reached: 66.5% of the core (cells, taps and macros) | floorplan check, sign-off goals, p154 |
+| pin edges | GEM and stub inputs west, LCT outputs east | 395 signal pins on their planned edges; ports, pins, pin order and outline as in 2.0's slot (4 of 4) | floorplan check, sign-off frozen, p154 |
+| layers | signals on met1 to met4; grid on met4 and met5 | 0 signal nets above met4 at both levels; supply on met4 and met5 (the partition's on met4) | sign-off routing and grid, p154 and p155 |
+| static IR drop, each SRAM at 5 mW | at most 3% per rail, shared 2% top and 1% partition | top 0.247% VDD, 0.245% VSS; partition 0.025% VDD, 0.026% VSS | sign-off ir, p154 and p155 |
+| approved cells | only the approved list, in every netlist from synthesis to routing | 14 netlists, every instance approved | cell check, p154 |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna nets at both levels | sign-off, p154 and p155 |
+| full scan and clock gating | every flop on a chain; gated clocks | 5,273 flops on 8 chains (976, 982, 414, 415, 415, 427, 822, 822) and 40 clock gates; capture simulated on both clocks, 253,104 bits with none wrong, every gate with flops seen open and closed | chain trace, capture simulation, p154 |
+| flat timing across the hierarchy | the same as each level's | setup +0.852 ns at ss, hold +0.108 ns at ff; across the boundary +1.181 and +0.362 ns; the partition's port registers within 0.033 ns of the top's | flat timing, flat target check, p154 |
+| SRAM paths at twice their typical arc | slack >= 0 | +0.954 ns (read data), an estimate | review paths, p154 |
+| power at the workload (`power_mw`), goal of 1.2 | at most 85 mW | 81.35 mW, an estimate; 40 mW of it the eight SRAMs at 5 mW | sign-off power and goals, p154 |
+| die area, goal of 2.0 | at most 3,894,000 um2 | 3,876,181 um2 | sign-off goals, p154 |
+| `clock_skew_ns`, goal of 2.1 | at most 0.25 ns | 0.195 ns at ss (tt 0.129, ff 0.108) | sign-off goals, clock tree report, p154 |
 
-The scan chain maps of 2.0 and 2.1 are equal flop by flop, so test patterns made for 2.0 shift into 2.1's chains bit
-for bit (`make chain-compare`, runs p145 and p146). The commits after `e950a59` change only the documents, the run
-records and that comparison (script and make target); the README's figures come from p141 and p142 at `e950a59`.
+The scan chains of 2.2 differ from 2.1's, since the mend adds flops, so 2.1's test patterns do not apply (Sora-LCT
+integration notes, Release 2.2). The commits after `e78d9f7` change only the documents, the run records and a
+comment of the trim script; the README's figures come from p154, which p155 and p156 reproduced.
 
 ## Closed and open
 
-Closed: every target above, at both levels, with `signoff run --release` passing at both (p143, 28 passed; p144, 34
-passed with 19 of 19 planted faults caught) and the project's own checks with their bad cases.
+Closed: every target above, at both levels, with `signoff run --release` passing at both (p157, 28 passed; p158, 34
+passed), and the project's own checks with their bad cases. The five defects of 2.1 are mended, each with a test
+that fails on 2.1's RTL and passes on 2.2's and a planted fault (Sora-LCT verification notes, Release 2.2).
 
 Open:
-- The global route's overflow over the router's adjusted capacity, 2,759 gcell edges by 3,550 tracks (p129), stands
-  in `signoff/pending` as the project's row `global-route-overflow`; no edge is short of tracks and detailed routing
-  ends clean (Sora-LCT floorplan notes, Channel plan; Sora-LCT release notes, Status of release 2.1).
+- The global route's overflow over the router's adjusted capacity stands in `signoff/pending` as the project's row
+  `global-route-overflow`, with p129's figure of 2,759 gcell edges by 3,550 tracks, none short. 2.2's layout ends
+  3,050 edges over by 3,566 tracks, 660 of them short of tracks, and 2.1's layout rebuilt with today's router reads
+  3,887 by 4,632, 1,245 short; detailed routing ends clean in both (Sora-LCT release notes, Status of release 2.2).
+  The pending list is locked and keeps p129's figure.
+- The clock tree's margins: the response and output clock gates' branches run about 0.1 ns behind the mean; slew at
+  the registers 139.8 ps against 150 ps at tt; the SRAM clock feeds on placement estimates (Sora-LCT release notes,
+  Status of release 2.2; Sora-LCT design review, R72, R74 and R77).
+- `lct_strobe`'s clock-to-output at ss grew from 4.26 to 5.15 ns, its register 565 um from its pin (Sora-LCT
+  integration notes, Release 2.2).
 - SRAM timing and power rest on typical-only views. Metal fill is not run (Sora-LCT integration notes, Fill and
   density). R29, an SRAM read left open between port edges, is settled for the stored data only (Sora-LCT release
   notes, Status of release 1.3).
-- Stated and not simulated: a GEM reset within the setup window of a phase-B edge (Sora-LCT design review, R54). The
-  capture simulation forces the SRAM read data, holds the resets inactive and has no delays (Sora-LCT verification
-  notes, Release 2.1).
-- The clock tree's margins: slew at the registers 136.2 ps against 150 ps at tt, the evening within the tree step and
-  the SRAM clock feeds on placement estimates (Sora-LCT design review, R72, R74 and R77).
-- Mutants that survive the bench (p142, p141): 90 and 103 of the top, which the SRAM port clock check fails, 104 of
-  the top and 108 of the partition, which cannot change an output (Sora-LCT verification notes, Mutants and coverage
-  and Release 1.2). The other open items of earlier releases stand in the Sora-LCT release notes, each under its
-  release's status.
+- Stated and not simulated: a GEM reset at any point of the cycle; the reset path check stands for it (Sora-LCT
+  design review, R84). A single marker misplaced by one crossing while its labels are invalid pairs one crossing
+  off until the next marker; the lead window accepts about 8 to 15 cycles; the bench's FIFO stall section runs at
+  an orbit of 8 crossings, below the supported 16 (Sora-LCT verification notes, Release 2.2). The capture
+  simulation forces the SRAM read data, holds the resets inactive and has no delays.
+- The trial metal-only fix from the spare islands (`make spare-trial`, judged by `signoff/sora_lct_trial.toml`) was
+  not made on 2.2's layout: its two edits name nets of the 2.0 and 2.1 netlists, and on 2.2's the first has no
+  load, so the trial stops after routing. Its scripts stay in the tree and run on the layouts of `e950a59` (2.1,
+  p134) and `4f6a7e3` (2.0, p104).
+- Mutants that survive the bench (p154, p155): 90, 104 and 105 of the top, which are 2.1's 90, 103 and 104 on the
+  same lines, and 108 of the partition. Their analysis on the RTL of 1.2 to 2.1 (the port clock check fails the
+  first two; the others cannot change an output) stands in the Sora-LCT verification notes (Mutants and coverage,
+  Release 1.2) and was not repeated on 2.2's RTL. The other open items of earlier releases stand in the Sora-LCT
+  release notes, each under its release's status.
 
 ## Releases
 
@@ -106,6 +100,7 @@ Open:
 | 1.4 | `7b7fba3` | metal-only change on the routed 1.3 top: STATUS[4] (ALIGN_LOST) and the partition's clock, ID 0x5C7A03 |
 | 2.0 | `4f6a7e3` | 1.4's function in a die a quarter smaller, 3,876,181 um2 |
 | 2.1 | `e950a59` | a planned clock tree at the top, `clock_skew_ns` 0.457 to 0.178 ns |
+| 2.2 | `e78d9f7` | the alignment and GEM reset of 2.1 mended in 2.0's slot, ID 0x5C7A04 |
 
 Each release's text, figures, pictures and status are in the Sora-LCT release notes.
 
@@ -125,7 +120,7 @@ on a clean clone of `4b85a91`.
 it off by `signoff/sora_lct.toml`, and then runs the project's own checks (`make signoff-checks`). It took 19
 minutes in runs p141 and p142. `make handoff` writes the views for chip assembly into `build/handoff/`: GDS, LEF,
 Liberty and SPEF per corner, netlist and SDC; the abstract, timing models and spare maps of each release are
-committed in `views/` (2.1) and `views/1.0/` to `views/2.0/`. Earlier releases build from their release commits:
+committed in `views/` (2.2) and `views/1.0/` to `views/2.1/`. Earlier releases build from their release commits:
 `make signoff` at a release commit rebuilds that release (Sora-LCT release notes). `make chain-compare
 CHAIN_BASE=<build folder>` compares this build's scan chains with another build's.
 
@@ -142,7 +137,7 @@ never committed.
 | constraints/ | SDC by level and mode |
 | flow/ | flow settings and hook scripts of both levels, the spare mix and the top's plan of spare islands |
 | scripts/ | approved cell list, SRAM views, slots, spare planner and check, supply points, channel use, clock tree reports, scan chain trace, maps and capture, the project's own checks |
-| views/ | abstract LEF, Liberty timing models and spare maps of 2.1; those of 1.0 to 2.0 in `views/1.0/` to `views/2.0/` |
+| views/ | abstract LEF, Liberty timing models and spare maps of 2.2; those of 1.0 to 2.1 in `views/1.0/` to `views/2.1/` |
 | signoff/ | sign-off configurations, the specification's locked limits, pending list |
 | runs/ | table and records of the layout runs, and the sign-off figures |
 | tools/ | tool calls, synthesis script, versions |
