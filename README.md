@@ -113,12 +113,12 @@ The test command, which CI runs on a clean clone:
 It runs the model's self-test, the bad cases of the project's own checks, the four-state reset check, the SRAM
 port clock check, `signoff run --only lock,design,bench,coverage,mutants` at both levels, synthesis and
 equivalence of both levels, the reset path check, both flows through placement with the floorplan check, the
-equivalence of the placed partition and `signoff run --early` on both placed layouts. It took 2 minutes 43 seconds
-on a clean clone of `4b85a91`.
+equivalence of the placed partition and `signoff run --early` on both placed layouts. It took 2 minutes 40 seconds
+(`.ci/run` with an empty HOME) on a clean clone of `8e854bb`.
 
 `make signoff` builds the partition to GDS and signs it off, builds the top to GDS with its hand-off views and signs
-it off by `signoff/sora_lct.toml`, and then runs the project's own checks (`make signoff-checks`). It took 19
-minutes in runs p141 and p142. `make handoff` writes the views for chip assembly into `build/handoff/`: GDS, LEF,
+it off by `signoff/sora_lct.toml`, and then runs the project's own checks (`make signoff-checks`). It took 24
+minutes in runs p155 and p156. `make handoff` writes the views for chip assembly into `build/handoff/`: GDS, LEF,
 Liberty and SPEF per corner, netlist and SDC; the abstract, timing models and spare maps of each release are
 committed in `views/` (2.2) and `views/1.0/` to `views/2.1/`. Earlier releases build from their release commits:
 `make signoff` at a release commit rebuilds that release (Sora-LCT release notes). `make chain-compare
