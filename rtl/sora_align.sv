@@ -313,7 +313,8 @@ module sora_align (
     assign pop_marked = !marked_ready || marked_offset[1] || marked_offset[0];
 
     // A word leaves at the latest at the edge at which its age reaches eight, the longest lead that the
-    // FIFO serves, so that no word is held beyond it or popped after waiting through an unlocked phase.
+    // FIFO serves, and a word of that age is never popped as aligned, whatever its label: the words kept
+    // through an unlocked phase leave unused, however they reach the head.
     // After the GEM labels are set or moved by a marker, no word is popped as aligned until a stub marker
     // has fallen on label 0 or set or moved the stub labels, because until then the two label sets may
     // count from markers of different orbits.
@@ -323,7 +324,7 @@ module sora_align (
 
     assign stub_confirm = stub_bc0_q && (stub_zero || stub_restart);
     assign on_target = stub_bc0_q ? (marked_ready && marked_offset[1]) : (plain_ready && plain_offset[1]);
-    assign aligned = phase_b && !fifo_empty && on_target && !gem_move && (!gem_unconfirmed || stub_confirm);
+    assign aligned = phase_b && !fifo_empty && !head_old && on_target && !gem_move && (!gem_unconfirmed || stub_confirm);
     assign fifo_read = !fifo_empty && ((load && (head_old || (stub_bc0 ? discard_marked : discard_plain)))
                                        || (phase_b && (head_old || (stub_bc0_q ? pop_marked : pop_plain))));
 

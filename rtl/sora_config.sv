@@ -41,7 +41,7 @@ module sora_config (
 );
 
     localparam logic [4:0]  KEY = 5'b10110;
-    localparam logic [23:0] IDENTIFIER = 24'h5C7A04;
+    localparam logic [23:0] IDENTIFIER = 24'h5C7A05;
     localparam int COUNTERS = 11;
 
     // CRC-8, polynomial x^8 + x^2 + x + 1, most significant bit first

@@ -1368,16 +1368,17 @@ class Identity:
         self.tables.write_copads(stim, self.indices)
         self.tables.write_lcts(stim, range(128 - 6, 128 + 7))
 
-    def fill(self, stim, bunches, stubs=True, copads=True):
+    def fill(self, stim, bunches, stubs=True, copads=True, rng=None):
+        rng = rng or self.rng
         for bunch in bunches:
             index = self.indices[bunch % 8]
             if copads:
                 layer1 = [0] * 8
                 layer2 = [0] * 8
-                layer1[bunch % 8], layer2[bunch % 8] = layer_pair(index, self.rng.choice((0, 1, 2)))
+                layer1[bunch % 8], layer2[bunch % 8] = layer_pair(index, rng.choice((0, 1, 2)))
                 stim.gem_words[bunch] = gem_bus(layer1, layer2)
             if stubs:
-                c, a = muon(self.tables.copad[index], self.rng, bend=self.rng.randint(-5, 5))
+                c, a = muon(self.tables.copad[index], rng, bend=rng.randint(-5, 5))
                 stim.stub_words[bunch] = stub_word(c0=c, a0=a)
 
 
@@ -1745,6 +1746,29 @@ def reset_core():
     late_waited = list(range(late + 2, late + orbit + 3))
     late_back = list(range(late + orbit + 4, late + orbit + 12))
 
+    # Core reset alone, released six crossings before marker crossing M, so that the first word that the
+    # FIFO keeps is M's marker word, which sets the GEM labels of the kept words M to M + 7. The source
+    # sends its first strobe on M + orbit, whose marker sets the stub labels to 0, so that word M + 5
+    # falls on its target in M + orbit + 2 with its age past eight. Its identity copads are those of
+    # M + orbit + 5, but no kept word may be popped as aligned. The labels start again at the GEM marker
+    # of M + 2 orbits, and the stream is aligned from the three crossings that follow it on.
+    marked = (stim.next_bunch() // orbit + 2) * orbit
+    orbit_bc0(stim, orbit, marked + orbit, marked + 2 * orbit + 1)
+    identity.fill(stim, range(400, marked + 2 * orbit + 12), rng=random.Random(72))
+    while stim.next_bunch() < marked - 10:
+        stim.crossing()
+    stim.reset(5)
+    stim.release()
+    assert stim.next_bunch() == marked - 6, (stim.next_bunch(), marked)
+    while stim.next_bunch() < marked + orbit:
+        stim.crossing(strobe=(0, 0), word=0, bc0=0)
+    stim.crossing()
+    stim.packet(register_write(REG_ORBIT_LENGTH, orbit))
+    while stim.next_bunch() < marked + 2 * orbit + 12:
+        stim.crossing()
+    marked_kept = list(range(marked + orbit, marked + 2 * orbit + 3))
+    marked_back = list(range(marked + 2 * orbit + 3, marked + 2 * orbit + 10))
+
     # Copads in every bus slot of five bunches, each slot with its own table word, and LCT table 1
     # rewritten to differ from table 0. The muons of a crossing meet copad A (wire groups 0 to 5) in
     # copy 0 and copad B (20 to 25) in copy 1, and the fillers (40 to 43) meet nothing.
@@ -1813,6 +1837,8 @@ def reset_core():
     assert_lcts(stim, rows, after_third, True)
     assert_lcts(stim, rows, late_waited, False)
     assert_lcts(stim, rows, late_back, True)
+    assert_lcts(stim, rows, marked_kept, False)
+    assert_lcts(stim, rows, marked_back, True)
     row = output_at(stim, rows, first)
     assert row[1] == 1 and row[2] == 1 and row[0] == 0 and row[5], 'first crossing after reset'
     assert_lcts(stim, rows, [b for b in after_first if b % 8 in (3, 4)], True)
@@ -2184,9 +2210,40 @@ def strobe_test():
     waited_back = list(range(x + 3 * orbit + 4, x + 3 * orbit + 10))
     stim.run(14)
 
+    # Words that waited through a silence, the source back one crossing before its marker. Two faults
+    # end crossing y and the source stays silent for 25 crossings, while the GEM link runs on with its
+    # markers. The kept words carry GEM labels that count on from before the silence, and the stub
+    # marker sets the stub labels to 0, so that one kept word falls on its target an orbit late with its
+    # age past eight. The kept words' copads are those of the stub crossings one orbit on, so that such a
+    # pop would give LCTs, but none of them may be popped as aligned. The drops leave the GEM labels
+    # invalid until the next GEM marker, and the stream is aligned from the three crossings after it on.
+    back_marker = (stim.next_bunch() // orbit + 3) * orbit
+    y = back_marker - 26
+    orbit_bc0(stim, orbit, waited_end, back_marker + 2 * orbit)
+    identity.fill(stim, range(max(stim.next_bunch(), waited_end + 4), back_marker + 2 * orbit))
+    for bunch in range(y, back_marker - 1):
+        layer1 = [0] * 8
+        layer2 = [0] * 8
+        k = (bunch + orbit) % 8
+        layer1[k], layer2[k] = layer_pair(identity.indices[k])
+        stim.gem_words[bunch] = gem_bus(layer1, layer2)
+    while stim.next_bunch() < y:
+        stim.crossing()
+    stim.crossing(strobe=(0, 0), word=0)
+    stim.crossing(strobe=(0, 0), word=0)
+    while stim.next_bunch() < back_marker - 1:
+        stim.crossing(strobe=(0, 0), word=0, bc0=0)
+    while stim.next_bunch() < back_marker + orbit + 12:
+        stim.crossing()
+    silent_kept = list(range(back_marker - 1, back_marker + orbit + 3))
+    silent_back = list(range(back_marker + orbit + 3, back_marker + orbit + 10))
+    stim.run(14)
+
     rows, _ = write_case(stim)
     assert_lcts(stim, rows, waited, False)
     assert settled(stim, rows, waited_back) == len(waited_back), 'strobe: not realigned after waiting words'
+    assert_lcts(stim, rows, silent_kept, False)
+    assert settled(stim, rows, silent_back) == len(silent_back), 'strobe: not realigned after a silence'
     values = counter_values(stim, rows, reads)
     assert values == {0x18: 3, 0x17: 0, 0x16: 0}, values
     assert counter_values(stim, rows, fault_reads) == {0x18: 6}

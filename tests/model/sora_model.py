@@ -29,7 +29,7 @@ REG_COPAD_WINDOW = 0x02
 REG_ORBIT_LENGTH = 0x03
 REG_COUNTER_CLEAR = 0x04
 REG_STATUS = 0x05
-ID_VALUE = 0x5C7A04
+ID_VALUE = 0x5C7A05
 
 REGISTER_RESET = {REG_MATCH_WINDOW: 0x7, REG_COPAD_WINDOW: 0x12, REG_ORBIT_LENGTH: 0xDEC}
 REGISTER_MASK = {REG_MATCH_WINDOW: 0x7, REG_COPAD_WINDOW: 0x13, REG_ORBIT_LENGTH: 0xFFF}
@@ -911,6 +911,10 @@ class SoraModel:
             return False
         if offset < 0:
             self.leave(e, head, state, events, 'discard', True, length)
+            return moves
+        # A word whose age has reached eight is never popped as aligned, even on its target.
+        if old:
+            self.leave(e, head, state, events, 'old', True, length)
             return moves
         if moves or (self.gem_unconfirmed and not confirm):
             self.leave(e, head, state, events, 'held off', True, length)
