@@ -78,20 +78,33 @@ set inputs [get_pins -of_objects $macros -filter "direction == input"]
 puts "reset paths: [llength $macros] SRAMs, [llength $inputs] input pins"
 
 # SAMPLING PINS
+# A scan flop takes SCD only while its SCE is 1. Where the SDC's case analysis holds SCE at 0, as scan_en
+# is in the functional mode, its SCD samples nothing and is not judged.
 set registers [all_registers]
 set clears [clear_pins $registers]
 set data_pins {}
 set sampling [dict create]
+set unselected 0
 foreach pin [all_registers -data_pins] {
   set name [get_property $pin lib_pin_name]
   if {$name eq "RESET_B" || $name eq "SET_B"} {
     continue
   }
   lappend data_pins $pin
-  if {![string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {$name eq "SCD"} {
+    set select [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SCE"]
+    if {[llength $select] == 1 && [sta::pin_sim_logic_value $select] eq "0"} {
+      incr unselected
+      continue
+    }
+  }
+  if {![string match sky130_sram_* [get_property $cell ref_name]]} {
     dict set sampling [get_full_name $pin] 1
   }
 }
+puts "reset paths: $unselected scan data inputs not judged, their SCE held at 0"
+
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__*dlclkp_*"]
 foreach pin [get_pins -quiet -of_objects $gates -filter "direction == input && lib_pin_name != CLK"] {
   lappend data_pins $pin
