@@ -104,7 +104,10 @@ CAPTURE_BENCH := tests/tb/sora_capture_tb.sv
 CAPTURE_REFERENCE := build/sora_lct/synth/sora_lct.v build/sora_match/synth/sora_match.v
 CAPTURE_FAULTS := tests/cases/scan_capture_faults.txt
 CAPTURE_DIRECTED := tests/cases/scan_capture_directed.txt
-CAPTURE_PATTERNS := 48
+# Each clock gate must be seen open at a capture that changes a flop behind it. A FIFO entry's gate opens
+# only at a clk_gem capture whose drawn write pointer selects it, and 24 such captures missed one of the
+# eight entries on 2.3's chains, so 48 of each clock are run.
+CAPTURE_PATTERNS := 96
 CAPTURE_BAD_PATTERNS := 4
 CAPTURE_MAP = $(PYTHON) scripts/scan_capture.py --top sora_lct --reference $(CAPTURE_REFERENCE) --directed $(CAPTURE_DIRECTED) \
   --reference-out $(CAPTURE_DIR)/reference.v --map-out $(CAPTURE_DIR)/sora_capture_map.svh \
@@ -250,13 +253,15 @@ define reset_paths_bad_case
 	else tail -n 20 $(RESET_DIR)/$1.log; echo "FAIL reset paths stopped on $1 without: $2"; exit 1; fi
 endef
 
-# One bad case clears an SRAM select register from its reset pin, the other a register that a flip-flop
-# without a clear samples, and each must be refused for its own fault.
+# One bad case clears an SRAM select register from its reset pin, one a register that a flip-flop without a
+# clear samples, and one a register that feeds the scan data input of such a flop with its scan enable free.
+# Each must be refused for its own fault.
 test-reset-paths:
 	@mkdir -p $(RESET_DIR)
 	@$(call reset_paths_bad_case,reset_paths_bad,SRAM input pins are reached,a reset pin that reaches an SRAM select)
 	@$(call reset_paths_bad_case,reset_paths_clear_bad,endpoints are reached through a clear,a sampled clear)
-	@echo "PASS reset paths failed on both bad cases as they must"
+	@$(call reset_paths_bad_case,reset_paths_scan_bad,endpoints are reached through a clear,a clear sampled by a scan input)
+	@echo "PASS reset paths failed on the three bad cases as they must"
 
 # BUILT SIZE
 # The top is built only with eight copad slots, so elaboration must stop at any other size and pass at eight.
