@@ -41,7 +41,8 @@ scripts and timed it with the flow's parasitics. Each finding was settled before
 
 R80 to R84 are defects of the alignment and the GEM reset in release 2.1, each shown by a case run on its RTL, or
 for R84 by a check run on its synthesized netlist, and mended in release 2.2 (Sora-LCT interface, Changes from
-release 2.1).
+release 2.1). Release 2.2 mended R80 only in part, and release 2.3 completes it, with two more cases that fail on
+2.2's RTL.
 
 R71 to R79 came from a reading of the clock-tree plan of release 2.1 (Sora-LCT floorplan notes, Clock tree) and
 of the scripts that carry it out, with its first full layout (p124) at hand: skew against the data paths that used
@@ -699,17 +700,20 @@ by a check that already stood.
      - passes on the release runs
    * - R80
      - Words that waited in the FIFO while the phase was unlocked were popped as aligned an orbit later, after a
-       restart or a core reset alone, when the source locked again on a marker crossing.
+       restart or a core reset alone, when the source locked again on a marker crossing. In 2.2 a kept word of
+       age 8 on its target was still popped as aligned while the FIFO emptied after a relock.
      - serious
-     - Every word leaves at the latest at age 8, counted from the synchronized write pointer.
+     - Every word leaves at the latest at age 8, counted from the synchronized write pointer, and a word of that
+       age is never popped as aligned (2.3).
      - bench runs strobe, reset_core and fifo
-     - passes (2.2)
+     - passes (2.3)
    * - R81
      - GEM markers two or more crossings off still aligned, or paired stale held words, and nothing was counted; so
        did a single misplaced marker while the labels were invalid, and an ORBIT_LENGTH write below the labels.
      - serious
-     - The read side takes a word from age 2 to age 8 only, a marker word on label 0 that leaves unaligned is
-       counted, and such an ORBIT_LENGTH write makes both label sets invalid.
+     - The read side takes a word from age 2 to age 8 only, a marker word that the GEM labels, while valid, give
+       label 0 and that leaves unaligned is counted, and such an ORBIT_LENGTH write makes both label sets
+       invalid.
      - bench run align
      - passes (2.2)
    * - R82

@@ -150,7 +150,7 @@ Registers are 24 bits wide at most. Unused bits read as zero.
 =======  =================  ======  ==========  ======================================================================
 address  name               access  reset       fields
 =======  =================  ======  ==========  ======================================================================
-0x00     ID                 RO      0x5C7A04    block identifier
+0x00     ID                 RO      0x5C7A05    block identifier
 0x01     MATCH_WINDOW       RW      0x7         [0] crossing N-1, [1] crossing N, [2] crossing N+1 enabled
 0x02     COPAD_WINDOW       RW      0x12        [1:0] largest pad gap, [4] adjacent eta partitions allowed
 0x03     ORBIT_LENGTH       RW      0xDEC       [11:0] crossings per orbit, 16 to 4,095, 0 means 4,096; shorter orbits
@@ -292,10 +292,11 @@ before the drop keep their labels, so a bc0 word among them cannot restart the l
 
 The write pointer reaches the read side through two synchronizer stages and one more register. A word's age at a
 clk_core edge is the number of edges since the one at which the second stage showed it. The read side can take a
-word from age 2 on, and a word leaves at the latest at the edge at which its age reaches 8 (Pops). A word on
-target is therefore popped as aligned only if its lead is about 8 to 15 cycles, which holds 9 to 14 with margin,
-and never at 7.5 or 15.5 cycles. The FIFO fills only while the read side stops, with the phase unlocked, and the
-words kept then leave unused, up to two a crossing, once it runs again.
+word from age 2 on, and a word leaves at the latest at the edge at which its age reaches 8 (Pops). A word whose age
+has reached 8 is never popped as aligned. A stream is therefore aligned at every synchronizer outcome from a lead of
+9 to one of 14 cycles, at some outcomes between 8 and 9 and between 14 and 15 cycles, and at none below 8 or above 15
+cycles (run p159). The FIFO fills only while the read side stops, with the phase unlocked, and the words kept then
+leave unused, up to two a crossing, once it runs again.
 
 Crossing labels
 ~~~~~~~~~~~~~~~
@@ -327,11 +328,12 @@ has h = 0. The head word is the oldest one of age 2 or more, and at most one wor
   age reaches 8 at the edge that ends the cycle.
 - Phase-B cycle: if the FIFO is empty nothing happens. If the GEM labels are not valid yet, or the stub labels are
   not, the head word is popped and not used. Otherwise a word with d = 0 is popped, a word with d < 0 is discarded,
-  and a word with d > 0 is held, or discarded if its age reaches 8 at the edge.
+  and a word with d > 0 is held. A word whose age reaches 8 at the edge leaves whatever its offset.
 
 A word with d = 0 popped in a phase-B cycle is an aligned pop, and its copads are those of GEM crossing t, unless
-the GEM labels are on hold. A marker word that sets the GEM labels (after a reset, a drop or an ORBIT_LENGTH write
-that made them invalid) or moves them to a repeated offset puts them on hold, itself included. The hold ends at the
+its age has reached 8 at that edge or the GEM labels are on hold. Such a word leaves unused. A marker word that sets
+the GEM labels (after a reset, a drop or an ORBIT_LENGTH write that made them invalid) or moves them to a repeated
+offset puts them on hold, itself included. The hold ends at the
 phase-B edge of a stub crossing whose stub_bc0 falls on label 0 or sets or moves the stub labels, so that crossing's
 pop can be aligned. A word popped on hold is not used. The two label sets may count from markers of different
 orbits until then, since the GEM labels take a marker about three crossings before the stub labels take the same
@@ -344,10 +346,11 @@ of alignment between two reads of STATUS even when the stream has aligned again.
 
 A marker offset of j crossings moves the lead of the words that the labels select by 2j cycles. From the nominal
 11.5 cycles only an offset of one crossing either way stays inside the 9 to 14 cycles that the FIFO serves. At a
-larger offset the word on target is either not yet in the FIFO at its pop or leaves at age 8 before its target
-comes, so the stream never aligns. A marker word that the GEM labels give label 0, and that leaves without an
+larger offset the word on target is either not yet in the FIFO at its pop or has reached age 8 by then, so the
+stream never aligns. A marker word that the GEM labels, while valid, give label 0, and that leaves without an
 aligned pop while the stub labels are valid (a crossing's own stub_bc0 counting), is counted in GEM_BC0_MISMATCH,
-so such an offset is counted once an orbit.
+so such an offset is counted once an orbit. A marker word that sets the GEM labels is not counted, so a GEM reset,
+a drop or an ORBIT_LENGTH write adds no count.
 
 Resets and restarts
 -------------------
@@ -440,23 +443,26 @@ Release 2.1 is the same as release 2.0 at the ports and registers. It changes on
 Changes from release 2.1
 ------------------------
 
-Release 2.2 differs from release 2.1 in these points, all visible at the outputs or through the registers.
+Release 2.3 differs from release 2.1 in these points, all visible at the outputs or through the registers. Release
+2.2 has all of them but the age rule of the second, and reads ID 0x5C7A04.
 
-- ID reads 0x5C7A04, where release 2.1 returns 0x5C7A03.
-- The read side takes a word from age 2 on and discards it at the latest at age 8, in any cycle in which it runs.
-  Release 2.1 took a word from age 1 and held a word ahead of its target without bound, so words that had waited
-  through an unlocked phase, or a GEM stream two or more crossings off, could be popped as aligned.
+- ID reads 0x5C7A05, where release 2.1 returns 0x5C7A03.
+- The read side takes a word from age 2 on, discards it at the latest at age 8, in any cycle in which it runs, and
+  never pops a word of that age as aligned. Release 2.1 took a word from age 1 and held a word ahead of its target
+  without bound, so words that had waited through an unlocked phase, or a GEM stream two or more crossings off, could
+  be popped as aligned. Release 2.2 still popped a word of age 8 on its target as aligned, and aligned leads up to
+  15 cycles at every synchronizer outcome where release 2.3 aligns up to 14.
 - No pop is aligned while the GEM labels are on hold, from the marker word that sets or moves them to the next stub
   marker that falls on label 0 or sets or moves the stub labels. After a GEM reset, the copads of the crossing of
   the first GEM marker and of the two after it are therefore lost.
 - A write that changes ORBIT_LENGTH while the stub labels are invalid, or to a length at or below a label in force,
   makes both label sets invalid. Release 2.1 set such a label to 0 at its next step, at different edges for the two
   streams.
-- GEM_BC0_MISMATCH also counts a marker word on label 0 that leaves without an aligned pop while the stub labels are
-  valid.
+- GEM_BC0_MISMATCH also counts a marker word that the GEM labels, while valid, give label 0 and that leaves without
+  an aligned pop while the stub labels are valid.
 - FIFO_OVERFLOW counts the words dropped just before a GEM reset. Release 2.1 lost the drops of the last two or
   three clk_gem edges before one.
 - The FIFO's read side is cleared right after the second clk_core edge that follows a reset pin's fall, and leaves
   reset one edge later than in release 2.1. Release 2.1 cleared it at once.
 
-The outline, pins and timing budgets are release 2.1's (Sora-LCT integration notes, Release 2.2).
+The outline, pins and timing budgets are release 2.1's (Sora-LCT integration notes, Release 2.3).

@@ -403,7 +403,8 @@ crossing k the read side serves target label k + 3. In phase A it may discard a 
 target, and in phase B it pops the word on target, discards one behind it, or holds one ahead of it. A new bc0
 offset is taken only when it repeats on the next bc0, and a single mismatch is only counted. Every word leaves at
 the latest at the edge at which its age reaches 8, counted from the edge at which the synchronized write pointer
-showed it, so no word is held beyond the longest lead or popped after waiting through an unlocked phase. The GEM
+showed it, and a word of that age is never popped as aligned, even on its target. So no word is held beyond the
+longest lead, and none that waited through an unlocked phase delivers copads, however it reaches the head. The GEM
 labels take a marker about three crossings before the stub labels take the same one, so after the GEM labels are
 set or moved by a marker no pop is aligned until a stub marker has fallen on label 0 or set or moved the stub
 labels. A write of ORBIT_LENGTH that could leave the two label sets wrapping at different crossings makes both
@@ -430,13 +431,15 @@ Sizes
   fills only while the read side stops.
 
 The lead that works runs from 9 cycles (copad lead budget above) to 14 cycles, which keeps the write side's count
-below eight with that margin. A bc0 offset of j crossings between the two streams shifts the effective lead by 2j
-cycles, so from the nominal 11.5 cycles the FIFO recovers an offset of one crossing either way (9.5 and 13.5
-cycles). The same range covers a GEM link that leads by five or seven crossings instead of six. A larger offset
-leaves the stream unaligned (STATUS bit 3 low) instead of pairing the wrong crossings: at 7.5 cycles the word on
-target is not in time for its pop, and from 15.5 cycles it reaches age 8 before its pop. Its marker word then
-leaves unaligned once an orbit and is counted in GEM_BC0_MISMATCH. Orbits shorter than 16 crossings are not
-supported, since the signed offsets of the words that a full FIFO spans would alias.
+below eight with that margin. A word on target at a lead beyond 14 cycles can reach age 8 by its pop, and is then
+not used, so 14 cycles is also the longest lead that aligns at every synchronizer outcome (run p159). A bc0 offset
+of j crossings between the two streams shifts the effective lead by 2j cycles, so from the nominal 11.5 cycles the
+FIFO recovers an offset of one crossing either way (9.5 and 13.5 cycles). The same range covers a GEM link that
+leads by five or seven crossings instead of six. A larger offset leaves the stream unaligned (STATUS bit 3 low)
+instead of pairing the wrong crossings: at 7.5 cycles the word on target is not in time for its pop, and at 15.5
+cycles it has reached age 8 by its pop. Its marker word then leaves unaligned once an orbit and is counted in
+GEM_BC0_MISMATCH. Orbits shorter than 16 crossings are not supported, since the signed offsets of the words that a
+full FIFO spans would alias.
 
 Die and core outline
 --------------------
