@@ -3,21 +3,21 @@ sora_lct,bench_crossing_cycles,2
 sora_lct,bench_full_crossings,1200
 sora_lct,bench_latency_max,11
 sora_lct,bench_latency_min,11
-sora_lct,cell_area_um2,216419
+sora_lct,cell_area_um2,219518
 sora_lct,core_area_um2,3.79387e+06
 sora_lct,die_area_um2,3.87618e+06
 sora_lct,die_aspect,1.5
 sora_lct,excepted_endpoints,2644
 sora_lct,exceptions,10
-sora_lct,hold_slack_ns,0.108015
+sora_lct,hold_slack_ns,0.108139
 sora_lct,latency_spread,0
 sora_lct,max_delays_ns,12.475
 sora_lct,period_ns,12.475
-sora_lct,power_mw,81.3458
-sora_lct,setup_slack_ns,0.852892
-sora_lct,synth_cells,12590
+sora_lct,power_mw,81.8386
+sora_lct,setup_slack_ns,1.00371
+sora_lct,synth_cells,12556
 sora_lct,timed_endpoints,16969
-sora_lct,wire_length_um,1.81923e+06
+sora_lct,wire_length_um,1.8651e+06
 sora_lct_trial,bench_crossing_cycles,2
 sora_lct_trial,bench_full_crossings,1200
 sora_lct_trial,bench_latency_max,11
