@@ -252,7 +252,7 @@ patch = "tests/faults/table_read_kept_at_write.patch"
 command = "make port-clocks PORT_RUNS=workload"
 says = "FAIL port clocks workload"
 
-# Release 2.2's mend of the alignment and the GEM reset (design review R80 to R84).
+# Releases 2.2 and 2.3's mend of the alignment and the GEM reset (design review R80 to R84).
 [[fault]]
 name = "words_kept_past_age"
 patch = "tests/faults/words_kept_past_age.patch"
@@ -267,6 +267,11 @@ fails = "bench:run/test=bc0"
 name = "pops_during_label_move"
 patch = "tests/faults/pops_during_label_move.patch"
 fails = "bench:run/test=bc0"
+
+[[fault]]
+name = "aged_word_popped_aligned"
+patch = "tests/faults/aged_word_popped_aligned.patch"
+fails = "bench:run/test=reset_core"
 
 [[fault]]
 name = "drops_lost_at_gem_reset"
