@@ -225,7 +225,7 @@ routed wires, the flow's extraction          0.452               0.022      0.11
 sign-off                                     0.457
 ===========================================  ==================  =========  =========
 
-The tree of 2.1 and 2.2 is built, evened and trimmed in that order of estimates; the trim took its
+The tree of 2.1 to 2.3 is built, evened and trimmed in that order of estimates; the trim took its
 present rules in 2.2 (Sora-LCT run records, runs p150 to p153):
 
 * Builder. The tree builder aims at 0.25 ns of slew at the registers at ss, in place of its own

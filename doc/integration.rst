@@ -1,7 +1,7 @@
 Sora-LCT integration notes
 ==========================
 
-Sora-LCT is delivered as one hard block, ``sora_lct``, of 2,411.28 x 1,607.52 um in releases 2.0 to 2.2 (2,790.72 x
+Sora-LCT is delivered as one hard block, ``sora_lct``, of 2,411.28 x 1,607.52 um in releases 2.0 to 2.3 (2,790.72 x
 1,860.48 um in releases 1.0 to 1.4). It contains its hardened
 partition ``sora_match`` and eight SRAM macros, and chip assembly sees none of them. The block sits between the
 pattern finder, which drives the stub bus into its west edge, and the link serializer, which takes the LCTs from its
@@ -12,6 +12,78 @@ Measured figures come from run p23, ``make signoff`` on a clean clone of commit 
 named. The signed-off runs p24 and p25 rebuilt the same layouts from a later commit with the same design, with the
 same sign-off figures and hand-off views equal to those of p23 (Sora-LCT run records, runs p23 to p27). Every figure
 on a path through an SRAM rests on the SRAMs' typical-only views and is an estimate.
+
+Release 2.3
+-----------
+
+Release 2.3 never pops a FIFO word of age eight as aligned, and its function differs from 2.2's in that alone, as
+the Sora-LCT interface notes list it (Changes from release 2.1). ID reads 0x5C7A05: firmware that checks the ID
+must accept it. The GEM lead that aligns at every synchronizer outcome runs from 9 to 14 cycles, where 2.2 reached
+15 (run p159), and the nominal 11.5 cycles sit in its middle. It is a drop-in for 2.0 to 2.2 otherwise: the outline,
+the ports, every pin's layer, shape, edge and order, the supply points and the partition (1.3's) are 2.0's, and
+sign-off's frozen check holds ports, pins, pin order and outline against 2.0's slot (run p165). The top is laid out
+again from the mended RTL with 2.2's flow and a spare plan made again from its placement, 25 islands of 465 cells.
+The abstract, timing models and spare maps of 2.3 are those in ``views/``, and 2.2's are kept in ``views/2.2/``.
+
+The insertion from an ideal edge at each clock pin to the sinks, with the SDC's 5% derates, on the sign-off layouts
+of both levels (``make clock-latency``; 2.3 run p165, 2.2 run p154). Early is the smallest early arrival, late the
+largest late one:
+
+==========================  ==================  ==================  ==================  ==================
+sinks, early to late (ns)   ss, 2.2             ss, 2.3             tt, 2.3             ff, 2.3
+==========================  ==================  ==================  ==================  ==================
+clk_core, top registers     2.841 to 3.345      2.572 to 3.055      1.400 to 1.693      0.918 to 1.122
+clk_core, port registers    2.848 to 3.334      2.596 to 3.034      1.442 to 1.666      0.953 to 1.101
+clk_core, SRAM clock pins   2.686 to 3.343      2.584 to 3.112      1.408 to 1.717      0.921 to 1.133
+clk_core, partition         2.906 to 3.299      2.664 to 3.031      1.485 to 1.697      0.956 to 1.105
+registers
+clk_gem, all registers      1.342 to 1.546      1.460 to 1.664      0.794 to 0.913      0.525 to 0.619
+==========================  ==================  ==================  ==================  ==================
+
+The mean clk_core arrival at the top's registers falls from 3.075 to 2.808 ns at ss, and that of clk_gem rises from
+1.446 to 1.558 ns. The timing models give the insertion as their clock tree paths (rising edge, sharpest slew,
+``scripts/model_arcs.py``):
+
+=====================  ==================  ==================  ==================  ==================
+model (ns)             clk_core, 2.2       clk_core, 2.3       clk_gem, 2.2        clk_gem, 2.3
+=====================  ==================  ==================  ==================  ==================
+slow, min to max       2.802 to 3.186      2.522 to 2.963      1.413 to 1.473      1.536 to 1.585
+typical, min to max    1.566 to 1.779      1.420 to 1.634      0.764 to 0.827      0.836 to 0.870
+fast, min to max       1.044 to 1.195      0.954 to 1.079      0.513 to 0.570      0.552 to 0.589
+=====================  ==================  ==================  ==================  ==================
+
+The models' clk_core maxima of 2.3 equal the latest SRAM clock pin's arrival less its 5% derate (3.112 / 1.05 =
+2.964 ns at ss). A chip that balances its tree to the block should take the models of ``views/``: clk_core's
+insertion is about 0.25 ns below 2.2's and clk_gem's about 0.1 ns above.
+
+The port arcs of the slow model move with the tree and the placement. The setup arcs of ``gem_cluster`` fall to at
+most -0.127 ns (2.2: +0.062 ns) and ``gem_bc0``'s to -0.449 ns (-0.319 ns). The stub inputs' setup arcs fall too
+(``stub_strobe`` 2.358 to 1.813 ns, ``stub_bc0`` 2.085 to 1.747 ns), and ``stub_word``'s rise to at most -0.220
+ns (-0.609 ns). The outputs come earlier: ``lct_word`` 3.950
+to 4.438 ns (2.2: 4.199 to 4.625), ``lct_bc0`` 4.043 to 4.055 ns (4.526 to 4.647) and ``lct_strobe`` 4.505 to 4.676
+ns (4.925 to 5.154). Sign-off's port budgets hold at ss: GEM inputs +11.432 ns, stub inputs +2.209 ns
+(``stub_strobe``), LCT outputs +3.945 ns (``lct_strobe``); hold at ff +0.114, +0.108 and +0.289 ns.
+
+=====================================  ==================  ==================
+figure, run p165 against p154          2.2                 2.3
+=====================================  ==================  ==================
+setup, func ss (ns)                    +0.853              +1.004
+hold, func ff (ns)                     +0.108              +0.108
+setup, shift ss (ns)                   +3.600              +3.267
+spread of the top's clk_core           0.195               0.202
+registers at ss (ns)
+partition late, ss / tt / ff (ns)      +0.016 / -0.006 /   +0.021 / +0.018 /
+                                       -0.033              -0.019
+power at the workload (mW)             81.35               81.84
+clock network at the workload (mW)     4.34                4.16
+static drop                            0.247%              0.247%
+=====================================  ==================  ==================
+
+The scan chains keep 2.2's lengths at both levels (976, 982, 414, 415, 415 and 427 flops at the top and 822 and 822
+in the partition), but the top's six chains are stitched in another order, with 3,540 differences against 2.2's
+(run p165), so test patterns made for 2.2 do not apply to 2.3. The capture of 2.3's routed netlists was simulated
+with patterns of its own, 506,208 bits compared with none wrong (run p165; Sora-LCT verification notes, Release
+2.3).
 
 Release 2.2
 -----------
@@ -578,7 +650,7 @@ The tables are not reset and must be written after every power-up and every scan
 #. Hold both resets low with both clocks running, then release them in either order.
 #. Drive ``stub_strobe`` high in the first cycle of every crossing. The first strobe after the core leaves reset
    locks the phase (STATUS bit 0). Wait for the first ``lct_strobe`` pulse before sending any packet.
-#. Read the ID register (0x00, which returns 0x5C7A04 in release 2.2 and 0x5C7A03 in releases 1.4 to 2.1) to check
+#. Read the ID register (0x00, which returns 0x5C7A05 in release 2.3, 0x5C7A04 in 2.2 and 0x5C7A03 in releases 1.4 to 2.1) to check
    the packet path. The response comes back in ``lct_word[31:0]`` of the same crossing's output with bit 30 set.
 #. Write every table word with encoded writes, one packet per crossing: the 1,536 words of the copad table and the
    256 words of the LCT tables, written to both tables at once (table code 3). That is 1,792 crossings, about 45 us.

@@ -1,7 +1,7 @@
 Sora-LCT release notes
 ======================
 
-Sora-LCT, the GEM-CSC stub correlator of an endcap muon trigger ASIC, has been released eight times, from 1.0 to 2.2.
+Sora-LCT, the GEM-CSC stub correlator of an endcap muon trigger ASIC, has been released nine times, from 1.0 to 2.3.
 The releases stand here newest first, each with its release commit, the runs that gave its figures and what stayed
 open. The runs themselves are listed and described in the Sora-LCT run records.
 
@@ -12,6 +12,9 @@ open. The runs themselves are listed and described in the Sora-LCT run records.
    * - release
      - commit
      - change
+   * - 2.3
+     - ``a6195b3``
+     - No FIFO word of age eight popped as aligned, ID 0x5C7A05.
    * - 2.2
      - ``e78d9f7``
      - The alignment and GEM reset of 2.1 mended in 2.0's slot, ID 0x5C7A04.
@@ -44,6 +47,167 @@ rebuilds 1.0, at ``804ba1b`` also lays out the ECO on the rebuilt 1.0 top and si
 1.2, at ``186356b`` rebuilds 1.3, at ``7b7fba3`` rebuilds 1.3 and lays out and signs off 1.4's metal-only change on
 it, at ``4f6a7e3`` rebuilds 2.0 and at ``e950a59`` rebuilds 2.1. 1.0 and 1.1 were signed off against the specification's limits and the locked
 bench of their time; the lock has changed since, and their lock check was not run again against today's.
+
+Release 2.3
+-----------
+
+Release 2.3 completes the mend of R80. Release 2.2 forced a FIFO word out at age eight but still popped it as
+aligned when its label was on target, so the words kept through an unlocked phase could deliver their copads an orbit
+late while the FIFO emptied after a relock: after a core reset released just before a GEM marker crossing with the
+source back an orbit later, and after a strobe restart and a silence with the source back on or just before its
+marker. The RTL of ``82508a3`` adds the age to the aligned pop, and ID reads 0x5C7A05 (Sora-LCT interface notes,
+Changes from release 2.1). Two bench scenarios fail on 2.2's RTL and pass on 2.3's (run p160), and the planted
+fault ``aged_word_popped_aligned`` brings 2.2's aligned pop back. The longest GEM lead
+that aligns at every synchronizer outcome falls from about 15 to 14 cycles, the end that the specification's FIFO
+sizing uses (run p159).
+
+2.3 is a drop-in for 2.0 to 2.2 but for the ID: the same outline, ports, pin shapes and order, supply points and
+partition (1.3's), which sign-off's frozen table holds against 2.0's slot. The top is laid out again from the
+mended RTL. On 2.2's spare plan three project checks failed (p163): the spare check (a register 324.4 um from an
+island), the reset path check (a reset synchronizer stage stitched ahead of a register's scan data input) and the
+capture simulation (one FIFO entry's gate never seen open). The reset path check now leaves out scan data inputs
+whose scan enable the SDC holds at 0, and has a bad case for one it does not; the capture runs 96 patterns; and the
+spare plan was made again from the mended placement, twice, since the first plan's 510 cells exceeded 3% of the
+placed cells (p164). The runs are described in their run record (Sora-LCT run records, runs p159 to p169).
+
+.. figure:: sora_lct_route_2.3.png
+   :width: 100%
+   :alt: Routed sora_lct, release 2.3
+
+   The routed top of 2.3 (run p165, ``make picture-final-sora_lct``): 2.0's arrangement, with the lookup field of six
+   512x32 SRAMs, the LCT tables and ``sora_match`` in the east column, and the input logic in the west band.
+
+Release 2.3 is commit ``a6195b3``. On a clean clone of it, ``make signoff`` (runs p166 and p167, 23 minutes)
+exited 0: SIGNOFF PASS at ``sora_match`` (28 passed) and at ``sora_lct`` (34 passed; lock, record, rebuilt, frozen and
+goals among them), every own check passing, and the figures below to the last digit. ``signoff run --release`` then
+passed at both levels: ``sora_match`` (p168, 28 passed) and ``sora_lct`` (p169, 34 passed, all 25 fault items). The
+commits after ``a6195b3`` change only the README, the notes and the run records. The figures below are those of run
+p165, ``make signoff-sora_lct`` with ``--record`` and ``make -k signoff-checks`` on the working build of ``6636175``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification or goal
+     - 2.2 (p154)
+     - 2.3 (p165)
+     - source
+   * - clock_skew_ns (top's clk_core registers, ss)
+     - at most 0.25 ns (goal)
+     - 0.195 ns (tt 0.129, ff 0.108)
+     - 0.202 ns (tt 0.139, ff 0.102)
+     - sign-off goals; clock tree report
+   * - clock slew at the registers, tt
+     - at most 150 ps
+     - 139.8 ps
+     - 139.6 ps
+     - sign-off clocks
+   * - outline, ports, pins, pin order
+     - as 2.0
+     - unchanged (4 of 4)
+     - unchanged (4 of 4)
+     - sign-off frozen
+   * - clk_core, ss 1.60 V 100 C, 5% OCV
+     - setup and hold >= 0
+     - +0.853 ns, +0.108 ns
+     - +1.004 ns, +0.108 ns
+     - sign-off
+   * - clk_gem
+     - setup and hold >= 0
+     - +10.823 ns, +0.115 ns
+     - +10.826 ns, +0.114 ns
+     - sign-off timing tables
+   * - port budgets at ss: GEM in, stub in, LCT out
+     - setup >= 0
+     - +11.340, +1.440, +3.723 ns
+     - +11.432, +2.209, +3.945 ns
+     - sign-off timing tables
+   * - scan shift
+     - 20 MHz
+     - setup +3.600 ns
+     - setup +3.267 ns; 8 chains of 2.2's lengths, in another order, shift exactly their lengths
+     - sign-off and scan simulation
+   * - scan capture
+     - every chain, both clocks, gates' test enables
+     - 253,104 bits compared (48 patterns), none wrong
+     - 506,208 bits compared (96 patterns), none wrong; every gate with flops seen open and closed; four bad cases
+       fail
+     - capture simulation
+   * - port registers to their mean, ss
+     - within 0.5 ns
+     - 0.100 ns
+     - 0.100 ns
+     - sign-off clocks
+   * - partition's port registers to the top's
+     - within 0.3 ns
+     - +0.016 / -0.006 / -0.033 ns at ss / tt / ff
+     - +0.021 / +0.018 / -0.019 ns
+     - flat target check
+   * - across the boundary: setup ss, hold ff
+     - >= 0
+     - +1.181, +0.362 ns
+     - +1.516, +0.297 ns
+     - flat timing
+   * - SRAM data out to the first load
+     - about 100 um
+     - 82.2 um
+     - 82.5 um
+     - SRAM dout check
+   * - SRAM paths at twice the typical arc
+     - slack >= 0
+     - +0.954 ns, an estimate
+     - +1.360 ns, an estimate
+     - review paths
+   * - global route over the adjusted capacity
+     - no worse than 2.0's
+     - 3,050 edges by 3,566 tracks, 660 short
+     - 2,550 edges by 3,067 tracks, 180 short
+     - router
+   * - power at the workload (``power_mw``)
+     - at most 85 mW (goal)
+     - 81.35 mW, 4.34 mW of it the clock network
+     - 81.84 mW, 4.16 mW of it the clock network
+     - sign-off power and goals
+   * - static drop, DRC, LVS, antennas
+     - 2%, clean
+     - 0.247%, 0 markers, LVS clean, 0 antenna nets
+     - 0.247%, 0 markers, LVS clean, 0 antenna nets
+     - sign-off
+   * - spares
+     - 1.5 to 3.0%, every register within 250 um
+     - 24 islands, 450 cells, 2.66%, 228.2 um
+     - 25 islands, 465 cells, 2.77%, 235.4 um
+     - spare check
+   * - wire length, cell area
+     -
+     - 1.82 m, 216,419 um2
+     - 1.87 m, 219,518 um2
+     - sign-off
+   * - cells synthesized at the top
+     - about 38,000 in both levels (estimate)
+     - 12,590
+     - 12,556
+     - sign-off size
+
+Status of release 2.3
+~~~~~~~~~~~~~~~~~~~~~
+
+Closed: the kept words of age eight, with two bench scenarios that fail on 2.2's RTL and pass on 2.3's; the
+interface notes and specification stating the age rule, the lead window and the GEM_BC0_MISMATCH rule as the design
+has it; the layout in 2.0's slot on a new spare plan, signed off at both levels; the hand-off views of 2.3 in
+``views/`` and 2.2's in ``views/2.2/``.
+
+Open:
+
+- The clock tree spreads 0.202 ns at ss against the goal of 0.25: the earliest registers are the LCT builder's in
+  the east region, 2.994 ns, and the latest the lookup's hold registers in the west gap, 3.196 ns.
+- p163, the layout of the mended top on 2.2's spare plan, came out with a clock arrival 1.1 ns above p164's and
+  p165's at ss and twice their hold buffers. It was replaced by the layouts on new spare plans and not looked into.
+- The global route ends 2,550 gcell edges over by 3,067 tracks, 180 of them short, and detailed routing ends clean;
+  the pending row ``global-route-overflow`` keeps p129's figure.
+- The lead window comes from the model's sweep (p159); the RTL runs only at the leads of the bench's cases.
+- The items of 2.2's status below stand, but for ``lct_strobe``'s clock-to-output, which falls to 4.505 to 4.676 ns
+  at ss, and the lead window, which the first open item of this list replaces.
 
 Release 2.2
 -----------

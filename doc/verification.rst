@@ -26,14 +26,15 @@ tables            658      table writes under full traffic, displaced slots, sam
 review            750      winners in N-1, N and N+1 (R1), two muons in every quality order (R2), bends of
                            -127 and +127 (R10), wide clusters (R11), illegal pads (R14), the centre clamp,
                            clusters past pad 191 at eta 2 and 7 (R20)
-reset_core        906      core reset alone in mid-traffic, in phase A and phase B, and an access in the
+reset_core        1,098    core reset alone in mid-traffic, in phase A and phase B, and an access in the
                            first cycle after it; table writes at the second and third edge after the pin
                            falls (R19); a packet in the first cycle with the pin high and one after the
                            first lct_strobe (R22); at the end, capture mode (test_mode 1, scan_en 0),
                            entered while the last LCTs of crossings with a copad in every slot are in
                            the builder, with registers read back and a reset that the pin applies
                            directly; a source that first strobes on a marker crossing two orbits after a
-                           core reset, the FIFO's kept words never aligned (R80)
+                           core reset, and one that strobes an orbit after a reset released just before a
+                           GEM marker crossing, the FIFO's kept words never aligned (R80)
 reset_gem         376      GEM reset alone in mid-traffic, and a word at the first edge the FIFO takes
 align             1,980    alignment from reset, crossing identity checked through matches (R4); GEM
                            markers two late and six early, a single one 16 late, and ORBIT_LENGTH written
@@ -43,10 +44,11 @@ bc0               2,694    bc0 late, early, missing and shifted on both streams,
                            both markers moved by +1, +2 and -1 with no LCT from another crossing (R82);
                            GEM markers two late at a lead of 11.5 cycles (R81); a label restart at
                            ORBIT_LENGTH 0
-strobe            903      single and double out-of-phase crossings, restart and relock (R12), copad table
+strobe            1,103    single and double out-of-phase crossings, restart and relock (R12), copad table
                            writes cancelled by a restart, LCTs only after the next stub marker, restarts
                            after a strobe one cycle early and three cycles late (R21); words that waited
-                           through an unlocked phase never aligned (R80)
+                           through an unlocked phase or a silence never aligned, the source back on its
+                           marker or one crossing before it (R80)
 fifo              1,154    FIFO full with the strobe held off, kept words never aligned (R80), GEM labels
                            kept through the stall, a bc0 word kept across a drop, FIFO empty (R5),
                            FIFO_OVERFLOW read back after every stall and across a GEM reset (R83)
@@ -219,6 +221,7 @@ identifier_of_1_3          1.4         config run                               
 words_kept_past_age        R80         strobe run                                       no
 head_seen_at_once          R81         bc0 run                                          no
 pops_during_label_move     R82         bc0 run                                          no
+aged_word_popped_aligned   R80, 2.3    reset_core run                                   no
 drops_lost_at_gem_reset    R83         fifo run                                         no
 asynchronous_read_clear    R84         reset path check on the synthesized top          yes
 =========================  ==========  ===============================================  ============
@@ -484,3 +487,37 @@ Every own check ran and passed on 2.2's layout (run p154). The capture simulatio
 and with its directed patterns saw every clock gate that drives flops open and closed; its four bad cases failed.
 Sign-off's fault check passed 20 of 20 items there; the four faults that need synthesis or a layout are planted
 only in a release run.
+
+
+Release 2.3
+-----------
+
+Release 2.3 never pops a FIFO word of age eight as aligned (Sora-LCT interface, Changes from release 2.1; design
+review, R80). The model leaves such a word unused, and the cases were made again from it. Two new scenarios were
+seen to fail on 2.2's RTL, each on an LCT built from a kept word, and to pass on 2.3's, in both simulators (run
+p160):
+
+- reset_core: a core reset alone, released six crossings before a GEM marker crossing, so that the marker word is
+  the first word the FIFO keeps, with the source back on the marker crossing an orbit later;
+- strobe: two strobe faults and a silence of 25 crossings, the source back one crossing before its marker, the kept
+  words carrying the copads of the stub crossings an orbit on.
+
+Every other case is unchanged but for the ID readbacks of config and random. The fault ``aged_word_popped_aligned``
+takes the age term out of the aligned pop again, and both runs fail on it; the fault check holds it to reset_core
+(Planted faults). The fault patches that edit the aligned term were written again on the mended line.
+
+The lead window was swept on the model alone (``tests/model/lead_sweep.py``, run p159): a steady stream aligns at
+every synchronizer outcome from 9 to 14 cycles, at some between 8 and 9 and between 14 and 15 cycles, and at none
+below 8 or above 15. The RTL runs only at the leads of the bench's cases.
+
+Two of the project's checks changed with 2.3's layout. The reset path check found the write side's reset
+synchronizer stage stitched ahead of a FIFO register's scan data input. Such an input is taken only while its scan
+enable is 1, and the functional SDC holds scan_en at 0, so the check now leaves out SCD pins whose SCE simulates to
+0 under the loaded case analysis (3,659 on 2.3's top), and a third bad case, a cleared register feeding the SCD of
+a flop whose scan enable no case analysis holds, is refused. The capture simulation's 24 clk_gem captures never
+selected FIFO entry 6 on 2.3's chains, so its gate was never seen open; it now runs 96 patterns, 48 on each clock.
+
+Every own check ran and passed on 2.3's layout (run p165). The capture simulation compared 506,208 bits on the eight
+chains at both clocks with none wrong, and saw every clock gate that drives flops open and closed; its four bad cases
+failed. Sign-off's fault check passed 20 of 20 items there, and 21 of 21 with the new fault (``signoff run --only
+faults`` on the same build). Its mutant check gives the survivors 90, 104 and 105 on the same lines as in 2.2.

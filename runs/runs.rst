@@ -170,6 +170,17 @@ p155  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --   
 p156  sora_lct    GDS, sign-off       +0.853    0.000     +0.108    0, 0   --        66.5%        216,419     p150_clock_trim.rst
 p157  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p150_clock_trim.rst
 p158  sora_lct    GDS, release        +0.853    0.000     +0.108    0, 0   --        66.5%        216,419     p150_clock_trim.rst
+p159  sora_lct    lead sweep, model   --        --        --        --     --        --           --          p159_stale_words.rst
+p160  sora_lct    bench               --        --        --        --     --        --           --          p159_stale_words.rst
+p161  sora_lct    GDS, sign-off       +1.194    0.000     +0.111    0, 0   --        66.8%        227,693     p159_stale_words.rst
+p162  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p159_stale_words.rst
+p163  sora_lct    GDS, sign-off       +1.194    0.000     +0.111    0, 0   --        66.8%        227,693     p159_stale_words.rst
+p164  sora_lct    GDS, sign-off       +0.902    0.000     +0.108    0, 0   --        66.5%        218,653     p159_stale_words.rst
+p165  sora_lct    GDS, sign-off       +1.004    0.000     +0.108    0, 0   --        66.6%        219,518     p159_stale_words.rst
+p166  sora_match  GDS, sign-off       +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p159_stale_words.rst
+p167  sora_lct    GDS, sign-off       +1.004    0.000     +0.108    0, 0   --        66.6%        219,518     p159_stale_words.rst
+p168  sora_match  GDS, release        +0.970    0.000     +0.140    0, 0   --        62.4%        111,558     p159_stale_words.rst
+p169  sora_lct    GDS, release        +1.004    0.000     +0.108    0, 0   --        66.6%        219,518     p159_stale_words.rst
 ====  ==========  ==================  ========  ========  ========  =====  ========  ===========  ==========  ========================
 
 Runs p01, p03 and p10 stopped at the stage shown. Runs p37, p38, p40, p41 and p42 are partial sign-off runs
@@ -227,3 +238,11 @@ signoff-checks`` on the working build of ``5a61bee``: SIGNOFF PASS at the top, 3
 ns, every project check passing.p155 and p156 are ``make signoff`` on a clean clone of the release commit
 ``e78d9f7`` (24 minutes), with the figures of p154 to the last digit, and p157 and p158 its release runs, SIGNOFF
 PASS at both levels.
+
+p159 is the model's lead sweep and p160 the bench's new scenarios on 2.2's and 2.3's RTL (run record p159 to p169).
+p161 to p165 are the top of 2.3 laid out and signed off on the working build: p161 failed only ``rebuilt`` and
+``levels``, before the views and the partition's report were renewed (p162); p163 is p161's layout with its views,
+SIGNOFF PASS with three project checks failing; p164 and p165 are layouts on spare plans made again, p164 failing
+only the spare count and p165 passing everything. p166 and p167 are ``make signoff`` on a clean clone of the release
+commit ``a6195b3``, and p168 and p169 its release runs.
+
