@@ -506,6 +506,10 @@ Every other case is unchanged but for the ID readbacks of config and random. The
 takes the age term out of the aligned pop again, and both runs fail on it; the fault check holds it to reset_core
 (Planted faults). The fault patches that edit the aligned term were written again on the mended line.
 
+A marker word of age 8 that the valid GEM labels give label 0 now leaves unaligned while the stub labels are valid,
+and is counted in GEM_BC0_MISMATCH, where 2.2 popped it as aligned. The model and the RTL agree on the count in every
+case, but no case reads the counter in that situation.
+
 The lead window was swept on the model alone (``tests/model/lead_sweep.py``, run p159): a steady stream aligns at
 every synchronizer outcome from 9 to 14 cycles, at some between 8 and 9 and between 14 and 15 cycles, and at none
 below 8 or above 15. The RTL runs only at the leads of the bench's cases.

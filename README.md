@@ -82,7 +82,8 @@ Open:
 - Stated and not simulated: a GEM reset at any point of the cycle; the reset path check stands for it (Sora-LCT
   design review, R84). A single marker misplaced by one crossing while its labels are invalid pairs one crossing
   off until the next marker. The lead window (every synchronizer outcome from 9 to 14 cycles) comes from the
-  model's sweep (run p159); the RTL runs only at its cases' leads. The bench's FIFO stall section runs at an orbit
+  model's sweep (run p159); the RTL runs only at its cases' leads. No case reads GEM_BC0_MISMATCH after a marker
+  word of age 8 on label 0 leaves unaligned, which 2.3 counts and 2.2 popped as aligned. The bench's FIFO stall section runs at an orbit
   of 8 crossings, below the supported 16 (Sora-LCT verification notes, Release 2.2). The capture simulation forces
   the SRAM read data, holds the resets inactive and has no delays.
 - The trial metal-only fix from the spare islands (`make spare-trial`, judged by `signoff/sora_lct_trial.toml`) was
